@@ -1,0 +1,169 @@
+=================================
+Mousehole-FEC: design review
+=================================
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
+Each finding below has a concrete failing case. Findings R1 to R15 come from the first review of the architecture and
+S1 to S6 from a second reading of the plan. The last column names the bench run (``+test=NAME`` of the top-level
+testbench), model or flow run that covers the finding. Where that run does not pass yet, the README's status table and
+``signoff/pending`` say so.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A payload flit started only once all 236 TLP bytes were buffered, so beat 3 left ``phy_tx`` at edge 11 against
+       a budget of 9, and a replay or pacing wait added four more.
+     - serious
+     - Beats 0 to 2 are built and encoded as their bytes arrive and wait in a three-beat flit buffer. The slot is
+       taken when beat 3 leaves parity, and ``host_tx_ready`` stays low while a completed flit could not leave in time.
+     - bench ``alignments`` (16 alignments with pacing and replays), goal ``bench_tx_latency_cycles``
+   * - R2
+     - Payload flit 100 followed by a replay of flit 90 in the same bank under a sequence-bit split: the payload's
+       beat 3 write and the replay's beat 0 read hit one single-port macro on one edge.
+     - serious
+     - Banks split by beat, with read and write stages placed so that a read and a write in one cycle always fall in
+       different banks.
+     - transmit slot model (*Model checking*); bench ``replay`` (NAK of flit N-1 right after flit N)
+   * - R3
+     - ``rst_rx_n`` pulsed two beats into a flit frames every later flit across two flits, all uncorrectable, with
+       TLP bytes read as ACK and NAK numbers.
+     - serious
+     - Flit lock in ``rx_front``: start unlocked, slip after each flit that is not good, lock after two good flits,
+       drop lock after four bad ones, report nothing while unlocked.
+     - bench ``resets`` (rx reset at each beat offset), bench ``lock``
+   * - R4
+     - A reset of a disabled domain gave no clock edge, so its state survived the reset, and at power-on the gate
+       enable was unknown.
+     - serious
+     - Each root gate also opens while its domain's synchronized reset is asserted, and its enable flop resets to
+       open.
+     - bench ``resets`` (reset of a disabled domain, then traffic)
+   * - R5
+     - Dense CRC trees and the CRC fix-up could not fit the unit budgets; recounts gave 57,000 to 70,000 cells
+       against 48,000.
+     - serious
+     - Sparse CRC polynomial, fix-up by a location table and a carry-less multiply, and ``INJECTORS`` set from the
+       first synthesis.
+     - first synthesis, cell count by unit in the run records
+   * - R6
+     - Insertion delay of about 405 ps against 350 with the transmit root on the history row and a 256 um receive
+       trunk.
+     - serious
+     - Transmit root in the north band, large trunk and top-level buffers on double-width M7, trial tree on the first
+       placed floorplan.
+     - trial clock tree run and the project's insertion and skew script
+   * - R7
+     - The reset synchronizer and gate enable flop near the root gave 220 ps of skew against the leaves.
+     - serious
+     - Every register after the controller is balanced within 80 ps; the controller's own flops are left out of the
+       skew figure.
+     - the project's insertion and skew script; sign-off gating checks
+   * - R8
+     - A reset of one side of a crossing alone left the other end's pointer, so the reader saw 200 entries in a
+       128-entry log, and the rx configuration depended on a toggle's parity after a cfg reset.
+     - serious
+     - A reset of either side resets both ends through a synchronized request, and the configuration bundle is sent
+       again after a cfg reset.
+     - bench ``resets`` (each reset alone in mid-traffic with an access in the first cycle after it)
+   * - R9
+     - A replayed flit kept its original DLP and could repeat an old selective NAK.
+     - serious
+     - Selective NAKs travel only in NOP flits, which are never stored or replayed.
+     - message model (*Model checking*); bench ``replay`` checks the replayed DLP
+   * - R10
+     - North outputs and the ``phy_rx`` hold at zero minimum delay looked short of margin when latency was counted
+       against the pin.
+     - serious
+     - None to the clocking. Port budgets count from the mean clock arrival at the port registers, and hold buffers
+       on inputs with zero minimum delay are budgeted at the fast corner.
+     - sign-off port budgets and hold in every mode at both corners
+   * - R11
+     - ``clk_cfg`` had no insertion budget, so cfg-to-tx paths needed hold padding and tx-to-cfg paths lost setup.
+     - serious
+     - The ``clk_cfg`` tree is balanced to ``clk_tx``'s insertion delay.
+     - the project's insertion and skew script (cfg/tx pair); sign-off cfg/tx paths at both corners
+   * - R12
+     - Eighteen XOR2 levels in one stage take about 850 ps with OCV against about 750 ps left in a cycle.
+     - minor
+     - At most 12 XOR levels a stage.
+     - placed timing at the slow corner
+   * - R13
+     - Slice partials of 64-bit slices were 896 bits a beat, wider than the beat.
+     - minor
+     - Four 128-bit slices, 448 bits of partials.
+     - placement congestion map of the receive south band
+   * - R14
+     - The 14 um strip beside the schedule macros falls below the tap threshold with any halo.
+     - minor
+     - Strip widened to 16 um.
+     - sign-off tap rule (early and full); the project's floorplan check
+   * - R15
+     - The controller's counting flops would wait for the pulses they make if clocked after the controller.
+     - minor
+     - They run on the free-running clock ahead of it.
+     - clock controller simulation
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A partner that sends only NOP flits has all its non-zero bytes in beat 3. A window one beat out of step holds a
+       whole flit shifted by 64 bytes, FEC passes and the CRC fails. Slipping only on flits that fail both never
+       slips, no ACK is decoded and the transmitter hangs with a full window.
+     - serious
+     - While unlocked, slip after every flit that is not good.
+     - bench ``lock`` (NOP flits only, all four starting phases)
+   * - S2
+     - One lost ACK NOP with a full window, a lost partner NAK, or an rx reset that flushes an ACK from the rx-to-tx
+       FIFO stops the link for good, since NOP flits are never replayed and nothing times out.
+     - serious
+     - A replay timer resends the oldest unacknowledged flit when no ACK progress occurs, and a duplicate payload flit
+       draws a fresh ACK.
+     - message model; bench ``lost_ack``
+   * - S3
+     - A replay of flit 5 with its stored ACK 100, after the sequence numbers wrapped, releases partner flits 67 to
+       100, including a lost flit 80 that then can no longer be replayed.
+     - serious
+     - A replayed flit carries the current ACK. The change of DLP, CRC and check bytes, linear in the ACK bits, is
+       XORed into beat 3.
+     - message model; bench ``replay`` (replayed DLP carries the current ACK)
+   * - S4
+     - Synchronous resets driven straight from the synchronizer reach flops at an arbitrary point of a cycle when the
+       pin falls, so a schedule write can land on an unrelated entry.
+     - serious
+     - Each synchronizer's output passes two ordinary flops on the ungated clock, and the second drives every
+       synchronous reset.
+     - bench ``resets`` (tx reset during schedule writes); sign-off timing of the reset paths
+   * - S5
+     - With the rx root gate closed, a tx reset sends a flush that rx cannot act on, so the tx-to-rx FIFO pointers
+       disagree and old sequence numbers are later read as new injections.
+     - serious
+     - A pending crossing flush opens the other domain's root gate, and the crossing stays closed until the flush is
+       acknowledged.
+     - bench ``resets`` (tx reset while rx is disabled)
+   * - S6
+     - A partner NAK arriving two cycles after the completing host beat was accepted let a replay take the slot, so
+       beat 3 launched at edge 12 against 9.
+     - serious
+     - The payload slot is reserved when the completing host beat is accepted, and replays and NOP flits use only
+       unreserved cycles.
+     - transmit slot model; bench ``alignments`` (NAKs in every cycle of the reservation window)
