@@ -129,15 +129,22 @@ def crc_init_term():
     return value
 
 
+@lru_cache(maxsize=None)
+def crc_byte_table(index):
+    # CRC change for every value of message byte index
+    columns = crc_columns()[8 * index:8 * index + 8]
+    table = [0] * 256
+    for value in range(1, 256):
+        low = value & -value
+        table[value] = table[value ^ low] ^ columns[low.bit_length() - 1]
+    return table
+
+
 def crc_of_pattern(message):
-    columns = crc_columns()
     value = 0
     for index in range(CRC_BYTE):
-        byte = message[index]
-        while byte:
-            low = byte & -byte
-            value ^= columns[8 * index + low.bit_length() - 1]
-            byte ^= low
+        if message[index]:
+            value ^= crc_byte_table(index)[message[index]]
     return value
 
 
@@ -286,9 +293,11 @@ def seal_pattern(pattern):
 def syndromes(flit, codeword):
     s0 = 0
     s1 = 0
+    exp, log = gf_tables()
     for degree, value in enumerate(codeword_polynomial(flit, codeword)):
-        s0 ^= value
-        s1 ^= gf_mul(value, gf_exp(degree))
+        if value:
+            s0 ^= value
+            s1 ^= exp[(log[value] + degree) % 255]
     return s0, s1
 
 
