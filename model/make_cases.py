@@ -41,13 +41,18 @@ def random_byte_in(rng, codeword):
     return rng.choice(model.codeword_bytes(codeword))
 
 
-def two_symbol_pattern(rng, flit, codeword, wanted):
-    # Draw two-symbol errors in one codeword until the receiver gives the wanted verdict.
-    while True:
-        first, second = rng.sample(model.codeword_bytes(codeword), 2)
-        pattern = pattern_of([(first, nonzero(rng)), (second, nonzero(rng))])
+def random_symbol(rng, codeword):
+    return random_byte_in(rng, codeword), nonzero(rng)
+
+
+def pattern_with_verdict(rng, flit, codeword, symbols, wanted):
+    # Draw errors of several symbols in one codeword until the receiver gives the wanted verdict.
+    for _ in range(1000):
+        indices = rng.sample(model.codeword_bytes(codeword), symbols)
+        pattern = pattern_of([(index, nonzero(rng)) for index in indices])
         if model.receive_flit(model.xor_flits(flit, pattern)).verdict == wanted:
             return pattern
+    raise RuntimeError(f"no {symbols}-symbol error in codeword {codeword} gives verdict {wanted}")
 
 
 def equal_pair_pattern(rng, codeword):
@@ -85,31 +90,36 @@ def receive_cases():
     for name in flits:
         add("clean_" + name, flits[name])
 
+    nop = flits["nop_ack"]
+    uncorrectable = model.VERDICT_UNCORRECTABLE
+    crc_error = model.VERDICT_CRC_ERROR
+
     add("one_symbol_cw0_byte0", payload, pattern_of([(0, 0x01)]))
     add("one_symbol_cw1", payload, pattern_of([(100, nonzero(rng))]))
     add("one_symbol_cw2_byte2", payload, pattern_of([(2, 0x80)]))
-    add("one_symbol_cw0_cw2", payload, pattern_of([(random_byte_in(rng, 0), nonzero(rng)), (random_byte_in(rng, 2), nonzero(rng))]))
-    add("one_symbol_all_codewords", payload, pattern_of([(random_byte_in(rng, codeword), nonzero(rng)) for codeword in range(3)]))
-    add("one_symbol_all_codewords_nop", flits["nop_ack"], pattern_of([(30, 0x11), (31, 0x22), (32, 0x33)]))
+    add("one_symbol_cw0_cw2", payload, pattern_of([random_symbol(rng, 0), random_symbol(rng, 2)]))
+    add("one_symbol_all_codewords", payload, pattern_of([random_symbol(rng, codeword) for codeword in range(3)]))
+    add("one_symbol_all_codewords_nop", nop, pattern_of([(30, 0x11), (31, 0x22), (32, 0x33)]))
     add("one_symbol_dlp_byte238_nop", flits["nop_ack_nak"], pattern_of([(238, 0x04)]))
     add("one_symbol_crc_byte242", payload, pattern_of([(242, nonzero(rng))]))
     add("one_symbol_crc_byte249", flits["nop_nak"], pattern_of([(249, 0xFF)]))
     add("one_symbol_check_byte255", payload, pattern_of([(255, nonzero(rng))]))
-    add("one_symbol_check_bytes_250_251_252", flits["payload_ones"], pattern_of([(250, 0x5A), (251, 0xA5), (252, 0x01)]))
+    add("one_symbol_check_bytes_250_251_252", flits["payload_ones"], pattern_of([(250, 0x5A), (251, 0xA5), (252, 1)]))
 
-    add("two_symbols_cw0_uncorrectable", payload, two_symbol_pattern(rng, payload, 0, model.VERDICT_UNCORRECTABLE))
-    add("two_symbols_cw1_miscorrected", payload, two_symbol_pattern(rng, payload, 1, model.VERDICT_CRC_ERROR))
-    add("two_symbols_cw2_miscorrected", flits["nop_ack"], two_symbol_pattern(rng, flits["nop_ack"], 2, model.VERDICT_CRC_ERROR))
+    add("two_symbols_cw0_uncorrectable", payload, pattern_with_verdict(rng, payload, 0, 2, uncorrectable))
+    add("two_symbols_cw1_miscorrected", payload, pattern_with_verdict(rng, payload, 1, 2, crc_error))
+    add("two_symbols_cw2_miscorrected", nop, pattern_with_verdict(rng, nop, 2, 2, crc_error))
     add("two_equal_symbols_cw2_uncorrectable", payload, equal_pair_pattern(rng, 2))
     add("two_check_bytes_cw0_uncorrectable", payload, pattern_of([(252, 0x10), (255, 0x20)]))
-    two_and_one = model.xor_flits(two_symbol_pattern(rng, payload, 1, model.VERDICT_UNCORRECTABLE), pattern_of([(3, 0x77)]))
-    add("two_symbols_cw1_uncorrectable_one_symbol_cw0", payload, two_and_one)
-    add("three_symbols_cw0_miscorrected", payload, pattern_of([(index, nonzero(rng)) for index in rng.sample(model.codeword_bytes(0), 3)]))
-    add("two_symbols_every_codeword_uncorrectable", payload, pattern_of([(index, 0x3C) for index in (0, 1, 2, 3, 4, 5)]))
+    two_symbols = pattern_with_verdict(rng, payload, 1, 2, uncorrectable)
+    add("two_symbols_cw1_uncorrectable_one_symbol_cw0", payload, model.xor_flits(two_symbols, pattern_of([(3, 0x77)])))
+    add("three_symbols_cw0_miscorrected", payload, pattern_with_verdict(rng, payload, 0, 3, crc_error))
+    add("two_symbols_every_codeword_uncorrectable", payload, pattern_of([(index, 0x3C) for index in range(6)]))
 
     add("codeword_change_cw1_tlp", payload, codeword_change(1, 40, nonzero(rng)))
     add("codeword_change_cw0_crc_bytes", payload, codeword_change(0, 2, 0x01))
-    add("codeword_change_cw2_one_symbol_cw0", payload, model.xor_flits(codeword_change(2, 10, 0x9D), pattern_of([(9, 0x42)])))
+    change_and_symbol = model.xor_flits(codeword_change(2, 10, 0x9D), pattern_of([(9, 0x42)]))
+    add("codeword_change_cw2_one_symbol_cw0", payload, change_and_symbol)
     add("nop_window_one_beat_late", one_beat_late(flits["nop_ack_nak"]))
     add("all_zero", model.zero_flit())
     return cases

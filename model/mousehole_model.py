@@ -869,3 +869,48 @@ class FlitLock:
             self.good_run = 0
             self.lock_lost += 1
             self.events.append(("lock lost", start))
+
+
+# LINK MONITOR
+def partner_messages(dlp):
+    # A NAK field in a payload flit is not read, since only NOP flits carry NAKs.
+    messages = []
+    if dlp is None:
+        return messages
+    if dlp.ackv:
+        messages.append(("ack", dlp.ack))
+    if dlp.type == FLIT_NOP and dlp.nakv:
+        messages.append(("nak", dlp.nak))
+    return messages
+
+
+VERDICT_NAMES = ("clean", "corrected", "uncorrectable", "crc error")
+
+
+class LinkMonitor:
+    def __init__(self):
+        self.naks = NakTable()
+        self.sequence = RxSequence()
+        self.verdicts = {name: 0 for name in VERDICT_NAMES}
+        self.to_transmitter = []  # partner ack and nak, our ack and nak to send
+
+    def made_uncorrectable(self, seq):
+        self.naks.record(seq)
+
+    def flit(self, result):
+        # One reported flit, in order
+        self.verdicts[VERDICT_NAMES[result.verdict]] += 1
+        if not result.good:
+            self.send(self.sequence.bad_flit())
+            return
+        for kind, seq in partner_messages(result.dlp):
+            self.to_transmitter.append(("partner " + kind, seq))
+            if kind == "ack":
+                self.naks.partner_ack(seq)
+            else:
+                self.naks.partner_nak(seq)
+        if result.dlp is not None and result.dlp.type == FLIT_PAYLOAD:
+            self.send(self.sequence.good_payload(result.dlp.seq))
+
+    def send(self, requests):
+        self.to_transmitter += [("send " + kind, seq) for kind, seq in requests]

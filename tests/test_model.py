@@ -22,9 +22,8 @@ def random_tlp(rng):
 
 
 def random_dlp(rng):
-    return model.Dlp(
-        rng.randrange(2), rng.randrange(1024), rng.randrange(2), rng.randrange(1024), rng.randrange(2), rng.randrange(1024)
-    )
+    fields = [rng.randrange(2), rng.randrange(1024), rng.randrange(2), rng.randrange(1024), rng.randrange(2)]
+    return model.Dlp(*fields, rng.randrange(1024))
 
 
 def random_flit(rng):
@@ -214,7 +213,8 @@ def test_two_symbols_in_one_codeword_are_never_passed(rng):
     for _ in range(150):
         codeword = rng.randrange(3)
         first, second = rng.sample(model.codeword_bytes(codeword), 2)
-        pattern = model.xor_flits(single_symbol(first, rng.randrange(1, 256)), single_symbol(second, rng.randrange(1, 256)))
+        pattern = single_symbol(first, rng.randrange(1, 256))
+        pattern[second] = rng.randrange(1, 256)
         verdict = model.receive_flit(model.xor_flits(flit, pattern)).verdict
         assert verdict in (model.VERDICT_UNCORRECTABLE, model.VERDICT_CRC_ERROR)
         seen.add(verdict)
@@ -224,7 +224,8 @@ def test_two_symbols_in_one_codeword_are_never_passed(rng):
 def test_codeword_change_is_seen_by_crc_only(rng):
     flit = random_flit(rng)
     for codeword in range(3):
-        pattern = make_cases.codeword_change(codeword, rng.randrange(model.rs_length(codeword) - 2), rng.randrange(1, 256))
+        degree = rng.randrange(model.rs_length(codeword) - 2)
+        pattern = make_cases.codeword_change(codeword, degree, rng.randrange(1, 256))
         result = model.receive_flit(model.xor_flits(flit, pattern))
         assert (result.corrected, result.failed) == (0, 0)
         assert result.verdict == model.VERDICT_CRC_ERROR
@@ -380,7 +381,8 @@ def test_window_ack_and_nak():
     assert window.partner_ack(1010)
     assert window.oldest == 1011
     assert window.partner_nak(1005) == "ignored"
-    assert [window.partner_nak(seq) for seq in (1011, 1011, 2, 3, 4, 5)] == ["queued", "queued already", "queued", "queued", "queued", "dropped"]
+    outcomes = [window.partner_nak(seq) for seq in (1011, 1011, 2, 3, 4, 5)]
+    assert outcomes == ["queued", "queued already", "queued", "queued", "queued", "dropped"]
     assert window.partner_ack(2)
     assert window.replay_queue == [3, 4]
 
@@ -497,3 +499,30 @@ def test_vector_cases_have_their_intended_verdicts():
         assert verdict == keys[0], name
     assert verdicts == {0, 1, 2, 3}
     assert len(status) <= 48
+
+
+# LINK MONITOR
+def test_partner_messages_read_nak_from_nop_flits_only():
+    assert model.partner_messages(model.Dlp(model.FLIT_PAYLOAD, 4, 1, 3, 1, 2)) == [("ack", 3)]
+    assert model.partner_messages(model.nop_dlp(ack=7, nak=8)) == [("ack", 7), ("nak", 8)]
+    assert model.partner_messages(model.nop_dlp(nak=8)) == [("nak", 8)]
+    assert model.partner_messages(None) == []
+
+
+def test_link_monitor_matches_and_acknowledges(rng):
+    monitor = model.LinkMonitor()
+    monitor.made_uncorrectable(6)
+    flits = [
+        model.encode_flit(random_tlp(rng), model.payload_dlp(0, 5)),
+        model.encode_nop(model.nop_dlp(ack=5, nak=6)),
+        model.zero_flit(),
+        model.encode_flit(random_tlp(rng), model.payload_dlp(1, 6)),
+    ]
+    for flit in flits:
+        monitor.flit(model.receive_flit(flit))
+    assert monitor.to_transmitter == [
+        ("partner ack", 5), ("send ack", 0), ("partner ack", 5), ("partner nak", 6), ("send nak", 1),
+        ("partner ack", 6), ("send ack", 1),
+    ]
+    assert (monitor.naks.matched, monitor.naks.unmatched, monitor.naks.missed) == (1, 0, 0)
+    assert monitor.verdicts == {"clean": 3, "corrected": 0, "uncorrectable": 0, "crc error": 1}
