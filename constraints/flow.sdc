@@ -1,0 +1,27 @@
+# PLACEMENT AND REPAIR
+# The flow times the functional clocks and scan_clk in one set, with test_mode and scan_en left free, so that shift
+# paths get their hold repair beside the functional ones. The mode files hold both inputs by case analysis.
+set constraints $::env(MOUSEHOLE_ROOT)/constraints
+source $constraints/clocks.sdc
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 50 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# scan_clk and the PLL clocks reach the registers only through the controllers' OR and the cfg multiplexer, and never
+# at once.
+set_clock_groups -logically_exclusive -group {clk_tx clk_rx clk_cfg} -group {scan_clk}
+
+set tx_clock clk_tx
+set rx_clock clk_rx
+set cfg_clock clk_cfg
+source $constraints/ports.sdc
+
+# TEST PORTS
+set test_inputs [get_ports {scan_in[*] scan_en test_mode test_occ_sel}]
+set_input_delay -clock scan_clk -max 2500 $test_inputs
+set_input_delay -clock scan_clk -min 0 $test_inputs
+set_output_delay -clock scan_clk -max 2500 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
+
+source $constraints/crossings.sdc

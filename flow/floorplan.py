@@ -1,0 +1,220 @@
+import argparse
+import json
+import math
+import pathlib
+import re
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+CORE_MARGIN = 1.08
+UTILIZATION = 0.47
+ASPECT = 2.0
+
+# CONFIGURATION BAND
+# A 16 um strip for the AXI registers, the schedule macros beside it with
+# their pins facing east, and a channel for those pins.
+CFG_STRIP = 16.0
+CFG_CHANNEL = 8.28
+
+# HISTORY ROW
+# Four mirrored pairs with a pin channel each; the backs of neighbouring
+# pairs abut. The row keeps clear of the band edges by the row halo.
+HISTORY_EDGE = 1.5
+HISTORY_CHANNEL_MIN = 4.0
+
+# PINS
+PIN_EDGE_MARGIN = 2.0
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def snap_down(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 4)
+
+
+def lef_size(lef):
+    text = lef.read_text()
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups()
+    return float(width), float(height)
+
+
+def chip_area(stat):
+    match = re.search(r"Chip area for (?:top )?module '\\?\S+': ([\d.]+)", stat.read_text())
+    return float(match.group(1))
+
+
+def unit_areas(units_json, top):
+    """Area of each unit, including what it contains, keyed by instance path."""
+    modules = json.loads(units_json.read_text())["modules"]
+    areas = {}
+    for name, figures in modules.items():
+        match = re.search(r"\$" + re.escape(top) + r"\.(.+)$", name.lstrip("\\"))
+        if match:
+            areas[match.group(1)] = figures["area"]
+    return areas
+
+
+def side_of(instance):
+    """The bands that a top-level instance belongs to; a crossing counts half to each end."""
+    ends = re.findall(r"(tx|rx|cfg)", instance)
+    if instance == "u_event_log":
+        ends = ["rx"]
+    if not ends:
+        ends = ["cfg"]
+    return {end: 1.0 / len(ends) for end in ends}
+
+
+def macro_counts(netlist, names):
+    text = netlist.read_text()
+    return {name: len(re.findall(r"^\s*" + name + r"\s", text, re.M)) for name in names}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True, type=pathlib.Path)
+    parser.add_argument("--netlist", required=True, type=pathlib.Path)
+    parser.add_argument("--lef-dir", required=True, type=pathlib.Path)
+    parser.add_argument("--top", default="mousehole_fec")
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    # AREA
+    history_w, history_h = lef_size(args.lef_dir / "fakeram_256x128.lef")
+    schedule_w, schedule_h = lef_size(args.lef_dir / "fakeram_256x64.lef")
+    log_w, log_h = lef_size(args.lef_dir / "fakeregfile_128x64.lef")
+    counts = macro_counts(args.netlist, ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"])
+    macro_area = (
+        counts["fakeram_256x128"] * history_w * history_h
+        + counts["fakeram_256x64"] * schedule_w * schedule_h
+        + counts["fakeregfile_128x64"] * log_w * log_h
+    )
+    cell_area = chip_area(args.reports / "synth_stat.txt")
+    core_area = (cell_area + macro_area) / UTILIZATION
+
+    # OUTLINE
+    core_h = snap(math.sqrt(core_area / ASPECT), 2 * ROW_HEIGHT)
+    core_w = snap(core_area / core_h, 4 * SITE_WIDTH)
+    core_x0 = CORE_MARGIN
+    core_y0 = CORE_MARGIN
+    core_x1 = round(core_x0 + core_w, 4)
+    core_y1 = round(core_y0 + core_h, 4)
+    die_w = round(core_x1 + CORE_MARGIN, 4)
+    die_h = round(core_y1 + CORE_MARGIN, 4)
+
+    # BANDS
+    # cfg is fixed by the schedule stack. The rest is shared between tx and
+    # rx in proportion to their cells and macros, but tx is never narrower
+    # than the history row needs.
+    side_area = {"tx": 0.0, "rx": 0.0, "cfg": 0.0}
+    for instance, area in unit_areas(args.reports / "synth_units.json", args.top).items():
+        if "." in instance:
+            continue
+        for side, share in side_of(instance).items():
+            side_area[side] += share * area
+    side_area["tx"] += counts["fakeram_256x128"] * history_w * history_h
+    side_area["rx"] += counts["fakeregfile_128x64"] * log_w * log_h
+    cfg_x1 = snap(core_x0 + CFG_STRIP + schedule_w + CFG_CHANNEL, SITE_WIDTH)
+    shared = core_x1 - cfg_x1
+    tx_width = shared * side_area["tx"] / (side_area["tx"] + side_area["rx"])
+    tx_width = max(tx_width, 8 * history_w + 4 * HISTORY_CHANNEL_MIN + 2 * HISTORY_EDGE)
+    tx_x1 = snap(cfg_x1 + tx_width, SITE_WIDTH)
+
+    # HISTORY ROW
+    pairs = counts["fakeram_256x128"] // 2
+    spare = (tx_x1 - cfg_x1) - 2 * HISTORY_EDGE - pairs * 2 * history_w
+    channel = snap_down(spare / pairs, 2 * SITE_WIDTH)
+    row_y0 = snap(core_y0 + (core_h - history_h) / 2, 2 * ROW_HEIGHT)
+    history_sites = []
+    x = cfg_x1 + HISTORY_EDGE + (spare - pairs * channel) / 2
+    for pair in range(pairs):
+        history_sites.append([round(x, 4), row_y0, "MY"])
+        history_sites.append([round(x + history_w + channel, 4), row_y0, "R0"])
+        x += 2 * history_w + channel
+
+    # SCHEDULE STACK AND EVENT LOG
+    schedule_count = counts["fakeram_256x64"]
+    schedule_y0 = snap(core_y0 + (core_h - schedule_count * schedule_h) / 2, 2 * ROW_HEIGHT)
+    schedule_sites = [
+        [round(core_x0 + CFG_STRIP, 4), round(schedule_y0 + index * schedule_h, 4), "MY"]
+        for index in range(schedule_count)
+    ]
+    log_count = counts["fakeregfile_128x64"]
+    log_y0 = snap(core_y0 + (core_h - log_count * log_h) / 2, 2 * ROW_HEIGHT)
+    log_sites = [
+        [round(core_x1 - log_w, 4), round(log_y0 + index * log_h, 4), "R0"] for index in range(log_count)
+    ]
+
+    # PIN RANGES
+    # South and north pins spread over their band; west pins in groups from
+    # south to north, each group beside the logic that it serves.
+    north_band_y = row_y0 + history_h
+    pins = {
+        "phy_tx": ["south", cfg_x1 + PIN_EDGE_MARGIN, tx_x1 - PIN_EDGE_MARGIN],
+        "phy_rx": ["south", tx_x1 + PIN_EDGE_MARGIN, core_x1 - log_w - PIN_EDGE_MARGIN],
+        "host_tx": ["north", cfg_x1 + PIN_EDGE_MARGIN, tx_x1 - PIN_EDGE_MARGIN],
+        "host_rx": ["north", tx_x1 + PIN_EDGE_MARGIN, core_x1 - log_w - PIN_EDGE_MARGIN],
+        "test": ["west", core_y0 + PIN_EDGE_MARGIN, row_y0 - 8.0],
+        "clock_rx": ["west", row_y0 - 8.0, row_y0 - 5.0],
+        "clock_cfg": ["west", row_y0 - 5.0, row_y0 - 1.0],
+        "axi": ["west", row_y0, north_band_y],
+        "clock_tx": ["west", north_band_y + 2.0, north_band_y + 6.0],
+    }
+
+    plan = {
+        "die": [0.0, 0.0, die_w, die_h],
+        "core": [core_x0, core_y0, core_x1, core_y1],
+        "cell_area": cell_area,
+        "macro_area": round(macro_area, 3),
+        "utilization": UTILIZATION,
+        "bands": {
+            "cfg": [core_x0, core_y0, cfg_x1, core_y1],
+            "tx": [cfg_x1, core_y0, tx_x1, core_y1],
+            "rx": [tx_x1, core_y0, core_x1, core_y1],
+            "tx_north": [cfg_x1, north_band_y, tx_x1, core_y1],
+            "tx_south": [cfg_x1, core_y0, tx_x1, row_y0],
+            "cfg_strip": [core_x0, core_y0, round(core_x0 + CFG_STRIP, 4), core_y1],
+        },
+        "side_area": {side: round(area, 1) for side, area in side_area.items()},
+        "history_channel": channel,
+        "macros": {
+            "history": {"master": "fakeram_256x128", "sites": history_sites},
+            "schedule": {"master": "fakeram_256x64", "sites": schedule_sites},
+            "event_log": {"master": "fakeregfile_128x64", "sites": log_sites},
+        },
+        "pins": pins,
+    }
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "floorplan.json").write_text(json.dumps(plan, indent=2) + "\n")
+
+    make = [
+        "# Generated by flow/floorplan.py from the synthesized netlist; do not edit.",
+        f"export DIE_AREA = 0 0 {die_w} {die_h}",
+        f"export CORE_AREA = {core_x0} {core_y0} {core_x1} {core_y1}",
+    ]
+    (args.out / "floorplan.mk").write_text("\n".join(make) + "\n")
+
+    tcl = ["# Generated by flow/floorplan.py from the synthesized netlist; do not edit.", "namespace eval floorplan {"]
+    tcl.append(f"  variable die {{{' '.join(map(str, plan['die']))}}}")
+    tcl.append(f"  variable core {{{' '.join(map(str, plan['core']))}}}")
+    tcl.append("  variable bands")
+    for name, box in plan["bands"].items():
+        tcl.append(f"  set bands({name}) {{{' '.join(map(str, box))}}}")
+    tcl.append("  variable sites")
+    for role, entry in plan["macros"].items():
+        sites = " ".join("{" + " ".join(map(str, site)) + "}" for site in entry["sites"])
+        tcl.append(f"  set sites({role}) {{{sites}}}")
+    tcl.append("  variable pins")
+    for group, entry in pins.items():
+        tcl.append(f"  set pins({group}) {{{entry[0]} {round(entry[1], 3)} {round(entry[2], 3)}}}")
+    tcl.append("}")
+    (args.out / "floorplan.tcl").write_text("\n".join(tcl) + "\n")
+
+    print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_w} x {core_h} um, "
+          f"bands cfg to {cfg_x1}, tx to {tx_x1}, history channel {channel} um")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,198 @@
+# SCAN CHAINS
+# Chains are stitched by location once global placement has placed every
+# scan flop: 8 in clk_tx, 6 in clk_rx and 2 in clk_cfg, each in one domain.
+# A domain's flops are walked in a serpentine over bands of the die, and the
+# walk is cut into its chains, so that each chain stays in one area.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set band_height 10.0
+set chain_ports {clk_tx {0 1 2 3 4 5 6 7} clk_rx {8 9 10 11 12 13} clk_cfg {14 15}}
+
+# CLOCK DOMAIN OF A NET
+# Traced back through buffers, clock gates, the controller's OR and the
+# configuration clock multiplexer to a clock port. A clock gate is followed
+# through its clock pin only. The tester clock is passed over, since every
+# domain reaches it in test mode.
+proc clock_port_of { net depth } {
+  global clock_port_memo
+  set key [$net getName]
+  if { [info exists clock_port_memo($key)] } {
+    return $clock_port_memo($key)
+  }
+  set clock_port_memo($key) ""
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] in {clk_tx clk_rx clk_cfg} } {
+      set clock_port_memo($key) [$bterm getName]
+      return [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || $depth > 24 } {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(DFF|SDF|DHL|DLL|fake)} $master] } {
+    return ""
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && (![string match ICG* $master] || [[$iterm getMTerm] getName] eq "CLK") } {
+      lappend inputs $iterm
+    }
+  }
+  foreach iterm $inputs {
+    set input_net [$iterm getNet]
+    if { $input_net != "NULL" } {
+      set port [clock_port_of $input_net [expr { $depth + 1 }]]
+      if { $port ne "" } {
+        set clock_port_memo($key) $port
+        return $port
+      }
+    }
+  }
+  return ""
+}
+
+# FLOPS BY DOMAIN
+set domain_flops [dict create clk_tx {} clk_rx {} clk_cfg {}]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set port [clock_port_of [[$inst findITerm CLK] getNet] 0]
+  if { ![dict exists $domain_flops $port] } {
+    utl::error FLW 931 "Scan flop [$inst getName] has no functional clock port"
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  dict lappend domain_flops $port [list $inst $x $y]
+}
+
+# SERPENTINE ORDER
+proc serpentine { flops band_height } {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr { int(floor($y / $band_height)) }]
+    set along [expr { $band % 2 ? -$x : $x }]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# SYNCHRONIZER STAGES
+# A chain never ends on a synchronizer stage, so that the scan output gate
+# is never the fanout of one.
+proc is_synchronizer_stage { inst } {
+  set name [$inst getName]
+  return [expr { [string match *stage_first* $name] || [string match *stage_last* $name] || [string match *.u_sync* $name] }]
+}
+
+proc fix_chain_end { chain } {
+  set last [expr { [llength $chain] - 1 }]
+  for { set index $last } { $index >= 0 } { incr index -1 } {
+    if { ![is_synchronizer_stage [lindex $chain $index]] } {
+      break
+    }
+  }
+  if { $index < 0 } {
+    utl::error FLW 932 "A chain holds only synchronizer stages"
+  }
+  set plain [lindex $chain $index]
+  set chain [lreplace $chain $index $index]
+  lappend chain $plain
+  return $chain
+}
+
+# PORT NETS
+# Port buffering has run by now, so a scan input may sit behind a buffer.
+# A scan output gets a net of its own, and whatever drove it before (a tie,
+# or a port buffer on a tie) is removed once it drives nothing.
+proc inner_input_net { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc remove_unused { net } {
+  if { [llength [$net getBTerms]] || [llength [$net getITerms]] > 1 } {
+    return
+  }
+  set driver [$net getFirstOutput]
+  odb::dbNet_destroy $net
+  if { $driver == "NULL" } {
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    remove_unused $input
+  }
+}
+
+proc gated_output_net { port } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  set fresh [odb::dbNet_create $block "${port}_gated"]
+  $bterm connect $fresh
+  remove_unused $old
+  return $fresh
+}
+
+# STITCH
+set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [$block findNet scan_en]
+dict for {port indices} $chain_ports {
+  set flops [dict get $domain_flops $port]
+  set ordered [serpentine $flops $band_height]
+  set count [llength $ordered]
+  set chains [llength $indices]
+  if { $count < $chains } {
+    utl::error FLW 933 "$port has $count scan flops for $chains chains"
+  }
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set first [expr { $chain * $count / $chains }]
+    set last [expr { ($chain + 1) * $count / $chains - 1 }]
+    set members [fix_chain_end [lrange $ordered $first $last]]
+    set index [lindex $indices $chain]
+
+    set previous [inner_input_net "scan_in\[$index\]"]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if { [$output getNet] == "NULL" } {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      }
+      set previous [$output getNet]
+    }
+
+    # The chain's output is low outside shift.
+    set out_net [gated_output_net "scan_out\[$index\]"]
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
+    set tail [[lindex $members end] getLocation]
+    $gate setLocation [lindex $tail 0] [lindex $tail 1]
+    $gate setPlacementStatus PLACED
+    utl::info FLW 934 "Chain $index in $port: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  }
+}
