@@ -1,0 +1,407 @@
+// Link monitor: DLP decode, receive sequence tracking, NAK matching, receive counters and event records.
+module link_monitor
+  import mousehole_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // REPORTED FLITS
+  input  logic                      flit_valid,
+  input  logic [1:0]                verdict,
+  input  logic [DLP_BITS-1:0]       dlp,
+  input  logic [2:0]                codeword_corrected,
+  input  logic [2:0]                codeword_failed,
+  input  logic                      lock_acquired,
+  input  logic                      lock_lost,
+
+  // CONFIGURATION
+  input  logic [5:0]                log_mask,
+  input  logic                      config_update,
+  input  logic [RX_COUNTERS-1:0]    counter_clear,
+  output logic [RX_COUNTERS*32-1:0] counters,
+
+  // MESSAGES TO THE TRANSMITTER
+  output link_message_t             link_message,
+  output logic                      link_push,
+  input  logic                      link_full,
+
+  // FLITS MADE UNCORRECTABLE
+  input  logic [SEQ_BITS-1:0]       uncorrectable_seq,
+  input  logic                      uncorrectable_valid,
+  output logic                      uncorrectable_pop,
+
+  // EVENT LOG
+  output logic [127:0]              event_record,
+  output logic                      event_push,
+  input  logic                      event_full,
+  output logic                      busy
+);
+
+  localparam int TABLE_ENTRIES = 8;
+  localparam int AHEAD = WINDOW - 1;  // numbers after the expected one that can be marked
+
+  // DLP DECODE
+  logic good;
+  logic payload;
+  logic nop;
+  logic [SEQ_BITS-1:0] flit_seq;
+  logic [SEQ_BITS-1:0] ack_seq;
+  logic [SEQ_BITS-1:0] nak_seq;
+  logic partner_ack;
+  logic partner_nak;
+  logic good_payload;
+  logic bad_flit;
+
+  assign good = verdict == VERDICT_CLEAN || verdict == VERDICT_CORRECTED;
+  assign payload = dlp[DLP_TYPE +: 2] == FLIT_PAYLOAD;
+  assign nop = dlp[DLP_TYPE +: 2] == FLIT_NOP;
+  assign flit_seq = dlp[DLP_SEQ +: SEQ_BITS];
+  assign ack_seq = dlp[DLP_ACK_SEQ +: SEQ_BITS];
+  assign nak_seq = dlp[DLP_NAK_SEQ +: SEQ_BITS];
+
+  assign partner_ack = flit_valid & good & (payload | nop) & dlp[DLP_ACK_VALID];
+  assign partner_nak = flit_valid & good & nop & dlp[DLP_NAK_VALID];
+  assign good_payload = flit_valid & good & payload;
+  assign bad_flit = flit_valid & ~good;
+
+  // RECEIVE SEQUENCE
+  // A flit with the expected number sets expected_received, and the expected number then advances one step a cycle
+  // through the numbers already marked, outside flit cycles. Requests wait until the advance has finished, so that
+  // they name the right number. The partner sends at most 128 flits past our last ACK, and that ACK is sent only
+  // after the advance, so every new flit still lies within the bitmap of the lagging expected number.
+  logic [SEQ_BITS-1:0] expected;
+  logic expected_received;
+  logic [AHEAD-1:0] ahead;           // bit k: expected + 1 + k received
+  logic ack_wanted;
+  logic nak_gap_wanted;
+  logic nak_bad_wanted;
+  logic nak_sent;
+  logic [SEQ_BITS-1:0] nak_sent_seq;
+
+  logic [SEQ_BITS-1:0] distance;
+  logic advance;
+  logic settled;
+  logic send_ack;
+  logic send_nak;
+
+  assign distance = flit_seq - expected;
+  assign advance = expected_received & ~flit_valid;
+  assign settled = ~expected_received;
+  assign send_ack = settled & ack_wanted;
+  assign send_nak = settled & (nak_bad_wanted | (nak_gap_wanted & (|ahead)))
+                    & ~(nak_sent & (nak_sent_seq == expected));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected <= '0;
+      expected_received <= 1'b0;
+      ahead <= '0;
+      ack_wanted <= 1'b0;
+      nak_gap_wanted <= 1'b0;
+      nak_bad_wanted <= 1'b0;
+      nak_sent <= 1'b0;
+      nak_sent_seq <= '0;
+    end else begin
+      if (settled) begin
+        ack_wanted <= 1'b0;
+        nak_gap_wanted <= 1'b0;
+        nak_bad_wanted <= 1'b0;
+      end
+      if (send_nak) begin
+        nak_sent <= 1'b1;
+        nak_sent_seq <= expected;
+      end
+
+      if (good_payload) begin
+        if (distance == '0) begin
+          if (expected_received) begin
+            ack_wanted <= 1'b1;
+          end else begin
+            expected_received <= 1'b1;
+          end
+        end else if (distance < SEQ_BITS'(WINDOW)) begin
+          ahead[distance[6:0] - 7'd1] <= 1'b1;
+          nak_gap_wanted <= 1'b1;
+        end else if (distance[SEQ_BITS-1]) begin
+          ack_wanted <= 1'b1;
+        end
+      end
+
+      if (bad_flit) begin
+        nak_bad_wanted <= 1'b1;
+      end
+
+      if (advance) begin
+        expected <= expected + SEQ_BITS'(1);
+        expected_received <= ahead[0];
+        ahead <= {1'b0, ahead[AHEAD-1:1]};
+        if (~ahead[0]) begin
+          ack_wanted <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // NAK TABLE
+  // The last eight sequence numbers that we made uncorrectable. A flit cycle looks up the partner's NAK and takes the
+  // partner's ACK. Other cycles retire one entry that the last ACK covers, or else insert one record.
+  logic [TABLE_ENTRIES-1:0] entry_valid;
+  logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] entry_seq;
+  logic [TABLE_ENTRIES-1:0] entry_naked;
+  logic [2:0] insert_pointer;
+  logic ack_pending;
+  logic [SEQ_BITS-1:0] ack_pending_seq;
+
+  logic [TABLE_ENTRIES-1:0] nak_hit;
+  logic [TABLE_ENTRIES-1:0] record_hit;
+  logic [TABLE_ENTRIES-1:0] covered;
+  logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] covered_distance;
+  logic [2:0] retire_index;
+  logic retire_step;
+  logic retire;
+  logic insert;
+  logic nak_matched;
+  logic nak_unmatched;
+  logic nak_missed;
+  logic missed_free;
+
+  always_comb begin
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      nak_hit[j] = entry_valid[j] & (entry_seq[j] == nak_seq);
+      record_hit[j] = entry_valid[j] & (entry_seq[j] == uncorrectable_seq);
+      covered_distance[j] = ack_pending_seq - entry_seq[j];
+      covered[j] = entry_valid[j] & (covered_distance[j] < SEQ_BITS'(WINDOW));
+    end
+  end
+
+  always_comb begin
+    retire_index = 3'd0;
+    for (int j = TABLE_ENTRIES - 1; j >= 0; j--) begin
+      if (covered[j]) begin
+        retire_index = 3'(j);
+      end
+    end
+  end
+
+  assign retire_step = ~flit_valid & ack_pending & missed_free;
+  assign retire = retire_step & (|covered);
+  assign insert = ~flit_valid & ~retire_step & uncorrectable_valid;
+  assign uncorrectable_pop = insert;
+
+  assign nak_matched = partner_nak & (|(nak_hit & ~entry_naked));
+  assign nak_unmatched = partner_nak & ~(|nak_hit);
+  assign nak_missed = retire & ~entry_naked[retire_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_naked <= '0;
+      insert_pointer <= 3'd0;
+      ack_pending <= 1'b0;
+      ack_pending_seq <= '0;
+    end else begin
+      if (partner_ack) begin
+        ack_pending <= 1'b1;
+        ack_pending_seq <= ack_seq;
+      end else if (retire_step & ~(|covered)) begin
+        ack_pending <= 1'b0;
+      end
+
+      if (partner_nak) begin
+        entry_naked <= entry_naked | nak_hit;
+      end
+
+      if (retire) begin
+        entry_valid[retire_index] <= 1'b0;
+      end
+
+      if (insert) begin
+        if (|record_hit) begin
+          entry_naked <= entry_naked & ~record_hit;
+        end else begin
+          entry_valid[insert_pointer] <= 1'b1;
+          entry_naked[insert_pointer] <= 1'b0;
+          insert_pointer <= insert_pointer + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert & ~(|record_hit)) begin
+      entry_seq[insert_pointer] <= uncorrectable_seq;
+    end
+  end
+
+  // LINK MESSAGES
+  // One pending message of each kind, a newer one replacing it. Each kind arises at most once in four cycles, and one
+  // message leaves each cycle, so none is replaced before it leaves.
+  logic [3:0] message_pending;
+  logic [3:0][SEQ_BITS-1:0] message_seq;
+  logic [3:0] message_set;
+  logic [3:0][SEQ_BITS-1:0] message_set_seq;
+  logic [1:0] message_kind;
+  logic message_push;
+
+  assign message_set[LINK_PARTNER_ACK] = partner_ack;
+  assign message_set[LINK_PARTNER_NAK] = partner_nak;
+  assign message_set[LINK_SEND_ACK] = send_ack;
+  assign message_set[LINK_SEND_NAK] = send_nak;
+  assign message_set_seq[LINK_PARTNER_ACK] = ack_seq;
+  assign message_set_seq[LINK_PARTNER_NAK] = nak_seq;
+  assign message_set_seq[LINK_SEND_ACK] = expected - SEQ_BITS'(1);
+  assign message_set_seq[LINK_SEND_NAK] = expected;
+
+  always_comb begin
+    message_kind = LINK_PARTNER_NAK;
+    if (message_pending[LINK_PARTNER_NAK]) begin
+      message_kind = LINK_PARTNER_NAK;
+    end else if (message_pending[LINK_PARTNER_ACK]) begin
+      message_kind = LINK_PARTNER_ACK;
+    end else if (message_pending[LINK_SEND_NAK]) begin
+      message_kind = LINK_SEND_NAK;
+    end else if (message_pending[LINK_SEND_ACK]) begin
+      message_kind = LINK_SEND_ACK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_pending <= '0;
+      message_push <= 1'b0;
+    end else begin
+      message_push <= |message_pending;
+      for (int kind = 0; kind < 4; kind++) begin
+        if (message_set[kind]) begin
+          message_pending[kind] <= 1'b1;
+        end else if (message_kind == 2'(kind)) begin
+          message_pending[kind] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int kind = 0; kind < 4; kind++) begin
+      if (message_set[kind]) begin
+        message_seq[kind] <= message_set_seq[kind];
+      end
+    end
+    if (|message_pending) begin
+      link_message.kind <= message_kind;
+      link_message.seq <= message_seq[message_kind];
+    end
+  end
+
+  assign link_push = message_push & ~link_full;
+
+  // EVENTS
+  // One pending record for each source, written in the order lock, flit, unmatched NAK, missed NAK. The first three
+  // arise at most once in four cycles. Retirement waits while a missed record is pending.
+  localparam int EVENT_FIELDS = 22;  // code, verdict, seq, corrected, failed
+
+  logic [31:0] time_now;
+  logic [3:0] event_pending;
+  logic [3:0][EVENT_FIELDS-1:0] event_fields;
+  logic [3:0] event_set;
+  logic [3:0][EVENT_FIELDS-1:0] event_set_fields;
+  logic [1:0] event_source;
+  logic record_push;
+  logic [31:0] record_time;
+  logic [EVENT_FIELDS-1:0] record_fields;
+  logic [3:0] lock_code;
+  logic [3:0] flit_code;
+  logic flit_event;
+
+  function automatic logic enabled(logic [5:0] mask, logic [3:0] code);
+    return |(mask & 6'(7'd1 << (code - 4'd1)));
+  endfunction
+
+  assign lock_code = lock_lost ? EVENT_LOCK_LOST : EVENT_LOCK_ACQUIRED;
+  assign flit_code = verdict == VERDICT_UNCORRECTABLE ? EVENT_UNCORRECTABLE : EVENT_CRC_ERROR;
+  assign flit_event = flit_valid & (verdict == VERDICT_UNCORRECTABLE || verdict == VERDICT_CRC_ERROR);
+
+  assign event_set[0] = (lock_acquired | lock_lost) & enabled(log_mask, lock_code);
+  assign event_set[1] = flit_event & enabled(log_mask, flit_code);
+  assign event_set[2] = nak_unmatched & enabled(log_mask, EVENT_NAK_UNMATCHED);
+  assign event_set[3] = nak_missed & enabled(log_mask, EVENT_NAK_MISSED);
+  assign event_set_fields[0] = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_code};
+  assign event_set_fields[1] = {codeword_failed, codeword_corrected, SEQ_BITS'(0), verdict, flit_code};
+  assign event_set_fields[2] = {3'd0, 3'd0, nak_seq, 2'd0, EVENT_NAK_UNMATCHED};
+  assign event_set_fields[3] = {3'd0, 3'd0, entry_seq[retire_index], 2'd0, EVENT_NAK_MISSED};
+
+  assign missed_free = ~event_pending[3] | ~enabled(log_mask, EVENT_NAK_MISSED);
+
+  always_comb begin
+    event_source = 2'd0;
+    for (int source = 3; source >= 0; source--) begin
+      if (event_pending[source]) begin
+        event_source = 2'(source);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_now <= '0;
+      event_pending <= '0;
+      record_push <= 1'b0;
+    end else begin
+      time_now <= time_now + 32'd1;
+      record_push <= |event_pending;
+      for (int source = 0; source < 4; source++) begin
+        if (event_set[source]) begin
+          event_pending[source] <= 1'b1;
+        end else if (event_source == 2'(source)) begin
+          event_pending[source] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 4; source++) begin
+      if (event_set[source]) begin
+        event_fields[source] <= event_set_fields[source];
+      end
+    end
+    if (|event_pending) begin
+      record_time <= time_now;
+      record_fields <= event_fields[event_source];
+    end
+  end
+
+  assign event_record = {74'd0, record_fields, record_time};
+  assign event_push = record_push & ~event_full;
+
+  // COUNTERS
+  logic [RX_COUNTERS-1:0] count;
+  logic [RX_COUNTERS-1:0][31:0] counter;
+
+  assign count[COUNT_RX_CLEAN - TX_COUNTERS] = flit_valid & (verdict == VERDICT_CLEAN);
+  assign count[COUNT_RX_CORRECTED - TX_COUNTERS] = flit_valid & (verdict == VERDICT_CORRECTED);
+  assign count[COUNT_RX_UNCORRECTABLE - TX_COUNTERS] = flit_valid & (verdict == VERDICT_UNCORRECTABLE);
+  assign count[COUNT_RX_CRC_ERROR - TX_COUNTERS] = flit_valid & (verdict == VERDICT_CRC_ERROR);
+  assign count[COUNT_RX_NAK_MATCHED - TX_COUNTERS] = nak_matched;
+  assign count[COUNT_RX_NAK_UNMATCHED - TX_COUNTERS] = nak_unmatched;
+  assign count[COUNT_RX_NAK_MISSED - TX_COUNTERS] = nak_missed;
+  assign count[COUNT_RX_LOCK_LOST - TX_COUNTERS] = lock_lost;
+  assign count[COUNT_LOG_DROPPED - TX_COUNTERS] = record_push & event_full;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < RX_COUNTERS; k++) begin
+      if (rst || (config_update && counter_clear[k])) begin
+        counter[k] <= '0;
+      end else if (count[k]) begin
+        counter[k] <= counter[k] + 32'd1;
+      end
+    end
+  end
+
+  assign counters = counter;
+
+  // STATUS
+  assign busy = (|message_pending) | message_push | (|event_pending) | record_push | expected_received | ack_wanted
+                | nak_gap_wanted | nak_bad_wanted | ack_pending | uncorrectable_valid;
+
+endmodule

@@ -1,0 +1,113 @@
+// Host receive port that sends the four corrected beats of each reported flit with its verdict on the last.
+module rx_host_port
+  import mousehole_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // CORRECTION OF THE NEXT FLIT
+  input  logic                  correction_valid,
+  input  logic                  report_flit,
+  input  logic [2:0]            report_index,
+  input  logic [255:0]          correction_byte,
+  input  logic [2:0][7:0]       correction_value,
+
+  // VERDICT, stable from the third beat on
+  input  logic [1:0]            verdict,
+  input  logic [2:0]            codeword_corrected,
+  input  logic [2:0]            codeword_failed,
+
+  // BEAT BUFFER
+  output logic [2:0]            read_index,
+  input  logic [BEAT_BITS-1:0]  read_data,
+
+  // HOST
+  output logic [BEAT_BITS-1:0]  host_rx_data,
+  output logic                  host_rx_valid,
+  output logic                  host_rx_last,
+  output logic [1:0]            host_rx_verdict,
+  output logic [2:0]            flit_corrected,   // with host_rx_last
+  output logic [2:0]            flit_failed,
+  output logic                  busy
+);
+
+  // BEAT SEQUENCE
+  // Beat 0 leaves in the cycle after the correction arrives, the other three follow.
+  logic start;
+  logic active;
+  logic sending;
+  logic [1:0] next_beat;
+  logic [2:0] first_index;
+  logic [1:0] beat;
+
+  assign start = correction_valid & report_flit;
+  assign sending = start | active;
+  assign beat = start ? 2'd0 : next_beat;
+  assign read_index = (start ? report_index : first_index) + {1'b0, beat};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      next_beat <= 2'd0;
+    end else if (start) begin
+      active <= 1'b1;
+      next_beat <= 2'd1;
+    end else if (active) begin
+      active <= next_beat != 2'd3;
+      next_beat <= next_beat + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      first_index <= report_index;
+    end
+  end
+
+  // CORRECTION
+  // Byte k of beat b is flit byte 64b+k, in codeword (b+k) mod 3.
+  logic [BEAT_BITS-1:0] corrected;
+
+  always_comb begin
+    for (int k = 0; k < BEAT_BYTES; k++) begin
+      corrected[8*k +: 8] = read_data[8*k +: 8];
+      for (int b = 0; b < FLIT_BEATS; b++) begin
+        if (beat == 2'(b) && correction_byte[BEAT_BYTES*b + k]) begin
+          corrected[8*k +: 8] = read_data[8*k +: 8] ^ correction_value[(b + k) % 3];
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (sending) begin
+      host_rx_data <= corrected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_rx_valid <= 1'b0;
+      host_rx_last <= 1'b0;
+      host_rx_verdict <= VERDICT_CLEAN;
+      flit_corrected <= 3'd0;
+      flit_failed <= 3'd0;
+    end else begin
+      host_rx_valid <= sending;
+      host_rx_last <= sending & (beat == 2'd3);
+      if (sending & (beat == 2'd3)) begin
+        host_rx_verdict <= verdict;
+        flit_corrected <= codeword_corrected;
+        flit_failed <= codeword_failed;
+      end else begin
+        host_rx_verdict <= VERDICT_CLEAN;
+        flit_corrected <= 3'd0;
+        flit_failed <= 3'd0;
+      end
+    end
+  end
+
+  assign busy = sending | host_rx_valid;
+
+endmodule
