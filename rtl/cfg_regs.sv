@@ -38,7 +38,8 @@ module cfg_regs #(
   output logic                        tx_clock_request,
 
   // RECEIVE DOMAIN
-  output logic [mousehole_pkg::RX_COUNTERS+6:0] config_data,         // counter clears, log mask, rx enable
+  output logic                        rx_enable,           // level, synchronized in the receive domain
+  output logic [mousehole_pkg::RX_COUNTERS+5:0] config_data,         // counter clears, log mask
   output logic                        config_send,
   input  logic                        config_launch,
   input  logic                        config_active,
@@ -274,8 +275,9 @@ module cfg_regs #(
     end
   end
 
-  assign config_data = {rx_clear_pending, log_mask, ctrl[1]};
-  assign config_send = write_ctrl || write_log_mask
+  assign rx_enable = ctrl[1];
+  assign config_data = {rx_clear_pending, log_mask};
+  assign config_send = write_log_mask
     || (write_counter_clear && write_data[COUNTERS-1:TX_COUNTERS] != '0);
 
   always_ff @(posedge clk) begin

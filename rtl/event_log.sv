@@ -21,6 +21,7 @@ module event_log (
   localparam int POINTER_BITS = 8;
 
   logic                    write_acknowledge;
+  logic                    write_flush;
   logic                    write_clear;
   logic                    write_accept;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -29,6 +30,7 @@ module event_log (
   logic [POINTER_BITS-1:0] write_pointer_gray_sync;
   logic [POINTER_BITS-1:0] write_pointer_sync;
   logic                    read_acknowledge;
+  logic                    read_flush;
   logic                    read_closed;
   logic                    read_clear;
   logic                    read_accept;
@@ -50,7 +52,8 @@ module event_log (
     .remote_acknowledge(read_acknowledge),
     .request           (write_flush_request),
     .acknowledge       (write_acknowledge),
-    .closed            (write_closed)
+    .closed            (write_closed),
+    .flush             (write_flush)
   );
 
   flush_handshake u_read_flush (
@@ -60,7 +63,8 @@ module event_log (
     .remote_acknowledge(write_acknowledge),
     .request           (read_flush_request),
     .acknowledge       (read_acknowledge),
-    .closed            (read_closed)
+    .closed            (read_closed),
+    .flush             (read_flush)
   );
 
   // WRITE SIDE
@@ -78,11 +82,12 @@ module event_log (
   assign write_full = write_closed
     || write_pointer_gray == {~read_pointer_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
                               read_pointer_gray_sync[POINTER_BITS-3:0]};
-  assign write_accept = write_push && !write_full;
+  assign write_accept = write_push && !write_full && !write_rst;
   assign write_pointer_next = write_pointer + POINTER_BITS'(1);
 
+  // A reset alone leaves the pointer as it is until the flush, since the read side still watches it
   always_ff @(posedge write_clk) begin
-    if (write_clear) begin
+    if (write_flush) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
     end else if (write_accept) begin
@@ -136,20 +141,26 @@ module event_log (
 
   // The macro always reads the record that will be the oldest after this cycle's pop
   assign available = write_pointer_sync - read_pointer;
-  assign read_accept = read_pop && available != '0;
+  assign read_accept = read_pop && available != '0 && !read_clear;
   assign read_pointer_next = read_pointer + POINTER_BITS'(read_accept);
   assign available_next = write_pointer_sync - read_pointer_next;
   assign read_enable = available_next != '0 && !read_clear;
 
   always_ff @(posedge read_clk) begin
-    if (read_clear) begin
+    if (read_flush) begin
       read_pointer <= '0;
       read_pointer_gray <= '0;
+    end else if (read_accept) begin
+      read_pointer <= read_pointer_next;
+      read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
       read_count <= '0;
       record_valid <= 1'b0;
     end else begin
-      read_pointer <= read_pointer_next;
-      read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       read_count <= available_next;
       record_valid <= read_enable;
     end

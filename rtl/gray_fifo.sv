@@ -26,6 +26,7 @@ module gray_fifo #(
   localparam int POINTER_BITS = ADDRESS_BITS + 1;
 
   logic                    write_acknowledge;
+  logic                    write_flush;
   logic                    write_clear;
   logic                    write_accept;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -33,6 +34,7 @@ module gray_fifo #(
   logic [POINTER_BITS-1:0] write_pointer_gray;
   logic [POINTER_BITS-1:0] write_pointer_gray_sync;
   logic                    read_acknowledge;
+  logic                    read_flush;
   logic                    read_clear;
   logic                    read_accept;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -49,7 +51,8 @@ module gray_fifo #(
     .remote_acknowledge(read_acknowledge),
     .request           (write_flush_request),
     .acknowledge       (write_acknowledge),
-    .closed            (write_closed)
+    .closed            (write_closed),
+    .flush             (write_flush)
   );
 
   flush_handshake u_read_flush (
@@ -59,7 +62,8 @@ module gray_fifo #(
     .remote_acknowledge(write_acknowledge),
     .request           (read_flush_request),
     .acknowledge       (read_acknowledge),
-    .closed            (read_closed)
+    .closed            (read_closed),
+    .flush             (read_flush)
   );
 
   // WRITE SIDE
@@ -78,11 +82,12 @@ module gray_fifo #(
   assign write_full = write_closed
     || write_pointer_gray == {~read_pointer_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
                               read_pointer_gray_sync[POINTER_BITS-3:0]};
-  assign write_accept = write_push && !write_full;
+  assign write_accept = write_push && !write_full && !write_rst;
   assign write_pointer_next = write_pointer + POINTER_BITS'(1);
 
+  // A reset alone leaves the pointer as it is until the flush, since the read side still watches it
   always_ff @(posedge write_clk) begin
-    if (write_clear) begin
+    if (write_flush) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
     end else if (write_accept) begin
@@ -109,13 +114,13 @@ module gray_fifo #(
     .q  (write_pointer_gray_sync)
   );
 
-  assign read_valid = !read_closed && read_pointer_gray != write_pointer_gray_sync;
+  assign read_valid = !read_clear && read_pointer_gray != write_pointer_gray_sync;
   assign read_data = read_valid ? storage[read_pointer[ADDRESS_BITS-1:0]] : '0;
-  assign read_accept = read_pop && read_valid;
+  assign read_accept = read_pop && read_valid && !read_rst;
   assign read_pointer_next = read_pointer + POINTER_BITS'(1);
 
   always_ff @(posedge read_clk) begin
-    if (read_clear) begin
+    if (read_flush) begin
       read_pointer <= '0;
       read_pointer_gray <= '0;
     end else if (read_accept) begin

@@ -58,9 +58,9 @@ module mousehole_fec
 );
 
   localparam int LINK_BITS = $bits(link_message_t);
-  localparam int CONFIG_BITS = RX_COUNTERS + 7;
+  localparam int CONFIG_BITS = RX_COUNTERS + 6;
   localparam int SNAPSHOT_BITS = RX_COUNTERS * 32 + 1;
-  localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {{RX_COUNTERS{1'b0}}, 6'h3F, 1'b1};
+  localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {{RX_COUNTERS{1'b0}}, 6'h3F};
 
   // CLOCKS AND RESETS
   logic clk_tx_occ;     // ungated
@@ -105,6 +105,7 @@ module mousehole_fec
 
   // RECEIVE DOMAIN
   logic                            rx_enable;
+  logic                            rx_enable_config;
   logic [5:0]                      log_mask;
   logic                            config_update;
   logic [RX_COUNTERS-1:0]          counter_clear;
@@ -359,6 +360,17 @@ module mousehole_fec
   );
 
   // CROSSINGS WITH THE REGISTER DOMAIN
+  // The receive enable is a level on the ungated clock without reset, so it holds its value through a receive
+  // reset and is valid in the first cycle after it.
+  synchronizer #(
+    .WIDTH(1)
+  ) u_rx_enable_sync (
+    .clk(clk_rx_occ),
+    .rst(1'b0),
+    .d  (rx_enable_config),
+    .q  (rx_enable)
+  );
+
   toggle_bundle #(
     .WIDTH      (CONFIG_BITS),
     .RESET_VALUE(CONFIG_RESET)
@@ -372,7 +384,7 @@ module mousehole_fec
     .source_flush_request     (config_source_flush_request),
     .destination_clk          (clk_rx_gated),
     .destination_rst          (rx_rst),
-    .destination_data         ({counter_clear, log_mask, rx_enable}),
+    .destination_data         ({counter_clear, log_mask}),
     .destination_update       (config_update),
     .destination_closed       (config_destination_closed),
     .destination_flush_request(config_destination_flush_request)
@@ -482,6 +494,7 @@ module mousehole_fec
     .config_launch      (config_launch),
     .config_active      (config_active),
     .snapshot_data      (snapshot_data),
+    .rx_enable          (rx_enable_config),
     .rx_rst             (rx_rst),
     .rx_clock_on        (rx_gate_enable),
     .rx_wake_request    ({log_read_flush_request, snapshot_destination_flush_request, config_source_flush_request}),
