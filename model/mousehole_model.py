@@ -658,6 +658,72 @@ def refresh_flit(flit, ackv, ack):
     return flit_from_beats(beats)
 
 
+# HOST STREAM
+def tlp_of_flit(stream, flit_number):
+    # Flit f takes stream bytes 236f to 236f + 235
+    start = TLP_BYTES * flit_number
+    return bytes(stream[start:start + TLP_BYTES])
+
+
+def last_host_beat(flit_number):
+    # Host beat that holds the flit's last TLP byte
+    return (TLP_BYTES * flit_number + TLP_BYTES - 1) // BEAT_BYTES
+
+
+# PACING
+class PacingCredit:
+    def __init__(self, flits=8, cycles=36):
+        self.flits = flits
+        self.cycles = cycles or 4
+        self.credit = self.cycles
+
+    @property
+    def ceiling(self):
+        return self.cycles + self.flits - 1
+
+    def may_start(self):
+        return self.flits != 0 and self.credit >= self.cycles
+
+    def cycle(self, start):
+        # Growth and the start's charge land in the same cycle
+        if start and not self.may_start():
+            raise RuntimeError("flit started without credit")
+        charge = self.cycles if start else 0
+        self.credit = min(self.credit - charge + self.flits, self.ceiling)
+
+
+def paced_starts(flits, cycles, total_cycles):
+    # Start cycles of a transmitter that always has a flit to send, four cycles a slot
+    pacing = PacingCredit(flits, cycles)
+    starts = []
+    busy_until = 0
+    for cycle in range(total_cycles):
+        start = cycle >= busy_until and pacing.may_start()
+        if start:
+            starts.append(cycle)
+            busy_until = cycle + FLIT_BEATS
+        pacing.cycle(start)
+    return starts
+
+
+# REPLAY TIMER
+class ReplayTimer:
+    def __init__(self, timeout=0x400):
+        self.timeout = timeout
+        self.count = 0
+
+    def cycle(self, outstanding, ack_progress):
+        # True in the cycle that the oldest outstanding flit is to be replayed
+        if self.timeout == 0 or not outstanding or ack_progress:
+            self.count = 0
+            return False
+        self.count += 1
+        if self.count < self.timeout:
+            return False
+        self.count = 0
+        return True
+
+
 # SEQUENCE ARITHMETIC
 def seq_add(seq, step):
     return (seq + step) % SEQ_MODULO
@@ -869,6 +935,40 @@ class FlitLock:
             self.good_run = 0
             self.lock_lost += 1
             self.events.append(("lock lost", start))
+
+
+# EVENT LOG
+EVENT_UNCORRECTABLE = 1
+EVENT_CRC_ERROR = 2
+EVENT_NAK_UNMATCHED = 3
+EVENT_NAK_MISSED = 4
+EVENT_LOCK_ACQUIRED = 5
+EVENT_LOCK_LOST = 6
+
+
+def event_record(time, code, verdict=0, seq=0, corrected=0, failed=0):
+    value = time & 0xFFFFFFFF
+    value |= code << 32
+    value |= verdict << 36
+    value |= seq << 38
+    value |= corrected << 48
+    value |= failed << 51
+    return value
+
+
+def flit_event(time, result):
+    # Event of a reported flit that is not good, or None
+    if result.verdict == VERDICT_UNCORRECTABLE:
+        code = EVENT_UNCORRECTABLE
+    elif result.verdict == VERDICT_CRC_ERROR:
+        code = EVENT_CRC_ERROR
+    else:
+        return None
+    return event_record(time, code, result.verdict, 0, result.corrected, result.failed)
+
+
+def log_enabled(mask, code):
+    return bool((mask >> (code - 1)) & 1)
 
 
 # LINK MONITOR

@@ -52,7 +52,9 @@ def package_constant(name):
 @pytest.mark.parametrize(
     "name",
     ["CRC_POLY", "GF_POLY", "FLIT_BYTES", "TLP_BYTES", "DLP_BYTE", "CRC_BYTE", "FEC_BYTE", "SEQ_BITS", "WINDOW",
-     "DLP_TYPE", "DLP_SEQ", "DLP_ACK_VALID", "DLP_ACK_SEQ", "DLP_NAK_VALID", "DLP_NAK_SEQ"],
+     "DLP_TYPE", "DLP_SEQ", "DLP_ACK_VALID", "DLP_ACK_SEQ", "DLP_NAK_VALID", "DLP_NAK_SEQ", "FLIT_PAYLOAD", "FLIT_NOP",
+     "VERDICT_CLEAN", "VERDICT_CORRECTED", "VERDICT_UNCORRECTABLE", "VERDICT_CRC_ERROR", "EVENT_UNCORRECTABLE",
+     "EVENT_CRC_ERROR", "EVENT_NAK_UNMATCHED", "EVENT_NAK_MISSED", "EVENT_LOCK_ACQUIRED", "EVENT_LOCK_LOST"],
 )
 def test_constants_match_package(name):
     assert getattr(model, name) == package_constant(name)
@@ -526,3 +528,67 @@ def test_link_monitor_matches_and_acknowledges(rng):
     ]
     assert (monitor.naks.matched, monitor.naks.unmatched, monitor.naks.missed) == (1, 0, 0)
     assert monitor.verdicts == {"clean": 3, "corrected": 0, "uncorrectable": 0, "crc error": 1}
+
+
+# HOST STREAM AND PACING
+def test_flit_boundaries_repeat_every_16_flits():
+    stream = bytes(range(256)) * 16
+    assert model.tlp_of_flit(stream, 1)[:2] == bytes([236, 237])
+    offsets = [(model.TLP_BYTES * flit) % model.BEAT_BYTES for flit in range(17)]
+    assert offsets[16] == offsets[0] and len(set(offsets[:16])) == 16
+    assert all(offset % 4 == 0 for offset in offsets)
+    assert [model.last_host_beat(flit) for flit in (0, 1, 2, 3, 15)] == [3, 7, 11, 14, 58]
+
+
+def test_default_pacing_gives_eight_flits_in_36_cycles():
+    starts = model.paced_starts(8, 36, 36 * 100)
+    assert len(starts) in (800, 801)
+    assert all(later - earlier >= 4 for earlier, later in zip(starts, starts[1:]))
+
+
+@pytest.mark.parametrize("flits, cycles", [(1, 4), (8, 32), (9, 36), (255, 4)])
+def test_pacing_at_full_rate(flits, cycles):
+    starts = model.paced_starts(flits, cycles, 400)
+    assert starts == list(range(0, 400, 4))
+
+
+def test_pacing_zero_flits_stops_and_zero_cycles_is_four():
+    assert model.paced_starts(0, 36, 100) == []
+    assert model.PacingCredit(1, 0).cycles == 4
+
+
+def test_replay_timer():
+    timer = model.ReplayTimer(3)
+    fired = [timer.cycle(outstanding=True, ack_progress=False) for _ in range(7)]
+    assert fired == [False, False, True, False, False, True, False]
+    assert not timer.cycle(outstanding=True, ack_progress=True)
+    assert timer.count == 0
+    assert not any(model.ReplayTimer(0).cycle(True, False) for _ in range(10))
+
+
+# EVENT LOG
+def test_event_record_fields():
+    record = model.event_record(0x89ABCDEF, model.EVENT_CRC_ERROR, 3, 0x3FF, 0b101, 0b010)
+    assert record & 0xFFFFFFFF == 0x89ABCDEF
+    assert (record >> 32) & 0xF == 2
+    assert (record >> 36) & 0x3 == 3
+    assert (record >> 38) & 0x3FF == 0x3FF
+    assert (record >> 48) & 0x7 == 0b101
+    assert (record >> 51) & 0x7 == 0b010
+    assert record >> 54 == 0
+
+
+def test_flit_events_follow_verdicts():
+    assert model.flit_event(5, model.receive_flit(model.zero_flit())) == model.event_record(5, 2, 3)
+    assert model.flit_event(5, model.receive_flit(model.encode_nop(model.nop_dlp(ack=1)))) is None
+    assert model.log_enabled(0x3F, model.EVENT_LOCK_LOST)
+    assert not model.log_enabled(0x1F, model.EVENT_LOCK_LOST)
+
+
+def test_pacing_credit_saturates_when_idle():
+    pacing = model.PacingCredit(8, 36)
+    for _ in range(20):
+        pacing.cycle(False)
+    assert pacing.credit == 43
+    pacing.cycle(True)
+    assert pacing.credit == 15
