@@ -226,7 +226,7 @@ def rs_length(codeword):
 
 @lru_cache(maxsize=None)
 def codeword_bytes(codeword):
-    # Byte indices of one codeword, in order of degree.
+    # Byte indices in order of degree
     indices = [index for index in range(FLIT_BYTES) if rs_codeword(index) == codeword]
     return sorted(indices, key=rs_degree)
 
@@ -431,7 +431,7 @@ def verdict_of(corrected, failed, crc_ok):
 
 
 def receive_flit(received):
-    # Correctable codewords are corrected whatever the verdict; uncorrectable ones pass as received.
+    # Correctable codewords are corrected whatever the verdict, and uncorrectable ones pass as received.
     results = [decode_codeword(*syndromes(received, codeword), rs_length(codeword)) for codeword in range(CODEWORDS)]
     corrected = sum(1 << codeword for codeword, result in enumerate(results) if result.status == "corrected")
     failed = sum(1 << codeword for codeword, result in enumerate(results) if result.status == "uncorrectable")
@@ -491,7 +491,7 @@ def entry_from_int(value):
 
 
 def entry_pattern(entry):
-    # Two symbols of one entry on one byte add up.
+    # Two symbols of one entry on one byte are XORed.
     pattern = zero_flit()
     for index, xor in entry.symbols:
         pattern[index] ^= xor
@@ -560,7 +560,7 @@ class Generator:
             self.load(entry.next)
 
     def step(self, kind):
-        # Pattern for one flit of this kind, or None.
+        # Pattern for one flit, or None
         if not self.running:
             return None
         entry = self.entry
@@ -893,7 +893,7 @@ class FlitLock:
         self.lock_lost = 0
 
     def beat(self, value):
-        # One valid beat from the PHY; gaps in phy_rx_valid do not matter.
+        # One valid PHY beat
         index = self.beat_count
         self.beat_count += 1
         if self.slip:

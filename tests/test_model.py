@@ -490,7 +490,7 @@ def test_vector_cases_have_their_intended_verdicts():
     # The first key found in a case name gives the verdict that the case was made for.
     intended = [("uncorrectable", 2), ("miscorrected", 3), ("codeword_change", 3), ("late", 3), ("all_zero", 3),
                 ("clean", 0), ("one_symbol", 1)]
-    status = make_cases.case_files()["rx_status.hex"].splitlines()[1:]
+    status = [line for line in make_cases.case_files()["rx_status.hex"].splitlines() if not line.startswith("//")]
     verdicts = set()
     for line in status:
         word, name = line.split(" // ")
