@@ -628,10 +628,6 @@ def ack_field(ackv, ack):
     return (ack << 1) | ackv
 
 
-def flit_ack_field(flit):
-    return dlp_field(flit_dlp_int(flit), DLP_ACK_VALID, ACK_FIELD_BITS)
-
-
 @lru_cache(maxsize=None)
 def ack_refresh_columns():
     # Beat 3 change for each of the eleven ACK bits, DLP, CRC and check bytes together

@@ -486,6 +486,31 @@ def test_committed_vectors_are_generated():
         assert path.read_text() == text, f"{path} differs from model/make_cases.py; run make cases"
 
 
+def vector_lines(name):
+    text = (ROOT / "tests" / "cases" / name).read_text()
+    return [line.split(" //")[0] for line in text.splitlines() if not line.startswith("//")]
+
+
+def test_vectors_read_back_as_the_layout_says():
+    flits = vector_lines("rx_flits.hex")
+    expected = vector_lines("rx_expected.hex")
+    status = vector_lines("rx_status.hex")
+    assert len(flits) == len(expected) == len(status)
+    for flit, corrected, word in zip(flits, expected, status):
+        assert len(flit) == len(corrected) == 512 and len(word) == 4
+        result = model.receive_flit(model.flit_from_hex(flit))
+        assert model.flit_to_hex(result.flit) == corrected
+        assert int(word, 16) == result.verdict | (result.corrected << 2) | (result.failed << 5)
+    for line in vector_lines("ack_refresh.hex"):
+        value = int(line, 16)
+        before = (value >> 16) & ((1 << 512) - 1)
+        after = value >> 528
+        stored = model.flit_from_beats([0, 0, 0, before])
+        stored_ack = model.dlp_field(model.flit_dlp_int(stored), model.DLP_ACK_VALID, model.ACK_FIELD_BITS)
+        assert (before == after) == (stored_ack == value & 0x7FF)
+        assert model.refresh_beat3(before, value & 1, (value >> 1) & 0x3FF) == after
+
+
 def test_vector_cases_have_their_intended_verdicts():
     # The first key found in a case name gives the verdict that the case was made for.
     intended = [("uncorrectable", 2), ("miscorrected", 3), ("codeword_change", 3), ("late", 3), ("all_zero", 3),
