@@ -296,7 +296,8 @@ module link_monitor
   assign link_push = message_push & ~link_full;
 
   // EVENTS
-  // One pending record for each source, written in the order lock, flit, unmatched NAK, missed NAK. The first three
+  // One pending record for each source, written in the order flit, lock, unmatched NAK, missed NAK. Lock events wait
+  // one cycle, so that the flit whose verdict lost the lock is logged ahead of the loss. The first three sources
   // arise at most once in four cycles. Retirement waits while a missed record is pending.
   localparam int EVENT_FIELDS = 22;  // code, verdict, seq, corrected, failed
 
@@ -312,21 +313,33 @@ module link_monitor
   logic [3:0] lock_code;
   logic [3:0] flit_code;
   logic flit_event;
+  logic lock_event_acquired;
+  logic lock_event_lost;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_event_acquired <= 1'b0;
+      lock_event_lost <= 1'b0;
+    end else begin
+      lock_event_acquired <= lock_acquired;
+      lock_event_lost <= lock_lost;
+    end
+  end
 
   function automatic logic enabled(logic [5:0] mask, logic [3:0] code);
     return |(mask & 6'(7'd1 << (code - 4'd1)));
   endfunction
 
-  assign lock_code = lock_lost ? EVENT_LOCK_LOST : EVENT_LOCK_ACQUIRED;
+  assign lock_code = lock_event_lost ? EVENT_LOCK_LOST : EVENT_LOCK_ACQUIRED;
   assign flit_code = verdict == VERDICT_UNCORRECTABLE ? EVENT_UNCORRECTABLE : EVENT_CRC_ERROR;
   assign flit_event = flit_valid & (verdict == VERDICT_UNCORRECTABLE || verdict == VERDICT_CRC_ERROR);
 
-  assign event_set[0] = (lock_acquired | lock_lost) & enabled(log_mask, lock_code);
-  assign event_set[1] = flit_event & enabled(log_mask, flit_code);
+  assign event_set[0] = flit_event & enabled(log_mask, flit_code);
+  assign event_set[1] = (lock_event_acquired | lock_event_lost) & enabled(log_mask, lock_code);
   assign event_set[2] = nak_unmatched & enabled(log_mask, EVENT_NAK_UNMATCHED);
   assign event_set[3] = nak_missed & enabled(log_mask, EVENT_NAK_MISSED);
-  assign event_set_fields[0] = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_code};
-  assign event_set_fields[1] = {codeword_failed, codeword_corrected, SEQ_BITS'(0), verdict, flit_code};
+  assign event_set_fields[0] = {codeword_failed, codeword_corrected, SEQ_BITS'(0), verdict, flit_code};
+  assign event_set_fields[1] = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_code};
   assign event_set_fields[2] = {3'd0, 3'd0, nak_seq, 2'd0, EVENT_NAK_UNMATCHED};
   assign event_set_fields[3] = {3'd0, 3'd0, entry_seq[retire_index], 2'd0, EVENT_NAK_MISSED};
 
@@ -401,7 +414,8 @@ module link_monitor
   assign counters = counter;
 
   // STATUS
-  assign busy = (|message_pending) | message_push | (|event_pending) | record_push | expected_received | ack_wanted
+  assign busy = (|message_pending) | message_push | (|event_pending) | record_push | lock_event_acquired
+                | lock_event_lost | expected_received | ack_wanted
                 | nak_gap_wanted | nak_bad_wanted | ack_pending | uncorrectable_valid;
 
 endmodule
