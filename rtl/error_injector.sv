@@ -1,0 +1,427 @@
+// Injection generators with their schedule, the mask applied to outgoing beats, the tx counters and the PHY output register.
+module error_injector #(
+  parameter int INJECTORS = mousehole_pkg::INJECTORS
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  // CONFIGURATION
+  input  logic                        inject_enable,
+  input  logic [INJECTORS*8-1:0]      gen_entry,
+
+  // COMMANDS
+  input  logic                        command_toggle,
+  input  logic [1:0]                  command_kind,
+  input  logic [7:0]                  command_entry,
+  input  logic [7:0]                  command_mask,
+  input  logic [127:0]                command_data,
+  output logic                        command_done_toggle,
+  output logic [127:0]                schedule_read_data,
+  output logic [INJECTORS-1:0]        gen_running,
+  output logic [mousehole_pkg::TX_COUNTERS*32-1:0] counters,
+
+  // FLITS
+  input  logic                        flit_start,
+  input  logic [1:0]                  flit_kind,
+  input  logic [9:0]                  flit_seq,
+  input  logic                        beat_valid,
+  input  logic [1:0]                  beat_index,
+  input  logic [511:0]                beat_data,
+
+  // PHY
+  output logic [511:0]                phy_tx_data,
+  output logic                        phy_tx_valid,
+
+  // RECORDS OF FLITS MADE UNCORRECTABLE
+  output logic [9:0]                  uncorrectable_seq,
+  output logic                        uncorrectable_push,
+  input  logic                        uncorrectable_full,
+
+  // STATUS
+  output logic                        busy
+);
+
+  import mousehole_pkg::*;
+
+  localparam logic [1:0] KIND_PAYLOAD = 2'd0;
+  localparam logic [1:0] KIND_NOP = 2'd1;
+  localparam logic [1:0] KIND_REPLAY = 2'd2;
+  localparam logic [1:0] COMMAND_SCHEDULE_WRITE = 2'd0;
+  localparam logic [1:0] COMMAND_SCHEDULE_READ = 2'd1;
+  localparam logic [1:0] COMMAND_GENERATOR_START = 2'd2;
+  localparam logic [1:0] COMMAND_COUNTER_CLEAR = 2'd3;
+  localparam int SYMBOLS = 4;
+  localparam int SLOTS = INJECTORS * SYMBOLS;
+  localparam int OWNER_BITS = $clog2(INJECTORS);
+
+  // SCHEDULE ENTRY FIELDS
+  function automatic logic [15:0] period_less_one(logic [15:0] period);
+    return (period == 16'd0) ? 16'd0 : period - 16'd1;
+  endfunction
+
+  function automatic logic [7:0] injection_count(logic [7:0] count);
+    return (count == 8'd0) ? 8'd1 : count;
+  endfunction
+
+  // COMMANDS
+  // Each toggle of the request is seen once. A schedule access takes the port in that cycle,
+  // ahead of any generator load.
+  logic command_seen;
+  logic command_new;
+  logic schedule_write;
+  logic schedule_read;
+  logic read_reply;
+  logic counter_clear_now;
+  logic [TX_COUNTERS-1:0] counter_clear;
+  logic starts_waiting;
+  logic [INJECTORS-1:0] start_now;
+
+  assign command_new = command_toggle != command_seen;
+  assign schedule_write = command_new && (command_kind == COMMAND_SCHEDULE_WRITE);
+  assign schedule_read = command_new && (command_kind == COMMAND_SCHEDULE_READ);
+  assign counter_clear_now = command_new && (command_kind == COMMAND_COUNTER_CLEAR);
+  assign counter_clear = counter_clear_now ? command_mask[TX_COUNTERS-1:0] : '0;
+
+  always_comb begin
+    for (int g = 0; g < INJECTORS; g++) begin
+      start_now[g] = command_new && (command_kind == COMMAND_GENERATOR_START) && command_mask[g];
+    end
+  end
+
+  // SCHEDULE PORT
+  logic [INJECTORS-1:0] load_pending;
+  logic [INJECTORS-1:0][7:0] load_address;
+  logic [INJECTORS-1:0] load_request;
+  logic [INJECTORS-1:0] in_flight;
+  logic                 load_issue;
+  logic [OWNER_BITS-1:0] load_owner;
+  logic                 reply_valid;
+  logic [OWNER_BITS-1:0] reply_owner;
+  logic [7:0]           reply_address;
+  logic                 reply_kill;
+  logic                 schedule_enable;
+  logic [7:0]           schedule_address;
+  logic [127:0]         schedule_data;
+
+  always_comb begin
+    for (int g = 0; g < INJECTORS; g++) begin
+      in_flight[g] = reply_valid && (reply_owner == OWNER_BITS'(g));
+      load_request[g] = load_pending[g] && !in_flight[g] && !start_now[g];
+    end
+
+    load_issue = 1'b0;
+    load_owner = '0;
+    for (int g = INJECTORS - 1; g >= 0; g--) begin
+      if (load_request[g]) begin
+        load_issue = 1'b1;
+        load_owner = OWNER_BITS'(g);
+      end
+    end
+    if (schedule_write || schedule_read) load_issue = 1'b0;
+
+    schedule_enable = schedule_write || schedule_read || load_issue;
+    schedule_address = (schedule_write || schedule_read) ? command_entry : load_address[load_owner];
+  end
+
+  sram_256x64 u_schedule_lo (
+    .clk       (clk),
+    .enable    (schedule_enable),
+    .write     (schedule_write),
+    .address   (schedule_address),
+    .write_data(command_data[63:0]),
+    .read_data (schedule_data[63:0])
+  );
+
+  sram_256x64 u_schedule_hi (
+    .clk       (clk),
+    .enable    (schedule_enable),
+    .write     (schedule_write),
+    .address   (schedule_address),
+    .write_data(command_data[127:64]),
+    .read_data (schedule_data[127:64])
+  );
+
+  // A write in the cycle that a generator's data leave the macro means that the generator read the
+  // entry before it was written, so that reply is dropped and the load is issued again. A restart
+  // drops the reply of the old chain.
+  assign reply_kill = (schedule_write && (command_entry == reply_address)) || start_now[reply_owner];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reply_valid <= 1'b0;
+      read_reply <= 1'b0;
+    end else begin
+      reply_valid <= load_issue;
+      read_reply <= schedule_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_issue) begin
+      reply_owner <= load_owner;
+      reply_address <= load_address[load_owner];
+    end
+    if (read_reply) schedule_read_data <= schedule_data;
+  end
+
+  // GENERATORS
+  // Each generator holds its current entry and fetches the next one of its chain as soon as the
+  // current one is loaded, so that a chain moves on without missing a flit.
+  logic [INJECTORS-1:0] running;
+  logic [INJECTORS-1:0] loaded;
+  logic [INJECTORS-1:0] next_valid;
+  logic [INJECTORS-1:0][127:0] next_entry;
+  logic [INJECTORS-1:0] current_last;
+  logic [INJECTORS-1:0] current_replays;
+  logic [INJECTORS-1:0] current_nops;
+  logic [INJECTORS-1:0][15:0] current_period;
+  logic [INJECTORS-1:0][15:0] countdown;
+  logic [INJECTORS-1:0][7:0] injections_left;
+  logic [INJECTORS-1:0][SYMBOLS-1:0][15:0] current_symbols;
+
+  logic [INJECTORS-1:0] reply_here;
+  logic [INJECTORS-1:0] eligible;
+  logic [INJECTORS-1:0] inject;
+  logic [INJECTORS-1:0] entry_ends;
+  logic [INJECTORS-1:0] take_entry;
+  logic [INJECTORS-1:0][127:0] entry_source;
+
+  always_comb begin
+    for (int g = 0; g < INJECTORS; g++) begin
+      reply_here[g] = in_flight[g] && !reply_kill;
+
+      eligible[g] = flit_start && inject_enable && running[g] && loaded[g];
+      if (flit_kind == KIND_REPLAY) eligible[g] = eligible[g] && current_replays[g];
+      if (flit_kind == KIND_NOP) eligible[g] = eligible[g] && current_nops[g];
+
+      inject[g] = eligible[g] && (countdown[g] == 16'd0);
+      entry_ends[g] = inject[g] && (injections_left[g] == 8'd1);
+
+      // A new current entry comes from the fetched next entry, or straight from the macro
+      entry_source[g] = next_valid[g] ? next_entry[g] : schedule_data;
+      take_entry[g] = (!loaded[g] && running[g] && reply_here[g])
+                   || (entry_ends[g] && !current_last[g] && (next_valid[g] || reply_here[g]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_seen <= 1'b0;
+      command_done_toggle <= 1'b0;
+      starts_waiting <= 1'b0;
+      running <= '0;
+      loaded <= '0;
+      next_valid <= '0;
+      load_pending <= '0;
+    end else begin
+      if (command_new) command_seen <= command_toggle;
+
+      // Done once the access is made, or once every started generator holds its entry
+      if (schedule_write || counter_clear_now || read_reply) begin
+        command_done_toggle <= command_toggle;
+      end
+      if (command_new && (command_kind == COMMAND_GENERATOR_START)) begin
+        starts_waiting <= 1'b1;
+      end else if (starts_waiting && ((running & ~loaded) == '0)) begin
+        starts_waiting <= 1'b0;
+        command_done_toggle <= command_toggle;
+      end
+
+      for (int g = 0; g < INJECTORS; g++) begin
+        if (start_now[g]) begin
+          running[g] <= 1'b1;
+          loaded[g] <= 1'b0;
+          next_valid[g] <= 1'b0;
+          load_pending[g] <= 1'b1;
+          load_address[g] <= gen_entry[8*g +: 8];
+        end else begin
+          if (take_entry[g]) begin
+            loaded[g] <= 1'b1;
+            next_valid[g] <= 1'b0;
+            load_pending[g] <= !entry_source[g][8];
+            load_address[g] <= entry_source[g][7:0];
+          end else if (entry_ends[g] && current_last[g]) begin
+            running[g] <= 1'b0;
+            loaded[g] <= 1'b0;
+            next_valid[g] <= 1'b0;
+            load_pending[g] <= 1'b0;
+          end else if (entry_ends[g]) begin
+            loaded[g] <= 1'b0;
+          end else if (reply_here[g]) begin
+            next_valid[g] <= 1'b1;
+            load_pending[g] <= 1'b0;
+          end
+
+          // A write to the fetched next entry makes it stale
+          if (schedule_write && next_valid[g] && !take_entry[g] && (load_address[g] == command_entry)) begin
+            next_valid[g] <= 1'b0;
+            load_pending[g] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < INJECTORS; g++) begin
+      if (reply_here[g] && loaded[g] && !entry_ends[g]) next_entry[g] <= schedule_data;
+
+      if (take_entry[g]) begin
+        current_last[g] <= entry_source[g][8];
+        current_replays[g] <= entry_source[g][9];
+        current_nops[g] <= entry_source[g][10];
+        current_period[g] <= period_less_one(entry_source[g][47:32]);
+        countdown[g] <= entry_source[g][31:16];
+        injections_left[g] <= injection_count(entry_source[g][55:48]);
+        current_symbols[g] <= entry_source[g][127:64];
+      end else if (inject[g]) begin
+        countdown[g] <= current_period[g];
+        injections_left[g] <= injections_left[g] - 8'd1;
+      end else if (eligible[g]) begin
+        countdown[g] <= countdown[g] - 16'd1;
+      end
+    end
+  end
+
+  assign gen_running = running;
+
+  // PATTERN OF THE FLIT
+  // Symbols of the injecting generators that name one byte are merged into the first of them, so
+  // that every byte of the mask has at most one source.
+  logic [SLOTS-1:0] slot_active;
+  logic [SLOTS-1:0][7:0] slot_byte_next;
+  logic [SLOTS-1:0][7:0] slot_value_next;
+  logic [SLOTS-1:0] slot_first;
+  logic [SLOTS-1:0][7:0] slot_merged;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_active[slot] = inject[slot / SYMBOLS];
+      slot_byte_next[slot] = current_symbols[slot / SYMBOLS][slot % SYMBOLS][7:0];
+    end
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_first[slot] = slot_active[slot];
+      slot_merged[slot] = current_symbols[slot / SYMBOLS][slot % SYMBOLS][15:8];
+      for (int other = 0; other < SLOTS; other++) begin
+        if (slot_active[other] && (slot_byte_next[other] == slot_byte_next[slot])) begin
+          if (other < slot) slot_first[slot] = 1'b0;
+          if (other > slot) slot_merged[slot] ^= current_symbols[other / SYMBOLS][other % SYMBOLS][15:8];
+        end
+      end
+      slot_value_next[slot] = slot_first[slot] ? slot_merged[slot] : 8'd0;
+    end
+  end
+
+  logic [SLOTS-1:0][7:0] slot_byte;
+  logic [SLOTS-1:0][7:0] slot_value;
+  logic                  flit_judged;
+  logic [1:0]            judged_kind;
+  logic [9:0]            judged_seq;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_judged <= 1'b0;
+    end else begin
+      flit_judged <= flit_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flit_start) begin
+      slot_byte <= slot_byte_next;
+      slot_value <= slot_value_next;
+      judged_kind <= flit_kind;
+      judged_seq <= flit_seq;
+    end
+  end
+
+  // MASK APPLY
+  logic [511:0] mask;
+
+  always_comb begin
+    mask = '0;
+    for (int k = 0; k < BEAT_BYTES; k++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_byte[slot] == {beat_index, 6'(k)}) mask[8*k +: 8] = mask[8*k +: 8] | slot_value[slot];
+      end
+    end
+  end
+
+  logic         injected_valid;
+  logic [511:0] injected_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      injected_valid <= 1'b0;
+      phy_tx_valid <= 1'b0;
+    end else begin
+      injected_valid <= beat_valid;
+      phy_tx_valid <= injected_valid;
+    end
+  end
+
+  // Between flits the PHY data hold the last beat
+  always_ff @(posedge clk) begin
+    if (beat_valid) injected_data <= beat_data ^ mask;
+    if (injected_valid) phy_tx_data <= injected_data;
+  end
+
+  // UNCORRECTABLE FLITS
+  // With merged symbols, a flit is made uncorrectable when two non-zero slots fall in one codeword.
+  logic [2:0] codeword_seen;
+  logic [2:0] codeword_twice;
+  logic       injected_flit;
+  logic       uncorrectable_flit;
+
+  always_comb begin
+    codeword_seen = '0;
+    codeword_twice = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_value[slot] != 8'd0) begin
+        codeword_twice[slot_byte[slot] % 3] = codeword_twice[slot_byte[slot] % 3] | codeword_seen[slot_byte[slot] % 3];
+        codeword_seen[slot_byte[slot] % 3] = 1'b1;
+      end
+    end
+    injected_flit = codeword_seen != 3'd0;
+    uncorrectable_flit = codeword_twice != 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      uncorrectable_push <= 1'b0;
+    end else begin
+      uncorrectable_push <= flit_judged && uncorrectable_flit && (judged_kind != KIND_NOP) && !uncorrectable_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flit_judged) uncorrectable_seq <= judged_seq;
+  end
+
+  // COUNTERS
+  // A clear in the same cycle as a count wins.
+  logic [TX_COUNTERS-1:0] count_event;
+
+  always_comb begin
+    count_event = '0;
+    count_event[COUNT_TX_PAYLOAD] = flit_judged && (judged_kind == KIND_PAYLOAD);
+    count_event[COUNT_TX_NOP] = flit_judged && (judged_kind == KIND_NOP);
+    count_event[COUNT_TX_REPLAY] = flit_judged && (judged_kind == KIND_REPLAY);
+    count_event[COUNT_TX_INJECT_CORRECTABLE] = flit_judged && injected_flit && !uncorrectable_flit;
+    count_event[COUNT_TX_INJECT_UNCORRECTABLE] = flit_judged && uncorrectable_flit;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int counter = 0; counter < TX_COUNTERS; counter++) begin
+      if (rst || counter_clear[counter]) begin
+        counters[32*counter +: 32] <= 32'd0;
+      end else if (count_event[counter]) begin
+        counters[32*counter +: 32] <= counters[32*counter +: 32] + 32'd1;
+      end
+    end
+  end
+
+  assign busy = flit_judged || injected_valid || phy_tx_valid || starts_waiting || read_reply || (|load_pending);
+
+endmodule
