@@ -38,7 +38,7 @@ module link_monitor
 );
 
   localparam int TABLE_ENTRIES = 8;
-  localparam int AHEAD = WINDOW - 1;  // numbers after the expected one that can be marked
+  localparam int AHEAD = WINDOW;  // numbers after the expected one that can be marked
 
   // DLP DECODE
   logic good;
@@ -67,8 +67,9 @@ module link_monitor
   // RECEIVE SEQUENCE
   // A flit with the expected number sets expected_received, and the expected number then advances one step a cycle
   // through the numbers already marked, outside flit cycles. Requests wait until the advance has finished, so that
-  // they name the right number. The partner sends at most 128 flits past our last ACK, and that ACK is sent only
-  // after the advance, so every new flit still lies within the bitmap of the lagging expected number.
+  // they name the right number, and flits in order that arrive meanwhile share one ACK. The partner sends at most 128
+  // flits past our last ACK, and that ACK is sent only after the advance, so every new flit still lies within the
+  // bitmap of the lagging expected number. A flit more than 128 ahead is taken as a duplicate.
   logic [SEQ_BITS-1:0] expected;
   logic expected_received;
   logic [AHEAD-1:0] ahead;           // bit k: expected + 1 + k received
@@ -77,6 +78,7 @@ module link_monitor
   logic nak_bad_wanted;
   logic nak_sent;
   logic [SEQ_BITS-1:0] nak_sent_seq;
+  logic in_order_seen;               // a fresh ACK has something to acknowledge
 
   logic [SEQ_BITS-1:0] distance;
   logic advance;
@@ -101,6 +103,7 @@ module link_monitor
       nak_bad_wanted <= 1'b0;
       nak_sent <= 1'b0;
       nak_sent_seq <= '0;
+      in_order_seen <= 1'b0;
     end else begin
       if (settled) begin
         ack_wanted <= 1'b0;
@@ -118,11 +121,12 @@ module link_monitor
             ack_wanted <= 1'b1;
           end else begin
             expected_received <= 1'b1;
+            in_order_seen <= 1'b1;
           end
-        end else if (distance < SEQ_BITS'(WINDOW)) begin
-          ahead[distance[6:0] - 7'd1] <= 1'b1;
+        end else if (distance <= SEQ_BITS'(WINDOW)) begin
+          ahead[7'(distance - SEQ_BITS'(1))] <= 1'b1;
           nak_gap_wanted <= 1'b1;
-        end else if (distance[SEQ_BITS-1]) begin
+        end else if (in_order_seen) begin
           ack_wanted <= 1'b1;
         end
       end
@@ -143,12 +147,13 @@ module link_monitor
   end
 
   // NAK TABLE
-  // The last eight sequence numbers that we made uncorrectable. A flit cycle looks up the partner's NAK and takes the
-  // partner's ACK. Other cycles retire one entry that the last ACK covers, or else insert one record.
+  // The last eight sequence numbers that we made uncorrectable, oldest first and packed towards entry 0. A flit cycle
+  // looks up the partner's NAK and takes the partner's ACK. Other cycles retire the oldest entry that the last ACK
+  // covers, or else take one record. A record of a number already held moves it to the newest place, unNAKed, and a
+  // record that finds the table full pushes the oldest entry out.
   logic [TABLE_ENTRIES-1:0] entry_valid;
   logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] entry_seq;
   logic [TABLE_ENTRIES-1:0] entry_naked;
-  logic [2:0] insert_pointer;
   logic ack_pending;
   logic [SEQ_BITS-1:0] ack_pending_seq;
 
@@ -157,9 +162,16 @@ module link_monitor
   logic [TABLE_ENTRIES-1:0] covered;
   logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] covered_distance;
   logic [2:0] retire_index;
+  logic [2:0] record_index;
   logic retire_step;
   logic retire;
   logic insert;
+  logic remove;
+  logic [2:0] remove_index;
+  logic [2:0] tail_index;
+  logic [TABLE_ENTRIES-1:0] packed_valid;
+  logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] packed_seq;
+  logic [TABLE_ENTRIES-1:0] packed_naked;
   logic nak_matched;
   logic nak_unmatched;
   logic nak_missed;
@@ -176,9 +188,13 @@ module link_monitor
 
   always_comb begin
     retire_index = 3'd0;
+    record_index = 3'd0;
     for (int j = TABLE_ENTRIES - 1; j >= 0; j--) begin
       if (covered[j]) begin
         retire_index = 3'(j);
+      end
+      if (record_hit[j]) begin
+        record_index = 3'(j);
       end
     end
   end
@@ -188,6 +204,34 @@ module link_monitor
   assign insert = ~flit_valid & ~retire_step & uncorrectable_valid;
   assign uncorrectable_pop = insert;
 
+  // packing: drop one entry and close the gap
+  assign remove = retire | (insert & ((|record_hit) | entry_valid[TABLE_ENTRIES-1]));
+  assign remove_index = retire ? retire_index : (|record_hit) ? record_index : 3'd0;
+
+  always_comb begin
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      if (remove && 3'(j) >= remove_index && j < TABLE_ENTRIES - 1) begin
+        packed_valid[j] = entry_valid[j+1];
+        packed_seq[j] = entry_seq[j+1];
+        packed_naked[j] = entry_naked[j+1];
+      end else begin
+        packed_valid[j] = entry_valid[j] & ~(remove && 3'(j) >= remove_index);
+        packed_seq[j] = entry_seq[j];
+        packed_naked[j] = entry_naked[j];
+      end
+    end
+  end
+
+  // first free place after packing
+  always_comb begin
+    tail_index = 3'(TABLE_ENTRIES - 1);
+    for (int j = TABLE_ENTRIES - 1; j >= 0; j--) begin
+      if (~packed_valid[j]) begin
+        tail_index = 3'(j);
+      end
+    end
+  end
+
   assign nak_matched = partner_nak & (|(nak_hit & ~entry_naked));
   assign nak_unmatched = partner_nak & ~(|nak_hit);
   assign nak_missed = retire & ~entry_naked[retire_index];
@@ -196,7 +240,6 @@ module link_monitor
     if (rst) begin
       entry_valid <= '0;
       entry_naked <= '0;
-      insert_pointer <= 3'd0;
       ack_pending <= 1'b0;
       ack_pending_seq <= '0;
     end else begin
@@ -209,27 +252,23 @@ module link_monitor
 
       if (partner_nak) begin
         entry_naked <= entry_naked | nak_hit;
-      end
-
-      if (retire) begin
-        entry_valid[retire_index] <= 1'b0;
-      end
-
-      if (insert) begin
-        if (|record_hit) begin
-          entry_naked <= entry_naked & ~record_hit;
-        end else begin
-          entry_valid[insert_pointer] <= 1'b1;
-          entry_naked[insert_pointer] <= 1'b0;
-          insert_pointer <= insert_pointer + 3'd1;
+      end else if (remove | insert) begin
+        entry_valid <= packed_valid;
+        entry_naked <= packed_naked;
+        if (insert) begin
+          entry_valid[tail_index] <= 1'b1;
+          entry_naked[tail_index] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (insert & ~(|record_hit)) begin
-      entry_seq[insert_pointer] <= uncorrectable_seq;
+    if (remove | insert) begin
+      entry_seq <= packed_seq;
+      if (insert) begin
+        entry_seq[tail_index] <= uncorrectable_seq;
+      end
     end
   end
 
