@@ -40,6 +40,21 @@ module rx_beat_buffer
     end
   end
 
-  assign read_data = entry[read_index];
+  // READ
+  // An AND-OR of the decoded index maps to AOI22 and NAND4, about half the cells of a mux tree.
+  logic [ENTRIES-1:0] read_select;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_select[e] = read_index == 3'(e);
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_data = read_data | (entry[e] & {BEAT_BITS{read_select[e]}});
+    end
+  end
 
 endmodule

@@ -65,17 +65,37 @@ module rx_host_port
   end
 
   // CORRECTION
-  // Byte k of beat b is flit byte 64b+k, in codeword (b+k) mod 3.
+  // Byte k of beat b is flit byte 64b+k, in codeword (b+k) mod 3, so the three error values are rotated once by the
+  // beat number and shared by lane class.
+  logic [2:0][7:0] lane_value;
+  logic [BEAT_BYTES-1:0] byte_hit;
   logic [BEAT_BITS-1:0] corrected;
 
   always_comb begin
-    for (int k = 0; k < BEAT_BYTES; k++) begin
-      corrected[8*k +: 8] = read_data[8*k +: 8];
-      for (int b = 0; b < FLIT_BEATS; b++) begin
-        if (beat == 2'(b) && correction_byte[BEAT_BYTES*b + k]) begin
-          corrected[8*k +: 8] = read_data[8*k +: 8] ^ correction_value[(b + k) % 3];
+    for (int q = 0; q < 3; q++) begin
+      lane_value[q] = correction_value[q];
+      for (int b = 1; b < FLIT_BEATS; b++) begin
+        if (beat == 2'(b)) begin
+          lane_value[q] = correction_value[(b + q) % 3];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < BEAT_BYTES; k++) begin
+      byte_hit[k] = correction_byte[k];
+      for (int b = 1; b < FLIT_BEATS; b++) begin
+        if (beat == 2'(b)) begin
+          byte_hit[k] = correction_byte[BEAT_BYTES*b + k];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < BEAT_BYTES; k++) begin
+      corrected[8*k +: 8] = read_data[8*k +: 8] ^ (lane_value[k % 3] & {8{byte_hit[k]}});
     end
   end
 
