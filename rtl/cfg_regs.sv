@@ -173,7 +173,7 @@ module cfg_regs #(
   // One command travels at a time. Schedule accesses go first, then generator starts, then counter clears, and
   // starts and clears that arrive meanwhile are merged. A command while tx is in reset is ignored.
   assign command_in_flight = command_toggle != command_done_toggle;
-  assign command_issue = !command_in_flight && !tx_rst
+  assign command_issue = !command_in_flight && !tx_rst && !rst
     && (schedule_pending || (|start_pending) || (|tx_clear_pending));
   assign schedule_busy = schedule_pending || schedule_in_flight;
   assign command_busy = schedule_pending || (|start_pending) || (|tx_clear_pending) || command_in_flight;
@@ -212,12 +212,11 @@ module cfg_regs #(
     end
   end
 
-  // A cfg reset leaves the toggle equal to the done toggle, so that tx never sees a request that nobody made
+  // The toggle follows the transmit reset only, so a command already taken by tx finishes across a cfg reset and
+  // tx never sees a request that nobody made
   always_ff @(posedge clk) begin
     if (tx_rst) begin
       command_toggle <= 1'b0;
-    end else if (rst) begin
-      command_toggle <= command_done_toggle;
     end else if (command_issue) begin
       command_toggle <= !command_toggle;
     end
