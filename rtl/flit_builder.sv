@@ -1,4 +1,4 @@
-// Packs the host byte stream into flit beats by 32-bit words and stamps the DLP of beat 3.
+// Packs the host byte stream into flit beats by 32-bit words and stamps the sequence number of beat 3.
 module flit_builder
   import mousehole_pkg::*;
 (
@@ -20,7 +20,8 @@ module flit_builder
   output logic [1:0]   body_index,
   output logic [511:0] body_data,
   output logic         tail_valid,
-  output logic [399:0] tail_data
+  output logic [351:0] tail_tlp,
+  output logic [9:0]   tail_seq
 );
 
   // A flit takes 59 words of the stream, so all its beats start at the same word offset of their host
@@ -123,7 +124,6 @@ module flit_builder
   logic [15:0]  from_previous;
   logic [511:0] body_next;
   logic [351:0] tail_next;
-  logic [47:0]  dlp;
 
   always_comb begin
     for (int word = 0; word < WORDS; word++) begin
@@ -141,10 +141,6 @@ module flit_builder
         tail_next[32*word +: 32] = rotated[32*word +: 32];
       end
     end
-
-    dlp = '0;
-    dlp[DLP_TYPE +: 2] = FLIT_PAYLOAD;
-    dlp[DLP_SEQ +: SEQ_BITS] = seq_1;
   end
 
   always_ff @(posedge clk) begin
@@ -174,7 +170,8 @@ module flit_builder
       body_data <= body_next;
     end
     if (valid_1 && completes_1) begin
-      tail_data <= {dlp, tail_next};
+      tail_tlp <= tail_next;
+      tail_seq <= seq_1;
     end
   end
 

@@ -10,7 +10,8 @@ module flit_encoder
   input  logic [1:0]   body_index,
   input  logic [511:0] body_data,
   input  logic         tail_valid,
-  input  logic [399:0] tail_data,
+  input  logic [351:0] tail_tlp,
+  input  logic [9:0]   tail_seq,
 
   // FLIT BUFFER READ
   input  logic [1:0]   read_beat,
@@ -108,6 +109,17 @@ module flit_encoder
   localparam logic [7:0] CHECK_DIVISOR = gf_inverse(8'd3);
   localparam logic [254:0][7:0] ALPHA = alpha_table();
 
+  // BEAT 3 DATA
+  // The DLP of a payload flit is encoded with its ACK fields clear, and the ACK is added at the slot.
+  logic [399:0] tail_data;
+
+  always_comb begin
+    tail_data = '0;
+    tail_data[351:0] = tail_tlp;
+    tail_data[352 + DLP_TYPE +: 2] = FLIT_PAYLOAD;
+    tail_data[352 + DLP_SEQ +: SEQ_BITS] = tail_seq;
+  end
+
   // CRC STAGE 1: SLICE PARTIALS
   // Beats 0 to 2 and beat 3 have separate slice trees because the host beat that completes beat 3
   // can also complete beat 2, and both must reach the accumulator in the same cycle.
@@ -165,7 +177,8 @@ module flit_encoder
   logic [63:0]  tail_partial;
   logic [2:0][7:0] tail_zero;
   logic [2:0][7:0] tail_one;
-  logic [399:0] tail_hold;
+  logic [351:0] tail_tlp_hold;
+  logic [9:0]   tail_seq_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,7 +201,8 @@ module flit_encoder
       tail_partial <= tail_partial_next;
       tail_zero <= tail_zero_next;
       tail_one <= tail_one_next;
-      tail_hold <= tail_data;
+      tail_tlp_hold <= tail_tlp;
+      tail_seq_hold <= tail_seq;
     end
   end
 
@@ -360,6 +374,13 @@ module flit_encoder
 
   // ENCODED BEAT 3
   assign tail_done = tail_valid_4;
-  assign tail_beat = {check_bytes, crc_4, tail_hold};
+  always_comb begin
+    tail_beat = '0;
+    tail_beat[351:0] = tail_tlp_hold;
+    tail_beat[352 + DLP_TYPE +: 2] = FLIT_PAYLOAD;
+    tail_beat[352 + DLP_SEQ +: SEQ_BITS] = tail_seq_hold;
+    tail_beat[400 +: 64] = crc_4;
+    tail_beat[464 +: 48] = check_bytes;
+  end
 
 endmodule
