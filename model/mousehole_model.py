@@ -875,62 +875,104 @@ class Report:
     first_beat: int  # index of the flit's first valid beat
 
 
+@dataclass
+class Window:
+    result: RxResult
+    first_beat: int
+    ready: int  # cycle of its verdict
+    report: bool  # framed while locked
+    search: bool  # framed while unlocked
+
+
 class FlitLock:
-    def __init__(self):
+    # The verdict of a window is known latency cycles after its last beat. A window is searched only when it was
+    # framed while unlocked and after the last slip, and reported only when it was framed while locked and the lock
+    # still holds at its verdict.
+    def __init__(self, latency=0):
+        self.latency = latency
         self.locked = False
         self.good_run = 0
         self.bad_run = 0
+        self.slip_pending = False
         self.beats = []
+        self.report_flag = False
+        self.search_flag = False
+        self.first_beat = 0
+        self.in_flight = []
+        self.time = 0
         self.beat_count = 0
-        self.slip = False
-        self.window_start = 0
         self.reports = []
-        self.events = []  # (event, beat index)
+        self.events = []  # (event, first beat of the deciding flit)
         self.lock_lost = 0
 
     def beat(self, value):
-        # One valid PHY beat
+        self.cycle(True, value)
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.cycle(False, 0)
+
+    def cycle(self, valid, value):
+        if valid:
+            self.accept(value)
+        while self.in_flight and self.in_flight[0].ready <= self.time:
+            self.decide(self.in_flight.pop(0))
+        self.time += 1
+
+    def accept(self, value):
+        # A slip drops the next valid beat, which moves every later window by one beat.
         index = self.beat_count
         self.beat_count += 1
-        if self.slip:
-            self.slip = False
+        if self.slip_pending:
+            self.slip_pending = False
             return
         if not self.beats:
-            self.window_start = index
+            self.first_beat = index
+            self.report_flag = self.locked
+            self.search_flag = not self.locked
         self.beats.append(value)
-        if len(self.beats) == FLIT_BEATS:
-            result = receive_flit(flit_from_beats(self.beats))
-            self.beats = []
-            self.flit(result, self.window_start)
+        if len(self.beats) < FLIT_BEATS:
+            return
+        result = receive_flit(flit_from_beats(self.beats))
+        window = Window(result, self.first_beat, self.time + self.latency, self.report_flag, self.search_flag)
+        self.in_flight.append(window)
+        self.beats = []
 
-    def flit(self, result, start):
-        if self.locked:
-            self.locked_flit(result, start)
-        else:
-            self.unlocked_flit(result, start)
+    def stop_search(self):
+        for window in self.in_flight:
+            window.search = False
+        self.search_flag = False
 
-    def unlocked_flit(self, result, start):
-        if not result.good:
+    def decide(self, window):
+        if window.report and self.locked:
+            self.locked_flit(window)
+        elif window.search and not self.locked:
+            self.unlocked_flit(window)
+
+    def unlocked_flit(self, window):
+        if not window.result.good:
             self.good_run = 0
-            self.slip = True
+            self.slip_pending = True
+            self.stop_search()
             return
         self.good_run += 1
         if self.good_run >= LOCK_GOOD_FLITS:
             self.locked = True
+            self.good_run = 0
             self.bad_run = 0
-            self.events.append(("lock acquired", start))
+            self.events.append(("lock acquired", window.first_beat))
 
-    def locked_flit(self, result, start):
-        self.reports.append(Report(result, start))
-        if result.good:
+    def locked_flit(self, window):
+        self.reports.append(Report(window.result, window.first_beat))
+        if window.result.good:
             self.bad_run = 0
             return
         self.bad_run += 1
         if self.bad_run >= LOCK_LOSS_FLITS:
             self.locked = False
-            self.good_run = 0
+            self.bad_run = 0
             self.lock_lost += 1
-            self.events.append(("lock lost", start))
+            self.events.append(("lock lost", window.first_beat))
 
 
 # EVENT LOG

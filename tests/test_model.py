@@ -479,6 +479,44 @@ def test_four_bad_flits_drop_the_lock(rng):
     assert lock.locked
 
 
+def feed_cycles(lock, flits, rng, lead=0, busy=1.0):
+    # Beats with random gaps in valid, then enough idle cycles for the last verdicts
+    beats = [rng.getrandbits(512) for _ in range(lead)]
+    beats += [value for flit in flits for value in model.beats_of(flit)]
+    for value in beats:
+        while rng.random() >= busy:
+            lock.cycle(False, 0)
+        lock.cycle(True, value)
+    lock.idle(lock.latency + 1)
+
+
+@pytest.mark.parametrize("offset", [0, 1, 2, 3])
+@pytest.mark.parametrize("busy", [1.0, 0.6])
+def test_lock_with_verdict_latency(offset, busy, rng):
+    lock = model.FlitLock(latency=7)
+    feed_cycles(lock, nop_stream(16), rng, offset, busy)
+    assert lock.locked
+    reported = [report.result.dlp.ack for report in lock.reports]
+    assert reported and all(report.result.good for report in lock.reports)
+    assert reported == list(range(16 - len(reported), 16))
+
+
+def test_windows_framed_before_lock_are_not_reported(rng):
+    lock = model.FlitLock(latency=7)
+    feed_cycles(lock, nop_stream(8), rng)
+    assert lock.events == [("lock acquired", 4)]
+    assert [report.result.dlp.ack for report in lock.reports] == [4, 5, 6, 7]
+
+
+def test_lock_loss_with_verdict_latency(rng):
+    lock = model.FlitLock(latency=7)
+    bad = [bytearray(rng.randrange(256) for _ in range(256)) for _ in range(4)]
+    feed_cycles(lock, nop_stream(6) + bad + nop_stream(3), rng)
+    assert lock.lock_lost == 1
+    assert [report.result.good for report in lock.reports] == [True, True] + [False] * 4
+    assert not lock.locked
+
+
 # COMMITTED VECTORS
 def test_committed_vectors_are_generated():
     for name, text in make_cases.case_files().items():
