@@ -6,11 +6,11 @@ module link_monitor
   input  logic                      rst,
 
   // REPORTED FLITS
-  input  logic                      flit_valid,
-  input  logic [1:0]                verdict,
-  input  logic [DLP_BITS-1:0]       dlp,
-  input  logic [2:0]                codeword_corrected,
-  input  logic [2:0]                codeword_failed,
+  input  logic                      report_valid,
+  input  logic [1:0]                report_verdict,
+  input  logic [DLP_BITS-1:0]       report_dlp,
+  input  logic [2:0]                report_corrected,
+  input  logic [2:0]                report_failed,
   input  logic                      lock_acquired,
   input  logic                      lock_lost,
 
@@ -39,6 +39,32 @@ module link_monitor
 
   localparam int TABLE_ENTRIES = 8;
   localparam int AHEAD = WINDOW;  // numbers after the expected one that can be marked
+
+  // DLP REGISTER
+  // The reported flit is taken from the host output registers and registered once more, which keeps the table
+  // lookups off the host port's timing.
+  logic flit_valid;
+  logic [1:0] verdict;
+  logic [DLP_BITS-1:0] dlp;
+  logic [2:0] codeword_corrected;
+  logic [2:0] codeword_failed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_valid <= 1'b0;
+    end else begin
+      flit_valid <= report_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_valid) begin
+      verdict <= report_verdict;
+      dlp <= report_dlp;
+      codeword_corrected <= report_corrected;
+      codeword_failed <= report_failed;
+    end
+  end
 
   // DLP DECODE
   logic good;
@@ -453,7 +479,7 @@ module link_monitor
   assign counters = counter;
 
   // STATUS
-  assign busy = (|message_pending) | message_push | (|event_pending) | record_push | lock_event_acquired
+  assign busy = flit_valid | (|message_pending) | message_push | (|event_pending) | record_push | lock_event_acquired
                 | lock_event_lost | expected_received | ack_wanted
                 | nak_gap_wanted | nak_bad_wanted | ack_pending | uncorrectable_valid;
 

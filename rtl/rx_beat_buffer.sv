@@ -1,7 +1,11 @@
 // Beat buffer that holds received beats until their flit's correction is known.
 module rx_beat_buffer
   import mousehole_pkg::*;
-(
+#(
+  // Eight entries are enough: a beat is read at most eight accepted beats after it was written, because a flit's beat
+  // b is read 5 + b cycles after its last beat and later beats arrive at most one a cycle.
+  parameter int ENTRIES = 8
+) (
   input  logic                  clk,
   input  logic                  rst,
 
@@ -11,13 +15,9 @@ module rx_beat_buffer
   output logic [2:0]            write_index,   // entry that the next write fills
 
   // READ SIDE
-  input  logic [2:0]            read_index,
+  input  logic [ENTRIES-1:0]    read_select,   // one-hot
   output logic [BEAT_BITS-1:0]  read_data
 );
-
-  // Eight entries are enough: a beat is read at most eight accepted beats after it was written, because a flit's beat b
-  // leaves 5 + b cycles after its last beat and later beats arrive at most one a cycle.
-  localparam int ENTRIES = 8;
 
   logic [ENTRIES-1:0][BEAT_BITS-1:0] entry;
 
@@ -41,15 +41,7 @@ module rx_beat_buffer
   end
 
   // READ
-  // An AND-OR of the decoded index maps to AOI22 and NAND4, about half the cells of a mux tree.
-  logic [ENTRIES-1:0] read_select;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      read_select[e] = read_index == 3'(e);
-    end
-  end
-
+  // An AND-OR of the one-hot select maps to AOI22 and NAND4, about half the cells of a mux tree.
   always_comb begin
     read_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin

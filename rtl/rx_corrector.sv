@@ -12,7 +12,6 @@ module rx_corrector
   input  logic [63:0]       crc_sum,
 
   // CORRECTION, held until the next flit's
-  output logic              correction_valid,
   output logic [255:0]      correction_byte,   // flit byte i takes the error value of its codeword
   output logic [2:0][7:0]   correction_value,
 
@@ -206,8 +205,6 @@ module rx_corrector
       crc5 <= crc4;
     end
   end
-
-  assign correction_valid = stage5_valid;
 
   // STAGE 6: FIX-UP PRODUCT
   logic stage6_valid;

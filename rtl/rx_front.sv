@@ -24,7 +24,7 @@ module rx_front
   // VERDICT AND REPORTING
   input  logic              verdict_valid,
   input  logic              verdict_good,
-  output logic              report_flit,    // the flit at the correction stage is reported
+  output logic              report_flit,    // the flit at the location stage is reported
   output logic [2:0]        report_index,   // its beat 0 entry in the beat buffer
   output logic              locked,
   output logic              lock_acquired,
@@ -217,12 +217,13 @@ module rx_front
 
   // SHADOW PIPELINE
   // Entry k holds the flags of the flit whose last beat was accepted k cycles ago, so entry 7 meets its verdict and
-  // entry 5 its correction.
+  // entry 4 its error locations. Entry 4 is final, since the verdict of the flit ahead came at least one cycle
+  // earlier.
   localparam int SHADOW = 7;
   logic [SHADOW:1] shadow_valid;
   logic [SHADOW:1] shadow_report;
   logic [SHADOW:1] shadow_search;
-  logic [5:1][2:0] shadow_index;
+  logic [4:1][2:0] shadow_index;
 
   logic window_report;
   logic window_search;
@@ -320,11 +321,11 @@ module rx_front
   end
 
   always_ff @(posedge clk) begin
-    shadow_index <= {shadow_index[4:1], window_index};
+    shadow_index <= {shadow_index[3:1], window_index};
   end
 
-  assign report_flit = shadow_valid[5] & shadow_report[5];
-  assign report_index = shadow_index[5];
+  assign report_flit = shadow_valid[4] & shadow_report[4];
+  assign report_index = shadow_index[4];
 
   // SLICE COMPRESSORS
   logic [SLICES-1:0][63:0] slice_crc;

@@ -5,10 +5,11 @@ module rx_host_port
   input  logic                  clk,
   input  logic                  rst,
 
-  // CORRECTION OF THE NEXT FLIT
-  input  logic                  correction_valid,
+  // NEXT FLIT, one cycle ahead of its correction
   input  logic                  report_flit,
   input  logic [2:0]            report_index,
+
+  // CORRECTION, stable while the flit is sent
   input  logic [255:0]          correction_byte,
   input  logic [2:0][7:0]       correction_value,
 
@@ -18,7 +19,7 @@ module rx_host_port
   input  logic [2:0]            codeword_failed,
 
   // BEAT BUFFER
-  output logic [2:0]            read_index,
+  output logic [7:0]            read_select,
   input  logic [BEAT_BITS-1:0]  read_data,
 
   // HOST
@@ -32,35 +33,24 @@ module rx_host_port
 );
 
   // BEAT SEQUENCE
-  // Beat 0 leaves in the cycle after the correction arrives, the other three follow.
-  logic start;
+  // The flit is known one cycle before its correction arrives, so the buffer entry of each beat is selected from a
+  // register, one-hot, and rotates by one entry a beat.
   logic active;
-  logic sending;
-  logic [1:0] next_beat;
-  logic [2:0] first_index;
   logic [1:0] beat;
-
-  assign start = correction_valid & report_flit;
-  assign sending = start | active;
-  assign beat = start ? 2'd0 : next_beat;
-  assign read_index = (start ? report_index : first_index) + {1'b0, beat};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      next_beat <= 2'd0;
-    end else if (start) begin
+      beat <= 2'd0;
+      read_select <= 8'd0;
+    end else if (report_flit) begin
       active <= 1'b1;
-      next_beat <= 2'd1;
+      beat <= 2'd0;
+      read_select <= 8'd1 << report_index;
     end else if (active) begin
-      active <= next_beat != 2'd3;
-      next_beat <= next_beat + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      first_index <= report_index;
+      active <= beat != 2'd3;
+      beat <= beat + 2'd1;
+      read_select <= {read_select[6:0], read_select[7]};
     end
   end
 
@@ -101,7 +91,7 @@ module rx_host_port
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
-    if (sending) begin
+    if (active) begin
       host_rx_data <= corrected;
     end
   end
@@ -114,9 +104,9 @@ module rx_host_port
       flit_corrected <= 3'd0;
       flit_failed <= 3'd0;
     end else begin
-      host_rx_valid <= sending;
-      host_rx_last <= sending & (beat == 2'd3);
-      if (sending & (beat == 2'd3)) begin
+      host_rx_valid <= active;
+      host_rx_last <= active & (beat == 2'd3);
+      if (active & (beat == 2'd3)) begin
         host_rx_verdict <= verdict;
         flit_corrected <= codeword_corrected;
         flit_failed <= codeword_failed;
@@ -128,6 +118,6 @@ module rx_host_port
     end
   end
 
-  assign busy = sending | host_rx_valid;
+  assign busy = active | host_rx_valid;
 
 endmodule

@@ -78,7 +78,7 @@ module rx_path
   );
 
   // BEAT BUFFER
-  logic [2:0] read_index;
+  logic [7:0] read_select;
   logic [511:0] read_data;
 
   rx_beat_buffer u_buffer (
@@ -87,12 +87,11 @@ module rx_path
     .write_enable (beat_write),
     .write_data   (beat_data),
     .write_index  (write_index),
-    .read_index   (read_index),
+    .read_select  (read_select),
     .read_data    (read_data)
   );
 
   // CORRECTOR
-  logic correction_valid;
   logic [255:0] correction_byte;
   logic [2:0][7:0] correction_value;
   logic [1:0] verdict;
@@ -107,7 +106,6 @@ module rx_path
     .syndrome0          (syndrome0),
     .syndrome1          (syndrome1),
     .crc_sum            (crc_sum),
-    .correction_valid   (correction_valid),
     .correction_byte    (correction_byte),
     .correction_value   (correction_value),
     .verdict_valid      (verdict_valid),
@@ -127,7 +125,6 @@ module rx_path
   rx_host_port u_host_port (
     .clk                (clk),
     .rst                (rst),
-    .correction_valid   (correction_valid),
     .report_flit        (report_flit),
     .report_index       (report_index),
     .correction_byte    (correction_byte),
@@ -135,7 +132,7 @@ module rx_path
     .verdict            (verdict),
     .codeword_corrected (codeword_corrected),
     .codeword_failed    (codeword_failed),
-    .read_index         (read_index),
+    .read_select        (read_select),
     .read_data          (read_data),
     .host_rx_data       (host_rx_data),
     .host_rx_valid      (host_rx_valid),
@@ -153,11 +150,11 @@ module rx_path
   link_monitor u_link_monitor (
     .clk                 (clk),
     .rst                 (rst),
-    .flit_valid          (host_rx_valid & host_rx_last),
-    .verdict             (host_rx_verdict),
-    .dlp                 (host_rx_data[8*(DLP_BYTE-3*BEAT_BYTES) +: DLP_BITS]),
-    .codeword_corrected  (flit_corrected),
-    .codeword_failed     (flit_failed),
+    .report_valid        (host_rx_valid & host_rx_last),
+    .report_verdict      (host_rx_verdict),
+    .report_dlp          (host_rx_data[8*(DLP_BYTE-3*BEAT_BYTES) +: DLP_BITS]),
+    .report_corrected    (flit_corrected),
+    .report_failed       (flit_failed),
     .lock_acquired       (lock_acquired),
     .lock_lost           (lock_lost),
     .log_mask            (log_mask),
