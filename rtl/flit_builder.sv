@@ -21,7 +21,10 @@ module flit_builder
   output logic [511:0] body_data,
   output logic         tail_valid,
   output logic [351:0] tail_tlp,
-  output logic [9:0]   tail_seq
+  output logic [9:0]   tail_seq,
+
+  // STATUS
+  output logic         busy
 );
 
   // A flit takes 59 words of the stream, so all its beats start at the same word offset of their host
@@ -174,5 +177,7 @@ module flit_builder
       tail_seq <= seq_1;
     end
   end
+
+  assign busy = beat_valid || valid_1 || body_valid || tail_valid;
 
 endmodule

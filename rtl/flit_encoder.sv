@@ -18,8 +18,10 @@ module flit_encoder
   output logic [511:0] read_data,
 
   // ENCODED BEAT 3
-  output logic         tail_done,
-  output logic [511:0] tail_beat
+  output logic [511:0] tail_beat,
+
+  // STATUS
+  output logic         busy
 );
 
   // CONSTANT MATRICES
@@ -373,7 +375,7 @@ module flit_encoder
   end
 
   // ENCODED BEAT 3
-  assign tail_done = tail_valid_4;
+  assign busy = body_valid_1 || tail_valid_1 || tail_valid_2 || tail_valid_3 || tail_valid_4;
   always_comb begin
     tail_beat = '0;
     tail_beat[351:0] = tail_tlp_hold;
