@@ -1,0 +1,9 @@
+# CONTINUOUS INTEGRATION
+# The README's test command. Each part fails the whole on any miss.
+SIGNOFF_CONFIG := signoff/mousehole_fec.toml
+
+.PHONY: test signoff-function
+test: signoff-function flow-ci
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/function
