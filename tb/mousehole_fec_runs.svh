@@ -1,0 +1,611 @@
+// Runs of the top-level testbench, included into its module.
+
+  // WORKLOAD
+  // Sustained full rate both ways, the figures of the specification and the activity for power.
+  task automatic run_workload();
+    int tx_skip;
+    int rx_skip;
+    real tx_interval;
+    real rx_interval;
+    note("workload: full rate both ways");
+    write_pace(8'd1, 8'd4);
+    traffic_on(1, 1);
+    tx_cycles(300);
+    tx_skip = tx_flit_starts.size();
+    rx_skip = rx_report_edges.size();
+    tx_cycles(2400);
+    tx_interval = mean_interval(tx_flit_starts, tx_skip);
+    rx_interval = mean_interval(rx_report_edges, rx_skip);
+    if (tx_flit_starts.size() - tx_skip < 500) fail($sformatf("only %0d flits sent in 2400 cycles", tx_flit_starts.size() - tx_skip));
+    if (rx_report_edges.size() - rx_skip < 500) fail($sformatf("only %0d flits reported in 2400 cycles", rx_report_edges.size() - rx_skip));
+    traffic_off();
+    wait_quiet("workload");
+    check_all_counters("workload");
+    drain_event_log("workload");
+    if (counter_expected[TX_PAYLOAD] < 500) fail($sformatf("workload sent only %0d payload flits", counter_expected[TX_PAYLOAD]));
+    $display("FIGURE tx_flit_interval_cycles %0.3f", tx_interval);
+    $display("FIGURE rx_flit_interval_cycles %0.3f", rx_interval);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+  endtask
+
+  // INJECTION
+  // Four generators at once, partner corruptions, and NAK matching: matched, repeated, unmatched and missed.
+  task automatic run_injection();
+    int entries [GENERATORS];
+    logic [31:0] running;
+    note("injection: generators, partner corruptions and NAK matching");
+    write_pace(8'd1, 8'd4);
+    write_ctrl(32'h7);
+
+    // gen 0: a chain of two correctable entries
+    schedule_write(0, schedule_entry(1, 0, 0, 0, 2, 3, 4, 10, 8'h5A));
+    schedule_write(1, schedule_entry(0, 1, 0, 0, 0, 5, 2, 238, 8'h04, 245, 8'h81, 3, 8'hFF));
+    // gen 1: uncorrectable, two symbols in codeword 2
+    schedule_write(4, schedule_entry(0, 1, 0, 0, 5, 7, 3, 20, 8'h11, 23, 8'h22));
+    // gen 2: correctable, replays and NOP flits eligible
+    schedule_write(8, schedule_entry(0, 1, 1, 1, 20, 4, 3, 100, 8'h33));
+    // gen 3: uncorrectable, which the partner takes as good, so it is missed
+    schedule_write(12, schedule_entry(0, 1, 0, 0, 30, 1, 1, 50, 8'h0F, 53, 8'hF0));
+    entries = '{0, 4, 8, 12};
+    start_generators('1, entries);
+    partner_accept_generator[3] = 1;
+    partner_double_nak = 1;
+
+    // partner corruptions of its own flits
+    partner_corrupt_plan[20] = CORRUPT_ONE_SYMBOL;
+    partner_corrupt_plan[27] = CORRUPT_TWO_SYMBOLS;
+    partner_corrupt_plan[34] = CORRUPT_CRC;
+    partner_corrupt_plan[41] = CORRUPT_EVERY_CODEWORD;
+    partner_corrupt_plan[48] = CORRUPT_EQUAL_PAIR;
+    partner_corrupt_plan[55] = CORRUPT_ONE_SYMBOL;
+    partner_corrupt_plan[62] = CORRUPT_CRC;
+
+    traffic_on(1, 1);
+    tx_cycles(200);
+    // a NAK of a flit that was not made uncorrectable
+    partner_extra_naks.push_back(10'(tx_next_seq - 3));
+    tx_cycles(500);
+    traffic_off();
+    wait_quiet("injection");
+    for (int g = 0; g < GENERATORS; g++) begin
+      if (gen_running[g]) fail($sformatf("injection: generator %0d of the model still running at the end", g));
+    end
+    axi_read(ADDRESS_GEN_START, running);
+    if (running[GENERATORS-1:0] != 0) fail($sformatf("injection: GEN_START reads %h after every chain ended", running));
+    if (counter_expected[TX_INJECT_UNCORRECTABLE] < 4) fail("injection: fewer than four flits made uncorrectable");
+    if (counter_expected[RX_NAK_MATCHED] < 3) fail("injection: fewer than three matched NAKs");
+    if (counter_expected[RX_NAK_MISSED] < 1) fail("injection: no missed NAK");
+    if (counter_expected[RX_NAK_UNMATCHED] < 1) fail("injection: no unmatched NAK");
+    note($sformatf("injection: %0d correctable, %0d uncorrectable, NAKs %0d matched %0d unmatched %0d missed",
+                   counter_expected[TX_INJECT_CORRECTABLE], counter_expected[TX_INJECT_UNCORRECTABLE],
+                   counter_expected[RX_NAK_MATCHED], counter_expected[RX_NAK_UNMATCHED], counter_expected[RX_NAK_MISSED]));
+    check_all_counters("injection");
+    drain_event_log("injection");
+  endtask
+
+  // REPLAY
+  // Selective NAK of flit N-1 right after flit N, ACK refresh across the sequence wrap, and two NAKs of one flit.
+  task automatic run_replay();
+    logic [9:0] target;
+    int replays_before;
+    note("replay: selective NAKs, ACK refresh and the sequence wrap");
+    write_pace(8'd1, 8'd4);
+    partner_nak_every = 29;
+    partner_nak_after_payload = 1000;
+    traffic_on(1, 1);
+    tx_cycles(1500);
+
+    // two NAKs back to back: one or two replays
+    target = 10'(tx_next_seq - 4);
+    replays_before = nak_replays;
+    partner_extra_naks.push_back(target);
+    partner_extra_naks.push_back(target);
+    tx_cycles(120);
+    if (nak_replays - replays_before < 1 || nak_replays - replays_before > 2) begin
+      fail($sformatf("replay: two NAKs of flit %0d in a row gave %0d replays", target, nak_replays - replays_before));
+    end
+
+    // two NAKs far apart: two replays
+    target = 10'(tx_next_seq - 4);
+    replays_before = nak_replays;
+    partner_extra_naks.push_back(target);
+    tx_cycles(120);
+    partner_extra_naks.push_back(target);
+    tx_cycles(120);
+    if (nak_replays - replays_before != 2) begin
+      fail($sformatf("replay: two NAKs of flit %0d far apart gave %0d replays", target, nak_replays - replays_before));
+    end
+
+    // past the sequence wrap
+    while (tx_new_flits < 1100) tx_cycles(100);
+    partner_nak_after_payload = 0;
+    traffic_off();
+    wait_quiet("replay");
+    if (nak_replays < 30) fail($sformatf("replay: only %0d replays by NAK", nak_replays));
+    note($sformatf("replay: %0d new flits, %0d replays by NAK", tx_new_flits, nak_replays));
+    check_all_counters("replay");
+    drain_event_log("replay");
+  endtask
+
+  // ALIGNMENTS
+  // Default pacing, all 16 flit alignments, NAKs landing in every cycle around the reservations.
+  task automatic run_alignments();
+    note("alignments: default pacing with NAKs at every offset");
+    pace_check = 1;
+    partner_nak_every = 3;
+    partner_nak_after_payload = 100000;
+    partner_gap_percent = 15;
+    traffic_on(1, 1);
+    tx_cycles(1500);
+    host_mode = 2;
+    host_gap_percent = 30;
+    tx_cycles(800);
+    partner_nak_after_payload = 0;
+    traffic_off();
+    wait_quiet("alignments");
+    pace_check = 0;
+    for (int a = 0; a < 16; a++) begin
+      if (tx_latency_by_alignment[a] == 0) fail($sformatf("alignments: alignment %0d never seen", a));
+      note($sformatf("alignment %0d: tx latency at most %0d", a, tx_latency_by_alignment[a]));
+    end
+    if (nak_replays < 50) fail($sformatf("alignments: only %0d replays by NAK", nak_replays));
+    check_all_counters("alignments");
+    drain_event_log("alignments");
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+  endtask
+
+  // RESETS
+  // Each domain's reset alone in mid-traffic, with an access offered in the first cycle after it ends.
+  task automatic run_resets();
+    longint release_cycle;
+    logic [31:0] value;
+    note("resets: tx, rx and cfg reset alone in mid-traffic");
+    write_pace(8'd1, 8'd4);
+    write_replay_timeout(16'd300);
+    allow_timer_replays = 1;
+    traffic_on(1, 1);
+    tx_cycles(300);
+
+    // tx reset with the host beat held valid throughout
+    reset_tx_pulse(6);
+    release_cycle = tx_cycle;
+    while (host_accept_edge.size() == 0 && tx_cycle < release_cycle + 40) @(posedge clk_tx);
+    #(DRIVE_DELAY);
+    if (host_accept_edge.size() == 0) fail("resets: no host beat accepted within 40 cycles of the tx reset");
+    else if (host_accept_edge[0] < release_cycle + 2 || host_accept_edge[0] > release_cycle + 10) begin
+      fail($sformatf("resets: first host beat accepted %0d cycles after rst_tx_n rose", host_accept_edge[0] - release_cycle));
+    end
+    tx_cycles(400);
+    if (tx_new_flits < 50) fail($sformatf("resets: only %0d flits after the tx reset", tx_new_flits));
+
+    // rx reset at each beat offset of a partner flit
+    for (int offset = 0; offset < 4; offset++) begin
+      while (!(partner_flit_active && partner_beat == offset)) @(posedge clk_rx);
+      reset_rx_pulse(5 + offset);
+      wait_rx_synced($sformatf("rx reset at beat %0d", offset));
+      rx_cycles(300);
+      expect_register(ADDRESS_STATUS, 32'h1, "STATUS.rx_locked after the rx reset", 32'h1);
+    end
+    rx_cycles(100);
+    check_all_counters("after the rx resets");
+
+    // cfg reset with a register read held valid across its end
+    write_pace(8'd3, 8'd12);
+    write_log_mask(6'h1F);
+    cfg_drive_point();
+    fork
+      reset_cfg_pulse(14);
+    join_none
+    cfg_cycles_wait(RESET_GRACE_CYCLES + 2);
+    axi_read(ADDRESS_CTRL, value);
+    if (value != 32'h3) fail($sformatf("resets: CTRL read across the cfg reset gives %h", value));
+    if (!rst_cfg_n || cfg_cycle < cfg_reset_release_cycle + 2 || cfg_cycle > cfg_reset_release_cycle + 10) begin
+      fail($sformatf("resets: read held across the cfg reset answered at cfg cycle %0d, rst_cfg_n rose at %0d", cfg_cycle,
+                     cfg_reset_release_cycle));
+    end
+    axi_write(ADDRESS_REPLAY_TIMEOUT, 32'd300);
+    check_id_and_defaults();
+    tx_cycles(300);
+    check_all_counters("after the cfg reset");
+
+    traffic_off();
+    wait_quiet("resets");
+    check_all_counters("resets");
+    drain_event_log("resets");
+  endtask
+
+  task automatic cfg_cycles_wait(int count);
+    repeat (count) @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+  endtask
+
+  // GATED RESETS
+  // Resets of disabled domains, a tx reset while rx is gated, and a tx reset during schedule writes.
+  task automatic run_gated_resets();
+    logic [31:0] value;
+    logic [127:0] entry;
+    int entries [GENERATORS];
+    note("gated resets: resets of disabled domains and flushes into a gated domain");
+    write_pace(8'd1, 8'd4);
+
+    // tx reset while tx is disabled
+    traffic_on(1, 1);
+    tx_cycles(200);
+    traffic_off();
+    wait_quiet("before the tx disable");
+    write_ctrl(32'h2);
+    tx_cycles(100);
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS.tx_clock_on with tx disabled", 32'h2);
+    reset_tx_pulse(6);
+    tx_cycles(20);
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS.tx_in_reset after the reset", 32'h10);
+    write_ctrl(32'h3);
+    traffic_on(1, 1);
+    tx_cycles(300);
+    if (tx_new_flits < 40) fail($sformatf("gated resets: only %0d flits after the reset of the disabled tx", tx_new_flits));
+    traffic_off();
+    wait_quiet("after the reset of the disabled tx");
+
+    // rx reset while rx is disabled
+    write_ctrl(32'h1);
+    rx_synced = 0;
+    rx_cycles(100);
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS.rx_clock_on with rx disabled", 32'h4);
+    reset_rx_pulse(6);
+    rx_cycles(20);
+    write_ctrl(32'h3);
+    rx_first_number = partner_flit_number;
+    traffic_on(1, 1);
+    wait_rx_synced("rx enabled after the reset of the disabled rx");
+    tx_cycles(300);
+    traffic_off();
+    wait_quiet("after the reset of the disabled rx");
+    check_all_counters("after the reset of the disabled rx");
+
+    // uncorrectable records queued towards a gated rx, then a tx reset
+    schedule_write(0, schedule_entry(0, 1, 0, 0, 1, 2, 3, 40, 8'h21, 43, 8'h12));
+    write_ctrl(32'h5);
+    records_to_rx_paused = 1;
+    entries = '{0, 0, 0, 0};
+    start_generators(1, entries);
+    rx_synced = 0;
+    host_mode = 1;
+    tx_cycles(150);
+    host_mode = 0;
+    tx_cycles(50);
+    if (nak_records_pending.size() == 0) fail("gated resets: no record queued towards the gated rx");
+    reset_tx_pulse(8);
+    tx_cycles(100);
+    write_ctrl(32'h3);
+    records_to_rx_paused = 0;
+    rx_first_number = partner_flit_number;
+    traffic_on(1, 1);
+    wait_rx_synced("rx enabled after the tx reset");
+    tx_cycles(100);
+    // NAKs of the numbers that the flushed records held must count as unmatched
+    for (int i = 0; i < 3; i++) partner_extra_naks.push_back(10'(1 + 2 * i));
+    tx_cycles(300);
+    traffic_off();
+    wait_quiet("after the tx reset with rx gated");
+    check_all_counters("after the tx reset with rx gated");
+    drain_event_log("after the tx reset with rx gated", 0);
+
+    // tx reset while schedule writes are in flight
+    for (int e = 0; e < 16; e++) schedule_write(56 + e, {4{32'(32'hA000_0000 + e)}});
+    fork
+      begin
+        tx_cycles(37);
+        reset_tx_pulse(5);
+      end
+    join_none
+    for (int e = 0; e < 8; e++) begin
+      for (int w = 0; w < 4; w++) axi_write(ADDRESS_SCHED_DATA + 16'(4 * w), 32'hB000_0000 + e);
+      axi_write(ADDRESS_SCHED_CMD, {23'd0, 1'b1, 8'(64 + e)});
+    end
+    tx_cycles(40);
+    wait_command_idle("after the tx reset during schedule writes");
+    for (int e = 0; e < 8; e++) begin
+      schedule_read(64 + e, entry);
+      if (entry != {4{32'(32'hA000_0000 + e + 8)}} && entry != {4{32'(32'hB000_0000 + e)}}) begin
+        fail($sformatf("gated resets: schedule entry %0d reads %h after a tx reset during writes", 64 + e, entry));
+      end
+    end
+    for (int e = 56; e < 64; e++) begin
+      schedule_read(e, entry);
+      if (entry != {4{32'(32'hA000_0000 + e - 56)}}) begin
+        fail($sformatf("gated resets: schedule entry %0d changed by writes to other entries: %h", e, entry));
+      end
+    end
+    check_all_counters("gated resets");
+  endtask
+
+  // REGISTERS
+  // Register map, read and write in one cycle, command races, counter clears and the event log when full.
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [127:0] entry;
+    int entries [GENERATORS];
+    longint clear_start;
+    longint clear_end;
+    int low;
+    int high;
+    note("registers: map, races and the event log");
+    scan_clock_on = 1;
+    check_id_and_defaults();
+
+    // map edges
+    axi_read(16'h005C, value, DECERR);
+    if (value != 0) fail($sformatf("unmapped read returns %h", value));
+    axi_read(16'h0200, value, DECERR);
+    axi_read(16'h0100 + 16'(4 * COUNTERS), value, DECERR);
+    if (GENERATORS < 8) axi_read(ADDRESS_GEN_ENTRY + 16'(4 * GENERATORS), value, DECERR);
+    axi_write(ADDRESS_ID, 32'h1234_5678, DECERR);
+    axi_write(ADDRESS_STATUS, 32'hFFFF_FFFF, DECERR);
+    axi_write(ADDRESS_COUNTER, 32'h0, DECERR);
+    axi_write(16'h0300, 32'hFFFF_FFFF, DECERR);
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after writes to read-only registers");
+    expect_register(ADDRESS_COUNTER_CLEAR, 32'h0, "COUNTER_CLEAR reads 0");
+    axi_write(ADDRESS_LOG_POP, 32'h1);
+    expect_register(ADDRESS_LOG_COUNT, 32'h0, "LOG_POP with an empty log", 32'hFF);
+    expect_register(ADDRESS_GEN_START, 32'h0, "GEN_START with no generator running");
+    expect_register(ADDRESS_CTRL + 16'h0003, 32'h3, "address bits 1:0 ignored");
+
+    // read and write of one register in one cycle
+    axi_write_and_read(ADDRESS_PACE, 32'h0000_2409, value);
+    if (value != 32'h2409) fail($sformatf("PACE read with its write gives %h", value));
+    axi_write_and_read(ADDRESS_REPLAY_TIMEOUT, 32'h0000_0401, value);
+    if (value != 32'h0401) fail($sformatf("REPLAY_TIMEOUT read with its write gives %h", value));
+    axi_write_and_read(ADDRESS_LOG_MASK, 32'h0000_003E, value);
+    if (value != 32'h003E) fail($sformatf("LOG_MASK read with its write gives %h", value));
+    axi_write_and_read(ADDRESS_SCHED_DATA + 16'd8, 32'hCAFE_F00D, value);
+    if (value != 32'hCAFE_F00D) fail($sformatf("SCHED_DATA[2] read with its write gives %h", value));
+    axi_write_and_read(ADDRESS_GEN_ENTRY, 32'h0000_0077, value);
+    if (value[7:0] != 8'h77) fail($sformatf("GEN_ENTRY[0] read with its write gives %h", value));
+    write_pace(8'd1, 8'd4);
+    write_replay_timeout(16'h400);
+    write_log_mask(6'h3F);
+
+    // schedule write and read back
+    schedule_write(200, schedule_entry(17, 0, 1, 0, 300, 2, 9, 1, 2, 3, 4, 5, 6, 7, 8));
+    schedule_read(200, entry);
+    if (entry != schedule_model[200]) fail($sformatf("schedule entry 200 reads %h, written %h", entry, schedule_model[200]));
+
+    // SCHED_CMD written again at once
+    schedule_write(202, '0);
+    schedule_write(99, '0);
+    for (int w = 0; w < 4; w++) axi_write(ADDRESS_SCHED_DATA + 16'(4 * w), 32'h5A5A_0000 + w);
+    axi_write(ADDRESS_SCHED_CMD, {23'd0, 1'b1, 8'd201});
+    axi_write(ADDRESS_SCHED_CMD, {23'd0, 1'b1, 8'd202});
+    wait_command_idle("two schedule writes in a row");
+    schedule_read(201, entry);
+    if (entry != {32'h5A5A_0003, 32'h5A5A_0002, 32'h5A5A_0001, 32'h5A5A_0000}) begin
+      fail($sformatf("schedule entry 201 reads %h after two writes in a row", entry));
+    end
+    schedule_read(202, entry);
+    if (entry != 0 && entry != {32'h5A5A_0003, 32'h5A5A_0002, 32'h5A5A_0001, 32'h5A5A_0000}) begin
+      fail($sformatf("schedule entry 202 reads %h after two writes in a row", entry));
+    end
+
+    // commands while tx is in reset
+    fork
+      reset_tx_pulse(300);
+    join_none
+    tx_cycles(8);
+    for (int w = 0; w < 4; w++) axi_write(ADDRESS_SCHED_DATA + 16'(4 * w), 32'hEEEE_0000 + w);
+    axi_write(ADDRESS_SCHED_CMD, {23'd0, 1'b1, 8'd99});
+    axi_write(ADDRESS_GEN_START, 32'h1);
+    expect_register(ADDRESS_STATUS, 32'h10, "STATUS in tx reset: tx_in_reset set, no command busy", 32'h50);
+    expect_register(ADDRESS_SCHED_CMD, 32'h0, "SCHED_CMD.busy after a command in tx reset", 32'h8000_0000);
+    wait (rst_tx_n);
+    tx_cycles(20);
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS.tx_in_reset after the reset", 32'h10);
+    expect_register(ADDRESS_GEN_START, 32'h0, "GEN_START after a start in tx reset");
+    schedule_read(99, entry);
+    if (entry != 0) fail($sformatf("schedule entry 99 written by a command in tx reset: %h", entry));
+
+    // schedule rewrite while a generator reloads that entry for every flit
+    write_ctrl(32'h7);
+    schedule_write(20, schedule_entry(20, 0, 0, 0, 0, 1, 1, 7, 8'h11));
+    entries = '{20, 0, 0, 0};
+    start_generators(1, entries);
+    traffic_on(1, 1);
+    tx_cycles(100);
+    for (int i = 0; i < 8; i++) begin
+      schedule_previous[20] = schedule_model[20];
+      schedule_previous_valid[20] = 1;
+      schedule_write(20, schedule_entry(20, i == 7, 0, 0, 0, 1, 1, 7, (i % 2) ? 8'h11 : 8'h22));
+      tx_cycles(13 + i);
+    end
+    tx_cycles(100);
+    if (gen_running[0]) fail("registers: the generator of the model did not stop");
+    expect_register(ADDRESS_GEN_START, 32'h0, "GEN_START after the last entry");
+    write_ctrl(32'h3);
+
+    // counter clear while the counters count
+    tx_cycles(100);
+    clear_start = tx_cycle;
+    axi_write(ADDRESS_COUNTER_CLEAR, 32'h1);
+    clear_end = tx_cycle;
+    tx_cycles(200);
+    traffic_off();
+    wait_quiet("counter clear");
+    low = 0;
+    high = 0;
+    foreach (tx_payload_edges[i]) begin
+      if (tx_payload_edges[i] > clear_end + 6) low++;
+      if (tx_payload_edges[i] > clear_start - 12) high++;
+    end
+    axi_read(ADDRESS_COUNTER, value);
+    if (value < low || value > high) fail($sformatf("COUNTER[0] cleared while counting reads %0d, expected %0d to %0d", value, low, high));
+    counter_expected[TX_PAYLOAD] = value;
+    check_all_counters("after the counter clear");
+
+    // event log filled by uncorrectable NOP flits, read while it is written
+    drain_event_log("before the full log");
+    partner_nop_fill = 1;
+    for (int n = 0; n < 300; n += 2) partner_corrupt_plan[partner_flit_number + 10 + n] = CORRUPT_TWO_SYMBOLS;
+    previous = 0;
+    repeat (20) begin
+      rx_cycles(60);
+      axi_read(ADDRESS_LOG_COUNT, value);
+      if (value < previous || value > 128) fail($sformatf("LOG_COUNT reads %0d while filling, before %0d", value, previous));
+      previous = value;
+    end
+    rx_cycles(300);
+    partner_nop_fill = 0;
+    rx_cycles(100);
+    expect_register(ADDRESS_LOG_COUNT, 32'd128, "LOG_COUNT with the log full", 32'hFF);
+    if (counter_expected[LOG_DROPPED] == 0) fail("registers: no event dropped in the full log");
+    check_all_counters("event log full");
+    drain_event_log("full log");
+    wait_quiet("registers");
+  endtask
+
+  // IDLE
+  // Both fast domains disabled, the PHY idle and the registers polled.
+  task automatic run_idle();
+    logic [31:0] value;
+    realtime idle_start;
+    note("idle: fast domains disabled, registers polled");
+    traffic_on(1, 1);
+    tx_cycles(300);
+    traffic_off();
+    wait_quiet("before idle");
+    write_ctrl(32'h0);
+    rx_synced = 0;
+    tx_cycles(200);
+    idle_watch = 1;
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    repeat (120) begin
+      axi_read(ADDRESS_STATUS, value);
+      if (value[STATUS_TX_CLOCK_ON] || value[STATUS_RX_CLOCK_ON]) begin
+        fail($sformatf("idle: STATUS reads %h, a fast clock is on", value));
+      end
+      axi_read(ADDRESS_COUNTER + 16'(4 * RX_CLEAN), value);
+      axi_read(ADDRESS_LOG_COUNT, value);
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    idle_watch = 0;
+
+    // traffic again after the idle period
+    write_ctrl(32'h3);
+    rx_first_number = partner_flit_number;
+    traffic_on(1, 1);
+    wait_rx_synced("after idle");
+    tx_cycles(300);
+    traffic_off();
+    wait_quiet("after idle");
+    check_all_counters("idle");
+  endtask
+
+  // LOCK
+  // A partner that sends only NOP flits, from each beat phase, lock loss, and the model's receive vectors.
+  task automatic run_lock();
+    note("lock: NOP flits only, each starting phase");
+    partner_nop_counting_ack = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      partner_nop_fill = 0;
+      while (partner_flit_active) @(posedge clk_rx);
+      reset_rx_pulse(6);
+      rx_cycles(12);
+      partner_gap_percent = phase >= 2 ? 20 : 0;
+      partner_skip_beats = phase;
+      rx_first_number = partner_flit_number + 1;
+      partner_nop_fill = 1;
+      wait_rx_synced($sformatf("NOP flits from beat phase %0d", phase));
+      rx_cycles(100);
+      expect_register(ADDRESS_STATUS, 32'h1, "STATUS.rx_locked with NOP flits", 32'h1);
+      if (phase < 3) drain_event_log($sformatf("lock from phase %0d", phase));
+    end
+
+    // four bad flits in a row drop the lock
+    for (int n = 0; n < 4; n++) partner_corrupt_plan[partner_flit_number + 5 + n] = CORRUPT_TWO_SYMBOLS;
+    rx_cycles(100);
+    if (counter_expected[RX_LOCK_LOST] != 1) fail("lock: the bench did not see the lock drop");
+    wait_rx_synced("lock after four bad flits");
+    rx_cycles(50);
+
+    // receive vectors of the reference model, with a good NOP flit after each
+    for (int i = 0; i < vector_count; i++) partner_vectors.push_back(i);
+    wait (partner_vectors.size() == 0);
+    rx_cycles(100);
+    partner_nop_fill = 0;
+    partner_nop_counting_ack = 0;
+    rx_cycles(100);
+    wait_quiet("lock");
+    check_all_counters("lock");
+    drain_event_log("lock");
+  endtask
+
+  // LOST ACK AND NAK
+  // The replay timer recovers from a lost ACK with the window full, a lost NAK each way, and duplicates draw an ACK.
+  task automatic run_lost_ack();
+    logic [31:0] value;
+    longint start;
+    int entries [GENERATORS];
+    note("lost ACK: window full, lost ACK NOP, replay timer");
+    write_pace(8'd1, 8'd4);
+    write_replay_timeout(16'd700);
+    allow_timer_replays = 1;
+
+    // fill the window while the partner holds its ACKs
+    partner_hold_acks = 1;
+    host_mode = 1;
+    start = tx_cycle;
+    while (tx_new_flits < WINDOW && tx_cycle < start + 1000) tx_cycles(10);
+    tx_cycles(40);
+    if (tx_new_flits != WINDOW) fail($sformatf("lost ACK: %0d flits sent with no ACK, expected a full window of 128", tx_new_flits));
+    axi_read(ADDRESS_STATUS, value);
+    if (!value[STATUS_TX_WINDOW_FULL]) fail($sformatf("lost ACK: STATUS reads %h with 128 flits unacknowledged", value));
+    if (host_tx_ready) fail("lost ACK: host_tx_ready high with the window full");
+
+    // the partner's ACK NOP is lost, then the timer replays the oldest flit and its duplicate draws a fresh ACK
+    partner_drop_ack_nops = 1;
+    partner_hold_acks = 0;
+    partner_ack_due = 1;
+    start = tx_cycle;
+    while (timer_replays == 0 && tx_cycle < start + 1500) tx_cycles(10);
+    if (timer_replays == 0) fail("lost ACK: no timed replay with the window full");
+    else if (first_timer_replay_seq != 0) fail($sformatf("lost ACK: timed replay of flit %0d, the oldest is 0", first_timer_replay_seq));
+    while (tx_new_flits <= WINDOW && tx_cycle < start + 2000) tx_cycles(10);
+    if (tx_new_flits <= WINDOW) fail("lost ACK: no new flit after the timed replay");
+    host_mode = 0;
+    wait_quiet("after the lost ACK");
+
+    // a duplicate partner flit draws a fresh ACK
+    partner_payload_enable = 1;
+    rx_cycles(200);
+    partner_payload_enable = 0;
+    rx_cycles(100);
+    partner_duplicates = 1;
+    rx_cycles(100);
+    if (partner_duplicates != 0) fail("lost ACK: the partner sent no duplicate");
+    if (fresh_ack_requests != 0) fail($sformatf("lost ACK: no ACK sent after the duplicate reported at rx cycle %0d",
+                                                fresh_ack_request_cycle));
+
+    // our NAK is lost and the partner's own timer recovers
+    partner_payload_enable = 1;
+    partner_replay_timeout = 300;
+    partner_drop_naks = 1;
+    partner_corrupt_plan[partner_flit_number + 8] = CORRUPT_TWO_SYMBOLS;
+    rx_cycles(800);
+    partner_payload_enable = 0;
+    wait_quiet("after the lost NAK of ours");
+
+    // the partner's NAK is lost and our replay timer recovers; the flit counts as missed
+    write_ctrl(32'h7);
+    schedule_write(0, schedule_entry(0, 1, 0, 0, 3, 1, 1, 30, 8'h44, 33, 8'h55));
+    entries = '{0, 0, 0, 0};
+    start_generators(1, entries);
+    partner_lose_nak_nops = 1;
+    traffic_on(1, 1);
+    tx_cycles(1500);
+    traffic_off();
+    wait_quiet("after the lost partner NAK");
+    if (counter_expected[RX_NAK_MISSED] != 1) fail($sformatf("lost ACK: %0d missed NAKs, expected 1", counter_expected[RX_NAK_MISSED]));
+    check_all_counters("lost ACK");
+    drain_event_log("lost ACK");
+  endtask
