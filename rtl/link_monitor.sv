@@ -187,14 +187,18 @@ module link_monitor
   logic [TABLE_ENTRIES-1:0] record_hit;
   logic [TABLE_ENTRIES-1:0] covered;
   logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] covered_distance;
-  logic [2:0] retire_index;
-  logic [2:0] record_index;
+  logic [TABLE_ENTRIES-1:0] retire_select;   // oldest covered entry, one-hot
+  logic [TABLE_ENTRIES-1:0] remove_select;   // entry to drop, one-hot
+  logic [TABLE_ENTRIES-1:0] shift_down;      // entries at or after the dropped one
+  logic [TABLE_ENTRIES-1:0] tail_select;     // place of a new record after packing
+  logic [TABLE_ENTRIES-1:0] covered_below;   // some older entry is covered
+  logic [TABLE_ENTRIES-1:0] valid_above;     // the next entry is valid
+  logic [TABLE_ENTRIES-1:0] valid_below;     // the previous entry is valid, or there is none
+  logic [SEQ_BITS-1:0] retire_seq;
+  logic retire_naked;
   logic retire_step;
   logic retire;
   logic insert;
-  logic remove;
-  logic [2:0] remove_index;
-  logic [2:0] tail_index;
   logic [TABLE_ENTRIES-1:0] packed_valid;
   logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] packed_seq;
   logic [TABLE_ENTRIES-1:0] packed_naked;
@@ -212,16 +216,24 @@ module link_monitor
     end
   end
 
+  always_comb begin : covered_prefix
+    logic older;
+    older = 1'b0;
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      covered_below[j] = older;
+      older = older | covered[j];
+    end
+  end
+
   always_comb begin
-    retire_index = 3'd0;
-    record_index = 3'd0;
-    for (int j = TABLE_ENTRIES - 1; j >= 0; j--) begin
-      if (covered[j]) begin
-        retire_index = 3'(j);
-      end
-      if (record_hit[j]) begin
-        record_index = 3'(j);
-      end
+    retire_seq = '0;
+    retire_naked = 1'b0;
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      retire_select[j] = covered[j] & ~covered_below[j];
+    end
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      retire_seq = retire_seq | (entry_seq[j] & {SEQ_BITS{retire_select[j]}});
+      retire_naked = retire_naked | (entry_naked[j] & retire_select[j]);
     end
   end
 
@@ -231,36 +243,57 @@ module link_monitor
   assign uncorrectable_pop = insert;
 
   // packing: drop one entry and close the gap
-  assign remove = retire | (insert & ((|record_hit) | entry_valid[TABLE_ENTRIES-1]));
-  assign remove_index = retire ? retire_index : (|record_hit) ? record_index : 3'd0;
+  always_comb begin
+    if (retire) begin
+      remove_select = retire_select;
+    end else if (insert & (|record_hit)) begin
+      remove_select = record_hit;
+    end else if (insert & entry_valid[TABLE_ENTRIES-1]) begin
+      remove_select = TABLE_ENTRIES'(1);
+    end else begin
+      remove_select = '0;
+    end
+  end
+
+  always_comb begin : shift_prefix
+    logic removed;
+    removed = 1'b0;
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      removed = removed | remove_select[j];
+      shift_down[j] = removed;
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      if (remove && 3'(j) >= remove_index && j < TABLE_ENTRIES - 1) begin
+      if (shift_down[j] && j < TABLE_ENTRIES - 1) begin
         packed_valid[j] = entry_valid[j+1];
         packed_seq[j] = entry_seq[j+1];
         packed_naked[j] = entry_naked[j+1];
       end else begin
-        packed_valid[j] = entry_valid[j] & ~(remove && 3'(j) >= remove_index);
+        packed_valid[j] = entry_valid[j] & ~shift_down[j];
         packed_seq[j] = entry_seq[j];
         packed_naked[j] = entry_naked[j];
       end
     end
   end
 
-  // first free place after packing
+  // A new record goes to the last valid place when one entry drops, else to the first free one. Valid entries are
+  // packed, so both follow from the valid bits alone.
+  assign valid_above = {1'b0, entry_valid[TABLE_ENTRIES-1:1]};
+  assign valid_below = {entry_valid[TABLE_ENTRIES-2:0], 1'b1};
+
   always_comb begin
-    tail_index = 3'(TABLE_ENTRIES - 1);
-    for (int j = TABLE_ENTRIES - 1; j >= 0; j--) begin
-      if (~packed_valid[j]) begin
-        tail_index = 3'(j);
-      end
+    if (|remove_select) begin
+      tail_select = entry_valid & ~valid_above;
+    end else begin
+      tail_select = ~entry_valid & valid_below;
     end
   end
 
   assign nak_matched = partner_nak & (|(nak_hit & ~entry_naked));
   assign nak_unmatched = partner_nak & ~(|nak_hit);
-  assign nak_missed = retire & ~entry_naked[retire_index];
+  assign nak_missed = retire & ~retire_naked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,22 +311,22 @@ module link_monitor
 
       if (partner_nak) begin
         entry_naked <= entry_naked | nak_hit;
-      end else if (remove | insert) begin
+      end else if (insert) begin
+        entry_valid <= packed_valid | tail_select;
+        entry_naked <= packed_naked & ~tail_select;
+      end else if (retire) begin
         entry_valid <= packed_valid;
         entry_naked <= packed_naked;
-        if (insert) begin
-          entry_valid[tail_index] <= 1'b1;
-          entry_naked[tail_index] <= 1'b0;
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (remove | insert) begin
-      entry_seq <= packed_seq;
-      if (insert) begin
-        entry_seq[tail_index] <= uncorrectable_seq;
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      if (insert & tail_select[j]) begin
+        entry_seq[j] <= uncorrectable_seq;
+      end else if (retire | insert) begin
+        entry_seq[j] <= packed_seq[j];
       end
     end
   end
@@ -406,7 +439,7 @@ module link_monitor
   assign event_set_fields[0] = {codeword_failed, codeword_corrected, SEQ_BITS'(0), verdict, flit_code};
   assign event_set_fields[1] = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_code};
   assign event_set_fields[2] = {3'd0, 3'd0, nak_seq, 2'd0, EVENT_NAK_UNMATCHED};
-  assign event_set_fields[3] = {3'd0, 3'd0, entry_seq[retire_index], 2'd0, EVENT_NAK_MISSED};
+  assign event_set_fields[3] = {3'd0, 3'd0, retire_seq, 2'd0, EVENT_NAK_MISSED};
 
   assign missed_free = ~event_pending[3] | ~enabled(log_mask, EVENT_NAK_MISSED);
 
