@@ -24,4 +24,15 @@ set_input_delay -clock scan_clk -min 0 $test_inputs
 set_output_delay -clock scan_clk -max 2500 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
 
-source $constraints/crossings.sdc
+# CROSSINGS
+# The mode files bound each crossing by its registers. The flow replaces every register by its scan flop after
+# reading these constraints, so it bounds the same paths by clock pair instead: one fast period without clock
+# latency, and no hold check.
+foreach {from to} {clk_rx clk_tx clk_tx clk_rx clk_rx clk_cfg clk_cfg clk_rx} {
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# Reset pins are asserted asynchronously and released through two synchronizer stages.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_tx_n rst_rx_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_tx_n rst_rx_n rst_cfg_n}]

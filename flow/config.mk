@@ -50,9 +50,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(MOUSEHOLE_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(MOUSEHOLE_ROOT)/flow/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(MOUSEHOLE_ROOT)/flow/check_constraints.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
@@ -61,7 +59,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(MOUSEHOLE_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(MOUSEHOLE_ROOT)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

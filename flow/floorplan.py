@@ -47,7 +47,8 @@ def chip_area(stat):
 
 def unit_areas(units_json, top):
     """Area of each unit, including what it contains, keyed by instance path."""
-    modules = json.loads(units_json.read_text())["modules"]
+    text = units_json.read_text()
+    modules = json.loads(text[text.index("{"):])["modules"]
     areas = {}
     for name, figures in modules.items():
         match = re.search(r"\$" + re.escape(top) + r"\.(.+)$", name.lstrip("\\"))
@@ -81,6 +82,7 @@ def main():
     args = parser.parse_args()
 
     # AREA
+    # Synthesis counts the macros into the chip area.
     history_w, history_h = lef_size(args.lef_dir / "fakeram_256x128.lef")
     schedule_w, schedule_h = lef_size(args.lef_dir / "fakeram_256x64.lef")
     log_w, log_h = lef_size(args.lef_dir / "fakeregfile_128x64.lef")
@@ -90,7 +92,7 @@ def main():
         + counts["fakeram_256x64"] * schedule_w * schedule_h
         + counts["fakeregfile_128x64"] * log_w * log_h
     )
-    cell_area = chip_area(args.reports / "synth_stat.txt")
+    cell_area = chip_area(args.reports / "synth_stat.txt") - macro_area
     core_area = (cell_area + macro_area) / UTILIZATION
 
     # OUTLINE
@@ -113,8 +115,8 @@ def main():
             continue
         for side, share in side_of(instance).items():
             side_area[side] += share * area
-    side_area["tx"] += counts["fakeram_256x128"] * history_w * history_h
-    side_area["rx"] += counts["fakeregfile_128x64"] * log_w * log_h
+    # The schedule macros belong to the injector but stand in the cfg band.
+    side_area["tx"] -= counts["fakeram_256x64"] * schedule_w * schedule_h
     cfg_x1 = snap(core_x0 + CFG_STRIP + schedule_w + CFG_CHANNEL, SITE_WIDTH)
     shared = core_x1 - cfg_x1
     tx_width = shared * side_area["tx"] / (side_area["tx"] + side_area["rx"])
@@ -152,9 +154,9 @@ def main():
     north_band_y = row_y0 + history_h
     pins = {
         "phy_tx": ["south", cfg_x1 + PIN_EDGE_MARGIN, tx_x1 - PIN_EDGE_MARGIN],
-        "phy_rx": ["south", tx_x1 + PIN_EDGE_MARGIN, core_x1 - log_w - PIN_EDGE_MARGIN],
+        "phy_rx": ["south", tx_x1 + PIN_EDGE_MARGIN, core_x1 - PIN_EDGE_MARGIN],
         "host_tx": ["north", cfg_x1 + PIN_EDGE_MARGIN, tx_x1 - PIN_EDGE_MARGIN],
-        "host_rx": ["north", tx_x1 + PIN_EDGE_MARGIN, core_x1 - log_w - PIN_EDGE_MARGIN],
+        "host_rx": ["north", tx_x1 + PIN_EDGE_MARGIN, core_x1 - PIN_EDGE_MARGIN],
         "test": ["west", core_y0 + PIN_EDGE_MARGIN, row_y0 - 8.0],
         "clock_rx": ["west", row_y0 - 8.0, row_y0 - 5.0],
         "clock_cfg": ["west", row_y0 - 5.0, row_y0 - 1.0],

@@ -9,51 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set band_height 10.0
 set chain_ports {clk_tx {0 1 2 3 4 5 6 7} clk_rx {8 9 10 11 12 13} clk_cfg {14 15}}
 
-# CLOCK DOMAIN OF A NET
-# Traced back through buffers, clock gates, the controller's OR and the
-# configuration clock multiplexer to a clock port. A clock gate is followed
-# through its clock pin only. The tester clock is passed over, since every
-# domain reaches it in test mode.
-proc clock_port_of { net depth } {
-  global clock_port_memo
-  set key [$net getName]
-  if { [info exists clock_port_memo($key)] } {
-    return $clock_port_memo($key)
-  }
-  set clock_port_memo($key) ""
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getName] in {clk_tx clk_rx clk_cfg} } {
-      set clock_port_memo($key) [$bterm getName]
-      return [$bterm getName]
-    }
-  }
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" || $depth > 24 } {
-    return ""
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if { [regexp {^(DFF|SDF|DHL|DLL|fake)} $master] } {
-    return ""
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && (![string match ICG* $master] || [[$iterm getMTerm] getName] eq "CLK") } {
-      lappend inputs $iterm
-    }
-  }
-  foreach iterm $inputs {
-    set input_net [$iterm getNet]
-    if { $input_net != "NULL" } {
-      set port [clock_port_of $input_net [expr { $depth + 1 }]]
-      if { $port ne "" } {
-        set clock_port_memo($key) $port
-        return $port
-      }
-    }
-  }
-  return ""
-}
+source $::env(MOUSEHOLE_ROOT)/flow/clock_domains.tcl
 
 # FLOPS BY DOMAIN
 set domain_flops [dict create clk_tx {} clk_rx {} clk_cfg {}]
@@ -61,14 +17,11 @@ foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  set port [clock_port_of [[$inst findITerm CLK] getNet] 0]
+  set port [clock_port_of_inst $inst CLK]
   if { ![dict exists $domain_flops $port] } {
     utl::error FLW 931 "Scan flop [$inst getName] has no functional clock port"
   }
-  set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-  dict lappend domain_flops $port [list $inst $x $y]
+  dict lappend domain_flops $port [list $inst {*}[center_of $inst]]
 }
 
 # SERPENTINE ORDER

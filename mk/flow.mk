@@ -19,7 +19,7 @@ FLOW_ENV = MOUSEHOLE_ROOT=$(CURDIR) MOUSEHOLE_FLOORPLAN=$(FLOW_PLAN)/floorplan.t
   FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 .PHONY: flow-synth flow-plan flow-floorplan flow-global-place flow-place flow-cts
-.PHONY: flow-check flow-early flow-ci flow-picture flow-clean
+.PHONY: flow-clock-report flow-check flow-early flow-ci flow-picture flow-clean
 
 # SYNTHESIS
 flow-synth:
@@ -44,7 +44,14 @@ flow-place: flow-floorplan
 # TRIAL CLOCK TREE
 flow-cts: flow-place
 	$(ORFS) cts
-	$(FLOW_ENV) $(OPENROAD) -exit flow/clock_report.tcl 2>&1 | tee $(FLOW_REPORTS)/clock_report.log
+	$(MAKE) --no-print-directory flow-clock-report
+
+flow-clock-report:
+	for corner in slow fast; do \
+	  $(FLOW_ENV) CORNER=$$corner CLOCK_ODB=$(FLOW_RESULTS)/4_cts.odb $(OPENROAD) -exit flow/clock_report.tcl \
+	    > $(FLOW_REPORTS)/clock_report_$$corner.log 2>&1 || { tail -20 $(FLOW_REPORTS)/clock_report_$$corner.log; exit 1; }; \
+	  grep -E "^(CLOCK|MACRO|PAIR)" $(FLOW_REPORTS)/clock_report_$$corner.log; \
+	done
 
 # CHECKS OF THE PLACED DESIGN
 # The constraints of every mode on the placed design: no unconstrained
@@ -52,9 +59,15 @@ flow-cts: flow-place
 # scan targets.
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 flow-check:
-	$(FLOW_ENV) CHECK_ODB=$(FLOW_CHECK_ODB) $(OPENROAD) -exit flow/check_constraints.tcl \
-	  > $(FLOW_REPORTS)/check_constraints.log 2>&1 || (tail -30 $(FLOW_REPORTS)/check_constraints.log; false)
-	tail -12 $(FLOW_REPORTS)/check_constraints.log
+	for mode in flow func shift capture; do \
+	  log=$(FLOW_REPORTS)/check_constraints_$$mode.log; \
+	  $(FLOW_ENV) MODE=$$mode CHECK_ODB=$(FLOW_CHECK_ODB) $(OPENROAD) -exit flow/check_constraints.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep -q "^CHECK PASSED $$mode" $$log || { tail -20 $$log; exit 1; }; \
+	  if sed -n "/^CONSTRAINTS BEGIN/,/^CONSTRAINTS END/p" $$log | grep -i "warning\|error"; then \
+	    echo "$$mode: the constraints name objects that the design lacks"; exit 1; fi; \
+	  echo "$$mode: constraints read cleanly"; \
+	done
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FLOW_CHECK_ODB) \
 	  --plan $(FLOW_PLAN)/floorplan.json --config flow/config.mk
 
@@ -67,8 +80,10 @@ flow-ci: flow-global-place
 	$(MAKE) --no-print-directory flow-early
 
 # PICTURE
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
 flow-picture:
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl
+	$(FLOW_ENV) PICTURE_ODB=$(PICTURE_ODB) PICTURE=$(CURDIR)/runs/placement.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -exit flow/picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -1,0 +1,57 @@
+# CLOCK DOMAIN OF A NET
+# Traced back through buffers, clock gates, the controllers' OR and the cfg
+# multiplexer to a functional clock port. A clock gate is followed through
+# its clock pin only. scan_clk is passed over, since every domain reaches it
+# in test mode.
+proc clock_port_of { net { depth 0 } } {
+  global clock_port_memo
+  set key [$net getName]
+  if { [info exists clock_port_memo($key)] } {
+    return $clock_port_memo($key)
+  }
+  set clock_port_memo($key) ""
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] in {clk_tx clk_rx clk_cfg} } {
+      set clock_port_memo($key) [$bterm getName]
+      return [$bterm getName]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || $depth > 40 } {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(DFF|SDF|DHL|DLL|fake)} $master] } {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    if { [string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK" } {
+      continue
+    }
+    set port [clock_port_of [$iterm getNet] [expr { $depth + 1 }]]
+    if { $port ne "" } {
+      set clock_port_memo($key) $port
+      return $port
+    }
+  }
+  return ""
+}
+
+proc clock_port_of_inst { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    return ""
+  }
+  return [clock_port_of [$iterm getNet]]
+}
+
+proc center_of { inst } {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
