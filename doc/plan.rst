@@ -41,8 +41,13 @@ bits       name   meaning
 22:13      ack    cumulative ACK: every sequence number up to and including it
 23         nakv   the NAK field is valid (NOP flits only)
 33:24      nak    sequence number of a selective NAK
-47:34      --     zero
+47:34      --     zero when sent, ignored on receive
 =========  =====  ============================================================
+
+A field that is not valid is sent as zero: ``ack`` is zero while ``ackv`` is clear, ``nak`` is zero while ``nakv`` is
+clear, ``nakv`` is clear in a payload flit and ``seq`` is zero in a NOP flit. The receiver does not rely on this. It
+reads ``ack`` only with ``ackv`` set, ignores the NAK fields of a payload flit and the ``seq`` field of a NOP flit, and
+ignores bits 47:34.
 
 Only payload flits take a sequence number and enter the replay history. A payload flit carries the cumulative ACK, and
 a selective NAK travels only in a NOP flit, which is never stored or replayed. Sequence numbers are 10 bits and count
@@ -139,8 +144,11 @@ It is also low while tx is disabled or in reset. Every accepted flit therefore m
 
 A pacing credit limits the flit rate, counting every flit. The credit starts at ``PACE.cycles`` after reset, grows by
 ``PACE.flits`` each cycle and saturates at ``PACE.cycles + PACE.flits - 1``. A flit may start only when the credit is
-at least ``PACE.cycles``, and its start takes ``PACE.cycles`` away. The default of 8 flits in 36 cycles gives the link's
-64 GB/s. Any setting with ``4 * flits >= cycles`` gives full rate.
+at least ``PACE.cycles``, and its start takes ``PACE.cycles`` away. In the cycle in which a flit starts, the charge and
+that cycle's growth both apply and the sum is then saturated, so the credit becomes
+``min(credit - cycles + flits, cycles + flits - 1)``. With ``PACE.flits`` at zero no flit starts, replays and NOP flits
+included. The default of 8 flits in 36 cycles gives the link's 64 GB/s. Any setting with ``4 * flits >= cycles`` gives
+full rate.
 
 Latency
 -------
@@ -168,29 +176,48 @@ The transmitter keeps the next sequence number and the oldest unacknowledged one
 outstanding range releases every flit up to ``a``. An ACK outside that range is old and is ignored. A partner selective
 NAK of ``s`` inside the outstanding range puts ``s`` into the replay queue, unless it is already there. The queue holds
 four entries, and a NAK that finds it full is dropped, since the replay timer recovers. A NAK outside the outstanding
-range is ignored. A NAK for a flit whose slot has started waits in the queue until that flit has left.
+range is ignored. A NAK for a flit whose slot has started waits in the queue until that flit has left. A partner ACK
+that covers a queued number removes it from the queue, so a flit that is acknowledged before its replay starts is not
+replayed.
 
 A replayed flit carries the current ACK, not the stored one. Beat 3 is read from the history with its old ACK fields,
 and the transmitter XORs in the change of the DLP, CRC and check bytes, which is linear in the eleven ACK bits. This
 keeps an old ACK from releasing flits that the partner still has to replay after the sequence numbers wrap.
 
-The replay timer recovers from a lost ACK or NAK flit. While flits are unacknowledged, it counts cycles since the last
-ACK progress. When it reaches ``REPLAY_TIMEOUT`` it puts the oldest unacknowledged flit into the replay queue and starts
-again. A value of 0 stops the timer.
+The replay timer recovers from a lost ACK or NAK flit. It counts cycles while flits are unacknowledged and is cleared
+by ACK progress, by its own firing and in every cycle in which no flit is outstanding. In the cycle in which its count
+reaches ``REPLAY_TIMEOUT`` it fires and puts the oldest unacknowledged flit into the replay queue, under the same rules
+as a NAK. A value of 0 stops the timer and holds it cleared.
+
+The ACK that we send follows the link monitor's requests. Every flit carries ``ackv`` clear until the link monitor has
+asked for its first ACK, and it asks for none before the first payload flit that arrives in order after the receive
+reset, so no ACK is valid before then.
 
 Error injector
 --------------
 
 The injector holds ``INJECTORS`` generators. Each walks a chain of schedule entries (format in the interface note) and
-corrupts up to four symbols in each flit that it selects, by XOR with the entry's values. Patterns of several
-generators in one flit are XORed. A generator counts the flits that its entry makes eligible (new payload flits always,
-replays and NOP flits as the entry says), injects into eligible flit ``first``, then into every ``period``-th one, for
-``count`` injections in all, and then loads the next entry of the chain or stops. Injection happens only while
-``CTRL.inject_enable`` is set.
+corrupts up to four symbols in each flit that it selects, by XOR with the entry's values. A generator counts the flits
+that its entry makes eligible (new payload flits always, replays and NOP flits as the entry says), injects into eligible
+flit ``first`` (counting from 0), then into every ``period``-th one, for ``count`` injections in all, and then loads the
+next entry of the chain or stops.
 
-A flit is *made uncorrectable* when the injected pattern leaves two or more non-zero symbols in one codeword. The
-injector counts each injected flit as correctable or uncorrectable, and sends the sequence number of every payload
-flit made uncorrectable, new or replayed, to the receive side for NAK matching. NOP flits are never recorded.
+* The patterns of all generators that inject into one flit are merged by XOR, byte by byte. Two symbols on one byte,
+  from one entry or from several generators, give the XOR of their values.
+* A flit counts as injected only when the merged pattern is non-zero. A due injection whose values are all zero, or
+  cancel, still uses up one of the entry's ``count``.
+* While ``CTRL.inject_enable`` is clear the generators count nothing and inject nothing. They keep their place and go on
+  from it when the bit is set again.
+* The next entry of a chain counts from the next eligible flit after the one that ended the previous entry. With
+  ``first`` at 0 it injects into that flit.
+* An entry that a generator has loaded is held in the generator. A schedule write to it takes effect the next time the
+  entry is loaded.
+
+A flit is *made uncorrectable* when the merged pattern leaves two or more non-zero symbols in one codeword. The injector
+counts each injected flit as correctable or uncorrectable, NOP flits included, and sends the sequence number of every
+payload flit made uncorrectable, new or replayed, to the receive side for NAK matching. A NOP flit made uncorrectable is
+counted but never recorded. A record that finds the transmit-to-receive crossing full is dropped, so a partner NAK of
+that flit later counts as unmatched.
 
 Receive path
 ============
@@ -207,6 +234,15 @@ flit lock by the verdicts.
 * While locked, four flits in a row that are not good drop the lock, and it starts again unlocked.
 * While unlocked it reports no verdict, decodes no DLP, counts nothing and holds ``host_rx_valid`` low. The flits that
   acquire the lock are not reported. Reporting starts with the first flit that begins after lock.
+* A slip drops the next valid beat, which moves every later window by one beat. Windows that began before a slip or
+  before the lock was taken are neither searched nor reported.
+* The flit whose verdict loses the lock is reported, counted and logged ahead of the lock loss, and causes no slip.
+  Windows that began before the loss are not reported.
+
+A window's verdict is known a fixed number of cycles after its last beat, 7 cycles after the cycle that accepts that
+beat, and lock decisions are taken then. Windows begin meanwhile, which is why the rules above name the windows framed
+before a decision. With back-to-back beats after a reset and flits numbered from 0, flits 0 and 1 take the lock at the
+verdict of flit 1, flits 2 and 3 have begun by then, and the first reported flit is flit 4.
 
 Slipping on every flit that is not good matters for a partner that sends only NOP flits. Their non-zero bytes all lie
 in beat 3, so a window one beat out of step holds one whole flit shifted by 64 bytes. The shift only permutes the
@@ -223,6 +259,10 @@ wait in the beat buffer until their correction is known.
 The CRC of the corrected flit is the raw CRC remainder plus the CRC of the error pattern, which is linear in each
 error value at its position, so no second CRC pass is needed. This fix-up runs beside the correction.
 
+Every codeword that is correctable is corrected in the host stream, whatever the flit's verdict. An uncorrectable
+codeword passes as received. A flit with verdict uncorrectable or CRC error can therefore carry corrected bytes in its
+other codewords.
+
 The host receive stream carries the four corrected beats of every reported flit, payload and NOP alike, in order.
 ``host_rx_verdict`` is valid with ``host_rx_last`` and zero otherwise.
 
@@ -234,14 +274,35 @@ The link monitor decodes the DLP of each good flit and does three jobs.
 * It passes the partner's cumulative ACK and selective NAK to the transmitter.
 * It tracks our own receive sequence. It keeps the next expected sequence number and a bitmap of the 128 numbers after
   it. A good payload flit with the expected number advances the expected number past every number already received and
-  asks the transmitter to send the new cumulative ACK. A good payload flit ahead of the expected number, within 128, is
-  marked, and a selective NAK of the expected number is asked for, once for each expected number. A flit that is not
-  good asks for the same NAK. A duplicate, behind the expected number, asks for a fresh ACK, so that the partner
-  recovers from a lost ACK.
-* It matches the partner's NAKs against the flits that we made uncorrectable. It keeps the last eight such sequence
-  numbers. A partner NAK that finds its number there marks it and counts as matched. Any other partner NAK counts as
-  unmatched and is logged. A partner ACK that covers a number in the table retires it, and if that number was never
-  NAKed it counts as missed and is logged. A second NAK of one number counts once.
+  asks the transmitter to send the new cumulative ACK.
+* It matches the partner's NAKs against the flits that we made uncorrectable, in a table of the last eight such
+  sequence numbers.
+
+Our receive sequence follows these rules, with ``d = (seq - expected) mod 1024`` for a good payload flit.
+
+* ``d = 0`` advances the expected number as above.
+* ``1 <= d <= 128`` marks the flit in the bitmap and asks for a selective NAK of the expected number.
+* ``d > 128`` is taken as a duplicate and asks for a fresh ACK, so that the partner recovers from a lost ACK. Before
+  the first in-order payload flit after the receive reset there is nothing to acknowledge, and a duplicate asks for
+  nothing.
+* A flit that is not good asks for a selective NAK of the expected number.
+* At most one NAK is asked for each expected number. A new NAK becomes possible once the expected number advances.
+
+The NAK table follows these rules.
+
+* A record of a sequence number enters as the newest entry, not NAKed. A record of a number already held moves it to
+  the newest place and clears its mark, so that a NAK of the new loss counts.
+* A ninth record pushes out the oldest entry silently, without counting it as missed.
+* A partner NAK that finds its number, not yet marked, marks it and counts as matched. A NAK that finds it marked counts
+  neither as matched nor as unmatched. A NAK that finds no entry counts as unmatched and is logged.
+* A partner ACK ``a`` covers an entry ``s`` when ``(a - s) mod 1024 < 128``. Each covered entry is retired, and one
+  that was never NAKed counts as missed and is logged.
+* Records reach the table through a crossing of a few cycles, so a partner NAK that arrives before the record of its
+  flit counts as unmatched. A partner needs far longer than that to receive, check and answer a flit.
+
+A message to the transmitter (a partner ACK or NAK, or a request for our own) that finds the receive-to-transmit
+crossing full is dropped. The replay timer and the
+fresh ACK on a duplicate recover from the loss.
 
 Clocks, resets and test
 =======================
