@@ -357,17 +357,17 @@ root gate open.
 Clock domain crossings
 ----------------------
 
-==========  ==========  ================================================  ====================================
-from        to          what                                              scheme
-==========  ==========  ================================================  ====================================
-cfg         tx, back    commands, schedule access, tx counters and status  synchronous 2:1, timed at 888.9 ps
-rx          tx          partner ACK and NAK, our ACK and NAK to send      Gray-pointer FIFO, 16 entries
-tx          rx          sequence numbers of flits made uncorrectable      Gray-pointer FIFO, 8 entries
-cfg         rx          configuration bundle and counter clears           held bundle, synchronized toggle
-rx          cfg         counters and status                               held snapshot, synchronized toggle
-rx          cfg         event log                                         macro storage, Gray pointers
-pins        each        resets                                            synchronizer, bypassed in test mode
-==========  ==========  ================================================  ====================================
+==========  ==========  ==================================================  ====================================
+from        to          what                                                scheme
+==========  ==========  ==================================================  ====================================
+cfg         tx, back    commands, schedule access, tx counters and status   synchronous 2:1, timed at 888.9 ps
+rx          tx          partner ACK and NAK, our ACK and NAK to send        Gray-pointer FIFO, 16 entries
+tx          rx          sequence numbers of flits made uncorrectable        Gray-pointer FIFO, 8 entries
+cfg         rx          configuration bundle and counter clears             held bundle, synchronized toggle
+rx          cfg         counters and status                                 held snapshot, synchronized toggle
+rx          cfg         event log                                           macro storage, Gray pointers
+pins        each        resets                                              synchronizer, bypassed in test mode
+==========  ==========  ==================================================  ====================================
 
 Commands from cfg to tx (schedule access, generator start, counter clear) use a request toggle and a done toggle. The
 data are held while the request is pending, and the tx side sees each request once. A register read never waits for a
@@ -377,9 +377,31 @@ mirrors that the last snapshot filled.
 Test
 ----
 
-Scan is full scan with 16 chains: 8 in ``clk_tx``, 6 in ``clk_rx`` and 2 in ``clk_cfg``, each in one domain, stitched
-by location after placement. The controller flops and the first two stages of each reset synchronizer are not scanned.
-ASAP7 scan flops have no asynchronous reset, so every other flop resets synchronously.
+Scan is full scan with 16 chains, each in one domain. ASAP7 scan flops have no asynchronous reset, so every flop
+outside the first two stages of the reset synchronizers resets synchronously.
+
+=========  ======  ====================  =================  ================
+domain     chains  ``scan_in/scan_out``  flops (planning)   flops a chain
+=========  ======  ====================  =================  ================
+clk_tx     8       0 to 7                about 9,100        about 1,140
+clk_rx     6       8 to 13               about 8,000        about 1,330
+clk_cfg    2       14 and 15             about 900          about 450
+=========  ======  ====================  =================  ================
+
+The flop counts are the register bits of the elaborated RTL (see *Cell count and INJECTORS*), so synthesis will lower
+them somewhat. A flop belongs to the domain whose clock port its clock pin traces back to, through buffers, gates, the
+controller and the cfg clock multiplexer. Registers on the ungated clock ahead of a root gate belong to that domain.
+
+* After the floorplan, every plain flop is replaced by the scan flop of the same drive (``SDFHx``), with its scan
+  enable on ``scan_en``.
+* After global placement, each domain's flops are walked in a serpentine over 10 um bands of the die, and the walk is
+  cut into that domain's chains in equal parts, so that each chain stays in one area.
+* A chain never ends on a synchronizer stage. Each chain's output passes an AND gate with ``scan_en``, so ``scan_out``
+  is low outside shift.
+* At 100 MHz the longest chain takes about 13 us to load.
+
+Not scanned are the clock controllers' own flops (six a controller), the first two stages of each reset synchronizer,
+the contents of the twelve macros and the latches inside the clock gates. The macros have no built-in self-test.
 
 Idle state
 ----------
@@ -391,13 +413,301 @@ and the leaf gates it needs toggle. Idle standard-cell power is at most 15% of f
 Memories
 ========
 
-==================  =====================  =====  ======================================  ====================
-use                 macro                  count  organisation                            clocks
-==================  =====================  =====  ======================================  ====================
-replay history      ``fakeram_256x128``    8      two banks of four, 512 bits, by beat    clk_tx
-injection schedule  ``fakeram_256x64``     2      side by side, 256 entries of 128 bits   clk_tx, written from AXI
-event log           ``fakeregfile_128x64`` 2      side by side, 128 records of 128 bits   write clk_rx, read clk_cfg
-==================  =====================  =====  ======================================  ====================
+==================  ======================  =====  ======================================  ==========================
+use                 macro                   count  organisation                            clocks
+==================  ======================  =====  ======================================  ==========================
+replay history      ``fakeram_256x128``     8      two banks of four, 512 bits, by beat    clk_tx
+injection schedule  ``fakeram_256x64``      2      side by side, 256 entries of 128 bits   clk_tx, written from AXI
+event log           ``fakeregfile_128x64``  2      side by side, 128 records of 128 bits   write clk_rx, read clk_cfg
+==================  ======================  =====  ======================================  ==========================
 
 Each macro sits behind a wrapper. The SRAM models are typical only, so timing figures that involve them are estimates
 and carry a 10% derate.
+
+Sizes and margins
+=================
+
+The sizes below follow the flow's scripts and constraints. The floorplan script recomputes the outline, the bands, the
+macro sites and the pin ranges from the synthesized netlist, so every figure that depends on the first synthesis is a
+planning estimate until that run, and is marked so.
+
+Cell count and INJECTORS
+------------------------
+
+The register bits of the elaborated RTL give the flop count, which is the firmest part of the estimate.
+
+=============================================================  =============  ==========================
+unit                                                           register bits  source
+=============================================================  =============  ==========================
+host input register, flit builder, encoder                     5,036          elaborated RTL
+error injector at ``INJECTORS`` = 4, with the PHY register     2,725          elaborated RTL
+replay history control, slots, window, pacing, replay timer    about 1,200    planning estimate
+receive path                                                   7,507          elaborated RTL
+registers, AXI slave, event log                                585            elaborated RTL
+crossings, resets, clock controllers and root gates            about 1,000    planning estimate
+total                                                          about 18,000
+=============================================================  =============  ==========================
+
+The planned logic is 48,000 cells, and the last recount of the units at ``INJECTORS`` = 4 came to about 60,000. At
+0.29 um2 a flop (``DFFHQNx1``) and an average of 0.13 um2 for the XOR-heavy logic, 48,000 cells take about 9,150 um2
+and 60,000 about 10,700 um2. We plan the floorplan at 9,150 um2 (planning estimate).
+
+``INJECTORS`` is set from the first synthesis, in which it is 4. A generator costs about 2,100 cells, so
+
+``INJECTORS = 4 + round((48,000 - N) / 2,100)``, limited to 2 to 6,
+
+where ``N`` is the synthesized cell count. At the recount of 60,000 this gives 2 and about 55,800 cells, still 16% over
+the plan, and the planned size must then be corrected in this specification. The choice and the count go into the run
+records.
+
+Outline
+-------
+
+The core holds the cells and the macros at 47% starting utilization, with a 2:1 aspect ratio. Its height is rounded to
+two rows (0.54 um) and its width to four sites (0.216 um). The die adds 1.08 um on every side.
+
+==========================  =====  ================  ==========
+macro                       count  size (um)         area (um2)
+==========================  =====  ================  ==========
+``fakeram_256x128``         8      16.72 x 84.0      11,236
+``fakeram_256x64``          2      16.72 x 42.0      1,404
+``fakeregfile_128x64``      2      8.36 x 33.6       562
+total                                                13,202
+==========================  =====  ================  ==========
+
+With 9,150 um2 of cells the core is 308.0 by 154.4 um and the die 310.2 by 156.6 um (planning estimate). At 60,000
+cells it would grow to about 319 by 160 um.
+
+The 47% counts the synthesized cells. Replacing every flop by its scan flop adds 0.073 um2 a flop, about 1,300 um2,
+which brings the placed utilization near 50% before taps, clock buffers and hold buffers. The placer works to a
+density of 0.58, and the placed design must stay below 65%.
+
+Regions
+-------
+
+From west to east the block has a configuration band, the transmit band and the receive band. cfg and tx are the only
+synchronous pair, and the history row is the largest object, so it sits between the two edges that it serves. The
+configuration band is fixed by its contents. The rest of the width is shared between tx and rx in proportion to their
+units' synthesized area, macros included (the schedule macros count to neither), but the transmit band is never
+narrower than the history row needs, ``8 x 16.72 + 4 x 4.0 + 2 x 1.5 = 152.8`` um.
+
+======================  ==================  =====================  =================================================
+region                  x (um, planning)    y (um, planning)       contents
+======================  ==================  =====================  =================================================
+configuration strip     1.08 to 17.08       full height            AXI pins and registers (16 um, R14)
+schedule stack          17.08 to 33.80      36.18 to 120.18        two schedule macros, pins facing east
+schedule pin channel    33.80 to 42.07      full height            the schedule's pin logic (8.28 um)
+transmit north band     42.07 to 243.32     120.18 to 155.52       host input, builder, encoder, transmit clock root
+history row             42.07 to 243.32     36.18 to 120.18        eight history macros in four pairs
+transmit south band     42.07 to 243.32     1.08 to 36.18          flit buffer, replay multiplexer, injector, PHY
+                                                                   output registers
+receive south           243.32 to 309.10    south part             input registers, slice compressors
+receive middle          243.32 to 309.10    middle                 accumulators, corrector, beat buffer
+receive north           243.32 to 309.10    north part             output registers, link monitor
+event log               300.74 to 309.10    44.82 to 112.02        two event log macros, pins facing west
+======================  ==================  =====================  =================================================
+
+At the planning areas the transmit band takes 15,420 um2 against 5,040 um2 for the receive band, so the receive band is
+only 66 um wide. It is the densest part of the block and carries 1,029 PHY and host pins on its two edges.
+
+Macros
+------
+
+* History row. Four pairs, pair ``k`` holding slice ``k`` (bits ``128k`` to ``128k + 127``) of both banks. Bank 0 is
+  placed mirrored (``MY``) on the west of the pair and bank 1 upright (``R0``) on the east, so that the pins of both,
+  which lie on the macro's west edge when upright, face the channel between them. The backs of neighbouring pairs abut.
+  The spare width of the band goes to the four channels, 16.09 um each at the planning width and never less than 4 um.
+  The row is centred on the core and keeps 1.5 um from the band edges.
+* Schedule stack. The two macros are stacked at the east side of the AXI strip, mirrored so that their pins face east,
+  and centred on the history row.
+* Event log. The two macros are stacked flush with the east core edge, upright so that their pins face west, and
+  centred on the core.
+
+Rows are cut 1.08 um around every macro, and the power grid keeps a 1.0 um halo. Macros block M1 to M4, so signals
+cross them on M5 to M7. The 16 um strip leaves row pieces of 14.9 um between the core edge and the schedule halo, wide
+enough for taps at both ends (R14).
+
+Pins
+----
+
+Pins are spread evenly over the range of their group and placed on tracks of their layer. Within a group the ports lie
+in the order listed, from west to east on the south and north edges and from south to north on the west edge, with
+buses from bit 0. Pins alternate between the group's layers.
+
+=========  =====  =================================================  ==================  ======  =====  ===========
+group      edge   ports                                              range (planning)    layers  pins   pitch (um)
+=========  =====  =================================================  ==================  ======  =====  ===========
+phy_tx     south  ``phy_tx_data``, ``phy_tx_valid``                  x 44.07 to 241.32   M5, M7  513    0.385
+phy_rx     south  ``phy_rx_data``, ``phy_rx_valid``                  x 245.32 to 307.10  M5, M7  513    0.120
+host_tx    north  ``host_tx_data``, ``_valid``, ``_ready``           x 44.07 to 241.32   M5, M7  514    0.384
+host_rx    north  ``host_rx_data``, ``_valid``, ``_last``,           x 245.32 to 307.10  M5, M7  516    0.120
+                  ``_verdict``
+test       west   ``scan_in``, ``scan_out``, ``scan_en``,            y 3.08 to 28.18     M4, M6  35     0.717
+                  ``test_mode``, ``test_occ_sel``
+clock_rx   west   ``clk_rx``, ``rst_rx_n``                           y 28.18 to 31.18    M6      2
+clock_cfg  west   ``clk_cfg``, ``scan_clk``, ``rst_cfg_n``           y 31.18 to 35.18    M6      3
+axi        west   ``s_axi_*``                                        y 36.18 to 120.18   M4, M6  114    0.737
+clock_tx   west   ``clk_tx``, ``rst_tx_n``                           y 122.18 to 126.18  M6      2
+=========  =====  =================================================  ==================  ======  =====  ===========
+
+The AXI pins face the strip that holds the registers. ``clk_tx`` enters level with the north band, where its root sits,
+and ``clk_rx`` near the south band. At 0.120 um the receive pins leave 0.24 um between pins of one layer, five M5 or
+3.75 M7 tracks.
+
+Power grid
+----------
+
+============  =================================================================  ====================================
+layer         shapes                                                             connects to
+============  =================================================================  ====================================
+M1, M2        rails 0.018 um wide under every row                                each other, and M5 by via stacks
+M4            macro supply bars across each macro, 0.768 um pitch                M5, over every macro
+M5            straps 0.12 um wide, a VDD and VSS pair every 5.4 um               M8 by via arrays (0.078 um cut pitch)
+M6, M7        via stacks only                                                    free for signals
+M8            horizontal straps 1.6 um wide, 1.6 um apart, a pair every 21.6 um  M9 (0.114 um cut pitch)
+M9            vertical straps as M8; the block's supply pins                     bump sites
+============  =================================================================  ====================================
+
+The M5 straps cross a 16.72 um macro at least three times a net and an 8.36 um one at least once, so every macro is fed
+without a ring. Static IR drop is at most 3% of the 0.70 V typical supply, 21 mV, on each rail, counted from the bump
+sites over M9. The integration notes give the sites, 43.2 um apart on each rail, two M9 strap pitches, so that every
+site lies on a strap of its own net.
+
+The power for the budget is the specification's macro figures, ``8 x 3.0 + 2 x 2.0 + 2 x 1.5 = 31`` mW, and about 30 mW
+of standard cells at full load (planning estimate), 61 mW or 87 mA on each rail. The worst place is the history row,
+which draws 24 mW over about 14,000 um2, so a site above it feeds about 4.5 mA. Resistances are the flow's layer values
+(M8 and M9 at about 0.36 ohm a square).
+
+========================================================================  ==========
+part of the path, at a site over the history row (planning estimate)      drop (mV)
+========================================================================  ==========
+M8 and M9 mesh, 4.8 ohm a square, from the site to the edge of its share  10.0
+vias from M9 down to M5                                                   0.5
+M5 straps over a macro, fed from M8 every 21.6 um                          3.7
+total                                                                     14.2 (2.0%)
+========================================================================  ==========
+
+Under standard cells the M5 drop is lower and the rails and via stacks to M5 add less than 0.5 mV at twice the average
+cell density. At three strap pitches (64.8 um) the mesh alone would drop about 26 mV over the history row, so the sites
+cannot be spread further.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7, and M1 carries only cell pins and rails. M8 and M9 carry power only. South and north pins
+use M5 and M7, west pins M4 and M6, and over the macros signals run on M5 to M7. The clock tree is estimated on M5
+(19 ohm/um) rather than the platform's default clock wire (51 ohm/um).
+
+Stage timing
+------------
+
+A stage has one 888.9 ps cycle at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells and nets.
+
+===========================================================================  ========
+item                                                                         ps
+===========================================================================  ========
+period                                                                       888.9
+setup uncertainty                                                            -27
+skew between launch and capture in one band (half the 80 ps limit)           -40
+OCV on the clock paths below their common point (5% of about 200 ps a side)  -20
+clock to output of the launching scan flop (``SDFHx1``)                      -70
+setup of the capturing scan flop                                             -25
+left for logic and wire, derated                                             707
+12 XOR2 levels at 45 ps, derated by 5%                                       -567
+left for wire and fan-out buffers                                            140
+===========================================================================  ========
+
+No stage may have more than 12 XOR levels (R12). A slice compressor reduces 128 bits in at most 7 levels and the
+accumulator 320 terms in at most 9, which leaves room for their buffering. A stage that starts at an SRAM output loses
+the macro's 218 ps access time, 240 ps with its 10% derate, against 70 ps for a flop, which leaves it about 537 ps for
+logic and wire. A stage that ends at an SRAM input meets a 55 ps setup.
+
+Clock insertion and skew
+------------------------
+
+Each fast clock has 350 ps from its pin to every register, and its registers lie within 80 ps of one another. The
+insertion budget is split as follows, with the roots where the clock tree script places them (the transmit root at the
+centre of the tx north band, the receive root at the centre of its registers).
+
+=============================================  ===============  ===============
+part (slow corner, planning estimate)          ``clk_tx`` (ps)  ``clk_rx`` (ps)
+=============================================  ===============  ===============
+trunk from the west pin to the root            45 (160 um)      90 (320 um)
+clock controller (gate and OR)                 65               65
+root gate                                      35               35
+tree, leaf clock gates included                at most 205      at most 160
+total                                          350              350
+=============================================  ===============  ===============
+
+The receive trunk is twice as long as the transmit one because the receive band is the eastmost and ``clk_rx`` enters
+on the west edge. Its tree has about 160 ps, four levels of large buffers, which is the tightest figure in the clock
+plan. The trunk and the tree's root use ``BUFx16f``, and the tree ``BUFx4`` to ``BUFx16f``. The trial tree on the first
+placed floorplan confirms these figures, and the floorplan changes if they fail (R6).
+
+* Every register after the controller, gated or not, is balanced within the 80 ps, so the reset synchronizers and the
+  root gate's enable flop sit at leaf latency (R7). The enable then launches about 350 ps after the clock pin and must
+  reach the root gate, which sees its clock about 155 ps after the pin, by the next edge. One flop and no gate lie on
+  that path, which keeps about 540 ps of slack after OCV.
+* The controllers' own flops run on the free-running clock ahead of the controller and are left out of the skew figure.
+* The macros' clock pins hang on the leaf nets of their domain's tree nearest to them, so they are balanced with the
+  registers.
+* The ``clk_cfg`` tree is balanced to the mean arrival of ``clk_tx`` (R11). After the tree is built, buffers are added
+  at the cfg clock multiplexer until the mean arrival of the cfg registers is within 10 ps below that of the tx
+  registers at the slow corner.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the port registers, so insertion delay cancels out of them. The time
+inside the block is the period less the budget outside and the setup uncertainty. It covers the register's clock to
+output or setup, the port buffer, the wire to the pin and the register's offset from the mean arrival.
+
+======================  ==========  =============  ============  ========================================================
+ports                   clock       outside (ps)   inside (ps)   path inside
+======================  ==========  =============  ============  ========================================================
+``phy_tx_*`` out        clk_tx      355            507           output register to the south pin
+``phy_rx_*`` in         clk_rx      355            507           south pin to the input register
+``host_tx_*`` in        clk_tx      445            417           data to the input register, valid to the ready register
+                                                                 and the enable of the data register's clock gate
+``host_tx_ready`` out   clk_tx      445            417           ready register to the north pin
+``host_rx_*`` out       clk_rx      445            417           output registers to the north pin
+``s_axi_*`` in          clk_cfg     890            838           pin to the AXI slave's registers
+``s_axi_*`` out         clk_cfg     890            838           registers, and one gate for the three ready outputs
+======================  ==========  =============  ============  ========================================================
+
+No port has a path from an input to an output. ``host_tx_valid`` is the only input with a large fan-out, since it enables
+all 512 data flops. Their clock gate sees its clock one or two tree levels before the flops, about 80 ps, which leaves
+the valid about 300 ps for a buffer tree across the north band.
+
+The minimum delay outside is zero on every port. An input must therefore take longer inside than its register's clock
+offset from the mean arrival, plus the hold time and 8 ps of hold uncertainty, at the fast corner. With offsets of up
+to about 20 ps, an input whose register is late needs about 30 ps of hold buffers, two ``BUFx2`` at about 15 ps. For
+the 1,100 input bits this is at most about 160 um2 (planning estimate), and it costs at most about 60 ps of the inside
+budget at the slow corner. An output's own clock to output, at least 30 ps at the fast corner, covers its hold.
+
+Drivers and loads
+-----------------
+
+Every input, the clocks included, is driven as by a ``BUFx4_ASAP7_75t_L`` of the neighbouring block, and every output
+drives 10 fF. These are the constraints' figures for every mode.
+
+Idle power
+----------
+
+In idle (see *Idle state*) only the cfg domain and the clock up to each root gate run. Our estimate at the typical
+corner (planning estimate):
+
+==================================================================  ============  ==============
+part                                                                full (mW)     idle (mW)
+==================================================================  ============  ==============
+fast-domain registers, 17,000 at about 1.3 fJ a clock, 60% clocked  15            0
+fast clock trees below the root gates                               4             0
+fast logic and data nets                                            10            0
+trunks, controllers, root gates and the flops ahead of the gates    0.3           0.3
+cfg domain with its tree, registers polled                          0.7           0.7
+leakage                                                             0.1           0.1
+total                                                               30            1.1 (4%)
+==================================================================  ============  ==============
+
+The ratio is set by the cfg domain and the ungated parts of the fast clocks, which do not scale with traffic, so it has
+a wide margin. The figure that counts is the one from the idle bench run.
