@@ -675,7 +675,7 @@ ports                   clock       outside (ps)   inside (ps)   path inside
 ``s_axi_*`` out         clk_cfg     890            838           registers, and one gate for the three ready outputs
 ======================  ==========  =============  ============  ========================================================
 
-No port has a path from an input to an output. ``host_tx_valid`` is the only input with a large fan-out, since it enables
+No functional port has a path from an input to an output. ``host_tx_valid`` is the only input with a large fan-out, since it enables
 all 512 data flops. Their clock gate sees its clock one or two tree levels before the flops, about 80 ps, which leaves
 the valid about 300 ps for a buffer tree across the north band.
 
