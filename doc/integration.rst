@@ -69,9 +69,9 @@ Test
 ==================  ======================================================================================
 port                use
 ==================  ======================================================================================
-``test_mode``       1 in shift and capture, 0 in function; static during a pattern
-``scan_en``         1 in shift; its fall starts a capture
-``test_occ_sel``    the domain that takes the capture pulses, 0 ``clk_tx`` and 1 ``clk_rx``; set before
+``test_mode``       1 in shift and capture, 0 in function, static during a pattern
+``scan_en``         1 in shift, and its fall starts a capture
+``test_occ_sel``    the domain that takes the capture pulses, 0 ``clk_tx`` and 1 ``clk_rx``, set before
                     ``scan_en`` falls and held through the pattern
 ``scan_in[15:0]``   chain inputs, 0 to 7 ``clk_tx``, 8 to 13 ``clk_rx``, 14 and 15 ``clk_cfg``
 ``scan_out[15:0]``  chain outputs, low outside shift

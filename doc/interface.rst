@@ -70,25 +70,25 @@ or the fifth where the release meets the synchronizer's metastability window. In
 bypassed and both take two edges. A pulse of any width on the pin resets the domain for at least two cycles. The clock
 of a disabled domain is turned on for the reset, so a reset never depends on ``CTRL``.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A registered output below takes its reset value at
+the first edge at which the internal reset is asserted.
 
 =======================  ==========================================================================================
 port                     while its domain is in reset
 =======================  ==========================================================================================
-``host_tx_ready``        low in every cycle in which the transmit reset is asserted; it also stays low while tx is
+``host_tx_ready``        low in every cycle in which the transmit reset is asserted, and also while tx is
                          disabled
-``phy_tx_valid``         low from the first edge of the reset. A flit in progress is cut short, so the PHY sees
+``phy_tx_valid``         low from that edge. A flit in progress is cut short, so the PHY sees
                          fewer than four beats of it.
 ``phy_rx_*``             beats are dropped, and also while rx is disabled
-``host_rx_valid``        low from the first edge of the reset; a flit in progress on the port is cut short
+``host_rx_valid``        low from that edge, and a flit in progress on the port is cut short
 ``s_axi_awready``,       low in every cycle in which the register reset is asserted. A held address or data word
 ``s_axi_wready``,        and a waiting response are dropped, so a transfer in flight when ``rst_cfg_n`` falls
 ``s_axi_arready``        gets no response.
-``scan_out``             unaffected; the scan chains are controlled by ``scan_en`` only
+``scan_out``             unaffected, since the chains follow ``scan_en`` only
 =======================  ==========================================================================================
 
-A reset of one domain alone leaves the register port answering, as far as its own domain is out of reset. During a
-tx reset, tx counters read 0 and ``STATUS.tx_in_reset`` is set. During an rx reset, the rx counters read their last
+The register port keeps answering during a tx or rx reset. During a tx reset, tx counters read 0 and ``STATUS.tx_in_reset`` is set. During an rx reset, the rx counters read their last
 snapshot until the reset's flush reaches the register domain, and 0 from then on. The effect of each reset on the
 logic is given in the plan (*Resets*).
 

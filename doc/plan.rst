@@ -565,7 +565,7 @@ M4            macro supply bars across each macro, 0.768 um pitch               
 M5            straps 0.12 um wide, a VDD and VSS pair every 5.4 um               M8 by via arrays (0.078 um cut pitch)
 M6, M7        via stacks only                                                    free for signals
 M8            horizontal straps 1.6 um wide, 1.6 um apart, a pair every 21.6 um  M9 (0.114 um cut pitch)
-M9            vertical straps as M8; the block's supply pins                     bump sites
+M9            vertical straps as M8, the block's supply pins                     bump sites
 ============  =================================================================  ====================================
 
 The M5 straps cross a 16.72 um macro at least three times a net and an 8.36 um one at least once, so every macro is fed
