@@ -485,9 +485,10 @@ density of 0.58, and the placed design must stay below 65%.
 Regions
 -------
 
-From west to east the block has a configuration band, the transmit band and the receive band. cfg and tx are the only
-synchronous pair, and the history row is the largest object, so it sits between the two edges that it serves. The
-configuration band is fixed by its contents. The rest of the width is shared between tx and rx in proportion to their
+From west to east the block has a configuration band, the transmit band and the receive band. The configuration band
+sits beside the transmit band because cfg and tx are the only synchronous pair. The history row, the largest object,
+runs across the middle of the transmit band, between the host edge and the PHY edge that it serves. The configuration
+band is fixed by its contents. The rest of the width is shared between tx and rx in proportion to their
 units' synthesized area, macros included (the schedule macros count to neither), but the transmit band is never
 narrower than the history row needs, ``8 x 16.72 + 4 x 4.0 + 2 x 1.5 = 152.8`` um.
 
