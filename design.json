@@ -17,6 +17,7 @@
     "rtl/link_monitor.sv",
     "rtl/mousehole_fec.sv",
     "rtl/regfile_128x64.sv",
+    "rtl/replay_history.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/root_gate_control.sv",
     "rtl/rx_beat_buffer.sv",
@@ -28,7 +29,9 @@
     "rtl/sram_256x64.sv",
     "rtl/synchronizer.sv",
     "rtl/toggle_bundle.sv",
-    "rtl/tx_host_port.sv"
+    "rtl/tx_host_port.sv",
+    "rtl/tx_path.sv",
+    "rtl/tx_slot_control.sv"
   ],
   "inc": [],
   "clocks": [

@@ -144,4 +144,62 @@ package mousehole_pkg;
     return codeword == 0 ? 86 : 85;
   endfunction
 
+  // SEALED DLP
+  // Bytes 236 to 255 (DLP, CRC, check bytes; bit 0 is DLP bit 0) of a flit whose only non-zero message bytes are
+  // the DLP bytes, with crc_constant added to the CRC. With a zero constant this is the change that a DLP change
+  // makes to beat 3, and with the initial value term it is beat 3 of a flit with zero TLP bytes.
+  localparam int SEAL_BITS = 8 * (FLIT_BYTES - DLP_BYTE);
+
+  function automatic logic [SEAL_BITS-1:0] dlp_seal(logic [DLP_BITS-1:0] dlp, logic [63:0] crc_constant);
+    logic [63:0] crc;
+    logic [CRC_BYTE-DLP_BYTE+7:0][7:0] message;
+    logic [2:0][7:0] sum_zero;
+    logic [2:0][7:0] sum_one;
+    logic [2:0][7:0] check_high;
+    logic [2:0][7:0] check_low;
+    logic [7:0] divisor_inverse;
+    logic [SEAL_BITS-1:0] sealed;
+    int index;
+
+    crc = crc_constant;
+    for (int k = 0; k < DLP_BITS; k++) begin
+      if (dlp[k]) crc = crc ^ crc_column(8 * DLP_BYTE + k);
+    end
+    message = {crc, dlp};
+
+    // check bytes r1 = (S0 + S1) / (1 + alpha) and r0 = S0 + r1 over the data part
+    sum_zero = '0;
+    sum_one = '0;
+    for (int k = 0; k < FEC_BYTE - DLP_BYTE; k++) begin
+      index = DLP_BYTE + k;
+      sum_zero[rs_codeword(index)] = sum_zero[rs_codeword(index)] ^ message[k];
+      sum_one[rs_codeword(index)] = sum_one[rs_codeword(index)] ^ gf_mul(message[k], gf_alpha_pow(rs_degree(index)));
+    end
+    divisor_inverse = 8'd0;
+    for (int candidate = 1; candidate < 256; candidate++) begin
+      if (gf_mul(8'd3, 8'(candidate)) == 8'd1) divisor_inverse = 8'(candidate);
+    end
+    for (int codeword = 0; codeword < 3; codeword++) begin
+      check_high[codeword] = gf_mul(sum_zero[codeword] ^ sum_one[codeword], divisor_inverse);
+      check_low[codeword] = sum_zero[codeword] ^ check_high[codeword];
+    end
+
+    sealed = '0;
+    sealed[8*(FEC_BYTE-DLP_BYTE)-1:0] = message;
+    for (int k = 0; k < FLIT_BYTES - FEC_BYTE; k++) begin
+      index = FEC_BYTE + k;
+      if (rs_degree(index) == 1) begin
+        sealed[8*(FEC_BYTE-DLP_BYTE+k) +: 8] = check_high[rs_codeword(index)];
+      end else begin
+        sealed[8*(FEC_BYTE-DLP_BYTE+k) +: 8] = check_low[rs_codeword(index)];
+      end
+    end
+    return sealed;
+  endfunction
+
+  // Change of beat 3 for DLP bit k alone
+  function automatic logic [SEAL_BITS-1:0] dlp_column(int k);
+    return dlp_seal(DLP_BITS'(1) << k, 64'd0);
+  endfunction
+
 endpackage

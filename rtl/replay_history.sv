@@ -1,0 +1,320 @@
+// Replay history of the last 128 payload flits, with the ACK window, the replay queue and the replay timer.
+module replay_history
+  import mousehole_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // CONFIGURATION
+  input  logic [15:0]         replay_timeout,
+
+  // LINK MESSAGES FROM THE RECEIVE SIDE
+  input  link_message_t       link_message,
+  input  logic                link_valid,
+  output logic                link_pop,
+  output logic                send_ack,
+  output logic                send_nak,
+  output logic [SEQ_BITS-1:0] send_seq,
+
+  // WINDOW
+  input  logic                reserve,
+  output logic [SEQ_BITS-1:0] next_seq,
+  output logic                window_full,
+
+  // REPLAY QUEUE
+  output logic                replay_valid,
+  output logic [SEQ_BITS-1:0] replay_seq,
+  input  logic                replay_pop,
+
+  // HISTORY WRITE, PAYLOAD BEATS BEFORE INJECTION
+  input  logic                write_valid,
+  input  logic [1:0]          write_beat,
+  input  logic [6:0]          write_seq,
+  input  logic [511:0]        write_data,
+
+  // HISTORY READ, ONE CYCLE AHEAD OF THE INJECTOR
+  input  logic                read_valid,
+  input  logic [1:0]          read_beat,
+  input  logic [6:0]          read_seq,
+  output logic [511:0]        bank0_data,
+  output logic [511:0]        bank1_data,
+
+  // ACK REFRESH OF BEAT 3
+  input  logic                refresh_load,
+  input  logic                refresh_ackv,
+  input  logic [SEQ_BITS-1:0] refresh_ack,
+  output logic [SEAL_BITS-1:0] refresh,
+
+  // STATUS
+  output logic                busy
+);
+
+  localparam int QUEUE = 4;
+
+  // Beat 3 change of each of the eleven ACK bits, ackv first
+  function automatic logic [10:0][SEAL_BITS-1:0] ack_columns();
+    logic [10:0][SEAL_BITS-1:0] columns;
+    for (int k = 0; k < 11; k++) begin
+      columns[k] = dlp_column(DLP_ACK_VALID + k);
+    end
+    return columns;
+  endfunction
+
+  localparam logic [10:0][SEAL_BITS-1:0] ACK_COLUMNS = ack_columns();
+
+  // LINK MESSAGES
+  // Every message is taken in the cycle it is offered and acted on from a register.
+  logic                message_valid;
+  link_message_t       message;
+  logic                partner_ack;
+  logic                partner_nak;
+
+  assign link_pop = link_valid && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_valid <= 1'b0;
+      message <= '0;
+    end else begin
+      message_valid <= link_valid;
+      message <= link_message;
+    end
+  end
+
+  assign partner_ack = message_valid && (message.kind == LINK_PARTNER_ACK);
+  assign partner_nak = message_valid && (message.kind == LINK_PARTNER_NAK);
+  assign send_ack = message_valid && (message.kind == LINK_SEND_ACK);
+  assign send_nak = message_valid && (message.kind == LINK_SEND_NAK);
+  assign send_seq = message.seq;
+
+  // WINDOW
+  // The window runs from the oldest unacknowledged flit to the next sequence number, which a payload flit takes at
+  // its reservation.
+  logic [SEQ_BITS-1:0] oldest;
+  logic [SEQ_BITS-1:0] outstanding;
+  logic [SEQ_BITS-1:0] message_distance;
+  logic                message_in_window;
+  logic                ack_progress;
+
+  assign outstanding = next_seq - oldest;
+  assign message_distance = message.seq - oldest;
+  assign message_in_window = message_distance < outstanding;
+  assign ack_progress = partner_ack && message_in_window;
+  assign window_full = outstanding >= SEQ_BITS'(WINDOW);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_seq <= '0;
+      oldest <= '0;
+    end else begin
+      if (reserve) next_seq <= next_seq + SEQ_BITS'(1);
+      if (ack_progress) oldest <= message.seq + SEQ_BITS'(1);
+    end
+  end
+
+  // REPLAY TIMER
+  logic [15:0] timer;
+  logic        timer_fire;
+
+  assign timer_fire = (replay_timeout != 16'd0) && (outstanding != '0) && !ack_progress
+                   && (timer + 16'd1 >= replay_timeout);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timer <= 16'd0;
+    end else if ((replay_timeout == 16'd0) || (outstanding == '0) || ack_progress || timer_fire) begin
+      timer <= 16'd0;
+    end else begin
+      timer <= timer + 16'd1;
+    end
+  end
+
+  // REPLAY QUEUE
+  // Oldest entry first. In one cycle the head may leave for its replay, an ACK drops the entries that it
+  // releases, and then a NAK or the timer adds a number that is not queued yet, unless the queue is full.
+  logic [QUEUE-1:0][SEQ_BITS-1:0] queue;
+  logic [2:0]                     queued;
+  logic [QUEUE-1:0][SEQ_BITS-1:0] queue_next;
+  logic [2:0]                     queued_next;
+  logic [QUEUE-1:0][SEQ_BITS-1:0] after_pop;
+  logic [2:0]                     queued_after_pop;
+  logic [QUEUE-1:0]               released;
+  logic [SEQ_BITS-1:0]            ack_distance;
+  logic                           nak_present;
+  logic                           timer_present;
+  logic                           push_nak;
+  logic                           push_timer;
+
+  always_comb begin
+    // head leaves
+    after_pop = queue;
+    queued_after_pop = queued;
+    if (replay_pop) begin
+      for (int i = 0; i < QUEUE - 1; i++) begin
+        after_pop[i] = queue[i + 1];
+      end
+      queued_after_pop = queued - 3'd1;
+    end
+
+    // entries released by the ACK
+    ack_distance = message.seq - oldest;
+    for (int i = 0; i < QUEUE; i++) begin
+      released[i] = ack_progress && ((after_pop[i] - oldest) <= ack_distance);
+    end
+    queue_next = after_pop;
+    queued_next = 3'd0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if ((3'(i) < queued_after_pop) && !released[i]) begin
+        queue_next[queued_next[1:0]] = after_pop[i];
+        queued_next = queued_next + 3'd1;
+      end
+    end
+
+    // NAK of a flit in the window, then a timed replay of the oldest one
+    nak_present = 1'b0;
+    timer_present = 1'b0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (3'(i) < queued_next) begin
+        if (queue_next[i] == message.seq) nak_present = 1'b1;
+        if (queue_next[i] == oldest) timer_present = 1'b1;
+      end
+    end
+    push_nak = partner_nak && message_in_window && !nak_present && (queued_next < 3'(QUEUE));
+    if (push_nak) begin
+      queue_next[queued_next[1:0]] = message.seq;
+      queued_next = queued_next + 3'd1;
+    end
+    push_timer = timer_fire && !timer_present && !(push_nak && (message.seq == oldest)) && (queued_next < 3'(QUEUE));
+    if (push_timer) begin
+      queue_next[queued_next[1:0]] = oldest;
+      queued_next = queued_next + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue <= '0;
+      queued <= 3'd0;
+    end else begin
+      queue <= queue_next;
+      queued <= queued_next;
+    end
+  end
+
+  assign replay_valid = queued != 3'd0;
+  assign replay_seq = queue[0];
+
+  // HISTORY MACROS
+  // Bank 0 holds beats 0 and 1, bank 1 beats 2 and 3, at address {seq[6:0], beat[0]}. The slot pipeline never
+  // reads and writes one bank in the same cycle.
+  logic       bank0_write;
+  logic       bank1_write;
+  logic       bank0_enable;
+  logic       bank1_enable;
+  logic [7:0] bank0_address;
+  logic [7:0] bank1_address;
+
+  assign bank0_write = write_valid && !write_beat[1];
+  assign bank1_write = write_valid && write_beat[1];
+  assign bank0_enable = bank0_write || (read_valid && !read_beat[1]);
+  assign bank1_enable = bank1_write || (read_valid && read_beat[1]);
+  assign bank0_address = bank0_write ? {write_seq, write_beat[0]} : {read_seq, read_beat[0]};
+  assign bank1_address = bank1_write ? {write_seq, write_beat[0]} : {read_seq, read_beat[0]};
+
+  sram_256x128 u_bank0_slice0 (
+    .clk       (clk),
+    .enable    (bank0_enable),
+    .write     (bank0_write),
+    .address   (bank0_address),
+    .write_data(write_data[127:0]),
+    .read_data (bank0_data[127:0])
+  );
+
+  sram_256x128 u_bank0_slice1 (
+    .clk       (clk),
+    .enable    (bank0_enable),
+    .write     (bank0_write),
+    .address   (bank0_address),
+    .write_data(write_data[255:128]),
+    .read_data (bank0_data[255:128])
+  );
+
+  sram_256x128 u_bank0_slice2 (
+    .clk       (clk),
+    .enable    (bank0_enable),
+    .write     (bank0_write),
+    .address   (bank0_address),
+    .write_data(write_data[383:256]),
+    .read_data (bank0_data[383:256])
+  );
+
+  sram_256x128 u_bank0_slice3 (
+    .clk       (clk),
+    .enable    (bank0_enable),
+    .write     (bank0_write),
+    .address   (bank0_address),
+    .write_data(write_data[511:384]),
+    .read_data (bank0_data[511:384])
+  );
+
+  sram_256x128 u_bank1_slice0 (
+    .clk       (clk),
+    .enable    (bank1_enable),
+    .write     (bank1_write),
+    .address   (bank1_address),
+    .write_data(write_data[127:0]),
+    .read_data (bank1_data[127:0])
+  );
+
+  sram_256x128 u_bank1_slice1 (
+    .clk       (clk),
+    .enable    (bank1_enable),
+    .write     (bank1_write),
+    .address   (bank1_address),
+    .write_data(write_data[255:128]),
+    .read_data (bank1_data[255:128])
+  );
+
+  sram_256x128 u_bank1_slice2 (
+    .clk       (clk),
+    .enable    (bank1_enable),
+    .write     (bank1_write),
+    .address   (bank1_address),
+    .write_data(write_data[383:256]),
+    .read_data (bank1_data[383:256])
+  );
+
+  sram_256x128 u_bank1_slice3 (
+    .clk       (clk),
+    .enable    (bank1_enable),
+    .write     (bank1_write),
+    .address   (bank1_address),
+    .write_data(write_data[511:384]),
+    .read_data (bank1_data[511:384])
+  );
+
+  // ACK REFRESH
+  // Beat 3 is encoded and stored with its ACK fields clear, so the change to XOR in is the sum of the columns of the
+  // ACK bits that the flit carries. The register holds it only in the cycle of beat 3 and is zero otherwise.
+  logic [10:0]          ack_field;
+  logic [SEAL_BITS-1:0] refresh_next;
+
+  always_comb begin
+    ack_field = {refresh_ack, refresh_ackv};
+    refresh_next = '0;
+    for (int k = 0; k < 11; k++) begin
+      if (ack_field[k]) refresh_next = refresh_next ^ ACK_COLUMNS[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refresh <= '0;
+    end else begin
+      refresh <= refresh_load ? refresh_next : '0;
+    end
+  end
+
+  assign busy = message_valid;
+
+endmodule
