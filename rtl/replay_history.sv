@@ -130,20 +130,23 @@ module replay_history
   end
 
   // REPLAY QUEUE
-  // Oldest entry first. In one cycle the head may leave for its replay, an ACK drops the entries that it
-  // releases, and then a NAK or the timer adds a number that is not queued yet, unless the queue is full.
+  // Oldest entry first. In one cycle the head may leave for its replay, and then either an ACK drops the entries
+  // that it releases, or a NAK and the timer add numbers that are not queued yet while there is room. An ACK that
+  // releases flits comes alone and stops the timer, so releases and additions never meet.
   logic [QUEUE-1:0][SEQ_BITS-1:0] queue;
   logic [2:0]                     queued;
   logic [QUEUE-1:0][SEQ_BITS-1:0] queue_next;
   logic [2:0]                     queued_next;
   logic [QUEUE-1:0][SEQ_BITS-1:0] after_pop;
   logic [2:0]                     queued_after_pop;
-  logic [QUEUE-1:0]               released;
-  logic [SEQ_BITS-1:0]            ack_distance;
+  logic [QUEUE-1:0]               kept;
+  logic [QUEUE-1:0][SEQ_BITS-1:0] compacted;
+  logic [2:0]                     queued_compacted;
   logic                           nak_present;
   logic                           timer_present;
   logic                           push_nak;
   logic                           push_timer;
+  logic [2:0]                     queued_after_nak;
 
   always_comb begin
     // head leaves
@@ -156,17 +159,14 @@ module replay_history
       queued_after_pop = queued - 3'd1;
     end
 
-    // entries released by the ACK
-    ack_distance = message.seq - oldest;
+    // entries after the ACKed number stay
+    compacted = after_pop;
+    queued_compacted = 3'd0;
     for (int i = 0; i < QUEUE; i++) begin
-      released[i] = ack_progress && ((after_pop[i] - oldest) <= ack_distance);
-    end
-    queue_next = after_pop;
-    queued_next = 3'd0;
-    for (int i = 0; i < QUEUE; i++) begin
-      if ((3'(i) < queued_after_pop) && !released[i]) begin
-        queue_next[queued_next[1:0]] = after_pop[i];
-        queued_next = queued_next + 3'd1;
+      kept[i] = (3'(i) < queued_after_pop) && ((after_pop[i] - oldest) > message_distance);
+      if (kept[i]) begin
+        compacted[queued_compacted[1:0]] = after_pop[i];
+        queued_compacted = queued_compacted + 3'd1;
       end
     end
 
@@ -174,20 +174,24 @@ module replay_history
     nak_present = 1'b0;
     timer_present = 1'b0;
     for (int i = 0; i < QUEUE; i++) begin
-      if (3'(i) < queued_next) begin
-        if (queue_next[i] == message.seq) nak_present = 1'b1;
-        if (queue_next[i] == oldest) timer_present = 1'b1;
+      if (3'(i) < queued_after_pop) begin
+        if (after_pop[i] == message.seq) nak_present = 1'b1;
+        if (after_pop[i] == oldest) timer_present = 1'b1;
       end
     end
-    push_nak = partner_nak && message_in_window && !nak_present && (queued_next < 3'(QUEUE));
-    if (push_nak) begin
-      queue_next[queued_next[1:0]] = message.seq;
-      queued_next = queued_next + 3'd1;
-    end
-    push_timer = timer_fire && !timer_present && !(push_nak && (message.seq == oldest)) && (queued_next < 3'(QUEUE));
-    if (push_timer) begin
-      queue_next[queued_next[1:0]] = oldest;
-      queued_next = queued_next + 3'd1;
+    push_nak = partner_nak && message_in_window && !nak_present && (queued_after_pop < 3'(QUEUE));
+    push_timer = timer_fire && !timer_present && !(push_nak && (message_distance == '0));
+    queued_after_nak = push_nak ? queued_after_pop + 3'd1 : queued_after_pop;
+    push_timer = push_timer && (queued_after_nak < 3'(QUEUE));
+
+    if (ack_progress) begin
+      queue_next = compacted;
+      queued_next = queued_compacted;
+    end else begin
+      queue_next = after_pop;
+      if (push_nak) queue_next[queued_after_pop[1:0]] = message.seq;
+      if (push_timer) queue_next[queued_after_nak[1:0]] = oldest;
+      queued_next = push_timer ? queued_after_nak + 3'd1 : queued_after_nak;
     end
   end
 

@@ -65,6 +65,8 @@ module tx_slot_control
   localparam logic [1:0] KIND_NOP = 2'd1;
   localparam logic [1:0] KIND_REPLAY = 2'd2;
   localparam int TAIL_LOW = 8 * (DLP_BYTE - 3 * BEAT_BYTES);
+  localparam int NAK_QUEUE = 4;
+  localparam logic [4:0] ACK_WAIT = 5'd16;
 
   // NOP beat 3 without its ACK: the flit type, the CRC initial value, and the columns of the NAK fields
   function automatic logic [10:0][SEAL_BITS-1:0] nak_columns();
@@ -95,6 +97,10 @@ module tx_slot_control
   logic                ack_valid;
   logic [SEQ_BITS-1:0] ack_seq;
   logic                ack_due;
+  logic [4:0]          ack_wait;      // cycles the due ACK has waited for a flit
+  logic                ack_overdue;
+  logic [NAK_QUEUE-1:0][SEQ_BITS-1:0] nak_queue;
+  logic [2:0]          naks_queued;
   logic                nak_due;
   logic [SEQ_BITS-1:0] nak_seq;
 
@@ -166,7 +172,7 @@ module tx_slot_control
     may_start = tx_enable && !held && !occupied && pace_now;
     choose_replay = may_start && replay_waiting;
     choose_nak = may_start && !replay_waiting && nak_waiting;
-    choose_ack = may_start && !replay_waiting && !nak_waiting && ack_due;
+    choose_ack = may_start && !replay_waiting && !nak_waiting && ack_overdue;
     choose = choose_replay || choose_nak || choose_ack;
   end
 
@@ -176,11 +182,11 @@ module tx_slot_control
   // HOST READY
   // A completing beat next cycle starts its flit four cycles on. It is refused while a start falls within three
   // cycles before that, while the pacing credit would be short, while the window is full, and while a replay or a
-  // NAK NOP waits for a slot. A host that leaves a completing beat unsent also gives way to a due ACK NOP for a
-  // cycle, which the held cycle would otherwise keep out for as long as the host waits.
+  // NAK NOP waits for a slot. A host that leaves a completing beat unsent also gives way to an overdue ACK NOP for
+  // a cycle, which the held cycle would otherwise keep out for as long as the host waits.
   assign slot_ahead = !choose && !reserved[0] && !reserved[1] && pace_ahead && !window_full
                    && !replay_waiting && !nak_waiting;
-  assign ready_after_idle = tx_enable && (!next_completes || (slot_ahead && !ack_due));
+  assign ready_after_idle = tx_enable && (!next_completes || (slot_ahead && !ack_overdue));
   assign ready_after_accept = tx_enable && (!later_completes || slot_ahead);
 
   always_ff @(posedge clk) begin
@@ -204,14 +210,17 @@ module tx_slot_control
   end
 
   // ACK AND NAK TO SEND
-  // Every flit carries the ACK as it stands at its start, so any start clears a due ACK.
+  // Every flit carries the ACK as it stands at its start, so any start clears a due ACK. An ACK NOP waits until the
+  // ACK has been due for ACK_WAIT cycles, so that a payload flit from a sending host carries the ACK instead and the
+  // partner's stream of ACK requests does not take the payload slots.
+  assign ack_overdue = ack_due && (ack_wait == ACK_WAIT);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_valid <= 1'b0;
       ack_seq <= '0;
       ack_due <= 1'b0;
-      nak_due <= 1'b0;
-      nak_seq <= '0;
+      ack_wait <= 5'd0;
     end else begin
       if (send_ack) begin
         ack_valid <= 1'b1;
@@ -220,12 +229,45 @@ module tx_slot_control
       end else if (flit_start) begin
         ack_due <= 1'b0;
       end
-      if (send_nak) begin
-        nak_due <= 1'b1;
-        nak_seq <= send_seq;
-      end else if (flit_start && chosen_nak) begin
-        nak_due <= 1'b0;
+      if (flit_start || !ack_due) begin
+        ack_wait <= 5'd0;
+      end else if (!ack_overdue) begin
+        ack_wait <= ack_wait + 5'd1;
       end
+    end
+  end
+
+  // NAK requests wait in order, and a request that finds the queue full is dropped.
+  logic                               nak_pop;
+  logic [NAK_QUEUE-1:0][SEQ_BITS-1:0] nak_queue_next;
+  logic [2:0]                         naks_queued_next;
+
+  assign nak_pop = flit_start && chosen_nak && !reserved[2];
+  assign nak_due = naks_queued != 3'd0;
+  assign nak_seq = nak_queue[0];
+
+  always_comb begin
+    nak_queue_next = nak_queue;
+    naks_queued_next = naks_queued;
+    if (nak_pop) begin
+      for (int i = 0; i < NAK_QUEUE - 1; i++) begin
+        nak_queue_next[i] = nak_queue[i + 1];
+      end
+      naks_queued_next = naks_queued - 3'd1;
+    end
+    if (send_nak && (naks_queued_next < 3'(NAK_QUEUE))) begin
+      nak_queue_next[naks_queued_next[1:0]] = send_seq;
+      naks_queued_next = naks_queued_next + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nak_queue <= '0;
+      naks_queued <= 3'd0;
+    end else begin
+      nak_queue <= nak_queue_next;
+      naks_queued <= naks_queued_next;
     end
   end
 
@@ -254,8 +296,8 @@ module tx_slot_control
         slot_kind <= flit_kind;
         refresh_ackv <= ack_valid;
         refresh_ack <= ack_seq;
-        slot_nakv <= chosen_nak && !reserved[2];
-        slot_nak <= (chosen_nak && !reserved[2]) ? nak_seq : '0;
+        slot_nakv <= nak_pop;
+        slot_nak <= nak_pop ? nak_seq : '0;
       end
     end
   end
