@@ -52,7 +52,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -96,7 +96,8 @@
       "+test=registers",
       "+test=idle",
       "+test=lock",
-      "+test=lost_ack"
+      "+test=lost_ack",
+      "+test=clock_control"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,6 +22,8 @@
     wait_quiet("workload");
     check_all_counters("workload");
     drain_event_log("workload");
+    note($sformatf("workload: %0d payload, %0d NOP and %0d replayed flits sent, %0d flits reported", counter_expected[TX_PAYLOAD],
+                   counter_expected[TX_NOP], counter_expected[TX_REPLAY], rx_reported));
     if (counter_expected[TX_PAYLOAD] < 500) fail($sformatf("workload sent only %0d payload flits", counter_expected[TX_PAYLOAD]));
     $display("FIGURE tx_flit_interval_cycles %0.3f", tx_interval);
     $display("FIGURE rx_flit_interval_cycles %0.3f", rx_interval);
@@ -37,6 +39,7 @@
     note("injection: generators, partner corruptions and NAK matching");
     write_pace(8'd1, 8'd4);
     write_ctrl(32'h7);
+    allow_timer_replays = 1;  // a corrupted partner NAK flit is recovered by the timer
 
     // gen 0: a chain of two correctable entries
     schedule_write(0, schedule_entry(1, 0, 0, 0, 2, 3, 4, 10, 8'h5A));
@@ -86,40 +89,46 @@
 
   // REPLAY
   // Selective NAK of flit N-1 right after flit N, ACK refresh across the sequence wrap, and two NAKs of one flit.
+  // The link loses the flits to be NAKed, since a partner NAKs only what it has not received.
   task automatic run_replay();
     logic [9:0] target;
     int replays_before;
     note("replay: selective NAKs, ACK refresh and the sequence wrap");
     write_pace(8'd1, 8'd4);
-    partner_nak_every = 29;
-    partner_nak_after_payload = 1000;
+    partner_lose_every = 29;
+    partner_lose_count = 1000;
     traffic_on(1, 1);
     tx_cycles(1500);
+    partner_lose_count = 0;
+    tx_cycles(100);
 
     // two NAKs back to back: one or two replays
-    target = 10'(tx_next_seq - 4);
+    target = 10'(tx_next_seq + 3);
     replays_before = nak_replays;
-    partner_extra_naks.push_back(target);
-    partner_extra_naks.push_back(target);
-    tx_cycles(120);
+    partner_lose.push_back(target);
+    partner_double_nak = 1;
+    tx_cycles(200);
     if (nak_replays - replays_before < 1 || nak_replays - replays_before > 2) begin
       fail($sformatf("replay: two NAKs of flit %0d in a row gave %0d replays", target, nak_replays - replays_before));
     end
 
-    // two NAKs far apart: two replays
-    target = 10'(tx_next_seq - 4);
+    // two NAKs far apart, the first replay lost too: two replays
+    target = 10'(tx_next_seq + 3);
     replays_before = nak_replays;
+    partner_lose.push_back(target);
+    partner_lose.push_back(target);
+    tx_cycles(150);
     partner_extra_naks.push_back(target);
-    tx_cycles(120);
-    partner_extra_naks.push_back(target);
-    tx_cycles(120);
+    tx_cycles(150);
     if (nak_replays - replays_before != 2) begin
       fail($sformatf("replay: two NAKs of flit %0d far apart gave %0d replays", target, nak_replays - replays_before));
     end
 
     // past the sequence wrap
+    partner_lose_count = 1000;
     while (tx_new_flits < 1100) tx_cycles(100);
-    partner_nak_after_payload = 0;
+    partner_lose_count = 0;
+    tx_cycles(100);
     traffic_off();
     wait_quiet("replay");
     if (nak_replays < 30) fail($sformatf("replay: only %0d replays by NAK", nak_replays));
@@ -133,15 +142,16 @@
   task automatic run_alignments();
     note("alignments: default pacing with NAKs at every offset");
     pace_check = 1;
-    partner_nak_every = 3;
-    partner_nak_after_payload = 100000;
+    partner_lose_every = 3;
+    partner_lose_count = 100000;
     partner_gap_percent = 15;
     traffic_on(1, 1);
     tx_cycles(1500);
     host_mode = 2;
     host_gap_percent = 30;
     tx_cycles(800);
-    partner_nak_after_payload = 0;
+    partner_lose_count = 0;
+    tx_cycles(100);
     traffic_off();
     wait_quiet("alignments");
     pace_check = 0;
@@ -157,8 +167,35 @@
 
   // RESETS
   // Each domain's reset alone in mid-traffic, with an access offered in the first cycle after it ends.
+  // STATUS is read back to back across a reset: every read is answered and the reset bit rises and falls once.
+  bit status_poll_busy = 0;
+
+  task automatic poll_status_across_reset(input int status_bit, input string what);
+    logic [31:0] value;
+    int state;  // 0 before the reset, 1 in it, 2 after it
+    int cleared_reads;
+    status_poll_busy = 1;
+    state = 0;
+    cleared_reads = 0;
+    for (int polls = 0; polls < 100 && cleared_reads < 3; polls++) begin
+      axi_read(ADDRESS_STATUS, value);
+      if (value[status_bit]) begin
+        if (state == 2) fail($sformatf("%s: STATUS bit %0d set again after it cleared", what, status_bit));
+        state = 1;
+      end
+      else if (state >= 1) begin
+        state = 2;
+        cleared_reads++;
+      end
+    end
+    if (state == 0) fail($sformatf("%s: STATUS bit %0d never read as set", what, status_bit));
+    else if (state == 1) fail($sformatf("%s: STATUS bit %0d still set after 100 reads", what, status_bit));
+    status_poll_busy = 0;
+  endtask
+
   task automatic run_resets();
     longint release_cycle;
+    longint start;
     logic [31:0] value;
     note("resets: tx, rx and cfg reset alone in mid-traffic");
     write_pace(8'd1, 8'd4);
@@ -167,8 +204,12 @@
     traffic_on(1, 1);
     tx_cycles(300);
 
-    // tx reset with the host beat held valid throughout
-    reset_tx_pulse(6);
+    // tx reset with the host beat held valid throughout and STATUS read across it
+    fork
+      poll_status_across_reset(STATUS_TX_IN_RESET, "tx reset");
+    join_none
+    cfg_cycles_wait(3);
+    reset_tx_pulse(20);
     release_cycle = tx_cycle;
     while (host_accept_edge.size() == 0 && tx_cycle < release_cycle + 40) @(posedge clk_tx);
     #(DRIVE_DELAY);
@@ -176,19 +217,37 @@
     else if (host_accept_edge[0] < release_cycle + 2 || host_accept_edge[0] > release_cycle + 10) begin
       fail($sformatf("resets: first host beat accepted %0d cycles after rst_tx_n rose", host_accept_edge[0] - release_cycle));
     end
+    wait (!status_poll_busy);
     tx_cycles(400);
     if (tx_new_flits < 50) fail($sformatf("resets: only %0d flits after the tx reset", tx_new_flits));
 
-    // rx reset at each beat offset of a partner flit
+    // rx reset at each beat offset of a partner flit, the last one with STATUS read across it
     for (int offset = 0; offset < 4; offset++) begin
-      while (!(partner_flit_active && partner_beat == offset)) @(posedge clk_rx);
-      reset_rx_pulse(5 + offset);
+      start = rx_cycle;
+      while (!(partner_flit_active && partner_beat == offset) && rx_cycle < start + 400) @(posedge clk_rx);
+      if (!partner_flit_active) begin
+        fail($sformatf("resets: the partner sends nothing, %0d of its flits outstanding from %0d, our next flit %0d",
+                       partner_outstanding(), partner_oldest, tx_next_seq));
+        break;
+      end
+      if (offset == 3) begin
+        fork
+          poll_status_across_reset(STATUS_RX_IN_RESET, "rx reset");
+        join_none
+        reset_rx_pulse(24);
+      end
+      else begin
+        reset_rx_pulse(5 + offset);
+      end
       wait_rx_synced($sformatf("rx reset at beat %0d", offset));
       rx_cycles(300);
       expect_register(ADDRESS_STATUS, 32'h1, "STATUS.rx_locked after the rx reset", 32'h1);
     end
-    rx_cycles(100);
+    wait (!status_poll_busy);
+    traffic_off();
+    wait_quiet("after the rx resets");
     check_all_counters("after the rx resets");
+    traffic_on(1, 1);
 
     // cfg reset with a register read held valid across its end
     write_pace(8'd3, 8'd12);
@@ -204,10 +263,9 @@
       fail($sformatf("resets: read held across the cfg reset answered at cfg cycle %0d, rst_cfg_n rose at %0d", cfg_cycle,
                      cfg_reset_release_cycle));
     end
-    axi_write(ADDRESS_REPLAY_TIMEOUT, 32'd300);
     check_id_and_defaults();
+    write_replay_timeout(16'd300);
     tx_cycles(300);
-    check_all_counters("after the cfg reset");
 
     traffic_off();
     wait_quiet("resets");
@@ -332,7 +390,6 @@
     int low;
     int high;
     note("registers: map, races and the event log");
-    scan_clock_on = 1;
     check_id_and_defaults();
 
     // map edges
@@ -530,7 +587,7 @@
 
     // receive vectors of the reference model, with a good NOP flit after each
     for (int i = 0; i < vector_count; i++) partner_vectors.push_back(i);
-    wait (partner_vectors.size() == 0);
+    while (partner_vectors.size() != 0) @(posedge clk_rx);
     rx_cycles(100);
     partner_nop_fill = 0;
     partner_nop_counting_ack = 0;
@@ -608,4 +665,137 @@
     if (counter_expected[RX_NAK_MISSED] != 1) fail($sformatf("lost ACK: %0d missed NAKs, expected 1", counter_expected[RX_NAK_MISSED]));
     check_all_counters("lost ACK");
     drain_event_log("lost ACK");
+  endtask
+
+  // CLOCK CONTROL
+  // Capture pulses of both clock controllers, seen at the ports. Transmit edges move phy_tx_data, and receive edges
+  // are counted by the time field of the records that marker flits leave in the event log. Shift keeps scan_clk low,
+  // since shift pulses would move the chains of a netlist and lose both observables.
+  task automatic test_point();
+    @(negedge clk_rx);
+    #(0.05);
+  endtask
+
+  // A partner flit with a CRC error, logged with the receive time of its report
+  task automatic clock_marker(output longint capture_edge, output longint edges_in_test);
+    int number;
+    number = partner_flit_number + 2;
+    partner_corrupt_plan[number] = CORRUPT_CRC;
+    partner_nop_fill = 1;
+    while (partner_flit_number < number + 3) @(posedge clk_rx);
+    partner_nop_fill = 0;
+    while (partner_flit_active) @(posedge clk_rx);
+    rx_cycles(30);
+    capture_edge = corrupt_capture_edge.exists(number) ? corrupt_capture_edge[number] : 0;
+    edges_in_test = rx_edges_in_test;
+  endtask
+
+  // One entry into test mode with captures in one domain
+  task automatic clock_excursion(bit domain, int captures);
+    int first;
+    int changes;
+    test_point();
+    scan_en = 1'b1;
+    repeat (4) test_point();
+    test_occ_sel = domain;
+    test_mode = 1'b1;
+    repeat (3) test_point();
+    clock_watch = 1;
+    for (int c = 0; c < captures; c++) begin
+      first = tx_change_cycles.size();
+      repeat (12 + 3 * c) test_point();
+      if (tx_change_cycles.size() != first) begin
+        fail($sformatf("clock control: %0d transmit edges in shift", tx_change_cycles.size() - first));
+      end
+      first = tx_change_cycles.size();
+      scan_en = 1'b0;
+      #(1.3 + 0.7 * c);
+      scan_clock_run = 1;
+      repeat (40) test_point();
+      scan_clock_run = 0;
+      wait (!scan_clk);
+      test_point();
+      changes = tx_change_cycles.size() - first;
+      if (changes != (domain ? 0 : 2)) begin
+        fail($sformatf("clock control: capture %0d in the %s domain gave %0d transmit edges, expected %0d", c,
+                       domain ? "rx" : "tx", changes, domain ? 0 : 2));
+      end
+      else if (changes == 2 && tx_change_cycles[first+1] != tx_change_cycles[first] + 1) begin
+        fail($sformatf("clock control: capture pulses on clk_tx cycles %0d and %0d, not consecutive",
+                       tx_change_cycles[first], tx_change_cycles[first+1]));
+      end
+      scan_en = 1'b1;
+    end
+    first = tx_change_cycles.size();
+    repeat (12) test_point();
+    if (tx_change_cycles.size() != first) fail($sformatf("clock control: %0d transmit edges in shift", tx_change_cycles.size() - first));
+    clock_watch = 0;
+    test_point();
+    test_mode = 1'b0;
+    repeat (3) test_point();
+    scan_en = 1'b0;
+    note($sformatf("clock control: left test mode after %0d captures in the %s domain", captures, domain ? "rx" : "tx"));
+  endtask
+
+  task automatic run_clock_control();
+    localparam int MARKERS = 5;
+    longint capture_edge [MARKERS];
+    longint edges_in_test [MARKERS];
+    int capture_pulses [MARKERS];
+    logic [31:0] record_time [MARKERS];
+    logic [31:0] count;
+    logic [31:0] word;
+    longint expected;
+    note("clock control: capture pulses of both controllers at the ports");
+    write_pace(8'd1, 8'd4);
+    write_replay_timeout(16'd0);
+    write_log_mask(6'h02);
+    partner_nop_counting_ack = 1;
+    partner_nop_fill = 1;
+    wait_rx_synced("clock control");
+    clock_marker(capture_edge[0], edges_in_test[0]);
+
+    // transmit captures, with a flit leaving every four cycles
+    tx_monitors_off = 1;
+    host_mode = 3;
+    tx_cycles(80);
+    clock_excursion(0, 4);
+    capture_pulses[1] = 0;
+    clock_marker(capture_edge[1], edges_in_test[1]);
+    host_mode = 0;
+
+    // receive captures
+    clock_excursion(1, 1);
+    capture_pulses[2] = 2;
+    clock_marker(capture_edge[2], edges_in_test[2]);
+    clock_excursion(1, 2);
+    capture_pulses[3] = 4;
+    clock_marker(capture_edge[3], edges_in_test[3]);
+    clock_excursion(1, 1);
+    capture_pulses[4] = 2;
+    clock_marker(capture_edge[4], edges_in_test[4]);
+
+    // receive edges between markers from the record times
+    axi_read(ADDRESS_LOG_COUNT, count);
+    if (count != MARKERS) fail($sformatf("clock control: LOG_COUNT reads %0d, expected %0d markers", count, MARKERS));
+    for (int m = 0; m < MARKERS && m < int'(count); m++) begin
+      axi_read(ADDRESS_LOG_DATA, word);
+      record_time[m] = word;
+      axi_read(ADDRESS_LOG_DATA + 16'd4, word);
+      if (word[3:0] != EVENT_CRC_ERROR) fail($sformatf("clock control: record %0d has code %0d", m, word[3:0]));
+      axi_write(ADDRESS_LOG_POP, 32'h1);
+    end
+    for (int m = 1; m < MARKERS && m < int'(count); m++) begin
+      if (capture_edge[m] == 0 || capture_edge[m-1] == 0) begin
+        fail($sformatf("clock control: marker %0d or %0d never sent", m - 1, m));
+        continue;
+      end
+      expected = capture_edge[m] - capture_edge[m-1] - (edges_in_test[m] - edges_in_test[m-1]) + capture_pulses[m];
+      if (longint'(record_time[m] - record_time[m-1]) != expected) begin
+        fail($sformatf("clock control: the rx domain took %0d edges between markers %0d and %0d, expected %0d with %0d capture pulses",
+                       record_time[m] - record_time[m-1], m - 1, m, expected, capture_pulses[m]));
+      end
+    end
+    events_expected.delete();
+    log_occupancy = 0;
   endtask

@@ -10,9 +10,12 @@ module mousehole_fec_tb;
   localparam int MAX_FAILURES = 25;
   localparam int TX_LATENCY_LIMIT = 9;
   localparam int RX_LATENCY_LIMIT = 10;
-  localparam int RESET_GRACE_CYCLES = 4;  // synchronizer and two flops before the internal reset asserts
-  localparam int LOCK_FLIT_LIMIT = 12;  // flits from the first counted beat to the first reported flit
+  localparam int RESET_GRACE_CYCLES = 2;  // the internal reset rises at the second edge after the pin falls
+  // Partner flits from the first whole one to the first reported: three slips, each costing the bad window and the two
+  // begun before its verdict 7 cycles later, then two good windows and the two begun before the lock.
+  localparam int LOCK_FLIT_LIMIT = 13;
   localparam int WINDOW = 128;
+  localparam int STALE_ACK_CYCLES = 24;  // rx reset pin to the last flit that may carry the ACK from before it
 
   // REGISTER MAP
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -169,6 +172,7 @@ module mousehole_fec_tb;
 
   // RUN STATE
   string test_name;
+  bit trace = 0;  // +trace prints every flit on phy_tx
   int failures = 0;
   longint tx_cycle = 0;
   longint rx_cycle = 0;
@@ -204,7 +208,6 @@ module mousehole_fec_tb;
   realtime rx_low;
   realtime rx_phase;
   int rx_drift_interval = 32;  // one extra picosecond on clk_rx every this many cycles
-  bit scan_clock_on = 0;
 
   function automatic void set_periods(real period_ns);
     int period_ps;
@@ -240,13 +243,15 @@ module mousehole_fec_tb;
     end
   end
 
-  initial begin
+  // scan_clk runs at 100 MHz while the clock control run asks for it, and stops low
+  bit scan_clock_run = 0;
+
+  always begin
+    wait (scan_clock_run);
+    scan_clk = 1'b1;
+    #5.0;
     scan_clk = 1'b0;
-    forever begin
-      #5;
-      if (scan_clock_on) scan_clk = ~scan_clk;
-      else scan_clk = 1'b0;
-    end
+    #5.0;
   end
 
   always @(posedge clk_tx) tx_cycle++;
@@ -747,7 +752,7 @@ module mousehole_fec_tb;
   endtask
 
   // HOST TRANSMIT STREAM
-  int host_mode = 0;  // 0 idle, 1 continuous, 2 random gaps
+  int host_mode = 0;  // 0 idle, 1 continuous, 2 random gaps, 3 a fresh unmodelled beat every cycle
   int host_gap_percent = 0;
   int unsigned tx_epoch = 1;
   longint host_beats = 0;  // accepted in this epoch
@@ -776,10 +781,17 @@ module mousehole_fec_tb;
   endfunction
 
   bit host_accepted_last_edge = 0;
+  bit tx_monitors_off = 0;  // host and PHY transmit streams not modelled
+  bit host_refresh = 0;  // the held beat belongs to an epoch that a tx reset ended
 
   always @(posedge clk_tx) begin
     #(DRIVE_DELAY);
-    if (host_accepted_last_edge || !host_tx_valid) begin
+    if (host_mode == 3) begin
+      for (int w = 0; w < 16; w++) host_tx_data[32*w+:32] = $urandom;
+      host_tx_valid = 1'b1;
+    end
+    else if (host_accepted_last_edge || !host_tx_valid || host_refresh) begin
+      host_refresh = 0;
       host_tx_data = host_beat(tx_epoch, host_beats);
       if (host_mode == 0) host_tx_valid = 1'b0;
       else if (host_mode == 1) host_tx_valid = 1'b1;
@@ -792,7 +804,7 @@ module mousehole_fec_tb;
   end
 
   always @(negedge clk_tx) begin
-    if (host_tx_valid && host_tx_ready) begin
+    if (host_tx_valid && host_tx_ready && !tx_monitors_off) begin
       if (!rst_tx_n && tx_cycle > tx_reset_assert_cycle + RESET_GRACE_CYCLES) begin
         fail("host beat accepted while tx is in reset");
       end
@@ -812,6 +824,11 @@ module mousehole_fec_tb;
   logic [9:0] dut_last_ack = 0;
   bit dut_last_ack_valid = 0;
   logic [9:0] dut_stale_ack = 0;
+  logic [9:0] dut_stale_ack_last = 0;  // flits sent before an rx reset can still be acknowledged after it
+  logic [9:0] dut_sent_ack = 0;  // last ACK field sent, whatever its numbering
+  bit dut_sent_ack_valid = 0;
+  longint rx_reset_tx_cycle = 0;
+  bit stale_ack_reported = 0;
   bit dut_stale_ack_allowed = 0;
   int tx_latency_max = 0;
   int tx_latency_by_alignment [16];
@@ -825,7 +842,6 @@ module mousehole_fec_tb;
   bit allow_timer_replays = 0;
   int replay_requests [1024];  // partner NAKs decoded by the DUT, not yet replayed
   longint last_replay_cycle [1024];
-  longint last_ack_progress_cycle = 0;  // tx cycle of the last partner ACK that moved the window
 
   // NAK table of the link monitor
   int nak_table_seq [$];
@@ -897,7 +913,8 @@ module mousehole_fec_tb;
   int partner_drop_ack_nops = 0;  // partner ACK NOP flits lost on the link
   bit partner_accept_generator [GENERATORS];  // accept flits injected by this generator as good
   bit partner_respond = 1;  // NAK bad flits and ACK good ones
-  int partner_nak_after_payload = 0;  // send a NAK of N-1 right after payload N, this many times
+  int partner_lose_count = 0;  // new payload flits that the link loses, so the partner NAKs N-1 right after N
+  logic [9:0] partner_lose [$];  // our payload flits that the link loses, once for each entry
   logic [9:0] partner_extra_naks [$];  // deliberate NAKs to send
 
   // Transmit side: the partner's own flits
@@ -914,13 +931,14 @@ module mousehole_fec_tb;
   int partner_corrupt_percent = 0;
   int partner_corrupt_kinds = 3;  // random corruptions use kinds 1 to this
   int partner_corrupt_plan [int];  // partner flit number -> corruption
+  longint corrupt_capture_edge [int];  // partner flit number -> rx edge capturing its fourth beat
   int partner_flit_number = 0;
   int partner_skip_beats = 0;  // beats of the next flit left out, for a start at a beat phase
   logic [9:0] partner_nop_ack_counter = 0;
   bit partner_nop_counting_ack = 0;  // NOP flits carry a running ACK number, for the lock run
   int partner_duplicates = 0;  // resend the last payload flit as a duplicate
   bit partner_sent_any = 0;
-  int partner_nak_every = 1;  // NAK of N-1 after payload N when N is a multiple of this
+  int partner_lose_every = 1;  // lose a new payload flit whose number is a multiple of this
   bit partner_double_nak = 0;  // the next NAK is sent twice
   bit partner_hold_acks = 0;  // no ACK NOP flits
   int partner_lose_nak_nops = 0;  // NAK NOP flits lost on the link
@@ -1029,7 +1047,7 @@ module mousehole_fec_tb;
   always @(negedge clk_tx) begin
     int limit;
     limit = int'(pace_cycles) + int'(pace_flits) - 1;
-    if (!pace_check) pace_credit = limit;
+    if (!pace_check || tx_monitors_off) pace_credit = limit;
     else begin
       if (phy_tx_valid && tx_assembly_beats == 0 && !tx_in_reset_window()) begin
         if (pace_credit + int'(pace_flits) < int'(pace_cycles)) begin
@@ -1044,7 +1062,7 @@ module mousehole_fec_tb;
     if (idle_watch && (host_tx_ready || phy_tx_valid)) begin
       fail($sformatf("idle: host_tx_ready %b phy_tx_valid %b with tx disabled", host_tx_ready, phy_tx_valid));
     end
-    if (scan_out != 0) fail($sformatf("scan_out %h outside shift", scan_out));
+    if (scan_out != 0 && !(test_mode && scan_en)) fail($sformatf("scan_out %h outside shift", scan_out));
   end
 
   always @(negedge clk_rx) begin
@@ -1052,7 +1070,7 @@ module mousehole_fec_tb;
   end
 
   always @(negedge clk_tx) begin
-    if (tx_in_reset_window()) begin
+    if (tx_in_reset_window() || tx_monitors_off) begin
       if (phy_tx_valid && tx_cycle > tx_reset_assert_cycle + RESET_GRACE_CYCLES && !rst_tx_n) begin
         fail("phy_tx_valid high while tx is in reset");
       end
@@ -1077,7 +1095,17 @@ module mousehole_fec_tb;
 
   function automatic void check_dut_ack(dlp_t dlp, string what);
     if (!dlp.ack_valid) return;
-    if (dut_stale_ack_allowed && dlp.ack == dut_stale_ack) return;
+    dut_sent_ack = dlp.ack;
+    dut_sent_ack_valid = 1;
+    if (dut_stale_ack_allowed && seq_distance(dut_stale_ack, dlp.ack) <= seq_distance(dut_stale_ack, dut_stale_ack_last)) begin
+      // flits built before the reset's flush reached tx may still carry the old ACK, and no later flit
+      if (tx_cycle > rx_reset_tx_cycle + STALE_ACK_CYCLES && !stale_ack_reported) begin
+        fail($sformatf("%s carries ACK %0d %0d cycles after rst_rx_n fell, before a payload flit arrived in order after the rx reset",
+                       what, dlp.ack, tx_cycle - rx_reset_tx_cycle));
+        stale_ack_reported = 1;
+      end
+      return;
+    end
     dut_stale_ack_allowed = 0;
     if (!predicted_any || seq_distance(dlp.ack, predicted_expected) == 0 || seq_distance(dlp.ack, predicted_expected) > WINDOW) begin
       fail($sformatf("%s carries ACK %0d but the partner has sent good flits only up to %0d", what, dlp.ack,
@@ -1238,8 +1266,7 @@ module mousehole_fec_tb;
         else if (allow_timer_replays) begin
           if (first_timer_replay_seq < 0) first_timer_replay_seq = dlp.seq;
           timer_replays++;
-          note($sformatf("timed replay of flit %0d, %0d cycles after the last ACK progress", dlp.seq,
-                         launch_edge - last_ack_progress_cycle));
+          note($sformatf("timed replay of flit %0d", dlp.seq));
         end
         else begin
           unexpected_replays++;
@@ -1259,6 +1286,7 @@ module mousehole_fec_tb;
       end
     endcase
     if (dlp.ack_valid && fresh_ack_requests > 0) fresh_ack_requests = 0;
+    if (trace) note($sformatf("phy_tx: %s, %s, pattern %0s", what, dlp_text(dlp), pattern == 0 ? "none" : "injected"));
     partner_receive(observed, clean, chosen);
   endfunction
 
@@ -1273,6 +1301,22 @@ module mousehole_fec_tb;
       partner_double_nak = 0;
       partner_nak_queue.push_back(seq);
     end
+  endfunction
+
+  // A lost flit leaves no trace at the partner, which NAKs it when the next one arrives
+  function automatic bit partner_loses(logic [9:0] seq, int flit_class);
+    foreach (partner_lose[i]) begin
+      if (partner_lose[i] == seq) begin
+        partner_lose.delete(i);
+        note($sformatf("the link loses our flit %0d", seq));
+        return 1;
+      end
+    end
+    if (flit_class == CLASS_NEW && partner_lose_count > 0 && seq % partner_lose_every == 0 && seq != 0) begin
+      partner_lose_count--;
+      return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void partner_receive(flit_t observed, flit_t clean, int flit_class);
@@ -1294,6 +1338,7 @@ module mousehole_fec_tb;
       return;
     end
     dlp = get_dlp(outcome.data);
+    if (dlp.kind == TYPE_PAYLOAD && partner_loses(dlp.seq, flit_class)) return;
     if (dlp.ack_valid && seq_distance(partner_oldest, dlp.ack) < partner_outstanding()) begin
       partner_oldest = dlp.ack + 1;
       partner_last_progress = rx_cycle;
@@ -1323,9 +1368,12 @@ module mousehole_fec_tb;
       end
       partner_ack_valid = 1;
       partner_ack_due = 1;
-      if (partner_nak_after_payload > 0 && flit_class == CLASS_NEW && tx_new_flits > 1 && dlp.seq % partner_nak_every == 0) begin
-        partner_nak_after_payload--;
-        partner_extra_naks.push_back(dlp.seq - 1);
+      // a gap left behind flits already received is NAKed at once
+      for (int k = 1; k < WINDOW; k++) begin
+        if (partner_received[10'(partner_expected + k)]) begin
+          partner_nak(partner_expected);
+          break;
+        end
       end
     end
     else if (ahead <= WINDOW) begin
@@ -1442,6 +1490,7 @@ module mousehole_fec_tb;
       dlp.nak_valid = 1;
       if (partner_extra_naks.size() > 0) dlp.nak = partner_extra_naks.pop_front();
       else dlp.nak = partner_nak_queue.pop_front();
+      if (trace) note($sformatf("partner sends a NAK of %0d", dlp.nak));
       if (partner_lose_nak_nops > 0) begin
         partner_lose_nak_nops--;
         note($sformatf("partner NAK NOP with NAK %0d lost on the link", dlp.nak));
@@ -1535,6 +1584,9 @@ module mousehole_fec_tb;
 
   function automatic void partner_flit_sent(sent_flit_t record);
     dlp_t dlp;
+    if (trace) note($sformatf("phy_rx: partner flit %0d, verdict %0d, %s", record.number, record.verdict,
+                              dlp_text(get_dlp(record.data))));
+    if (partner_corrupt_plan.exists(record.number)) corrupt_capture_edge[record.number] = record.capture_edge;
     partner_sent.push_back(record);
     if (partner_sent.size() > 400) void'(partner_sent.pop_front());
     if (good(record.verdict)) begin
@@ -1546,6 +1598,28 @@ module mousehole_fec_tb;
       end
     end
   endfunction
+
+  // CLOCK CONTROL WATCH
+  // With a fresh host beat every cycle, each edge that reaches the transmit domain moves phy_tx_data.
+  bit clock_watch = 0;
+  realtime tx_rise_time = 0;
+  longint tx_change_cycles [$];
+  longint rx_edges_in_test = 0;  // clk_rx edges that test mode holds back
+
+  always @(posedge clk_tx) tx_rise_time = $realtime;
+
+  always @(posedge clk_rx) begin
+    if (test_mode) rx_edges_in_test++;
+  end
+
+  always @(phy_tx_data) begin
+    if (clock_watch) begin
+      if ($realtime != tx_rise_time) begin
+        fail($sformatf("phy_tx_data moved at %0.3f ns, which is no clk_tx rising edge", $realtime));
+      end
+      tx_change_cycles.push_back(tx_cycle);
+    end
+  end
 
   // HOST RECEIVE MONITOR
   flit_t rx_assembly;
@@ -1598,15 +1672,16 @@ module mousehole_fec_tb;
     if (!rx_synced) begin
       found = -1;
       for (int i = 0; i < partner_sent.size(); i++) begin
+        // identical NOP flits are told apart by the verdict latency
         if (partner_sent[i].number >= rx_first_number && partner_sent[i].data == data &&
-            partner_sent[i].verdict == verdict) begin
+            partner_sent[i].verdict == verdict && launch_edge - partner_sent[i].capture_edge <= RX_LATENCY_LIMIT) begin
           found = i;
           break;
         end
       end
       if (found < 0) begin
-        fail($sformatf("reported flit with verdict %0d matches no flit the partner sent since the receiver started (%s)",
-                       verdict, dlp_text(get_dlp(data))));
+        fail($sformatf("reported flit with verdict %0d matches no flit that the partner sent since the receiver started and within %0d cycles (%s)",
+                       verdict, RX_LATENCY_LIMIT, dlp_text(get_dlp(data))));
         return;
       end
       if (partner_sent[found].number - rx_first_number > LOCK_FLIT_LIMIT) begin
@@ -1728,6 +1803,7 @@ module mousehole_fec_tb;
 
   function automatic void tx_model_reset();
     tx_epoch++;
+    host_refresh = 1;
     host_beats = 0;
     host_accept_edge.delete();
     tx_next_seq = 0;
@@ -1740,6 +1816,7 @@ module mousehole_fec_tb;
     nak_records_pending.delete();
     for (int k = TX_PAYLOAD; k <= TX_INJECT_UNCORRECTABLE; k++) counter_expected[k] = 0;
     dut_last_ack_valid = 0;
+    dut_sent_ack_valid = 0;
     dut_stale_ack_allowed = 0;
     nak_requests.delete();
     dut_naks_early.delete();
@@ -1758,6 +1835,8 @@ module mousehole_fec_tb;
     #(0.23);
     rst_rx_n = 1'b0;
     rx_reset_assert_cycle = rx_cycle;
+    rx_reset_tx_cycle = tx_cycle;
+    stale_ack_reported = 0;
     rx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     note("rst_rx_n asserted");
     rx_model_reset();
@@ -1765,8 +1844,11 @@ module mousehole_fec_tb;
     #(0.19);
     rst_rx_n = 1'b1;
     rx_reset_release_cycle = rx_cycle;
-    rx_first_number = partner_flit_number;
     note("rst_rx_n released");
+    // the internal reset ends by the fifth edge, and the first whole flit after it counts towards the lock limit
+    repeat (5) @(posedge clk_rx);
+    #(DRIVE_DELAY);
+    rx_first_number = partner_flit_number;
   endtask
 
   function automatic void rx_model_reset();
@@ -1779,9 +1861,13 @@ module mousehole_fec_tb;
     nak_requests.delete();
     dut_naks_early.delete();
     fresh_ack_requests = 0;
+    dut_stale_ack = dut_sent_ack;
+    dut_stale_ack_last = dut_sent_ack;
+    if (predicted_any && seq_distance(dut_sent_ack, 10'(predicted_expected - 1)) < WINDOW) begin
+      dut_stale_ack_last = 10'(predicted_expected - 1);
+    end
     predicted_reset();
-    dut_stale_ack = dut_last_ack;
-    dut_stale_ack_allowed = dut_last_ack_valid;
+    dut_stale_ack_allowed = dut_sent_ack_valid;
     dut_last_ack_valid = 0;
     // the partner restarts its own sequence numbers with the receiver
     partner_next_seq = 0;
@@ -1963,6 +2049,7 @@ module mousehole_fec_tb;
     int seed;
     longint watchdog_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -1972,6 +2059,7 @@ module mousehole_fec_tb;
     rst_tx_n = 1'b0;
     rst_rx_n = 1'b0;
     rst_cfg_n = 1'b0;
+    scan_clk = 1'b0;
     test_mode = 1'b0;
     test_occ_sel = 1'b0;
     scan_en = 1'b0;
@@ -2042,7 +2130,11 @@ module mousehole_fec_tb;
       "idle": run_started = 8;
       "lock": run_started = 9;
       "lost_ack": run_started = 10;
-      default: fail($sformatf("unknown test %s", test_name));
+      "clock_control": run_started = 11;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
     wait (run_finished);
     finish_run();
@@ -2106,6 +2198,12 @@ module mousehole_fec_tb;
   initial begin
     wait (run_started == 10);
     run_lost_ack();
+    run_finished = 1;
+  end
+
+  initial begin
+    wait (run_started == 11);
+    run_clock_control();
     run_finished = 1;
   end
 
