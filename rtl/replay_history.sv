@@ -137,9 +137,15 @@ module replay_history
   logic [2:0]                     queued;
   logic [QUEUE-1:0][SEQ_BITS-1:0] queue_next;
   logic [2:0]                     queued_next;
+  logic [QUEUE-1:0]               later;        // after the ACKed number
+  logic [QUEUE-1:0]               same_nak;
+  logic [QUEUE-1:0]               same_oldest;
   logic [QUEUE-1:0][SEQ_BITS-1:0] after_pop;
+  logic [QUEUE-1:0]               later_after_pop;
+  logic [QUEUE-1:0]               valid_after_pop;
+  logic [QUEUE-1:0]               nak_after_pop;
+  logic [QUEUE-1:0]               oldest_after_pop;
   logic [2:0]                     queued_after_pop;
-  logic [QUEUE-1:0]               kept;
   logic [QUEUE-1:0][SEQ_BITS-1:0] compacted;
   logic [2:0]                     queued_compacted;
   logic                           nak_present;
@@ -149,36 +155,45 @@ module replay_history
   logic [2:0]                     queued_after_nak;
 
   always_comb begin
+    // comparisons on the registered entries, beside the replay choice
+    for (int i = 0; i < QUEUE; i++) begin
+      later[i] = (queue[i] - oldest) > message_distance;
+      same_nak[i] = queue[i] == message.seq;
+      same_oldest[i] = queue[i] == oldest;
+    end
+
     // head leaves
     after_pop = queue;
+    later_after_pop = later;
+    nak_after_pop = same_nak;
+    oldest_after_pop = same_oldest;
     queued_after_pop = queued;
     if (replay_pop) begin
       for (int i = 0; i < QUEUE - 1; i++) begin
         after_pop[i] = queue[i + 1];
+        later_after_pop[i] = later[i + 1];
+        nak_after_pop[i] = same_nak[i + 1];
+        oldest_after_pop[i] = same_oldest[i + 1];
       end
       queued_after_pop = queued - 3'd1;
+    end
+    for (int i = 0; i < QUEUE; i++) begin
+      valid_after_pop[i] = 3'(i) < queued_after_pop;
     end
 
     // entries after the ACKed number stay
     compacted = after_pop;
     queued_compacted = 3'd0;
     for (int i = 0; i < QUEUE; i++) begin
-      kept[i] = (3'(i) < queued_after_pop) && ((after_pop[i] - oldest) > message_distance);
-      if (kept[i]) begin
+      if (valid_after_pop[i] && later_after_pop[i]) begin
         compacted[queued_compacted[1:0]] = after_pop[i];
         queued_compacted = queued_compacted + 3'd1;
       end
     end
 
     // NAK of a flit in the window, then a timed replay of the oldest one
-    nak_present = 1'b0;
-    timer_present = 1'b0;
-    for (int i = 0; i < QUEUE; i++) begin
-      if (3'(i) < queued_after_pop) begin
-        if (after_pop[i] == message.seq) nak_present = 1'b1;
-        if (after_pop[i] == oldest) timer_present = 1'b1;
-      end
-    end
+    nak_present = |(nak_after_pop & valid_after_pop);
+    timer_present = |(oldest_after_pop & valid_after_pop);
     push_nak = partner_nak && message_in_window && !nak_present && (queued_after_pop < 3'(QUEUE));
     push_timer = timer_fire && !timer_present && !(push_nak && (message_distance == '0));
     queued_after_nak = push_nak ? queued_after_pop + 3'd1 : queued_after_pop;

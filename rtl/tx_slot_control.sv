@@ -107,11 +107,11 @@ module tx_slot_control
   // PACING CREDIT
   logic [9:0]          credit;
   logic [9:0]          credit_ceiling;
-  logic [9:0]          credit_charge;
   logic [10:0]         credit_grown;
-  logic [10:0]         credit_after;
-  logic [11:0]         credit_ahead_grown;
+  logic [9:0]          credit_spent;
   logic [11:0]         credit_ahead;
+  logic [10:0]         pace_double;
+  logic [9:0]          credit_next;
   logic                pace_now;
   logic                pace_ahead;
 
@@ -134,29 +134,46 @@ module tx_slot_control
 
   // PACING
   // The credit grows by PACE.flits a cycle up to PACE.cycles + PACE.flits - 1, and a start takes PACE.cycles. A
-  // reserved flit starts even when a PACE write has left the credit short, so the credit stops at zero.
+  // reserved flit starts even when a PACE write has left the credit short, so the credit stops at zero. The
+  // comparisons for a start and for no start run side by side and the start only selects.
   always_comb begin
     credit_ceiling = 10'(pace_cycles) + 10'(pace_flits) - 10'd1;
-    credit_charge = flit_start ? 10'(pace_cycles) : 10'd0;
+    pace_double = {2'b00, pace_cycles, 1'b0};
     credit_grown = 11'(credit) + 11'(pace_flits);
-    credit_after = (credit_grown > 11'(credit_charge)) ? credit_grown - 11'(credit_charge) : 11'd0;
+    credit_spent = 10'(credit_grown - 11'(pace_cycles));
+    if (flit_start) begin
+      if (credit_grown < 11'(pace_cycles)) begin
+        credit_next = 10'd0;
+      end else if (11'(credit) >= pace_double) begin
+        credit_next = credit_ceiling;
+      end else begin
+        credit_next = credit_spent;
+      end
+    end else begin
+      if (credit >= 10'(pace_cycles)) begin
+        credit_next = credit_ceiling;
+      end else begin
+        credit_next = credit_grown[9:0];
+      end
+    end
 
     // credit next cycle, for a start chosen now
     pace_now = (pace_flits != 8'd0) && (credit_grown >= 11'(pace_cycles));
 
     // credit four cycles on with no start between, for a completing host beat next cycle
-    credit_ahead_grown = 12'(credit) + 12'({pace_flits, 2'b00});
-    credit_ahead = (credit_ahead_grown > 12'(credit_charge)) ? credit_ahead_grown - 12'(credit_charge) : 12'd0;
-    pace_ahead = (pace_flits != 8'd0) && (credit_ahead >= 12'(pace_cycles));
+    credit_ahead = 12'(credit) + 12'({pace_flits, 2'b00});
+    if (flit_start) begin
+      pace_ahead = (pace_flits != 8'd0) && (credit_ahead >= 12'(pace_double));
+    end else begin
+      pace_ahead = (pace_flits != 8'd0) && (credit_ahead >= 12'(pace_cycles));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit <= 10'(pace_cycles);
-    end else if (credit_after > 11'(credit_ceiling)) begin
-      credit <= credit_ceiling;
     end else begin
-      credit <= credit_after[9:0];
+      credit <= credit_next;
     end
   end
 
