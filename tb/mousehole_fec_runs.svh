@@ -170,6 +170,17 @@
   // STATUS is read back to back across a reset: every read is answered and the reset bit rises and falls once.
   bit status_poll_busy = 0;
 
+  // Waits for the rising clk_rx edge after which the partner drives beat `offset` of a flit
+  task automatic wait_partner_beat(input int offset, output bit found);
+    longint start;
+    start = rx_cycle;
+    found = 0;
+    while (!found && rx_cycle < start + 400) begin
+      @(posedge clk_rx);
+      found = partner_last_beat == (offset + 3) % 4;
+    end
+  endtask
+
   task automatic poll_status_across_reset(input int status_bit, input string what);
     logic [31:0] value;
     int state;  // 0 before the reset, 1 in it, 2 after it
@@ -195,7 +206,7 @@
 
   task automatic run_resets();
     longint release_cycle;
-    longint start;
+    bit found;
     logic [31:0] value;
     note("resets: tx, rx and cfg reset alone in mid-traffic");
     write_pace(8'd1, 8'd4);
@@ -223,9 +234,8 @@
 
     // rx reset at each beat offset of a partner flit, the last one with STATUS read across it
     for (int offset = 0; offset < 4; offset++) begin
-      start = rx_cycle;
-      while (!(partner_flit_active && partner_beat == offset) && rx_cycle < start + 400) @(posedge clk_rx);
-      if (!partner_flit_active) begin
+      wait_partner_beat(offset, found);
+      if (!found) begin
         fail($sformatf("resets: the partner sends nothing, %0d of its flits outstanding from %0d, our next flit %0d",
                        partner_outstanding(), partner_oldest, tx_next_seq));
         break;
@@ -516,6 +526,15 @@
     expect_register(ADDRESS_LOG_COUNT, 32'd128, "LOG_COUNT with the log full", 32'hFF);
     if (counter_expected[LOG_DROPPED] == 0) fail("registers: no event dropped in the full log");
     check_all_counters("event log full");
+    // LOG_DATA read in the cycle of a LOG_POP write returns the record after the popped one
+    axi_read(ADDRESS_LOG_COUNT, value);
+    if (value < 2) fail($sformatf("registers: %0d records left for the pop race", value));
+    axi_read(ADDRESS_LOG_DATA, previous);
+    axi_write_and_read_other(ADDRESS_LOG_POP, 32'h1, ADDRESS_LOG_DATA, value);
+    if (value == previous) fail($sformatf("registers: LOG_DATA read with LOG_POP returns the popped record (time %0d)", value));
+    expect_register(ADDRESS_LOG_DATA, value, "LOG_DATA after a pop with a read in its cycle");
+    void'(events_expected.pop_front());
+    log_occupancy--;
     drain_event_log("full log");
     wait_quiet("registers");
   endtask
@@ -561,6 +580,7 @@
   // LOCK
   // A partner that sends only NOP flits, from each beat phase, lock loss, and the model's receive vectors.
   task automatic run_lock();
+    bit found;
     note("lock: NOP flits only, each starting phase");
     partner_nop_counting_ack = 1;
     for (int phase = 0; phase < 4; phase++) begin
@@ -584,6 +604,23 @@
     if (counter_expected[RX_LOCK_LOST] != 1) fail("lock: the bench did not see the lock drop");
     wait_rx_synced("lock after four bad flits");
     rx_cycles(50);
+
+    // rx disabled and enabled again, with the disable landing at each beat offset of a partner flit
+    partner_gap_percent = 0;
+    for (int offset = 0; offset < 4; offset++) begin
+      wait_partner_beat(offset, found);
+      if (!found) fail("lock: the partner sends nothing");
+      write_ctrl(32'h1);
+      rx_cycles(40);
+      rx_synced = 0;
+      rx_cycles(20);
+      write_ctrl(32'h3);
+      rx_cycles(5);
+      rx_first_number = partner_flit_number;
+      wait_rx_synced($sformatf("NOP flits after an rx disable at beat %0d", offset));
+      rx_cycles(100);
+      expect_register(ADDRESS_STATUS, 32'h1, "STATUS.rx_locked after the rx disable", 32'h1);
+    end
 
     // receive vectors of the reference model, with a good NOP flit after each
     for (int i = 0; i < vector_count; i++) partner_vectors.push_back(i);

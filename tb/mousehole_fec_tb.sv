@@ -444,8 +444,9 @@ module mousehole_fec_tb;
     end
   endtask
 
-  // Write and read of one register offered on the same edge
-  task automatic axi_do_write_and_read(input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_data);
+  // Write and read offered on the same edge
+  task automatic axi_do_write_and_read(input logic [15:0] address, input logic [31:0] data,
+                                       input logic [15:0] read_address, output logic [31:0] read_data);
     bit aw_done;
     bit w_done;
     bit ar_done;
@@ -465,7 +466,7 @@ module mousehole_fec_tb;
     s_axi_wstrb = 4'hF;
     s_axi_wvalid = 1'b1;
     s_axi_bready = 1'b1;
-    s_axi_araddr = address;
+    s_axi_araddr = read_address;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b1;
     {aw_done, w_done, ar_done, b_done, r_done} = '0;
@@ -516,6 +517,7 @@ module mousehole_fec_tb;
   typedef struct {
     int kind;  // 0 write, 1 read, 2 write and read in one cycle
     logic [15:0] address;
+    logic [15:0] read_address;
     logic [31:0] data;
     logic [1:0] expected;
   } axi_request_t;
@@ -533,17 +535,19 @@ module mousehole_fec_tb;
       case (request.kind)
         0: axi_do_write(request.address, request.data, request.expected);
         1: axi_do_read(request.address, axi_result, request.expected);
-        default: axi_do_write_and_read(request.address, request.data, axi_result);
+        default: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result);
       endcase
       axi_completed++;
     end
   end
 
-  task automatic axi_access(input int kind, input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected);
+  task automatic axi_access(input int kind, input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected,
+                            input logic [15:0] read_address = 16'h0);
     axi_request_t request;
     int ticket;
     request.kind = kind;
     request.address = address;
+    request.read_address = read_address;
     request.data = data;
     request.expected = expected;
     axi_requests.push_back(request);
@@ -562,7 +566,13 @@ module mousehole_fec_tb;
   endtask
 
   task automatic axi_write_and_read(input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_data);
-    axi_access(2, address, data, OKAY);
+    axi_access(2, address, data, OKAY, address);
+    read_data = axi_result;
+  endtask
+
+  task automatic axi_write_and_read_other(input logic [15:0] address, input logic [31:0] data,
+                                          input logic [15:0] read_address, output logic [31:0] read_data);
+    axi_access(2, address, data, OKAY, read_address);
     read_data = axi_result;
   endtask
 
@@ -1389,6 +1399,7 @@ module mousehole_fec_tb;
   flit_t partner_flit;
   bit partner_flit_active = 0;
   int partner_beat = 0;
+  int partner_last_beat = -1;  // beat of a flit driven in this cycle, -1 for none
   int partner_idle_after = 0;
   sent_flit_t partner_record;
 
@@ -1543,6 +1554,7 @@ module mousehole_fec_tb;
   always @(posedge clk_rx) begin
     #(DRIVE_DELAY);
     phy_rx_valid = 1'b0;
+    partner_last_beat = -1;
 
     // partner replay timer
     if (partner_outstanding() > 0 && partner_replay_timeout > 0 && rx_cycle - partner_last_progress > partner_replay_timeout) begin
@@ -1570,6 +1582,7 @@ module mousehole_fec_tb;
       else begin
         phy_rx_valid = 1'b1;
         phy_rx_data = partner_flit[512*partner_beat+:512];
+        partner_last_beat = partner_beat;
         partner_beat++;
         if (partner_beat == 4) begin
           partner_flit_active = 0;
@@ -1962,8 +1975,8 @@ module mousehole_fec_tb;
       log_occupancy--;
       if (record[35:32] != expected.code || record[37:36] != expected.verdict || record[47:38] != expected.seq ||
           record[50:48] != expected.corrected || record[53:51] != expected.failed) begin
-        fail($sformatf("%s: record %0d is code %0d verdict %0d seq %0d corrected %b failed %b, expected code %0d verdict %0d seq %0d corrected %b failed %b",
-                       what, i, record[35:32], record[37:36], record[47:38], record[50:48], record[53:51], expected.code,
+        fail($sformatf("%s: record %0d (time %0d) is code %0d verdict %0d seq %0d corrected %b failed %b, expected code %0d verdict %0d seq %0d corrected %b failed %b",
+                       what, i, record[31:0], record[35:32], record[37:36], record[47:38], record[50:48], record[53:51], expected.code,
                        expected.verdict, expected.seq, expected.corrected, expected.failed));
       end
     end
