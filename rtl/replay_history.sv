@@ -52,15 +52,15 @@ module replay_history
   localparam int QUEUE = 4;
 
   // Beat 3 change of each of the eleven ACK bits, ackv first
-  function automatic logic [10:0][SEAL_BITS-1:0] ack_columns();
-    logic [10:0][SEAL_BITS-1:0] columns;
+  function automatic logic [11*SEAL_BITS-1:0] ack_columns();
+    logic [11*SEAL_BITS-1:0] columns;
     for (int k = 0; k < 11; k++) begin
-      columns[k] = dlp_column(DLP_ACK_VALID + k);
+      columns[SEAL_BITS*k +: SEAL_BITS] = dlp_column(DLP_ACK_VALID + k);
     end
     return columns;
   endfunction
 
-  localparam logic [10:0][SEAL_BITS-1:0] ACK_COLUMNS = ack_columns();
+  localparam logic [11*SEAL_BITS-1:0] ACK_COLUMNS = ack_columns();
 
   // LINK MESSAGES
   // Every message is taken in the cycle it is offered and acted on from a register.
@@ -322,7 +322,7 @@ module replay_history
     ack_field = {refresh_ack, refresh_ackv};
     refresh_next = '0;
     for (int k = 0; k < 11; k++) begin
-      if (ack_field[k]) refresh_next = refresh_next ^ ACK_COLUMNS[k];
+      if (ack_field[k]) refresh_next = refresh_next ^ ACK_COLUMNS[SEAL_BITS*k +: SEAL_BITS];
     end
   end
 

@@ -69,16 +69,16 @@ module tx_slot_control
   localparam logic [4:0] ACK_WAIT = 5'd16;
 
   // NOP beat 3 without its ACK: the flit type, the CRC initial value, and the columns of the NAK fields
-  function automatic logic [10:0][SEAL_BITS-1:0] nak_columns();
-    logic [10:0][SEAL_BITS-1:0] columns;
+  function automatic logic [11*SEAL_BITS-1:0] nak_columns();
+    logic [11*SEAL_BITS-1:0] columns;
     for (int k = 0; k < 11; k++) begin
-      columns[k] = dlp_column(DLP_NAK_VALID + k);
+      columns[SEAL_BITS*k +: SEAL_BITS] = dlp_column(DLP_NAK_VALID + k);
     end
     return columns;
   endfunction
 
   localparam logic [SEAL_BITS-1:0] NOP_BASE = dlp_seal(DLP_BITS'(FLIT_NOP) << DLP_TYPE, crc_init_term());
-  localparam logic [10:0][SEAL_BITS-1:0] NAK_COLUMNS = nak_columns();
+  localparam logic [11*SEAL_BITS-1:0] NAK_COLUMNS = nak_columns();
 
   // SLOT TIMELINE
   // A flit starts in the cycle of flit_start and its beats reach the injector in the four cycles after it. Starts
@@ -384,7 +384,7 @@ module tx_slot_control
     nak_field = {slot_nak, slot_nakv};
     nop_tail_next = NOP_BASE;
     for (int k = 0; k < 11; k++) begin
-      if (nak_field[k]) nop_tail_next = nop_tail_next ^ NAK_COLUMNS[k];
+      if (nak_field[k]) nop_tail_next = nop_tail_next ^ NAK_COLUMNS[SEAL_BITS*k +: SEAL_BITS];
     end
   end
 
