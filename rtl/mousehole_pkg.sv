@@ -2,7 +2,7 @@
 package mousehole_pkg;
 
   // SIZING
-  localparam int INJECTORS = 4;  // concurrent injection generators, 2 to 6
+  localparam int INJECTORS = 2;  // concurrent injection generators, 2 to 6; set from the first synthesis
 
   // FLIT FORMAT
   localparam int BEAT_BITS = 512;
