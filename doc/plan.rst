@@ -193,6 +193,32 @@ The ACK that we send follows the link monitor's requests. Every flit carries ``a
 asked for its first ACK, and it asks for none before the first payload flit that arrives in order after the receive
 reset, so no ACK is valid before then.
 
+Slot and window rules from model checking
+-----------------------------------------
+
+The model checking note (*Mousehole-FEC: model checking*) settled these rules, which the transmit path follows.
+
+* A payload beat is written to the history in the edge that moves it from the flit buffer or the parity 2 register
+  into the injector. A replay reads beat ``k`` in the edge before it injects beat ``k``. With the bank chosen by
+  ``beat[1]``, the only write and read in one edge are a payload's beat 3 (bank 1) and the next replay's beat 0
+  (bank 0).
+* A sequence number is outstanding from its flit's reservation. A partner NAK of a reserved flit that has not started
+  is queued and held until that flit has left, like a NAK of a started flit. The replay queue is served in order, so a
+  held head also holds the entries behind it.
+* At most three payload flits lie between reservation and launch. ``host_tx_ready`` is low when the next beat would
+  reserve a fourth.
+* ``host_tx_ready`` is also low in every edge in which the next host beat would complete a flit while the head of the
+  replay queue may start, or a NAK NOP is due, and neither starts. Without this a host at full rate starves replays.
+  With it, a waiting replay or NAK NOP starts within 12 edges.
+* An ACK NOP starts only in an edge whose four injector cycles miss the running slot and every reservation, and not in
+  an edge that accepts a host beat reserving a slot that starts within four edges. A payload reservation clears a due
+  ACK, since the payload carries it.
+* With the ACK refresh, a partner ACK is always the last one or inside the outstanding range, and a partner NAK names
+  an outstanding flit or the next number. A NAK of the next number is normal and is ignored unless that flit is
+  reserved. Any other ACK or NAK comes only from a fault or a reset and is ignored.
+* The replay timer is needed for progress, not only for speed. Without it, a lost last payload flit or one lost ACK
+  NOP stops the link for good.
+
 Error injector
 --------------
 
@@ -300,9 +326,20 @@ The NAK table follows these rules.
 * Records reach the table through a crossing of a few cycles, so a partner NAK that arrives before the record of its
   flit counts as unmatched. A partner needs far longer than that to receive, check and answer a flit.
 
+* Within one partner flit, the ACK retires covered entries before the NAK is looked up. An ACK retires covered entries
+  whether or not it is inside our outstanding range.
+* The injector records a payload flit made uncorrectable only if its number is outstanding when it is injected. A
+  replay of a flit already acknowledged is counted as injected but not recorded. A record that reaches the table after
+  its covering ACK is retired as missed by the next ACK.
+* A selective NAK that is due but not yet sent is withdrawn when a good payload flit advances the expected number.
+
+The counts of missed and unmatched NAKs are not counts of partner faults. A partner that keeps every rule skips a NAK
+when the lost flit is a replay that it already holds while its ACK is on the way (its NAK of its next expected number
+then counts as unmatched), when the flit is a second loss after its one NAK for that expected number has gone, and
+when a timed replay arrives good before the pending NAK has left, which withdraws the NAK.
+
 A message to the transmitter (a partner ACK or NAK, or a request for our own) that finds the receive-to-transmit
-crossing full is dropped. The replay timer and the
-fresh ACK on a duplicate recover from the loss.
+crossing full is dropped. The replay timer and the fresh ACK on a duplicate recover from the loss.
 
 Clocks, resets and test
 =======================
