@@ -285,6 +285,7 @@ module mousehole_fec
     .link_message       (tx_link_message),
     .link_valid         (tx_link_valid),
     .link_pop           (tx_link_pop),
+    .link_closed        (link_read_closed),
     .uncorrectable_seq  (tx_uncorrectable_seq),
     .uncorrectable_push (tx_uncorrectable_push),
     .uncorrectable_full (tx_uncorrectable_full)

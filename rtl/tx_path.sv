@@ -41,6 +41,7 @@ module tx_path #(
   input  mousehole_pkg::link_message_t link_message,
   input  logic                        link_valid,
   output logic                        link_pop,
+  input  logic                        link_closed,
 
   // FLITS MADE UNCORRECTABLE, TO THE RECEIVE SIDE
   output logic [9:0]                  uncorrectable_seq,
@@ -206,6 +207,7 @@ module tx_path #(
     .send_ack          (send_ack),
     .send_nak          (send_nak),
     .send_seq          (send_seq),
+    .link_closed       (link_closed),
     .write_valid       (write_valid),
     .write_beat        (write_beat),
     .write_seq         (write_seq),

@@ -28,6 +28,7 @@ module tx_slot_control
   input  logic                 send_ack,
   input  logic                 send_nak,
   input  logic [SEQ_BITS-1:0]  send_seq,
+  input  logic                 link_closed,
 
   // HISTORY
   output logic                 write_valid,
@@ -90,6 +91,8 @@ module tx_slot_control
   logic                chosen;        // replay or NOP chosen in the previous cycle, starts now
   logic [1:0]          chosen_kind;
   logic                chosen_nak;
+  logic                chosen_ack;
+  logic                cancel;        // the NOP lost its ACK or NAK to a receive reset
   logic [SEQ_BITS-1:0] chosen_seq;
   logic [1:0]          started;       // starts 1 and 2 cycles ago
 
@@ -128,7 +131,8 @@ module tx_slot_control
   logic                choose;
   logic                slot_ahead;
 
-  assign flit_start = chosen || reserved[2];
+  assign cancel = (chosen_nak && !nak_due) || (chosen_ack && !ack_valid);
+  assign flit_start = (chosen && !cancel) || reserved[2];
   assign flit_kind = reserved[2] ? KIND_PAYLOAD : chosen_kind;
   assign flit_seq = reserved[2] ? reserved_seq : chosen_seq;
 
@@ -213,6 +217,7 @@ module tx_slot_control
       chosen <= 1'b0;
       chosen_kind <= KIND_PAYLOAD;
       chosen_nak <= 1'b0;
+      chosen_ack <= 1'b0;
       chosen_seq <= '0;
       started <= '0;
     end else begin
@@ -221,6 +226,7 @@ module tx_slot_control
       chosen <= choose;
       chosen_kind <= choose_replay ? KIND_REPLAY : KIND_NOP;
       chosen_nak <= choose_nak;
+      chosen_ack <= choose_ack;
       chosen_seq <= choose_replay ? replay_seq : '0;
       started <= {started[0], flit_start};
     end
@@ -229,11 +235,12 @@ module tx_slot_control
   // ACK AND NAK TO SEND
   // Every flit carries the ACK as it stands at its start, so any start clears a due ACK. An ACK NOP waits until the
   // ACK has been due for ACK_WAIT cycles, so that a payload flit from a sending host carries the ACK instead and the
-  // partner's stream of ACK requests does not take the payload slots.
+  // partner's stream of ACK requests does not take the payload slots. A receive reset restarts the sequence that
+  // the ACK and NAK requests count in, and its flush closes the crossing for several cycles, which clears them.
   assign ack_overdue = ack_due && (ack_wait == ACK_WAIT);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || link_closed) begin
       ack_valid <= 1'b0;
       ack_seq <= '0;
       ack_due <= 1'b0;
@@ -279,7 +286,7 @@ module tx_slot_control
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || link_closed) begin
       nak_queue <= '0;
       naks_queued <= 3'd0;
     end else begin
