@@ -41,18 +41,14 @@
     write_ctrl(32'h7);
     allow_timer_replays = 1;  // a corrupted partner NAK flit is recovered by the timer
 
-    // gen 0: a chain of two correctable entries
+    // Four roles, each on a generator, in as many rounds as the generators need:
+    // 0 a chain of two correctable entries, 1 uncorrectable with two symbols in codeword 2,
+    // 2 correctable with replays and NOP flits eligible, 3 uncorrectable but taken as good by the partner, so missed.
     schedule_write(0, schedule_entry(1, 0, 0, 0, 2, 3, 4, 10, 8'h5A));
     schedule_write(1, schedule_entry(0, 1, 0, 0, 0, 5, 2, 238, 8'h04, 245, 8'h81, 3, 8'hFF));
-    // gen 1: uncorrectable, two symbols in codeword 2
     schedule_write(4, schedule_entry(0, 1, 0, 0, 5, 7, 3, 20, 8'h11, 23, 8'h22));
-    // gen 2: correctable, replays and NOP flits eligible
     schedule_write(8, schedule_entry(0, 1, 1, 1, 20, 4, 3, 100, 8'h33));
-    // gen 3: uncorrectable, which the partner takes as good, so it is missed
     schedule_write(12, schedule_entry(0, 1, 0, 0, 30, 1, 1, 50, 8'h0F, 53, 8'hF0));
-    entries = '{0, 4, 8, 12};
-    start_generators('1, entries);
-    partner_accept_generator[3] = 1;
     partner_double_nak = 1;
 
     // partner corruptions of its own flits
@@ -64,11 +60,26 @@
     partner_corrupt_plan[55] = CORRUPT_ONE_SYMBOL;
     partner_corrupt_plan[62] = CORRUPT_CRC;
 
-    traffic_on(1, 1);
-    tx_cycles(200);
-    // a NAK of a flit that was not made uncorrectable
-    partner_extra_naks.push_back(10'(tx_next_seq - 3));
-    tx_cycles(500);
+    for (int first_role = 0; first_role < 4; first_role += GENERATORS) begin
+      logic [GENERATORS-1:0] mask;
+      mask = '0;
+      entries = '{default: 0};
+      for (int g = 0; g < GENERATORS; g++) begin
+        partner_accept_generator[g] = first_role + g == 3;
+        if (first_role + g < 4) begin
+          mask[g] = 1'b1;
+          entries[g] = 4 * (first_role + g);
+        end
+      end
+      start_generators(mask, entries);
+      traffic_on(1, 1);
+      tx_cycles(200);
+      // a NAK of a flit that was not made uncorrectable
+      if (first_role == 0) partner_extra_naks.push_back(10'(tx_next_seq - 3));
+      tx_cycles(300);
+      traffic_off();
+      wait_quiet($sformatf("injection round from role %0d", first_role));
+    end
     traffic_off();
     wait_quiet("injection");
     for (int g = 0; g < GENERATORS; g++) begin
@@ -160,6 +171,33 @@
       note($sformatf("alignment %0d: tx latency at most %0d", a, tx_latency_by_alignment[a]));
     end
     if (nak_replays < 50) fail($sformatf("alignments: only %0d replays by NAK", nak_replays));
+
+    // NAK flits end at every offset from a reservation, up to the 9 cycles that the reserved flit takes to leave
+    begin
+      int offsets [9];
+      int reservation;
+      int hit;
+      string histogram;
+      offsets = '{default: 0};
+      reservation = 0;
+      foreach (nak_arrival_edges[i]) begin
+        while (reservation < reservation_edges.size() && reservation_edges[reservation] + 9 <= nak_arrival_edges[i]) begin
+          reservation++;
+        end
+        for (int r = reservation; r < reservation_edges.size() && reservation_edges[r] <= nak_arrival_edges[i]; r++) begin
+          offsets[nak_arrival_edges[i] - reservation_edges[r]]++;
+        end
+      end
+      hit = 0;
+      histogram = "";
+      foreach (offsets[k]) begin
+        if (offsets[k] > 0) hit++;
+        histogram = {histogram, $sformatf(" %0d", offsets[k])};
+      end
+      note($sformatf("alignments: %0d NAK flits; those ending 0 to 8 cycles after a reservation:%s",
+                     nak_arrival_edges.size(), histogram));
+      if (hit != 9) fail($sformatf("alignments: NAK flits ended at only %0d of the 9 offsets from a reservation", hit));
+    end
     check_all_counters("alignments");
     drain_event_log("alignments");
     $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
@@ -335,7 +373,7 @@
     schedule_write(0, schedule_entry(0, 1, 0, 0, 1, 2, 3, 40, 8'h21, 43, 8'h12));
     write_ctrl(32'h5);
     records_to_rx_paused = 1;
-    entries = '{0, 0, 0, 0};
+    entries = '{default: 0};
     start_generators(1, entries);
     rx_synced = 0;
     host_mode = 1;
@@ -475,7 +513,8 @@
     // schedule rewrite while a generator reloads that entry for every flit
     write_ctrl(32'h7);
     schedule_write(20, schedule_entry(20, 0, 0, 0, 0, 1, 1, 7, 8'h11));
-    entries = '{20, 0, 0, 0};
+    entries = '{default: 0};
+    entries[0] = 20;
     start_generators(1, entries);
     traffic_on(1, 1);
     tx_cycles(100);
@@ -692,7 +731,7 @@
     // the partner's NAK is lost and our replay timer recovers; the flit counts as missed
     write_ctrl(32'h7);
     schedule_write(0, schedule_entry(0, 1, 0, 0, 3, 1, 1, 30, 8'h44, 33, 8'h55));
-    entries = '{0, 0, 0, 0};
+    entries = '{default: 0};
     start_generators(1, entries);
     partner_lose_nak_nops = 1;
     traffic_on(1, 1);

@@ -859,6 +859,8 @@ module mousehole_fec_tb;
   bit records_to_rx_paused = 0;  // rx gated: records wait in the crossing
   logic [9:0] nak_records_pending [$];
   longint tx_payload_edges [$];
+  longint reservation_edges [$];  // tx edge accepting the host beat that completes a payload flit
+  longint nak_arrival_edges [$];  // tx cycle in which the partner's NAK flit ends on phy_rx
   bit pace_check = 0;
   int pace_credit = 0;
   bit idle_watch = 0;
@@ -1251,6 +1253,7 @@ module mousehole_fec_tb;
           fail($sformatf("%s sent before the host beat with its last TLP byte was accepted", what));
         end
         tx_payload_edges.push_back(launch_edge);
+        if (beat < host_accept_edge.size()) reservation_edges.push_back(host_accept_edge[beat]);
         tx_history[dlp.seq] = clean;
         tx_history_valid[dlp.seq] = 1;
         last_replay_cycle[dlp.seq] = launch_edge;
@@ -1605,6 +1608,7 @@ module mousehole_fec_tb;
     if (good(record.verdict)) begin
       dlp = get_dlp(record.data);
       if (dlp.kind == TYPE_PAYLOAD) predicted_payload(dlp.seq);
+      if (dlp.kind == TYPE_NOP && dlp.nak_valid) nak_arrival_edges.push_back(tx_cycle);
       if (dlp.kind == TYPE_NOP && dlp.nak_valid && seq_distance(dlp.nak, tx_next_seq) <= WINDOW &&
           seq_distance(dlp.nak, tx_next_seq) > 0) begin
         replay_requests[dlp.nak]++;
