@@ -35,6 +35,7 @@
   // Four generators at once, partner corruptions, and NAK matching: matched, repeated, unmatched and missed.
   task automatic run_injection();
     int entries [GENERATORS];
+    longint matched_before;
     logic [31:0] running;
     note("injection: generators, partner corruptions and NAK matching");
     write_pace(8'd1, 8'd4);
@@ -80,8 +81,21 @@
       traffic_off();
       wait_quiet($sformatf("injection round from role %0d", first_role));
     end
+    // one number made uncorrectable twice, before and after the sequence wrap: matched afresh each time
+    matched_before = counter_expected[RX_NAK_MATCHED];
+    schedule_write(16, schedule_entry(0, 1, 0, 0, 3, 1024, 2, 70, 8'h21, 73, 8'h12));
+    entries = '{default: 0};
+    entries[0] = 16;
+    start_generators(1, entries);
+    traffic_on(1, 1);
+    while (gen_running[0] && tx_cycle < 60000) tx_cycles(100);
+    tx_cycles(200);
     traffic_off();
     wait_quiet("injection");
+    if (counter_expected[RX_NAK_MATCHED] - matched_before != 2) begin
+      fail($sformatf("injection: %0d matched NAKs of one number made uncorrectable twice across the wrap",
+                     counter_expected[RX_NAK_MATCHED] - matched_before));
+    end
     for (int g = 0; g < GENERATORS; g++) begin
       if (gen_running[g]) fail($sformatf("injection: generator %0d of the model still running at the end", g));
     end
@@ -104,6 +118,7 @@
   task automatic run_replay();
     logic [9:0] target;
     int replays_before;
+    int timers_before;
     note("replay: selective NAKs, ACK refresh and the sequence wrap");
     write_pace(8'd1, 8'd4);
     partner_lose_every = 29;
@@ -135,15 +150,30 @@
       fail($sformatf("replay: two NAKs of flit %0d far apart gave %0d replays", target, nak_replays - replays_before));
     end
 
-    // past the sequence wrap
+    // A waiting replay starts within 12 edges. Before that the NAK flit passes the receive path (9), the link monitor
+    // (2) and the crossing (4), and after it the replay's beat 0 takes 2 edges to phy_tx.
+    if (replay_wait_max > 29) fail($sformatf("replay: a replay began %0d cycles after its NAK flit ended", replay_wait_max));
+    note($sformatf("replay: replays began at most %0d cycles after their NAK flit ended", replay_wait_max));
+
+    // past the sequence wrap, with corrupted partner flits so that our NAKs are pending while flits are sent, and
+    // lost partner NAKs, so that replays by the timer cross the wrap too
+    write_replay_timeout(16'd300);
+    allow_timer_replays = 1;
     partner_lose_count = 1000;
-    while (tx_new_flits < 1100) tx_cycles(100);
+    partner_corrupt_percent = 4;
+    while (tx_new_flits < 1060) tx_cycles(100);
+    partner_lose.push_back(10'(tx_next_seq + 3));
+    partner_lose_nak_nops = 1;
+    timers_before = timer_replays;
+    while (tx_new_flits < 1200) tx_cycles(100);
     partner_lose_count = 0;
+    partner_corrupt_percent = 0;
     tx_cycles(100);
     traffic_off();
     wait_quiet("replay");
     if (nak_replays < 30) fail($sformatf("replay: only %0d replays by NAK", nak_replays));
-    note($sformatf("replay: %0d new flits, %0d replays by NAK", tx_new_flits, nak_replays));
+    if (timer_replays == timers_before) fail("replay: no timed replay after the sequence wrap");
+    note($sformatf("replay: %0d new flits, %0d replays by NAK, %0d by the timer", tx_new_flits, nak_replays, timer_replays));
     check_all_counters("replay");
     drain_event_log("replay");
   endtask
@@ -677,6 +707,7 @@
   // The replay timer recovers from a lost ACK with the window full, a lost NAK each way, and duplicates draw an ACK.
   task automatic run_lost_ack();
     logic [31:0] value;
+    longint last;
     longint start;
     int entries [GENERATORS];
     note("lost ACK: window full, lost ACK NOP, replay timer");
@@ -728,16 +759,25 @@
     partner_payload_enable = 0;
     wait_quiet("after the lost NAK of ours");
 
-    // the partner's NAK is lost and our replay timer recovers; the flit counts as missed
+    // the last flit before the host stops is made uncorrectable and the partner's NAK of it is lost, so only our
+    // replay timer recovers it; the flit counts as missed
     write_ctrl(32'h7);
-    schedule_write(0, schedule_entry(0, 1, 0, 0, 3, 1, 1, 30, 8'h44, 33, 8'h55));
+    last = tx_new_flits + 10;
+    schedule_write(0, schedule_entry(0, 1, 0, 0, 10, 1, 1, 30, 8'h44, 33, 8'h55));
     entries = '{default: 0};
     start_generators(1, entries);
     partner_lose_nak_nops = 1;
+    host_beat_limit = (TLP_BYTES * last + TLP_BYTES - 1) / 64 + 1;
+    last_timer_replay_seq = -1;
     traffic_on(1, 1);
     tx_cycles(1500);
     traffic_off();
     wait_quiet("after the lost partner NAK");
+    host_beat_limit = -1;
+    if (tx_new_flits != last + 1) fail($sformatf("lost ACK: %0d new flits, the host should have stopped after %0d", tx_new_flits, last + 1));
+    if (last_timer_replay_seq != 10'(last)) begin
+      fail($sformatf("lost ACK: last timed replay of flit %0d, expected the last flit %0d", last_timer_replay_seq, 10'(last)));
+    end
     if (counter_expected[RX_NAK_MISSED] != 1) fail($sformatf("lost ACK: %0d missed NAKs, expected 1", counter_expected[RX_NAK_MISSED]));
     check_all_counters("lost ACK");
     drain_event_log("lost ACK");

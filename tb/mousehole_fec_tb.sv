@@ -766,6 +766,7 @@ module mousehole_fec_tb;
   int host_gap_percent = 0;
   int unsigned tx_epoch = 1;
   longint host_beats = 0;  // accepted in this epoch
+  longint host_beat_limit = -1;  // no beat offered beyond this count, when not negative
   longint host_accept_edge [$];
   bit host_ready_seen_low_in_reset = 0;
 
@@ -803,7 +804,7 @@ module mousehole_fec_tb;
     else if (host_accepted_last_edge || !host_tx_valid || host_refresh) begin
       host_refresh = 0;
       host_tx_data = host_beat(tx_epoch, host_beats);
-      if (host_mode == 0) host_tx_valid = 1'b0;
+      if (host_mode == 0 || (host_beat_limit >= 0 && host_beats >= host_beat_limit)) host_tx_valid = 1'b0;
       else if (host_mode == 1) host_tx_valid = 1'b1;
       else host_tx_valid = ($urandom % 100) >= host_gap_percent;
     end
@@ -865,6 +866,9 @@ module mousehole_fec_tb;
   int pace_credit = 0;
   bit idle_watch = 0;
   int first_timer_replay_seq = -1;
+  int last_timer_replay_seq = -1;
+  longint nak_arrival_by_seq [1024];  // tx cycle in which the last partner NAK of a number ended on phy_rx
+  int replay_wait_max = 0;
 
   // Expected events
   typedef struct packed {
@@ -1275,9 +1279,13 @@ module mousehole_fec_tb;
         if (replay_requests[dlp.seq] > 0) begin
           replay_requests[dlp.seq]--;
           nak_replays++;
+          if (launch_edge - 3 - nak_arrival_by_seq[dlp.seq] > replay_wait_max) begin
+            replay_wait_max = int'(launch_edge - 3 - nak_arrival_by_seq[dlp.seq]);
+          end
         end
         else if (allow_timer_replays) begin
           if (first_timer_replay_seq < 0) first_timer_replay_seq = dlp.seq;
+          last_timer_replay_seq = dlp.seq;
           timer_replays++;
           note($sformatf("timed replay of flit %0d", dlp.seq));
         end
@@ -1381,6 +1389,7 @@ module mousehole_fec_tb;
       end
       partner_ack_valid = 1;
       partner_ack_due = 1;
+      partner_nak_sent_valid = 0;
       // a gap left behind flits already received is NAKed at once
       for (int k = 1; k < WINDOW; k++) begin
         if (partner_received[10'(partner_expected + k)]) begin
@@ -1612,6 +1621,7 @@ module mousehole_fec_tb;
       if (dlp.kind == TYPE_NOP && dlp.nak_valid && seq_distance(dlp.nak, tx_next_seq) <= WINDOW &&
           seq_distance(dlp.nak, tx_next_seq) > 0) begin
         replay_requests[dlp.nak]++;
+        nak_arrival_by_seq[dlp.nak] = tx_cycle;
       end
     end
   endfunction
