@@ -708,6 +708,9 @@
   task automatic run_lost_ack();
     logic [31:0] value;
     longint last;
+    longint missed_before;
+    longint unmatched_before;
+    int timers_before;
     longint start;
     int entries [GENERATORS];
     note("lost ACK: window full, lost ACK NOP, replay timer");
@@ -779,6 +782,33 @@
       fail($sformatf("lost ACK: last timed replay of flit %0d, expected the last flit %0d", last_timer_replay_seq, 10'(last)));
     end
     if (counter_expected[RX_NAK_MISSED] != 1) fail($sformatf("lost ACK: %0d missed NAKs, expected 1", counter_expected[RX_NAK_MISSED]));
+
+    // A timed replay that crosses the partner's ACK is made uncorrectable. It counts as missed, the partner's NAK of
+    // its next number counts as unmatched, and no replay follows from that NAK.
+    write_replay_timeout(16'd400);
+    partner_hold_acks = 1;
+    last = tx_new_flits + 11;
+    host_beat_limit = (TLP_BYTES * last + TLP_BYTES - 1) / 64 + 1;
+    host_mode = 1;
+    while (tx_new_flits <= last && tx_cycle < 100000) tx_cycles(10);
+    host_mode = 0;
+    host_beat_limit = -1;
+    schedule_write(20, schedule_entry(0, 1, 1, 0, 0, 1, 1, 40, 8'h5A, 43, 8'hA5));
+    entries = '{default: 0};
+    entries[0] = 20;
+    start_generators(1, entries);
+    missed_before = counter_expected[RX_NAK_MISSED];
+    unmatched_before = counter_expected[RX_NAK_UNMATCHED];
+    timers_before = timer_replays;
+    while (!phy_tx_valid && tx_cycle < 100000) @(posedge clk_tx);
+    partner_hold_acks = 0;
+    wait_quiet("after the timed replay that crossed an ACK");
+    if (timer_replays - timers_before != 1) fail($sformatf("lost ACK: %0d timed replays where one crosses the ACK",
+                                                           timer_replays - timers_before));
+    if (counter_expected[RX_NAK_MISSED] - missed_before != 1 || counter_expected[RX_NAK_UNMATCHED] - unmatched_before != 1) begin
+      fail($sformatf("lost ACK: the replay that crossed the ACK gave %0d missed and %0d unmatched NAKs, expected 1 and 1",
+                     counter_expected[RX_NAK_MISSED] - missed_before, counter_expected[RX_NAK_UNMATCHED] - unmatched_before));
+    end
     check_all_counters("lost ACK");
     drain_event_log("lost ACK");
   endtask
