@@ -113,6 +113,8 @@ module tx_slot_control
   logic [10:0]         credit_grown;
   logic [9:0]          credit_spent;
   logic [11:0]         credit_ahead;
+  logic [11:0]         credit_twice_grown;
+  logic                pace_now_next;
   logic [10:0]         pace_double;
   logic [9:0]          credit_next;
   logic                pace_now;
@@ -161,8 +163,19 @@ module tx_slot_control
       end
     end
 
-    // credit next cycle, for a start chosen now
-    pace_now = (pace_flits != 8'd0) && (credit_grown >= 11'(pace_cycles));
+    // Whether the credit of the cycle after next allows a start, for a start chosen next cycle. It is registered, so
+    // the choice waits for no adder. The ceiling never decides it, since it is at least PACE.cycles.
+    credit_twice_grown = 12'(credit) + 12'({pace_flits, 1'b0});
+    if (flit_start) begin
+      if (credit_grown < 11'(pace_cycles)) begin
+        pace_now_next = pace_flits >= pace_cycles;
+      end else begin
+        pace_now_next = credit_twice_grown >= 12'(pace_double);
+      end
+    end else begin
+      pace_now_next = credit_twice_grown >= 12'(pace_cycles);
+    end
+    pace_now_next = pace_now_next && (pace_flits != 8'd0);
 
     // credit four cycles on with no start between, for a completing host beat next cycle
     credit_ahead = 12'(credit) + 12'({pace_flits, 2'b00});
@@ -176,17 +189,20 @@ module tx_slot_control
   always_ff @(posedge clk) begin
     if (rst) begin
       credit <= 10'(pace_cycles);
+      pace_now <= 1'b0;
     end else begin
       credit <= credit_next;
+      pace_now <= pace_now_next;
     end
   end
 
   // PRIORITIES
   // A cycle in which a completing host beat may be accepted is held for its reservation, since host_tx_valid comes
-  // too late to decide on. A replay waits while its flit holds a reservation.
+  // too late to decide on. A replay waits while its flit holds a reservation. A cancelled NOP still occupies its
+  // start cycle, which keeps the cancel off the path of the choice.
   always_comb begin
     held = host_tx_ready && next_completes;
-    occupied = flit_start || (|started) || reserved[0] || reserved[1];
+    occupied = chosen || (|reserved) || (|started);
     head_reserved = (|reserved) && (replay_seq == reserved_seq);
     replay_waiting = replay_valid && !head_reserved;
     nak_waiting = nak_due;
