@@ -867,6 +867,8 @@ module mousehole_fec_tb;
   bit idle_watch = 0;
   int first_timer_replay_seq = -1;
   int last_timer_replay_seq = -1;
+  int next_number_requests [1024];  // NAKs of flits reserved or not yet sent, which the DUT may replay or ignore
+  int next_number_replays = 0;
   longint nak_arrival_by_seq [1024];  // tx cycle in which the last partner NAK of a number ended on phy_rx
   int replay_wait_max = 0;
 
@@ -955,6 +957,7 @@ module mousehole_fec_tb;
   int partner_duplicates = 0;  // resend the last payload flit as a duplicate
   bit partner_sent_any = 0;
   int partner_lose_every = 1;  // lose a new payload flit whose number is a multiple of this
+  int partner_next_nak_interval = 0;  // rx cycles between NAKs of the next number, as after a bad NOP flit
   bit partner_double_nak = 0;  // the next NAK is sent twice
   bit partner_hold_acks = 0;  // no ACK NOP flits
   int partner_lose_nak_nops = 0;  // NAK NOP flits lost on the link
@@ -1262,6 +1265,7 @@ module mousehole_fec_tb;
         tx_history_valid[dlp.seq] = 1;
         last_replay_cycle[dlp.seq] = launch_edge;
         replay_requests[dlp.seq] = 0;
+        next_number_requests[10'(dlp.seq - 16)] = 0;
         tx_next_seq++;
         tx_new_flits++;
         check_dut_ack(dlp, what);
@@ -1282,6 +1286,11 @@ module mousehole_fec_tb;
           if (launch_edge - 3 - nak_arrival_by_seq[dlp.seq] > replay_wait_max) begin
             replay_wait_max = int'(launch_edge - 3 - nak_arrival_by_seq[dlp.seq]);
           end
+        end
+        else if (next_number_requests[dlp.seq] > 0) begin
+          next_number_requests[dlp.seq]--;
+          next_number_replays++;
+          if (trace) note($sformatf("replay of flit %0d after a NAK that came before it left", dlp.seq));
         end
         else if (allow_timer_replays) begin
           if (first_timer_replay_seq < 0) first_timer_replay_seq = dlp.seq;
@@ -1577,6 +1586,10 @@ module mousehole_fec_tb;
       partner_last_progress = rx_cycle;
     end
 
+    if (partner_next_nak_interval > 0 && rx_cycle % partner_next_nak_interval == 0 && partner_expected == tx_next_seq) begin
+      partner_extra_naks.push_back(partner_expected);
+    end
+
     if (partner_idle_after > 0) begin
       partner_idle_after--;
     end
@@ -1618,6 +1631,8 @@ module mousehole_fec_tb;
       dlp = get_dlp(record.data);
       if (dlp.kind == TYPE_PAYLOAD) predicted_payload(dlp.seq);
       if (dlp.kind == TYPE_NOP && dlp.nak_valid) nak_arrival_edges.push_back(tx_cycle);
+      // a NAK of a flit not yet sent is replayed only if that flit holds a reservation when the NAK arrives
+      if (dlp.kind == TYPE_NOP && dlp.nak_valid && seq_distance(tx_next_seq, dlp.nak) < 4) next_number_requests[dlp.nak]++;
       if (dlp.kind == TYPE_NOP && dlp.nak_valid && seq_distance(dlp.nak, tx_next_seq) <= WINDOW &&
           seq_distance(dlp.nak, tx_next_seq) > 0) begin
         replay_requests[dlp.nak]++;
@@ -1838,6 +1853,7 @@ module mousehole_fec_tb;
     for (int i = 0; i < 1024; i++) begin
       tx_history_valid[i] = 0;
       replay_requests[i] = 0;
+      next_number_requests[i] = 0;
     end
     for (int g = 0; g < GENERATORS; g++) gen_running[g] = 0;
     nak_records_pending.delete();
@@ -2113,6 +2129,7 @@ module mousehole_fec_tb;
     for (int i = 0; i < 1024; i++) begin
       tx_history_valid[i] = 0;
       replay_requests[i] = 0;
+      next_number_requests[i] = 0;
       partner_received[i] = 0;
       predicted_received[i] = 0;
       link_received[i] = 0;
