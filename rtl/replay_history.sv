@@ -134,25 +134,29 @@ module replay_history
   // that it releases, or a NAK and the timer add numbers that are not queued yet while there is room. An ACK that
   // releases flits comes alone and stops the timer, so releases and additions never meet.
   logic [QUEUE-1:0][SEQ_BITS-1:0] queue;
-  logic [2:0]                     queued;
+  logic [QUEUE-1:0]               filled;       // entries 0 to n-1
   logic [QUEUE-1:0][SEQ_BITS-1:0] queue_next;
-  logic [2:0]                     queued_next;
+  logic [QUEUE-1:0]               filled_next;
   logic [QUEUE-1:0]               later;        // after the ACKed number
   logic [QUEUE-1:0]               same_nak;
   logic [QUEUE-1:0]               same_oldest;
   logic [QUEUE-1:0][SEQ_BITS-1:0] after_pop;
+  logic [QUEUE-1:0]               filled_after_pop;
   logic [QUEUE-1:0]               later_after_pop;
-  logic [QUEUE-1:0]               valid_after_pop;
   logic [QUEUE-1:0]               nak_after_pop;
   logic [QUEUE-1:0]               oldest_after_pop;
-  logic [2:0]                     queued_after_pop;
+  logic [QUEUE-1:0]               kept;
+  logic [QUEUE-1:0][1:0]          kept_before;  // kept entries ahead of entry i
+  logic [2:0]                     kept_total;
   logic [QUEUE-1:0][SEQ_BITS-1:0] compacted;
-  logic [2:0]                     queued_compacted;
+  logic [QUEUE-1:0]               filled_compacted;
   logic                           nak_present;
   logic                           timer_present;
   logic                           push_nak;
   logic                           push_timer;
-  logic [2:0]                     queued_after_nak;
+  logic [QUEUE-1:0]               nak_place;
+  logic [QUEUE-1:0]               filled_after_nak;
+  logic [QUEUE-1:0]               timer_place;
 
   always_comb begin
     // comparisons on the registered entries, beside the replay choice
@@ -164,10 +168,10 @@ module replay_history
 
     // head leaves
     after_pop = queue;
+    filled_after_pop = filled;
     later_after_pop = later;
     nak_after_pop = same_nak;
     oldest_after_pop = same_oldest;
-    queued_after_pop = queued;
     if (replay_pop) begin
       for (int i = 0; i < QUEUE - 1; i++) begin
         after_pop[i] = queue[i + 1];
@@ -175,52 +179,60 @@ module replay_history
         nak_after_pop[i] = same_nak[i + 1];
         oldest_after_pop[i] = same_oldest[i + 1];
       end
-      queued_after_pop = queued - 3'd1;
-    end
-    for (int i = 0; i < QUEUE; i++) begin
-      valid_after_pop[i] = 3'(i) < queued_after_pop;
+      filled_after_pop = {1'b0, filled[QUEUE-1:1]};
     end
 
-    // entries after the ACKed number stay
-    compacted = after_pop;
-    queued_compacted = 3'd0;
+    // entries after the ACKed number move up in order
+    kept = filled_after_pop & later_after_pop;
+    kept_total = 3'd0;
     for (int i = 0; i < QUEUE; i++) begin
-      if (valid_after_pop[i] && later_after_pop[i]) begin
-        compacted[queued_compacted[1:0]] = after_pop[i];
-        queued_compacted = queued_compacted + 3'd1;
+      kept_before[i] = kept_total[1:0];
+      kept_total = kept_total + 3'(kept[i]);
+    end
+    compacted = '0;
+    for (int place = 0; place < QUEUE; place++) begin
+      for (int i = place; i < QUEUE; i++) begin
+        if (kept[i] && (kept_before[i] == 2'(place))) compacted[place] = compacted[place] | after_pop[i];
       end
     end
+    for (int i = 0; i < QUEUE; i++) begin
+      filled_compacted[i] = kept_total > 3'(i);
+    end
 
-    // NAK of a flit in the window, then a timed replay of the oldest one
-    nak_present = |(nak_after_pop & valid_after_pop);
-    timer_present = |(oldest_after_pop & valid_after_pop);
-    push_nak = partner_nak && message_in_window && !nak_present && (queued_after_pop < 3'(QUEUE));
-    push_timer = timer_fire && !timer_present && !(push_nak && (message_distance == '0));
-    queued_after_nak = push_nak ? queued_after_pop + 3'd1 : queued_after_pop;
-    push_timer = push_timer && (queued_after_nak < 3'(QUEUE));
+    // NAK of a flit in the window, then a timed replay of the oldest one, each in the first free place
+    nak_present = |(nak_after_pop & filled_after_pop);
+    timer_present = |(oldest_after_pop & filled_after_pop);
+    push_nak = partner_nak && message_in_window && !nak_present && !filled_after_pop[QUEUE-1];
+    nak_place = ~filled_after_pop & {filled_after_pop[QUEUE-2:0], 1'b1};
+    filled_after_nak = push_nak ? {filled_after_pop[QUEUE-2:0], 1'b1} : filled_after_pop;
+    push_timer = timer_fire && !timer_present && !(push_nak && (message_distance == '0))
+              && !filled_after_nak[QUEUE-1];
+    timer_place = ~filled_after_nak & {filled_after_nak[QUEUE-2:0], 1'b1};
 
     if (ack_progress) begin
       queue_next = compacted;
-      queued_next = queued_compacted;
+      filled_next = filled_compacted;
     end else begin
       queue_next = after_pop;
-      if (push_nak) queue_next[queued_after_pop[1:0]] = message.seq;
-      if (push_timer) queue_next[queued_after_nak[1:0]] = oldest;
-      queued_next = push_timer ? queued_after_nak + 3'd1 : queued_after_nak;
+      for (int i = 0; i < QUEUE; i++) begin
+        if (push_nak && nak_place[i]) queue_next[i] = message.seq;
+        if (push_timer && timer_place[i]) queue_next[i] = oldest;
+      end
+      filled_next = push_timer ? {filled_after_nak[QUEUE-2:0], 1'b1} : filled_after_nak;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue <= '0;
-      queued <= 3'd0;
+      filled <= '0;
     end else begin
       queue <= queue_next;
-      queued <= queued_next;
+      filled <= filled_next;
     end
   end
 
-  assign replay_valid = queued != 3'd0;
+  assign replay_valid = filled[0];
   assign replay_seq = queue[0];
 
   // HISTORY MACROS
