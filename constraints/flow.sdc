@@ -4,10 +4,6 @@
 set constraints $::env(MOUSEHOLE_ROOT)/constraints
 source $constraints/clocks.sdc
 
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 50 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
-
 # scan_clk and the PLL clocks reach the registers only through the controllers' OR and the cfg multiplexer, and never
 # at once.
 set_clock_groups -logically_exclusive -group {clk_tx clk_rx clk_cfg} -group {scan_clk}
@@ -15,14 +11,13 @@ set_clock_groups -logically_exclusive -group {clk_tx clk_rx clk_cfg} -group {sca
 set tx_clock clk_tx
 set rx_clock clk_rx
 set cfg_clock clk_cfg
+array set budget {phy 355 host 445 axi 890}
 source $constraints/ports.sdc
 
-# TEST PORTS
-set test_inputs [get_ports {scan_in[*] scan_en test_mode test_occ_sel}]
-set_input_delay -clock scan_clk -max 2500 $test_inputs
-set_input_delay -clock scan_clk -min 0 $test_inputs
-set_output_delay -clock scan_clk -max 2500 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
+# TEST CONTROLS
+set test_controls [get_ports {scan_en test_mode test_occ_sel}]
+set_input_delay -clock scan_clk -max 2500 $test_controls
+set_input_delay -clock scan_clk -min 0 $test_controls
 
 # CROSSINGS
 # The mode files bound each crossing by its registers. The flow replaces every register by its scan flop after
@@ -32,7 +27,3 @@ foreach {from to} {clk_rx clk_tx clk_tx clk_rx clk_rx clk_cfg clk_cfg clk_rx} {
   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
-
-# Reset pins are asserted asynchronously and released through two synchronizer stages.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_tx_n rst_rx_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_tx_n rst_rx_n rst_cfg_n}]

@@ -1,8 +1,3 @@
-# TESTER CLOCK
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 50 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
-
 # MODE
 # Shift: every domain runs on scan_clk, through its controller's scan gate or the cfg multiplexer.
 set_case_analysis 1 [get_ports test_mode]
@@ -11,14 +6,24 @@ set_case_analysis 1 [get_ports scan_en]
 # The capture domain select acts only in capture mode.
 set_case_analysis 0 [get_ports test_occ_sel]
 
-# INTERFACE CLOCKS
-set tx_clock scan_clk
-set rx_clock scan_clk
-set cfg_clock scan_clk
+# DOMAIN CLOCKS
+# scan_clk reaches each domain under its own name. A clock defined at a controller's output also stops the PLL
+# clock there, whose functional gate the synchronized scan_en keeps closed.
+create_generated_clock -name scan_clk_tx -source [get_ports scan_clk] -master_clock scan_clk -combinational \
+  [get_pins u_occ_tx.u_combine.u_cell/Y]
+create_generated_clock -name scan_clk_rx -source [get_ports scan_clk] -master_clock scan_clk -combinational \
+  [get_pins u_occ_rx.u_combine.u_cell/Y]
+create_generated_clock -name scan_clk_cfg -source [get_ports scan_clk] -master_clock scan_clk -combinational \
+  [get_pins u_cfg_clock_mux.u_cell/Y]
+set_clock_uncertainty -setup 50 [get_clocks {scan_clk_tx scan_clk_rx scan_clk_cfg}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk_tx scan_clk_rx scan_clk_cfg}]
 
-# SCAN PORTS
-# The tester drives and samples the chains within a quarter of the shift period.
-set_input_delay -clock scan_clk -max 2500 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 2500 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
+# INTERFACES
+# The tester drives every input and samples every output a quarter of the shift period from the domain's clock.
+set tx_clock scan_clk_tx
+set rx_clock scan_clk_rx
+set cfg_clock scan_clk_cfg
+array set budget {phy 2500 host 2500 axi 2500}
+
+# Chains 0 to 7 are in tx, 8 to 13 in rx, 14 and 15 in cfg, and each chain's ports are timed against its clock.
+set chain_clocks {scan_clk_tx 0 7 scan_clk_rx 8 13 scan_clk_cfg 14 15}

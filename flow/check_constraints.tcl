@@ -1,11 +1,11 @@
 # CONSTRAINT CHECK OF A PLACED DATABASE
 # Reads the database with the slow libraries and the constraints of one MODE
-# (flow, func, shift or capture). The make rule fails on any warning between
-# the markers, which is how OpenSTA reports a name that matches nothing. The
-# flow's constraints must also leave no endpoint unconstrained. The mode files
-# are not checked for that here: their case analysis holds the controllers'
-# gates open, and OpenSTA passes no clock through a gate whose enable is held
-# at 1.
+# (flow, func, shift or capture), or the files in CHECK_SDC. The make rule
+# fails on any warning between the markers, which is how OpenSTA reports a
+# name that matches nothing. The flow's constraints must also leave no
+# endpoint unconstrained. The mode files are not checked for that here:
+# their case analysis holds the controllers' gates open, and OpenSTA passes
+# no clock through a gate whose enable is held at 1.
 set root $::env(MOUSEHOLE_ROOT)
 set platform $::env(PLATFORM_DIR)
 set mode $::env(MODE)
@@ -24,8 +24,11 @@ source $platform/setRC.tcl
 # The signoff configuration lists the same files for each mode.
 set files(flow) {constraints/flow.sdc}
 set files(func) {constraints/clocks.sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc}
-set files(shift) {constraints/clocks.sdc constraints/shift.sdc constraints/ports.sdc constraints/crossings.sdc}
+set files(shift) {constraints/clocks.sdc constraints/shift.sdc constraints/ports.sdc}
 set files(capture) {constraints/clocks.sdc constraints/capture.sdc constraints/ports.sdc constraints/crossings.sdc}
+if { [info exists ::env(CHECK_SDC)] } {
+  set files($mode) $::env(CHECK_SDC)
+}
 
 puts "CONSTRAINTS BEGIN $mode"
 foreach file $files($mode) {

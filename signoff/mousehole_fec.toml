@@ -11,19 +11,46 @@ odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
 # MODES
-# Each mode reads the clocks, its own case analysis and interface clocks, the
-# port budgets and the crossings, in that order.
+# Each mode reads the clocks, its own case analysis, clocks and budgets, the
+# ports and the crossings, in that order. Shift has no crossing, since every
+# domain then runs on scan_clk.
 [[mode]]
 name = "func"
 sdc = ["constraints/clocks.sdc", "constraints/func.sdc", "constraints/ports.sdc", "constraints/crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/clocks.sdc", "constraints/shift.sdc", "constraints/ports.sdc", "constraints/crossings.sdc"]
+sdc = ["constraints/clocks.sdc", "constraints/shift.sdc", "constraints/ports.sdc"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/clocks.sdc", "constraints/capture.sdc", "constraints/ports.sdc", "constraints/crossings.sdc"]
+
+# PORTS
+# The drivers and loads that the specification derives for the neighbouring
+# blocks, and the tester's budget wherever a port runs on scan_clk.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["phy_*", "host_*", "s_axi_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["s_axi_*", "scan_in*", "scan_out*"]
+modes = ["capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # MACROS
 [[macro]]
