@@ -18,7 +18,10 @@ proc leaf_nets_below { net } {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if { [string match BUF* $master] } {
-        lappend queue [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend queue $output
+        }
       } elseif { [regexp {^(SDFH|DFF)} $master] } {
         lappend flops $inst
       }
@@ -91,3 +94,6 @@ for { set step 0 } { $step < 24 } { incr step } {
 }
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

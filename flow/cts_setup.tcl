@@ -17,7 +17,10 @@ proc move_root { patterns x y } {
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if { [string match $pattern [$inst getName]] } {
-        $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+        # Cells stacked on one point give the tree builder nets of zero length, on which it crashes, so they are set
+        # side by side.
+        set along [expr { $x + 1.0 * $moved }]
+        $inst setLocation [expr { round($along * $dbu) }] [expr { round($y * $dbu) }]
         $inst setPlacementStatus PLACED
         incr moved
       }
@@ -65,3 +68,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 962 "[llength $::macro_clock_nets] macro clock pins set aside for the tree"
+
+# TESTER CLOCK
+# The tree builder clones clock gates whose sinks lie far apart, and it crashed (signal 11 in cloneClockGaters) when
+# it walked scan_clk into the controllers' gates that it had already cloned for the PLL clocks. scan_clk reaches the
+# registers only through those gates, so the PLL clocks' trees serve it. It is removed for the build, and the
+# constraints read after the tree define it again.
+delete_clock [get_clocks scan_clk]

@@ -33,4 +33,11 @@ foreach patterns $groups {
   }
   incr group
 }
-save_image -width 1600 $::env(PICTURE)
+# The offscreen viewer has no window size, so the area and the scale are given.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
+  [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
+set resolution [expr { ([lindex $area 2] - [lindex $area 0]) / 1200.0 }]
+save_image -area $area -resolution $resolution $::env(PICTURE)

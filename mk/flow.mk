@@ -19,7 +19,7 @@ FLOW_ENV = MOUSEHOLE_ROOT=$(CURDIR) MOUSEHOLE_FLOORPLAN=$(FLOW_PLAN)/floorplan.t
   FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 .PHONY: flow-synth flow-plan flow-floorplan flow-global-place flow-place flow-cts
-.PHONY: flow-clock-report flow-check flow-early flow-ci flow-picture flow-clean
+.PHONY: flow-clock-report flow-check flow-check-bad flow-early flow-ci flow-picture flow-clean
 
 # SYNTHESIS
 flow-synth:
@@ -70,6 +70,20 @@ flow-check:
 	done
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FLOW_CHECK_ODB) \
 	  --plan $(FLOW_PLAN)/floorplan.json --config flow/config.mk
+
+# CHECKS ON BAD INPUTS
+# Both checks must reject the inputs in tests/cases: constraints that leave
+# clk_rx and clk_cfg undefined and name a cell that the design lacks, and a
+# plan and settings that differ from the placed design.
+flow-check-bad:
+	log=$(FLOW_REPORTS)/check_constraints_bad.log; \
+	if $(FLOW_ENV) MODE=flow CHECK_SDC=tests/cases/constraints_bad.sdc CHECK_ODB=$(FLOW_CHECK_ODB) \
+	  $(OPENROAD) -exit flow/check_constraints.tcl > $$log 2>&1; then \
+	  echo "The constraint check passed a bad input"; exit 1; fi; \
+	grep -E "STA-0349|FLW-0951" $$log || { echo "The constraint check failed for another reason"; exit 1; }
+	if $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FLOW_CHECK_ODB) \
+	  --plan tests/cases/floorplan_bad_plan.json --config tests/cases/floorplan_bad_config.mk; then \
+	  echo "The floorplan check passed a bad input"; exit 1; fi
 
 flow-early:
 	signoff run signoff/mousehole_fec.toml -j $(NUM_CORES) --early $(FLOW_CHECK_ODB) --out $(BUILD)/signoff/early
