@@ -36,6 +36,8 @@
   task automatic run_injection();
     int entries [GENERATORS];
     longint matched_before;
+    longint missed_before;
+    longint injected_before;
     logic [31:0] running;
     note("injection: generators, partner corruptions and NAK matching");
     write_pace(8'd1, 8'd4);
@@ -81,6 +83,43 @@
       traffic_off();
       wait_quiet($sformatf("injection round from role %0d", first_role));
     end
+    // Symbols of two generators on one byte merge by XOR, equal values cancel and inject nothing, and two symbols of
+    // one entry on one byte merge too.
+    schedule_write(24, schedule_entry(26, 0, 0, 0, 2, 1, 1, 100, 8'h33, 130, 8'h11, 130, 8'h22));
+    schedule_write(25, schedule_entry(27, 0, 0, 0, 2, 1, 1, 100, 8'h0F));
+    schedule_write(26, schedule_entry(0, 1, 0, 0, 2, 1, 1, 120, 8'h55));
+    schedule_write(27, schedule_entry(0, 1, 0, 0, 2, 1, 1, 120, 8'h55));
+    entries = '{default: 0};
+    entries[0] = 24;
+    entries[1] = 25;
+    start_generators(3, entries);
+    injected_before = counter_expected[TX_INJECT_CORRECTABLE] + counter_expected[TX_INJECT_UNCORRECTABLE];
+    traffic_on(1, 1);
+    tx_cycles(200);
+    traffic_off();
+    wait_quiet("injection, merged symbols");
+    note($sformatf("injection: %0d flits injected by merged symbols",
+                   counter_expected[TX_INJECT_CORRECTABLE] + counter_expected[TX_INJECT_UNCORRECTABLE] - injected_before));
+
+    // Three flits made uncorrectable and taken as good by the partner, whose one ACK then retires all three as missed
+    schedule_write(28, schedule_entry(0, 1, 0, 0, 4, 1, 3, 60, 8'h81, 63, 8'h18));
+    entries = '{default: 0};
+    entries[0] = 28;
+    start_generators(1, entries);
+    partner_accept_generator[0] = 1;
+    missed_before = counter_expected[RX_NAK_MISSED];
+    partner_hold_acks = 1;
+    host_mode = 1;
+    tx_cycles(100);
+    host_mode = 0;
+    tx_cycles(40);
+    partner_hold_acks = 0;
+    wait_quiet("injection, one ACK retiring three records");
+    partner_accept_generator[0] = 0;
+    if (counter_expected[RX_NAK_MISSED] - missed_before != 3) begin
+      fail($sformatf("injection: %0d missed NAKs from one ACK over three records", counter_expected[RX_NAK_MISSED] - missed_before));
+    end
+
     // one number made uncorrectable twice, before and after the sequence wrap: matched afresh each time
     matched_before = counter_expected[RX_NAK_MATCHED];
     schedule_write(16, schedule_entry(0, 1, 0, 0, 3, 1024, 2, 70, 8'h21, 73, 8'h12));
@@ -119,6 +158,7 @@
     logic [9:0] target;
     int replays_before;
     int timers_before;
+    int order_start;
     note("replay: selective NAKs, ACK refresh and the sequence wrap");
     write_pace(8'd1, 8'd4);
     partner_lose_every = 29;
@@ -154,6 +194,39 @@
     // (2) and the crossing (4), and after it the replay's beat 0 takes 2 edges to phy_tx.
     if (replay_wait_max > 29) fail($sformatf("replay: a replay began %0d cycles after its NAK flit ended", replay_wait_max));
     note($sformatf("replay: replays began at most %0d cycles after their NAK flit ended", replay_wait_max));
+
+    // With PACE.flits at zero no flit starts. Two NAKs of one flit meanwhile give one replay, and once flits may
+    // start that replay goes ahead of the NAK NOP that a bad partner flit made due meanwhile.
+    target = 10'(tx_next_seq + 3);
+    partner_lose.push_back(target);
+    partner_lose_nak_nops = 1;
+    tx_cycles(80);
+    traffic_off();
+    tx_cycles(80);
+    write_pace(8'd0, 8'd4);
+    tx_cycles(10);
+    replays_before = nak_replays;
+    order_start = flit_order.size();
+    partner_extra_naks.push_back(target);
+    partner_extra_naks.push_back(target);
+    partner_extra_naks.push_back(target);
+    partner_corrupt_plan[partner_flit_number + 2] = CORRUPT_CRC;
+    rx_cycles(80);
+    if (flit_order.size() != order_start) fail("replay: a flit started with PACE.flits at zero");
+    write_pace(8'd1, 8'd4);
+    tx_cycles(100);
+    if (nak_replays - replays_before != 1) begin
+      fail($sformatf("replay: two NAKs of flit %0d while no flit could start gave %0d replays", target,
+                     nak_replays - replays_before));
+    end
+    replay_requests[target] = 0;
+    if (flit_order.size() < order_start + 2) fail("replay: fewer than two flits after PACE allowed them again");
+    else if (flit_order[order_start] != $sformatf("replayed flit %0d", target) || flit_order[order_start+1] != "NOP flit") begin
+      fail($sformatf("replay: after the pause came %s, then %s; expected the replay of %0d, then the NAK NOP",
+                     flit_order[order_start], flit_order[order_start+1], target));
+    end
+    wait_quiet("after the pause");
+    traffic_on(1, 1);
 
     // past the sequence wrap, with corrupted partner flits so that our NAKs are pending while flits are sent, and
     // lost partner NAKs, so that replays by the timer cross the wrap too
@@ -490,9 +563,12 @@
     note("registers: map, races and the event log");
     check_id_and_defaults();
 
-    // map edges
+    // map edges, some responses waiting for rready
     axi_read(16'h005C, value, DECERR);
     if (value != 0) fail($sformatf("unmapped read returns %h", value));
+    axi_read(16'h005C, value, DECERR, 3);
+    axi_read(ADDRESS_ID, value, OKAY, 2);
+    if (value != ID_VALUE) fail($sformatf("ID read with rready held low reads %h", value));
     axi_read(16'h0200, value, DECERR);
     axi_read(16'h0100 + 16'(4 * COUNTERS), value, DECERR);
     if (GENERATORS < 8) axi_read(ADDRESS_GEN_ENTRY + 16'(4 * GENERATORS), value, DECERR);
@@ -635,6 +711,15 @@
     realtime idle_start;
     note("idle: fast domains disabled, registers polled");
     traffic_on(1, 1);
+    tx_cycles(300);
+
+    // tx disabled in mid-traffic: the flits under way leave whole, then nothing until tx is enabled again
+    write_ctrl(32'h2);
+    tx_cycles(40);
+    tx_idle_watch = 1;
+    tx_cycles(100);
+    tx_idle_watch = 0;
+    write_ctrl(32'h3);
     tx_cycles(300);
     traffic_off();
     wait_quiet("before idle");
@@ -913,6 +998,14 @@
     logic [31:0] word;
     longint expected;
     note("clock control: capture pulses of both controllers at the ports");
+
+    // scan_clk running outside test mode changes nothing
+    scan_clock_run = 1;
+    check_id_and_defaults();
+    write_pace(8'd5, 8'd20);
+    expect_register(ADDRESS_PACE, 32'h1405, "PACE written with scan_clk running in function");
+    scan_clock_run = 0;
+    wait (!scan_clk);
     write_pace(8'd1, 8'd4);
     write_replay_timeout(16'd0);
     write_log_mask(6'h02);

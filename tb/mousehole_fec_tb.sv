@@ -404,8 +404,10 @@ module mousehole_fec_tb;
     end
   endtask
 
-  task automatic axi_do_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected);
+  task automatic axi_do_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected,
+                             input int rready_delay);
     bit ar_done;
+    int held;
     bit ar_handshake;
     bit r_handshake;
     logic [1:0] response;
@@ -413,8 +415,9 @@ module mousehole_fec_tb;
     cfg_drive_point();
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
-    s_axi_rready = 1'b1;
+    s_axi_rready = rready_delay == 0;
     ar_done = 0;
+    held = 0;
     waited = 0;
     data = '0;
     forever begin
@@ -434,6 +437,11 @@ module mousehole_fec_tb;
           fail($sformatf("read of %h: response %0d, expected %0d", address, response, expected));
         end
         break;
+      end
+      // the response waits with rready low for a few cycles
+      if (ar_done && !s_axi_rready) begin
+        held++;
+        if (held >= rready_delay) s_axi_rready = 1'b1;
       end
       if (++waited > 200) begin
         fail($sformatf("read of %h: no response in 200 cycles", address));
@@ -518,6 +526,7 @@ module mousehole_fec_tb;
     int kind;  // 0 write, 1 read, 2 write and read in one cycle
     logic [15:0] address;
     logic [15:0] read_address;
+    int rready_delay;
     logic [31:0] data;
     logic [1:0] expected;
   } axi_request_t;
@@ -534,7 +543,7 @@ module mousehole_fec_tb;
       request = axi_requests.pop_front();
       case (request.kind)
         0: axi_do_write(request.address, request.data, request.expected);
-        1: axi_do_read(request.address, axi_result, request.expected);
+        1: axi_do_read(request.address, axi_result, request.expected, request.rready_delay);
         default: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result);
       endcase
       axi_completed++;
@@ -542,12 +551,13 @@ module mousehole_fec_tb;
   end
 
   task automatic axi_access(input int kind, input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected,
-                            input logic [15:0] read_address = 16'h0);
+                            input logic [15:0] read_address = 16'h0, input int rready_delay = 0);
     axi_request_t request;
     int ticket;
     request.kind = kind;
     request.address = address;
     request.read_address = read_address;
+    request.rready_delay = rready_delay;
     request.data = data;
     request.expected = expected;
     axi_requests.push_back(request);
@@ -560,8 +570,9 @@ module mousehole_fec_tb;
     axi_access(0, address, data, expected);
   endtask
 
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
-    axi_access(1, address, '0, expected);
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY,
+                          input int rready_delay = 0);
+    axi_access(1, address, '0, expected, 16'h0, rready_delay);
     data = axi_result;
   endtask
 
@@ -860,11 +871,13 @@ module mousehole_fec_tb;
   bit records_to_rx_paused = 0;  // rx gated: records wait in the crossing
   logic [9:0] nak_records_pending [$];
   longint tx_payload_edges [$];
+  string flit_order [$];  // every flit seen on phy_tx, in order
   longint reservation_edges [$];  // tx edge accepting the host beat that completes a payload flit
   longint nak_arrival_edges [$];  // tx cycle in which the partner's NAK flit ends on phy_rx
   bit pace_check = 0;
   int pace_credit = 0;
   bit idle_watch = 0;
+  bit tx_idle_watch = 0;
   int first_timer_replay_seq = -1;
   int last_timer_replay_seq = -1;
   int next_number_requests [1024];  // NAKs of flits reserved or not yet sent, which the DUT may replay or ignore
@@ -1078,7 +1091,7 @@ module mousehole_fec_tb;
       pace_credit += int'(pace_flits);
       if (pace_credit > limit) pace_credit = limit;
     end
-    if (idle_watch && (host_tx_ready || phy_tx_valid)) begin
+    if ((idle_watch || tx_idle_watch) && (host_tx_ready || phy_tx_valid)) begin
       fail($sformatf("idle: host_tx_ready %b phy_tx_valid %b with tx disabled", host_tx_ready, phy_tx_valid));
     end
     if (scan_out != 0 && !(test_mode && scan_en)) fail($sformatf("scan_out %h outside shift", scan_out));
@@ -1317,6 +1330,7 @@ module mousehole_fec_tb;
     endcase
     if (dlp.ack_valid && fresh_ack_requests > 0) fresh_ack_requests = 0;
     if (trace) note($sformatf("phy_tx: %s, %s, pattern %0s", what, dlp_text(dlp), pattern == 0 ? "none" : "injected"));
+    flit_order.push_back(what);
     partner_receive(observed, clean, chosen);
   endfunction
 
@@ -1660,6 +1674,33 @@ module mousehole_fec_tb;
         fail($sformatf("phy_tx_data moved at %0.3f ns, which is no clk_tx rising edge", $realtime));
       end
       tx_change_cycles.push_back(tx_cycle);
+    end
+  end
+
+  // OUTPUT EDGES
+  // Outside test mode every registered output moves only at a rising edge of its own clock.
+  realtime rx_rise_time = 0;
+  realtime cfg_rise_time = 0;
+
+  always @(posedge clk_rx) rx_rise_time = $realtime;
+  always @(posedge clk_cfg) cfg_rise_time = $realtime;
+
+  always @(phy_tx_data or phy_tx_valid) begin
+    if (!test_mode && $realtime > 0 && $realtime != tx_rise_time) begin
+      fail($sformatf("phy_tx moved at %0.3f ns, away from a rising edge of clk_tx", $realtime));
+    end
+  end
+
+  always @(host_rx_data or host_rx_valid or host_rx_last or host_rx_verdict) begin
+    if (!test_mode && $realtime > 0 && $realtime != rx_rise_time) begin
+      fail($sformatf("host_rx moved at %0.3f ns, away from a rising edge of clk_rx", $realtime));
+    end
+  end
+
+  always @(s_axi_rdata or s_axi_rresp or s_axi_rvalid or s_axi_bresp or s_axi_bvalid or s_axi_awready or s_axi_wready or
+           s_axi_arready) begin
+    if (!test_mode && $realtime > 0 && $realtime != cfg_rise_time) begin
+      fail($sformatf("AXI outputs moved at %0.3f ns, away from a rising edge of clk_cfg", $realtime));
     end
   end
 
