@@ -137,6 +137,7 @@ module replay_history
   logic [QUEUE-1:0]               filled;       // entries 0 to n-1
   logic [QUEUE-1:0][SEQ_BITS-1:0] queue_next;
   logic [QUEUE-1:0]               filled_next;
+  logic [QUEUE-1:0][SEQ_BITS-1:0] entry_after_ack;
   logic [QUEUE-1:0]               later;        // after the ACKed number
   logic [QUEUE-1:0]               same_nak;
   logic [QUEUE-1:0]               same_oldest;
@@ -159,9 +160,11 @@ module replay_history
   logic [QUEUE-1:0]               timer_place;
 
   always_comb begin
-    // comparisons on the registered entries, beside the replay choice
+    // comparisons on the registered entries, beside the replay choice. Entries and an ACK that releases flits lie in
+    // a window of at most 128, so an entry comes after the ACK when their distance is 1 to 127.
     for (int i = 0; i < QUEUE; i++) begin
-      later[i] = (queue[i] - oldest) > message_distance;
+      entry_after_ack[i] = queue[i] - message.seq;
+      later[i] = (entry_after_ack[i][SEQ_BITS-1:7] == '0) && (entry_after_ack[i][6:0] != 7'd0);
       same_nak[i] = queue[i] == message.seq;
       same_oldest[i] = queue[i] == oldest;
     end
