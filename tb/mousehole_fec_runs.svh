@@ -566,8 +566,8 @@
     // map edges, some responses waiting for rready
     axi_read(16'h005C, value, DECERR);
     if (value != 0) fail($sformatf("unmapped read returns %h", value));
-    axi_read(16'h005C, value, DECERR, 3);
-    axi_read(ADDRESS_ID, value, OKAY, 2);
+    axi_read(16'h005C, value, DECERR, 6);
+    axi_read(ADDRESS_ID, value, OKAY, 5);
     if (value != ID_VALUE) fail($sformatf("ID read with rready held low reads %h", value));
     axi_read(16'h0200, value, DECERR);
     axi_read(16'h0100 + 16'(4 * COUNTERS), value, DECERR);
