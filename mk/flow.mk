@@ -72,10 +72,15 @@ flow-check:
 	  --plan $(FLOW_PLAN)/floorplan.json --config flow/config.mk
 
 # CHECKS ON BAD INPUTS
-# Both checks must reject the inputs in tests/cases: constraints that leave
-# clk_rx and clk_cfg undefined and name a cell that the design lacks, and a
-# plan and settings that differ from the placed design.
+# The checks must reject the inputs in tests/cases: constraints that leave
+# clk_rx and clk_cfg undefined and name a cell that the design lacks, a
+# floorplan with a macro off its supply, and a plan and settings that differ
+# from the placed design.
 flow-check-bad:
+	log=$(FLOW_REPORTS)/check_supply_bad.log; \
+	if $(FLOW_ENV) SUPPLY_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) -exit tests/cases/supply_unconnected.tcl \
+	  > $$log 2>&1; then echo "The supply check passed a bad input"; exit 1; fi; \
+	grep "FLW-0942" $$log || { echo "The supply check failed for another reason"; exit 1; }
 	log=$(FLOW_REPORTS)/check_constraints_bad.log; \
 	if $(FLOW_ENV) MODE=flow CHECK_SDC=tests/cases/constraints_bad.sdc CHECK_ODB=$(FLOW_CHECK_ODB) \
 	  $(OPENROAD) -exit flow/check_constraints.tcl > $$log 2>&1; then \
