@@ -452,6 +452,7 @@
   // GATED RESETS
   // Resets of disabled domains, a tx reset while rx is gated, and a tx reset during schedule writes.
   task automatic run_gated_resets();
+    longint matched_before;
     logic [31:0] value;
     logic [127:0] entry;
     int entries [GENERATORS];
@@ -491,6 +492,43 @@
     traffic_off();
     wait_quiet("after the reset of the disabled rx");
     check_all_counters("after the reset of the disabled rx");
+
+    // Records of twelve flits made uncorrectable towards a gated rx: the eight that the crossing holds reach the NAK
+    // table once rx is enabled, and the partner's NAKs of the four dropped count as unmatched.
+    schedule_write(2, schedule_entry(0, 1, 0, 0, 1, 2, 12, 40, 8'h21, 43, 8'h12));
+    write_ctrl(32'h5);
+    records_to_rx_paused = 1;
+    partner_respond = 0;
+    allow_timer_replays = 1;
+    entries = '{default: 0};
+    entries[0] = 2;
+    start_generators(1, entries);
+    rx_synced = 0;
+    host_mode = 1;
+    tx_cycles(150);
+    host_mode = 0;
+    tx_cycles(50);
+    if (nak_records_pending.size() != 8) begin
+      fail($sformatf("gated resets: %0d records held towards the gated rx, expected 8", nak_records_pending.size()));
+    end
+    write_ctrl(32'h3);
+    records_to_rx_paused = 0;
+    foreach (nak_records_pending[i]) nak_table_record(nak_records_pending[i]);
+    nak_records_pending.delete();
+    partner_respond = 1;
+    rx_first_number = partner_flit_number;
+    matched_before = counter_expected[RX_NAK_MATCHED];
+    traffic_on(1, 1);
+    wait_rx_synced("rx enabled with the crossing full");
+    tx_cycles(600);
+    traffic_off();
+    wait_quiet("after the crossing was full");
+    if (counter_expected[RX_NAK_MATCHED] - matched_before != 8) begin
+      fail($sformatf("gated resets: %0d NAKs matched after the crossing was full, expected 8",
+                     counter_expected[RX_NAK_MATCHED] - matched_before));
+    end
+    check_all_counters("after the crossing was full");
+    drain_event_log("after the crossing was full");
 
     // uncorrectable records queued towards a gated rx, then a tx reset
     schedule_write(0, schedule_entry(0, 1, 0, 0, 1, 2, 3, 40, 8'h21, 43, 8'h12));

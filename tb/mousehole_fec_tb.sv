@@ -1230,7 +1230,10 @@ module mousehole_fec_tb;
       if (pattern_uncorrectable(pattern)) begin
         counter_expected[TX_INJECT_UNCORRECTABLE]++;
         if (chosen != CLASS_NOP) begin
-          if (records_to_rx_paused) nak_records_pending.push_back(dlp.seq);
+          // the crossing holds eight records and drops a record that finds it full
+          if (records_to_rx_paused) begin
+            if (nak_records_pending.size() < 8) nak_records_pending.push_back(dlp.seq);
+          end
           else nak_table_record(dlp.seq);
         end
       end
