@@ -172,80 +172,134 @@ module link_monitor
     end
   end
 
+  // RECORD REGISTER
+  // The head of the crossing is taken into a register of its own before it reaches the table. The crossing's valid
+  // and data depend on the reset, and would otherwise start the table update.
+  logic record_valid;
+  logic [SEQ_BITS-1:0] record_seq;
+  logic insert;
+
+  assign uncorrectable_pop = uncorrectable_valid & ~record_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else if (uncorrectable_pop) begin
+      record_valid <= 1'b1;
+    end else if (insert) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (uncorrectable_pop) begin
+      record_seq <= uncorrectable_seq;
+    end
+  end
+
   // NAK TABLE
   // The last eight sequence numbers that we made uncorrectable, oldest first and packed towards entry 0. A flit cycle
-  // looks up the partner's NAK and takes the partner's ACK. Other cycles retire the oldest entry that the last ACK
-  // covers, or else take one record. A record of a number already held moves it to the newest place, unNAKed, and a
-  // record that finds the table full pushes the oldest entry out.
+  // marks every entry that the partner's ACK covers as retiring, under the flit's job, and looks up the partner's NAK
+  // among the entries left. Retiring entries are no longer seen by any lookup. They leave the table one a cycle, oldest
+  // first and job by job, each one never NAKed giving a missed record. A record from the crossing enters only while
+  // no entry is retiring and no flit is looked up. A record of a number already held moves it to the newest place,
+  // unNAKed, and a record that finds the table full pushes the oldest entry out.
+  localparam int JOBS = 4;
+  localparam int JOB_BITS = $clog2(JOBS);
+  localparam int EVENT_FIELDS = 22;  // code, verdict, seq, corrected, failed
+
   logic [TABLE_ENTRIES-1:0] entry_valid;
   logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] entry_seq;
   logic [TABLE_ENTRIES-1:0] entry_naked;
-  logic ack_pending;
-  logic [SEQ_BITS-1:0] ack_pending_seq;
+  logic [TABLE_ENTRIES-1:0] entry_retiring;
+  logic [TABLE_ENTRIES-1:0][JOB_BITS-1:0] entry_job;
 
+  // Every reported flit opens a job, which closes once its retiring entries have left, with its own record if it
+  // has one. A job takes one cycle and one more for each entry it retires, and reported flits are at least four
+  // cycles apart, so with eight entries no more than three jobs are open at once.
+  logic [JOBS-1:0] job_valid;
+  logic [JOBS-1:0] job_logged;
+  logic [JOBS-1:0][EVENT_FIELDS-1:0] job_fields;
+  logic [JOB_BITS-1:0] job_head;
+  logic [JOB_BITS-1:0] job_tail;
+
+  logic [TABLE_ENTRIES-1:0] live;
+  logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] covered_distance;
+  logic [TABLE_ENTRIES-1:0] covered;
   logic [TABLE_ENTRIES-1:0] nak_hit;
   logic [TABLE_ENTRIES-1:0] record_hit;
-  logic [TABLE_ENTRIES-1:0] covered;
-  logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] covered_distance;
-  logic [TABLE_ENTRIES-1:0] retire_select;   // oldest covered entry, one-hot
+  logic [TABLE_ENTRIES-1:0] draining;
+  logic [TABLE_ENTRIES-1:0] draining_below;  // some older entry drains
+  logic [TABLE_ENTRIES-1:0] drain_select;    // oldest draining entry, one-hot
   logic [TABLE_ENTRIES-1:0] remove_select;   // entry to drop, one-hot
   logic [TABLE_ENTRIES-1:0] shift_down;      // entries at or after the dropped one
   logic [TABLE_ENTRIES-1:0] tail_select;     // place of a new record after packing
-  logic [TABLE_ENTRIES-1:0] covered_below;   // some older entry is covered
   logic [TABLE_ENTRIES-1:0] valid_above;     // the next entry is valid
   logic [TABLE_ENTRIES-1:0] valid_below;     // the previous entry is valid, or there is none
-  logic [SEQ_BITS-1:0] retire_seq;
-  logic retire_naked;
-  logic retire_step;
-  logic retire;
-  logic insert;
+  logic drain;
+  logic drain_naked;
+  logic [SEQ_BITS-1:0] drain_seq;
+  logic job_done;
+
+  logic [TABLE_ENTRIES-1:0] marked_naked;
+  logic [TABLE_ENTRIES-1:0] marked_retiring;
+  logic [TABLE_ENTRIES-1:0][JOB_BITS-1:0] marked_job;
   logic [TABLE_ENTRIES-1:0] packed_valid;
   logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] packed_seq;
   logic [TABLE_ENTRIES-1:0] packed_naked;
+  logic [TABLE_ENTRIES-1:0] packed_retiring;
+  logic [TABLE_ENTRIES-1:0][JOB_BITS-1:0] packed_job;
+
   logic nak_matched;
   logic nak_unmatched;
   logic nak_missed;
-  logic missed_free;
 
+  // lookups
   always_comb begin
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      nak_hit[j] = entry_valid[j] & (entry_seq[j] == nak_seq);
-      record_hit[j] = entry_valid[j] & (entry_seq[j] == uncorrectable_seq);
-      covered_distance[j] = ack_pending_seq - entry_seq[j];
-      covered[j] = entry_valid[j] & (covered_distance[j] < SEQ_BITS'(WINDOW));
+      live[j] = entry_valid[j] & ~entry_retiring[j];
+      covered_distance[j] = ack_seq - entry_seq[j];
+      covered[j] = partner_ack & live[j] & (covered_distance[j] < SEQ_BITS'(WINDOW));
+      nak_hit[j] = partner_nak & live[j] & ~covered[j] & (entry_seq[j] == nak_seq);
+      record_hit[j] = entry_valid[j] & (entry_seq[j] == record_seq);
     end
   end
 
-  always_comb begin : covered_prefix
+  assign nak_matched = |(nak_hit & ~entry_naked);
+  assign nak_unmatched = partner_nak & ~(|nak_hit);
+
+  // oldest retiring entry of the oldest job
+  always_comb begin : drain_prefix
     logic older;
     older = 1'b0;
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      covered_below[j] = older;
-      older = older | covered[j];
+      draining[j] = entry_retiring[j] & (entry_job[j] == job_head);
+      draining_below[j] = older;
+      older = older | draining[j];
     end
   end
 
   always_comb begin
-    retire_seq = '0;
-    retire_naked = 1'b0;
+    drain_seq = '0;
+    drain_naked = 1'b0;
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      retire_select[j] = covered[j] & ~covered_below[j];
+      drain_select[j] = draining[j] & ~draining_below[j];
     end
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      retire_seq = retire_seq | (entry_seq[j] & {SEQ_BITS{retire_select[j]}});
-      retire_naked = retire_naked | (entry_naked[j] & retire_select[j]);
+      drain_seq = drain_seq | (entry_seq[j] & {SEQ_BITS{drain_select[j]}});
+      drain_naked = drain_naked | (entry_naked[j] & drain_select[j]);
     end
   end
 
-  assign retire_step = ~flit_valid & ack_pending & missed_free;
-  assign retire = retire_step & (|covered);
-  assign insert = ~flit_valid & ~retire_step & uncorrectable_valid;
-  assign uncorrectable_pop = insert;
+  assign drain = |draining;
+  assign job_done = job_valid[job_head] & ~drain;
+  assign nak_missed = drain & ~drain_naked;
+  assign insert = record_valid & ~flit_valid & ~(|entry_retiring);
 
   // packing: drop one entry and close the gap
   always_comb begin
-    if (retire) begin
-      remove_select = retire_select;
+    if (drain) begin
+      remove_select = drain_select;
     end else if (insert & (|record_hit)) begin
       remove_select = record_hit;
     end else if (insert & entry_valid[TABLE_ENTRIES-1]) begin
@@ -264,16 +318,29 @@ module link_monitor
     end
   end
 
+  // The marks of a flit cycle are made before packing, since a drain can pack the table in the same cycle.
+  always_comb begin
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      marked_naked[j] = entry_naked[j] | nak_hit[j];
+      marked_retiring[j] = entry_retiring[j] | covered[j];
+      marked_job[j] = covered[j] ? job_tail : entry_job[j];
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
       if (shift_down[j] && j < TABLE_ENTRIES - 1) begin
         packed_valid[j] = entry_valid[j+1];
         packed_seq[j] = entry_seq[j+1];
-        packed_naked[j] = entry_naked[j+1];
+        packed_naked[j] = marked_naked[j+1];
+        packed_retiring[j] = marked_retiring[j+1];
+        packed_job[j] = marked_job[j+1];
       end else begin
         packed_valid[j] = entry_valid[j] & ~shift_down[j];
         packed_seq[j] = entry_seq[j];
-        packed_naked[j] = entry_naked[j];
+        packed_naked[j] = marked_naked[j];
+        packed_retiring[j] = marked_retiring[j] & ~shift_down[j];
+        packed_job[j] = marked_job[j];
       end
     end
   end
@@ -291,43 +358,71 @@ module link_monitor
     end
   end
 
-  assign nak_matched = partner_nak & (|(nak_hit & ~entry_naked));
-  assign nak_unmatched = partner_nak & ~(|nak_hit);
-  assign nak_missed = retire & ~retire_naked;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
       entry_naked <= '0;
-      ack_pending <= 1'b0;
-      ack_pending_seq <= '0;
+      entry_retiring <= '0;
+    end else if (insert) begin
+      entry_valid <= packed_valid | tail_select;
+      entry_naked <= packed_naked & ~tail_select;
+      entry_retiring <= packed_retiring & ~tail_select;
     end else begin
-      if (partner_ack) begin
-        ack_pending <= 1'b1;
-        ack_pending_seq <= ack_seq;
-      end else if (retire_step & ~(|covered)) begin
-        ack_pending <= 1'b0;
-      end
+      entry_valid <= packed_valid;
+      entry_naked <= packed_naked;
+      entry_retiring <= packed_retiring;
+    end
+  end
 
-      if (partner_nak) begin
-        entry_naked <= entry_naked | nak_hit;
-      end else if (insert) begin
-        entry_valid <= packed_valid | tail_select;
-        entry_naked <= packed_naked & ~tail_select;
-      end else if (retire) begin
-        entry_valid <= packed_valid;
-        entry_naked <= packed_naked;
+  always_ff @(posedge clk) begin
+    entry_job <= packed_job;
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      if (insert & tail_select[j]) begin
+        entry_seq[j] <= record_seq;
+      end else if (|remove_select) begin
+        entry_seq[j] <= packed_seq[j];
+      end
+    end
+  end
+
+  // jobs
+  logic flit_logged;
+  logic [3:0] flit_code;
+  logic flit_event;
+  logic [EVENT_FIELDS-1:0] flit_fields;
+
+  function automatic logic enabled(logic [5:0] mask, logic [3:0] code);
+    return |(mask & 6'(7'd1 << (code - 4'd1)));
+  endfunction
+
+  assign flit_code = verdict == VERDICT_UNCORRECTABLE ? EVENT_UNCORRECTABLE : EVENT_CRC_ERROR;
+  assign flit_event = verdict == VERDICT_UNCORRECTABLE || verdict == VERDICT_CRC_ERROR;
+  assign flit_logged = (flit_event & enabled(log_mask, flit_code))
+                       | (nak_unmatched & enabled(log_mask, EVENT_NAK_UNMATCHED));
+  assign flit_fields = flit_event ? {codeword_failed, codeword_corrected, SEQ_BITS'(0), verdict, flit_code}
+                                  : {3'd0, 3'd0, nak_seq, 2'd0, EVENT_NAK_UNMATCHED};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid <= '0;
+      job_head <= '0;
+      job_tail <= '0;
+    end else begin
+      if (job_done) begin
+        job_valid[job_head] <= 1'b0;
+        job_head <= job_head + JOB_BITS'(1);
+      end
+      if (flit_valid) begin
+        job_valid[job_tail] <= 1'b1;
+        job_tail <= job_tail + JOB_BITS'(1);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      if (insert & tail_select[j]) begin
-        entry_seq[j] <= uncorrectable_seq;
-      end else if (retire | insert) begin
-        entry_seq[j] <= packed_seq[j];
-      end
+    if (flit_valid) begin
+      job_logged[job_tail] <= flit_logged;
+      job_fields[job_tail] <= flit_fields;
     end
   end
 
@@ -394,91 +489,79 @@ module link_monitor
   assign link_push = message_push & ~link_full;
 
   // EVENTS
-  // One pending record for each source, written in the order flit, lock, unmatched NAK, missed NAK. Lock events wait
-  // one cycle, so that the flit whose verdict lost the lock is logged ahead of the loss. The first three sources
-  // arise at most once in four cycles. Retirement waits while a missed record is pending.
-  localparam int EVENT_FIELDS = 22;  // code, verdict, seq, corrected, failed
-
+  // The log takes the records of the oldest job in table order, missed NAKs first and then the job's own record,
+  // which is the flit's verdict or its unmatched NAK. A lock event waits until no job is open. The loss of lock is
+  // signalled a few cycles ahead of the report of the flit that lost it, so it also waits for that flit's job.
   logic [31:0] time_now;
-  logic [3:0] event_pending;
-  logic [3:0][EVENT_FIELDS-1:0] event_fields;
-  logic [3:0] event_set;
-  logic [3:0][EVENT_FIELDS-1:0] event_set_fields;
-  logic [1:0] event_source;
+  logic lock_pending;
+  logic lock_waits;
+  logic [3:0] lock_code;
+  logic missed_write;
+  logic job_write;
+  logic lock_write;
+  logic record_write;
+  logic [EVENT_FIELDS-1:0] write_fields;
   logic record_push;
   logic [31:0] record_time;
   logic [EVENT_FIELDS-1:0] record_fields;
-  logic [3:0] lock_code;
-  logic [3:0] flit_code;
-  logic flit_event;
-  logic lock_event_acquired;
-  logic lock_event_lost;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lock_event_acquired <= 1'b0;
-      lock_event_lost <= 1'b0;
+  assign missed_write = nak_missed & enabled(log_mask, EVENT_NAK_MISSED);
+  assign job_write = job_done & job_logged[job_head];
+  assign lock_write = lock_pending & ~lock_waits & ~(|job_valid);
+  assign record_write = missed_write | job_write | lock_write;
+
+  always_comb begin
+    if (drain) begin
+      write_fields = {3'd0, 3'd0, drain_seq, 2'd0, EVENT_NAK_MISSED};
+    end else if (job_valid[job_head]) begin
+      write_fields = job_fields[job_head];
     end else begin
-      lock_event_acquired <= lock_acquired;
-      lock_event_lost <= lock_lost;
+      write_fields = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_code};
     end
   end
 
-  function automatic logic enabled(logic [5:0] mask, logic [3:0] code);
-    return |(mask & 6'(7'd1 << (code - 4'd1)));
-  endfunction
-
-  assign lock_code = lock_event_lost ? EVENT_LOCK_LOST : EVENT_LOCK_ACQUIRED;
-  assign flit_code = verdict == VERDICT_UNCORRECTABLE ? EVENT_UNCORRECTABLE : EVENT_CRC_ERROR;
-  assign flit_event = flit_valid & (verdict == VERDICT_UNCORRECTABLE || verdict == VERDICT_CRC_ERROR);
-
-  assign event_set[0] = flit_event & enabled(log_mask, flit_code);
-  assign event_set[1] = (lock_event_acquired | lock_event_lost) & enabled(log_mask, lock_code);
-  assign event_set[2] = nak_unmatched & enabled(log_mask, EVENT_NAK_UNMATCHED);
-  assign event_set[3] = nak_missed & enabled(log_mask, EVENT_NAK_MISSED);
-  assign event_set_fields[0] = {codeword_failed, codeword_corrected, SEQ_BITS'(0), verdict, flit_code};
-  assign event_set_fields[1] = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_code};
-  assign event_set_fields[2] = {3'd0, 3'd0, nak_seq, 2'd0, EVENT_NAK_UNMATCHED};
-  assign event_set_fields[3] = {3'd0, 3'd0, retire_seq, 2'd0, EVENT_NAK_MISSED};
-
-  assign missed_free = ~event_pending[3] | ~enabled(log_mask, EVENT_NAK_MISSED);
-
-  always_comb begin
-    event_source = 2'd0;
-    for (int source = 3; source >= 0; source--) begin
-      if (event_pending[source]) begin
-        event_source = 2'(source);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_pending <= 1'b0;
+      lock_waits <= 1'b0;
+    end else if (lock_lost & enabled(log_mask, EVENT_LOCK_LOST)) begin
+      lock_pending <= 1'b1;
+      lock_waits <= 1'b1;
+    end else if (lock_acquired & enabled(log_mask, EVENT_LOCK_ACQUIRED)) begin
+      lock_pending <= 1'b1;
+      lock_waits <= 1'b0;
+    end else begin
+      if (flit_valid) begin
+        lock_waits <= 1'b0;
       end
+      if (lock_write) begin
+        lock_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lock_lost) begin
+      lock_code <= EVENT_LOCK_LOST;
+    end else if (lock_acquired) begin
+      lock_code <= EVENT_LOCK_ACQUIRED;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       time_now <= '0;
-      event_pending <= '0;
       record_push <= 1'b0;
     end else begin
       time_now <= time_now + 32'd1;
-      record_push <= |event_pending;
-      for (int source = 0; source < 4; source++) begin
-        if (event_set[source]) begin
-          event_pending[source] <= 1'b1;
-        end else if (event_source == 2'(source)) begin
-          event_pending[source] <= 1'b0;
-        end
-      end
+      record_push <= record_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int source = 0; source < 4; source++) begin
-      if (event_set[source]) begin
-        event_fields[source] <= event_set_fields[source];
-      end
-    end
-    if (|event_pending) begin
+    if (record_write) begin
       record_time <= time_now;
-      record_fields <= event_fields[event_source];
+      record_fields <= write_fields;
     end
   end
 
@@ -512,8 +595,7 @@ module link_monitor
   assign counters = counter;
 
   // STATUS
-  assign busy = flit_valid | (|message_pending) | message_push | (|event_pending) | record_push | lock_event_acquired
-                | lock_event_lost | expected_received | ack_wanted
-                | nak_gap_wanted | nak_bad_wanted | ack_pending | uncorrectable_valid;
+  assign busy = flit_valid | (|message_pending) | message_push | (|job_valid) | lock_pending | record_push
+                | expected_received | ack_wanted | nak_gap_wanted | nak_bad_wanted | record_valid | uncorrectable_valid;
 
 endmodule
