@@ -333,6 +333,17 @@ The NAK table follows these rules.
   its covering ACK is retired as missed by the next ACK.
 * A selective NAK that is due but not yet sent is withdrawn when a good payload flit advances the expected number.
 
+The table is updated in the cycle in which a flit is reported. Every entry that the flit's ACK covers is marked as
+retiring at once, and the flit's NAK is then looked up among the rest, so matched and unmatched count in that cycle. The
+retiring entries then leave the table one a cycle, oldest first, and each one never NAKed counts as missed as it
+leaves, so the missed count can trail the ACK by up to eight cycles. A record from the transmitter waits in a
+one-entry register and enters the table only in a cycle with no flit lookup and no retiring entry.
+
+Event records are written in the order in which flits are reported. The records of one flit are its missed NAKs,
+oldest entry first, then its own verdict record or unmatched NAK. A lock acquired event is written once the records
+of earlier flits are done, and a lock lost event after the records of the flit that lost the lock. The time field is
+the cycle in which the record is written, so it can trail the flit's report by about ten cycles.
+
 The counts of missed and unmatched NAKs are not counts of partner faults. A partner that keeps every rule skips a NAK
 when the lost flit is a replay that it already holds while its ACK is on the way (its NAK of its next expected number
 then counts as unmatched), when the flit is a second loss after its one NAK for that expected number has gone, and
