@@ -219,11 +219,12 @@ module tx_slot_control
   // HOST READY
   // A completing beat next cycle starts its flit four cycles on. It is refused while a start falls within three
   // cycles before that, while the pacing credit would be short, while the window is full, and while a replay or a
-  // NAK NOP waits for a slot. A host that leaves a completing beat unsent also gives way to an overdue ACK NOP for
-  // a cycle, which the held cycle would otherwise keep out for as long as the host waits.
+  // NAK NOP waits for a slot. A host that leaves a completing beat unsent also gives way to an overdue ACK NOP,
+  // which the held cycle would otherwise keep out for as long as the host waits. It does so only when the credit
+  // would let the NOP start, since a payload flit gets the credit two cycles before an ACK NOP could.
   assign slot_ahead = !choose && !reserved[0] && !reserved[1] && pace_ahead && !window_full
                    && !replay_waiting && !nak_waiting;
-  assign ready_after_idle = tx_enable && (!next_completes || (slot_ahead && !ack_overdue));
+  assign ready_after_idle = tx_enable && (!next_completes || (slot_ahead && !(ack_overdue && pace_now_next)));
   assign ready_after_accept = tx_enable && (!later_completes || slot_ahead);
 
   always_ff @(posedge clk) begin
