@@ -122,7 +122,10 @@ by 32-bit words.
 
 Beats 0 to 2 of a payload flit are built and encoded as soon as their bytes are buffered, and wait in a three-beat flit
 buffer ahead of the replay multiplexer. Beat 3 carries the last 44 TLP bytes, the DLP, the CRC and the check bytes. Its
-DLP takes the sequence number when the flit's slot is reserved, and the ACK fields as they stand when beat 3 is built.
+DLP takes the sequence number when the flit's slot is reserved. The encoder builds beat 3, and the history stores it,
+with the ACK fields clear. At the start of every flit, payload, replay or NOP, the transmitter XORs into beat 3 the
+columns of DLP, CRC and check bytes that the ACK standing at that cycle adds. Every flit therefore carries the current
+ACK, and any flit start clears a due ACK.
 
 Slots, priorities and pacing
 ----------------------------
@@ -155,8 +158,10 @@ Latency
 
 The transmit latency runs from the edge that captures the host beat holding a flit's last TLP byte to the edge that
 launches that flit's beat 3 at ``phy_tx``. Its budget is 9 cycles: builder 2, CRC 2, parity 2, injector 1 and output 1,
-after the input register. It is 8 when the flit ends on a host beat boundary and 9 in the worst alignment. No stage can
-be added.
+after the input register. The builder hands over beats 2 and 3 of a flit together, and a payload flit starts exactly
+three cycles after its completing host beat is accepted, so the latency is 8 at every alignment. A completing beat whose
+slot would not be free then is refused by ``host_tx_ready`` rather than delayed, because the flit buffer cannot hold
+beat 0 a cycle longer at full host rate. No stage can be added.
 
 Encoder
 -------
@@ -180,8 +185,9 @@ range is ignored. A NAK for a flit whose slot has started waits in the queue unt
 that covers a queued number removes it from the queue, so a flit that is acknowledged before its replay starts is not
 replayed.
 
-A replayed flit carries the current ACK, not the stored one. Beat 3 is read from the history with its old ACK fields,
-and the transmitter XORs in the change of the DLP, CRC and check bytes, which is linear in the eleven ACK bits. This
+A replayed flit carries the current ACK, not an old one. Beat 3 is read from the history with its ACK fields clear,
+and the transmitter XORs in the DLP, CRC and check byte columns of the current ACK, which are linear in its eleven
+bits, as for every other flit. This
 keeps an old ACK from releasing flits that the partner still has to replay after the sequence numbers wrap.
 
 The replay timer recovers from a lost ACK or NAK flit. It counts cycles while flits are unacknowledged and is cleared
@@ -211,11 +217,26 @@ The model checking note (*Mousehole-FEC: model checking*) settled these rules, w
   replay queue may start, or a NAK NOP is due, and neither starts. Without this a host at full rate starves replays.
   With it, a waiting replay or NAK NOP starts within 12 edges.
 * An ACK NOP starts only in an edge whose four injector cycles miss the running slot and every reservation, and not in
-  an edge that accepts a host beat reserving a slot that starts within four edges. A payload reservation clears a due
-  ACK, since the payload carries it.
+  an edge that accepts a host beat reserving a slot that starts within four edges.
 * With the ACK refresh, a partner ACK is always the last one or inside the outstanding range, and a partner NAK names
   an outstanding flit or the next number. A NAK of the next number is normal and is ignored unless that flit is
   reserved. Any other ACK or NAK comes only from a fault or a reset and is ignored.
+* A replay or NOP flit is chosen one cycle before it starts. No choice is made in a cycle in which ``host_tx_ready``
+  is high and the next host beat would complete a flit, because ``host_tx_valid`` arrives too late to decide on.
+* An ACK NOP waits until the ACK has been due for 16 cycles. A payload flit usually carries the ACK within that time,
+  and without the wait the partner's ACK requests took the payload slots (73 payload flits in place of full rate in the
+  sustained workload of the testbench). If the host leaves a completing beat unsent, an overdue ACK NOP gets its turn by
+  a one-cycle drop of ``host_tx_ready``, but only when the pacing credit would let the NOP start.
+* Requests for our own selective NAKs wait in order in a queue of four. A request that finds it full is dropped, and each
+  NAK NOP takes one.
+* Within one cycle the replay queue first gives up its head to a starting replay. Then either an ACK removes entries,
+  or a NAK adds one and then a timer replay adds one. The two never meet, because an ACK that releases flits also clears
+  the timer. A timer replay is not added when the same cycle's NAK has just added that number.
+* While the receive-to-transmit crossing is closed for a flush, our ACK and the NAK requests are cleared, and a NOP
+  already chosen whose ACK or NAK was cleared does not start. No flit then carries an ACK of the old receive sequence.
+* A reserved flit starts even if a later write to ``PACE`` leaves the credit short or sets ``PACE.flits`` to 0. The credit
+  then stops at zero.
+* While tx is disabled no replay or NOP starts, reserved flits still start, and the queues and the ACK state are kept.
 * The replay timer is needed for progress, not only for speed. Without it, a lost last payload flit or one lost ACK
   NOP stops the link for good.
 
