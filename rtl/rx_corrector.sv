@@ -24,19 +24,20 @@ module rx_corrector
 );
 
   // FIELD TABLES
-  function automatic logic [255:0][7:0] gf_log_table();
-    logic [255:0][7:0] table_value;
+  // Tables are flat vectors, entry after entry, since some simulators take no packed-array parameters.
+  function automatic logic [256*8-1:0] gf_log_table();
+    logic [256*8-1:0] table_value;
     logic [7:0] power;
     table_value = '0;
     power = 8'd1;
     for (int k = 0; k < 255; k++) begin
-      table_value[power] = 8'(k);
+      table_value[8*power +: 8] = 8'(k);
       power = gf_mul(power, 8'd2);
     end
     return table_value;
   endfunction
 
-  localparam logic [255:0][7:0] LOG_TABLE = gf_log_table();
+  localparam logic [256*8-1:0] LOG_TABLE = gf_log_table();
 
   // Codeword c holds flit bytes 255 - 3d - r(c) at degree d
   function automatic int codeword_offset(int codeword);
@@ -55,16 +56,18 @@ module rx_corrector
     return {value[62:0], 1'b0} ^ ({64{value[63]}} & CRC_POLY);
   endfunction
 
-  function automatic logic [127:0][63:0] fixup_weights(int codeword);
-    logic [127:0][63:0] weights;
+  function automatic logic [128*64-1:0] fixup_weights(int codeword);
+    logic [128*64-1:0] weights;
     int index;
-    weights = '0;
+    for (int d = 0; d < 128; d++) begin
+      weights[64*d +: 64] = '0;
+    end
     for (int d = 0; d < rs_length(codeword); d++) begin
       index = flit_byte(codeword, d);
       if (index < CRC_BYTE) begin
-        weights[d] = crc_xpow(24 * d + 8 * codeword_offset(codeword));
+        weights[64*d +: 64] = crc_xpow(24 * d + 8 * codeword_offset(codeword));
       end else if (index < FEC_BYTE) begin
-        weights[d] = crc_xpow(48 + 8 * (index - CRC_BYTE));
+        weights[64*d +: 64] = crc_xpow(48 + 8 * (index - CRC_BYTE));
       end
     end
     return weights;
@@ -83,14 +86,14 @@ module rx_corrector
 
   // Product of a 64-bit weight and an 8-bit error polynomial, reduced: row p selects the pairs (j, q) with
   // x^(q+j) mod P holding x^p, at bit 64j+q
-  function automatic logic [63:0][8*64-1:0] product_masks();
-    logic [63:0][8*64-1:0] rows;
+  function automatic logic [64*8*64-1:0] product_masks();
+    logic [64*8*64-1:0] rows;
     logic [63:0] column;
     for (int j = 0; j < 8; j++) begin
       column = crc_xpow(j);
       for (int q = 0; q < 64; q++) begin
         for (int p = 0; p < 64; p++) begin
-          rows[p][64*j+q] = column[p];
+          rows[8*64*p+64*j+q] = column[p];
         end
         column = crc_times_x(column);
       end
@@ -98,9 +101,10 @@ module rx_corrector
     return rows;
   endfunction
 
-  localparam logic [2:0][127:0][63:0] FIXUP_WEIGHT = {fixup_weights(2), fixup_weights(1), fixup_weights(0)};
-  localparam logic [2:0][127:0] CRC_FIELD = {crc_field_degrees(2), crc_field_degrees(1), crc_field_degrees(0)};
-  localparam logic [63:0][8*64-1:0] PRODUCT_MASK = product_masks();
+  localparam logic [3*128*64-1:0] FIXUP_WEIGHT = {fixup_weights(2), fixup_weights(1), fixup_weights(0)};
+  localparam logic [3*128-1:0] CRC_FIELD = {crc_field_degrees(2), crc_field_degrees(1), crc_field_degrees(0)};
+  localparam logic [64*8*64-1:0] PRODUCT_MASK = product_masks();
+
   function automatic logic [63:0] crc_shift(logic [63:0] value, int count);
     logic [63:0] result;
     result = value;
@@ -124,8 +128,8 @@ module rx_corrector
   always_ff @(posedge clk) begin
     if (flit_valid) begin
       for (int c = 0; c < 3; c++) begin
-        log0[c] <= LOG_TABLE[syndrome0[c]];
-        log1[c] <= LOG_TABLE[syndrome1[c]];
+        log0[c] <= LOG_TABLE[8*syndrome0[c] +: 8];
+        log1[c] <= LOG_TABLE[8*syndrome1[c] +: 8];
         zero0[c] <= syndrome0[c] == 8'd0;
         zero1[c] <= syndrome1[c] == 8'd0;
       end
@@ -189,8 +193,10 @@ module rx_corrector
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      weight[c] = correct4[c] ? FIXUP_WEIGHT[c][degree4[c]] : 64'd0;
-      error_poly[c] = CRC_FIELD[c][degree4[c]] ? value4[c] : {<<{value4[c]}};
+      weight[c] = correct4[c] ? FIXUP_WEIGHT[64*(128*c+int'(degree4[c])) +: 64] : 64'd0;
+      for (int j = 0; j < 8; j++) begin
+        error_poly[c][j] = CRC_FIELD[128*c+int'(degree4[c])] ? value4[c][j] : value4[c][7-j];
+      end
     end
   end
 
@@ -223,7 +229,7 @@ module rx_corrector
       end
     end
     for (int p = 0; p < 64; p++) begin
-      residual[p] = crc5[p] ^ (^(products & PRODUCT_MASK[p]));
+      residual[p] = crc5[p] ^ (^(products & PRODUCT_MASK[8*64*p +: 8*64]));
     end
   end
 

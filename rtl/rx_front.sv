@@ -45,13 +45,14 @@ module rx_front
     return {value[62:0], 1'b0} ^ ({64{value[63]}} & CRC_POLY);
   endfunction
 
-  function automatic logic [63:0][SLICE_BITS-1:0] slice_crc_masks(bit last_slice_of_flit);
-    logic [63:0][SLICE_BITS-1:0] rows;
+  // Tables are flat vectors, row after row, since some simulators take no packed-array parameters
+  function automatic logic [64*SLICE_BITS-1:0] slice_crc_masks(bit last_slice_of_flit);
+    logic [64*SLICE_BITS-1:0] rows;
     logic [63:0] column;
     column = 64'd1;
     for (int l = SLICE_BITS - 1; l >= 0; l--) begin
       for (int p = 0; p < 64; p++) begin
-        rows[p][l] = column[p];
+        rows[SLICE_BITS*p+l] = column[p];
       end
       column = crc_times_x(column);
     end
@@ -59,7 +60,7 @@ module rx_front
       column = crc_xpow(48);
       for (int l = CRC_FIELD_FIRST; l < SLICE_BITS; l++) begin
         for (int p = 0; p < 64; p++) begin
-          rows[p][l] = l < CHECK_FIRST ? column[p] : 1'b0;
+          rows[SLICE_BITS*p+l] = l < CHECK_FIRST ? column[p] : 1'b0;
         end
         column = crc_times_x(column);
       end
@@ -68,14 +69,16 @@ module rx_front
   endfunction
 
   // Rows of the accumulator: feedback times x^512, slice s times x^(384-128s)
-  function automatic logic [63:0][5*64-1:0] accumulate_crc_masks();
-    logic [63:0][5*64-1:0] rows;
+  localparam int ACCUMULATE_TERMS = 5 * 64;
+
+  function automatic logic [64*ACCUMULATE_TERMS-1:0] accumulate_crc_masks();
+    logic [64*ACCUMULATE_TERMS-1:0] rows;
     logic [63:0] column;
     for (int term = 0; term < 5; term++) begin
       column = crc_xpow(term == 0 ? BEAT_BITS : BEAT_BITS - SLICE_BITS * term);
       for (int j = 0; j < 64; j++) begin
         for (int p = 0; p < 64; p++) begin
-          rows[p][64*term+j] = column[p];
+          rows[ACCUMULATE_TERMS*p+64*term+j] = column[p];
         end
         column = crc_times_x(column);
       end
@@ -83,9 +86,9 @@ module rx_front
     return rows;
   endfunction
 
-  localparam logic [63:0][SLICE_BITS-1:0] CRC_SLICE_MASK = slice_crc_masks(1'b0);
-  localparam logic [63:0][SLICE_BITS-1:0] CRC_LAST_MASK = slice_crc_masks(1'b1);
-  localparam logic [63:0][5*64-1:0] CRC_ACCUMULATE_MASK = accumulate_crc_masks();
+  localparam logic [64*SLICE_BITS-1:0] CRC_SLICE_MASK = slice_crc_masks(1'b0);
+  localparam logic [64*SLICE_BITS-1:0] CRC_LAST_MASK = slice_crc_masks(1'b1);
+  localparam logic [64*ACCUMULATE_TERMS-1:0] CRC_ACCUMULATE_MASK = accumulate_crc_masks();
 
   // SYNDROME CONSTANTS
   // Byte k of beat b is flit byte 64b+k, in codeword (b+k) mod 3 at degree 85 - 21b - k/3 - ceil((b + k mod 3)/3).
@@ -96,52 +99,38 @@ module rx_front
     return ((value % 255) + 255) % 255;
   endfunction
 
-  function automatic logic [7:0][7:0] gf_constant_rows(logic [7:0] constant);
-    logic [7:0][7:0] rows;
+  // Bit 8o+t: bit t of the input feeds bit o of the product
+  function automatic logic [63:0] gf_constant_rows(logic [7:0] constant);
+    logic [63:0] rows;
     logic [7:0] product;
-    rows = '0;
     for (int t = 0; t < 8; t++) begin
       product = gf_mul(8'(1 << t), constant);
       for (int o = 0; o < 8; o++) begin
-        rows[o][t] = product[o];
+        rows[8*o+t] = product[o];
       end
     end
     return rows;
   endfunction
 
-  function automatic logic [SLICES-1:0][2:0][7:0][SLICE_BITS-1:0] syndrome0_masks();
-    logic [SLICES-1:0][2:0][7:0][SLICE_BITS-1:0] masks;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int q = 0; q < 3; q++) begin
-        for (int o = 0; o < 8; o++) begin
-          masks[s][q][o] = '0;
-        end
-      end
-      for (int j = 0; j < SLICE_BYTES; j++) begin
-        for (int o = 0; o < 8; o++) begin
-          masks[s][(SLICE_BYTES * s + j) % 3][o][8*j+o] = 1'b1;
-        end
-      end
-    end
-    return masks;
+  // Row of output bit o of lane class q in slice s
+  function automatic int syndrome_row(int s, int q, int o);
+    return SLICE_BITS * (8 * (3 * s + q) + o);
   endfunction
 
-  function automatic logic [SLICES-1:0][2:0][7:0][SLICE_BITS-1:0] syndrome1_masks();
-    logic [SLICES-1:0][2:0][7:0][SLICE_BITS-1:0] masks;
-    logic [7:0][7:0] rows;
+  function automatic logic [SLICES*24*SLICE_BITS-1:0] syndrome_masks(bit weighted);
+    logic [SLICES*24*SLICE_BITS-1:0] masks;
+    logic [63:0] rows;
     int k;
+    for (int r = 0; r < SLICES * 24; r++) begin
+      masks[SLICE_BITS*r +: SLICE_BITS] = '0;
+    end
     for (int s = 0; s < SLICES; s++) begin
-      for (int q = 0; q < 3; q++) begin
-        for (int o = 0; o < 8; o++) begin
-          masks[s][q][o] = '0;
-        end
-      end
       for (int j = 0; j < SLICE_BYTES; j++) begin
         k = SLICE_BYTES * s + j;
-        rows = gf_constant_rows(gf_alpha_pow(field_exponent(21 - k / 3)));
+        rows = gf_constant_rows(weighted ? gf_alpha_pow(field_exponent(21 - k / 3)) : 8'd1);
         for (int o = 0; o < 8; o++) begin
           for (int t = 0; t < 8; t++) begin
-            masks[s][k % 3][o][8*j+t] = rows[o][t];
+            masks[syndrome_row(s, k % 3, o)+8*j+t] = rows[8*o+t];
           end
         end
       end
@@ -150,21 +139,21 @@ module rx_front
   endfunction
 
   // Beat factor rows by beat and codeword
-  function automatic logic [3:0][2:0][7:0][7:0] beat_factor_rows();
-    logic [3:0][2:0][7:0][7:0] rows;
+  function automatic logic [4*3*64-1:0] beat_factor_rows();
+    logic [4*3*64-1:0] rows;
     int lane;
     for (int b = 0; b < 4; b++) begin
       for (int c = 0; c < 3; c++) begin
         lane = (c - b + 6) % 3;
-        rows[b][c] = gf_constant_rows(gf_alpha_pow(field_exponent(64 - 21 * b - (b + lane + 2) / 3)));
+        rows[64*(3*b+c) +: 64] = gf_constant_rows(gf_alpha_pow(field_exponent(64 - 21 * b - (b + lane + 2) / 3)));
       end
     end
     return rows;
   endfunction
 
-  localparam logic [SLICES-1:0][2:0][7:0][SLICE_BITS-1:0] SYNDROME0_MASK = syndrome0_masks();
-  localparam logic [SLICES-1:0][2:0][7:0][SLICE_BITS-1:0] SYNDROME1_MASK = syndrome1_masks();
-  localparam logic [3:0][2:0][7:0][7:0] BEAT_FACTOR = beat_factor_rows();
+  localparam logic [SLICES*24*SLICE_BITS-1:0] SYNDROME0_MASK = syndrome_masks(1'b0);
+  localparam logic [SLICES*24*SLICE_BITS-1:0] SYNDROME1_MASK = syndrome_masks(1'b1);
+  localparam logic [4*3*64-1:0] BEAT_FACTOR = beat_factor_rows();
 
   // INPUT REGISTERS
   logic [511:0] in_data;
@@ -346,9 +335,9 @@ module rx_front
     always_comb begin
       for (int p = 0; p < 64; p++) begin
         if (s == SLICES - 1 && last_beat) begin
-          crc_partial[p] = ^(slice_bits & CRC_LAST_MASK[p]);
+          crc_partial[p] = ^(slice_bits & CRC_LAST_MASK[SLICE_BITS*p +: SLICE_BITS]);
         end else begin
-          crc_partial[p] = ^(slice_bits & CRC_SLICE_MASK[p]);
+          crc_partial[p] = ^(slice_bits & CRC_SLICE_MASK[SLICE_BITS*p +: SLICE_BITS]);
         end
       end
     end
@@ -356,8 +345,8 @@ module rx_front
     always_comb begin
       for (int q = 0; q < 3; q++) begin
         for (int o = 0; o < 8; o++) begin
-          sum0[q][o] = ^(slice_bits & SYNDROME0_MASK[s][q][o]);
-          sum1[q][o] = ^(slice_bits & SYNDROME1_MASK[s][q][o]);
+          sum0[q][o] = ^(slice_bits & SYNDROME0_MASK[syndrome_row(s, q, o) +: SLICE_BITS]);
+          sum1[q][o] = ^(slice_bits & SYNDROME1_MASK[syndrome_row(s, q, o) +: SLICE_BITS]);
         end
       end
     end
@@ -392,7 +381,7 @@ module rx_front
   logic [2:0][7:0] next_syndrome0;
   logic [2:0][7:0] next_syndrome1;
   logic [63:0] next_crc;
-  logic [5*64-1:0] crc_terms;
+  logic [ACCUMULATE_TERMS-1:0] crc_terms;
 
   always_comb begin
     for (int q = 0; q < 3; q++) begin
@@ -409,7 +398,7 @@ module rx_front
         if (stage1_beat == 2'(b)) begin
           next_syndrome0[c] ^= lane_sum0[(c - b + 6) % 3];
           for (int o = 0; o < 8; o++) begin
-            next_syndrome1[c][o] ^= ^(lane_sum1[(c - b + 6) % 3] & BEAT_FACTOR[b][c][o]);
+            next_syndrome1[c][o] ^= ^(lane_sum1[(c - b + 6) % 3] & BEAT_FACTOR[64*(3*b+c)+8*o +: 8]);
           end
         end
       end
@@ -420,7 +409,7 @@ module rx_front
 
   always_comb begin
     for (int p = 0; p < 64; p++) begin
-      next_crc[p] = ^(crc_terms & CRC_ACCUMULATE_MASK[p]);
+      next_crc[p] = ^(crc_terms & CRC_ACCUMULATE_MASK[ACCUMULATE_TERMS*p +: ACCUMULATE_TERMS]);
     end
   end
 
