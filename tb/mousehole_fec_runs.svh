@@ -270,24 +270,33 @@
     traffic_off();
     wait_quiet("alignments");
 
-    // NAKs of the next number, as a partner sends after a bad NOP flit. With one flit in 40 cycles the next flit is
-    // reserved for about a fifth of the time, so some NAKs arrive while it waits for its slot and are held.
-    write_pace(8'd1, 8'd40);
+    // NAKs of the next number, as a partner sends after a bad NOP flit. With the host offering a beat in about one
+    // cycle of ten, the next flit is reserved for about a fifth of the time, so some NAKs arrive while it waits for
+    // its slot, and those must be held until it has left.
+    write_pace(8'd1, 8'd4);
     partner_next_nak_interval = 37;
+    host_gap_percent = 90;
+    traffic_on(2, 1);
+    tx_cycles(1500);
+    partner_next_nak_interval = 0;
+    traffic_off();
+    wait_quiet("alignments, NAKs of the next number");
+    note($sformatf("alignments: %0d replays for NAKs that arrived before their flit was sent", next_number_replays));
+    if (next_number_replays == 0) fail("alignments: no NAK arrived while its flit was reserved");
+
+    // Pacing of one flit in 40 cycles while the partner sends at full rate, so that an ACK is always due: payload
+    // flits must still leave at the paced rate.
+    write_pace(8'd1, 8'd40);
     flits_before = tx_new_flits;
     traffic_on(1, 1);
     tx_cycles(1500);
     if (tx_new_flits - flits_before < 30) begin
-      fail($sformatf("alignments: %0d new flits in 1500 cycles at one flit in 40, with NAKs of the next number",
-                     tx_new_flits - flits_before));
+      fail($sformatf("alignments: %0d new flits in 1500 cycles at one flit in 40 with an ACK always due, %0d NOP flits",
+                     tx_new_flits - flits_before, counter_expected[TX_NOP]));
     end
-    partner_next_nak_interval = 0;
     traffic_off();
-    wait_quiet("alignments, NAKs of the next number");
+    wait_quiet("alignments, pacing with ACKs due");
     write_pace(8'd8, 8'd36);
-    // a NAK of a reserved flit is held until that flit has left; the model checks that its replay comes after it
-    note($sformatf("alignments: %0d replays for NAKs that arrived before their flit was sent", next_number_replays));
-    if (next_number_replays == 0) fail("alignments: no NAK arrived while its flit was reserved");
     pace_check = 0;
     for (int a = 0; a < 16; a++) begin
       if (tx_latency_by_alignment[a] == 0) fail($sformatf("alignments: alignment %0d never seen", a));
