@@ -176,7 +176,9 @@ module error_injector #(
   logic [INJECTORS-1:0] current_nops;
   logic [INJECTORS-1:0][15:0] current_period;
   logic [INJECTORS-1:0][15:0] countdown;
+  logic [INJECTORS-1:0] countdown_zero;   // countdown is 0
   logic [INJECTORS-1:0][7:0] injections_left;
+  logic [INJECTORS-1:0] final_injection;  // one injection left
   logic [INJECTORS-1:0][SYMBOLS-1:0][15:0] current_symbols;
 
   logic [INJECTORS-1:0] reply_here;
@@ -194,8 +196,8 @@ module error_injector #(
       if (flit_kind == KIND_REPLAY) eligible[g] = eligible[g] && current_replays[g];
       if (flit_kind == KIND_NOP) eligible[g] = eligible[g] && current_nops[g];
 
-      inject[g] = eligible[g] && (countdown[g] == 16'd0);
-      entry_ends[g] = inject[g] && (injections_left[g] == 8'd1);
+      inject[g] = eligible[g] && countdown_zero[g];
+      entry_ends[g] = inject[g] && final_injection[g];
 
       // A new current entry comes from the fetched next entry, or straight from the macro
       entry_source[g] = next_valid[g] ? next_entry[g] : schedule_data;
@@ -266,19 +268,26 @@ module error_injector #(
     for (int g = 0; g < INJECTORS; g++) begin
       if (reply_here[g] && loaded[g] && !entry_ends[g]) next_entry[g] <= schedule_data;
 
+      // The zero tests of the counts are kept in flops, so that a flit start decides an injection
+      // without a wide compare.
       if (take_entry[g]) begin
         current_last[g] <= entry_source[g][8];
         current_replays[g] <= entry_source[g][9];
         current_nops[g] <= entry_source[g][10];
-        current_period[g] <= period_less_one(entry_source[g][47:32]);
+        current_period[g] <= entry_source[g][47:32];
         countdown[g] <= entry_source[g][31:16];
+        countdown_zero[g] <= entry_source[g][31:16] == 16'd0;
         injections_left[g] <= injection_count(entry_source[g][55:48]);
+        final_injection[g] <= entry_source[g][55:48] <= 8'd1;
         current_symbols[g] <= entry_source[g][127:64];
       end else if (inject[g]) begin
-        countdown[g] <= current_period[g];
+        countdown[g] <= period_less_one(current_period[g]);
+        countdown_zero[g] <= current_period[g] <= 16'd1;
         injections_left[g] <= injections_left[g] - 8'd1;
+        final_injection[g] <= injections_left[g] == 8'd2;
       end else if (eligible[g]) begin
         countdown[g] <= countdown[g] - 16'd1;
+        countdown_zero[g] <= countdown[g] == 16'd1;
       end
     end
   end
@@ -313,8 +322,19 @@ module error_injector #(
     end
   end
 
+  logic [SLOTS-1:0][2:0] slot_codeword_next;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int codeword = 0; codeword < 3; codeword++) begin
+        slot_codeword_next[slot][codeword] = (slot_byte_next[slot] % 3) == codeword;
+      end
+    end
+  end
+
   logic [SLOTS-1:0][7:0] slot_byte;
   logic [SLOTS-1:0][7:0] slot_value;
+  logic [SLOTS-1:0][2:0] slot_codeword;  // one-hot codeword of the byte
   logic                  flit_judged;
   logic [1:0]            judged_kind;
   logic [9:0]            judged_seq;
@@ -331,6 +351,7 @@ module error_injector #(
     if (flit_start) begin
       slot_byte <= slot_byte_next;
       slot_value <= slot_value_next;
+      slot_codeword <= slot_codeword_next;
       judged_kind <= flit_kind;
       judged_seq <= flit_seq;
     end
@@ -379,8 +400,8 @@ module error_injector #(
     codeword_twice = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (slot_value[slot] != 8'd0) begin
-        codeword_twice[slot_byte[slot] % 3] = codeword_twice[slot_byte[slot] % 3] | codeword_seen[slot_byte[slot] % 3];
-        codeword_seen[slot_byte[slot] % 3] = 1'b1;
+        codeword_twice = codeword_twice | (codeword_seen & slot_codeword[slot]);
+        codeword_seen = codeword_seen | slot_codeword[slot];
       end
     end
     injected_flit = codeword_seen != 3'd0;
