@@ -530,6 +530,7 @@ class Generator:
         self.schedule = schedule
         self.running = False
         self.entry_index = 0
+        self.loaded = None
         self.eligible = 0
         self.injections = 0
 
@@ -538,13 +539,15 @@ class Generator:
         self.load(entry_index)
 
     def load(self, entry_index):
+        # A loaded entry is held, so a later schedule write takes effect at its next load
         self.entry_index = entry_index
+        self.loaded = entry_from_int(self.schedule[entry_index])
         self.eligible = 0
         self.injections = 0
 
     @property
     def entry(self):
-        return entry_from_int(self.schedule[self.entry_index])
+        return self.loaded
 
     def is_due(self, entry):
         offset = self.eligible - entry.first

@@ -322,6 +322,19 @@ def test_generator_first_period_count_and_chain():
     assert not generator.running
 
 
+def test_generator_holds_its_loaded_entry():
+    entry = model.ScheduleEntry(next=0, last=0, first=1, period=1, count=2, symbols=((5, 0x01),))
+    rewritten = model.ScheduleEntry(next=0, last=1, first=0, period=0, count=0, symbols=((6, 0x02),))
+    schedule = schedule_with((0, entry))
+    generator = model.Generator(schedule)
+    generator.start(0)
+    schedule[0] = model.entry_to_int(rewritten)
+    patterns = [generator.step("payload") for _ in range(4)]
+    assert patterns[0] is None
+    assert patterns[1][5] == 0x01 and patterns[2][5] == 0x01
+    assert patterns[3][6] == 0x02 and not generator.running
+
+
 def test_generator_eligibility():
     entry = model.ScheduleEntry(last=1, replays=1, nops=0, first=1, count=1, symbols=((0, 1),))
     generator = model.Generator(schedule_with((0, entry)))
