@@ -9,6 +9,9 @@
     real rx_interval;
     note("workload: full rate both ways");
     write_pace(8'd1, 8'd4);
+    // one partner flit in ten has one symbol in error, so the corrector and its CRC fix-up work throughout
+    partner_corrupt_percent = 10;
+    partner_corrupt_kinds = CORRUPT_ONE_SYMBOL;
     traffic_on(1, 1);
     tx_cycles(300);
     tx_skip = tx_flit_starts.size();
@@ -19,6 +22,7 @@
     if (tx_flit_starts.size() - tx_skip < 500) fail($sformatf("only %0d flits sent in 2400 cycles", tx_flit_starts.size() - tx_skip));
     if (rx_report_edges.size() - rx_skip < 500) fail($sformatf("only %0d flits reported in 2400 cycles", rx_report_edges.size() - rx_skip));
     traffic_off();
+    partner_corrupt_percent = 0;
     wait_quiet("workload");
     check_all_counters("workload");
     drain_event_log("workload");
@@ -504,6 +508,16 @@
 
     // Records of twelve flits made uncorrectable towards a gated rx: the eight that the crossing holds reach the NAK
     // table once rx is enabled, and the partner's NAKs of the four dropped count as unmatched.
+    // five records pass first, so that the crossing fills with its pointers away from zero
+    schedule_write(3, schedule_entry(0, 1, 0, 0, 1, 2, 5, 40, 8'h21, 43, 8'h12));
+    write_ctrl(32'h7);
+    entries = '{default: 0};
+    entries[0] = 3;
+    start_generators(1, entries);
+    traffic_on(1, 1);
+    tx_cycles(200);
+    traffic_off();
+    wait_quiet("before the crossing fills");
     schedule_write(2, schedule_entry(0, 1, 0, 0, 1, 2, 12, 40, 8'h21, 43, 8'h12));
     write_ctrl(32'h5);
     records_to_rx_paused = 1;
@@ -720,6 +734,10 @@
     if (value < low || value > high) fail($sformatf("COUNTER[0] cleared while counting reads %0d, expected %0d to %0d", value, low, high));
     counter_expected[TX_PAYLOAD] = value;
     check_all_counters("after the counter clear");
+
+    // rx counters cleared through the configuration bundle
+    clear_counters(14'h3FE0);
+    check_all_counters("after a clear of the rx counters");
 
     // event log filled by uncorrectable NOP flits, read while it is written
     drain_event_log("before the full log");
