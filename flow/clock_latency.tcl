@@ -53,6 +53,9 @@ proc domain_registers { port } {
 # Latest arrival, earliest arrival and mean of the latest arrivals over the
 # pins, in ps.
 proc arrival_figures { pins clock_name corner } {
+  # Arrivals exist only once the timer has searched both ways.
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
   set late {}
   set early {}
   foreach pin $pins {

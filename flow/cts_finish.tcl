@@ -72,26 +72,43 @@ read_sdc $::env(MOUSEHOLE_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
 # CFG BALANCED TO TX
-# clk_cfg and clk_tx are timed together, so the cfg tree's root takes
-# buffers until its registers' mean arrival meets that of the tx registers.
+# clk_cfg and clk_tx are timed together, so a chain of buffers ahead of the
+# cfg multiplexer delays the cfg tree until its registers' mean arrival
+# meets that of the tx registers. A buffer's delay depends on its load, so
+# each round adds half of what the last round's delay per buffer asks for.
 proc mean_arrival { port } {
   lassign [domain_registers $port] flops macros
   return [lindex [arrival_figures $flops $port slow] 2]
 }
-set mux_output [[[$block findInst u_cfg_clock_mux.u_cell] findITerm Y] getNet]
-set target [mean_arrival clk_tx]
-for { set step 0 } { $step < 24 } { incr step } {
-  set cfg [mean_arrival clk_cfg]
-  utl::info FLW 972 "Mean arrival at the slow corner: clk_tx [format %.1f $target] ps, clk_cfg [format %.1f $cfg] ps"
-  if { $cfg > $target - 10.0 } {
-    break
-  }
+
+# The chain goes ahead of the multiplexer's clk_cfg input, since the tree
+# builder may have cloned the multiplexer, and both copies take that net.
+proc delay_cfg_tree { count } {
+  set block [ord::get_db_block]
   set mux [$block findInst u_cfg_clock_mux.u_cell]
   lassign [center_of $mux] x y
-  insert_buffer -net [$mux_output getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name cfg_balance_$step -net_name cfg_balance_net_$step
+  for { set step 0 } { $step < $count } { incr step } {
+    set input [[$mux findITerm A1] getNet]
+    set index [incr ::cfg_balance_buffers]
+    insert_buffer -net [$input getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name cfg_balance_$index -net_name cfg_balance_net_$index
+  }
   estimate_parasitics -placement
 }
+
+set ::cfg_balance_buffers 0
+set target [expr { [mean_arrival clk_tx] - 10.0 }]
+set cfg [mean_arrival clk_cfg]
+set per_buffer 15.0
+for { set round 0 } { $round < 6 && $cfg < $target - $per_buffer / 2 } { incr round } {
+  set count [expr { max(1, int(($target - $cfg) / $per_buffer / 2)) }]
+  delay_cfg_tree $count
+  set later [mean_arrival clk_cfg]
+  set per_buffer [expr { max(($later - $cfg) / $count, 1.0) }]
+  set cfg $later
+}
+utl::info FLW 972 "Mean arrival at the slow corner: clk_tx [format %.1f [expr { $target + 10.0 }]] ps, clk_cfg \
+  [format %.1f $cfg] ps after $::cfg_balance_buffers buffers"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

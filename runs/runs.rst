@@ -1,0 +1,17 @@
+=========
+Runs
+=========
+
+Each run that decided something has a record beside this table. Timing is at the slow corner with 5% derates and the
+specification's uncertainty, ideal clocks before the tree and propagated clocks after it, and placement parasitics.
+Overflow and DRC counts come from routing, which no run has reached yet.
+
+=============================  =============  ========  ==========  ========  ========  =====  ===============
+record                         stage reached  WNS (ps)  TNS (ps)    hold      overflow  DRC    area (um2)
+=============================  =============  ========  ==========  ========  ========  =====  ===============
+``synthesis_first``            synthesis      --        --          --        --        --     13,313 + 13,202
+``placement_first``            placement      -822.6    -66,012     +10.8     --        --     15,507 + 13,202
+``clock_tree_trial``           clock tree     -1002.9   -176,630    -741.6    --        --     --
+=============================  =============  ========  ==========  ========  ========  =====  ===============
+
+Area is standard cells plus macros. The trial tree had no timing repair after it.
