@@ -25,50 +25,51 @@ module flit_encoder
 );
 
   // CONSTANT MATRICES
-  // Row o of a CRC matrix selects the input bits whose column has bit o set.
+  // Row o of a CRC matrix selects the input bits whose column has bit o set. Matrices and tables are flat
+  // vectors, row after row, since some simulators take no packed-array parameters.
   localparam int TAIL_BITS = 400;
   localparam int LANE_EXPONENT_TOP = 21;
 
-  function automatic logic [63:0][127:0] slice_matrix(int top_degree, int width);
-    logic [63:0][127:0] rows;
+  function automatic logic [64*128-1:0] slice_matrix(int top_degree, int width);
+    logic [64*128-1:0] rows;
     logic [63:0] column;
     rows = '0;
     column = crc_xpow(top_degree - width + 1);
     for (int local_bit = width - 1; local_bit >= 0; local_bit--) begin
       for (int row = 0; row < 64; row++) begin
-        rows[row][local_bit] = column[row];
+        rows[128*row+local_bit] = column[row];
       end
       column = {column[62:0], 1'b0} ^ ({64{column[63]}} & CRC_POLY);
     end
     return rows;
   endfunction
 
-  function automatic logic [63:0][63:0] times_matrix(int shift);
-    logic [63:0][63:0] rows;
+  function automatic logic [64*64-1:0] times_matrix(int shift);
+    logic [64*64-1:0] rows;
     logic [63:0] column;
     rows = '0;
     column = crc_xpow(shift);
     for (int input_bit = 0; input_bit < 64; input_bit++) begin
       for (int row = 0; row < 64; row++) begin
-        rows[row][input_bit] = column[row];
+        rows[64*row+input_bit] = column[row];
       end
       column = {column[62:0], 1'b0} ^ ({64{column[63]}} & CRC_POLY);
     end
     return rows;
   endfunction
 
-  function automatic logic [63:0] apply_times(logic [63:0][63:0] rows, logic [63:0] value);
+  function automatic logic [63:0] apply_times(logic [64*64-1:0] rows, logic [63:0] value);
     logic [63:0] result;
     for (int row = 0; row < 64; row++) begin
-      result[row] = ^(rows[row] & value);
+      result[row] = ^(rows[64*row +: 64] & value);
     end
     return result;
   endfunction
 
-  function automatic logic [63:0] apply_slice(logic [63:0][127:0] rows, logic [127:0] value);
+  function automatic logic [63:0] apply_slice(logic [64*128-1:0] rows, logic [127:0] value);
     logic [63:0] result;
     for (int row = 0; row < 64; row++) begin
-      result[row] = ^(rows[row] & value);
+      result[row] = ^(rows[128*row +: 128] & value);
     end
     return result;
   endfunction
@@ -82,11 +83,11 @@ module flit_encoder
     return inverse;
   endfunction
 
-  function automatic logic [254:0][7:0] alpha_table();
-    logic [254:0][7:0] table_values;
-    table_values[0] = 8'd1;
+  function automatic logic [255*8-1:0] alpha_table();
+    logic [255*8-1:0] table_values;
+    table_values[7:0] = 8'd1;
     for (int exponent = 1; exponent < 255; exponent++) begin
-      table_values[exponent] = gf_mul(table_values[exponent-1], 8'd2);
+      table_values[8*exponent +: 8] = gf_mul(table_values[8*(exponent-1) +: 8], 8'd2);
     end
     return table_values;
   endfunction
@@ -96,20 +97,20 @@ module flit_encoder
     return rs_degree(BEAT_BYTES * beat + lane) - LANE_EXPONENT_TOP;
   endfunction
 
-  localparam logic [63:0][127:0] SLICE_RAW = slice_matrix(127, 128);
-  localparam logic [63:0][127:0] SLICE_LAST_TAIL = slice_matrix(79, 16);
-  localparam logic [63:0][63:0] TIMES_128 = times_matrix(128);
-  localparam logic [63:0][63:0] TIMES_256 = times_matrix(256);
-  localparam logic [63:0][63:0] TIMES_384 = times_matrix(384);
-  localparam logic [63:0][63:0] TIMES_80 = times_matrix(80);
-  localparam logic [63:0][63:0] TIMES_208 = times_matrix(208);
-  localparam logic [63:0][63:0] TIMES_336 = times_matrix(336);
-  localparam logic [63:0][63:0] TIMES_464 = times_matrix(464);
-  localparam logic [63:0][63:0] TIMES_512 = times_matrix(512);
-  localparam logic [63:0][63:0] TIMES_976 = times_matrix(976);
+  localparam logic [64*128-1:0] SLICE_RAW = slice_matrix(127, 128);
+  localparam logic [64*128-1:0] SLICE_LAST_TAIL = slice_matrix(79, 16);
+  localparam logic [64*64-1:0] TIMES_128 = times_matrix(128);
+  localparam logic [64*64-1:0] TIMES_256 = times_matrix(256);
+  localparam logic [64*64-1:0] TIMES_384 = times_matrix(384);
+  localparam logic [64*64-1:0] TIMES_80 = times_matrix(80);
+  localparam logic [64*64-1:0] TIMES_208 = times_matrix(208);
+  localparam logic [64*64-1:0] TIMES_336 = times_matrix(336);
+  localparam logic [64*64-1:0] TIMES_464 = times_matrix(464);
+  localparam logic [64*64-1:0] TIMES_512 = times_matrix(512);
+  localparam logic [64*64-1:0] TIMES_976 = times_matrix(976);
   localparam logic [63:0] CRC_INIT = crc_init_term();
   localparam logic [7:0] CHECK_DIVISOR = gf_inverse(8'd3);
-  localparam logic [254:0][7:0] ALPHA = alpha_table();
+  localparam logic [255*8-1:0] ALPHA = alpha_table();
 
   // BEAT 3 DATA
   // The DLP of a payload flit is encoded with its ACK fields clear, and the ACK is added at the slot.
@@ -158,14 +159,14 @@ module flit_encoder
     body_lane_one_next = '0;
     for (int k = 0; k < BEAT_BYTES; k++) begin
       body_lane_zero_next[k % 3] ^= body_data[8*k +: 8];
-      body_lane_one_next[k % 3] ^= gf_mul(body_data[8*k +: 8], ALPHA[LANE_EXPONENT_TOP - k / 3]);
+      body_lane_one_next[k % 3] ^= gf_mul(body_data[8*k +: 8], ALPHA[8 * (LANE_EXPONENT_TOP - k / 3) +: 8]);
     end
 
     tail_zero_next = '0;
     tail_one_next = '0;
     for (int k = 0; k < TAIL_BITS / 8; k++) begin
       tail_zero_next[(192 + k) % 3] ^= tail_data[8*k +: 8];
-      tail_one_next[(192 + k) % 3] ^= gf_mul(tail_data[8*k +: 8], ALPHA[rs_degree(192 + k)]);
+      tail_one_next[(192 + k) % 3] ^= gf_mul(tail_data[8*k +: 8], ALPHA[8 * rs_degree(192 + k) +: 8]);
     end
   end
 
@@ -248,7 +249,7 @@ module flit_encoder
       for (int beat = 0; beat < 3; beat++) begin
         if (body_index_1 == 2'(beat)) begin
           body_zero_routed[(beat + lane) % 3] = body_lane_zero[lane];
-          body_one_routed[(beat + lane) % 3] = gf_mul(body_lane_one[lane], ALPHA[lane_offset(beat, lane)]);
+          body_one_routed[(beat + lane) % 3] = gf_mul(body_lane_one[lane], ALPHA[8 * lane_offset(beat, lane) +: 8]);
         end
       end
     end
@@ -312,7 +313,7 @@ module flit_encoder
     full_one_next = data_one;
     for (int k = 0; k < 8; k++) begin
       full_zero_next[(CRC_BYTE + k) % 3] ^= crc_2[8*k +: 8];
-      full_one_next[(CRC_BYTE + k) % 3] ^= gf_mul(crc_2[8*k +: 8], ALPHA[rs_degree(CRC_BYTE + k)]);
+      full_one_next[(CRC_BYTE + k) % 3] ^= gf_mul(crc_2[8*k +: 8], ALPHA[8 * rs_degree(CRC_BYTE + k) +: 8]);
     end
   end
 
