@@ -182,20 +182,27 @@ module error_injector #(
   logic [INJECTORS-1:0][SYMBOLS-1:0][15:0] current_symbols;
 
   logic [INJECTORS-1:0] reply_here;
+  logic [INJECTORS-1:0] counting;         // loaded and enabled
+  logic [INJECTORS-1:0] flit_hit;         // this flit's kind is eligible
   logic [INJECTORS-1:0] eligible;
   logic [INJECTORS-1:0] inject;
   logic [INJECTORS-1:0] entry_ends;
   logic [INJECTORS-1:0] take_entry;
+  logic [INJECTORS-1:0] idle_take;        // first entry, with no flit needed
+  logic [INJECTORS-1:0] end_take;         // next entry, if this flit ends the current one
+  logic [INJECTORS-1:0] take_data;
   logic [INJECTORS-1:0][127:0] entry_source;
 
   always_comb begin
     for (int g = 0; g < INJECTORS; g++) begin
       reply_here[g] = in_flight[g] && !reply_kill;
 
-      eligible[g] = flit_start && inject_enable && running[g] && loaded[g];
-      if (flit_kind == KIND_REPLAY) eligible[g] = eligible[g] && current_replays[g];
-      if (flit_kind == KIND_NOP) eligible[g] = eligible[g] && current_nops[g];
+      counting[g] = inject_enable && running[g] && loaded[g];
+      flit_hit[g] = flit_start;
+      if (flit_kind == KIND_REPLAY) flit_hit[g] = flit_start && current_replays[g];
+      if (flit_kind == KIND_NOP) flit_hit[g] = flit_start && current_nops[g];
 
+      eligible[g] = flit_hit[g] && counting[g];
       inject[g] = eligible[g] && countdown_zero[g];
       entry_ends[g] = inject[g] && final_injection[g];
 
@@ -203,6 +210,13 @@ module error_injector #(
       entry_source[g] = next_valid[g] ? next_entry[g] : schedule_data;
       take_entry[g] = (!loaded[g] && running[g] && reply_here[g])
                    || (entry_ends[g] && !current_last[g] && (next_valid[g] || reply_here[g]));
+
+      // The entry's fields are taken without the reply kill, which a schedule command decides late. A killed
+      // reply leaves the generator unloaded, and the fields of an unloaded generator are never used.
+      idle_take[g] = !loaded[g] && running[g] && in_flight[g];
+      end_take[g] = counting[g] && countdown_zero[g] && final_injection[g] && !current_last[g]
+                 && (next_valid[g] || in_flight[g]);
+      take_data[g] = idle_take[g] || (flit_hit[g] && end_take[g]);
     end
   end
 
@@ -264,30 +278,74 @@ module error_injector #(
     end
   end
 
+  // COUNTS
+  // The zero tests of the counts are kept in flops, so that a flit start decides an injection without a wide
+  // compare. The value after an eligible flit and the value without one are formed from flops, and the flit only
+  // selects between them.
+  logic [INJECTORS-1:0][15:0] countdown_flit;
+  logic [INJECTORS-1:0]       countdown_zero_flit;
+  logic [INJECTORS-1:0][15:0] countdown_idle;
+  logic [INJECTORS-1:0]       countdown_zero_idle;
+  logic [INJECTORS-1:0][7:0]  injections_left_flit;
+  logic [INJECTORS-1:0]       final_injection_flit;
+
+  always_comb begin
+    for (int g = 0; g < INJECTORS; g++) begin
+      if (idle_take[g]) begin
+        countdown_idle[g] = entry_source[g][31:16];
+        countdown_zero_idle[g] = entry_source[g][31:16] == 16'd0;
+      end else begin
+        countdown_idle[g] = countdown[g];
+        countdown_zero_idle[g] = countdown_zero[g];
+      end
+
+      injections_left_flit[g] = injections_left[g];
+      final_injection_flit[g] = final_injection[g];
+      if (end_take[g] || idle_take[g]) begin
+        countdown_flit[g] = entry_source[g][31:16];
+        countdown_zero_flit[g] = entry_source[g][31:16] == 16'd0;
+        injections_left_flit[g] = injection_count(entry_source[g][55:48]);
+        final_injection_flit[g] = entry_source[g][55:48] <= 8'd1;
+      end else if (counting[g] && countdown_zero[g]) begin
+        countdown_flit[g] = period_less_one(current_period[g]);
+        countdown_zero_flit[g] = current_period[g] <= 16'd1;
+        injections_left_flit[g] = injections_left[g] - 8'd1;
+        final_injection_flit[g] = injections_left[g] == 8'd2;
+      end else if (counting[g]) begin
+        countdown_flit[g] = countdown[g] - 16'd1;
+        countdown_zero_flit[g] = countdown[g] == 16'd1;
+      end else begin
+        countdown_flit[g] = countdown[g];
+        countdown_zero_flit[g] = countdown_zero[g];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < INJECTORS; g++) begin
-      if (reply_here[g] && loaded[g] && !entry_ends[g]) next_entry[g] <= schedule_data;
+      // next_valid tells whether the fetched entry counts, so a killed reply may write it
+      if (in_flight[g] && loaded[g]) next_entry[g] <= schedule_data;
 
-      // The zero tests of the counts are kept in flops, so that a flit start decides an injection
-      // without a wide compare.
-      if (take_entry[g]) begin
+      if (take_data[g]) begin
         current_last[g] <= entry_source[g][8];
         current_replays[g] <= entry_source[g][9];
         current_nops[g] <= entry_source[g][10];
         current_period[g] <= entry_source[g][47:32];
-        countdown[g] <= entry_source[g][31:16];
-        countdown_zero[g] <= entry_source[g][31:16] == 16'd0;
-        injections_left[g] <= injection_count(entry_source[g][55:48]);
-        final_injection[g] <= entry_source[g][55:48] <= 8'd1;
         current_symbols[g] <= entry_source[g][127:64];
-      end else if (inject[g]) begin
-        countdown[g] <= period_less_one(current_period[g]);
-        countdown_zero[g] <= current_period[g] <= 16'd1;
-        injections_left[g] <= injections_left[g] - 8'd1;
-        final_injection[g] <= injections_left[g] == 8'd2;
-      end else if (eligible[g]) begin
-        countdown[g] <= countdown[g] - 16'd1;
-        countdown_zero[g] <= countdown[g] == 16'd1;
+      end
+
+      if (flit_hit[g]) begin
+        countdown[g] <= countdown_flit[g];
+        countdown_zero[g] <= countdown_zero_flit[g];
+        injections_left[g] <= injections_left_flit[g];
+        final_injection[g] <= final_injection_flit[g];
+      end else begin
+        countdown[g] <= countdown_idle[g];
+        countdown_zero[g] <= countdown_zero_idle[g];
+        if (idle_take[g]) begin
+          injections_left[g] <= injection_count(entry_source[g][55:48]);
+          final_injection[g] <= entry_source[g][55:48] <= 8'd1;
+        end
       end
     end
   end
@@ -296,27 +354,39 @@ module error_injector #(
 
   // PATTERN OF THE FLIT
   // Symbols of the injecting generators that name one byte are merged into the first of them, so
-  // that every byte of the mask has at most one source.
-  logic [SLOTS-1:0] slot_active;
+  // that every byte of the mask has at most one source. What each generator would add to a slot, or
+  // whether it would take the slot over, is formed from flops, and the injections of this flit only
+  // select it.
   logic [SLOTS-1:0][7:0] slot_byte_next;
+  logic [SLOTS-1:0][7:0] slot_symbol_value;
   logic [SLOTS-1:0][7:0] slot_value_next;
+  logic [SLOTS-1:0][INJECTORS-1:0] slot_blocked_by;       // an earlier symbol of generator h names the byte
+  logic [SLOTS-1:0][INJECTORS-1:0][7:0] slot_added_by;    // later symbols of generator h on the byte
   logic [SLOTS-1:0] slot_first;
   logic [SLOTS-1:0][7:0] slot_merged;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_active[slot] = inject[slot / SYMBOLS];
       slot_byte_next[slot] = current_symbols[slot / SYMBOLS][slot % SYMBOLS][7:0];
+      slot_symbol_value[slot] = current_symbols[slot / SYMBOLS][slot % SYMBOLS][15:8];
+    end
+
+    slot_blocked_by = '0;
+    slot_added_by = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        if (slot_byte_next[other] == slot_byte_next[slot]) begin
+          if (other < slot) slot_blocked_by[slot][other / SYMBOLS] = 1'b1;
+          if (other > slot) slot_added_by[slot][other / SYMBOLS] ^= slot_symbol_value[other];
+        end
+      end
     end
 
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_first[slot] = slot_active[slot];
-      slot_merged[slot] = current_symbols[slot / SYMBOLS][slot % SYMBOLS][15:8];
-      for (int other = 0; other < SLOTS; other++) begin
-        if (slot_active[other] && (slot_byte_next[other] == slot_byte_next[slot])) begin
-          if (other < slot) slot_first[slot] = 1'b0;
-          if (other > slot) slot_merged[slot] ^= current_symbols[other / SYMBOLS][other % SYMBOLS][15:8];
-        end
+      slot_first[slot] = inject[slot / SYMBOLS] && ((slot_blocked_by[slot] & inject) == '0);
+      slot_merged[slot] = slot_symbol_value[slot];
+      for (int h = 0; h < INJECTORS; h++) begin
+        if (inject[h]) slot_merged[slot] ^= slot_added_by[slot][h];
       end
       slot_value_next[slot] = slot_first[slot] ? slot_merged[slot] : 8'd0;
     end
@@ -327,7 +397,7 @@ module error_injector #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int codeword = 0; codeword < 3; codeword++) begin
-        slot_codeword_next[slot][codeword] = (slot_byte_next[slot] % 3) == codeword;
+        slot_codeword_next[slot][codeword] = (slot_byte_next[slot] % 8'd3) == 8'(codeword);
       end
     end
   end
