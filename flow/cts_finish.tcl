@@ -72,8 +72,8 @@ read_sdc $::env(MOUSEHOLE_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
 # CFG BALANCED TO TX
-# clk_cfg and clk_tx are timed together, so a chain of buffers ahead of the
-# cfg multiplexer delays the cfg tree until its registers' mean arrival
+# clk_cfg and clk_tx are timed together, so a chain of buffers after the
+# clk_cfg pin delays the cfg tree until its registers' mean arrival
 # meets that of the tx registers. A buffer's delay depends on its load, so
 # each round adds half of what the last round's delay per buffer asks for.
 proc mean_arrival { port } {
@@ -81,14 +81,14 @@ proc mean_arrival { port } {
   return [lindex [arrival_figures $flops $port slow] 2]
 }
 
-# The chain goes ahead of the multiplexer's clk_cfg input, since the tree
-# builder may have cloned the multiplexer, and both copies take that net.
+# The chain starts at the clk_cfg pin, since the tree builder may have
+# cloned the multiplexer and fed the copies from a tree of their own.
 proc delay_cfg_tree { count } {
   set block [ord::get_db_block]
   set mux [$block findInst u_cfg_clock_mux.u_cell]
   lassign [center_of $mux] x y
   for { set step 0 } { $step < $count } { incr step } {
-    set input [[$mux findITerm A1] getNet]
+    set input [[$block findBTerm clk_cfg] getNet]
     set index [incr ::cfg_balance_buffers]
     insert_buffer -net [$input getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
       -buffer_name cfg_balance_$index -net_name cfg_balance_net_$index

@@ -41,9 +41,10 @@ Failed attempts
 * The cfg balancing chain first stopped at 13 buffers with cfg 138 ps late against tx on average, because the delay
   of a buffer that drives the tree root is not that of one in a chain. It also sat behind the multiplexer, so it
   missed the half of the cfg registers that the tree builder had moved to its clone of the multiplexer. That is the
-  411 ps above. The chain now goes ahead of the multiplexer's clk_cfg input and grows in rounds. Run on the database
-  of the third variant below (outside the flow), it stopped after 9 buffers with the cfg mean at 680.5 ps against
-  686.1 ps for tx. The cfg registers still spread from 470 to 733 ps there, and the early ones are not explained yet.
+  411 ps above. The chain now grows in rounds from the clk_cfg pin, ahead of both copies of the multiplexer. Run on
+  the database of the third variant below (outside the flow), it stopped after 7 buffers with the cfg mean at 670.0 ps
+  against 678.6 ps for tx, and the cfg registers within 651.7 to 701.0 ps. A chain behind the original multiplexer
+  alone had left the clone's registers at 470 ps.
 
 Where the insertion goes
 ========================
