@@ -508,8 +508,8 @@
 
     // Records of twelve flits made uncorrectable towards a gated rx: the eight that the crossing holds reach the NAK
     // table once rx is enabled, and the partner's NAKs of the four dropped count as unmatched.
-    // five records pass first, so that the crossing fills with its pointers away from zero
-    schedule_write(3, schedule_entry(0, 1, 0, 0, 1, 2, 5, 40, 8'h21, 43, 8'h12));
+    // nine records pass first, so that the crossing fills with the top bits of its pointers set
+    schedule_write(3, schedule_entry(0, 1, 0, 0, 1, 2, 9, 40, 8'h21, 43, 8'h12));
     write_ctrl(32'h7);
     entries = '{default: 0};
     entries[0] = 3;
