@@ -53,6 +53,15 @@ module error_injector #(
   localparam int SYMBOLS = 4;
   localparam int SLOTS = INJECTORS * SYMBOLS;
   localparam int OWNER_BITS = $clog2(INJECTORS);
+  // schedule entry fields, by first bit
+  localparam int FIELD_NEXT = 0;
+  localparam int FIELD_LAST = 8;
+  localparam int FIELD_REPLAYS = 9;
+  localparam int FIELD_NOPS = 10;
+  localparam int FIELD_FIRST = 16;
+  localparam int FIELD_PERIOD = 32;
+  localparam int FIELD_COUNT = 48;
+  localparam int FIELD_SYMBOLS = 64;
 
   // SCHEDULE ENTRY FIELDS
   function automatic logic [15:0] period_less_one(logic [15:0] period);
@@ -191,7 +200,7 @@ module error_injector #(
   logic [INJECTORS-1:0] idle_take;        // first entry, with no flit needed
   logic [INJECTORS-1:0] end_take;         // next entry, if this flit ends the current one
   logic [INJECTORS-1:0] take_data;
-  logic [INJECTORS-1:0][127:0] entry_source;
+  logic [INJECTORS*128-1:0] entry_source;       // entry of generator g at 128g
 
   always_comb begin
     for (int g = 0; g < INJECTORS; g++) begin
@@ -207,7 +216,7 @@ module error_injector #(
       entry_ends[g] = inject[g] && final_injection[g];
 
       // A new current entry comes from the fetched next entry, or straight from the macro
-      entry_source[g] = next_valid[g] ? next_entry[g] : schedule_data;
+      entry_source[128*g +: 128] = next_valid[g] ? next_entry[g] : schedule_data;
       take_entry[g] = (!loaded[g] && running[g] && reply_here[g])
                    || (entry_ends[g] && !current_last[g] && (next_valid[g] || reply_here[g]));
 
@@ -254,8 +263,8 @@ module error_injector #(
           if (take_entry[g]) begin
             loaded[g] <= 1'b1;
             next_valid[g] <= 1'b0;
-            load_pending[g] <= !entry_source[g][8];
-            load_address[g] <= entry_source[g][7:0];
+            load_pending[g] <= !entry_source[128*g + FIELD_LAST];
+            load_address[g] <= entry_source[128*g + FIELD_NEXT +: 8];
           end else if (entry_ends[g] && current_last[g]) begin
             running[g] <= 1'b0;
             loaded[g] <= 1'b0;
@@ -292,8 +301,8 @@ module error_injector #(
   always_comb begin
     for (int g = 0; g < INJECTORS; g++) begin
       if (idle_take[g]) begin
-        countdown_idle[g] = entry_source[g][31:16];
-        countdown_zero_idle[g] = entry_source[g][31:16] == 16'd0;
+        countdown_idle[g] = entry_source[128*g + FIELD_FIRST +: 16];
+        countdown_zero_idle[g] = entry_source[128*g + FIELD_FIRST +: 16] == 16'd0;
       end else begin
         countdown_idle[g] = countdown[g];
         countdown_zero_idle[g] = countdown_zero[g];
@@ -302,10 +311,10 @@ module error_injector #(
       injections_left_flit[g] = injections_left[g];
       final_injection_flit[g] = final_injection[g];
       if (end_take[g] || idle_take[g]) begin
-        countdown_flit[g] = entry_source[g][31:16];
-        countdown_zero_flit[g] = entry_source[g][31:16] == 16'd0;
-        injections_left_flit[g] = injection_count(entry_source[g][55:48]);
-        final_injection_flit[g] = entry_source[g][55:48] <= 8'd1;
+        countdown_flit[g] = entry_source[128*g + FIELD_FIRST +: 16];
+        countdown_zero_flit[g] = entry_source[128*g + FIELD_FIRST +: 16] == 16'd0;
+        injections_left_flit[g] = injection_count(entry_source[128*g + FIELD_COUNT +: 8]);
+        final_injection_flit[g] = entry_source[128*g + FIELD_COUNT +: 8] <= 8'd1;
       end else if (counting[g] && countdown_zero[g]) begin
         countdown_flit[g] = period_less_one(current_period[g]);
         countdown_zero_flit[g] = current_period[g] <= 16'd1;
@@ -327,11 +336,11 @@ module error_injector #(
       if (in_flight[g] && loaded[g]) next_entry[g] <= schedule_data;
 
       if (take_data[g]) begin
-        current_last[g] <= entry_source[g][8];
-        current_replays[g] <= entry_source[g][9];
-        current_nops[g] <= entry_source[g][10];
-        current_period[g] <= entry_source[g][47:32];
-        current_symbols[g] <= entry_source[g][127:64];
+        current_last[g] <= entry_source[128*g + FIELD_LAST];
+        current_replays[g] <= entry_source[128*g + FIELD_REPLAYS];
+        current_nops[g] <= entry_source[128*g + FIELD_NOPS];
+        current_period[g] <= entry_source[128*g + FIELD_PERIOD +: 16];
+        current_symbols[g] <= entry_source[128*g + FIELD_SYMBOLS +: 64];
       end
 
       if (flit_hit[g]) begin
@@ -343,8 +352,8 @@ module error_injector #(
         countdown[g] <= countdown_idle[g];
         countdown_zero[g] <= countdown_zero_idle[g];
         if (idle_take[g]) begin
-          injections_left[g] <= injection_count(entry_source[g][55:48]);
-          final_injection[g] <= entry_source[g][55:48] <= 8'd1;
+          injections_left[g] <= injection_count(entry_source[128*g + FIELD_COUNT +: 8]);
+          final_injection[g] <= entry_source[128*g + FIELD_COUNT +: 8] <= 8'd1;
         end
       end
     end
@@ -357,18 +366,20 @@ module error_injector #(
   // that every byte of the mask has at most one source. What each generator would add to a slot, or
   // whether it would take the slot over, is formed from flops, and the injections of this flit only
   // select it.
+  logic [SLOTS*16-1:0] slot_symbols;
   logic [SLOTS-1:0][7:0] slot_byte_next;
   logic [SLOTS-1:0][7:0] slot_symbol_value;
   logic [SLOTS-1:0][7:0] slot_value_next;
-  logic [SLOTS-1:0][INJECTORS-1:0] slot_blocked_by;       // an earlier symbol of generator h names the byte
-  logic [SLOTS-1:0][INJECTORS-1:0][7:0] slot_added_by;    // later symbols of generator h on the byte
+  logic [SLOTS*INJECTORS-1:0] slot_blocked_by;     // an earlier symbol of generator h names the byte
+  logic [SLOTS*INJECTORS*8-1:0] slot_added_by;     // later symbols of generator h on the byte
   logic [SLOTS-1:0] slot_first;
   logic [SLOTS-1:0][7:0] slot_merged;
 
   always_comb begin
+    slot_symbols = current_symbols;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_byte_next[slot] = current_symbols[slot / SYMBOLS][slot % SYMBOLS][7:0];
-      slot_symbol_value[slot] = current_symbols[slot / SYMBOLS][slot % SYMBOLS][15:8];
+      slot_byte_next[slot] = slot_symbols[16*slot +: 8];
+      slot_symbol_value[slot] = slot_symbols[16*slot + 8 +: 8];
     end
 
     slot_blocked_by = '0;
@@ -376,28 +387,28 @@ module error_injector #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int other = 0; other < SLOTS; other++) begin
         if (slot_byte_next[other] == slot_byte_next[slot]) begin
-          if (other < slot) slot_blocked_by[slot][other / SYMBOLS] = 1'b1;
-          if (other > slot) slot_added_by[slot][other / SYMBOLS] ^= slot_symbol_value[other];
+          if (other < slot) slot_blocked_by[INJECTORS*slot + other / SYMBOLS] = 1'b1;
+          if (other > slot) slot_added_by[8*(INJECTORS*slot + other / SYMBOLS) +: 8] ^= slot_symbol_value[other];
         end
       end
     end
 
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_first[slot] = inject[slot / SYMBOLS] && ((slot_blocked_by[slot] & inject) == '0);
+      slot_first[slot] = inject[slot / SYMBOLS] && ((slot_blocked_by[INJECTORS*slot +: INJECTORS] & inject) == '0);
       slot_merged[slot] = slot_symbol_value[slot];
       for (int h = 0; h < INJECTORS; h++) begin
-        if (inject[h]) slot_merged[slot] ^= slot_added_by[slot][h];
+        if (inject[h]) slot_merged[slot] ^= slot_added_by[8*(INJECTORS*slot + h) +: 8];
       end
       slot_value_next[slot] = slot_first[slot] ? slot_merged[slot] : 8'd0;
     end
   end
 
-  logic [SLOTS-1:0][2:0] slot_codeword_next;
+  logic [SLOTS*3-1:0] slot_codeword_next;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int codeword = 0; codeword < 3; codeword++) begin
-        slot_codeword_next[slot][codeword] = (slot_byte_next[slot] % 8'd3) == 8'(codeword);
+        slot_codeword_next[3*slot + codeword] = (slot_byte_next[slot] % 8'd3) == 8'(codeword);
       end
     end
   end
