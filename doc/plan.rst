@@ -503,31 +503,32 @@ planning estimate until that run, and is marked so.
 Cell count and INJECTORS
 ------------------------
 
-The register bits of the elaborated RTL give the flop count, which is the firmest part of the estimate.
+``INJECTORS`` was set from the first synthesis of the complete RTL, in which it was 4. That synthesis counted 101,247
+cells (12 of them macros), 16,826 of them flops, with the error injector alone at 20,216. Each generator turned out to
+cost about 4,300 cells, twice the planning figure, and the design is about twice the planned 48,000 logic cells at any
+setting, so ``INJECTORS`` is 2, the setting nearest the plan. The synthesis at commit c0b2552 with ``INJECTORS`` = 2
+counted 92,093 cells, 16,359 of them flops, with a cell area of 12,259 um2 beside 13,202 um2 of macros. The run
+records (*First synthesis: cells by unit*) give the count by unit.
 
-=============================================================  =============  ==========================
-unit                                                           register bits  source
-=============================================================  =============  ==========================
-host input register, flit builder, encoder                     5,036          elaborated RTL
-error injector at ``INJECTORS`` = 4, with the PHY register     2,725          elaborated RTL
-replay history control, slots, window, pacing, replay timer    about 1,200    planning estimate
-receive path                                                   7,507          elaborated RTL
-registers, AXI slave, event log                                585            elaborated RTL
-crossings, resets, clock controllers and root gates            about 1,000    planning estimate
-total                                                          about 18,000
-=============================================================  =============  ==========================
+====================================  ==========  ============  ==============================================
+unit                                  planned     synthesized   what makes the difference
+====================================  ==========  ============  ==============================================
+host port and flit builder            5,000       12,443        word rotator and two partial-flit registers
+flit encoder                          11,000      16,132        CRC slices and the three-beat flit buffer
+error injector (2 generators)         4,200       11,542        merged symbol mask on the 512-bit beat
+replay history and slot control       2,000       5,823         one-hot beat multiplexer and queues
+receive front                         10,000      6,675         sparse polynomial keeps the trees small
+corrector                             12,000      11,001
+beat buffer and receive host port     5,500       17,171        eight 512-bit entries and their read
+link monitor                          1,300       5,047         NAK table, bitmap and event ordering
+registers, AXI slave, event log       3,000       3,095
+crossings, clocking, resets           1,000       3,150         receive-to-cfg counter snapshot
+====================================  ==========  ============  ==============================================
 
-The planned logic is 48,000 cells, and the last recount of the units at ``INJECTORS`` = 4 came to about 60,000. At
-0.29 um2 a flop (``DFFHQNx1``) and an average of 0.13 um2 for the XOR-heavy logic, 48,000 cells take about 9,150 um2
-and 60,000 about 10,700 um2. We plan the floorplan at 9,150 um2 (planning estimate).
-
-``INJECTORS`` is set from the first synthesis, in which it is 4. A generator costs about 2,100 cells, so
-
-``INJECTORS = 4 + round((48,000 - N) / 2,100)``, limited to 2 to 6,
-
-where ``N`` is the synthesized cell count. At the recount of 60,000 this gives 2 and about 55,800 cells, still 16% over
-the plan, and the planned size must then be corrected in this specification. The choice and the count go into the run
-records.
+The planned size of the block is therefore corrected to about 92,000 synthesized cells. About 15,000 of them are the
+inverters that follow every ``DFFHQNx1``, because the kit's scan flop has only an inverted output. At 47% starting
+utilization the cells and macros need a larger outline than the architecture's first estimate, and the outline below is
+computed by the floorplan generator from the synthesized area.
 
 Outline
 -------
