@@ -89,43 +89,63 @@ module replay_history
 
   // WINDOW
   // The window runs from the oldest unacknowledged flit to the next sequence number, which a payload flit takes at
-  // its reservation.
+  // its reservation. The window size and the place of the next message in it are registered, each formed for an
+  // ACK and for no ACK of this cycle, so that a message is judged by one compare.
   logic [SEQ_BITS-1:0] oldest;
   logic [SEQ_BITS-1:0] outstanding;
-  logic [SEQ_BITS-1:0] message_distance;
   logic                message_in_window;
+  logic                message_at_oldest;
   logic                ack_progress;
+  logic [SEQ_BITS-1:0] outstanding_kept;
+  logic [SEQ_BITS-1:0] outstanding_next;
+  logic [SEQ_BITS-1:0] incoming_distance;
 
-  assign outstanding = next_seq - oldest;
-  assign message_distance = message.seq - oldest;
-  assign message_in_window = message_distance < outstanding;
   assign ack_progress = partner_ack && message_in_window;
   assign window_full = outstanding >= SEQ_BITS'(WINDOW);
+
+  always_comb begin
+    if (ack_progress) begin
+      outstanding_kept = next_seq - message.seq - SEQ_BITS'(1);
+      incoming_distance = link_message.seq - message.seq - SEQ_BITS'(1);
+    end else begin
+      outstanding_kept = outstanding;
+      incoming_distance = link_message.seq - oldest;
+    end
+    outstanding_next = outstanding_kept + SEQ_BITS'(reserve);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_seq <= '0;
       oldest <= '0;
+      outstanding <= '0;
+      message_in_window <= 1'b0;
+      message_at_oldest <= 1'b1;
     end else begin
       if (reserve) next_seq <= next_seq + SEQ_BITS'(1);
       if (ack_progress) oldest <= message.seq + SEQ_BITS'(1);
+      outstanding <= outstanding_next;
+      message_in_window <= reserve ? (incoming_distance < outstanding_kept + SEQ_BITS'(1))
+                                   : (incoming_distance < outstanding_kept);
+      message_at_oldest <= incoming_distance == '0;
     end
   end
 
   // REPLAY TIMER
-  logic [15:0] timer;
+  // The register holds the count of the next cycle, so the firing test is one compare.
+  logic [15:0] timer_ahead;
   logic        timer_fire;
 
   assign timer_fire = (replay_timeout != 16'd0) && (outstanding != '0) && !ack_progress
-                   && (timer + 16'd1 >= replay_timeout);
+                   && (timer_ahead >= replay_timeout);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      timer <= 16'd0;
+      timer_ahead <= 16'd1;
     end else if ((replay_timeout == 16'd0) || (outstanding == '0) || ack_progress || timer_fire) begin
-      timer <= 16'd0;
+      timer_ahead <= 16'd1;
     end else begin
-      timer <= timer + 16'd1;
+      timer_ahead <= timer_ahead + 16'd1;
     end
   end
 
@@ -133,15 +153,38 @@ module replay_history
   // Oldest entry first. In one cycle the head may leave for its replay, and then either an ACK drops the entries
   // that it releases, or a NAK and the timer add numbers that are not queued yet while there is room. An ACK that
   // releases flits comes alone and stops the timer, so releases and additions never meet.
-  logic [QUEUE-1:0][SEQ_BITS-1:0] queue;
+  //
+  // Each entry carries its comparisons with the message and the oldest number of the cycle, made a cycle ahead
+  // against the incoming message and moved with the entry. Entries and an ACK that releases flits lie in a window
+  // of at most 128, so an entry comes after the ACK when their distance is 1 to 127.
+  typedef struct packed {
+    logic [SEQ_BITS-1:0] seq;
+    logic                later;        // after the message's number
+    logic                same_nak;     // equal to it
+    logic                same_oldest;  // equal to the oldest number
+  } entry_t;
+
+  function automatic entry_t tag_entry(logic [SEQ_BITS-1:0] seq, logic [SEQ_BITS-1:0] incoming,
+                                       logic [SEQ_BITS-1:0] oldest_number);
+    logic [SEQ_BITS-1:0] distance;
+    entry_t entry;
+    distance = seq - incoming;
+    entry.seq = seq;
+    entry.later = (distance[SEQ_BITS-1:7] == '0) && (distance[6:0] != 7'd0);
+    entry.same_nak = seq == incoming;
+    entry.same_oldest = seq == oldest_number;
+    return entry;
+  endfunction
+
+  entry_t [QUEUE-1:0]             queue;
   logic [QUEUE-1:0]               filled;       // entries 0 to n-1
-  logic [QUEUE-1:0][SEQ_BITS-1:0] queue_next;
-  logic [QUEUE-1:0]               filled_next;
-  logic [QUEUE-1:0][SEQ_BITS-1:0] entry_after_ack;
-  logic [QUEUE-1:0]               later;        // after the ACKed number
-  logic [QUEUE-1:0]               same_nak;
-  logic [QUEUE-1:0]               same_oldest;
-  logic [QUEUE-1:0][SEQ_BITS-1:0] after_pop;
+  logic [SEQ_BITS-1:0]            oldest_after;
+  entry_t [QUEUE-1:0]             queue_tagged;
+  entry_t                         nak_tagged;
+  entry_t                         oldest_tagged;
+  entry_t [1:0][QUEUE-1:0]        queue_outcome;   // without and with a pop
+  logic [1:0][QUEUE-1:0]          filled_outcome;
+  entry_t [QUEUE-1:0]             after_pop;
   logic [QUEUE-1:0]               filled_after_pop;
   logic [QUEUE-1:0]               later_after_pop;
   logic [QUEUE-1:0]               nak_after_pop;
@@ -149,7 +192,8 @@ module replay_history
   logic [QUEUE-1:0]               kept;
   logic [QUEUE-1:0][1:0]          kept_before;  // kept entries ahead of entry i
   logic [2:0]                     kept_total;
-  logic [QUEUE-1:0][SEQ_BITS-1:0] compacted;
+  entry_t [QUEUE-1:0]             compacted;
+  entry_t [QUEUE-1:0]             pushed;
   logic [QUEUE-1:0]               filled_compacted;
   logic                           nak_present;
   logic                           timer_present;
@@ -159,69 +203,74 @@ module replay_history
   logic [QUEUE-1:0]               filled_after_nak;
   logic [QUEUE-1:0]               timer_place;
 
+  // The update is formed for both outcomes of the replay choice from flops, and the choice, which comes late,
+  // only selects one of them.
   always_comb begin
-    // comparisons on the registered entries, beside the replay choice. Entries and an ACK that releases flits lie in
-    // a window of at most 128, so an entry comes after the ACK when their distance is 1 to 127.
+    oldest_after = ack_progress ? message.seq + SEQ_BITS'(1) : oldest;
     for (int i = 0; i < QUEUE; i++) begin
-      entry_after_ack[i] = queue[i] - message.seq;
-      later[i] = (entry_after_ack[i][SEQ_BITS-1:7] == '0) && (entry_after_ack[i][6:0] != 7'd0);
-      same_nak[i] = queue[i] == message.seq;
-      same_oldest[i] = queue[i] == oldest;
+      queue_tagged[i] = tag_entry(queue[i].seq, link_message.seq, oldest_after);
     end
+    nak_tagged = tag_entry(message.seq, link_message.seq, oldest_after);
+    oldest_tagged = tag_entry(oldest, link_message.seq, oldest_after);
 
-    // head leaves
-    after_pop = queue;
-    filled_after_pop = filled;
-    later_after_pop = later;
-    nak_after_pop = same_nak;
-    oldest_after_pop = same_oldest;
-    if (replay_pop) begin
-      for (int i = 0; i < QUEUE - 1; i++) begin
-        after_pop[i] = queue[i + 1];
-        later_after_pop[i] = later[i + 1];
-        nak_after_pop[i] = same_nak[i + 1];
-        oldest_after_pop[i] = same_oldest[i + 1];
-      end
-      filled_after_pop = {1'b0, filled[QUEUE-1:1]};
-    end
-
-    // entries after the ACKed number move up in order
-    kept = filled_after_pop & later_after_pop;
-    kept_total = 3'd0;
-    for (int i = 0; i < QUEUE; i++) begin
-      kept_before[i] = kept_total[1:0];
-      kept_total = kept_total + 3'(kept[i]);
-    end
-    compacted = '0;
-    for (int place = 0; place < QUEUE; place++) begin
-      for (int i = place; i < QUEUE; i++) begin
-        if (kept[i] && (kept_before[i] == 2'(place))) compacted[place] = compacted[place] | after_pop[i];
-      end
-    end
-    for (int i = 0; i < QUEUE; i++) begin
-      filled_compacted[i] = kept_total > 3'(i);
-    end
-
-    // NAK of a flit in the window, then a timed replay of the oldest one, each in the first free place
-    nak_present = |(nak_after_pop & filled_after_pop);
-    timer_present = |(oldest_after_pop & filled_after_pop);
-    push_nak = partner_nak && message_in_window && !nak_present && !filled_after_pop[QUEUE-1];
-    nak_place = ~filled_after_pop & {filled_after_pop[QUEUE-2:0], 1'b1};
-    filled_after_nak = push_nak ? {filled_after_pop[QUEUE-2:0], 1'b1} : filled_after_pop;
-    push_timer = timer_fire && !timer_present && !(push_nak && (message_distance == '0))
-              && !filled_after_nak[QUEUE-1];
-    timer_place = ~filled_after_nak & {filled_after_nak[QUEUE-2:0], 1'b1};
-
-    if (ack_progress) begin
-      queue_next = compacted;
-      filled_next = filled_compacted;
-    end else begin
-      queue_next = after_pop;
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      // head leaves
+      after_pop = queue_tagged;
+      filled_after_pop = filled;
       for (int i = 0; i < QUEUE; i++) begin
-        if (push_nak && nak_place[i]) queue_next[i] = message.seq;
-        if (push_timer && timer_place[i]) queue_next[i] = oldest;
+        later_after_pop[i] = queue[i].later;
+        nak_after_pop[i] = queue[i].same_nak;
+        oldest_after_pop[i] = queue[i].same_oldest;
       end
-      filled_next = push_timer ? {filled_after_nak[QUEUE-2:0], 1'b1} : filled_after_nak;
+      if (outcome == 1) begin
+        for (int i = 0; i < QUEUE - 1; i++) begin
+          after_pop[i] = queue_tagged[i + 1];
+          later_after_pop[i] = queue[i + 1].later;
+          nak_after_pop[i] = queue[i + 1].same_nak;
+          oldest_after_pop[i] = queue[i + 1].same_oldest;
+        end
+        filled_after_pop = {1'b0, filled[QUEUE-1:1]};
+      end
+
+      // entries after the ACKed number move up in order
+      kept = filled_after_pop & later_after_pop;
+      kept_total = 3'd0;
+      for (int i = 0; i < QUEUE; i++) begin
+        kept_before[i] = kept_total[1:0];
+        kept_total = kept_total + 3'(kept[i]);
+      end
+      compacted = '0;
+      for (int place = 0; place < QUEUE; place++) begin
+        for (int i = place; i < QUEUE; i++) begin
+          if (kept[i] && (kept_before[i] == 2'(place))) compacted[place] = compacted[place] | after_pop[i];
+        end
+      end
+      for (int i = 0; i < QUEUE; i++) begin
+        filled_compacted[i] = kept_total > 3'(i);
+      end
+
+      // NAK of a flit in the window, then a timed replay of the oldest one, each in the first free place
+      nak_present = |(nak_after_pop & filled_after_pop);
+      timer_present = |(oldest_after_pop & filled_after_pop);
+      push_nak = partner_nak && message_in_window && !nak_present && !filled_after_pop[QUEUE-1];
+      nak_place = ~filled_after_pop & {filled_after_pop[QUEUE-2:0], 1'b1};
+      filled_after_nak = push_nak ? {filled_after_pop[QUEUE-2:0], 1'b1} : filled_after_pop;
+      push_timer = timer_fire && !timer_present && !(push_nak && message_at_oldest)
+                && !filled_after_nak[QUEUE-1];
+      timer_place = ~filled_after_nak & {filled_after_nak[QUEUE-2:0], 1'b1};
+
+      pushed = after_pop;
+      if (ack_progress) begin
+        queue_outcome[outcome] = compacted;
+        filled_outcome[outcome] = filled_compacted;
+      end else begin
+        for (int i = 0; i < QUEUE; i++) begin
+          if (push_nak && nak_place[i]) pushed[i] = nak_tagged;
+          if (push_timer && timer_place[i]) pushed[i] = oldest_tagged;
+        end
+        queue_outcome[outcome] = pushed;
+        filled_outcome[outcome] = push_timer ? {filled_after_nak[QUEUE-2:0], 1'b1} : filled_after_nak;
+      end
     end
   end
 
@@ -230,13 +279,13 @@ module replay_history
       queue <= '0;
       filled <= '0;
     end else begin
-      queue <= queue_next;
-      filled <= filled_next;
+      queue <= queue_outcome[replay_pop];
+      filled <= filled_outcome[replay_pop];
     end
   end
 
   assign replay_valid = filled[0];
-  assign replay_seq = queue[0];
+  assign replay_seq = queue[0].seq;
 
   // HISTORY MACROS
   // Bank 0 holds beats 0 and 1, bank 1 beats 2 and 3, at address {seq[6:0], beat[0]}. The slot pipeline never
@@ -341,12 +390,10 @@ module replay_history
     end
   end
 
+  // No reset. refresh_load is low after the first edge of a reset, which lasts at least two cycles, so the
+  // register is clear by its end.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      refresh <= '0;
-    end else begin
-      refresh <= refresh_load ? refresh_next : '0;
-    end
+    refresh <= refresh_load ? refresh_next : '0;
   end
 
   assign busy = message_valid;

@@ -412,12 +412,10 @@ module tx_slot_control
     end
   end
 
+  // No reset. phase is clear after the first edge of a reset, which lasts at least two cycles, so the register is
+  // clear by its end.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      nop_tail <= '0;
-    end else begin
-      nop_tail <= (phase[2] && (slot_kind == KIND_NOP)) ? nop_tail_next : '0;
-    end
+    nop_tail <= (phase[2] && (slot_kind == KIND_NOP)) ? nop_tail_next : '0;
   end
 
   // BEAT MULTIPLEXER
