@@ -12,6 +12,9 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``synthesis_first``            synthesis      --        --          --        --        --     13,313 + 13,202
 ``placement_first``            placement      -822.6    -66,012     +10.8     --        --     15,507 + 13,202
 ``clock_tree_trial``           clock tree     -1002.9   -176,630    -741.6    --        --     --
+``early_signoff_first``        placement      --        --          --        --        --     --
+``ci_first``                   global place   -82.8     -4,872      +11.0     --        --     --
+``placement_second``           placement      -88.1     -4,807      +10.9     --        --     14,112 + 13,202
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The trial tree had no timing repair after it.
