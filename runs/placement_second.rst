@@ -14,7 +14,7 @@ figure                               first placement       second placement
 ===================================  ====================  ====================
 commit                               7c74190               c0b2552
 cells after synthesis                101,247               92,075
-die                                  338.04 x 170.10 um    331.06 x 166.86 um
+die                                  338.04 x 170.10 um    331.13 x 166.86 um
 standard cells after placement       106,936 (15,507 um2)  95,556 (14,112 um2)
 setup WNS                            -822.6 ps             -88.1 ps
 setup TNS                            -66,012 ps            -4,807 ps
