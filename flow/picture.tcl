@@ -1,6 +1,7 @@
 # PLACEMENT PICTURE
-# Cells coloured by unit over the macros and the power grid, written to
-# PICTURE (a PNG) from the database PICTURE_ODB.
+# Cells coloured by unit over the macros, written to PICTURE (a PNG) from
+# the database PICTURE_ODB. Only flops and clock gates keep their unit's
+# name through synthesis, so the logic between them stays dark.
 read_db $::env(PICTURE_ODB)
 
 gui::fit

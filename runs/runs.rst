@@ -17,4 +17,6 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``placement_second``           placement      -88.1     -4,807      +10.9     --        --     14,112 + 13,202
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
-Area is standard cells plus macros. The trial tree had no timing repair after it.
+Area is standard cells plus macros. The trial tree had no timing repair after it. ``placement.png`` shows the second
+placement, with flops and clock gates coloured by unit (transmit west of x = 254 um, receive east of it, the history
+row across the middle and the schedule and event log macros at the west and east edges).
