@@ -243,6 +243,8 @@ schedule write while a generator reads that entry           the write goes first
 schedule write to an entry that a generator has loaded      the generator keeps the old entry until it loads it again
 schedule write to an entry that a generator has fetched     the fetch is made again and the generator gets the new entry
 as its next one
+schedule write that reaches the schedule in the cycle in    the load takes the fetched copy, the write is not seen, and
+which a generator loads its fetched copy of that entry      the generator keeps the old entry until it loads it again
 ``GEN_ENTRY[g]`` written while a start of ``g`` is pending  order free, the start uses the old or the new entry
 ``GEN_START``, ``SCHED_CMD`` or tx counter clear while tx   ignored, ``STATUS.tx_in_reset`` is set
 is in reset
