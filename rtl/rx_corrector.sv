@@ -146,25 +146,28 @@ module rx_corrector
   logic [2:0] fail4;
   logic [63:0] crc4;
 
-  logic [2:0][8:0] log_difference;
-  logic [2:0][7:0] degree_full;
   logic [2:0] in_range;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      log_difference[c] = {1'b0, log1[c]} - {1'b0, log0[c]};
-      degree_full[c] = log_difference[c][8] ? log_difference[c][7:0] - 8'd1 : log_difference[c][7:0];
-      in_range[c] = degree_full[c] < 8'(rs_length(c));
+  for (genvar c = 0; c < 3; c++) begin : gen_location
+    localparam logic [7:0] LENGTH = 8'(rs_length(c));
+    logic [8:0] difference;
+    logic [7:0] degree;
+
+    assign difference = {1'b0, log1[c]} - {1'b0, log0[c]};
+    assign degree = difference[8] ? difference[7:0] - 8'd1 : difference[7:0];
+    assign in_range[c] = degree < LENGTH;
+
+    always_ff @(posedge clk) begin
+      if (stage3_valid) begin
+        degree4[c] <= degree[6:0];
+        correct4[c] <= ~zero0[c] & ~zero1[c] & in_range[c];
+        fail4[c] <= (zero0[c] ^ zero1[c]) | (~zero0[c] & ~zero1[c] & ~in_range[c]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage3_valid) begin
-      for (int c = 0; c < 3; c++) begin
-        degree4[c] <= degree_full[c][6:0];
-        correct4[c] <= ~zero0[c] & ~zero1[c] & in_range[c];
-        fail4[c] <= (zero0[c] ^ zero1[c]) | (~zero0[c] & ~zero1[c] & ~in_range[c]);
-      end
       value4 <= value3;
       crc4 <= crc3;
     end
@@ -182,22 +185,25 @@ module rx_corrector
   logic [2:0][63:0] weight;
   logic [2:0][7:0] error_poly;
 
-  always_comb begin
-    byte_hit = '0;
-    for (int c = 0; c < 3; c++) begin
-      for (int d = 0; d < rs_length(c); d++) begin
-        byte_hit[flit_byte(c, d)] = correct4[c] & (degree4[c] == 7'(d));
-      end
-    end
-  end
+  // The three codewords cover every flit byte once
+  for (genvar c = 0; c < 3; c++) begin : gen_correction
+    logic [6:0] degree;
+    logic [7:0] value;
+    logic [7:0] reversed;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      weight[c] = correct4[c] ? FIXUP_WEIGHT[64*(128*c+int'(degree4[c])) +: 64] : 64'd0;
-      for (int j = 0; j < 8; j++) begin
-        error_poly[c][j] = CRC_FIELD[128*c+int'(degree4[c])] ? value4[c][j] : value4[c][7-j];
-      end
+    for (genvar d = 0; d < rs_length(c); d++) begin : gen_degree
+      assign byte_hit[flit_byte(c, d)] = correct4[c] & (degree == 7'(d));
     end
+
+    assign degree = degree4[c];
+    assign value = value4[c];
+    assign weight[c] = correct4[c] ? FIXUP_WEIGHT[64*(128*c+int'(degree)) +: 64] : 64'd0;
+
+    for (genvar j = 0; j < 8; j++) begin : gen_bit
+      assign reversed[j] = value[7-j];
+    end
+
+    assign error_poly[c] = CRC_FIELD[128*c+int'(degree)] ? value : reversed;
   end
 
   always_ff @(posedge clk) begin
@@ -220,12 +226,15 @@ module rx_corrector
 
   logic [63:0] residual;
   logic [8*64-1:0] products;
+  logic [23:0] error_bits;
+
+  assign error_bits = error5;
 
   always_comb begin
     products = '0;
     for (int c = 0; c < 3; c++) begin
       for (int j = 0; j < 8; j++) begin
-        products[64*j +: 64] ^= weight5[c] & {64{error5[c][j]}};
+        products[64*j +: 64] ^= weight5[c] & {64{error_bits[8*c+j]}};
       end
     end
     for (int p = 0; p < 64; p++) begin

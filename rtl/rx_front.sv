@@ -342,12 +342,12 @@ module rx_front
       end
     end
 
-    always_comb begin
-      for (int q = 0; q < 3; q++) begin
-        for (int o = 0; o < 8; o++) begin
-          sum0[q][o] = ^(slice_bits & SYNDROME0_MASK[syndrome_row(s, q, o) +: SLICE_BITS]);
-          sum1[q][o] = ^(slice_bits & SYNDROME1_MASK[syndrome_row(s, q, o) +: SLICE_BITS]);
-        end
+    for (genvar q = 0; q < 3; q++) begin : gen_lane
+      for (genvar o = 0; o < 8; o++) begin : gen_bit
+        localparam int ROW = syndrome_row(s, q, o);
+
+        assign sum0[q][o] = ^(slice_bits & SYNDROME0_MASK[ROW +: SLICE_BITS]);
+        assign sum1[q][o] = ^(slice_bits & SYNDROME1_MASK[ROW +: SLICE_BITS]);
       end
     end
 
@@ -390,19 +390,25 @@ module rx_front
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      next_syndrome0[c] = stage1_first ? 8'd0 : syndrome0[c];
-      next_syndrome1[c] = stage1_first ? 8'd0 : syndrome1[c];
+  for (genvar c = 0; c < 3; c++) begin : gen_codeword
+    logic [7:0] sum0;
+    logic [7:0] sum1;
+
+    always_comb begin
+      sum0 = stage1_first ? 8'd0 : syndrome0[c];
+      sum1 = stage1_first ? 8'd0 : syndrome1[c];
       for (int b = 0; b < 4; b++) begin
         if (stage1_beat == 2'(b)) begin
-          next_syndrome0[c] ^= lane_sum0[(c - b + 6) % 3];
+          sum0 ^= lane_sum0[(c - b + 6) % 3];
           for (int o = 0; o < 8; o++) begin
-            next_syndrome1[c][o] ^= ^(lane_sum1[(c - b + 6) % 3] & BEAT_FACTOR[64*(3*b+c)+8*o +: 8]);
+            sum1[o] ^= ^(lane_sum1[(c - b + 6) % 3] & BEAT_FACTOR[64*(3*b+c)+8*o +: 8]);
           end
         end
       end
     end
+
+    assign next_syndrome0[c] = sum0;
+    assign next_syndrome1[c] = sum1;
   end
 
   assign crc_terms = {slice_crc[3], slice_crc[2], slice_crc[1], slice_crc[0], crc_sum & {64{~stage1_first}}};
