@@ -47,7 +47,7 @@ First review
      - serious
      - Each root gate also opens while its domain's synchronized reset is asserted, and its enable flop resets to
        open.
-     - bench ``resets`` (reset of a disabled domain, then traffic)
+     - bench ``gated_resets`` (reset of a disabled domain, then traffic)
    * - R5
      - Dense CRC trees and the CRC fix-up could not fit the unit budgets; recounts gave 57,000 to 70,000 cells
        against 48,000.
@@ -111,7 +111,7 @@ First review
      - The controller's counting flops would wait for the pulses they make if clocked after the controller.
      - minor
      - They run on the free-running clock ahead of it.
-     - clock controller simulation
+     - clock controller testbench (``make occ``) and bench ``clock_control`` (two pulses per capture, none in shift)
 
 Second review
 =============
@@ -152,14 +152,14 @@ Second review
      - serious
      - Each synchronizer's output passes two ordinary flops on the ungated clock, and the second drives every
        synchronous reset.
-     - bench ``resets`` (tx reset during schedule writes); sign-off timing of the reset paths
+     - bench ``gated_resets`` (tx reset during schedule writes); sign-off timing of the reset paths
    * - S5
      - With the rx root gate closed, a tx reset sends a flush that rx cannot act on, so the tx-to-rx FIFO pointers
        disagree and old sequence numbers are later read as new injections.
      - serious
      - A pending crossing flush opens the other domain's root gate, and the crossing stays closed until the flush is
        acknowledged.
-     - bench ``resets`` (tx reset while rx is disabled)
+     - bench ``gated_resets`` (tx reset while rx is disabled)
    * - S6
      - A partner NAK arriving two cycles after the completing host beat was accepted let a replay take the slot, so
        beat 3 launched at edge 12 against 9.

@@ -237,6 +237,10 @@ The model checking note (*Mousehole-FEC: model checking*) settled these rules, w
 * A reserved flit starts even if a later write to ``PACE`` leaves the credit short or sets ``PACE.flits`` to 0. The credit
   then stops at zero.
 * While tx is disabled no replay or NOP starts, reserved flits still start, and the queues and the ACK state are kept.
+* A replay starts at most 29 cycles after the last beat of the partner's NAK flit on ``phy_rx`` (crossing, replay
+  queue and the slot in progress included), measured from its beat 0 on ``phy_tx``.
+* After ``rst_rx_n`` falls, flits may carry the ACK of the old receive sequence for at most 24 ``clk_tx`` cycles, until
+  the flush of the receive-to-transmit crossing clears it.
 * The replay timer is needed for progress, not only for speed. Without it, a lost last payload flit or one lost ACK
   NOP stops the link for good.
 
@@ -275,7 +279,8 @@ Flit lock
 The PHY gives no flit marker. The receiver counts valid beats, so gaps in ``phy_rx_valid`` may fall anywhere, and keeps
 flit lock by the verdicts.
 
-* After a reset or an enable it starts unlocked.
+* After a reset or an enable it starts unlocked. Clearing ``CTRL.rx_enable`` drops the lock without counting a lock
+  loss or logging one.
 * While unlocked it slips its beat count by one beat after every flit that is not good, and locks after two good
   flits in a row.
 * While locked, four flits in a row that are not good drop the lock, and it starts again unlocked.
@@ -290,6 +295,9 @@ A window's verdict is known a fixed number of cycles after its last beat, 7 cycl
 beat, and lock decisions are taken then. Windows begin meanwhile, which is why the rules above name the windows framed
 before a decision. With back-to-back beats after a reset and flits numbered from 0, flits 0 and 1 take the lock at the
 verdict of flit 1, flits 2 and 3 have begun by then, and the first reported flit is flit 4.
+
+With flits back to back, the lock is taken and reporting starts within 13 flits of the first whole flit, whatever the
+starting phase.
 
 Slipping on every flit that is not good matters for a partner that sends only NOP flits. Their non-zero bytes all lie
 in beat 3, so a window one beat out of step holds one whole flit shifted by 64 bytes. The shift only permutes the
