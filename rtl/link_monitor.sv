@@ -42,53 +42,57 @@ module link_monitor
 
   // DLP REGISTER
   // The reported flit is taken from the host output registers and registered once more, which keeps the table
-  // lookups off the host port's timing.
+  // lookups off the host port's timing. Its kind is decoded on the way in.
   logic flit_valid;
   logic [1:0] verdict;
-  logic [DLP_BITS-1:0] dlp;
+  logic [SEQ_BITS-1:0] ack_seq;
+  logic [SEQ_BITS-1:0] nak_seq;
   logic [2:0] codeword_corrected;
   logic [2:0] codeword_failed;
+  logic partner_ack;
+  logic partner_nak;
+  logic good_payload;
+  logic bad_flit;
+
+  logic report_good;
+  logic report_payload;
+  logic report_nop;
+  logic [SEQ_BITS-1:0] report_seq;
+  logic [SEQ_BITS-1:0] report_ack_seq;
+  logic [SEQ_BITS-1:0] report_nak_seq;
+
+  assign report_good = report_verdict == VERDICT_CLEAN || report_verdict == VERDICT_CORRECTED;
+  assign report_payload = report_dlp[DLP_TYPE +: 2] == FLIT_PAYLOAD;
+  assign report_nop = report_dlp[DLP_TYPE +: 2] == FLIT_NOP;
+  assign report_seq = report_dlp[DLP_SEQ +: SEQ_BITS];
+  assign report_ack_seq = report_dlp[DLP_ACK_SEQ +: SEQ_BITS];
+  assign report_nak_seq = report_dlp[DLP_NAK_SEQ +: SEQ_BITS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flit_valid <= 1'b0;
+      partner_ack <= 1'b0;
+      partner_nak <= 1'b0;
+      good_payload <= 1'b0;
+      bad_flit <= 1'b0;
     end else begin
       flit_valid <= report_valid;
+      partner_ack <= report_valid & report_good & (report_payload | report_nop) & report_dlp[DLP_ACK_VALID];
+      partner_nak <= report_valid & report_good & report_nop & report_dlp[DLP_NAK_VALID];
+      good_payload <= report_valid & report_good & report_payload;
+      bad_flit <= report_valid & ~report_good;
     end
   end
 
   always_ff @(posedge clk) begin
     if (report_valid) begin
       verdict <= report_verdict;
-      dlp <= report_dlp;
+      ack_seq <= report_ack_seq;
+      nak_seq <= report_nak_seq;
       codeword_corrected <= report_corrected;
       codeword_failed <= report_failed;
     end
   end
-
-  // DLP DECODE
-  logic good;
-  logic payload;
-  logic nop;
-  logic [SEQ_BITS-1:0] flit_seq;
-  logic [SEQ_BITS-1:0] ack_seq;
-  logic [SEQ_BITS-1:0] nak_seq;
-  logic partner_ack;
-  logic partner_nak;
-  logic good_payload;
-  logic bad_flit;
-
-  assign good = verdict == VERDICT_CLEAN || verdict == VERDICT_CORRECTED;
-  assign payload = dlp[DLP_TYPE +: 2] == FLIT_PAYLOAD;
-  assign nop = dlp[DLP_TYPE +: 2] == FLIT_NOP;
-  assign flit_seq = dlp[DLP_SEQ +: SEQ_BITS];
-  assign ack_seq = dlp[DLP_ACK_SEQ +: SEQ_BITS];
-  assign nak_seq = dlp[DLP_NAK_SEQ +: SEQ_BITS];
-
-  assign partner_ack = flit_valid & good & (payload | nop) & dlp[DLP_ACK_VALID];
-  assign partner_nak = flit_valid & good & nop & dlp[DLP_NAK_VALID];
-  assign good_payload = flit_valid & good & payload;
-  assign bad_flit = flit_valid & ~good;
 
   // RECEIVE SEQUENCE
   // A flit with the expected number sets expected_received, and the expected number then advances one step a cycle
@@ -106,14 +110,35 @@ module link_monitor
   logic [SEQ_BITS-1:0] nak_sent_seq;
   logic in_order_seen;               // a fresh ACK has something to acknowledge
 
-  logic [SEQ_BITS-1:0] distance;
   logic advance;
   logic settled;
   logic send_ack;
   logic send_nak;
 
-  assign distance = flit_seq - expected;
   assign advance = expected_received & ~flit_valid;
+
+  // The distance of the reported flit is taken from the expected number of the next cycle, which is the one that the
+  // flit meets.
+  logic [SEQ_BITS-1:0] distance;
+  logic [6:0] ahead_index;           // distance - 1
+  logic [SEQ_BITS-1:0] report_distance;
+  logic [SEQ_BITS-1:0] report_distance_less;
+
+  assign report_distance = report_seq - expected;
+  assign report_distance_less = report_seq + ~expected;
+
+  always_ff @(posedge clk) begin
+    if (report_valid) begin
+      if (advance) begin
+        distance <= report_distance_less;
+        ahead_index <= 7'(report_distance_less - SEQ_BITS'(1));
+      end else begin
+        distance <= report_distance;
+        ahead_index <= 7'(report_distance_less);
+      end
+    end
+  end
+
   assign settled = ~expected_received;
   assign send_ack = settled & ack_wanted;
   assign send_nak = settled & (nak_bad_wanted | (nak_gap_wanted & (|ahead)))
@@ -150,7 +175,7 @@ module link_monitor
             in_order_seen <= 1'b1;
           end
         end else if (distance <= SEQ_BITS'(WINDOW)) begin
-          ahead[7'(distance - SEQ_BITS'(1))] <= 1'b1;
+          ahead[ahead_index] <= 1'b1;
           nak_gap_wanted <= 1'b1;
         end else if (in_order_seen) begin
           ack_wanted <= 1'b1;
@@ -224,19 +249,22 @@ module link_monitor
   logic [JOB_BITS-1:0] job_tail;
 
   logic [TABLE_ENTRIES-1:0] live;
-  logic [TABLE_ENTRIES-1:0][SEQ_BITS-1:0] covered_distance;
+  logic [TABLE_ENTRIES-1:0] ack_near;        // the ACK is less than 128 past the entry
+  logic [TABLE_ENTRIES-1:0] nak_equal;       // the NAK names the entry
   logic [TABLE_ENTRIES-1:0] covered;
   logic [TABLE_ENTRIES-1:0] nak_hit;
   logic [TABLE_ENTRIES-1:0] record_hit;
   logic [TABLE_ENTRIES-1:0] draining;
   logic [TABLE_ENTRIES-1:0] draining_below;  // some older entry drains
   logic [TABLE_ENTRIES-1:0] drain_select;    // oldest draining entry, one-hot
-  logic [TABLE_ENTRIES-1:0] remove_select;   // entry to drop, one-hot
   logic [TABLE_ENTRIES-1:0] shift_down;      // entries at or after the dropped one
+  logic [TABLE_ENTRIES-1:0] hit_below;       // the record matches this entry or an older one
   logic [TABLE_ENTRIES-1:0] tail_select;     // place of a new record after packing
   logic [TABLE_ENTRIES-1:0] valid_above;     // the next entry is valid
   logic [TABLE_ENTRIES-1:0] valid_below;     // the previous entry is valid, or there is none
   logic drain;
+  logic record_removes;                      // an insert drops an entry
+  logic table_shifts;
   logic drain_naked;
   logic [SEQ_BITS-1:0] drain_seq;
   logic job_done;
@@ -254,13 +282,63 @@ module link_monitor
   logic nak_unmatched;
   logic nak_missed;
 
+  // lookup compares
+  // The ACK and NAK of the reported flit are compared with every number held and with the waiting record a cycle
+  // ahead. The table can pack or take that record in the same cycle, so the update is registered beside the compares
+  // and the flit cycle picks the compare of the number that each entry now holds.
+  logic [TABLE_ENTRIES-1:0] report_ack_near;
+  logic [TABLE_ENTRIES-1:0] report_nak_equal;
+  logic [TABLE_ENTRIES-1:0] entry_takes_record;
+  logic [TABLE_ENTRIES-1:0] entry_takes_next;
+  logic [TABLE_ENTRIES-1:0] held_ack_near;
+  logic [TABLE_ENTRIES-1:0] held_nak_equal;
+  logic [SEQ_BITS-1:0] record_ack_distance;
+  logic record_ack_near;
+  logic record_nak_equal;
+  logic [TABLE_ENTRIES-1:0] took_record;
+  logic [TABLE_ENTRIES-1:0] took_next;
+
+  always_comb begin
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      report_ack_near[j] = SEQ_BITS'(report_ack_seq - entry_seq[j]) < SEQ_BITS'(WINDOW);
+      report_nak_equal[j] = entry_seq[j] == report_nak_seq;
+    end
+  end
+
+  assign record_ack_distance = report_ack_seq - record_seq;
+
+  always_ff @(posedge clk) begin
+    if (report_valid) begin
+      held_ack_near <= report_ack_near;
+      held_nak_equal <= report_nak_equal;
+      record_ack_near <= record_ack_distance < SEQ_BITS'(WINDOW);
+      record_nak_equal <= record_seq == report_nak_seq;
+      took_record <= entry_takes_record;
+      took_next <= entry_takes_next;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      if (took_record[j]) begin
+        ack_near[j] = record_ack_near;
+        nak_equal[j] = record_nak_equal;
+      end else if (took_next[j] && j < TABLE_ENTRIES - 1) begin
+        ack_near[j] = held_ack_near[(j+1) % TABLE_ENTRIES];
+        nak_equal[j] = held_nak_equal[(j+1) % TABLE_ENTRIES];
+      end else begin
+        ack_near[j] = held_ack_near[j];
+        nak_equal[j] = held_nak_equal[j];
+      end
+    end
+  end
+
   // lookups
   always_comb begin
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
       live[j] = entry_valid[j] & ~entry_retiring[j];
-      covered_distance[j] = ack_seq - entry_seq[j];
-      covered[j] = partner_ack & live[j] & (covered_distance[j] < SEQ_BITS'(WINDOW));
-      nak_hit[j] = partner_nak & live[j] & ~covered[j] & (entry_seq[j] == nak_seq);
+      covered[j] = partner_ack & live[j] & ack_near[j];
+      nak_hit[j] = partner_nak & live[j] & ~covered[j] & nak_equal[j];
       record_hit[j] = entry_valid[j] & (entry_seq[j] == record_seq);
     end
   end
@@ -297,24 +375,24 @@ module link_monitor
   assign insert = record_valid & ~flit_valid & ~(|entry_retiring);
 
   // packing: drop one entry and close the gap
-  always_comb begin
-    if (drain) begin
-      remove_select = drain_select;
-    end else if (insert & (|record_hit)) begin
-      remove_select = record_hit;
-    end else if (insert & entry_valid[TABLE_ENTRIES-1]) begin
-      remove_select = TABLE_ENTRIES'(1);
-    end else begin
-      remove_select = '0;
+  // A record enters only while no entry retires, so a drain and an insert never meet in one cycle, and each forms
+  // its own shift. An insert drops the entry holding its number, or else entry 0 of a full table.
+  always_comb begin : hit_prefix
+    logic hit;
+    hit = 1'b0;
+    for (int j = 0; j < TABLE_ENTRIES; j++) begin
+      hit = hit | record_hit[j];
+      hit_below[j] = hit;
     end
   end
 
-  always_comb begin : shift_prefix
-    logic removed;
-    removed = 1'b0;
+  assign record_removes = (|record_hit) | entry_valid[TABLE_ENTRIES-1];
+  assign table_shifts = drain | (insert & record_removes);
+
+  always_comb begin
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      removed = removed | remove_select[j];
-      shift_down[j] = removed;
+      shift_down[j] = draining_below[j] | draining[j]
+                      | (insert & (hit_below[j] | (entry_valid[TABLE_ENTRIES-1] & ~(|record_hit))));
     end
   end
 
@@ -351,7 +429,7 @@ module link_monitor
   assign valid_below = {entry_valid[TABLE_ENTRIES-2:0], 1'b1};
 
   always_comb begin
-    if (|remove_select) begin
+    if (record_removes) begin
       tail_select = entry_valid & ~valid_above;
     end else begin
       tail_select = ~entry_valid & valid_below;
@@ -374,12 +452,15 @@ module link_monitor
     end
   end
 
+  assign entry_takes_record = {TABLE_ENTRIES{insert}} & tail_select;
+  assign entry_takes_next = ~entry_takes_record & {TABLE_ENTRIES{table_shifts}} & shift_down;
+
   always_ff @(posedge clk) begin
     entry_job <= packed_job;
     for (int j = 0; j < TABLE_ENTRIES; j++) begin
-      if (insert & tail_select[j]) begin
+      if (entry_takes_record[j]) begin
         entry_seq[j] <= record_seq;
-      end else if (|remove_select) begin
+      end else if (table_shifts) begin
         entry_seq[j] <= packed_seq[j];
       end
     end
@@ -558,8 +639,14 @@ module link_monitor
     end
   end
 
+  // The record is taken whenever one could be written, which keeps the table's drain off the enable of these
+  // registers. The event log reads them only in the cycle after a write.
+  logic record_capture;
+
+  assign record_capture = (|job_valid) | lock_pending;
+
   always_ff @(posedge clk) begin
-    if (record_write) begin
+    if (record_capture) begin
       record_time <= time_now;
       record_fields <= write_fields;
     end
