@@ -75,7 +75,8 @@ set_propagated_clock [all_clocks]
 # clk_cfg and clk_tx are timed together, so a chain of buffers after the
 # clk_cfg pin delays the cfg tree until its registers' mean arrival
 # meets that of the tx registers. A buffer's delay depends on its load, so
-# each round adds half of what the last round's delay per buffer asks for.
+# each round adds a third of what the last round's delay per buffer asks
+# for.
 proc mean_arrival { port } {
   lassign [domain_registers $port] flops macros
   return [lindex [arrival_figures $flops $port slow] 2]
@@ -85,10 +86,13 @@ proc mean_arrival { port } {
 # cloned the multiplexer and fed the copies from a tree of their own.
 proc delay_cfg_tree { count } {
   set block [ord::get_db_block]
-  set mux [$block findInst u_cfg_clock_mux.u_cell]
-  lassign [center_of $mux] x y
+  set pin [$block findBTerm clk_cfg]
+  set box [[lindex [$pin getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr { [$box xMax] / double($dbu) + 2.0 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
   for { set step 0 } { $step < $count } { incr step } {
-    set input [[$block findBTerm clk_cfg] getNet]
+    set input [$pin getNet]
     set index [incr ::cfg_balance_buffers]
     insert_buffer -net [$input getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
       -buffer_name cfg_balance_$index -net_name cfg_balance_net_$index
@@ -101,7 +105,7 @@ set target [expr { [mean_arrival clk_tx] - 10.0 }]
 set cfg [mean_arrival clk_cfg]
 set per_buffer 15.0
 for { set round 0 } { $round < 6 && $cfg < $target - $per_buffer / 2 } { incr round } {
-  set count [expr { max(1, int(($target - $cfg) / $per_buffer / 2)) }]
+  set count [expr { max(1, int(($target - $cfg) / $per_buffer / 3)) }]
   delay_cfg_tree $count
   set later [mean_arrival clk_cfg]
   set per_buffer [expr { max(($later - $cfg) / $count, 1.0) }]

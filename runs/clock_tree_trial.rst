@@ -46,6 +46,31 @@ Failed attempts
   against 678.6 ps for tx, and the cfg registers within 651.7 to 701.0 ps. A chain behind the original multiplexer
   alone had left the clone's registers at 470 ps.
 
+Second tree
+===========
+
+The same flow on the second placement (commit c0b2552), with the root cells sized up and the receive root at its pin:
+
+=========  ======  =========  ===============  ==============  ===========  ===========
+clock      corner  registers  insertion (ps)   earliest (ps)   mean (ps)    skew (ps)
+=========  ======  =========  ===============  ==============  ===========  ===========
+clk_tx     slow    7,486      650.6            539.6           577.8        111.1
+clk_rx     slow    8,137      623.2            521.0           570.6        102.1
+clk_cfg    slow    724        722.4            669.4           695.2        53.1
+clk_tx     fast    7,486      423.6            336.9           364.4        86.6
+clk_rx     fast    8,137      417.1            327.1           364.0        89.9
+clk_cfg    fast    724        460.8            411.0           435.6        49.8
+=========  ======  =========  ===============  ==============  ===========  ===========
+
+The cfg and tx registers together spread over 182.9 ps (slow) and 123.9 ps (fast). The cfg chain overshot here: its
+buffers stood at the multiplexer, far from the clk_cfg pin, so each added a long wire as well as its own delay, and
+three of them put cfg 117 ps behind tx. With the chain's buffers beside the pin, a second build on the same placement
+took 4 buffers: cfg 606.8, 553.7, 579.6 and 53.1 ps (slow) and 377.6, 327.8, 352.4 and 49.8 ps (fast) for insertion,
+earliest, mean and skew, and the cfg and tx registers together spread over 111.1 ps (slow) and 95.7 ps (fast), which
+is the tx skew alone at the slow corner. The tx and rx figures did not change. The macro clock pins arrive 37
+to 123 ps after the tx mean, 67 and 70 ps after the rx mean, and 77 and 101 ps after the cfg mean. With propagated
+clocks and no repair, setup WNS is -449.7 ps and hold WNS -512.8 ps.
+
 Where the insertion goes
 ========================
 
