@@ -36,7 +36,8 @@
   endtask
 
   // INJECTION
-  // Four generators at once, partner corruptions, and NAK matching: matched, repeated, unmatched and missed.
+  // Four generators at once, paused by CTRL, partner corruptions, and NAK matching: matched, repeated, unmatched and
+  // missed, with two retiring ACKs in consecutive flits.
   task automatic run_injection();
     int entries [GENERATORS];
     longint matched_before;
@@ -123,6 +124,45 @@
     if (counter_expected[RX_NAK_MISSED] - missed_before != 3) begin
       fail($sformatf("injection: %0d missed NAKs from one ACK over three records", counter_expected[RX_NAK_MISSED] - missed_before));
     end
+
+    // Eight records retired by two partner flits in consecutive slots. The first ACK covers seven and its NAK matches
+    // nothing, so its records drain while the second flit retires the eighth, and each flit's records keep their order.
+    schedule_write(29, schedule_entry(0, 1, 0, 0, 1, 1, 8, 60, 8'h81, 63, 8'h18));
+    entries = '{default: 0};
+    entries[0] = 29;
+    start_generators(1, entries);
+    partner_accept_generator[0] = 1;
+    partner_hold_acks = 1;
+    send_payload_flits(10, "injection, eight records");
+    tx_cycles(60);
+    if (nak_table_seq.size() != 8) begin
+      fail($sformatf("injection: %0d records in the NAK table of the model, expected 8", nak_table_seq.size()));
+    end
+    else begin
+      partner_ack_plan.push_back(10'(nak_table_seq[6]));
+      partner_extra_naks.push_back(10'(tx_next_seq + 300));
+      partner_extra_naks.push_back(10'(tx_next_seq + 301));
+    end
+    partner_hold_acks = 0;
+    wait_quiet("injection, eight records retired by two flits");
+    partner_accept_generator[0] = 0;
+
+    // CTRL.inject_enable cleared between payload flits, with each generator at an injection and one flit before one.
+    // The generators count nothing while it is clear, and go on from the same place.
+    schedule_write(30, schedule_entry(0, 1, 0, 0, 1, 2, 6, 110, 8'h3C));
+    schedule_write(31, schedule_entry(0, 1, 0, 0, 2, 2, 6, 140, 8'hC3));
+    entries = '{default: 0};
+    entries[0] = 30;
+    if (GENERATORS > 1) entries[1] = 31;
+    start_generators(GENERATORS > 1 ? 3 : 1, entries);
+    for (int step = 0; step < 6; step++) begin
+      send_payload_flits(1, "injection enabled");
+      write_ctrl(32'h3);
+      send_payload_flits(1, "injection paused");
+      write_ctrl(32'h7);
+    end
+    send_payload_flits(8, "injection resumed");
+    wait_quiet("injection paused between flits");
 
     // one number made uncorrectable twice, before and after the sequence wrap: matched afresh each time
     matched_before = counter_expected[RX_NAK_MATCHED];
@@ -770,10 +810,11 @@
   endtask
 
   // IDLE
-  // Both fast domains disabled, the PHY idle and the registers polled.
+  // tx disabled with host beats in the builder, then both fast domains disabled, the PHY idle and the registers polled.
   task automatic run_idle();
     logic [31:0] value;
     realtime idle_start;
+    int drain_reads;
     note("idle: fast domains disabled, registers polled");
     traffic_on(1, 1);
     tx_cycles(300);
@@ -788,6 +829,43 @@
     tx_cycles(300);
     traffic_off();
     wait_quiet("before idle");
+
+    // tx disabled while host beats of an unfinished flit pass the builder, with STATUS read one or two cycles after
+    // the CTRL write. A beat accepted at edge a is in the builder's two stages up to edge a + 2, so the root gate's
+    // enable, which STATUS shows, is set at every edge up to a + 3. The flit leaves whole after tx is enabled again.
+    drain_reads = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      int beats;
+      longint accepted;
+      longint sampled;
+      send_payload_flits(1, "idle, before a disable with beats in the builder");
+      beats = (TLP_BYTES - 1 - int'(64 * host_beats - TLP_BYTES * tx_new_flits)) / 64;
+      fork
+        begin
+          tx_cycles(offset);
+          host_beat_limit = host_beats + beats;
+          host_mode = 1;
+        end
+      join_none
+      axi_write_then_read(ADDRESS_CTRL, 32'h2, ADDRESS_STATUS, 1 + offset % 2, value);
+      ctrl_value = 32'h2;
+      accepted = host_accept_edge[host_accept_edge.size()-1];
+      sampled = axi_read_taken_edge + 2;
+      if (sampled - accepted <= 3) begin
+        drain_reads++;
+        if (!value[STATUS_TX_CLOCK_ON]) begin
+          fail($sformatf("idle: STATUS reads %h at edge %0d with the host beat of edge %0d in the builder, tx clock off",
+                         value, sampled, accepted));
+        end
+      end
+      host_mode = 0;
+      host_beat_limit = -1;
+      tx_cycles(40);
+      write_ctrl(32'h3);
+    end
+    if (drain_reads == 0) fail("idle: no STATUS read fell while host beats drained");
+    send_payload_flits(2, "idle, after disables with beats in the builder");
+    wait_quiet("after disables with beats in the builder");
     write_ctrl(32'h0);
     rx_synced = 0;
     tx_cycles(200);

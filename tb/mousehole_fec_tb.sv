@@ -353,6 +353,7 @@ module mousehole_fec_tb;
   // REGISTER MASTER
   // Every access runs from the main thread.
   bit cfg_reset_expected_ready_low = 0;
+  longint axi_read_taken_edge = 0;  // clk_tx edge of the last read address handshake
 
   task automatic axi_do_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected);
     bit aw_done;
@@ -430,6 +431,7 @@ module mousehole_fec_tb;
       if (ar_handshake) begin
         s_axi_arvalid = 1'b0;
         ar_done = 1;
+        axi_read_taken_edge = tx_cycle;
       end
       if (r_handshake) begin
         s_axi_rready = 1'b0;
@@ -452,9 +454,10 @@ module mousehole_fec_tb;
     end
   endtask
 
-  // Write and read offered on the same edge
+  // Write and read offered on the same edge, or the read a few cycles after the write
   task automatic axi_do_write_and_read(input logic [15:0] address, input logic [31:0] data,
-                                       input logic [15:0] read_address, output logic [31:0] read_data);
+                                       input logic [15:0] read_address, output logic [31:0] read_data,
+                                       input int read_delay);
     bit aw_done;
     bit w_done;
     bit ar_done;
@@ -475,7 +478,7 @@ module mousehole_fec_tb;
     s_axi_wvalid = 1'b1;
     s_axi_bready = 1'b1;
     s_axi_araddr = read_address;
-    s_axi_arvalid = 1'b1;
+    s_axi_arvalid = read_delay == 0;
     s_axi_rready = 1'b1;
     {aw_done, w_done, ar_done, b_done, r_done} = '0;
     waited = 0;
@@ -488,7 +491,7 @@ module mousehole_fec_tb;
       b_handshake = s_axi_bvalid && s_axi_bready && aw_done && w_done;
       r_handshake = s_axi_rvalid && s_axi_rready && ar_done;
       sampled = s_axi_rdata;
-      if (waited == 0 && !(aw_handshake && w_handshake && ar_handshake)) begin
+      if (waited == 0 && !(aw_handshake && w_handshake && (ar_handshake || read_delay > 0))) begin
         note($sformatf("write and read of %h were not both taken on the first edge", address));
       end
       cfg_drive_point();
@@ -503,6 +506,7 @@ module mousehole_fec_tb;
       if (ar_handshake) begin
         s_axi_arvalid = 1'b0;
         ar_done = 1;
+        axi_read_taken_edge = tx_cycle;
       end
       if (b_handshake) begin
         s_axi_bready = 1'b0;
@@ -513,6 +517,7 @@ module mousehole_fec_tb;
         r_done = 1;
         read_data = sampled;
       end
+      if (waited + 1 == read_delay) s_axi_arvalid = 1'b1;
       if (++waited > 200) begin
         fail($sformatf("write and read of %h: no response in 200 cycles", address));
         {s_axi_awvalid, s_axi_wvalid, s_axi_arvalid, s_axi_bready, s_axi_rready} = '0;
@@ -523,7 +528,7 @@ module mousehole_fec_tb;
 
   // One process runs every access, so that the many call sites stay small.
   typedef struct {
-    int kind;  // 0 write, 1 read, 2 write and read in one cycle
+    int kind;  // 0 write, 1 read, 2 write and read in one cycle, 3 read rready_delay cycles after the write
     logic [15:0] address;
     logic [15:0] read_address;
     int rready_delay;
@@ -544,7 +549,9 @@ module mousehole_fec_tb;
       case (request.kind)
         0: axi_do_write(request.address, request.data, request.expected);
         1: axi_do_read(request.address, axi_result, request.expected, request.rready_delay);
-        default: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result);
+        2: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result, 0);
+        default: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result,
+                                       request.rready_delay);
       endcase
       axi_completed++;
     end
@@ -584,6 +591,12 @@ module mousehole_fec_tb;
   task automatic axi_write_and_read_other(input logic [15:0] address, input logic [31:0] data,
                                           input logic [15:0] read_address, output logic [31:0] read_data);
     axi_access(2, address, data, OKAY, read_address);
+    read_data = axi_result;
+  endtask
+
+  task automatic axi_write_then_read(input logic [15:0] address, input logic [31:0] data,
+                                     input logic [15:0] read_address, input int delay, output logic [31:0] read_data);
+    axi_access(3, address, data, OKAY, read_address, delay);
     read_data = axi_result;
   endtask
 
@@ -947,6 +960,7 @@ module mousehole_fec_tb;
   int partner_lose_count = 0;  // new payload flits that the link loses, so the partner NAKs N-1 right after N
   logic [9:0] partner_lose [$];  // our payload flits that the link loses, once for each entry
   logic [9:0] partner_extra_naks [$];  // deliberate NAKs to send
+  logic [9:0] partner_ack_plan [$];  // ACK numbers for the next NOP flits, below what the partner holds
 
   // Transmit side: the partner's own flits
   logic [9:0] partner_next_seq = 0;
@@ -1496,6 +1510,10 @@ module mousehole_fec_tb;
       dlp.ack_valid = 1;
       dlp.ack = partner_nop_ack_counter;
       partner_nop_ack_counter++;
+    end
+    if (partner_ack_plan.size() > 0 && kind == TYPE_NOP) begin
+      dlp.ack_valid = 1;
+      dlp.ack = partner_ack_plan.pop_front();
     end
     return dlp;
   endfunction
@@ -2122,6 +2140,23 @@ module mousehole_fec_tb;
   task automatic traffic_off();
     host_mode = 0;
     partner_payload_enable = 0;
+  endtask
+
+  // Offers the host beats that complete the next payload flits, and waits until they have left
+  task automatic send_payload_flits(input int count, input string what);
+    longint last;
+    int waited;
+    last = tx_new_flits + count - 1;
+    host_beat_limit = (TLP_BYTES * last + TLP_BYTES - 1) / 64 + 1;
+    host_mode = 1;
+    waited = 0;
+    while (tx_new_flits <= last && waited < 200 * count) begin
+      tx_cycles(1);
+      waited++;
+    end
+    host_mode = 0;
+    host_beat_limit = -1;
+    if (tx_new_flits <= last) fail($sformatf("%s: %0d of %0d payload flits sent", what, tx_new_flits + count - 1 - last, count));
   endtask
 
   // RUNS
