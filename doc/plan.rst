@@ -391,13 +391,33 @@ Each fast clock enters on the west edge and passes a trunk, an on-chip clock con
 tree. The controller's own flops run on the free-running clock ahead of it. ``clk_cfg`` is synchronous to ``clk_tx`` at
 half its rate and is balanced to ``clk_tx``'s insertion delay, so paths between them are timed at 888.9 ps.
 
-==================  ===========================================================
-mode                clock at each fast domain
-==================  ===========================================================
-func                the PLL clock through the open functional gate
-shift               ``scan_clk`` through the scan gate; ``clk_cfg`` domain on ``scan_clk`` by the test multiplexer
-capture             exactly two PLL-rate pulses after ``scan_en`` falls, in the domain that ``test_occ_sel`` names (0 tx, 1 rx); ``clk_cfg`` domain on ``scan_clk``
-==================  ===========================================================
+==========  ===========================================================================================================
+mode        clock at each domain
+==========  ===========================================================================================================
+func        the PLL clock through the open functional gate, and ``clk_cfg`` through the cfg clock multiplexer
+shift       ``scan_clk`` through each controller's scan gate, and through the cfg clock multiplexer
+capture     exactly two PLL-rate pulses after ``scan_en`` falls, in the domain that ``test_occ_sel`` names (0 tx, 1 rx),
+            and ``scan_clk`` in the cfg domain
+==========  ===========================================================================================================
+
+The constraints define ``clk_tx``, ``clk_rx``, ``clk_cfg`` and ``scan_clk`` at their ports in every mode, and a
+generated clock wherever a domain's clock leaves its controller or the cfg multiplexer. A generated clock takes its
+master's uncertainty.
+
+==========  ==================  ==================  ====================  =================================================
+mode        tx domain           rx domain           cfg domain            notes
+==========  ==================  ==================  ====================  =================================================
+func        ``clk_tx_occ``      ``clk_rx_occ``      ``clk_cfg``           ``scan_clk`` reaches no register and times only
+                                                                          the scan ports
+shift       ``scan_clk_tx``     ``scan_clk_rx``     ``scan_clk_cfg``      the PLL clocks stop at the controllers
+capture     ``clk_tx_occ``      ``clk_rx_occ``      ``scan_clk_cfg``      ``test_occ_sel`` is left free, so both fast
+                                                                          domains are timed with their pulses
+==========  ==================  ==================  ====================  =================================================
+
+The controllers' clocks are defined at the output of their OR (``u_occ_tx.u_combine.u_cell/Y`` and the same in
+``u_occ_rx``) and the cfg domain's test clock at ``u_cfg_clock_mux.u_cell/Y``. During placement the flow times the
+functional clocks and ``scan_clk`` in one set, as logically exclusive groups, with ``test_mode`` and ``scan_en`` free,
+so that shift paths get their hold repair beside the functional ones.
 
 The root gate of a fast domain is open while the domain is enabled by ``CTRL``, while it drains, while a register
 access or a crossing flush to it is pending, and while its synchronized reset is asserted, since every flop resets
@@ -451,23 +471,46 @@ data are held while the request is pending, and the tx side sees each request on
 gated or reset domain: tx counters are read directly, since the domains are synchronous, and rx counters from the
 mirrors that the last snapshot filled.
 
+Each asynchronous crossing is bounded to one fast period, 888.9 ps without clock latency, and has no hold check. The
+bound names only the first stages of the synchronizers that the other clock feeds, and the held words (FIFO storage,
+held bundles) that a synchronized pointer or toggle qualifies at least two destination cycles later. One period keeps
+the bits of a Gray pointer within one capture edge of each other. The bounds differ by mode.
+
+==========  ========================================================================================================
+mode        crossing bounds
+==========  ========================================================================================================
+func        rx against tx and against cfg, as above; none between cfg and tx, which are synchronous
+shift       none, because every domain runs on ``scan_clk`` and these paths are ordinary ones
+capture     as in func, on the pulsed clocks and ``scan_clk_cfg``; also every path between ``scan_clk_cfg`` and
+            either pulsed domain, tx included, because cfg holds still during the pulses and captures on a later
+            ``scan_clk`` edge
+placement   by clock pair (rx with tx, rx with cfg, both ways), because the flow replaces the named registers by
+            scan flops after it has read the constraints
+==========  ========================================================================================================
+
+The reset pins are asynchronous, so each is bounded to 888.9 ps into its synchronizer, with no hold check, in every
+mode. In capture ``test_occ_sel`` is set before ``scan_en`` falls and held through the pattern, so its path into the
+controllers' pulse counters is bounded the same way.
+
 Test
 ----
 
 Scan is full scan with 16 chains, each in one domain. ASAP7 scan flops have no asynchronous reset, so every flop
-outside the first two stages of the reset synchronizers resets synchronously.
+outside the first two stages of the reset synchronizers resets synchronously. The chains below are those of the run at
+commit c0b2552 (*CI flow from an empty build folder*), in which 16,341 flops were replaced by scan flops.
 
-=========  ======  ====================  =================  ================
-domain     chains  ``scan_in/scan_out``  flops (planning)   flops a chain
-=========  ======  ====================  =================  ================
-clk_tx     8       0 to 7                about 9,100        about 1,140
-clk_rx     6       8 to 13               about 8,000        about 1,330
-clk_cfg    2       14 and 15             about 900          about 450
-=========  ======  ====================  =================  ================
+=========  ======  ====================  ==========  ===============
+domain     chains  ``scan_in/scan_out``  scan flops  flops a chain
+=========  ======  ====================  ==========  ===============
+clk_tx     8       0 to 7                7,484       935 or 936
+clk_rx     6       8 to 13               8,135       1,355 or 1,356
+clk_cfg    2       14 and 15             722         361
+=========  ======  ====================  ==========  ===============
 
-The flop counts are the register bits of the elaborated RTL (see *Cell count and INJECTORS*), so synthesis will lower
-them somewhat. A flop belongs to the domain whose clock port its clock pin traces back to, through buffers, gates, the
-controller and the cfg clock multiplexer. Registers on the ungated clock ahead of a root gate belong to that domain.
+A flop belongs to the domain whose clock port its clock pin traces back to, through buffers, gates, the controller and
+the cfg clock multiplexer. Registers on the ungated clock ahead of a root gate belong to that domain. The split of 8,
+6 and 2 chains was set from the planned register counts, in which tx was the larger domain. rx turned out larger, so
+its chains are the longest.
 
 * After the floorplan, every plain flop is replaced by the scan flop of the same drive (``SDFHx``), with its scan
   enable on ``scan_en``.
@@ -475,7 +518,9 @@ controller and the cfg clock multiplexer. Registers on the ungated clock ahead o
   cut into that domain's chains in equal parts, so that each chain stays in one area.
 * A chain never ends on a synchronizer stage. Each chain's output passes an AND gate with ``scan_en``, so ``scan_out``
   is low outside shift.
-* At 100 MHz the longest chain takes about 13 us to load.
+* The kit's scan flop has only an inverted output, and the next flop's scan input takes it, so the scan data are
+  inverted at every stage. Patterns must count the inversions from ``scan_in`` to each flop and on to ``scan_out``.
+* The longest chain, 1,356 flops, takes 13.6 us to load at 100 MHz.
 
 Not scanned are the clock controllers' own flops (six a controller), the first two stages of each reset synchronizer,
 the contents of the twelve macros and the latches inside the clock gates. The macros have no built-in self-test.
@@ -504,9 +549,10 @@ and carry a 10% derate.
 Sizes and margins
 =================
 
-The sizes below follow the flow's scripts and constraints. The floorplan script recomputes the outline, the bands, the
-macro sites and the pin ranges from the synthesized netlist, so every figure that depends on the first synthesis is a
-planning estimate until that run, and is marked so.
+The sizes below are the flow's. The floorplan script computes the outline, the bands, the macro sites and the pin
+ranges from the synthesized netlist, so they follow the RTL. Unless a figure says otherwise it is that of the run at
+commit c0b2552 (``INJECTORS`` = 2), and it names the run record that gave it. Figures that rest on the typical-only
+SRAM models are estimates, and so are the power figures, since no power run has been made.
 
 Cell count and INJECTORS
 ------------------------
@@ -541,8 +587,9 @@ computed by the floorplan generator from the synthesized area.
 Outline
 -------
 
-The core holds the cells and the macros at 47% starting utilization, with a 2:1 aspect ratio. Its height is rounded to
-two rows (0.54 um) and its width to four sites (0.216 um). The die adds 1.08 um on every side.
+The core holds the synthesized cells and the macros at 47% starting utilization, so its area is (cells + macros) / 0.47,
+with a 2:1 aspect ratio. Its height is rounded to two rows (0.54 um) and its width to four sites (0.216 um). The die
+adds 1.08 um on every side.
 
 ==========================  =====  ================  ==========
 macro                       count  size (um)         area (um2)
@@ -553,41 +600,64 @@ macro                       count  size (um)         area (um2)
 total                                                13,202
 ==========================  =====  ================  ==========
 
-With 9,150 um2 of cells the core is 308.0 by 154.4 um and the die 310.2 by 156.6 um (planning estimate). At 60,000
-cells it would grow to about 319 by 160 um.
+===============================  ======================  ======================
+figure                           7c74190, INJECTORS = 4  c0b2552, INJECTORS = 2
+===============================  ======================  ======================
+synthesized cell area (um2)      13,313                  12,259
+core (um)                        335.88 x 167.94         328.97 x 164.70
+die (um)                         338.04 x 170.10         331.13 x 166.86
+cells after placement            106,936                 95,556
+cell area after placement (um2)  15,507                  14,112
+utilization, planned and placed  0.470 and 0.506         0.470 and 0.504
+===============================  ======================  ======================
 
-The 47% counts the synthesized cells. Replacing every flop by its scan flop adds 0.073 um2 a flop, about 1,300 um2,
-which brings the placed utilization near 50% before taps, clock buffers and hold buffers. The placer works to a
-density of 0.58, and the placed design must stay below 65%.
+The first column is from *First synthesis: cells by unit* and *First placement: timing by unit*, the second from
+*Second placement: timing by unit* and *CI flow from an empty build folder*. The block is about 6% wider and 7% taller
+than the architecture's first estimate of 312 by 156 um, because the synthesized cells take a third more area than
+planned (12,259 against 9,150 um2).
+
+The 47% counts the synthesized cells. Replacing the 16,341 flops by scan flops adds 0.073 um2 a flop, about 1,190 um2,
+and taps, port and fan-out buffers and the scan output gates add the rest of the 1,850 um2 between synthesis and
+placement. The placer works to a density of 0.58, and the placed design must stay below 65%.
 
 Regions
 -------
 
 From west to east the block has a configuration band, the transmit band and the receive band. The configuration band
 sits beside the transmit band because cfg and tx are the only synchronous pair. The history row, the largest object,
-runs across the middle of the transmit band, between the host edge and the PHY edge that it serves. The configuration
-band is fixed by its contents. The rest of the width is shared between tx and rx in proportion to their
-units' synthesized area, macros included (the schedule macros count to neither), but the transmit band is never
-narrower than the history row needs, ``8 x 16.72 + 4 x 4.0 + 2 x 1.5 = 152.8`` um.
+runs across the middle of the transmit band, between the host edge and the PHY edge that it serves.
+
+* The configuration band is fixed by its contents: the 16 um AXI strip (R14), the 16.72 um schedule macros and an
+  8.28 um channel for their pins.
+* The rest of the width is shared between tx and rx in proportion to their units' synthesized area, macros included,
+  so that both bands start at the same utilization. A crossing counts half to each end, and the schedule macros,
+  which stand in the configuration band, count to neither. At c0b2552 this is 17,419 um2 for tx and 6,218 um2 for rx.
+* The transmit band is never narrower than the history row needs, ``8 x 16.72 + 4 x 4.0 + 2 x 1.5 = 152.8`` um.
+* The north and south bands of tx lie above and below the history row, which is centred on the core height.
 
 ======================  ==================  =====================  =================================================
-region                  x (um, planning)    y (um, planning)       contents
+region                  x (um)              y (um)                 contents
 ======================  ==================  =====================  =================================================
-configuration strip     1.08 to 17.08       full height            AXI pins and registers (16 um, R14)
-schedule stack          17.08 to 33.80      36.18 to 120.18        two schedule macros, pins facing east
-schedule pin channel    33.80 to 42.07      full height            the schedule's pin logic (8.28 um)
-transmit north band     42.07 to 243.32     120.18 to 155.52       host input, builder, encoder, transmit clock root
-history row             42.07 to 243.32     36.18 to 120.18        eight history macros in four pairs
-transmit south band     42.07 to 243.32     1.08 to 36.18          flit buffer, replay multiplexer, injector, PHY
+configuration strip     1.08 to 17.08       full height            AXI pins and registers
+schedule stack          17.08 to 33.80      41.58 to 125.58        two schedule macros, pins facing east
+schedule pin channel    33.80 to 42.07      full height            the schedule's pin logic
+transmit north band     42.07 to 254.29     125.58 to 165.78       host input, builder, encoder, transmit clock root
+history row             42.07 to 254.29     41.58 to 125.58        eight history macros in four pairs
+transmit south band     42.07 to 254.29     1.08 to 41.58          flit buffer, replay multiplexer, injector, PHY
                                                                    output registers
-receive south           243.32 to 309.10    south part             input registers, slice compressors
-receive middle          243.32 to 309.10    middle                 accumulators, corrector, beat buffer
-receive north           243.32 to 309.10    north part             output registers, link monitor
-event log               300.74 to 309.10    44.82 to 112.02        two event log macros, pins facing west
+receive south           254.29 to 330.05    south part             input registers, slice compressors
+receive middle          254.29 to 330.05    middle                 accumulators, corrector, beat buffer
+receive north           254.29 to 330.05    north part             output registers, link monitor
+event log               321.69 to 330.05    49.68 to 116.88        two event log macros, pins facing west
 ======================  ==================  =====================  =================================================
 
-At the planning areas the transmit band takes 15,420 um2 against 5,040 um2 for the receive band, so the receive band is
-only 66 um wide. It is the densest part of the block and carries 1,029 PHY and host pins on its two edges.
+The transmit band is 212.2 um wide and the receive band 75.8 um. The receive band is the densest part of the block and
+carries 1,029 PHY and host pins on its two edges.
+
+The bands are not placement fences, which the architecture assumed. They place the macros, the pins and the clock
+roots, and the placer puts every other cell near what it connects to. In the first placement the receive logic reached
+about 28 um into the transmit band. No failing path of the second placement comes from this, since all of them are
+deep logic inside one unit, so no fence has been added.
 
 Macros
 ------
@@ -595,12 +665,27 @@ Macros
 * History row. Four pairs, pair ``k`` holding slice ``k`` (bits ``128k`` to ``128k + 127``) of both banks. Bank 0 is
   placed mirrored (``MY``) on the west of the pair and bank 1 upright (``R0``) on the east, so that the pins of both,
   which lie on the macro's west edge when upright, face the channel between them. The backs of neighbouring pairs abut.
-  The spare width of the band goes to the four channels, 16.09 um each at the planning width and never less than 4 um.
-  The row is centred on the core and keeps 1.5 um from the band edges.
-* Schedule stack. The two macros are stacked at the east side of the AXI strip, mirrored so that their pins face east,
-  and centred on the history row.
-* Event log. The two macros are stacked flush with the east core edge, upright so that their pins face west, and
-  centred on the core.
+  The spare width of the band goes to the four channels, never less than 4 um each. The row is centred on the core
+  height, and across the band it keeps at least 1.5 um from the band edges.
+* Schedule stack. The two macros are stacked at the east side of the AXI strip, mirrored (``MY``) so that their pins
+  face east, and level with the history row.
+* Event log. The two macros are stacked flush with the east core edge, upright (``R0``) so that their pins face west,
+  and centred on the core height.
+
+The floorplan script gave these sites for the c0b2552 netlist, whose database is that of *Second placement: timing by
+unit*. The history channels are 18.79 um wide (21.06 um at 7c74190).
+
+===================  =====================================  ========================  ===========
+macros               x of the lower left corner (um)         y (um)                    orientation
+===================  =====================================  ========================  ===========
+history, bank 0      43.71, 95.94, 148.18, 200.41 (slices     41.58                     ``MY``
+                     0 to 3)
+history, bank 1      79.22, 131.46, 183.69, 235.92            41.58                     ``R0``
+schedule             17.08                                   41.58 (high), 83.58       ``MY``
+                                                             (low)
+event log            321.69                                  49.68 (high), 83.28       ``R0``
+                                                             (low)
+===================  =====================================  ========================  ===========
 
 Rows are cut 1.08 um around every macro, and the power grid keeps a 1.0 um halo. Macros block M1 to M4, so signals
 cross them on M5 to M7. The 16 um strip leaves row pieces of 14.9 um between the core edge and the schedule halo, wide
@@ -611,27 +696,29 @@ Pins
 
 Pins are spread evenly over the range of their group and placed on tracks of their layer. Within a group the ports lie
 in the order listed, from west to east on the south and north edges and from south to north on the west edge, with
-buses from bit 0. Pins alternate between the group's layers.
+buses from bit 0. Pins alternate between the group's layers. The south and north groups keep 2 um from the ends of
+their band. The west groups are stacked from the south edge: the test ports, ``clk_rx`` near the south band, the cfg
+clock group, the AXI pins level with the history row, and ``clk_tx`` just above them, level with the north band where
+its root sits. The ranges and
+pitches are those of the c0b2552 run (*CI flow from an empty build folder*).
 
-=========  =====  =================================================  ==================  ======  =====  ===========
-group      edge   ports                                              range (planning)    layers  pins   pitch (um)
-=========  =====  =================================================  ==================  ======  =====  ===========
-phy_tx     south  ``phy_tx_data``, ``phy_tx_valid``                  x 44.07 to 241.32   M5, M7  513    0.385
-phy_rx     south  ``phy_rx_data``, ``phy_rx_valid``                  x 245.32 to 307.10  M5, M7  513    0.120
-host_tx    north  ``host_tx_data``, ``_valid``, ``_ready``           x 44.07 to 241.32   M5, M7  514    0.384
-host_rx    north  ``host_rx_data``, ``_valid``, ``_last``,           x 245.32 to 307.10  M5, M7  516    0.120
+=========  =====  =================================================  ===================  ======  =====  ===========
+group      edge   ports                                              range (um)           layers  pins   pitch (um)
+=========  =====  =================================================  ===================  ======  =====  ===========
+phy_tx     south  ``phy_tx_data``, ``phy_tx_valid``                  x 44.07 to 252.29    M5, M7  513    0.406
+phy_rx     south  ``phy_rx_data``, ``phy_rx_valid``                  x 256.29 to 328.05   M5, M7  513    0.140
+host_tx    north  ``host_tx_data``, ``_valid``, ``_ready``           x 44.07 to 252.29    M5, M7  514    0.405
+host_rx    north  ``host_rx_data``, ``_valid``, ``_last``,           x 256.29 to 328.05   M5, M7  516    0.139
                   ``_verdict``
-test       west   ``scan_in``, ``scan_out``, ``scan_en``,            y 3.08 to 28.18     M4, M6  35     0.717
+test       west   ``scan_in``, ``scan_out``, ``scan_en``,            y 3.08 to 33.58      M4, M6  35     0.871
                   ``test_mode``, ``test_occ_sel``
-clock_rx   west   ``clk_rx``, ``rst_rx_n``                           y 28.18 to 31.18    M6      2
-clock_cfg  west   ``clk_cfg``, ``scan_clk``, ``rst_cfg_n``           y 31.18 to 35.18    M6      3
-axi        west   ``s_axi_*``                                        y 36.18 to 120.18   M4, M6  114    0.737
-clock_tx   west   ``clk_tx``, ``rst_tx_n``                           y 122.18 to 126.18  M6      2
-=========  =====  =================================================  ==================  ======  =====  ===========
+clock_rx   west   ``clk_rx``, ``rst_rx_n``                           y 33.58 to 36.58     M6      2      1.500
+clock_cfg  west   ``clk_cfg``, ``scan_clk``, ``rst_cfg_n``           y 36.58 to 40.58     M6      3      1.333
+axi        west   ``s_axi_*``                                        y 41.58 to 125.58    M4, M6  114    0.737
+clock_tx   west   ``clk_tx``, ``rst_tx_n``                           y 127.58 to 131.58   M6      2      2.000
+=========  =====  =================================================  ===================  ======  =====  ===========
 
-The AXI pins face the strip that holds the registers. ``clk_tx`` enters level with the north band, where its root sits,
-and ``clk_rx`` near the south band. At 0.120 um the receive pins leave 0.24 um between pins of one layer, five M5 or
-3.75 M7 tracks.
+At 0.140 um the receive pins leave 0.28 um between pins of one layer, about six M5 or four M7 tracks.
 
 Power grid
 ----------
@@ -653,29 +740,30 @@ sites over M9. The integration notes give the sites, 43.2 um apart on each rail,
 site lies on a strap of its own net.
 
 The power for the budget is the specification's macro figures, ``8 x 3.0 + 2 x 2.0 + 2 x 1.5 = 31`` mW, and about 30 mW
-of standard cells at full load (planning estimate), 61 mW or 87 mA on each rail. The worst place is the history row,
-which draws 24 mW over about 14,000 um2, so a site above it feeds about 4.5 mA. Resistances are the flow's layer values
-(M8 and M9 at about 0.36 ohm a square).
+of standard cells at full load (estimate), 61 mW or 87 mA on each rail. The worst place is the history row, which
+draws 24 mW over the 212 by 84 um of its band, about 17,800 um2, so a site above it feeds about 3.6 mA. Resistances are
+the flow's layer values (M8 and M9 at about 0.36 ohm a square).
 
 ========================================================================  ==========
-part of the path, at a site over the history row (planning estimate)      drop (mV)
+part of the path, at a site over the history row (estimate)               drop (mV)
 ========================================================================  ==========
-M8 and M9 mesh, 4.8 ohm a square, from the site to the edge of its share  10.0
-vias from M9 down to M5                                                   0.5
-M5 straps over a macro, fed from M8 every 21.6 um                          3.7
-total                                                                     14.2 (2.0%)
+M8 and M9 mesh, 4.8 ohm a square, from the site to the edge of its share  7.9
+vias from M9 down to M5                                                   0.4
+M5 straps over a macro, fed from M8 every 21.6 um                         3.7
+total                                                                     12.0 (1.7%)
 ========================================================================  ==========
 
 Under standard cells the M5 drop is lower and the rails and via stacks to M5 add less than 0.5 mV at twice the average
-cell density. At three strap pitches (64.8 um) the mesh alone would drop about 26 mV over the history row, so the sites
-cannot be spread further.
+cell density. At three strap pitches (64.8 um) the mesh alone would drop about 20 mV over the history row, nearly the
+whole limit, so the sites cannot be spread further. No IR drop analysis has been run yet.
 
 Routing layers
 --------------
 
 Signals route on M2 to M7, and M1 carries only cell pins and rails. M8 and M9 carry power only. South and north pins
 use M5 and M7, west pins M4 and M6, and over the macros signals run on M5 to M7. The clock tree is estimated on M5
-(19 ohm/um) rather than the platform's default clock wire (51 ohm/um).
+(19 ohm/um) rather than the platform's default clock wire (51 ohm/um). The clock trunks are meant for double-width M7,
+which the trial tree did not yet use. No run has routed the block.
 
 Stage timing
 ------------
@@ -699,47 +787,109 @@ left for wire and fan-out buffers                                            140
 No stage may have more than 12 XOR levels (R12). A slice compressor reduces 128 bits in at most 7 levels and the
 accumulator 320 terms in at most 9, which leaves room for their buffering. A stage that starts at an SRAM output loses
 the macro's 218 ps access time, 240 ps with its 10% derate, against 70 ps for a flop, which leaves it about 537 ps for
-logic and wire. A stage that ends at an SRAM input meets a 55 ps setup.
+logic and wire (estimate). A stage that ends at an SRAM input meets a 55 ps setup.
+
+At placement, with ideal clocks and before timing repair, a stage may miss by at most 44 ps, 5% of the period. A path
+that misses by more goes back to the RTL rather than to timing repair. The placed figures at the
+slow corner with scan flops, the leaf clock gates, the derates and the specification's uncertainty:
+
+====================  =====================  =====================
+figure                7c74190                c0b2552
+====================  =====================  =====================
+setup WNS (ps)        -822.6                 -88.1
+setup TNS (ps)        -66,012                -4,807
+hold WNS (ps)         +10.8                  +10.9
+units failing         5                      4
+deepest failing path  52 cells               19 cells
+====================  =====================  =====================
+
+At c0b2552 the failing units are the replay history (-88.1 ps), the injector (-51.4 ps), the link monitor (-35.3 ps)
+and the encoder (-13.7 ps) (*Second placement: timing by unit*). The receive XOR cone and the builder meet timing at
+placement, so the 12-level rule holds up. The trial tree's skew is above the 40 ps that the table allows, so the
+stages lose more than the table shows until the tree meets its own limit.
 
 Clock insertion and skew
 ------------------------
 
-Each fast clock has 350 ps from its pin to every register, and its registers lie within 80 ps of one another. The
-insertion budget is split as follows, with the roots where the clock tree script places them (the transmit root at the
-centre of the tx north band, the receive root at the centre of its registers).
+Each fast clock has 350 ps from its pin to every register, controller and root gate included, and its registers lie
+within 80 ps of one another. The architecture split this as a trunk of large buffers on double-width M7 from the west
+pin to a root at the sinks' centre, the controller and root gate there, and a tree of four levels below. The stock tree
+builder on the first placed floorplan misses both limits by about a factor of two. The figures are from the second
+trial tree (*Trial clock tree on the first placement*, *Second tree*), counting every flop whose clock traces to the
+port, gated or not, without the controllers' own flops.
 
-=============================================  ===============  ===============
-part (slow corner, planning estimate)          ``clk_tx`` (ps)  ``clk_rx`` (ps)
-=============================================  ===============  ===============
-trunk from the west pin to the root            45 (160 um)      90 (320 um)
-clock controller (gate and OR)                 65               65
-root gate                                      35               35
-tree, leaf clock gates included                at most 205      at most 160
-total                                          350              350
-=============================================  ===============  ===============
+=========  ======  =========  ===============  ===========  ===========
+clock      corner  registers  insertion (ps)   mean (ps)    skew (ps)
+=========  ======  =========  ===============  ===========  ===========
+clk_tx     slow    7,486      650.6            577.8        111.1
+clk_rx     slow    8,137      623.2            570.6        102.1
+clk_cfg    slow    724        606.8            579.6        53.1
+clk_tx     fast    7,486      423.6            364.4        86.6
+clk_rx     fast    8,137      417.1            364.0        89.9
+clk_cfg    fast    724        377.6            352.4        49.8
+limit      both               350                           80
+=========  ======  =========  ===============  ===========  ===========
 
-The receive trunk is twice as long as the transmit one because the receive band is the eastmost and ``clk_rx`` enters
-on the west edge. Its tree has about 160 ps, four levels of large buffers, which is the tightest figure in the clock
-plan. The trunk and the tree's root use ``BUFx16f``, and the tree ``BUFx4`` to ``BUFx16f``. The trial tree on the first
-placed floorplan confirms these figures, and the floorplan changes if they fail (R6).
+The split of a receive path on the first trial tree, before the root cells were sized up, shows where the time goes:
+
+======================================================  ============  =============
+part (slow corner, one receive front register)          budget (ps)   measured (ps)
+======================================================  ============  =============
+trunk, pin to controller (280 um)                       90            175
+controller gate and OR, with the builder's two levels   65            173
+root gate, with the builder's two levels ahead of it    35            131
+tree to the register, leaf gates included               160           209
+total                                                   350           688
+======================================================  ============  =============
+
+The tree builder treats every net between the pin and the root gate as a tree of its own and gives it two levels of
+``BUFx16f``. It balances gated against ungated branches with chains of delay buffers (eight ``BUFx16f``, 160 ps, on
+the transmit root path in the first build), and it clones the controllers' OR, the root gates and the cfg multiplexer
+(41 to 71 copies). The planned budget was already tight, since the trunk alone took 175 ps from a pin on the west edge
+of the 338 um die.
+
+Where the trial tree departs from the architecture:
+
+* The receive root sits beside its pin, 4 um east of it, not at the sinks' centre. On the first placement a root at
+  the centre gave a receive mean of 800 ps and one at the pin 569 ps, because the tree builder spans the distance with
+  its own levels either way. The transmit root is at the centre of the tx north band, as planned.
+* Insertion is 651 and 623 ps at the slow corner against 350 ps, and skew 111 and 102 ps against 80 ps. At the fast
+  corner skew is 87 and 90 ps, still above the limit.
+* The root cells are sized up: the controllers' gates to ``ICGx4``, their OR to ``OR2x6``, the root gates to
+  ``ICGx8DC`` and the 147 leaf gates to ``ICGx2``.
+* The macros' clock pins are taken off the clock nets before the build and hung on the nearest leaf net of their
+  domain's tree afterwards. They arrive 37 to 123 ps after the tx mean, 67 and 70 ps after the rx mean and 77 and
+  101 ps after the cfg mean, so some lie outside the 80 ps.
+* The tree builder crashes when ``scan_clk`` is present, so the flow deletes that clock for the build, and the
+  constraints read after the tree define it again.
+
+The ``clk_cfg`` tree is balanced to the mean arrival of ``clk_tx`` (R11). After the build a chain of buffers is grown
+beside the ``clk_cfg`` pin, ahead of every copy of the multiplexer, by a third of the remaining difference in each round,
+until the mean arrival of the cfg registers is within 10 ps of that of the tx registers at the slow corner. On the
+second tree it took 4 buffers, cfg's mean is 579.6 ps against 577.8 ps for tx, and the cfg and tx registers together
+spread over 111.1 ps (slow) and 95.7 ps (fast), which at the slow corner is the tx skew alone.
+
+With propagated clocks and no timing repair after the tree, setup WNS is -449.7 ps and hold WNS -512.8 ps.
+
+The next tree keeps the stock builder only below the root gates. The controller and the root gate are placed as one
+cluster at the root, a trunk of large buffers on double-width M7 from the pin to that cluster is built by script, the
+tree builder runs on the nets below the root gates alone, the leaf gates' branches are balanced by script and each
+macro gets a leaf buffer of its own. If that still misses 350 ps, the clock pins must move towards the sinks' centre,
+which the west-edge pin rule of the requirements does not allow without a change.
 
 * Every register after the controller, gated or not, is balanced within the 80 ps, so the reset synchronizers and the
-  root gate's enable flop sit at leaf latency (R7). The enable then launches about 350 ps after the clock pin and must
-  reach the root gate, which sees its clock about 155 ps after the pin, by the next edge. One flop and no gate lie on
-  that path, which keeps about 540 ps of slack after OCV.
+  root gate's enable flop sit at leaf latency (R7). The enable therefore launches about 210 ps after the root gate's
+  own clock edge (209 ps of tree on the receive path above) and must reach the gate by the next edge. One flop and no
+  gate lie on that path, which leaves about 500 ps of slack after OCV.
 * The controllers' own flops run on the free-running clock ahead of the controller and are left out of the skew figure.
-* The macros' clock pins hang on the leaf nets of their domain's tree nearest to them, so they are balanced with the
-  registers.
-* The ``clk_cfg`` tree is balanced to the mean arrival of ``clk_tx`` (R11). After the tree is built, buffers are added
-  at the cfg clock multiplexer until the mean arrival of the cfg registers is within 10 ps below that of the tx
-  registers at the slow corner.
 
 Port timing
 -----------
 
 Port budgets count from the mean clock arrival at the port registers, so insertion delay cancels out of them. The time
 inside the block is the period less the budget outside and the setup uncertainty. It covers the register's clock to
-output or setup, the port buffer, the wire to the pin and the register's offset from the mean arrival.
+output or setup, the port buffer, the wire to the pin and the register's offset from the mean arrival. These are the
+functional budgets:
 
 ======================  ==========  =============  ============  ========================================================
 ports                   clock       outside (ps)   inside (ps)   path inside
@@ -754,39 +904,58 @@ ports                   clock       outside (ps)   inside (ps)   path inside
 ``s_axi_*`` out         clk_cfg     890            838           registers, and one gate for the three ready outputs
 ======================  ==========  =============  ============  ========================================================
 
-No functional port has a path from an input to an output. ``host_tx_valid`` is the only input with a large fan-out, since it enables
-all 512 data flops. Their clock gate sees its clock one or two tree levels before the flops, about 80 ps, which leaves
-the valid about 300 ps for a buffer tree across the north band.
+In the test modes the tester drives and samples every port that runs on ``scan_clk`` with 2.5 ns outside the block,
+a quarter of the shift period, against the clock of the port's domain. The scan ports are timed against their chain's
+clock in shift and against ``scan_clk`` in the other modes.
+
+==========  ==========================================  ==========================================================
+mode        2.5 ns (tester)                             functional budget
+==========  ==========================================  ==========================================================
+func        ``scan_in``, ``scan_out``                   PHY, host and AXI ports
+shift       every port                                  none
+capture     ``s_axi_*``, ``scan_in``, ``scan_out``      PHY and host ports, against the pulsed clocks
+==========  ==========================================  ==========================================================
+
+No functional port has a path from an input to an output. ``host_tx_valid`` is the only input with a large fan-out,
+since it enables all 512 data flops. Their clock gate sees its clock one or two tree levels before the flops, about
+80 ps, which leaves the valid about 300 ps for a buffer tree across the north band.
 
 The minimum delay outside is zero on every port. An input must therefore take longer inside than its register's clock
 offset from the mean arrival, plus the hold time and 8 ps of hold uncertainty, at the fast corner. With offsets of up
 to about 20 ps, an input whose register is late needs about 30 ps of hold buffers, two ``BUFx2`` at about 15 ps. For
-the 1,100 input bits this is at most about 160 um2 (planning estimate), and it costs at most about 60 ps of the inside
-budget at the slow corner. An output's own clock to output, at least 30 ps at the fast corner, covers its hold.
+the 1,100 input bits this is at most about 160 um2 (estimate), and it costs at most about 60 ps of the inside budget at
+the slow corner. An output's own clock to output, at least 30 ps at the fast corner, covers its hold. On the trial
+tree the latest tx register sits 73 ps after the mean and the earliest 38 ps before it (slow corner), so a port
+register at either end of that spread would lose the difference from its inside budget or need more hold buffers.
+The port registers' offsets have not been measured yet.
 
 Drivers and loads
 -----------------
 
-Every input, the clocks included, is driven as by a ``BUFx4_ASAP7_75t_L`` of the neighbouring block, and every output
-drives 10 fF. These are the constraints' figures for every mode.
+Every input, the clocks included, is driven as by a ``BUFx4_ASAP7_75t_L`` of the neighbouring block (at most 184 fF),
+and every output drives 10 fF. The load is a ``BUFx2`` input of the neighbouring block (0.52 fF) plus about 55 um of
+M5 or M7 wire at 0.15 to 0.17 fF/um. These are the constraints' figures in every mode, and the sign-off configuration
+gives the same driver and load.
 
 Idle power
 ----------
 
 In idle (see *Idle state*) only the cfg domain and the clock up to each root gate run. Our estimate at the typical
-corner (planning estimate):
+corner, with the register counts of c0b2552 (no power run has been made):
 
 ==================================================================  ============  ==============
 part                                                                full (mW)     idle (mW)
 ==================================================================  ============  ==============
-fast-domain registers, 17,000 at about 1.3 fJ a clock, 60% clocked  15            0
+fast-domain registers, 15,600 at about 1.3 fJ a clock, 60% clocked  14            0
 fast clock trees below the root gates                               4             0
 fast logic and data nets                                            10            0
 trunks, controllers, root gates and the flops ahead of the gates    0.3           0.3
-cfg domain with its tree, registers polled                          0.7           0.7
+cfg domain with its tree, 720 registers, polled                     0.7           0.7
 leakage                                                             0.1           0.1
-total                                                               30            1.1 (4%)
+total                                                               29            1.1 (4%)
 ==================================================================  ============  ==============
 
 The ratio is set by the cfg domain and the ungated parts of the fast clocks, which do not scale with traffic, so it has
-a wide margin. The figure that counts is the one from the idle bench run.
+a wide margin. The trial tree puts more cells ahead of the root gates than planned, since the builder adds its own
+levels and copies the root gates, and all of them run in idle. The scripted trunk brings that part back to one trunk
+and one root gate a domain. The figure that counts is the one from the idle bench run.
