@@ -391,28 +391,28 @@ Each fast clock enters on the west edge and passes a trunk, an on-chip clock con
 tree. The controller's own flops run on the free-running clock ahead of it. ``clk_cfg`` is synchronous to ``clk_tx`` at
 half its rate and is balanced to ``clk_tx``'s insertion delay, so paths between them are timed at 888.9 ps.
 
-==========  ===========================================================================================================
+==========  ========================================================================================================
 mode        clock at each domain
-==========  ===========================================================================================================
+==========  ========================================================================================================
 func        the PLL clock through the open functional gate, and ``clk_cfg`` through the cfg clock multiplexer
 shift       ``scan_clk`` through each controller's scan gate, and through the cfg clock multiplexer
-capture     exactly two PLL-rate pulses after ``scan_en`` falls, in the domain that ``test_occ_sel`` names (0 tx, 1 rx),
-            and ``scan_clk`` in the cfg domain
-==========  ===========================================================================================================
+capture     exactly two PLL-rate pulses after ``scan_en`` falls, in the domain that ``test_occ_sel`` names (0 tx,
+            1 rx), and ``scan_clk`` in the cfg domain
+==========  ========================================================================================================
 
 The constraints define ``clk_tx``, ``clk_rx``, ``clk_cfg`` and ``scan_clk`` at their ports in every mode, and a
 generated clock wherever a domain's clock leaves its controller or the cfg multiplexer. A generated clock takes its
 master's uncertainty.
 
-==========  ==================  ==================  ====================  =================================================
-mode        tx domain           rx domain           cfg domain            notes
-==========  ==================  ==================  ====================  =================================================
-func        ``clk_tx_occ``      ``clk_rx_occ``      ``clk_cfg``           ``scan_clk`` reaches no register and times only
-                                                                          the scan ports
-shift       ``scan_clk_tx``     ``scan_clk_rx``     ``scan_clk_cfg``      the PLL clocks stop at the controllers
-capture     ``clk_tx_occ``      ``clk_rx_occ``      ``scan_clk_cfg``      ``test_occ_sel`` is left free, so both fast
-                                                                          domains are timed with their pulses
-==========  ==================  ==================  ====================  =================================================
+==========  =================  =================  ==================  ==============================================
+mode        tx domain          rx domain          cfg domain          notes
+==========  =================  =================  ==================  ==============================================
+func        ``clk_tx_occ``     ``clk_rx_occ``     ``clk_cfg``         ``scan_clk`` reaches no register and times
+                                                                      only the scan ports
+shift       ``scan_clk_tx``    ``scan_clk_rx``    ``scan_clk_cfg``    the PLL clocks stop at the controllers
+capture     ``clk_tx_occ``     ``clk_rx_occ``     ``scan_clk_cfg``    ``test_occ_sel`` is left free, so both fast
+                                                                      domains are timed with their pulses
+==========  =================  =================  ==================  ==============================================
 
 The controllers' clocks are defined at the output of their OR (``u_occ_tx.u_combine.u_cell/Y`` and the same in
 ``u_occ_rx``) and the cfg domain's test clock at ``u_cfg_clock_mux.u_cell/Y``. During placement the flow times the
