@@ -863,10 +863,11 @@ Where the trial tree departs from the architecture:
 * The tree builder crashes when ``scan_clk`` is present, so the flow deletes that clock for the build, and the
   constraints read after the tree define it again.
 
-The ``clk_cfg`` tree is balanced to the mean arrival of ``clk_tx`` (R11). After the build a chain of buffers is grown
-beside the ``clk_cfg`` pin, ahead of every copy of the multiplexer, by a third of the remaining difference in each round,
-until the mean arrival of the cfg registers is within 10 ps of that of the tx registers at the slow corner. On the
-second tree it took 4 buffers, cfg's mean is 579.6 ps against 577.8 ps for tx, and the cfg and tx registers together
+The ``clk_cfg`` tree is balanced to the mean arrival of ``clk_tx`` (R11). After the build a chain of ``BUFx4``
+buffers is grown beside the ``clk_cfg`` pin, ahead of every copy of the multiplexer, until the mean arrival of the cfg
+registers reaches 10 ps below that of the tx registers at the slow corner. A buffer's delay depends on its load, so
+each of at most six rounds adds a third of the buffers that the remaining difference asks for. On the second tree it
+took 4 buffers, cfg's mean is 579.6 ps against 577.8 ps for tx, and the cfg and tx registers together
 spread over 111.1 ps (slow) and 95.7 ps (fast), which at the slow corner is the tx skew alone.
 
 With propagated clocks and no timing repair after the tree, setup WNS is -449.7 ps and hold WNS -512.8 ps.
