@@ -561,7 +561,7 @@ Cell count and INJECTORS
 cells (12 of them macros), 16,826 of them flops, with the error injector alone at 20,216. Each generator turned out to
 cost about 4,300 cells, twice the planning figure, and the design is about twice the planned 48,000 logic cells at any
 setting, so ``INJECTORS`` is 2, the setting nearest the plan. The synthesis at commit c0b2552 with ``INJECTORS`` = 2
-counted 92,093 cells, 16,359 of them flops, with a cell area of 12,259 um2 beside 13,202 um2 of macros. The run
+counted 92,075 cells, with a cell area of 12,259 um2 beside 13,202 um2 of macros. The run
 records (*First synthesis: cells by unit*) give the count by unit.
 
 ====================================  ==========  ============  ==============================================
