@@ -125,15 +125,16 @@
       fail($sformatf("injection: %0d missed NAKs from one ACK over three records", counter_expected[RX_NAK_MISSED] - missed_before));
     end
 
-    // Eight records retired by two partner flits in consecutive slots. The first ACK covers seven and its NAK matches
-    // nothing, so its records drain while the second flit retires the eighth, and each flit's records keep their order.
-    schedule_write(29, schedule_entry(0, 1, 0, 0, 1, 1, 8, 60, 8'h81, 63, 8'h18));
+    // Nine records, the first pushed out of the full NAK table by the last, retired by two partner flits in
+    // consecutive slots. The first ACK covers seven and its NAK matches nothing, so its records drain while the
+    // second flit retires the eighth, and each flit's records keep their order.
+    schedule_write(29, schedule_entry(0, 1, 0, 0, 1, 1, 9, 60, 8'h81, 63, 8'h18));
     entries = '{default: 0};
     entries[0] = 29;
     start_generators(1, entries);
     partner_accept_generator[0] = 1;
     partner_hold_acks = 1;
-    send_payload_flits(10, "injection, eight records");
+    send_payload_flits(11, "injection, nine records");
     tx_cycles(60);
     if (nak_table_seq.size() != 8) begin
       fail($sformatf("injection: %0d records in the NAK table of the model, expected 8", nak_table_seq.size()));
@@ -163,6 +164,31 @@
     end
     send_payload_flits(8, "injection resumed");
     wait_quiet("injection paused between flits");
+
+    // a period and a count of zero are taken as one
+    schedule_write(32, schedule_entry(33, 0, 0, 0, 0, 0, 0, 90, 8'h5A));
+    schedule_write(33, schedule_entry(0, 1, 0, 0, 1, 0, 2, 91, 8'hA5));
+    entries = '{default: 0};
+    entries[0] = 32;
+    start_generators(1, entries);
+    send_payload_flits(5, "injection, period and count of zero");
+    wait_quiet("injection, period and count of zero");
+
+    // A flit made uncorrectable again in its replay while its record is still in the NAK table. The record moves to
+    // the newest place unNAKed. The partner NAKs a number once, so our replay timer recovers the flit and the ACK
+    // counts the second injection as missed.
+    matched_before = counter_expected[RX_NAK_MATCHED];
+    missed_before = counter_expected[RX_NAK_MISSED];
+    schedule_write(34, schedule_entry(0, 1, 1, 0, 0, 1, 2, 75, 8'h66, 78, 8'h99));
+    entries = '{default: 0};
+    entries[0] = 34;
+    start_generators(1, entries);
+    send_payload_flits(1, "injection, a replay made uncorrectable again");
+    wait_quiet("injection, a replay made uncorrectable again");
+    if (counter_expected[RX_NAK_MATCHED] - matched_before != 1 || counter_expected[RX_NAK_MISSED] - missed_before != 1) begin
+      fail($sformatf("injection: a flit made uncorrectable again in its replay gave %0d matched and %0d missed NAKs, expected 1 and 1",
+                     counter_expected[RX_NAK_MATCHED] - matched_before, counter_expected[RX_NAK_MISSED] - missed_before));
+    end
 
     // one number made uncorrectable twice, before and after the sequence wrap: matched afresh each time
     matched_before = counter_expected[RX_NAK_MATCHED];
@@ -327,6 +353,13 @@
     wait_quiet("alignments, NAKs of the next number");
     note($sformatf("alignments: %0d replays for NAKs that arrived before their flit was sent", next_number_replays));
     if (next_number_replays == 0) fail("alignments: no NAK arrived while its flit was reserved");
+
+    // PACE.flits above PACE.cycles, so that the credit can hold two starts and saturates after a start
+    write_pace(8'd6, 8'd4);
+    traffic_on(2, 1);
+    tx_cycles(400);
+    traffic_off();
+    wait_quiet("alignments, credit above two starts");
 
     // Pacing of one flit in 40 cycles while the partner sends at full rate, so that an ACK is always due: payload
     // flits must still leave at the paced rate.
