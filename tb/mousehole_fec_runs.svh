@@ -148,6 +148,21 @@
     wait_quiet("injection, eight records retired by two flits");
     partner_accept_generator[0] = 0;
 
+    // Partner NAKs that match nothing in every flit slot while records of flits made uncorrectable enter the NAK table.
+    // The host leaves random gaps, so that the records enter at every phase of the partner's flits, and some lookups
+    // come in the cycle after a record has entered.
+    schedule_write(35, schedule_entry(0, 1, 0, 0, 0, 1, 12, 60, 8'h81, 63, 8'h18));
+    entries = '{default: 0};
+    entries[0] = 35;
+    start_generators(1, entries);
+    partner_accept_generator[0] = 1;
+    for (int i = 0; i < 100; i++) partner_extra_naks.push_back(10'(tx_next_seq + 400 + i));
+    host_gap_percent = 70;
+    send_payload_flits(14, "injection, records entering between partner NAKs", 2);
+    host_gap_percent = 0;
+    wait_quiet("injection, records entering between partner NAKs");
+    partner_accept_generator[0] = 0;
+
     // CTRL.inject_enable cleared between payload flits, with each generator at an injection and one flit before one.
     // The generators count nothing while it is clear, and go on from the same place.
     schedule_write(30, schedule_entry(0, 1, 0, 0, 1, 2, 6, 110, 8'h3C));

@@ -2143,12 +2143,12 @@ module mousehole_fec_tb;
   endtask
 
   // Offers the host beats that complete the next payload flits, and waits until they have left
-  task automatic send_payload_flits(input int count, input string what);
+  task automatic send_payload_flits(input int count, input string what, input int mode = 1);
     longint last;
     int waited;
     last = tx_new_flits + count - 1;
     host_beat_limit = (TLP_BYTES * last + TLP_BYTES - 1) / 64 + 1;
-    host_mode = 1;
+    host_mode = mode;
     waited = 0;
     while (tx_new_flits <= last && waited < 200 * count) begin
       tx_cycles(1);
