@@ -278,13 +278,13 @@ module tx_slot_control
     end
   end
 
-  // NAK requests wait in order, and a request that finds the queue full is dropped.
+  // NAK requests wait in order, and a request that finds the queue full is dropped. Whether any waits is kept in
+  // a flop, since it decides a NOP's cancel in the cycle of its start.
   logic                               nak_pop;
   logic [NAK_QUEUE-1:0][SEQ_BITS-1:0] nak_queue_next;
   logic [2:0]                         naks_queued_next;
 
   assign nak_pop = flit_start && chosen_nak && !reserved[2];
-  assign nak_due = naks_queued != 3'd0;
   assign nak_seq = nak_queue[0];
 
   always_comb begin
@@ -306,9 +306,11 @@ module tx_slot_control
     if (rst || link_closed) begin
       nak_queue <= '0;
       naks_queued <= 3'd0;
+      nak_due <= 1'b0;
     end else begin
       nak_queue <= nak_queue_next;
       naks_queued <= naks_queued_next;
+      nak_due <= naks_queued_next != 3'd0;
     end
   end
 
