@@ -89,8 +89,8 @@ module replay_history
 
   // WINDOW
   // The window runs from the oldest unacknowledged flit to the next sequence number, which a payload flit takes at
-  // its reservation. The window size and the place of the next message in it are registered, each formed for an
-  // ACK and for no ACK of this cycle, so that a message is judged by one compare.
+  // its reservation. The window size and the place of the next message in it are registered. The incoming number
+  // is compared with both ends of the window of the next cycle at once, since it arrives late from the crossing.
   logic [SEQ_BITS-1:0] oldest;
   logic [SEQ_BITS-1:0] outstanding;
   logic                message_in_window;
@@ -98,7 +98,12 @@ module replay_history
   logic                ack_progress;
   logic [SEQ_BITS-1:0] outstanding_kept;
   logic [SEQ_BITS-1:0] outstanding_next;
-  logic [SEQ_BITS-1:0] incoming_distance;
+  logic [SEQ_BITS-1:0] oldest_after;
+  logic [1:0][SEQ_BITS-1:0] window_end;   // without and with a reservation
+  logic [1:0]          window_wraps;
+  logic                incoming_from_oldest;
+  logic [1:0]          incoming_before_end;
+  logic [1:0]          incoming_in_window;
 
   assign ack_progress = partner_ack && message_in_window;
   assign window_full = outstanding >= SEQ_BITS'(WINDOW);
@@ -106,12 +111,22 @@ module replay_history
   always_comb begin
     if (ack_progress) begin
       outstanding_kept = next_seq - message.seq - SEQ_BITS'(1);
-      incoming_distance = link_message.seq - message.seq - SEQ_BITS'(1);
+      oldest_after = message.seq + SEQ_BITS'(1);
     end else begin
       outstanding_kept = outstanding;
-      incoming_distance = link_message.seq - oldest;
+      oldest_after = oldest;
     end
     outstanding_next = outstanding_kept + SEQ_BITS'(reserve);
+
+    // window from oldest_after up to window_end, which may wrap past zero
+    incoming_from_oldest = link_message.seq >= oldest_after;
+    for (int step = 0; step < 2; step++) begin
+      window_end[step] = next_seq + SEQ_BITS'(step);
+      window_wraps[step] = oldest_after > window_end[step];
+      incoming_before_end[step] = link_message.seq < window_end[step];
+      incoming_in_window[step] = window_wraps[step] ? (incoming_from_oldest || incoming_before_end[step])
+                                                    : (incoming_from_oldest && incoming_before_end[step]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -123,11 +138,10 @@ module replay_history
       message_at_oldest <= 1'b1;
     end else begin
       if (reserve) next_seq <= next_seq + SEQ_BITS'(1);
-      if (ack_progress) oldest <= message.seq + SEQ_BITS'(1);
+      oldest <= oldest_after;
       outstanding <= outstanding_next;
-      message_in_window <= reserve ? (incoming_distance < outstanding_kept + SEQ_BITS'(1))
-                                   : (incoming_distance < outstanding_kept);
-      message_at_oldest <= incoming_distance == '0;
+      message_in_window <= incoming_in_window[reserve];
+      message_at_oldest <= link_message.seq == oldest_after;
     end
   end
 
@@ -154,78 +168,85 @@ module replay_history
   // that it releases, or a NAK and the timer add numbers that are not queued yet while there is room. An ACK that
   // releases flits comes alone and stops the timer, so releases and additions never meet.
   //
-  // Each entry carries its comparisons with the message and the oldest number of the cycle, made a cycle ahead
-  // against the incoming message and moved with the entry. Entries and an ACK that releases flits lie in a window
-  // of at most 128, so an entry comes after the ACK when their distance is 1 to 127.
+  // Each entry carries its comparisons with the message and the oldest number of the next cycle, made a cycle ahead
+  // against the incoming message. Its place after the ACKed number is found from the message register instead,
+  // since the incoming number comes late from the crossing and the compare is deep. Entries and an ACK that
+  // releases flits lie in a window of at most 128, so an entry comes after the ACK when their distance is 1 to 127.
   typedef struct packed {
     logic [SEQ_BITS-1:0] seq;
-    logic                later;        // after the message's number
-    logic                same_nak;     // equal to it
+    logic                same_nak;     // equal to the message's number
     logic                same_oldest;  // equal to the oldest number
   } entry_t;
 
   function automatic entry_t tag_entry(logic [SEQ_BITS-1:0] seq, logic [SEQ_BITS-1:0] incoming,
                                        logic [SEQ_BITS-1:0] oldest_number);
-    logic [SEQ_BITS-1:0] distance;
     entry_t entry;
-    distance = seq - incoming;
     entry.seq = seq;
-    entry.later = (distance[SEQ_BITS-1:7] == '0) && (distance[6:0] != 7'd0);
     entry.same_nak = seq == incoming;
     entry.same_oldest = seq == oldest_number;
     return entry;
   endfunction
 
-  entry_t [QUEUE-1:0]             queue;
-  logic [QUEUE-1:0]               filled;       // entries 0 to n-1
-  logic [SEQ_BITS-1:0]            oldest_after;
-  entry_t [QUEUE-1:0]             queue_tagged;
-  entry_t                         nak_tagged;
-  entry_t                         oldest_tagged;
-  entry_t [1:0][QUEUE-1:0]        queue_outcome;   // without and with a pop
-  logic [1:0][QUEUE-1:0]          filled_outcome;
-  entry_t [QUEUE-1:0]             after_pop;
-  logic [QUEUE-1:0]               filled_after_pop;
-  logic [QUEUE-1:0]               later_after_pop;
-  logic [QUEUE-1:0]               nak_after_pop;
-  logic [QUEUE-1:0]               oldest_after_pop;
-  logic [QUEUE-1:0]               kept;
-  logic [QUEUE-1:0][1:0]          kept_before;  // kept entries ahead of entry i
-  logic [2:0]                     kept_total;
-  entry_t [QUEUE-1:0]             compacted;
-  entry_t [QUEUE-1:0]             pushed;
-  logic [QUEUE-1:0]               filled_compacted;
-  logic                           nak_present;
-  logic                           timer_present;
-  logic                           push_nak;
-  logic                           push_timer;
-  logic [QUEUE-1:0]               nak_place;
-  logic [QUEUE-1:0]               filled_after_nak;
-  logic [QUEUE-1:0]               timer_place;
+  function automatic logic after_message(logic [SEQ_BITS-1:0] seq, logic [SEQ_BITS-1:0] message_seq);
+    logic [SEQ_BITS-1:0] distance;
+    distance = seq - message_seq;
+    return (distance[SEQ_BITS-1:7] == '0) && (distance[6:0] != 7'd0);
+  endfunction
 
-  // The update is formed for both outcomes of the replay choice from flops, and the choice, which comes late,
-  // only selects one of them.
+  // Numbers that can enter a place: the four entries, the NAKed number and the oldest number
+  localparam int SOURCES = QUEUE + 2;
+  localparam int SOURCE_NAK = QUEUE;
+  localparam int SOURCE_OLDEST = QUEUE + 1;
+
+  entry_t [QUEUE-1:0]                  queue;
+  logic [QUEUE-1:0]                    filled;       // entries 0 to n-1
+  entry_t [SOURCES-1:0]                source_tagged;
+  logic [1:0][QUEUE-1:0][SOURCES-1:0]  source_of;    // one-hot, without and with a pop
+  logic [QUEUE-1:0][SOURCES-1:0]       source_chosen;
+  logic [SOURCES-1:0]                  place_sources;
+  entry_t [QUEUE-1:0]                  queue_next;
+  logic [1:0][QUEUE-1:0]               filled_outcome;
+  logic [QUEUE-1:0][SOURCES-1:0]       after_pop;
+  logic [QUEUE-1:0]                    filled_after_pop;
+  logic [QUEUE-1:0]                    later_after_pop;
+  logic [QUEUE-1:0]                    nak_after_pop;
+  logic [QUEUE-1:0]                    oldest_after_pop;
+  logic [QUEUE-1:0]                    kept;
+  logic [QUEUE-1:0][1:0]               kept_before;  // kept entries ahead of entry i
+  logic [2:0]                          kept_total;
+  logic [QUEUE-1:0][SOURCES-1:0]       compacted;
+  logic [QUEUE-1:0][SOURCES-1:0]       pushed;
+  logic [QUEUE-1:0]                    filled_compacted;
+  logic                                nak_present;
+  logic                                timer_present;
+  logic                                push_nak;
+  logic                                push_timer;
+  logic [QUEUE-1:0]                    nak_place;
+  logic [QUEUE-1:0]                    filled_after_nak;
+  logic [QUEUE-1:0]                    timer_place;
+
+  // The source of each place is chosen from flops for both outcomes of the replay choice, and the choice selects
+  // one. The incoming number, which comes later, tags the six sources, and each place takes its tags by one AND-OR.
   always_comb begin
-    oldest_after = ack_progress ? message.seq + SEQ_BITS'(1) : oldest;
     for (int i = 0; i < QUEUE; i++) begin
-      queue_tagged[i] = tag_entry(queue[i].seq, link_message.seq, oldest_after);
+      source_tagged[i] = tag_entry(queue[i].seq, link_message.seq, oldest_after);
     end
-    nak_tagged = tag_entry(message.seq, link_message.seq, oldest_after);
-    oldest_tagged = tag_entry(oldest, link_message.seq, oldest_after);
+    source_tagged[SOURCE_NAK] = tag_entry(message.seq, link_message.seq, oldest_after);
+    source_tagged[SOURCE_OLDEST] = tag_entry(oldest, link_message.seq, oldest_after);
 
     for (int outcome = 0; outcome < 2; outcome++) begin
       // head leaves
-      after_pop = queue_tagged;
-      filled_after_pop = filled;
       for (int i = 0; i < QUEUE; i++) begin
-        later_after_pop[i] = queue[i].later;
+        after_pop[i] = SOURCES'(1) << i;
+        later_after_pop[i] = after_message(queue[i].seq, message.seq);
         nak_after_pop[i] = queue[i].same_nak;
         oldest_after_pop[i] = queue[i].same_oldest;
       end
+      filled_after_pop = filled;
       if (outcome == 1) begin
         for (int i = 0; i < QUEUE - 1; i++) begin
-          after_pop[i] = queue_tagged[i + 1];
-          later_after_pop[i] = queue[i + 1].later;
+          after_pop[i] = SOURCES'(1) << (i + 1);
+          later_after_pop[i] = after_message(queue[i + 1].seq, message.seq);
           nak_after_pop[i] = queue[i + 1].same_nak;
           oldest_after_pop[i] = queue[i + 1].same_oldest;
         end
@@ -261,15 +282,24 @@ module replay_history
 
       pushed = after_pop;
       if (ack_progress) begin
-        queue_outcome[outcome] = compacted;
+        source_of[outcome] = compacted;
         filled_outcome[outcome] = filled_compacted;
       end else begin
         for (int i = 0; i < QUEUE; i++) begin
-          if (push_nak && nak_place[i]) pushed[i] = nak_tagged;
-          if (push_timer && timer_place[i]) pushed[i] = oldest_tagged;
+          if (push_nak && nak_place[i]) pushed[i] = SOURCES'(1) << SOURCE_NAK;
+          if (push_timer && timer_place[i]) pushed[i] = SOURCES'(1) << SOURCE_OLDEST;
         end
-        queue_outcome[outcome] = pushed;
+        source_of[outcome] = pushed;
         filled_outcome[outcome] = push_timer ? {filled_after_nak[QUEUE-2:0], 1'b1} : filled_after_nak;
+      end
+    end
+
+    source_chosen = source_of[replay_pop];
+    for (int i = 0; i < QUEUE; i++) begin
+      place_sources = source_chosen[i];
+      queue_next[i] = '0;
+      for (int k = 0; k < SOURCES; k++) begin
+        if (place_sources[k]) queue_next[i] = queue_next[i] | source_tagged[k];
       end
     end
   end
@@ -279,7 +309,7 @@ module replay_history
       queue <= '0;
       filled <= '0;
     end else begin
-      queue <= queue_outcome[replay_pop];
+      queue <= queue_next;
       filled <= filled_outcome[replay_pop];
     end
   end
