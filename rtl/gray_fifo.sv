@@ -115,7 +115,7 @@ module gray_fifo #(
   );
 
   assign read_valid = !read_clear && read_pointer_gray != write_pointer_gray_sync;
-  assign read_data = read_valid ? storage[read_pointer[ADDRESS_BITS-1:0]] : '0;
+  assign read_data = storage[read_pointer[ADDRESS_BITS-1:0]];  // qualified by read_valid at every consumer
   assign read_accept = read_pop && read_valid && !read_rst;
   assign read_pointer_next = read_pointer + POINTER_BITS'(1);
 
