@@ -180,6 +180,16 @@
     send_payload_flits(8, "injection resumed");
     wait_quiet("injection paused between flits");
 
+    // lone symbols on even bytes in every symbol place of both generators, one codeword each
+    schedule_write(36, schedule_entry(0, 1, 0, 0, 0, 1, 1, 202, 8'h01, 46, 8'h02, 122, 8'h04));
+    schedule_write(37, schedule_entry(0, 1, 0, 0, 1, 1, 1, 98, 8'h11, 0, 8'h00, 0, 8'h00, 144, 8'h40));
+    entries = '{default: 0};
+    entries[0] = 36;
+    if (GENERATORS > 1) entries[1] = 37;
+    start_generators(GENERATORS > 1 ? 3 : 1, entries);
+    send_payload_flits(3, "injection, lone symbols");
+    wait_quiet("injection, lone symbols");
+
     // a period and a count of zero are taken as one
     schedule_write(32, schedule_entry(33, 0, 0, 0, 0, 0, 0, 90, 8'h5A));
     schedule_write(33, schedule_entry(0, 1, 0, 0, 1, 0, 2, 91, 8'hA5));
