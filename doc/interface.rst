@@ -126,7 +126,9 @@ has no effect and returns ``DECERR``. A read of a write-only register returns 0 
 ``PACE`` reads back as written. ``PACE.cycles`` of zero is taken as 4, and ``PACE.flits`` of zero stops every flit,
 replays and NOP flits included.
 
-``STATUS.tx_clock_on``, ``tx_window_full``, ``tx_in_reset`` and ``command_busy`` are current. ``rx_clock_on`` and
+``STATUS.tx_clock_on``, ``tx_window_full``, ``tx_in_reset`` and ``command_busy`` are current. ``tx_clock_on`` stays 1
+while accepted host beats are still in the builder, so a read taken within three ``clk_tx`` edges of an accepted beat
+returns 1 even after ``CTRL.tx_enable`` is cleared. ``rx_clock_on`` and
 ``rx_in_reset`` pass a two-flop synchronizer and lag by up to three ``clk_cfg`` cycles, and ``rx_locked`` comes with
 the counter snapshot.
 
@@ -148,7 +150,9 @@ Schedule accesses, generator starts and tx counter clears travel to the transmit
   configuration bundle, which turns the receive clock on if needed. A cleared rx counter reads 0 once the clear has
   crossed and a new snapshot has returned, within 64 ``clk_rx`` cycles, and reads its old value until then.
 * ``CTRL`` and ``PACE`` act in the transmit domain from the cycle after the write. ``LOG_MASK`` reaches the receive
-  domain with the configuration bundle, and ``CTRL.rx_enable`` through a two-flop synchronizer.
+  domain with the configuration bundle, and ``CTRL.rx_enable`` through a two-flop synchronizer. After a receive reset
+  the receive side uses the reset ``LOG_MASK`` (0x3F) and takes no counter clear until the bundle that is sent again
+  arrives, about 16 ``clk_rx`` cycles after ``rst_rx_n`` rises, which is before the first event can occur.
 
 Counters
 --------
