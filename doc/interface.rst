@@ -152,7 +152,8 @@ Schedule accesses, generator starts and tx counter clears travel to the transmit
 * ``CTRL`` and ``PACE`` act in the transmit domain from the cycle after the write. ``LOG_MASK`` reaches the receive
   domain with the configuration bundle, and ``CTRL.rx_enable`` through a two-flop synchronizer. After a receive reset
   the receive side uses the reset ``LOG_MASK`` (0x3F) and takes no counter clear until the bundle that is sent again
-  arrives, about 16 ``clk_rx`` cycles after ``rst_rx_n`` rises, which is before the first event can occur.
+  arrives, 14 to 16 ``clk_rx`` cycles after ``rst_rx_n`` rises in the testbench's resets. The earliest event, a lock
+  acquired, comes about 21 cycles after the release by the pipeline's count, so the margin is small.
 
 Counters
 --------
