@@ -504,7 +504,9 @@
     tx_cycles(400);
     if (tx_new_flits < 50) fail($sformatf("resets: only %0d flits after the tx reset", tx_new_flits));
 
-    // rx reset at each beat offset of a partner flit, the last one with STATUS read across it
+    // rx reset at each beat offset of a partner flit, the last one with STATUS read across it. Lock acquired is
+    // masked, and the bundle sent again after each reset must mask it before the lock.
+    write_log_mask(6'h2F);
     for (int offset = 0; offset < 4; offset++) begin
       wait_partner_beat(offset, found);
       if (!found) begin
@@ -529,7 +531,28 @@
     traffic_off();
     wait_quiet("after the rx resets");
     check_all_counters("after the rx resets");
+    drain_event_log("after the rx resets");
     traffic_on(1, 1);
+
+    // cfg reset with every event masked before it and uncorrectable partner flits inside it. The flush leaves the
+    // receive side with the reset LOG_MASK while the log is closed, so each such event is dropped and counted.
+    write_log_mask(6'h00);
+    tx_cycles(100);
+    fork
+      reset_cfg_pulse(60);
+    join_none
+    cfg_cycles_wait(20);
+    log_closed = 1;
+    for (int n = 1; n <= 3; n++) partner_corrupt_plan[partner_flit_number + 3 * n] = CORRUPT_TWO_SYMBOLS;
+    cfg_cycles_wait(30);
+    log_closed = 0;
+    wait (rst_cfg_n);
+    cfg_cycles_wait(RESET_GRACE_CYCLES + 4);
+    write_replay_timeout(16'd300);
+    tx_cycles(300);
+    if (counter_expected[LOG_DROPPED] < 3) begin
+      fail($sformatf("resets: %0d uncorrectable flits reported during the cfg reset, 3 planned", counter_expected[LOG_DROPPED]));
+    end
 
     // cfg reset with a register read held valid across its end
     write_pace(8'd3, 8'd12);
@@ -996,6 +1019,38 @@
       rx_cycles(100);
       expect_register(ADDRESS_STATUS, 32'h1, "STATUS.rx_locked after the rx disable", 32'h1);
     end
+
+    // rx disabled at each cycle offset from the end of a report, so that the disable meets every beat of the host
+    // port, with STATUS read until the receive clock is off; the report in progress must leave whole
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] status;
+      int reads;
+      do @(negedge clk_rx); while (!(host_rx_valid && host_rx_last));
+      repeat (offset) @(posedge clk_rx);
+      write_ctrl(32'h1);
+      reads = 0;
+      do begin
+        axi_read(ADDRESS_STATUS, status);
+        reads++;
+      end while (status[STATUS_RX_CLOCK_ON] && reads < 40);
+      if (status[STATUS_RX_CLOCK_ON]) begin
+        fail($sformatf("lock: STATUS.rx_clock_on still set 40 reads after an rx disable at offset %0d", offset));
+      end
+      rx_synced = 0;
+      rx_cycles(10);
+      write_ctrl(32'h3);
+      rx_cycles(5);
+      rx_first_number = partner_flit_number;
+      wait_rx_synced($sformatf("NOP flits after an rx disable at report offset %0d", offset));
+      rx_cycles(30);
+    end
+
+    // one corrected symbol at every degree of each codeword, so that every flit byte is corrected once
+    for (int d = 0; d < codeword_length(0); d++) begin
+      partner_corrupt_plan[partner_flit_number + 2 + d] = CORRUPT_AT_DEGREE;
+      partner_degree_plan[partner_flit_number + 2 + d] = d;
+    end
+    rx_cycles(4 * codeword_length(0) + 60);
 
     // receive vectors of the reference model, with a good NOP flit after each
     for (int i = 0; i < vector_count; i++) partner_vectors.push_back(i);

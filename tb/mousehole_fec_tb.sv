@@ -84,6 +84,7 @@ module mousehole_fec_tb;
   localparam int CORRUPT_EVERY_CODEWORD = 4;
   localparam int CORRUPT_EQUAL_PAIR = 5;
   localparam int CORRUPT_LOST = 6;
+  localparam int CORRUPT_AT_DEGREE = 7;  // one symbol at a planned degree in every codeword that has it
 
   // PORTS
   logic clk_tx;
@@ -910,12 +911,13 @@ module mousehole_fec_tb;
   event_t events_expected [$];
   bit check_events_exact = 1;
   int log_occupancy = 0;
+  bit log_closed = 0;  // the log flushes, so every enabled event is dropped
 
   function automatic void expect_event(logic [3:0] code, logic [1:0] verdict, logic [9:0] seq, logic [2:0] corrected,
                                        logic [2:0] failed);
     event_t record;
     if (!log_mask[code-1]) return;
-    if (log_occupancy >= 128) begin
+    if (log_closed || log_occupancy >= 128) begin
       counter_expected[LOG_DROPPED]++;
       return;
     end
@@ -976,6 +978,8 @@ module mousehole_fec_tb;
   int partner_corrupt_percent = 0;
   int partner_corrupt_kinds = 3;  // random corruptions use kinds 1 to this
   int partner_corrupt_plan [int];  // partner flit number -> corruption
+  int partner_degree_plan [int];  // partner flit number -> degree, for CORRUPT_AT_DEGREE
+  int corrupt_degree = 0;
   longint corrupt_capture_edge [int];  // partner flit number -> rx edge capturing its fourth beat
   int partner_flit_number = 0;
   int partner_skip_beats = 0;  // beats of the next flit left out, for a start at a beat phase
@@ -1487,6 +1491,13 @@ module mousehole_fec_tb;
           pattern[8*first+:8] = 8'($urandom % 255 + 1);
         end
       end
+      CORRUPT_AT_DEGREE: begin
+        for (int c = 0; c < 3; c++) begin
+          if (corrupt_degree < codeword_length(c)) begin
+            pattern[8*byte_at_degree(c, corrupt_degree)+:8] = 8'($urandom % 255 + 1);
+          end
+        end
+      end
       CORRUPT_EQUAL_PAIR: begin
         value = 8'($urandom % 255 + 1);
         first = $urandom % codeword_length(codeword);
@@ -1588,6 +1599,7 @@ module mousehole_fec_tb;
 
     partner_record.clean = make_flit(tlp, dlp);
     kind = CORRUPT_NONE;
+    if (partner_degree_plan.exists(partner_flit_number)) corrupt_degree = partner_degree_plan[partner_flit_number];
     if (partner_corrupt_plan.exists(partner_flit_number)) kind = partner_corrupt_plan[partner_flit_number];
     else if (partner_corrupt_percent > 0 && ($urandom % 100) < partner_corrupt_percent) kind = 1 + $urandom % partner_corrupt_kinds;
     lost = kind == CORRUPT_LOST;
