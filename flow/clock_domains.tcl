@@ -55,3 +55,9 @@ proc center_of { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
+
+proc place_at { inst x y } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+}

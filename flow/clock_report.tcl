@@ -25,7 +25,12 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 }
 read_db $odb
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on M5 unless CLOCK_LAYER names another layer.
+set clock_layer M5
+if { [info exists ::env(CLOCK_LAYER)] } {
+  set clock_layer $::env(CLOCK_LAYER)
+}
+set_wire_rc -clock -layer $clock_layer
 set ::clock_tree_built 1
 read_sdc $root/constraints/flow.sdc
 set_propagated_clock [all_clocks]

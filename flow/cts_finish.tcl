@@ -2,8 +2,8 @@ source $::env(MOUSEHOLE_ROOT)/flow/clock_domains.tcl
 source $::env(MOUSEHOLE_ROOT)/flow/clock_latency.tcl
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro clock pin joins the leaf net of its former clock net's tree
-# whose registers lie nearest to it, so that it is clocked with them.
+# Each macro clock pin is clocked with the leaf net of its former clock
+# net's tree whose registers lie nearest to it.
 proc leaf_nets_below { net } {
   set leaves {}
   set queue [list $net]
@@ -55,14 +55,28 @@ proc nearest_leaf { net inst } {
   return $best
 }
 
+# A macro clock pin loads a leaf net like a dozen registers and lies
+# further off, so it gets a leaf buffer of its own beside the pin, driven
+# from the net that drives the nearest leaf buffer.
 set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $::macro_clock_nets {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]
   set leaf [nearest_leaf [$block findNet $net_name] $inst]
-  [$inst findITerm $pin] connect $leaf
-  utl::info FLW 971 "$inst_name/$pin on [$leaf getName]"
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_[incr ::clock_macro_buffers]]
+  set net [odb::dbNet_create $block clock_macro_net_$::clock_macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set box [[$inst findITerm $pin] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  place_at $buffer {*}[free_point [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
+  [$inst findITerm $pin] connect $net
+  utl::info FLW 971 "$inst_name/$pin beside [$leaf getName], from [$parent getName]"
 }
+global_connect
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
@@ -70,6 +84,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(MOUSEHOLE_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(MOUSEHOLE_ROOT)/flow/clock_balance.tcl
 
 # CFG BALANCED TO TX
 # clk_cfg and clk_tx are timed together, so a chain of buffers after the

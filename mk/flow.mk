@@ -41,7 +41,9 @@ flow-global-place: flow-floorplan
 flow-place: flow-floorplan
 	$(ORFS) place
 
-# TRIAL CLOCK TREE
+# CLOCK TREE
+# Trunks, roots, leaf gate copies and the tree below the root gates are
+# built by flow/clock_trunk.tcl, and balanced by flow/clock_balance.tcl.
 flow-cts: flow-place
 	$(ORFS) cts
 	$(MAKE) --no-print-directory flow-clock-report

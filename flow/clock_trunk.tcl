@@ -1,0 +1,352 @@
+# PLACEMENT HELPERS
+set block [ord::get_db_block]
+
+proc pin_centre { port } {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# A point moved off the macros, where cells can be placed, by the shortest
+# step in x or y.
+proc free_point { x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin 3.0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] / double($dbu) - $margin }]
+    set x1 [expr { [$box xMax] / double($dbu) + $margin }]
+    set y0 [expr { [$box yMin] / double($dbu) - $margin }]
+    set y1 [expr { [$box yMax] / double($dbu) + $margin }]
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set steps [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+        [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $steps] 0] step x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Locations of a domain's registers.
+proc domain_sinks { port } {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match u_occ_* [$inst getName]] } {
+      continue
+    }
+    if { [regexp {^(SDFH|DFF)} $master] && [clock_port_of_inst $inst CLK] eq $port } {
+      lappend sinks [center_of $inst]
+    }
+  }
+  return $sinks
+}
+
+# The point with the least largest Manhattan distance to the sinks: the
+# centre of their extent in the rotated coordinates x + y and x - y.
+proc sink_centre { sinks } {
+  set sums {}
+  set differences {}
+  foreach sink $sinks {
+    lassign $sink x y
+    lappend sums [expr { $x + $y }]
+    lappend differences [expr { $x - $y }]
+  }
+  set sum [expr { ([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0 }]
+  set difference [expr { ([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0 }]
+  return [list [expr { ($sum + $difference) / 2.0 }] [expr { ($sum - $difference) / 2.0 }]]
+}
+
+# ROOT CELLS
+# The kit cells behind the wrappers are the smallest of their kind. The
+# controller and root gate drive the whole tree, so they are the largest,
+# in SLVT.
+proc resize { pattern master } {
+  set found [[ord::get_db] findMaster $master]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set family [string range $master 0 2]
+    if { [string match $pattern [$inst getName]] && [string match $family* [[$inst getMaster] getName]] } {
+      $inst swapMaster $found
+      incr count
+    }
+  }
+  utl::info FLW 963 "$count cells $pattern now $master"
+}
+resize u_occ_*.u_func_gate.u_cell ICGx4_ASAP7_75t_SL
+resize u_occ_*.u_scan_gate.u_cell ICGx4_ASAP7_75t_SL
+resize u_occ_*.u_combine.u_cell OR2x6_ASAP7_75t_SL
+resize u_root_gate_*.u_cell ICGx8DC_ASAP7_75t_SL
+resize u_cfg_clock_mux.u_cell AO22x2_ASAP7_75t_SL
+
+# CLOCK ROOTS
+# Each fast domain's controller, root gate and the controller's own flops
+# form one cluster. The transmit root sits in the north band above the
+# middle of its registers. The receive registers reach from the west
+# crossings to the east edge, so the receive root sits where the largest
+# Manhattan distance to them is least.
+proc place_cluster { patterns x y } {
+  lassign [free_point $x $y] x y
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        # Cells stacked on one point give nets of zero length, so they
+        # stand side by side.
+        place_at $inst [expr { $x + 1.0 * ($moved % 8) }] [expr { $y + 1.08 * ($moved / 8) }]
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 961 "Clock root at [format {%.1f %.1f} $x $y]: $moved cells"
+  return [list $x $y]
+}
+
+lassign [sink_centre [domain_sinks clk_tx]] x y
+lassign $::floorplan::bands(tx_north) x0 y0 x1 y1
+set ::clock_root(clk_tx) [place_cluster {u_occ_tx.* u_root_gate_tx.*} $x [expr { $y0 + 6.0 }]]
+
+set ::clock_root(clk_rx) [place_cluster {u_occ_rx.* u_root_gate_rx.*} {*}[sink_centre [domain_sinks clk_rx]]]
+
+# The cfg multiplexer sits at the mean of its registers, since a few cfg
+# crossing registers lie far east of the rest.
+set sum_x 0.0
+set sum_y 0.0
+set cfg_sinks [domain_sinks clk_cfg]
+foreach sink $cfg_sinks {
+  set sum_x [expr { $sum_x + [lindex $sink 0] }]
+  set sum_y [expr { $sum_y + [lindex $sink 1] }]
+}
+set count [llength $cfg_sinks]
+set ::clock_root(clk_cfg) [place_cluster {u_cfg_clock_mux.*} [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+
+# FREE-RUNNING REGISTERS
+# The reset synchronizer and the root gate's enable flop run ahead of the
+# root gate. They get a buffer of their own at the root, and the balancing
+# after the tree sets them at leaf latency.
+foreach {domain free_net} {tx clk_tx_occ rx clk_rx_occ} {
+  set loads {}
+  foreach iterm [[$block findNet $free_net] getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  lassign $::clock_root(clk_$domain) x y
+  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -location [list $x [expr { $y + 3.24 }]] \
+    -buffer_name clock_free_buffer_$domain -net_name clk_${domain}_free
+}
+
+# LEAF GATE CLONES
+# A leaf gate with many registers spans most of its band, and a tree
+# behind it would reach back across the band after the distribution tree
+# had already crossed it. Each leaf gate is split instead into SLVT copies
+# that each clock one local group of at most 24 registers within 16 um.
+# The groups come from halving the registers along the longer side of
+# their extent.
+proc split_group { sinks limit { extent 1e9 } } {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $limit && max($width, $height) <= $extent || [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_group [lrange $sorted 0 [expr { $half - 1 }]] $limit $extent] \
+    [split_group [lrange $sorted $half end] $limit $extent]]
+}
+
+proc group_centre { group } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $group {
+    set sum_x [expr { $sum_x + [lindex $sink 1] }]
+    set sum_y [expr { $sum_y + [lindex $sink 2] }]
+  }
+  return [list [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
+}
+
+set leaf_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set clones 0
+foreach gate [$block getInsts] {
+  set name [$gate getName]
+  if { ![string match ICG* [[$gate getMaster] getName]] || [string match u_occ_* $name] \
+    || [string match u_root_gate_* $name] } {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [list $iterm {*}[center_of [$iterm getInst]]]
+    }
+  }
+  $gate swapMaster $leaf_master
+  set groups [split_group $sinks 24 16.0]
+  place_at $gate {*}[group_centre [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $leaf_master ${name}_clone_$index]
+    set net [odb::dbNet_create $block [$output getName]_clone_$index]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at $clone {*}[group_centre $group]
+    incr clones
+  }
+}
+utl::info FLW 964 "$clones leaf gate copies"
+global_connect
+
+# TRUNKS
+# A line of large SLVT buffers from each fast clock pin to its controller,
+# along x first and then y, one every trunk_step um, on double-width M7.
+create_ndr -name clock_trunk -width {M7 0.064} -spacing {M7 0.064}
+set trunk_step 60.0
+set trunk_cell BUFx16f_ASAP7_75t_SL
+foreach port {clk_tx clk_rx} {
+  lassign [pin_centre $port] pin_x pin_y
+  lassign $::clock_root($port) root_x root_y
+  set length [expr { abs($root_x - $pin_x) + abs($root_y - $pin_y) }]
+  set stations {}
+  for { set along 2.0 } { $along < $length - 4.0 } { set along [expr { $along + $trunk_step }] } {
+    lappend stations $along
+  }
+  # Buffers go in from the controller end back to the pin, since each one
+  # takes over the loads of the net that the pin drives.
+  set index [llength $stations]
+  foreach along [lreverse $stations] {
+    set run [expr { abs($root_x - $pin_x) }]
+    if { $along <= $run } {
+      set point [list [expr { $pin_x + ($root_x > $pin_x ? $along : -$along) }] $pin_y]
+    } else {
+      set point [list $root_x [expr { $pin_y + ($root_y > $pin_y ? 1 : -1) * ($along - $run) }]]
+    }
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $trunk_cell \
+      -location [free_point {*}$point] -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_net_$index
+    incr index -1
+  }
+  foreach net [$block getNets] {
+    if { [string match ${port}_trunk_net_* [$net getName]] || [$net getName] eq $port } {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+  utl::info FLW 965 "$port trunk: [llength $stations] buffers over [format %.1f $length] um"
+}
+
+# TREE BELOW THE ROOTS
+# Each root gate drives a tree of buffers built by halving its sinks, leaf
+# gates and registers alike, along the longer side of their extent: four
+# groups a level, each driven by a buffer, until a group holds at most
+# tree_leaf sinks. Every sink then sits behind the same number of buffers.
+# A first-level buffer stands halfway from the root to its group's centre,
+# so that it also repeats the longest wire; deeper ones stand at their
+# group's centre. The tree builder's own tree below the root gates had
+# five levels to the leaf gates and 181 um of mean wire to a sink.
+set tree_leaf 24
+
+# A branch longer than repeat_step um gets SLVT repeaters along its path,
+# x first, so that no tree wire is longer. Such branches then have more
+# levels than others, and the balancing after the tree evens them out.
+set ::repeat_step 60.0
+proc repeat_wire { domain driver from_x from_y to_x to_y } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set run [expr { abs($to_x - $from_x) }]
+  set length [expr { $run + abs($to_y - $from_y) }]
+  set net $driver
+  for { set along $::repeat_step } { $along < $length - 20.0 } { set along [expr { $along + $::repeat_step }] } {
+    if { $along <= $run } {
+      set x [expr { $from_x + ($to_x > $from_x ? $along : -$along) }]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr { $from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run) }]
+    }
+    set index [incr ::clock_tree_buffers]
+    set buffer [odb::dbInst_create $block $master clock_repeater_${domain}_$index]
+    set output [odb::dbNet_create $block clock_repeater_net_${domain}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    place_at $buffer {*}[free_point $x $y]
+    assign_ndr -ndr clock_trunk -net [$output getName]
+    set net $output
+  }
+  return $net
+}
+
+proc build_tree { domain driver sinks leaf level from } {
+  set block [ord::get_db_block]
+  if { [llength $sinks] <= $leaf } {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $driver
+    }
+    return
+  }
+  set master [[ord::get_db] findMaster [expr { $level == 0 ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L" }]]
+  foreach half [split_group $sinks [expr { ([llength $sinks] + 1) / 2 }]] {
+    foreach group [split_group $half [expr { ([llength $half] + 1) / 2 }]] {
+      set index [incr ::clock_tree_buffers]
+      lassign [group_centre $group] x y
+      lassign $from from_x from_y
+      if { $level == 0 } {
+        set x [expr { ($x + $from_x) / 2 }]
+        set y [expr { ($y + $from_y) / 2 }]
+      }
+      set input [repeat_wire $domain $driver $from_x $from_y $x $y]
+      set buffer [odb::dbInst_create $block $master clock_tree_${domain}_$index]
+      set net [odb::dbNet_create $block clock_tree_net_${domain}_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      if { $level == 0 } {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+      }
+      place_at $buffer {*}[free_point $x $y]
+      build_tree $domain $net $group $leaf [expr { $level + 1 }] [list $x $y]
+    }
+  }
+}
+
+set ::clock_tree_buffers 0
+foreach {domain root_net} {tx clk_tx_gated rx clk_rx_gated cfg clk_cfg_muxed} {
+  set net [$block findNet $root_net]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [list $iterm {*}[center_of [$iterm getInst]]]
+    }
+  }
+  assign_ndr -ndr clock_trunk -net $root_net
+  build_tree $domain $net $sinks $tree_leaf 0 $::clock_root(clk_$domain)
+}
+utl::info FLW 966 "$::clock_tree_buffers tree buffers"
+global_connect
+array unset ::clock_port_memo
+
+# The tree is complete, so the flow's call of the tree builder is passed
+# over.
+rename clock_tree_synthesis clock_tree_synthesis_unused
+proc clock_tree_synthesis { args } {
+  utl::info FLW 967 "Clock tree built by flow/clock_trunk.tcl"
+}
