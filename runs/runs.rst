@@ -16,6 +16,7 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``ci_first``                   global place   -82.8     -4,872      +11.0     --        --     --
 ``placement_second``           placement      -88.1     -4,807      +10.9     --        --     14,112 + 13,202
 ``placement_third``            placement      -75.3     -2,211      +10.9     --        --     14,476 + 13,202
+``placement_fourth``           placement      -7.1      -32.7       +10.7     --        --     14,461 + 13,202
 ``clock_tree_trial`` (second)  clock tree     -449.7    -50,449     -512.8    --        --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
