@@ -55,8 +55,8 @@ Diagnosis
 * The reset no longer reaches the replay queue: the Gray FIFO's data path starts at its storage flops.
 * The worst path now starts at the ``host_tx_valid`` pin. The accept of a completing host beat reserves a slot and
   counts the flit as outstanding in the same cycle, so the pin's 445 ps outside budget leaves about 400 ps for the
-  window count. The next step is to count the reservation a cycle later from the registered accept, which the
-  window's full test allows because ``host_tx_ready`` already looks one beat ahead.
+  window count. The next step is to take the window count from the registered accept, if the window's full test
+  can allow for the cycle that this adds.
 * The link monitor's job bookkeeping misses by 5.7 ps after its restructure.
 
 Nothing was repaired after placement, and the placer used LVT alone. The clock tree was not built on this placement.
