@@ -167,3 +167,40 @@ Second review
      - The payload slot is reserved when the completing host beat is accepted, and replays and NOP flits use only
        unreserved cycles.
      - transmit slot model; bench ``alignments`` (NAKs in every cycle of the reservation window)
+
+State of the covering runs
+==========================
+
+The runs named above were last made at the commits that the run records and the README give.
+
+* R1, R3, R4, R8, R9, S1 to S6: the bench runs pass, and the Murphi models pass with every fault variant failing as
+  it should.
+* R2: the transmit slot model passes; the bench ``replay`` run passes.
+* R5: the first synthesis counted 101,247 cells at ``INJECTORS`` = 4, so ``INJECTORS`` is 2 (92,075 cells). The
+  block is still about twice the first estimate, and the plan now gives the corrected size.
+* R6, R7, R11: the second trial tree misses insertion (650.6 and 623.2 ps at the slow corner) and skew (111.1 and
+  102.1 ps); the cfg/tx pair spreads no more than tx alone. Open, with a scripted trunk as the next step.
+* R10: port budgets are constrained and pass ``signoff --early``; no full timing run yet.
+* R12: placed worst slack at the slow corner is -7.1 ps before any repair (*Fourth placement*), inside the 44 ps
+  target. No stage of the receive XOR cone is critical.
+* R13: not looked at yet; no congestion map has been read.
+* R14: the tap rule passes in ``signoff --early`` and the project's floorplan check.
+* R15: ``make occ`` and the bench ``clock_control`` run pass.
+
+Weaknesses found since
+======================
+
+* A schedule write that reaches the schedule in the cycle in which a generator loads its fetched copy of that entry
+  is not seen by that load. The interface note states this outcome, and no bench run lands a write on that cycle.
+* The chain rule of the injector (the next entry counts from the next eligible flit) holds with two generators and
+  schedule accesses at least four cycles apart, which the register side ensures. Each further generator can delay a
+  fetch by one more cycle.
+* The testbench does not compile in Icarus, so the four-state check is a testbench of its own (``make power-on``) that
+  covers power-on in function mode only.
+* After a receive reset the re-sent configuration bundle lands 14 to 16 cycles after the release, and the earliest
+  event about 21 cycles after it, so the reset ``LOG_MASK`` could apply to a first event if the receive pipeline were
+  shortened.
+* The reset value of the cfg-to-rx request synchronizer cannot be seen at the ports, for the same reason: the
+  crossing reopens about 8 cycles before the re-sent bundle arrives.
+* Mutant survivors and the checks of the Murphi models never seen to fail are listed in the README and in the model
+  checking note.
