@@ -793,19 +793,19 @@ At placement, with ideal clocks and before timing repair, a stage may miss by at
 that misses by more goes back to the RTL rather than to timing repair. The placed figures at the
 slow corner with scan flops, the leaf clock gates, the derates and the specification's uncertainty:
 
-====================  =====================  =====================
-figure                7c74190                c0b2552
-====================  =====================  =====================
-setup WNS (ps)        -822.6                 -88.1
-setup TNS (ps)        -66,012                -4,807
-hold WNS (ps)         +10.8                  +10.9
-units failing         5                      4
-deepest failing path  52 cells               19 cells
-====================  =====================  =====================
+====================  ==========  ==========  ==========  ==========
+figure                7c74190     c0b2552     19a9f5b     8e3d9b3
+====================  ==========  ==========  ==========  ==========
+setup WNS (ps)        -822.6      -88.1       -75.3       -7.1
+setup TNS (ps)        -66,012     -4,807      -2,211      -32.7
+hold WNS (ps)         +10.8       +10.9       +10.9       +10.7
+units failing         5           4           3           2
+deepest failing path  52 cells    19 cells    23 cells    13 cells
+====================  ==========  ==========  ==========  ==========
 
-At c0b2552 the failing units are the replay history (-88.1 ps), the injector (-51.4 ps), the link monitor (-35.3 ps)
-and the encoder (-13.7 ps) (*Second placement: timing by unit*). The receive XOR cone and the builder meet timing at
-placement, so the 12-level rule holds up. The trial tree's skew is above the 40 ps that the table allows, so the
+At 8e3d9b3 only six endpoints fail, in the replay history (-7.1 ps, from the ``host_tx_valid`` pin into the window
+count) and the link monitor (-5.7 ps) (*Fourth placement: timing by unit*), so the placement target is met. The
+receive XOR cone and the builder meet timing at placement in every run, so the 12-level rule holds up. The trial tree's skew is above the 40 ps that the table allows, so the
 stages lose more than the table shows until the tree meets its own limit.
 
 Clock insertion and skew
