@@ -190,6 +190,17 @@
     send_payload_flits(3, "injection, lone symbols");
     wait_quiet("injection, lone symbols");
 
+    // symbol 2 of generator 0 on every even byte place of a beat, one flit each, from a chain of entries
+    for (int j = 0; j < 32; j++) begin
+      schedule_write(100 + j, schedule_entry(101 + j, j == 31, 0, 0, 0, 1, 1, 0, 8'h00, 0, 8'h00, 64 * (j % 4) + 2 * j,
+                                             8'h08));
+    end
+    entries = '{default: 0};
+    entries[0] = 100;
+    start_generators(1, entries);
+    send_payload_flits(36, "injection, symbol 2 on every even byte place");
+    wait_quiet("injection, symbol 2 on every even byte place");
+
     // a period and a count of zero are taken as one
     schedule_write(32, schedule_entry(33, 0, 0, 0, 0, 0, 0, 90, 8'h5A));
     schedule_write(33, schedule_entry(0, 1, 0, 0, 1, 0, 2, 91, 8'hA5));
@@ -576,6 +587,15 @@
     wait_quiet("resets");
     check_all_counters("resets");
     drain_event_log("resets");
+
+    // two cfg resets in a row with the receive side idle and locked, so that the two flushes meet the snapshot
+    // toggle at both values; the lock and the rx counters read back from a snapshot taken after each
+    for (int n = 0; n < 2; n++) begin
+      reset_cfg_pulse(4);
+      rx_cycles(150);
+      expect_register(ADDRESS_STATUS, 32'h1, $sformatf("STATUS.rx_locked after cfg reset %0d with rx idle", n), 32'h1);
+      check_counters(RX_CLEAN, LOG_DROPPED, $sformatf("after cfg reset %0d with rx idle", n));
+    end
   endtask
 
   task automatic cfg_cycles_wait(int count);
