@@ -20,6 +20,6 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``clock_tree_trial`` (second)  clock tree     -449.7    -50,449     -512.8    --        --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
-Area is standard cells plus macros. The trial tree had no timing repair after it. ``placement.png`` shows the second
+Area is standard cells plus macros. The trial tree had no timing repair after it. ``placement.png`` shows the fourth
 placement, with flops and clock gates coloured by unit (transmit west of x = 254 um, receive east of it, the history
 row across the middle and the schedule and event log macros at the west and east edges).
