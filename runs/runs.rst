@@ -21,5 +21,5 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The trial tree had no timing repair after it. ``placement.png`` shows the fourth
-placement, with flops and clock gates coloured by unit (transmit west of x = 254 um, receive east of it, the history
+placement, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the history
 row across the middle and the schedule and event log macros at the west and east edges).
