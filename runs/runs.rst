@@ -18,8 +18,9 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``placement_third``            placement      -75.3     -2,211      +10.9     --        --     14,476 + 13,202
 ``placement_fourth``           placement      -7.1      -32.7       +10.7     --        --     14,461 + 13,202
 ``clock_tree_trial`` (second)  clock tree     -449.7    -50,449     -512.8    --        --     --
+``clock_tree_second``          clock tree     -860.1    -231,896    -343.7    --        --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
-Area is standard cells plus macros. The trial tree had no timing repair after it. ``placement.png`` shows the fourth
+Area is standard cells plus macros. The trial tree had no timing repair after it. Neither had it. ``placement.png`` shows the fourth
 placement, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the history
 row across the middle and the schedule and event log macros at the west and east edges).
