@@ -100,7 +100,7 @@ um back west to the crossing registers, 445 um in all. The transmit path runs 15
 um down to the injector's registers. Both are well beyond the roughly 300 um that 165 ps buys.
 
 With clock wires estimated on M7 (12.5 ohm/um at single width, closer to the trunk's double-width rule), the same
-database gives 368.4 ps (tx) and 417.2 ps (rx) before balancing. Only routing and extraction will say where between the two estimates the tree lands.
+database gives 390.5 ps of insertion and 66.2 ps of skew for tx and 417.2 and 61.6 ps for rx at the slow corner. Only routing and extraction will say where between the two estimates the tree lands.
 
 Floorplan change that would meet the budget
 ===========================================

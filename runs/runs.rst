@@ -21,6 +21,6 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``clock_tree_second``          clock tree     -860.1    -231,896    -343.7    --        --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
-Area is standard cells plus macros. The trial tree had no timing repair after it. Neither had it. ``placement.png`` shows the fourth
+Area is standard cells plus macros. Neither the trial tree nor the scripted tree had timing repair after it. ``placement.png`` shows the fourth
 placement, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the history
 row across the middle and the schedule and event log macros at the west and east edges).
