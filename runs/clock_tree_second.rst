@@ -30,7 +30,8 @@ What the scripts build
 
 The tree builder is no longer called. Run with ``-clk_nets`` over the nets behind the root gates and the leaf gates,
 it put the 304 tx leaf gates on a tree of their own with five levels and 181 um of mean wire to a sink, and gave each
-32-register leaf net three to five buffers: tx insertion 516.4 ps at the slow corner before balancing.
+32-register leaf net three to five buffers: the latest tx register arrived at 565.5 ps at the slow corner, in the
+flow's log before balancing. A first scripted tree with two levels and no repeaters gave 516.4 ps.
 
 Result
 ======
