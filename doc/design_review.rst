@@ -178,8 +178,9 @@ The runs named above were last made at the commits that the run records and the 
 * R2: the transmit slot model passes; the bench ``replay`` run passes.
 * R5: the first synthesis counted 101,247 cells at ``INJECTORS`` = 4, so ``INJECTORS`` is 2 (92,075 cells). The
   block is still about twice the first estimate, and the plan now gives the corrected size.
-* R6, R7, R11: the second trial tree misses insertion (650.6 and 623.2 ps at the slow corner) and skew (111.1 and
-  102.1 ps); the cfg/tx pair spreads no more than tx alone. Open, with a scripted trunk as the next step.
+* R6, R7, R11: the scripted tree (*Scripted clock trunks and trees*) gives 411.3 and 443.9 ps of insertion at the
+  slow corner against 350, and 55 ps of skew. The cfg/tx pair spreads 121.9 ps. Insertion cannot be met from clock
+  pins on the west edge, so R6 stays open, as does R11.
 * R10: port budgets are constrained and pass ``signoff --early``; no full timing run yet.
 * R12: placed worst slack at the slow corner is -7.1 ps before any repair (*Fourth placement*), inside the 44 ps
   target. No stage of the receive XOR cone is critical.

@@ -872,11 +872,33 @@ spread over 111.1 ps (slow) and 95.7 ps (fast), which at the slow corner is the 
 
 With propagated clocks and no timing repair after the tree, setup WNS is -449.7 ps and hold WNS -512.8 ps.
 
-The next tree keeps the stock builder only below the root gates. The controller and the root gate are placed as one
-cluster at the root, a trunk of large buffers on double-width M7 from the pin to that cluster is built by script, the
-tree builder runs on the nets below the root gates alone, the leaf gates' branches are balanced by script and each
-macro gets a leaf buffer of its own. If that still misses 350 ps, the clock pins must move towards the sinks' centre,
-which the west-edge pin rule of the requirements does not allow without a change.
+The flow's tree stage is now built by script (*Scripted clock trunks and trees*). The controller, root gate and the
+controller's flops of each fast clock stand as one cluster, the transmit root in the north band and the receive root
+where its largest distance to a receive register is least. A trunk of ``BUFx16f`` SLVT buffers, one every 60 um, runs
+from the pin on double-width M7. Every leaf gate is split into local ``ICGx4`` copies of at most 24 registers, a tree
+below each root gate halves its sinks into four groups a level, early registers get delay chains, and each macro gets
+a leaf buffer of its own. The stock tree builder is no longer called.
+
+=========  ======  ===============  ===========
+clock      corner  insertion (ps)   skew (ps)
+=========  ======  ===============  ===========
+clk_tx     slow    411.3            55.5
+clk_rx     slow    443.9            55.0
+clk_tx     fast    284.0            57.3
+clk_rx     fast    307.8            49.1
+limit      both    350              80
+=========  ======  ===============  ===========
+
+Skew now meets its limit at both corners and insertion meets it at the fast corner. The cfg registers spread over
+121.8 ps among themselves, so the cfg/tx pair still misses 80 ps. At the slow corner the cells that every path passes
+(input, controller, root gate, leaf buffer and leaf gate) take about 185 ps, which leaves about 165 ps for about 300 um
+of trunk and tree. The receive path runs 236 um from the pin to the root and 209 um back west to the link monitor, and
+the transmit path 150 um to the north band and 170 um down to the injector. With clock pins on the west edge, 350 ps
+cannot be met at the slow corner. It needs each clock pin within about 100 um of its root, for example ``clk_rx`` on
+the south edge at the receive band with the receive crossing registers fenced into it (about 300 ps estimated) and
+``clk_tx`` on the north edge above its root (about 325 ps). That departs from the requirements' west-edge rule for
+clocks, so it stays an open item until the rule or the limit is changed. With propagated clocks and no repair the
+scripted tree gives setup WNS -860.1 ps and hold WNS -343.7 ps, which has not been analysed yet.
 
 * Every register after the controller, gated or not, is balanced within the 80 ps, so the reset synchronizers and the
   root gate's enable flop sit at leaf latency (R7). The enable therefore launches about 210 ps after the root gate's

@@ -18,7 +18,7 @@ The RTL, its testbench, the reference and Murphi models, the constraints for the
 placement and a trial clock tree are in place. The block is **not signed off**: no run has reached routing yet, and
 `signoff/pending` lists every check that waits for a routed database. The figures below come from the runs named beside them:
 the bench figures from `signoff run --only lock,design,bench,mutants` at commit c13becd, the placement from commit
-8e3d9b3, the trial clock tree from commit c0b2552 and the first synthesis from commit 7c74190 (records in runs/).
+8e3d9b3, the scripted clock tree on the placement of commit c0b2552 and the first synthesis from commit 7c74190 (records in runs/).
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,mutants`, and the mutant draw passes its
@@ -32,7 +32,9 @@ Closed:
 
 Open:
 - Setup and hold after the clock tree, repair and routing: no run has repaired or routed the design.
-- The trial clock tree misses insertion and skew by about a factor of two (clock pins on the west edge of a 332 um die).
+- The scripted clock tree meets skew for each fast clock but misses insertion at the slow corner (411 and 444 ps
+  against 350). From clock pins on the west edge of a 332 um die it cannot be met; the plan gives the pin positions
+  that would meet it, which the requirements' west-edge rule does not allow. The cfg/tx pair spreads 121.9 ps.
 - The block has about 92,000 synthesized cells against the 48,000 of the first estimate; the plan records why.
 - Idle power, static IR drop, scan shift through the chains and every layout check wait for a routed database.
 - A second mutant draw (`--seed 2`) catches 20 of 30 against a bar of 26; its survivors are getting tests. The
@@ -47,8 +49,8 @@ Open:
 | receive latency | at most 10 cycles | 9 | bench `workload` |
 | setup at SS with OCV | slack at least 0 | -7.1 ps placed, ideal clocks, no repair | runs: *Fourth placement* |
 | hold at SS and FF | slack at least 0 | +10.7 ps placed at SS, ideal clocks; FF not run | runs: *Fourth placement* |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 650.6 and 623.2 ps (SS), 423.6 and 417.1 ps (FF) | runs: *Trial clock tree* (second tree) |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 111.1 and 102.1 ps (SS), 86.6 and 89.9 ps (FF) | runs: *Trial clock tree* (second tree) |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 411.3 and 443.9 ps (SS), 284.0 and 307.8 ps (FF), placement parasitics | runs: *Scripted clock trunks and trees* |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 55.5 and 55.0 ps (SS), 57.3 and 49.1 ps (FF); cfg/tx pair 121.9 ps (SS) | runs: *Scripted clock trunks and trees* |
 | idle standard-cell power | at most 15% of full load | not measured | none yet |
 | SLVT share | at most 32% of cells | 0 of 96,450 cells at placement | runs: *Fourth placement* |
 | starting utilization | 47% | 47.0% planned, 50.9% placed | runs: *Fourth placement* |
