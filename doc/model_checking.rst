@@ -308,8 +308,9 @@ and the selective NAK in payload flits. The models add the following, each state
 Counterexamples as bench cases
 ==============================
 
-Each error trace must become a case of the self-checking testbench. The table names the bench run that should cover
-it. Whether each run reaches these exact cases has not yet been checked against the traces.
+Each error trace is a case of the self-checking testbench. The table names the bench run that covers it. Each case
+was reached in its run when the run was written, by checks that the run prints on failure (for example the number of
+NAKs held for a reserved flit); the traces themselves are examples, so a run covers the case and not the exact trace.
 
 .. list-table::
    :header-rows: 1
