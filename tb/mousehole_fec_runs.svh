@@ -332,6 +332,31 @@
                      flit_order[order_start], flit_order[order_start+1], target));
     end
     wait_quiet("after the pause");
+
+    // Four NAKs queued while no flit may start fill every place of the replay queue, and the replays leave in the
+    // order of the NAKs. The link loses five flits from a multiple of eight, so the partner NAKs nothing by itself and
+    // every queued number has bit 2 clear.
+    target = 10'((int'(tx_next_seq) + 7) / 8 * 8);
+    for (int i = 0; i < 5; i++) partner_lose.push_back(10'(target + i));
+    send_payload_flits(int'(10'(target - tx_next_seq)) + 5, "replay, before four queued NAKs");
+    write_pace(8'd0, 8'd4);
+    tx_cycles(10);
+    replays_before = nak_replays;
+    order_start = flit_order.size();
+    for (int i = 0; i < 4; i++) partner_extra_naks.push_back(10'(target + i));
+    rx_cycles(60);
+    write_pace(8'd1, 8'd4);
+    tx_cycles(100);
+    if (nak_replays - replays_before != 4) begin
+      fail($sformatf("replay: four queued NAKs gave %0d replays", nak_replays - replays_before));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (flit_order.size() <= order_start + i) break;
+      if (flit_order[order_start + i] != $sformatf("replayed flit %0d", 10'(target + i))) begin
+        fail($sformatf("replay: flit %0d after four queued NAKs is %s, expected the replay of %0d", i,
+                       flit_order[order_start + i], 10'(target + i)));
+      end
+    end
     traffic_on(1, 1);
 
     // past the sequence wrap, with corrupted partner flits so that our NAKs are pending while flits are sent, and
