@@ -16,9 +16,11 @@ integration are in doc/integration.rst.
 
 The RTL, its testbench, the reference and Murphi models, the constraints for the three modes and the flow through
 placement and a trial clock tree are in place. The block is **not signed off**: no run has reached routing yet, and
-`signoff/pending` lists every check that waits for a routed database. The figures below come from the runs named beside them:
-the bench figures from `signoff run --only lock,design,bench,mutants` at commit c13becd, the placement from commit
-8e3d9b3, the scripted clock tree on the placement of commit c0b2552 and the first synthesis from commit 7c74190 (records in runs/).
+`signoff/pending` lists every check that waits for a routed database. The figures below come from the runs named
+beside them: the bench figures from `signoff run --only lock,design,bench,mutants` at commit c13becd, the placement
+from commit 8e3d9b3, the scripted clock tree on the placement of commit c0b2552 and the first synthesis from commit
+7c74190 (records in runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates.
+CI, `.ci/run` from a clean clone with an empty HOME at commit c13becd, passed in 47 minutes on a shared machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,mutants`, and the mutant draw passes its
