@@ -153,7 +153,9 @@ Schedule accesses, generator starts and tx counter clears travel to the transmit
   domain with the configuration bundle, and ``CTRL.rx_enable`` through a two-flop synchronizer. After a receive reset
   the receive side uses the reset ``LOG_MASK`` (0x3F) and takes no counter clear until the bundle that is sent again
   arrives, 14 to 16 ``clk_rx`` cycles after ``rst_rx_n`` rises in the testbench's resets. The earliest event, a lock
-  acquired, comes about 21 cycles after the release by the pipeline's count, so the margin is small.
+  acquired, comes about 21 cycles after the release by the pipeline's count, so the margin is small. During a cfg
+  reset the receive side uses the reset ``LOG_MASK`` from when the flush reaches it until the re-sent bundle arrives.
+  The event log is flushing then, so every event that this mask enables is dropped and counted in ``log_dropped``.
 
 Counters
 --------

@@ -39,8 +39,10 @@ Open:
   that would meet it, which the requirements' west-edge rule does not allow. The cfg/tx pair spreads 121.9 ps.
 - The block has about 92,000 synthesized cells against the 48,000 of the first estimate; the plan records why.
 - Idle power, static IR drop, scan shift through the chains and every layout check wait for a routed database.
-- A second mutant draw (`--seed 2`) catches 20 of 30 against a bar of 26; its survivors are getting tests. The
-  default draw, which CI runs, passes.
+- A second mutant draw (`--seed 2`) caught 20 of 30 against a bar of 26 at commit 9773b1c. Tests added since catch
+  five of its survivors, by a rerun of each survivor, not of the whole draw; five remain, two of them only in scan
+  shift, which the top-level bench keeps still. The default draw, which CI runs, passes (28 of 30, control 19 of 20
+  at commit a7d7507).
 - The top-level testbench does not compile in Icarus, so the four-state check is a power-on testbench of its own.
 
 | target (specification) | limit | measured | run |
