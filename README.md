@@ -41,8 +41,9 @@ Open:
 - Idle power, static IR drop, scan shift through the chains and every layout check wait for a routed database.
 - A second mutant draw (`--seed 2`) caught 20 of 30 against a bar of 26 at commit 9773b1c. Tests added since catch
   five of its survivors, by a rerun of each survivor, not of the whole draw; five remain, two of them only in scan
-  shift, which the top-level bench keeps still. The default draw, which CI runs, passes (28 of 30, control 19 of 20
-  at commit a7d7507).
+  shift, which the top-level bench keeps still. The default draw, which CI runs, passes at commit 73cc9d2 with one
+  survivor, the reset value of the cfg-to-rx request synchronizer, which the ports cannot show (see the review
+  table's weaknesses).
 - The top-level testbench does not compile in Icarus, so the four-state check is a power-on testbench of its own.
 
 | target (specification) | limit | measured | run |
