@@ -84,8 +84,10 @@ CELLS_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 
 .PHONY: check-cells check-cells-bad
 check-cells:
-	$(OPENROAD) -python -exit scripts/check_cells.py share --odb $(CELLS_ODB)
-	$(OPENROAD) -python -exit scripts/check_cells.py utilization --odb $(CELLS_FLOORPLAN_ODB)
+	status=0; \
+	$(OPENROAD) -python -exit scripts/check_cells.py share --odb $(CELLS_ODB) || status=1; \
+	$(OPENROAD) -python -exit scripts/check_cells.py utilization --odb $(CELLS_FLOORPLAN_ODB) || status=1; \
+	exit $$status
 
 # Each check must reject its case: 40% SLVT once the taps and fill are left out, and a core whose cells and macros
 # fill 47% of it while the cells fill only 24% of the area outside the macro.
