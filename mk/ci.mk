@@ -5,6 +5,6 @@ SIGNOFF_CONFIG := signoff/mousehole_fec.toml
 .PHONY: test signoff-function
 test: signoff-function flow-ci
 
-# The bench runs and the mutants of its draw; coverage joins at RTL freeze
+# The bench runs, their line and branch coverage, and the mutants of the draw
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function

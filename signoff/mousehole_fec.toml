@@ -10,6 +10,32 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
+# POWER
+# Static drop is counted from the bump sites that the integration notes give
+# for this outline: every second M9 strap of each net, 43.2 um apart in x and
+# y, the rows centred on the core.
+[power]
+sources.VDD = [
+  ["M9", 6.28, 18.63], ["M9", 6.28, 61.83], ["M9", 6.28, 105.03], ["M9", 6.28, 148.23],
+  ["M9", 49.48, 18.63], ["M9", 49.48, 61.83], ["M9", 49.48, 105.03], ["M9", 49.48, 148.23],
+  ["M9", 92.68, 18.63], ["M9", 92.68, 61.83], ["M9", 92.68, 105.03], ["M9", 92.68, 148.23],
+  ["M9", 135.88, 18.63], ["M9", 135.88, 61.83], ["M9", 135.88, 105.03], ["M9", 135.88, 148.23],
+  ["M9", 179.08, 18.63], ["M9", 179.08, 61.83], ["M9", 179.08, 105.03], ["M9", 179.08, 148.23],
+  ["M9", 222.28, 18.63], ["M9", 222.28, 61.83], ["M9", 222.28, 105.03], ["M9", 222.28, 148.23],
+  ["M9", 265.48, 18.63], ["M9", 265.48, 61.83], ["M9", 265.48, 105.03], ["M9", 265.48, 148.23],
+  ["M9", 308.68, 18.63], ["M9", 308.68, 61.83], ["M9", 308.68, 105.03], ["M9", 308.68, 148.23],
+]
+sources.VSS = [
+  ["M9", 24.68, 18.63], ["M9", 24.68, 61.83], ["M9", 24.68, 105.03], ["M9", 24.68, 148.23],
+  ["M9", 67.88, 18.63], ["M9", 67.88, 61.83], ["M9", 67.88, 105.03], ["M9", 67.88, 148.23],
+  ["M9", 111.08, 18.63], ["M9", 111.08, 61.83], ["M9", 111.08, 105.03], ["M9", 111.08, 148.23],
+  ["M9", 154.28, 18.63], ["M9", 154.28, 61.83], ["M9", 154.28, 105.03], ["M9", 154.28, 148.23],
+  ["M9", 197.48, 18.63], ["M9", 197.48, 61.83], ["M9", 197.48, 105.03], ["M9", 197.48, 148.23],
+  ["M9", 240.68, 18.63], ["M9", 240.68, 61.83], ["M9", 240.68, 105.03], ["M9", 240.68, 148.23],
+  ["M9", 283.88, 18.63], ["M9", 283.88, 61.83], ["M9", 283.88, 105.03], ["M9", 283.88, 148.23],
+  ["M9", 327.08, 18.63], ["M9", 327.08, 61.83], ["M9", 327.08, 105.03], ["M9", 327.08, 148.23],
+]
+
 # MODES
 # Each mode reads the clocks, its own case analysis, clocks and budgets, the
 # ports and the crossings, in that order. Shift has no crossing, since every
