@@ -110,6 +110,15 @@ proc gated_output_net { port } {
   return $fresh
 }
 
+# CHAIN DESCRIPTION
+# Each chain's ports, domain and flops in shift order go into a file beside
+# the database, the reference of the scan shift simulation. A flop's parity
+# counts the inversions from scan_in to its QN, one for every flop.
+package require json::write
+json::write indented 0
+json::write aligned 0
+set chain_records {}
+
 # STITCH
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
 set scan_enable [$block findNet scan_en]
@@ -147,5 +156,20 @@ dict for {port indices} $chain_ports {
     $gate setLocation [lindex $tail 0] [lindex $tail 1]
     $gate setPlacementStatus PLACED
     utl::info FLW 934 "Chain $index in $port: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+
+    set flop_records {}
+    set parity 0
+    foreach inst $members {
+      set parity [expr { 1 - $parity }]
+      set name [json::write string [string map {\\ {}} [$inst getName]]]
+      lappend flop_records [json::write object name $name parity $parity]
+    }
+    lappend chain_records [json::write object index $index domain [json::write string $port] \
+      scan_in [json::write string "scan_in\[$index\]"] scan_out [json::write string "scan_out\[$index\]"] \
+      parity $parity flops [json::write array {*}$flop_records]]
   }
 }
+
+set description [open $::env(RESULTS_DIR)/scan_chains.json w]
+puts $description [json::write object chains [json::write array {*}$chain_records]]
+close $description
