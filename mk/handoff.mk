@@ -58,13 +58,19 @@ handoff-sdc:
 	done
 
 # TIMING VIEWS
-# Function mode, one openroad session a corner, each with that corner's SPEF. The driving cells come out of the SDC,
-# since the view would count the clock port's driver into every arc.
-HANDOFF_TIMING_SDC := $(HANDOFF_WORK)/timing_model_func.sdc
-handoff-liberty: handoff-sdc handoff-spef
-	$(call handoff_need,$(HANDOFF_ODB))
-	grep -v -E '^[[:space:]]*set_driving_cell' $(HANDOFF_VIEWS)/mousehole_fec_func.sdc > $(HANDOFF_TIMING_SDC)
-	! grep -q set_driving_cell $(HANDOFF_TIMING_SDC)
+# One openroad session a corner, each with that corner's SPEF. The views take the flow's constraints, in which every
+# clock starts at its port and the test controls are free. Under the mode files' case analysis OpenSTA passes no clock
+# through the controllers' gates, and a clock generated at a controller's output gives the view no arc. The drivers
+# come out, since the view would count the clock port's driver into every arc.
+HANDOFF_TIMING_SDC := $(HANDOFF_WORK)/timing_model.sdc
+handoff-liberty: handoff-spef
+	$(call handoff_need,$(HANDOFF_ODB) constraints/flow.sdc)
+	mkdir -p $(HANDOFF_WORK)
+	awk '/^source \$$constraints\//{ sub(/^source \$$constraints\//, ""); file = "constraints/" $$0; \
+	  while ((status = (getline line < file)) > 0) if (line !~ /^[[:space:]]*set_driving_cell/) print line; \
+	  if (status < 0) exit 1; close(file); next } \
+	  { print }' constraints/flow.sdc > $(HANDOFF_TIMING_SDC)
+	! grep -E 'set_driving_cell|^source \$$constraints' $(HANDOFF_TIMING_SDC)
 	for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_WORK)/liberty_$$corner.log; \
 	  $(HANDOFF_ENV) CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_VIEWS)/mousehole_fec_$$corner.spef \
