@@ -27,6 +27,7 @@ handoff-gds:
 	cp $(HANDOFF_GDS) $(HANDOFF_VIEWS)/mousehole_fec.gds
 
 # ABSTRACT AND NETLISTS
+.PHONY: FORCE
 handoff-lef handoff-netlist: $(HANDOFF_VIEWS)/mousehole_fec.lef
 
 $(HANDOFF_VIEWS)/mousehole_fec.lef: FORCE
@@ -35,6 +36,8 @@ $(HANDOFF_VIEWS)/mousehole_fec.lef: FORCE
 	$(HANDOFF_ENV) $(OPENROAD) -exit scripts/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 	grep "^HANDOFF LAYOUT" $(HANDOFF_WORK)/layout.log
+
+FORCE:
 
 # PARASITICS
 # The flow extracts the routed layout once with the platform's rules, which hold a single process corner, so both
@@ -78,9 +81,6 @@ handoff-liberty: handoff-spef
 	    || { tail -20 $$log; exit 1; }; \
 	  grep "^HANDOFF LIBERTY $$corner" $$log || { tail -20 $$log; exit 1; }; \
 	done
-
-.PHONY: FORCE
-FORCE:
 
 # CELL CHECKS
 # The specification's SLVT share on the final database, and its starting utilization on the floorplan's database,
