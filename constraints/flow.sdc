@@ -15,9 +15,12 @@ array set budget {phy 355 host 445 axi 890}
 source $constraints/ports.sdc
 
 # TEST CONTROLS
+# Like every other port, they count from the mean arrival of their clock at the registers. Counted from the pin,
+# scan_en would ask for about 350 ps of hold delay at each of its 16,000 scan enable pins once the tree is built.
 set test_controls [get_ports {scan_en test_mode test_occ_sel}]
-set_input_delay -clock scan_clk -max 2500 $test_controls
-set_input_delay -clock scan_clk -min 0 $test_controls
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 2500 $test_controls
+set_input_delay {*}$outside -min 0 $test_controls
 
 # CROSSINGS
 # The mode files bound each crossing by its registers. The flow replaces every register by its scan flop after

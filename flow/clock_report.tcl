@@ -1,6 +1,7 @@
 # TRIAL CLOCK TREE FIGURES
 # Insertion delay and skew of each functional clock at one corner (CORNER is
-# slow or fast), on the database after the tree, with placement parasitics.
+# slow or fast), on the database after the tree, with placement parasitics
+# or, on a routed database, the extracted ones that CLOCK_SPEF names.
 # Insertion delay counts from the clock port to the register's clock pin,
 # controller and root gate included. Every flop whose clock traces to the
 # port is counted, gated or not, except the controllers' own flops, which
@@ -34,7 +35,11 @@ set_wire_rc -clock -layer $clock_layer
 set ::clock_tree_built 1
 read_sdc $root/constraints/flow.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if { [info exists ::env(CLOCK_SPEF)] } {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # FIGURES BY CLOCK
 set insertion_limit 350.0

@@ -20,6 +20,7 @@ FLOW_ENV = MOUSEHOLE_ROOT=$(CURDIR) MOUSEHOLE_FLOORPLAN=$(FLOW_PLAN)/floorplan.t
 
 .PHONY: flow-synth flow-plan flow-floorplan flow-global-place flow-place flow-cts
 .PHONY: flow-clock-report flow-check flow-check-bad flow-early flow-ci flow-picture flow-clean
+.PHONY: flow-cts-repair flow-route flow-final flow-gds
 
 # SYNTHESIS
 flow-synth:
@@ -44,9 +45,32 @@ flow-place: flow-floorplan
 # CLOCK TREE
 # Trunks, roots, leaf gate copies and the tree below the root gates are
 # built by flow/clock_trunk.tcl, and balanced by flow/clock_balance.tcl.
+# Timing is then repaired at both corners in a step of its own, whose
+# database becomes the stage's result.
 flow-cts: flow-place
-	$(ORFS) cts
+	$(ORFS) do-4_1_cts
+	$(MAKE) --no-print-directory flow-cts-repair
+
+flow-cts-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	grep "^REPAIR" $(FLOW_LOGS)/4_2_cts_repair.log
+	cp $(FLOW_RESULTS)/4_2_cts_repair.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_RESULTS)/4_2_cts_repair.sdc $(FLOW_RESULTS)/4_cts.sdc
 	$(MAKE) --no-print-directory flow-clock-report
+
+# ROUTING
+# Each step starts from the database that the step before it saved, so a
+# changed step is run again with its followers only.
+flow-route:
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+# The fake macros have no layout, so the merge allows their cells to stay
+# empty (GDS_ALLOW_EMPTY in flow/config.mk).
+flow-final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 flow-clock-report:
 	for corner in slow fast; do \

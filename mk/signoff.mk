@@ -1,0 +1,49 @@
+# SIGN-OFF
+# `make signoff` builds the block from its sources to GDS in $(BUILD)/flow,
+# runs the sign-off command with every group on it, then the project's own
+# checks of what the command does not measure. It takes hours and runs
+# outside CI. Every part runs even when an earlier one misses, and the
+# target fails when any of them fails, with the list at the end.
+SIGNOFF_OUT := $(BUILD)/signoff/mousehole_fec
+OWN_CHECKS := power-on scan-shift clock-targets check-cells idle-power
+
+.PHONY: signoff signoff-build signoff-run signoff-own clock-targets
+
+signoff: signoff-build
+	$(MAKE) --no-print-directory signoff-run signoff-own
+
+# BUILD TO GDS
+signoff-build:
+	$(MAKE) --no-print-directory flow-place
+	$(MAKE) --no-print-directory flow-cts
+	$(MAKE) --no-print-directory flow-route
+	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory handoff
+
+# THE COMMAND
+# OPEN passes here: what fails is on signoff/pending with its figure.
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	  -D results=$(FLOW_RESULTS) 2>&1 | tee $(BUILD)/signoff_run.log
+	tail -1 $(BUILD)/signoff_run.log | grep -E "^SIGNOFF (PASS|OPEN)"
+
+# OWN CHECKS
+signoff-own:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED"
+
+# Insertion delay and skew of the fast clocks, and the cfg/tx pair, at
+# both corners on the final database, with the flow's extracted parasitics.
+clock-targets:
+	for corner in slow fast; do \
+	  log=$(FLOW_REPORTS)/clock_targets_$$corner.log; \
+	  $(FLOW_ENV) CORNER=$$corner CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef $(OPENROAD) -exit flow/clock_report.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -E "^(CLOCK|PAIR)" $$log; \
+	  grep -q "^CLOCK TARGETS MET at $$corner" $$log || exit 1; \
+	done
