@@ -1215,14 +1215,26 @@
       fail($sformatf("lost ACK: the replay that crossed the ACK gave %0d missed and %0d unmatched NAKs, expected 1 and 1",
                      counter_expected[RX_NAK_MISSED] - missed_before, counter_expected[RX_NAK_UNMATCHED] - unmatched_before));
     end
+
+    // A timeout of one cycle with no flit outstanding: the timer stays cleared, so no flit leaves
+    write_replay_timeout(16'd1);
+    start = tx_cycle;
+    while (tx_cycle < start + 200) begin
+      tx_cycles(1);
+      if (phy_tx_valid) begin
+        fail($sformatf("lost ACK: flit sent at tx cycle %0d with REPLAY_TIMEOUT 1 and no flit outstanding", tx_cycle));
+        break;
+      end
+    end
+    write_replay_timeout(16'd400);
     check_all_counters("lost ACK");
     drain_event_log("lost ACK");
   endtask
 
   // CLOCK CONTROL
   // Capture pulses of both clock controllers, seen at the ports. Transmit edges move phy_tx_data, and receive edges
-  // are counted by the time field of the records that marker flits leave in the event log. Shift keeps scan_clk low,
-  // since shift pulses would move the chains of a netlist and lose both observables.
+  // are counted by the time field of the records that marker flits leave in the event log. Shift keeps scan_clk low
+  // until the last step, since shift pulses would move the chains of a netlist and lose both observables.
   task automatic test_point();
     @(negedge clk_rx);
     #(0.05);
@@ -1287,6 +1299,60 @@
     repeat (3) test_point();
     scan_en = 1'b0;
     note($sformatf("clock control: left test mode after %0d captures in the %s domain", captures, domain ? "rx" : "tx"));
+  endtask
+
+  // Shift with scan_clk running, as the last step of the run. The RTL's transmit domain then runs on scan_clk and a
+  // netlist's chains move, so phy_tx moves at scan_clk edges either way, and neither state can be checked after it.
+  // Every domain is therefore reset before the run ends, and only the register port is read after it.
+  task automatic shift_pulses(int pulses);
+    test_point();
+    scan_en = 1'b1;
+    repeat (4) test_point();
+    test_occ_sel = 1'b0;
+    test_mode = 1'b1;
+    rx_monitor_off = 1;
+    host_mode = 3;
+    repeat (3) test_point();
+    shift_tx_changes = 0;
+    shift_watch = 1;
+    scan_clock_run = 1;
+    repeat (pulses) @(posedge scan_clk);
+    scan_clock_run = 0;
+    wait (!scan_clk);
+    test_point();
+    shift_watch = 0;
+    if (shift_tx_changes == 0) begin
+      fail($sformatf("clock control: phy_tx never moved in %0d shift pulses", pulses));
+    end
+    note($sformatf("clock control: phy_tx moved %0d times in %0d shift pulses", shift_tx_changes, pulses));
+
+    // function again, every domain reset from its first cycle
+    host_mode = 0;
+    scan_en = 1'b0;
+    repeat (3) test_point();
+    test_mode = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    tx_reset_assert_cycle = tx_cycle;
+    rx_reset_assert_cycle = rx_cycle;
+    cfg_reset_assert_cycle = cfg_cycle;
+    tx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    rx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    tx_cycles(12);
+    rst_cfg_n = 1'b1;
+    rst_tx_n = 1'b1;
+    rst_rx_n = 1'b1;
+    tx_reset_release_cycle = tx_cycle;
+    rx_reset_release_cycle = rx_cycle;
+    cfg_reset_release_cycle = cfg_cycle;
+    tx_cycles(12);
+    ctrl_value = 32'h3;
+    pace_flits = 8'd8;
+    pace_cycles = 8'd36;
+    replay_timeout = 16'h400;
+    log_mask = 6'h3F;
+    check_id_and_defaults();
   endtask
 
   task automatic run_clock_control();
@@ -1358,4 +1424,7 @@
     end
     events_expected.delete();
     log_occupancy = 0;
+
+    // shift pulses
+    shift_pulses(10);
   endtask

@@ -1710,6 +1710,23 @@ module mousehole_fec_tb;
     end
   end
 
+  // SHIFT WATCH
+  // In shift the transmit domain takes scan_clk, so phy_tx moves only at its rising edges.
+  bit shift_watch = 0;
+  realtime scan_rise_time = -1.0;
+  int shift_tx_changes = 0;
+
+  always @(posedge scan_clk) scan_rise_time = $realtime;
+
+  always @(phy_tx_data or phy_tx_valid) begin
+    if (shift_watch) begin
+      if ($realtime != scan_rise_time) begin
+        fail($sformatf("phy_tx moved at %0.3f ns in shift, which is no scan_clk rising edge", $realtime));
+      end
+      shift_tx_changes++;
+    end
+  end
+
   // OUTPUT EDGES
   // Outside test mode every registered output moves only at a rising edge of its own clock.
   realtime rx_rise_time = 0;
@@ -1741,8 +1758,13 @@ module mousehole_fec_tb;
   flit_t rx_assembly;
   int rx_assembly_beats = 0;
 
+  bit rx_monitor_off = 0;  // host receive stream not modelled
+
   always @(negedge clk_rx) begin
-    if (!rst_rx_n || rx_cycle <= rx_reset_release_cycle) begin
+    if (rx_monitor_off) begin
+      rx_assembly_beats = 0;
+    end
+    else if (!rst_rx_n || rx_cycle <= rx_reset_release_cycle) begin
       if (host_rx_valid && rx_cycle > rx_reset_assert_cycle + RESET_GRACE_CYCLES && !rst_rx_n) begin
         fail("host_rx_valid high while rx is in reset");
       end
