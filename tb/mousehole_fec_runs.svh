@@ -621,6 +621,38 @@
       expect_register(ADDRESS_STATUS, 32'h1, $sformatf("STATUS.rx_locked after cfg reset %0d with rx idle", n), 32'h1);
       check_counters(RX_CLEAN, LOG_DROPPED, $sformatf("after cfg reset %0d with rx idle", n));
     end
+
+    // cfg resets in mid-traffic with rx_clean read from four to eight cycles after each, where the register domain's
+    // end of the snapshot crossing reopens. The mirror reads 0 until the first snapshot after the flush, and from then
+    // on a value at most 64 clk_rx cycles old, never the one held from before the reset.
+    traffic_on(1, 1);
+    tx_cycles(200);
+    for (int n = 0; n < 8; n++) begin
+      bit seen;
+      fork
+        reset_cfg_pulse(60 + 3 * n);
+      join_none
+      wait (!rst_cfg_n);
+      wait (rst_cfg_n);
+      cfg_cycles_wait(4 + n % 5);
+      seen = 0;
+      repeat (4) begin
+        longint bound;
+        axi_read(ADDRESS_COUNTER + 16'(4 * RX_CLEAN), value);
+        bound = rx_clean_history[(rx_cycle - 64 - RX_SNAPSHOT_SLACK) % 256];
+        if (value == 0 && seen) fail($sformatf("resets: rx_clean reads 0 after cfg reset %0d once a snapshot was read", n));
+        if (value != 0 && longint'(value) < bound) begin
+          fail($sformatf("resets: rx_clean reads %0d after cfg reset %0d, more than 64 rx cycles old (%0d by then)", value,
+                         n, bound));
+        end
+        seen = seen || value != 0;
+      end
+      if (!seen) fail($sformatf("resets: rx_clean reads 0 throughout 4 reads after cfg reset %0d", n));
+      tx_cycles(50);
+    end
+    traffic_off();
+    wait_quiet("after the cfg resets in mid-traffic");
+    check_all_counters("after the cfg resets in mid-traffic");
   endtask
 
   task automatic cfg_cycles_wait(int count);

@@ -15,6 +15,7 @@ module mousehole_fec_tb;
   // begun before its verdict 7 cycles later, then two good windows and the two begun before the lock.
   localparam int LOCK_FLIT_LIMIT = 13;
   localparam int WINDOW = 128;
+  localparam int RX_SNAPSHOT_SLACK = 16;  // a reported flit counts in the DUT a few cycles after the bench sees it
   localparam int STALE_ACK_CYCLES = 24;  // rx reset pin to the last flit that may carry the ACK from before it
 
   // REGISTER MAP
@@ -871,6 +872,9 @@ module mousehole_fec_tb;
   longint tx_flit_starts [$];
   longint tx_flit_count = 0;
   longint counter_expected [COUNTERS];
+  longint rx_clean_history [256];  // by clk_rx cycle, modulo 256
+
+  always @(posedge clk_rx) rx_clean_history[rx_cycle % 256] = counter_expected[RX_CLEAN];
   bit check_tx_latency = 1;
   int timer_replays = 0;
   int nak_replays = 0;
