@@ -878,6 +878,32 @@
       fail($sformatf("schedule entry 202 reads %h after two writes in a row", entry));
     end
 
+    // SCHED_DATA written right after SCHED_CMD, as early as the port takes it, with SCHED_CMD read in the cycle of
+    // that write, once with tx enabled and once disabled. Whether or not the command is still busy then, the entry
+    // takes the staged data, and the staging word keeps it only if the write met the command.
+    for (int t = 0; t < 2; t++) begin
+      logic [127:0] staged;
+      logic [31:0] word;
+      staged = {32'h6C6C_0003, 32'h6C6C_0002, 32'h6C6C_0001, 32'h6C6C_0000 + 32'(t)};
+      if (t == 1) write_ctrl(32'h2);
+      for (int w = 0; w < 4; w++) axi_write(ADDRESS_SCHED_DATA + 16'(4 * w), staged[32*w+:32]);
+      axi_write_pair_and_read(ADDRESS_SCHED_CMD, {23'd0, 1'b1, 8'(203 + t)}, ADDRESS_SCHED_DATA,
+                              32'h5EED_0000 + 32'(t), ADDRESS_SCHED_CMD, value);
+      wait_command_idle("SCHED_DATA written right after SCHED_CMD");
+      schedule_model[203 + t] = staged;
+      axi_read(ADDRESS_SCHED_DATA, word);
+      if (value[31] && word != staged[31:0]) begin
+        fail($sformatf("registers: SCHED_DATA[0] written while SCHED_CMD was busy reads %h, expected %h", word,
+                       staged[31:0]));
+      end
+      if (!value[31] && word != 32'h5EED_0000 + 32'(t)) begin
+        fail($sformatf("registers: SCHED_DATA[0] written after SCHED_CMD reads %h", word));
+      end
+      schedule_read(203 + t, entry);
+      if (entry != staged) fail($sformatf("registers: schedule entry %0d reads %h, written %h", 203 + t, entry, staged));
+    end
+    write_ctrl(32'h3);
+
     // commands while tx is in reset
     fork
       reset_tx_pulse(300);

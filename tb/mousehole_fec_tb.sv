@@ -459,7 +459,7 @@ module mousehole_fec_tb;
   // Write and read offered on the same edge, or the read a few cycles after the write
   task automatic axi_do_write_and_read(input logic [15:0] address, input logic [31:0] data,
                                        input logic [15:0] read_address, output logic [31:0] read_data,
-                                       input int read_delay);
+                                       input int read_delay, input bit at_drive_point = 0);
     bit aw_done;
     bit w_done;
     bit ar_done;
@@ -472,7 +472,7 @@ module mousehole_fec_tb;
     bit r_handshake;
     logic [31:0] sampled;
     int waited;
-    cfg_drive_point();
+    if (!at_drive_point) cfg_drive_point();
     s_axi_awaddr = address;
     s_axi_awvalid = 1'b1;
     s_axi_wdata = data;
@@ -528,14 +528,59 @@ module mousehole_fec_tb;
     end
   endtask
 
+  // Two writes back to back: the second, and a read offered with it, follow the first's response at once
+  task automatic axi_do_write_pair(input logic [15:0] first_address, input logic [31:0] first_data,
+                                   input logic [15:0] address, input logic [31:0] data,
+                                   input logic [15:0] read_address, output logic [31:0] read_data);
+    bit first_done;
+    bit aw_handshake;
+    bit w_handshake;
+    bit b_handshake;
+    logic [1:0] response;
+    int waited;
+    cfg_drive_point();
+    s_axi_awaddr = first_address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    first_done = 0;
+    waited = 0;
+    while (!first_done) begin
+      cfg_sample_point();
+      aw_handshake = s_axi_awvalid && s_axi_awready;
+      w_handshake = s_axi_wvalid && s_axi_wready;
+      b_handshake = s_axi_bvalid && s_axi_bready && !s_axi_awvalid && !s_axi_wvalid;
+      response = s_axi_bresp;
+      cfg_drive_point();
+      if (aw_handshake) s_axi_awvalid = 1'b0;
+      if (w_handshake) s_axi_wvalid = 1'b0;
+      if (b_handshake) begin
+        first_done = 1;
+        if (response != OKAY) fail($sformatf("first write of a pair to %h: response %0d", first_address, response));
+      end
+      if (++waited > 200) begin
+        fail($sformatf("first write of a pair to %h: no response in 200 cycles", first_address));
+        {s_axi_awvalid, s_axi_wvalid, s_axi_bready} = '0;
+        return;
+      end
+    end
+    s_axi_bready = 1'b0;
+    axi_do_write_and_read(address, data, read_address, read_data, 0, 1);
+  endtask
+
   // One process runs every access, so that the many call sites stay small.
   typedef struct {
-    int kind;  // 0 write, 1 read, 2 write and read in one cycle, 3 read rready_delay cycles after the write
+    int kind;  // 0 write, 1 read, 2 write and read in one cycle, 3 read rready_delay cycles after the write,
+               // 4 a write, then a write and read in one cycle at once
     logic [15:0] address;
     logic [15:0] read_address;
     int rready_delay;
     logic [31:0] data;
     logic [1:0] expected;
+    logic [15:0] first_address;
+    logic [31:0] first_data;
   } axi_request_t;
 
   axi_request_t axi_requests [$];
@@ -552,8 +597,10 @@ module mousehole_fec_tb;
         0: axi_do_write(request.address, request.data, request.expected);
         1: axi_do_read(request.address, axi_result, request.expected, request.rready_delay);
         2: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result, 0);
-        default: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result,
-                                       request.rready_delay);
+        3: axi_do_write_and_read(request.address, request.data, request.read_address, axi_result,
+                                 request.rready_delay);
+        default: axi_do_write_pair(request.first_address, request.first_data, request.address, request.data,
+                                   request.read_address, axi_result);
       endcase
       axi_completed++;
     end
@@ -593,6 +640,26 @@ module mousehole_fec_tb;
   task automatic axi_write_and_read_other(input logic [15:0] address, input logic [31:0] data,
                                           input logic [15:0] read_address, output logic [31:0] read_data);
     axi_access(2, address, data, OKAY, read_address);
+    read_data = axi_result;
+  endtask
+
+  task automatic axi_write_pair_and_read(input logic [15:0] first_address, input logic [31:0] first_data,
+                                         input logic [15:0] address, input logic [31:0] data,
+                                         input logic [15:0] read_address, output logic [31:0] read_data);
+    axi_request_t request;
+    int ticket;
+    request.kind = 4;
+    request.first_address = first_address;
+    request.first_data = first_data;
+    request.address = address;
+    request.data = data;
+    request.read_address = read_address;
+    request.rready_delay = 0;
+    request.expected = OKAY;
+    axi_requests.push_back(request);
+    axi_issued++;
+    ticket = axi_issued;
+    wait (axi_completed >= ticket);
     read_data = axi_result;
   endtask
 
