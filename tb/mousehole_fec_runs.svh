@@ -1274,6 +1274,39 @@
                      counter_expected[RX_NAK_MISSED] - missed_before, counter_expected[RX_NAK_UNMATCHED] - unmatched_before));
     end
 
+    // Flits S and S + 1 reach the partner, S + 2 and S + 3 are made uncorrectable and the partner's one NAK for them
+    // is lost, so their records stay in the NAK table. The second timed replay of S is made uncorrectable, and its
+    // record enters the table behind them while the partner's NAKs of S, carrying an ACK of S + 1, arrive at
+    // offsets around that entry. The ACK retires the record before the NAK is looked up, in the flit that meets
+    // the record as in any later one, so each trial gives three missed NAKs and no matched one. Unmatched and
+    // missed events are masked, since their order depends on the cycle in which the record crosses.
+    write_replay_timeout(16'd100);
+    write_log_mask(6'h33);
+    for (int lead = 9; lead <= 16; lead++) begin
+      longint first_start;
+      int flits_before;
+      logic [9:0] replayed;
+      partner_hold_acks = 1;
+      partner_lose_nak_nops = 1;
+      schedule_write(21, schedule_entry(22, 0, 0, 0, 2, 1, 2, 40, 8'h5A, 43, 8'hA5));
+      schedule_write(22, schedule_entry(0, 1, 1, 0, 1, 1, 1, 40, 8'h5A, 43, 8'hA5));
+      entries = '{default: 0};
+      entries[0] = 21;
+      start_generators(1, entries);
+      send_payload_flits(4, "lost ACK, before the replays that meet their record");
+      replayed = 10'(tx_next_seq - 4);
+      flits_before = tx_flit_starts.size();
+      start = tx_cycle;
+      while (tx_flit_starts.size() == flits_before && tx_cycle < start + 1000) tx_cycles(1);
+      first_start = tx_flit_starts[flits_before];
+      while (tx_cycle < first_start + 100 - lead) tx_cycles(1);
+      for (int n = 0; n < 3; n++) partner_extra_naks.push_back(replayed);
+      partner_hold_acks = 0;
+      wait_quiet("after a replay that meets its record");
+      check_counters(RX_NAK_MATCHED, RX_NAK_MISSED, $sformatf("replay that meets its record, lead %0d", lead));
+    end
+    write_log_mask(6'h3F);
+
     // A timeout of one cycle with no flit outstanding: the timer stays cleared, so no flit leaves
     write_replay_timeout(16'd1);
     start = tx_cycle;
