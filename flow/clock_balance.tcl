@@ -2,7 +2,8 @@
 # The tree below each root gate is balanced in levels, not in delay:
 # registers behind a leaf gate arrive later than those on the tree itself
 # by the gate's delay, branches with repeaters later still, and the
-# free-running registers early. Registers that arrive more than
+# free-running registers early. The cfg tree is balanced in itself here,
+# and moved onto the tx mean afterwards. Registers that arrive more than
 # balance_window ps before the latest register of their domain, at the
 # slow corner, get a chain of delay buffers ahead of them, one chain per
 # leaf net and round. The latest arrival, and so the insertion delay, does
@@ -90,7 +91,7 @@ proc balance_leaves { port window cell } {
 }
 
 set ::clock_balance_buffers 0
-foreach port {clk_tx clk_rx} {
+foreach port {clk_tx clk_rx clk_cfg} {
   set count [balance_leaves $port $balance_window $balance_cell]
   utl::info FLW 974 "$port: $count balancing buffers"
 }

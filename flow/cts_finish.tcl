@@ -92,14 +92,14 @@ source $::env(MOUSEHOLE_ROOT)/flow/clock_balance.tcl
 # clk_cfg pin delays the cfg tree until its registers' mean arrival
 # meets that of the tx registers. A buffer's delay depends on its load, so
 # each round adds a third of what the last round's delay per buffer asks
-# for.
+# for. After the multiplexer, the first buffer of the chain would drive the
+# whole cfg tree: on the fifth placement 21 buffers there took the cfg mean
+# to 783.7 ps against a target of 356.3 ps.
 proc mean_arrival { port } {
   lassign [domain_registers $port] flops macros
   return [lindex [arrival_figures $flops $port slow] 2]
 }
 
-# The chain starts at the clk_cfg pin, since the tree builder may have
-# cloned the multiplexer and fed the copies from a tree of their own.
 proc delay_cfg_tree { count } {
   set block [ord::get_db_block]
   set pin [$block findBTerm clk_cfg]

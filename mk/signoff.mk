@@ -31,7 +31,7 @@ signoff-run:
 signoff-own:
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check IDLE_POWER_SPEF=$(FLOW_RESULTS)/6_final.spef || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED"
