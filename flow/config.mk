@@ -66,4 +66,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(MOUSEHOLE_ROOT)/flow/layer_rc.tcl
