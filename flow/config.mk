@@ -47,7 +47,9 @@ export POST_PDN_TCL = $(MOUSEHOLE_ROOT)/flow/check_supply.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.58
+# The standard cells fill about a third of the area that the macros leave.
+# At a local density of 0.58 the receive trees overflowed global routing.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MOUSEHOLE_ROOT)/flow/scan_stitch.tcl
