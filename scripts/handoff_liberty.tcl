@@ -1,5 +1,5 @@
 # TIMING VIEW OF ONE CORNER
-# One corner a session, because with several loaded the fast view took the slow corner's clock to output. The SDC
+# One corner a session, since with several loaded the fast view gets the slow corner's clock to output. The SDC
 # has no set_driving_cell, which would otherwise be counted into every arc of the clock ports.
 set root $::env(MOUSEHOLE_ROOT)
 set platform $::env(PLATFORM_DIR)
