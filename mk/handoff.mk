@@ -83,25 +83,27 @@ handoff-liberty: handoff-spef
 	done
 
 # CELL CHECKS
-# The specification's SLVT share on the final database, and its starting utilization on the floorplan's database,
-# after synthesis and the scan swap and before any placement repair.
+# The specification's SLVT share on the final database, and its starting utilization: the synthesized cells and the
+# macros over the floorplan's core, as the floorplan sizes the die.
 CELLS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CELLS_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
+CELLS_SYNTH_ODB ?= $(FLOW_RESULTS)/1_synth.odb
 
 .PHONY: check-cells check-cells-bad
 check-cells:
 	status=0; \
 	$(OPENROAD) -python -exit scripts/check_cells.py share --odb $(CELLS_ODB) || status=1; \
-	$(OPENROAD) -python -exit scripts/check_cells.py utilization --odb $(CELLS_FLOORPLAN_ODB) || status=1; \
+	$(OPENROAD) -python -exit scripts/check_cells.py utilization --odb $(CELLS_FLOORPLAN_ODB) \
+	  --cells-odb $(CELLS_SYNTH_ODB) || status=1; \
 	exit $$status
 
 # Each check must reject its case: 40% SLVT once the taps and fill are left out, and a core whose cells and macros
-# fill 47% of it while the cells fill only 24% of the area outside the macro.
+# fill only 31% of it.
 check-cells-bad:
 	mkdir -p $(HANDOFF_WORK)
 	for check in share utilization; do \
 	  case $$check in share) input=tests/cases/cells_slvt_heavy.txt; reason="FAIL share: SLVT is 40.00%";; \
-	    utilization) input=tests/cases/cells_utilization_low.txt; reason="FAIL utilization: 23.95%";; esac; \
+	    utilization) input=tests/cases/cells_utilization_low.txt; reason="FAIL utilization: 31.18%";; esac; \
 	  log=$(HANDOFF_WORK)/check_cells_bad_$$check.log; \
 	  if python3 scripts/check_cells.py $$check --counts $$input > $$log 2>&1; then \
 	    echo "The $$check check passed a bad input"; exit 1; fi; \

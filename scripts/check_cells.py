@@ -105,24 +105,33 @@ def check_share(rows):
 
 
 # STARTING UTILIZATION
-# Standard-cell area over the core area less the macros. Taps are placed by
-# then and are left out of the cell area like every physical-only cell.
-def check_utilization(box, rows):
+# The synthesized cells and the macros over the core, as the floorplan sizes
+# the die. The cells may come from another database than the core box (the
+# synthesized netlist against the floorplan), since scan and taps are added
+# after the die is sized. Physical-only cells are left out.
+def cell_areas(rows):
     areas = {"cell": 0.0, "macro": 0.0, "physical": 0.0, "other": 0.0}
     for name, (master_type, count, width, height) in rows.items():
         areas[kind_of(master_type)] += count * width * height
-    if areas["other"] > 0:
-        fail(f"utilization: {areas['other']:.1f} um2 of cells of unknown class")
+    return areas
+
+
+def check_utilization(box, rows, cell_rows):
+    areas = cell_areas(rows)
+    cells = cell_areas(cell_rows)
+    for source in (areas, cells):
+        if source["other"] > 0:
+            fail(f"utilization: {source['other']:.1f} um2 of cells of unknown class")
     core_area = (box[2] - box[0]) * (box[3] - box[1])
-    free_area = core_area - areas["macro"]
-    if free_area <= 0 or areas["cell"] == 0:
-        fail("utilization: no standard cells or no core area outside the macros")
+    if core_area <= 0 or cells["cell"] == 0:
+        fail("utilization: no standard cells or no core area")
         return
-    utilization = 100.0 * areas["cell"] / free_area
-    with_macros = 100.0 * (areas["cell"] + areas["macro"]) / core_area
+    utilization = 100.0 * (cells["cell"] + areas["macro"]) / core_area
     print(f"core {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um ({core_area:.0f} um2), "
-          f"macros {areas['macro']:.0f} um2, cells {areas['cell']:.0f} um2, taps and fill {areas['physical']:.0f} um2")
-    print(f"cells and macros over the core {with_macros:.2f}%")
+          f"macros {areas['macro']:.0f} um2, synthesized cells {cells['cell']:.0f} um2, "
+          f"cells in the core database {areas['cell']:.0f} um2, taps and fill {areas['physical']:.0f} um2")
+    print(f"cells of the core database and macros over the core "
+          f"{100.0 * (areas['cell'] + areas['macro']) / core_area:.2f}%")
     print(f"FIGURE starting_utilization_pct {utilization:.2f}")
     if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
         fail(f"utilization: {utilization:.2f}% is more than {UTILIZATION_TOLERANCE:.0f} point from "
@@ -135,13 +144,15 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="database, read under openroad -python")
     source.add_argument("--counts", help="core box and instance counts by master, one master a line")
+    parser.add_argument("--cells-odb", help="database whose standard cells count for the utilization")
     args = parser.parse_args()
 
     box, rows = read_database(args.odb) if args.odb else read_counts(args.counts)
     if args.check == "share":
         check_share(rows)
     else:
-        check_utilization(box, rows)
+        cell_rows = read_database(args.cells_odb)[1] if args.cells_odb else rows
+        check_utilization(box, rows, cell_rows)
 
     if failures:
         print(f"CELL CHECK FAILED: {args.check}, {len(failures)} faults", flush=True)
