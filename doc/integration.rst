@@ -8,15 +8,15 @@ behaviour at the ports is specified in *Mousehole-FEC: ports and registers*, and
 below in *Mousehole-FEC: the plan* (*Sizes and margins*).
 
 The floorplan script computes the outline, the pin ranges and the macro sites from the synthesized netlist. The sizes
-and coordinates in these notes are those of the run at commit c0b2552, which reached placement and a trial clock tree,
-and they move with the netlist until the RTL is frozen. Nothing is signed off.
+and coordinates in these notes are read from the databases of the fifth placement, on the RTL frozen at commit
+8e3d9b3 (*Runs*). Nothing is signed off.
 
 Outline and pin sides
 =====================
 
-The block is a rectangle of about 2:1, 331.13 by 166.86 um at c0b2552 (*Second placement: timing by unit*), with the
-core 1.08 um inside the die on every side. Its long south edge abuts the PHY. The transmit pins lie between x = 44.07
-and 252.29 um and the receive pins between x = 256.29 and 328.05 um, on both the south and the north edge.
+The block is a rectangle of about 2:1, 332.21 by 166.86 um, with the core 1.08 um inside the die on every side. Its
+long south edge abuts the PHY. The centres of the transmit pins lie between x = 44.27 and 252.83 um and those of the
+receive pins between x = 257.10 and 329.05 um, on both the south and the north edge.
 
 =====  ==================================================================  ================  ==========
 edge   ports                                                               layers            order
@@ -53,17 +53,21 @@ generated clock at each controller's output and at the cfg clock multiplexer: ``
 function and capture, ``scan_clk_tx``, ``scan_clk_rx`` and ``scan_clk_cfg`` in shift, and ``scan_clk_cfg`` also in
 capture. ``scan_clk`` is defined in every mode.
 
-The specification allows each fast clock at most 350 ps from its pin to the registers, with at most 80 ps of skew. The
-trial clock tree misses both by about a factor of two, and the next tree is built differently (plan, *Clock insertion
-and skew*). Its figures at the slow and fast corners (*Trial clock tree on the first placement*, *Second tree*):
+The specification allows each fast clock at most 350 ps from its pin to the registers, with at most 80 ps of skew.
+The scripted tree meets the skew of each clock but misses the insertion at the slow corner, because the clock pins
+are on the west edge (plan, *Clock insertion and skew*). Its figures at the slow and fast corners after the repair
+step, with placement parasitics (*First global route: receive band overflow*, section *Fifth placement*):
 
 =========  =================  ================  ================
 clock      insertion (ps)     mean (ps)         skew (ps)
 =========  =================  ================  ================
-clk_tx     650.6 and 423.6    577.8 and 364.4   111.1 and 86.6
-clk_rx     623.2 and 417.1    570.6 and 364.0   102.1 and 89.9
-clk_cfg    606.8 and 377.6    579.6 and 352.4   53.1 and 49.8
+clk_tx     405.1 and 294.2    366.4 and 245.5   55.0 and 66.9
+clk_rx     439.0 and 304.2    409.0 and 283.5   54.6 and 48.8
+clk_cfg    388.5 and 247.7    348.2 and 204.7   53.6 and 53.3
 =========  =================  ================  ================
+
+The cfg and tx registers together spread 70.2 ps at the slow corner and 99.8 ps at the fast one, where the cfg
+chain, sized at the slow corner, leaves the cfg mean 40.8 ps ahead of the tx mean.
 
 Port budgets are counted from the mean clock arrival at the port registers, so the insertion delay drops out of the
 chip's timing at the boundary. The sign-off reports give that mean arrival for each clock and corner. A reset of one
@@ -95,11 +99,12 @@ port                use
 ``scan_out[15:0]``  chain outputs, low outside shift
 ==================  ======================================================================================
 
-* Shift runs every chain on ``scan_clk`` at up to 100 MHz. At c0b2552 the chains hold 935 or 936 flops in
-  ``clk_tx``, 1,355 or 1,356 in ``clk_rx`` and 361 in ``clk_cfg`` (*CI flow from an empty build folder*), so the
-  longest load takes 13.6 us. The kit's scan
-  flop has only an inverted output, so the scan data are inverted at every stage, and the pattern generator must count
-  the inversions along each chain.
+* Shift runs every chain on ``scan_clk`` at up to 100 MHz. On the fifth placement the chains hold 938 or 939 flops
+  in ``clk_tx``, 1,362 or 1,363 in ``clk_rx`` and 361 in ``clk_cfg``, 16,402 scan flops in all, so the longest load
+  takes 13.6 us. The kit's scan flop has only an inverted output, so the scan data are inverted at every stage, and
+  the pattern generator must count the inversions along each chain. The stitching writes ``scan_chains.json`` beside
+  the database, with each chain's ports and its flops in shift order and the inversions from ``scan_in`` to each
+  flop's output. It is the chain description for the test program.
 * The constraints give the tester 2.5 ns after a ``scan_clk`` rising edge to change ``scan_in``, and require
   ``scan_out`` 2.5 ns before the next one. In shift every port has that budget against its domain's clock, and in
   capture the AXI4-Lite and scan ports have it.
@@ -141,23 +146,22 @@ Bump sites
 ----------
 
 The static IR drop is at most 3% of the supply on each rail, counted from bump sites over M9. The sites lie on every
-second M9 strap of their net, 43.2 um apart in x and y on each rail, with the VSS sites 24.8 um east of the VDD ones.
+second M9 strap of their net, 43.2 um apart in x and y on each rail, with the VSS sites 18.4 um east of the VDD ones.
 At three strap pitches the mesh alone would drop about 20 mV over the history row (estimate), nearly the whole 21 mV
 limit, which is why the sites are not spread further (plan, *Power grid*).
 
-At the c0b2552 outline, with the M9 grid starting 2.0 um inside the core edge and the rows centred on the core
-height, the sites are:
+The M9 straps of the current outline (332.21 by 166.86 um) stand at x = 6.28 + 21.6 k um for VDD and 3.08 + 21.6 k
+um for VSS. With the rows centred on the core height, the sites are:
 
 =====  =================================================================================  ==========================
 net    x of the site columns (um)                                                         y of the site rows (um)
 =====  =================================================================================  ==========================
-VDD    3.88, 47.08, 90.28, 133.48, 176.68, 219.88, 263.08, 306.28                         18.63, 61.83, 105.03, 148.23
-VSS    28.68, 71.88, 115.08, 158.28, 201.48, 244.68, 287.88                               18.63, 61.83, 105.03, 148.23
+VDD    6.28, 49.48, 92.68, 135.88, 179.08, 222.28, 265.48, 308.68                         18.63, 61.83, 105.03, 148.23
+VSS    24.68, 67.88, 111.08, 154.28, 197.48, 240.68, 283.88, 327.08                       18.63, 61.83, 105.03, 148.23
 =====  =================================================================================  ==========================
 
-That is 32 VDD and 28 VSS sites. The final list is taken from the routed grid, by the same rule. The sign-off
-configuration does not list them as sources yet, so until it does its IR drop check feeds each net over the whole of
-its M9 straps, which gives a lower drop than the sites would.
+That is 32 sites on each rail. The sign-off configuration lists them as the sources of its IR drop check. They move
+with the outline, so a new floorplan needs a new list.
 
 The 3% holds for the block alone. The chip's drop up to these sites adds to it, so the chip level must keep its own
 share of the drop within what the chip's budget leaves after the block's 3%.
@@ -165,20 +169,28 @@ share of the drop within what the chip's budget leaves after the block's 3%.
 Hand-off views
 ==============
 
-=======================  ===========================================================  ============================
-view                     content                                                      state
-=======================  ===========================================================  ============================
-constraints              ``constraints/*.sdc``, one set for each of the three modes   written
-netlist                  the synthesized netlist, then the final one with scan        synthesized and placed
-                         chains and clock tree                                        netlists built, final not yet
-GDS                      the routed layout                                            no make target yet
-LEF                      abstract of the outline, pins and obstructions               no make target yet
-Liberty                  timing model of the block at both corners                    no make target yet
-SPEF                     extracted parasitics of the routed layout                    no make target yet
-=======================  ===========================================================  ============================
+``make handoff`` writes the views from the final database into ``build/handoff/views``. They are not committed.
 
-The Makefile builds the flow through a trial clock tree so far. The targets for routing and the hand-off views are
-still to come.
+=======================  ===================================================================================
+view                     content
+=======================  ===================================================================================
+GDS                      the routed layout, ``6_final.gds``
+LEF                      abstract of the outline, pins and obstructions, from ``write_abstract_lef``
+netlist                  the final netlist without fill, tap and decap cells, and a copy with supply pins and
+                         every cell
+SPEF                     the flow's extraction of the routed layout, with the platform's rules, which hold one
+                         process corner, so both corners take the same file
+SDC                      one file for each mode, the constraint files joined in the order that the sign-off
+                         configuration reads them
+Liberty                  a timing model for each corner, each written in an openroad session of its own
+=======================  ===================================================================================
+
+The timing models come from ``constraints/flow.sdc`` without its drivers, not from the mode files. Under the mode
+files' case analysis no clock passes the controllers' gates, and a clock generated at a controller's output gives a
+model no arc. The models therefore carry arcs for ``clk_tx``, ``clk_rx``, ``clk_cfg`` and ``scan_clk`` together,
+which the chip level must separate by mode. ``constraints/ports.sdc`` sources ``/opt/signoff/sdc.tcl``, the sign-off
+command's procedure for the mean clock arrival at the port registers, so the mode files need that file or an
+equivalent procedure.
 
 What is not signed off
 ======================

@@ -618,7 +618,10 @@ planned (12,259 against 9,150 um2).
 
 The 47% counts the synthesized cells. Replacing the 16,341 flops by scan flops adds 0.073 um2 a flop, about 1,190 um2,
 and taps, port and fan-out buffers and the scan output gates add the rest of the 1,850 um2 between synthesis and
-placement. The placer works to a density of 0.58, and the placed design must stay below 65%.
+placement. The placer works to a local density of 0.45, and the placed design must stay below 65%. The standard cells
+fill about a third of the area that the macros leave, and at 0.58 the receive trees overflowed global routing
+(*First global route: receive band overflow*). On the fifth run's databases the synthesized cells and the macros fill
+47.48% of the core (``make check-cells``).
 
 Regions
 -------
@@ -805,8 +808,14 @@ deepest failing path  52 cells    19 cells    23 cells    13 cells
 
 At 8e3d9b3 only six endpoints fail, in the replay history (-7.1 ps, from the ``host_tx_valid`` pin into the window
 count) and the link monitor (-5.7 ps) (*Fourth placement: timing by unit*), so the placement target is met. The
-receive XOR cone and the builder meet timing at placement in every run, so the 12-level rule holds up. The trial tree's skew is above the 40 ps that the table allows, so the
-stages lose more than the table shows until the tree meets its own limit.
+receive XOR cone and the builder meet timing at placement in every run, so the 12-level rule holds up.
+
+The fourth placement packed cells to a local density of 0.58, and its global route overflowed in the receive band
+(*First global route: receive band overflow*). The fifth placement, on the same RTL, spreads them at 0.45. Its
+longer wires take the placed worst slack to -120.2 ps (TNS -6,421 ps, 110 injector endpoints), outside the
+placement target. The repair after the tree brought it to -48.1 ps and the repair at global routing to -23.1 ps, with
+the ``host_tx_valid`` path into the window count as the worst once more. The RTL was therefore not changed again, and
+it is frozen at 8e3d9b3. What is left goes to the ECO on the routed database.
 
 Clock insertion and skew
 ------------------------
@@ -868,7 +877,8 @@ buffers is grown beside the ``clk_cfg`` pin, ahead of every copy of the multiple
 registers reaches 10 ps below that of the tx registers at the slow corner. A buffer's delay depends on its load, so
 each of at most six rounds adds a third of the buffers that the remaining difference asks for. On the second tree it
 took 4 buffers, cfg's mean is 579.6 ps against 577.8 ps for tx, and the cfg and tx registers together
-spread over 111.1 ps (slow) and 95.7 ps (fast), which at the slow corner is the tx skew alone.
+spread over 111.1 ps (slow) and 95.7 ps (fast), which at the slow corner is the tx skew alone. The scripted tree now
+also balances the cfg leaf nets among themselves, like those of tx and rx, before the chain moves them (see below).
 
 With propagated clocks and no timing repair after the tree, setup WNS is -449.7 ps and hold WNS -512.8 ps.
 
@@ -898,7 +908,29 @@ cannot be met at the slow corner. It needs each clock pin within about 100 um of
 the south edge at the receive band with the receive crossing registers fenced into it (about 300 ps estimated) and
 ``clk_tx`` on the north edge above its root (about 325 ps). That departs from the requirements' west-edge rule for
 clocks, so it stays an open item until the rule or the limit is changed. With propagated clocks and no repair the
-scripted tree gives setup WNS -860.1 ps and hold WNS -343.7 ps, which has not been analysed yet.
+scripted tree on the second placement gave setup WNS -860.1 ps, in the replay queue logic that 334f4d2 has since
+rebuilt, and hold WNS -343.7 ps, from the test controls timed at the ``scan_clk`` pin.
+
+On the fifth placement, after the tree and the repair step (``flow/cts_repair.tcl``), with placement parasitics
+(*First global route: receive band overflow*, section *Fifth placement*):
+
+=========  ======  ===============  ===========  ==============
+clock      corner  insertion (ps)   skew (ps)    cfg/tx (ps)
+=========  ======  ===============  ===========  ==============
+clk_tx     slow    405.1            55.0         70.2
+clk_rx     slow    439.0            54.6
+clk_tx     fast    294.2            66.9         99.8
+clk_rx     fast    304.2            48.8
+limit      both    350              80           80
+=========  ======  ===============  ===========  ==============
+
+The cfg leaf nets are now balanced like those of tx and rx, so the cfg registers spread 53.6 ps, and the cfg/tx pair
+meets 80 ps at the slow corner. At the fast corner the chain, sized at the slow one, leaves cfg 40.8 ps ahead of tx
+and the pair misses. Before repair, the worst setup paths after the tree were the enables of the leaf gate copies,
+whose nets the copies load far more than one gate did (1.1 ns of slew at a fanout of 66). Slew repair, setup repair
+and 12,186 hold buffers then left setup at -48.1 ps and hold met at both corners. The test controls now count from
+the mean arrival of ``scan_clk`` at the registers, like every other port. Timed from the pin, the scan enable asked
+for about 350 ps of hold delay at each of its 16,000 pins.
 
 * Every register after the controller, gated or not, is balanced within the 80 ps, so the reset synchronizers and the
   root gate's enable flop sit at leaf latency (R7). The enable therefore launches about 210 ps after the root gate's
