@@ -496,14 +496,14 @@ Test
 ----
 
 Scan is full scan with 16 chains, each in one domain. ASAP7 scan flops have no asynchronous reset, so every flop
-outside the first two stages of the reset synchronizers resets synchronously. The chains below are those of the run at
-commit c0b2552 (*CI flow from an empty build folder*), in which 16,341 flops were replaced by scan flops.
+outside the first two stages of the reset synchronizers resets synchronously. The chains below are those of the fifth
+placement, on the RTL of commit 8e3d9b3, in which 16,402 flops were replaced by scan flops.
 
 =========  ======  ====================  ==========  ===============
 domain     chains  ``scan_in/scan_out``  scan flops  flops a chain
 =========  ======  ====================  ==========  ===============
-clk_tx     8       0 to 7                7,484       935 or 936
-clk_rx     6       8 to 13               8,135       1,355 or 1,356
+clk_tx     8       0 to 7                7,505       938 or 939
+clk_rx     6       8 to 13               8,175       1,362 or 1,363
 clk_cfg    2       14 and 15             722         361
 =========  ======  ====================  ==========  ===============
 
@@ -520,7 +520,10 @@ its chains are the longest.
   is low outside shift.
 * The kit's scan flop has only an inverted output, and the next flop's scan input takes it, so the scan data are
   inverted at every stage. Patterns must count the inversions from ``scan_in`` to each flop and on to ``scan_out``.
-* The longest chain, 1,356 flops, takes 13.6 us to load at 100 MHz.
+* The longest chain, 1,363 flops, takes 13.6 us to load at 100 MHz.
+* The stitching writes each chain's ports and its flops in shift order, with the inversions from ``scan_in`` to each
+  flop's output, to ``scan_chains.json`` beside the database. ``make scan-shift`` shifts a random stream through every
+  chain of the final netlist in Verilator and checks each ``scan_out`` bit and each flop against that description.
 
 Not scanned are the clock controllers' own flops (six a controller), the first two stages of each reset synchronizer,
 the contents of the twelve macros and the latches inside the clock gates. The macros have no built-in self-test.
@@ -616,7 +619,7 @@ The first column is from *First synthesis: cells by unit* and *First placement: 
 than the architecture's first estimate of 312 by 156 um, because the synthesized cells take a third more area than
 planned (12,259 against 9,150 um2).
 
-The 47% counts the synthesized cells. Replacing the 16,341 flops by scan flops adds 0.073 um2 a flop, about 1,190 um2,
+The 47% counts the synthesized cells. Replacing the 16,341 flops of c0b2552 by scan flops adds 0.073 um2 a flop, about 1,190 um2,
 and taps, port and fan-out buffers and the scan output gates add the rest of the 1,850 um2 between synthesis and
 placement. The placer works to a local density of 0.45, and the placed design must stay below 65%. The standard cells
 fill about a third of the area that the macros leave, and at 0.58 the receive trees overflowed global routing
