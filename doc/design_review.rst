@@ -178,13 +178,17 @@ The runs named above were last made at the commits that the run records and the 
 * R2: the transmit slot model passes; the bench ``replay`` run passes.
 * R5: the first synthesis counted 101,247 cells at ``INJECTORS`` = 4, so ``INJECTORS`` is 2 (92,075 cells). The
   block is still about twice the first estimate, and the plan now gives the corrected size.
-* R6, R7, R11: the scripted tree (*Scripted clock trunks and trees*) gives 411.3 and 443.9 ps of insertion at the
-  slow corner against 350, and 55 ps of skew. The cfg/tx pair spreads 121.9 ps. Insertion cannot be met from clock
-  pins on the west edge, so R6 stays open, as does R11.
-* R10: port budgets are constrained and pass ``signoff --early``; no full timing run yet.
-* R12: placed worst slack at the slow corner is -7.1 ps before any repair (*Fourth placement*), inside the 44 ps
-  target. No stage of the receive XOR cone is critical.
-* R13: not looked at yet; no congestion map has been read.
+* R6, R7, R11: on the fifth placement, after the tree and its repair, the scripted tree gives 405.1 and 439.0 ps of
+  insertion at the slow corner against 350, and skew of 55.0 and 54.6 ps (slow) and 66.9 and 48.8 ps (fast). The
+  cfg/tx pair spreads 70.2 ps at the slow corner and 99.8 ps at the fast one. Insertion cannot be met from clock pins
+  on the west edge, so R6 stays open, and R11 is open at the fast corner.
+* R10: port budgets are constrained and pass ``signoff --early``. The hold buffers at the PHY and host inputs are in
+  (12,186 hold buffers after the tree in all). The sign-off timing of the routed design is in the README.
+* R12: the fourth placement met the placement target (-7.1 ps). The fifth, spread for routing, placed at -120.2 ps and
+  reached -23.1 ps after repair at global routing. No stage of the receive XOR cone is critical.
+* R13: the congestion map of the first global route showed three quarters of its overflow in the receive middle band
+  (*First global route: receive band overflow*). A lower placement density and a smaller reduction of the vertical
+  layers removed it.
 * R14: the tap rule passes in ``signoff --early`` and the project's floorplan check.
 * R15: ``make occ`` and the bench ``clock_control`` run pass.
 
@@ -198,6 +202,10 @@ Weaknesses found since
   fetch by one more cycle.
 * The testbench does not compile in Icarus, so the four-state check is a testbench of its own (``make power-on``) that
   covers power-on in function mode only.
+* The scan shift step of the bench's ``clock_control`` run has not been run on a netlist with scan chains, where
+  ``phy_tx`` moving in shift depends on the chain contents.
+* How long a root gate stays open while its domain drains is not specified, so mutants that change only that length
+  cannot be caught (second mutant draw, ``rx_path.sv`` line 176).
 * After a receive reset the re-sent configuration bundle lands 14 to 16 cycles after the release, and the earliest
   event about 21 cycles after it, so the reset ``LOG_MASK`` could apply to a first event if the receive pipeline were
   shortened.
