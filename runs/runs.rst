@@ -19,8 +19,19 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``placement_fourth``           placement      -7.1      -32.7       +10.7     --        --     14,461 + 13,202
 ``clock_tree_trial`` (second)  clock tree     -449.7    -50,449     -512.8    --        --     --
 ``clock_tree_second``          clock tree     -860.1    -231,896    -343.7    --        --     --
+``clock_tree_third``           tree, repair   -0.8      -0.8        -72.2     --        --     --
+``global_route_first``         global route   --        --          --        31,887    --     --
+``global_route_first`` (fifth) global route   -23.1     -209.1      +10.0     0         --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. Neither the trial tree nor the scripted tree had timing repair after it. ``placement.png`` shows the fourth
 placement, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the history
 row across the middle and the schedule and event log macros at the west and east edges).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8e3d9b3. ``rtl/`` has not changed since that commit, and the fourth and fifth placements
+and everything after them were built from it. The runs after the freeze called for no RTL change: the worst path left
+after global routing of the fifth placement (``host_tx_valid`` into the window count, -23.1 ps) is left to repair and
+ECO. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit message.

@@ -14,36 +14,44 @@ integration are in doc/integration.rst.
 
 ## Status
 
-The RTL, its testbench, the reference and Murphi models, the constraints for the three modes and the flow through
-placement and a trial clock tree are in place. The block is **not signed off**: no run has reached routing yet, and
-`signoff/pending` lists every check that waits for a routed database. The figures below come from the runs named
-beside them: the bench figures from `signoff run --only lock,design,bench,mutants` at commit c13becd, the placement
-from commit 8e3d9b3, the scripted clock tree on the placement of commit c0b2552 and the first synthesis from commit
-7c74190 (records in runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates.
-CI, `.ci/run` from a clean clone with an empty HOME at commit c13becd, passed in 47 minutes on a shared machine.
+The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later RTL change needs a reason from a
+report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
+RTL has its clock tree, repair and a global route with no overflow, and detailed routing of it had started when
+these figures were written. The block is **not signed off**: `signoff run` has not yet run on a routed database, and
+`signoff/pending` lists every item that waits for one, with the figures reached so far. The figures below come from
+the runs named beside them, on the fifth placement unless a run says otherwise (records in runs/). Figures that
+involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from a clean clone with an
+empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
 
 Closed:
-- Function: every bench run passes in `signoff run --only lock,design,bench,mutants`, and the mutant draw passes its
-  bars. The Murphi models pass, and each fault variant fails with its own error (`make model`).
+- Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs. Coverage:
+  lines 99.87%, branches 99.48%. The default mutant draw catches 29 of 30 and 19 of 20 in control logic, the second
+  draw (`--seed 2`) 28 of 30 and 18 of 20, both at commit ab4911a. The Murphi models pass, and each fault variant
+  fails with its own error (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Placed setup slack at the slow corner is -7.1 ps with ideal clocks, inside the placement target of -44 ps.
+- Global routing has no overflow, since the placement density went from 0.58 to 0.45 and the vertical layers keep
+  more of their tracks (runs/, *First global route: receive band overflow*). Hold is met at both corners after the
+  repair that follows the tree, and again at global routing.
+- Skew of each fast clock is within 80 ps at both corners, and the cfg/tx pair is within it at the slow corner.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
-- Coverage, measured once outside CI: lines 99.87%, branches 99.48% (commit 334f4d2).
+- The four-state power-on run, the SLVT share, the starting utilization and the idle power ratio pass their own
+  checks. The scan shift simulation passes on the netlists of the placement and the tree, not yet on a routed one.
 
 Open:
-- Setup and hold after the clock tree, repair and routing: no run has repaired or routed the design.
-- The scripted clock tree meets skew for each fast clock but misses insertion at the slow corner (411 and 444 ps
-  against 350). From clock pins on the west edge of a 332 um die it cannot be met; the plan gives the pin positions
-  that would meet it, which the requirements' west-edge rule does not allow. The cfg/tx pair spreads 121.9 ps.
-- The block has about 92,000 synthesized cells against the 48,000 of the first estimate; the plan records why.
-- Idle power, static IR drop, scan shift through the chains and every layout check wait for a routed database.
-- A second mutant draw (`--seed 2`) caught 20 of 30 against a bar of 26 at commit 9773b1c. Tests added since catch
-  five of its survivors, by a rerun of each survivor, not of the whole draw; five remain, two of them only in scan
-  shift, which the top-level bench keeps still. The default draw, which CI runs, passes at commit 73cc9d2 with one
-  survivor, the reset value of the cfg-to-rx request synchronizer, which the ports cannot show (see the review
-  table's weaknesses).
+- Detailed routing, the final database and GDS, and the whole `signoff run` on them in every mode and corner. The
+  hand-off views (`make handoff`) have been written only from a database before routing.
+- Setup at the slow corner: -23.1 ps at global routing, from the `host_tx_valid` pin into the replay window count.
+  The ECO stage on the routed database (`flow/eco_repair.tcl`) is written but has not run.
+- Clock insertion at the slow corner: 405.1 and 439.0 ps against 350 ps. From clock pins on the west edge of a 332 um
+  die it cannot be met; the plan gives the pin positions that would meet it, which the requirements' west-edge rule
+  does not allow. The cfg/tx pair spreads 99.8 ps at the fast corner.
+- The block has about 92,000 synthesized cells against the 48,000 of the first estimate; the plan records why. The
+  repair after the tree added 12,186 hold buffers.
+- Four mutant survivors of the second draw and one of the default draw cannot be seen at the ports; the review
+  table's weaknesses give the reasons. The default draw's survivor at `flit_builder.sv` line 175 is equivalent.
+- `make signoff` has not run whole from a clean checkout; its parts have run one at a time as the table says.
 - The top-level testbench does not compile in Icarus, so the four-state check is a power-on testbench of its own.
 
 | target (specification) | limit | measured | run |
@@ -52,13 +60,13 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | -7.1 ps placed, ideal clocks, no repair | runs: *Fourth placement* |
-| hold at SS and FF | slack at least 0 | +10.7 ps placed at SS, ideal clocks; FF not run | runs: *Fourth placement* |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 411.3 and 443.9 ps (SS), 284.0 and 307.8 ps (FF), placement parasitics | runs: *Scripted clock trunks and trees* |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 55.5 and 55.0 ps (SS), 57.3 and 49.1 ps (FF); cfg/tx pair 121.9 ps (SS) | runs: *Scripted clock trunks and trees* |
-| idle standard-cell power | at most 15% of full load | not measured | none yet |
-| SLVT share | at most 32% of cells | 0 of 96,450 cells at placement | runs: *Fourth placement* |
-| starting utilization | 47% | 47.0% planned, 50.9% placed | runs: *Fourth placement* |
+| setup at SS with OCV | slack at least 0 | -23.1 ps at global routing, after repair | runs: *First global route*, *Fifth placement* |
+| hold at SS and FF | slack at least 0 | +10.0 ps at global routing (repair margin 10 ps) | runs: *First global route*, *Fifth placement* |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 405.1 and 439.0 ps (SS), 294.2 and 304.2 ps (FF), placement parasitics | runs: *First global route*, *Fifth placement* |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 55.0 and 54.6 ps (SS), 66.9 and 48.8 ps (FF); cfg/tx pair 70.2 ps (SS), 99.8 ps (FF) | runs: *First global route*, *Fifth placement* |
+| idle standard-cell power | at most 15% of full load | 1.4% (1.000 of 70.995 mW, typical corner), fourth placement after the tree, placement parasitics | `make idle-power` |
+| SLVT share | at most 32% of cells | 1.40% (1,593 of 114,064 cells, after the tree and repair) | `make check-cells` |
+| starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` |
 | static IR drop | at most 3% per rail | not run | none yet |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required | bench `clock_control`, `make occ` |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
@@ -77,14 +85,21 @@ The project needs the installed EDA tools of this machine and does not build the
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
+| `make test` | the CI test: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
+| `make signoff` | outside CI: the flow to GDS, the hand-off views, `signoff run` with every group, and the project's own checks below; fails when any of them fails |
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | the top-level testbench, every run |
 | `make model` | the Murphi models of the replay protocol and the transmit slot pipeline, with their fault variants |
 | `make occ` | the clock controller testbench: two pulses per capture, shift pulses and no glitch at hand-over |
 | `make power-on` | the four-state power-on run in Icarus: no control output unknown after reset (`make power-on-bad` shows it failing) |
 | `make flow-place` | synthesis, floorplan and placement |
-| `make flow-cts` | the trial clock tree and its insertion and skew report |
+| `make flow-cts` | the scripted clock tree, the repair step after it, and the insertion and skew report |
+| `make flow-route`, `make flow-final` | global and detailed routing with fill cells, then the final database, its extraction and the GDS |
+| `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
+| `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
+| `make clock-targets` | insertion and skew of the fast clocks and the cfg/tx pair on the final database, at both corners |
+| `make check-cells` | the SLVT share and the starting utilization (`make check-cells-bad` shows both failing) |
+| `make idle-power` | the idle power ratio from the bench's workload and idle windows on a database's netlist (`make idle-power-bad` shows it failing) |
 | `make flow-check-bad` | shows the constraint and floorplan checks failing on the bad inputs in tests/cases |
 
 Results go to build/, which may be a link to a folder elsewhere. `NUM_CORES` sets the thread count (default 8).
@@ -99,7 +114,7 @@ Results go to build/, which may be a link to a folder elsewhere. `NUM_CORES` set
 | tests/ | the model's tests, and in tests/cases the vectors and the bad inputs of the project's own checks |
 | constraints/ | SDC by clock and interface, and one file for each mode |
 | flow/ | the flow configuration, its hooks and the floorplan generator |
-| scripts/ | the floorplan and scan check of the placed design |
+| scripts/ | the floorplan and scan check of the placed design, the scan shift simulation, the cell checks, the idle power measurement and the hand-off views |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review and model checking |
 | runs/ | the table of runs, a record of each run that decided something, and the layout picture |
