@@ -57,23 +57,9 @@ module idle_power_window;
 endmodule
 """
 
-# Clock gates carry a state table, which the Liberty reader skips. Latch open
-# while the clock is low, as the kit's cell.
-CLOCK_GATE = """\
-module {name} (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA;
-  input SE;
-  input CLK;
-  reg enable_latched;
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-  assign GCLK = CLK & enable_latched;
-endmodule
-"""
+# Clock gates carry a state table, which the Liberty reader skips, so every
+# size takes the project's model of the kit's gate under its own name.
+GATE_MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "models", "ICGx1_ASAP7_75t_L.v")
 
 
 def libraries(platform, corner):
@@ -100,9 +86,11 @@ def write_models(arguments):
         opener = "zcat" if path.endswith(".gz") else "cat"
         text = subprocess.run([opener, path], check=True, capture_output=True, text=True).stdout
         gates += re.findall(r"cell\s*\(\s*(ICG\w+)\s*\)", text)
+    with open(GATE_MODEL) as source:
+        gate_model = source.read()
     with open(arguments.out, "a") as models:
         for name in gates:
-            models.write(CLOCK_GATE.format(name=name))
+            models.write(gate_model.replace("ICGx1_ASAP7_75t_L", name))
 
     with open(arguments.out) as models:
         defined = set(re.findall(r"^module\s+(\w+)", models.read(), re.M))
