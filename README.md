@@ -64,7 +64,7 @@ Open:
 | hold at SS and FF | slack at least 0 | +10.0 ps at global routing (repair margin 10 ps) | runs: *First global route*, *Fifth placement* |
 | clock insertion, clk_tx and clk_rx | at most 350 ps | 405.1 and 439.0 ps (SS), 294.2 and 304.2 ps (FF), placement parasitics | runs: *First global route*, *Fifth placement* |
 | clock skew, clk_tx and clk_rx | at most 80 ps | 55.0 and 54.6 ps (SS), 66.9 and 48.8 ps (FF); cfg/tx pair 70.2 ps (SS), 99.8 ps (FF) | runs: *First global route*, *Fifth placement* |
-| idle standard-cell power | at most 15% of full load | 1.4% (1.000 of 70.995 mW, typical corner), fourth placement after the tree, placement parasitics | `make idle-power` |
+| idle standard-cell power | at most 15% of full load | 1.4% (1.051 of 73.876 mW, typical corner) after global routing, placement parasitics | `make idle-power` on `5_1_grt.odb` |
 | SLVT share | at most 32% of cells | 1.40% (1,593 of 114,064 cells, after the tree and repair) | `make check-cells` |
 | starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` |
 | static IR drop | at most 3% per rail | not run | none yet |
