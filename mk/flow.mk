@@ -125,9 +125,10 @@ flow-ci: flow-global-place
 	$(MAKE) --no-print-directory flow-early
 
 # PICTURE
-PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE ?= runs/layout.png
 flow-picture:
-	$(FLOW_ENV) PICTURE_ODB=$(PICTURE_ODB) PICTURE=$(CURDIR)/runs/placement.png QT_QPA_PLATFORM=offscreen \
+	$(FLOW_ENV) PICTURE_ODB=$(PICTURE_ODB) PICTURE=$(abspath $(PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit flow/picture.tcl
 
 flow-clean:

@@ -39,11 +39,13 @@ signoff-own:
 # Insertion delay and skew of the fast clocks, and the cfg/tx pair, at
 # both corners on the final database, with the flow's extracted parasitics.
 clock-targets:
+	missed=""; \
 	for corner in slow fast; do \
 	  log=$(FLOW_REPORTS)/clock_targets_$$corner.log; \
 	  $(FLOW_ENV) CORNER=$$corner CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef $(OPENROAD) -exit flow/clock_report.tcl \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -E "^(CLOCK|PAIR)" $$log; \
-	  grep -q "^CLOCK TARGETS MET at $$corner" $$log || exit 1; \
-	done
+	  grep -q "^CLOCK TARGETS MET at $$corner" $$log || missed="$$missed $$corner"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "Clock targets missed at:$$missed"; exit 1; fi

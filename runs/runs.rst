@@ -22,11 +22,13 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``clock_tree_third``           tree, repair   -0.8      -0.8        -72.2     --        --     --
 ``global_route_first``         global route   --        --          --        31,887    --     --
 ``global_route_first`` (fifth) global route   -23.1     -209.1      +10.0     0         --     --
+``route_first``                GDS            --        --          --        0         1      --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
-Area is standard cells plus macros. Neither the trial tree nor the scripted tree had timing repair after it. ``placement.png`` shows the fourth
-placement, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the history
-row across the middle and the schedule and event log macros at the west and east edges).
+Area is standard cells plus macros. The trial trees and the second scripted tree had no timing repair after them.
+``placement.png`` shows the fourth placement and ``layout.png`` the routed fifth, with flops and clock gates coloured
+by unit (transmit in the west, receive in the east, the history row across the middle and the schedule and event
+log macros at the west and east edges). ``make flow-picture`` draws the latter from ``6_final.odb``.
 
 RTL freeze
 ==========

@@ -1,6 +1,9 @@
 include = "signoff/mousehole_fec.limits.toml"
 design = "design.json"
 
+# clk_cfg is the clk_tx PLL at half rate with aligned rising edges
+related_clocks = [["clk_tx", "clk_cfg"]]
+
 [vars]
 results = "build/flow/results/asap7/mousehole_fec/base"
 final = "6_final"
@@ -97,3 +100,101 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the scan output gates are added by the flow after synthesis; the leaf clock gates' test enables take test_mode in synthesis"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb"]
+reason = "the registers are 32-bit words at byte addresses: address bits 1:0 and the write strobes are ignored, and every write writes the whole register (Mousehole-FEC: ports and registers, AXI4-Lite transfers)"
+
+# CROSSINGS
+# In capture only the domain that test_occ_sel names takes clock pulses, two of them, and the cfg domain captures on
+# a later scan_clk edge, so no register samples a signal that changes in the same capture. These entries come first
+# in capture.
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["test_occ_sel"]
+reason = "set before scan_en falls and held through the pattern"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_tx_n", "rst_rx_n", "rst_cfg_n"]
+reason = "in test mode each reset pin bypasses its synchronizer into the first ordinary stage, and the tester holds it long before the pulses"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_*"]
+reason = "one domain takes its two pulses while the others hold still, and cfg captures on a later scan_clk edge"
+
+# Function: each reset pin into its own synchronizer.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_tx_n"]
+to = ["u_reset_tx.u_sync"]
+reason = "asserted asynchronously, released through two stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_rx_n"]
+to = ["u_reset_rx.u_sync"]
+reason = "asserted asynchronously, released through two stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cfg_n"]
+to = ["u_reset_cfg.u_sync"]
+reason = "asserted asynchronously, released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_rx.rst"]
+reason = "the receive reset seen by the register side as status, through a synchronizer"
+
+# Single bits: flush requests and acknowledgements, enables, clock requests, status.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.rx_clock_request", "u_cfg_regs.rx_enable", "u_root_control_rx.enable",
+        "u_cfg_to_rx.source_flush_request", "u_cfg_to_rx.source_acknowledge",
+        "u_cfg_to_rx.destination_flush_request", "u_cfg_to_rx.destination_acknowledge",
+        "u_rx_to_cfg.source_flush_request", "u_rx_to_cfg.source_acknowledge",
+        "u_rx_to_cfg.destination_flush_request", "u_rx_to_cfg.destination_acknowledge",
+        "u_event_log.read_flush_request", "u_event_log.read_acknowledge",
+        "u_event_log.write_flush_request", "u_event_log.u_read_flush.remote_acknowledge",
+        "u_rx_to_tx.read_flush_request", "u_rx_to_tx.read_acknowledge",
+        "u_rx_to_tx.write_flush_request", "u_rx_to_tx.u_read_flush.remote_acknowledge",
+        "u_tx_to_rx.read_flush_request", "u_tx_to_rx.read_acknowledge",
+        "u_tx_to_rx.write_flush_request", "u_tx_to_rx.u_read_flush.remote_acknowledge"]
+reason = "level signals held until the other side answers: flush handshakes, enables and clock requests"
+
+# Gray pointers of the two FIFOs and the event log. Synthesis merged the top bit of each binary read pointer with the
+# equal top bit of its Gray copy.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_to_tx.u_write_pointer_sync.d", "u_tx_to_rx.u_write_pointer_sync.d", "u_event_log.u_write_pointer_sync.d",
+        "u_rx_to_tx.read_pointer_gray", "u_rx_to_tx.read_pointer[4]",
+        "u_tx_to_rx.read_pointer_gray", "u_tx_to_rx.read_pointer[3]",
+        "u_event_log.read_pointer_gray", "u_event_log.read_pointer[7]"]
+reason = "Gray-coded pointers, one bit changes at a time"
+
+# Toggles that qualify the held bundles.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_to_rx.request_toggle", "u_cfg_to_rx.destination_toggle",
+        "u_rx_to_cfg.request_toggle", "u_rx_to_cfg.destination_toggle"]
+reason = "toggle of a held bundle and its acknowledgement"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_to_rx.held_data", "u_rx_to_cfg.held_data"]
+reason = "held bundle, taken when the synchronized request toggle changes, and held until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_to_tx.storage", "u_tx_to_rx.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"

@@ -7,7 +7,7 @@ replay history of 128 flits on eight SRAM macros. The receive side corrects one 
 reports a verdict for every flit and matches the partner's NAKs against the flits that were made uncorrectable. An
 AXI4-Lite port gives registers, counters, the injection schedule and an event log.
 
-![Placed block](runs/placement.png)
+![Routed block](runs/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the hand-off notes for chip
 integration are in doc/integration.rst.
