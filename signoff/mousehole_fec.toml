@@ -156,7 +156,8 @@ scheme = "reset"
 from = ["u_reset_rx.rst"]
 reason = "the receive reset seen by the register side as status, through a synchronizer"
 
-# Single bits: flush requests and acknowledgements, enables, clock requests, status.
+# Single bits: flush requests and acknowledgements, enables, clock requests, status. A flush of either end clears
+# the synchronizers of its crossing, so the flush request and its holding flop gate their stages.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_regs.rx_clock_request", "u_cfg_regs.rx_enable", "u_root_control_rx.enable",
@@ -170,6 +171,7 @@ from = ["u_cfg_regs.rx_clock_request", "u_cfg_regs.rx_enable", "u_root_control_r
         "u_rx_to_tx.write_flush_request", "u_rx_to_tx.u_read_flush.remote_acknowledge",
         "u_tx_to_rx.read_flush_request", "u_tx_to_rx.read_acknowledge",
         "u_tx_to_rx.write_flush_request", "u_tx_to_rx.u_read_flush.remote_acknowledge"]
+gated_by = ["u_*flush_request", "u_*flush.holding"]
 reason = "level signals held until the other side answers: flush handshakes, enables and clock requests"
 
 # Gray pointers of the two FIFOs and the event log. Synthesis merged the top bit of each binary read pointer with the
@@ -180,6 +182,7 @@ from = ["u_rx_to_tx.u_write_pointer_sync.d", "u_tx_to_rx.u_write_pointer_sync.d"
         "u_rx_to_tx.read_pointer_gray", "u_rx_to_tx.read_pointer[4]",
         "u_tx_to_rx.read_pointer_gray", "u_tx_to_rx.read_pointer[3]",
         "u_event_log.read_pointer_gray", "u_event_log.read_pointer[7]"]
+gated_by = ["u_*flush_request", "u_*flush.holding"]
 reason = "Gray-coded pointers, one bit changes at a time"
 
 # Toggles that qualify the held bundles.
@@ -187,6 +190,7 @@ reason = "Gray-coded pointers, one bit changes at a time"
 scheme = "synchroniser"
 from = ["u_cfg_to_rx.request_toggle", "u_cfg_to_rx.destination_toggle",
         "u_rx_to_cfg.request_toggle", "u_rx_to_cfg.destination_toggle"]
+gated_by = ["u_*flush_request", "u_*flush.holding"]
 reason = "toggle of a held bundle and its acknowledgement"
 
 [[crossing]]
