@@ -55,6 +55,10 @@ Own checks on the final database:
 * ``make scan-shift`` with the chain description written at stitching: all 16 chains (361 to 1,363 flops, 16,402 in
   all) pass, every ``scan_out`` bit and every flop, in 402 s.
 * ``make check-cells``: SLVT 1.39% (1,608 of 115,579 cells, fill and taps left out), starting utilization 47.48%.
-* ``make clock-targets`` with the extracted parasitics (slow corner): clk_tx 430.5 ps insertion and 82.1 ps skew,
-  clk_rx 463.7 ps and 79.3 ps, the cfg/tx pair 98.6 ps. With extracted wires the tx skew is 2.1 ps over its limit,
-  where placement parasitics read 55.0 ps.
+* ``make clock-targets`` with the flow's extraction: at the slow corner clk_tx 430.5 ps insertion and 82.1 ps skew,
+  clk_rx 463.7 ps and 79.3 ps, the cfg/tx pair 98.6 ps; at the fast corner 300.1 and 66.4 ps, 316.9 and 61.1 ps, and
+  106.8 ps. With extracted wires the tx skew at the slow corner is 2.1 ps over its limit, where placement parasitics
+  read 55.0 ps.
+* ``signoff run`` with every group, 10 jobs, ``--record``, started on this database. Crossings and structure,
+  rerun with the listed schemes and unread inputs, pass. The rest of the whole run is reported in the README once it
+  ends.

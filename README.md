@@ -16,12 +16,13 @@ integration are in doc/integration.rst.
 
 The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later RTL change needs a reason from a
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
-RTL has its clock tree, repair and a global route with no overflow, and detailed routing of it had started when
-these figures were written. The block is **not signed off**: `signoff run` has not yet run on a routed database, and
-`signoff/pending` lists every item that waits for one, with the figures reached so far. The figures below come from
-the runs named beside them, on the fifth placement unless a run says otherwise (records in runs/). Figures that
-involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from a clean clone with an
-empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
+RTL is routed, with a final database and a GDS (runs/, *First routed block*). The block is **not signed off**. A whole
+`signoff run` on the routed database was under way when these lines were written; of its checks, lock, design,
+bench, coverage, size, structure, crossings, equiv, placement, grid, antenna and LVS passed, the last four with
+pending rows that must now go. `signoff/pending` lists every item still open with its figure. The figures below come
+from the runs named beside them, on the fifth placement (records in runs/). Figures that involve the SRAM macros rest
+on their typical-only models and are estimates. CI, `.ci/run` from a clean clone with an empty HOME at commit
+3d68ba6, passed in 45 minutes on a shared machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs. Coverage:
@@ -33,25 +34,29 @@ Closed:
 - Global routing has no overflow, since the placement density went from 0.58 to 0.45 and the vertical layers keep
   more of their tracks (runs/, *First global route: receive band overflow*). Hold is met at both corners after the
   repair that follows the tree, and again at global routing.
-- Skew of each fast clock is within 80 ps at both corners, and the cfg/tx pair is within it at the slow corner.
+- Clock-domain crossings: every crossing of the routed netlist has a listed scheme with its reason, and the sign-off
+  check passes.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
-- The four-state power-on run, the SLVT share, the starting utilization and the idle power ratio pass their own
-  checks. The scan shift simulation passes on the netlists of the placement and the tree, not yet on a routed one.
+- The project's own checks: the scan shift simulation passes on the routed netlist (16 chains, 16,402 flops), the
+  four-state power-on run, the SLVT share, the starting utilization and the idle power ratio pass.
 
 Open:
-- Detailed routing, the final database and GDS, and the whole `signoff run` on them in every mode and corner. The
-  hand-off views (`make handoff`) have been written only from a database before routing.
-- Setup at the slow corner: -23.1 ps at global routing, from the `host_tx_valid` pin into the replay window count.
-  The ECO stage on the routed database (`flow/eco_repair.tcl`) is written but has not run.
-- Clock insertion at the slow corner: 405.1 and 439.0 ps against 350 ps. From clock pins on the west edge of a 332 um
-  die it cannot be met; the plan gives the pin positions that would meet it, which the requirements' west-edge rule
-  does not allow. The cfg/tx pair spreads 99.8 ps at the fast corner.
+- The whole `signoff run` on the routed database: timing, electrical, power, IR drop, DRC, routing, gate-level
+  simulation and mutants had not reported when these lines were written.
+- Routing: one metal spacing marker on M4 where the two schedule macros meet. Setup at the slow corner was -23.1 ps at
+  global routing, from the `host_tx_valid` pin into the replay window count. The ECO stage on the routed database
+  (`flow/eco_repair.tcl`) is written but has not run.
+- Clock insertion at the slow corner: 430.5 and 463.7 ps against 350 ps with extracted wires. From clock pins on the
+  west edge of a 332 um die it cannot be met; the plan gives the pin positions that would meet it, which the
+  requirements' west-edge rule does not allow. With extracted wires clk_tx skew is 82.1 ps at the slow corner, and
+  the cfg/tx pair spreads 98.6 ps (slow) and 106.8 ps (fast).
 - The block has about 92,000 synthesized cells against the 48,000 of the first estimate; the plan records why. The
   repair after the tree added 12,186 hold buffers.
 - Four mutant survivors of the second draw and one of the default draw cannot be seen at the ports; the review
   table's weaknesses give the reasons. The default draw's survivor at `flit_builder.sv` line 175 is equivalent.
-- `make signoff` has not run whole from a clean checkout; its parts have run one at a time as the table says.
+- `make signoff` has not run whole from a clean checkout; its parts have run one at a time as the table says. The
+  hand-off views have been written only from a database before routing.
 - The top-level testbench does not compile in Icarus, so the four-state check is a power-on testbench of its own.
 
 | target (specification) | limit | measured | run |
@@ -60,14 +65,14 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | -23.1 ps at global routing, after repair | runs: *First global route*, *Fifth placement* |
-| hold at SS and FF | slack at least 0 | +10.0 ps at global routing (repair margin 10 ps) | runs: *First global route*, *Fifth placement* |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 405.1 and 439.0 ps (SS), 294.2 and 304.2 ps (FF), placement parasitics | runs: *First global route*, *Fifth placement* |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 55.0 and 54.6 ps (SS), 66.9 and 48.8 ps (FF); cfg/tx pair 70.2 ps (SS), 99.8 ps (FF) | runs: *First global route*, *Fifth placement* |
+| setup at SS with OCV | slack at least 0 | -23.1 ps at global routing, after repair; the sign-off run on the routed database had not reported | runs: *First routed block* |
+| hold at SS and FF | slack at least 0 | +10.0 ps at global routing (repair margin 10 ps); the sign-off run on the routed database had not reported | runs: *First routed block* |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 430.5 and 463.7 ps (SS), 300.1 and 316.9 ps (FF), routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 82.1 and 79.3 ps (SS), 66.4 and 61.1 ps (FF); cfg/tx pair 98.6 ps (SS), 106.8 ps (FF); routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
 | idle standard-cell power | at most 15% of full load | 1.4% (1.051 of 73.876 mW, typical corner) after global routing, placement parasitics | `make idle-power` on `5_1_grt.odb` |
-| SLVT share | at most 32% of cells | 1.40% (1,593 of 114,064 cells, after the tree and repair) | `make check-cells` |
+| SLVT share | at most 32% of cells | 1.39% (1,608 of 115,579 cells, routed) | `make check-cells` |
 | starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` |
-| static IR drop | at most 3% per rail | not run | none yet |
+| static IR drop | at most 3% per rail | the sign-off run on the routed database had not reported; the flow's own analysis, from its default sources, read 4.64% on VDD | runs: *First routed block* |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required | bench `clock_control`, `make occ` |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
 
