@@ -3,8 +3,9 @@ Runs
 =========
 
 Each run that decided something has a record beside this table. Timing is at the slow corner with 5% derates and the
-specification's uncertainty, ideal clocks before the tree and propagated clocks after it, and placement parasitics.
-Overflow and DRC counts come from routing, which no run has reached yet.
+specification's uncertainty, ideal clocks before the tree and propagated clocks after it, with placement parasitics
+up to the tree and global routing parasitics at global routing. Overflow is in routing tracks after the global
+router's extra iterations, and DRC counts the detailed router's markers.
 
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 record                         stage reached  WNS (ps)  TNS (ps)    hold      overflow  DRC    area (um2)
