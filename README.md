@@ -17,12 +17,12 @@ integration are in doc/integration.rst.
 The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later RTL change needs a reason from a
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
 RTL is routed, with a final database and a GDS (runs/, *First routed block*). The block is **not signed off**. A whole
-`signoff run` on the routed database was under way when these lines were written; of its checks, lock, design,
-bench, coverage, size, structure, crossings, equiv, placement, grid, antenna and LVS passed, the last four with
-pending rows that must now go. `signoff/pending` lists every item still open with its figure. The figures below come
-from the runs named beside them, on the fifth placement (records in runs/). Figures that involve the SRAM macros rest
-on their typical-only models and are estimates. CI, `.ci/run` from a clean clone with an empty HOME at commit
-3d68ba6, passed in 45 minutes on a shared machine.
+`signoff run` on the routed database was under way when these lines were written. Of its checks, lock, design, bench,
+coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics and corners passed (the
+pending rows of the four that had them go next), slack is open and electrical failed, with their figures in
+`signoff/pending`. The figures below come from the runs named beside them, on the fifth placement (records in
+runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from
+a clean clone with an empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs. Coverage:
@@ -42,10 +42,13 @@ Closed:
   four-state power-on run, the SLVT share, the starting utilization and the idle power ratio pass.
 
 Open:
-- The whole `signoff run` on the routed database: timing, electrical, power, IR drop, DRC, routing, gate-level
-  simulation and mutants had not reported when these lines were written.
-- Routing: one metal spacing marker on M4 where the two schedule macros meet. Setup at the slow corner was -23.1 ps at
-  global routing, from the `host_tx_valid` pin into the replay window count. The ECO stage on the routed database
+- Sign-off timing of the routed database (slow, typical and fast corners, all three modes): 275 other endpoints
+  miss setup at the slow corner by 4.7 ns in all, and four `host_rx_data` outputs by up to 71.3 ps. The
+  `scan_in` ports are timed into their first scan flop against the fast clocks in function and capture, where
+  `scan_en` holds the scan inputs unused (-2.43 ns): the mode files need a constraint with its reason. In shift the
+  `scan_in` paths miss hold by up to 24.7 ps (one endpoint at the slow corner, 15 at the fast). Slew: 3,339 pins over 0.32 ns at the slow corner. The 18 scan ports have no
+  port buffer. Power, IR drop, DRC, routing, gate-level simulation, mutants and the record had not reported.
+- Routing: one metal spacing marker on M4 where the two schedule macros meet. The ECO stage on the routed database
   (`flow/eco_repair.tcl`) is written but has not run.
 - Clock insertion at the slow corner: 430.5 and 463.7 ps against 350 ps with extracted wires. From clock pins on the
   west edge of a 332 um die it cannot be met; the plan gives the pin positions that would meet it, which the
@@ -65,8 +68,8 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | -23.1 ps at global routing, after repair; the sign-off run on the routed database had not reported | runs: *First routed block* |
-| hold at SS and FF | slack at least 0 | +10.0 ps at global routing (repair margin 10 ps); the sign-off run on the routed database had not reported | runs: *First routed block* |
+| setup at SS with OCV | slack at least 0 | routed: 275 endpoints besides the scan inputs miss, 4.7 ns in all; -71.3 ps at the host receive outputs; -2.43 ns on scan inputs timed in function (constraint missing) | `signoff run`, slack |
+| hold at SS and FF | slack at least 0 | routed: the scan inputs timed in function miss by up to 353 ps; in shift the scan inputs miss by up to 24.7 ps (one endpoint at SS, 15 at FF) | `signoff run`, slack |
 | clock insertion, clk_tx and clk_rx | at most 350 ps | 430.5 and 463.7 ps (SS), 300.1 and 316.9 ps (FF), routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
 | clock skew, clk_tx and clk_rx | at most 80 ps | 82.1 and 79.3 ps (SS), 66.4 and 61.1 ps (FF); cfg/tx pair 98.6 ps (SS), 106.8 ps (FF); routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
 | idle standard-cell power | at most 15% of full load | 1.4% (1.051 of 73.876 mW, typical corner) after global routing, placement parasitics | `make idle-power` on `5_1_grt.odb` |
