@@ -195,9 +195,11 @@ equivalent procedure.
 What is not signed off
 ======================
 
-Nothing is signed off. No level has given a sign-off pass. The placed design at c0b2552 misses setup by 88.1 ps at
-the slow corner before any timing repair (*Second placement: timing by unit*), and the trial clock tree misses its
-insertion and skew limits (see *Clocks*). The clock controller testbench passes on the RTL (30 patterns), not yet on
-the netlist, and the idle power ratio has not been measured. Figures that involve the SRAM and register file macros
-rest on their typical-only models, so they are estimates. Open items stand in ``signoff/pending`` with their figures
-once the runs have been made.
+Nothing is signed off. No level has given a sign-off pass. The routed database of the fifth placement misses setup
+at the slow corner on about 275 endpoints and at four ``host_rx_data`` outputs, has 3,339 pins over the slew limit
+at the slow corner and one spacing marker at the schedule macros, and the clock tree misses its insertion limit and,
+with extracted wires, the skew limit of clk_tx and of the cfg/tx pair (*First routed block*). The ``scan_in`` ports
+are timed against the fast clocks in function and capture, where they have no use, until the mode files constrain
+them. The clock controller testbench passes on the RTL (30 patterns), not yet on the netlist. The idle power ratio
+is 1.4% after global routing with placement parasitics. Figures that involve the SRAM and register file macros rest
+on their typical-only models, so they are estimates. Open items stand in ``signoff/pending`` with their figures.
