@@ -59,6 +59,8 @@ Own checks on the final database:
   clk_rx 463.7 ps and 79.3 ps, the cfg/tx pair 98.6 ps; at the fast corner 300.1 and 66.4 ps, 316.9 and 61.1 ps, and
   106.8 ps. With extracted wires the tx skew at the slow corner is 2.1 ps over its limit, where placement parasitics
   read 55.0 ps.
+* ``make handoff``: every view written from this database (GDS, LEF, two netlists, SPEF and Liberty for each corner,
+  one SDC a mode), 8 minutes at two threads.
 * ``signoff run`` with every group, 10 jobs, ``--record``, started on this database. Crossings and structure,
   rerun with the listed schemes and unread inputs, pass. The rest of the whole run is reported in the README once it
   ends.

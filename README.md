@@ -18,8 +18,8 @@ The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later R
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
 RTL is routed, with a final database and a GDS (runs/, *First routed block*). The block is **not signed off**. A whole
 `signoff run` on the routed database was under way when these lines were written. Of its checks, lock, design, bench,
-coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics and corners passed (the
-pending rows of the four that had them go next), slack is open and electrical failed, with their figures in
+coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics, corners and power passed
+(the pending rows of the five that had them go next), slack is open and electrical failed, with their figures in
 `signoff/pending`. The figures below come from the runs named beside them, on the fifth placement (records in
 runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from
 a clean clone with an empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
@@ -47,7 +47,7 @@ Open:
   `scan_in` ports are timed into their first scan flop against the fast clocks in function and capture, where
   `scan_en` holds the scan inputs unused (-2.43 ns): the mode files need a constraint with its reason. In shift the
   `scan_in` paths miss hold by up to 24.7 ps (one endpoint at the slow corner, 15 at the fast). Slew: 3,339 pins over 0.32 ns at the slow corner. The 18 scan ports have no
-  port buffer. Power, IR drop, DRC, routing, gate-level simulation, mutants and the record had not reported.
+  port buffer. IR drop, DRC, routing, gate-level simulation, mutants and the record had not reported.
 - Routing: one metal spacing marker on M4 where the two schedule macros meet. The ECO stage on the routed database
   (`flow/eco_repair.tcl`) is written but has not run.
 - Clock insertion at the slow corner: 430.5 and 463.7 ps against 350 ps with extracted wires. From clock pins on the
@@ -59,7 +59,7 @@ Open:
 - Four mutant survivors of the second draw and one of the default draw cannot be seen at the ports; the review
   table's weaknesses give the reasons. The default draw's survivor at `flit_builder.sv` line 175 is equivalent.
 - `make signoff` has not run whole from a clean checkout; its parts have run one at a time as the table says. The
-  hand-off views have been written only from a database before routing.
+  hand-off views (`make handoff`) have been written from the routed database, in 8 minutes at two threads.
 - The top-level testbench does not compile in Icarus, so the four-state check is a power-on testbench of its own.
 
 | target (specification) | limit | measured | run |
