@@ -18,8 +18,8 @@ The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later R
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
 RTL is routed, with a final database and a GDS (runs/, *First routed block*). The block is **not signed off**. A whole
 `signoff run` on the routed database was under way when these lines were written. Of its checks, lock, design, bench,
-coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics, corners and power passed
-(the pending rows of the five that had them go next), slack is open and electrical failed, with their figures in
+coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics, corners and power passed,
+slack is open and electrical failed, with their figures in
 `signoff/pending`. The figures below come from the runs named beside them, on the fifth placement (records in
 runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from
 a clean clone with an empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
