@@ -18,8 +18,8 @@ The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later R
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
 RTL is routed, with a final database and a GDS (runs/, *First routed block*). The block is **not signed off**. A whole
 `signoff run` on the routed database was under way when these lines were written. Of its checks, lock, design, bench,
-coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics, corners and power passed,
-slack is open and electrical failed, with their figures in
+coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics, corners, power and mutants
+passed, slack, DRC and IR drop are open and electrical failed, with their figures in
 `signoff/pending`. The figures below come from the runs named beside them, on the fifth placement (records in
 runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from
 a clean clone with an empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
@@ -47,7 +47,10 @@ Open:
   `scan_in` ports are timed into their first scan flop against the fast clocks in function and capture, where
   `scan_en` holds the scan inputs unused (-2.43 ns): the mode files need a constraint with its reason. In shift the
   `scan_in` paths miss hold by up to 24.7 ps (one endpoint at the slow corner, 15 at the fast). Slew: 3,339 pins over 0.32 ns at the slow corner. The 18 scan ports have no
-  port buffer. IR drop, DRC, routing, gate-level simulation, mutants and the record had not reported.
+  port buffer. Routing, gate-level simulation and the record had not reported.
+- IR drop: VDD 6.87% and VSS 3.99% against 3%, worst at the event log macro on the east edge, 18 um east of the last
+  VDD bump column. DRC: 216 markers of M6.W.2 along the south edge and 24 of V7.M7.EN.1, which stock blocks do not
+  have; their cause has not been traced yet.
 - Routing: one metal spacing marker on M4 where the two schedule macros meet. The ECO stage on the routed database
   (`flow/eco_repair.tcl`) is written but has not run.
 - Clock insertion at the slow corner: 430.5 and 463.7 ps against 350 ps with extracted wires. From clock pins on the
@@ -75,7 +78,7 @@ Open:
 | idle standard-cell power | at most 15% of full load | 1.4% (1.051 of 73.876 mW, typical corner) after global routing, placement parasitics | `make idle-power` on `5_1_grt.odb` |
 | SLVT share | at most 32% of cells | 1.39% (1,608 of 115,579 cells, routed) | `make check-cells` |
 | starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` |
-| static IR drop | at most 3% per rail | the sign-off run on the routed database had not reported; the flow's own analysis, from its default sources, read 4.64% on VDD | runs: *First routed block* |
+| static IR drop | at most 3% per rail | VDD 6.87%, VSS 3.99%, worst at the east event log macro, fed at the bump sites | `signoff run`, ir |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required | bench `clock_control`, `make occ` |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
 
