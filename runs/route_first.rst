@@ -61,6 +61,27 @@ Own checks on the final database:
   read 55.0 ps.
 * ``make handoff``: every view written from this database (GDS, LEF, two netlists, SPEF and Liberty for each corner,
   one SDC a mode), 8 minutes at two threads.
-* ``signoff run`` with every group, 10 jobs, ``--record``, started on this database. Crossings and structure,
-  rerun with the listed schemes and unread inputs, pass. The rest of the whole run is reported in the README once it
-  ends.
+* ``signoff run`` with every group, 10 jobs, ``--record``, on this database, 77 minutes: SIGNOFF FAIL. Crossings
+  and structure, run again on their own with the listed schemes and unread inputs, pass.
+
+Sign-off
+========
+
+=====================  ==========================================================================================
+check                  result on the routed fifth placement
+=====================  ==========================================================================================
+slack                  setup -2,430.6 ps (func, SS) from the scan inputs timed in function; 275 other endpoints
+                       miss by 4.7 ns in all; shift setup +335.2 ps; hold -353.2 ps (func, SS) from the scan inputs,
+                       -24.7 ps in shift
+electrical             3,339 slew misses at SS, 177 at TT, 195 at FF; 18 scan ports without a port buffer
+clocks                 9 clock pins over the 60 ps slew limit at TT (161.3 ps worst)
+sdc                    scan input budgets off in func and capture
+gatesim                ``clock_control`` fails on both netlists in its shift step, every other run passes
+routing                the one M4 spacing marker
+ir                     VDD 6.87%, VSS 3.99% at the east event log macro
+drc                    216 M6.W.2 and 24 V7.M7.EN.1 markers on 116 of 578 windows
+rtl                    no result: read_slang past its 15-minute time-out
+power                  136.4 mW on the workload, 72.1 mW of it the macros
+=====================  ==========================================================================================
+
+Every other check passed or had nothing to judge.

@@ -23,7 +23,7 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``clock_tree_third``           tree, repair   -0.8      -0.8        -72.2     --        --     --
 ``global_route_first``         global route   --        --          --        31,887    --     --
 ``global_route_first`` (fifth) global route   -23.1     -209.1      +10.0     0         --     --
-``route_first``                GDS            --        --          --        0         1      --
+``route_first``                GDS            -2,430.6  --          -353.2    0         1      16,193 + 13,202
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The trial trees and the second scripted tree had no timing repair after them.
@@ -38,3 +38,10 @@ The RTL is frozen at commit 8e3d9b3. ``rtl/`` has not changed since that commit,
 and everything after them were built from it. The runs after the freeze called for no RTL change: the worst path left
 after global routing of the fifth placement (``host_tx_valid`` into the window count, -23.1 ps) is left to repair and
 ECO. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+
+Sign-off record
+===============
+
+``runs/signoff.csv`` is written by ``signoff run --record`` on the routed fifth placement, and later runs compare their
+main figures with it. The slack figures in it and in the table above are led by the scan inputs that the mode files
+time in function (*First routed block*).

@@ -17,10 +17,11 @@ integration are in doc/integration.rst.
 The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later RTL change needs a reason from a
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
 RTL is routed, with a final database and a GDS (runs/, *First routed block*). The block is **not signed off**. A whole
-`signoff run` on the routed database was under way when these lines were written. Of its checks, lock, design, bench,
-coverage, size, structure, crossings, equiv, placement, grid, antenna, LVS, parasitics, corners, power and mutants
-passed, slack, DRC and IR drop are open and electrical failed, with their figures in
-`signoff/pending`. The figures below come from the runs named beside them, on the fifth placement (records in
+`signoff run` on the routed database (77 minutes at ten jobs) gave SIGNOFF FAIL. Lock, design, bench, coverage,
+mutants, size, equiv, placement, grid, macros, antenna, LVS, parasitics, corners, power, constrained, exceptions and
+goals pass; structure and crossings pass with the entries added to the configuration since (run again on their own);
+electrical and sdc fail, rtl did not run to a result, and slack, clocks, gate-level simulation, routing, IR drop and
+DRC are open, with their figures in `signoff/pending`. The figures below come from the runs named beside them, on the fifth placement (records in
 runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from
 a clean clone with an empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
 
@@ -42,12 +43,16 @@ Closed:
   four-state power-on run, the SLVT share, the starting utilization and the idle power ratio pass.
 
 Open:
-- Sign-off timing of the routed database (slow, typical and fast corners, all three modes): 275 other endpoints
-  miss setup at the slow corner by 4.7 ns in all, and four `host_rx_data` outputs by up to 71.3 ps. The
-  `scan_in` ports are timed into their first scan flop against the fast clocks in function and capture, where
-  `scan_en` holds the scan inputs unused (-2.43 ns): the mode files need a constraint with its reason. In shift the
-  `scan_in` paths miss hold by up to 24.7 ps (one endpoint at the slow corner, 15 at the fast). Slew: 3,339 pins over 0.32 ns at the slow corner. The 18 scan ports have no
-  port buffer. Routing, gate-level simulation and the record had not reported.
+- Sign-off timing of the routed database (slow, typical and fast corners, all three modes): 275 endpoints besides the
+  scan inputs miss setup at the slow corner by 4.7 ns in all, and four `host_rx_data` outputs by up to 71.3 ps; shift
+  meets setup. The `scan_in` ports are timed into their first scan flop against the fast clocks in function and
+  capture, where `scan_en` holds the scan inputs unused (-2.48 ns worst), and the sdc check finds their budgets off:
+  the mode files must time them otherwise. In shift the `scan_in` paths miss hold by up to 24.7 ps. Slew: 3,339 pins
+  over 0.32 ns at the slow corner, and 9 clock pins over 60 ps at the typical corner. The 18 scan ports have no port
+  buffer. Standard-cell and macro power on the workload is 136.4 mW (72.1 mW of it the macros' Liberty figures).
+- Gate-level simulation: every bench run passes on both netlists but `clock_control`, whose shift step, added this
+  session and never run on a netlist before, fails from every start.
+- The rtl check did not finish: read_slang ran past its 15-minute time-out. The configuration's patience must rise.
 - IR drop: VDD 6.87% and VSS 3.99% against 3%, worst at the event log macro on the east edge, 18 um east of the last
   VDD bump column. DRC: 216 markers of M6.W.2 along the south edge and 24 of V7.M7.EN.1, which stock blocks do not
   have; their cause has not been traced yet.
@@ -71,7 +76,7 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | routed: 275 endpoints besides the scan inputs miss, 4.7 ns in all; -71.3 ps at the host receive outputs; -2.43 ns on scan inputs timed in function (constraint missing) | `signoff run`, slack |
+| setup at SS with OCV | slack at least 0 | routed: 275 endpoints besides the scan inputs miss, 4.7 ns in all; -71.3 ps at the host receive outputs; -2.43 ns on scan inputs timed in function (constraint to change) | `signoff run`, slack |
 | hold at SS and FF | slack at least 0 | routed: the scan inputs timed in function miss by up to 353 ps; in shift the scan inputs miss by up to 24.7 ps (one endpoint at SS, 15 at FF) | `signoff run`, slack |
 | clock insertion, clk_tx and clk_rx | at most 350 ps | 430.5 and 463.7 ps (SS), 300.1 and 316.9 ps (FF), routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
 | clock skew, clk_tx and clk_rx | at most 80 ps | 82.1 and 79.3 ps (SS), 66.4 and 61.1 ps (FF); cfg/tx pair 98.6 ps (SS), 106.8 ps (FF); routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
