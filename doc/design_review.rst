@@ -202,8 +202,9 @@ Weaknesses found since
   fetch by one more cycle.
 * The testbench does not compile in Icarus, so the four-state check is a testbench of its own (``make power-on``) that
   covers power-on in function mode only.
-* The scan shift step of the bench's ``clock_control`` run has not been run on a netlist with scan chains, where
-  ``phy_tx`` moving in shift depends on the chain contents.
+* The scan shift step of the bench's ``clock_control`` run fails on both netlists in the sign-off's gate-level
+  simulation (``LOG_COUNT`` 13 against 5 markers on the synthesized one, ``scan_out`` high outside shift on the final
+  one), where it passes on the RTL. It stays in as a listed miss until the cause is known.
 * How long a root gate stays open while its domain drains is not specified, so mutants that change only that length
   cannot be caught (second mutant draw, ``rx_path.sv`` line 176).
 * After a receive reset the re-sent configuration bundle lands 14 to 16 cycles after the release, and the earliest
