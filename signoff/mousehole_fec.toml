@@ -1,6 +1,9 @@
 include = "signoff/mousehole_fec.limits.toml"
 design = "design.json"
 
+# read_slang takes longer than the default time-out on the whole RTL
+patience = 4
+
 # clk_cfg is the clk_tx PLL at half rate with aligned rising edges
 related_clocks = [["clk_tx", "clk_cfg"]]
 
