@@ -1323,46 +1323,98 @@
   endtask
 
   // CLOCK CONTROL
-  // Capture pulses of both clock controllers, seen at the ports. Transmit edges move phy_tx_data, and receive edges
-  // are counted by the time field of the records that marker flits leave in the event log. Shift keeps scan_clk low
-  // until the last step, since shift pulses would move the chains of a netlist and lose both observables.
+  // Capture pulses of both clock controllers, seen at the ports. Each stay in test mode is entered and left with
+  // scan_en low, and shift keeps scan_clk low until the last step, so that every edge seen in shift or capture comes
+  // from a controller. Register contents after test mode are not specified, since a netlist's chains shift and its
+  // clock gates are held open in test mode, so every domain is reset after each stay.
   task automatic test_point();
     @(negedge clk_rx);
     #(0.05);
   endtask
 
-  // A partner flit with a CRC error, logged with the receive time of its report
-  task automatic clock_marker(output longint capture_edge, output longint edges_in_test);
-    int number;
-    number = partner_flit_number + 2;
-    partner_corrupt_plan[number] = CORRUPT_CRC;
-    partner_nop_fill = 1;
-    while (partner_flit_number < number + 3) @(posedge clk_rx);
-    partner_nop_fill = 0;
-    while (partner_flit_active) @(posedge clk_rx);
-    rx_cycles(30);
-    capture_edge = corrupt_capture_edge.exists(number) ? corrupt_capture_edge[number] : 0;
-    edges_in_test = rx_edges_in_test;
+  // The cfg clock multiplexer is static, so it gives the cfg domain a rising edge where test_mode falls while clk_cfg
+  // is high.
+  task automatic leave_test_mode();
+    if (clk_cfg) cfg_mux_edge_time = $realtime;
+    test_mode = 1'b0;
   endtask
 
-  // One entry into test mode with captures in one domain
+  // Full rate both ways, with a fresh host beat every cycle and random partner payload flits
+  task automatic stream_both_ways();
+    write_pace(8'd1, 8'd4);
+    tx_monitors_off = 1;
+    host_mode = 3;
+    partner_payload_enable = 1;
+    wait_rx_synced("clock control");
+    rx_cycles(20);
+  endtask
+
+  // Function again, every domain reset from its first cycle
+  task automatic reset_after_test();
+    host_mode = 0;
+    partner_payload_enable = 0;
+    rst_tx_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    tx_reset_assert_cycle = tx_cycle;
+    rx_reset_assert_cycle = rx_cycle;
+    cfg_reset_assert_cycle = cfg_cycle;
+    tx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    rx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    tx_model_reset();
+    rx_model_reset();
+    tx_cycles(12);
+    rst_cfg_n = 1'b1;
+    rst_tx_n = 1'b1;
+    rst_rx_n = 1'b1;
+    tx_reset_release_cycle = tx_cycle;
+    rx_reset_release_cycle = rx_cycle;
+    cfg_reset_release_cycle = cfg_cycle;
+    rx_cycles(5);
+    rx_first_number = partner_flit_number;
+    rx_monitor_off = 0;
+    tx_cycles(7);
+    ctrl_value = 32'h3;
+    pace_flits = 8'd8;
+    pace_cycles = 8'd36;
+    replay_timeout = 16'h400;
+    log_mask = 6'h3F;
+    check_id_and_defaults();
+  endtask
+
+  // Edges of one domain seen since a mark, two on consecutive cycles for a capture in that domain and none otherwise
+  function automatic void check_edges(longint changes [$], int first, int expected, string side, string when);
+    int count;
+    count = changes.size() - first;
+    if (count != expected) begin
+      fail($sformatf("clock control: %0d %s edges %s, expected %0d", count, side, when, expected));
+    end
+    else if (count == 2 && changes[first+1] != changes[first] + 1) begin
+      fail($sformatf("clock control: %s edges %s on cycles %0d and %0d, not consecutive", side, when, changes[first],
+                     changes[first+1]));
+    end
+  endfunction
+
+  // One stay in test mode with captures in one domain
   task automatic clock_excursion(bit domain, int captures);
-    int first;
-    int changes;
+    int tx_first;
+    int rx_first;
+    stream_both_ways();
     test_point();
-    scan_en = 1'b1;
-    repeat (4) test_point();
     test_occ_sel = domain;
+    rx_monitor_off = 1;
     test_mode = 1'b1;
-    repeat (3) test_point();
+    repeat (4) test_point();
     clock_watch = 1;
     for (int c = 0; c < captures; c++) begin
-      first = tx_change_cycles.size();
+      tx_first = tx_change_cycles.size();
+      rx_first = rx_change_cycles.size();
+      scan_en = 1'b1;
       repeat (12 + 3 * c) test_point();
-      if (tx_change_cycles.size() != first) begin
-        fail($sformatf("clock control: %0d transmit edges in shift", tx_change_cycles.size() - first));
-      end
-      first = tx_change_cycles.size();
+      check_edges(tx_change_cycles, tx_first, 0, "transmit", "in shift");
+      check_edges(rx_change_cycles, rx_first, 0, "receive", "in shift");
+      tx_first = tx_change_cycles.size();
+      rx_first = rx_change_cycles.size();
       scan_en = 1'b0;
       #(1.3 + 0.7 * c);
       scan_clock_run = 1;
@@ -1370,39 +1422,33 @@
       scan_clock_run = 0;
       wait (!scan_clk);
       test_point();
-      changes = tx_change_cycles.size() - first;
-      if (changes != (domain ? 0 : 2)) begin
-        fail($sformatf("clock control: capture %0d in the %s domain gave %0d transmit edges, expected %0d", c,
-                       domain ? "rx" : "tx", changes, domain ? 0 : 2));
-      end
-      else if (changes == 2 && tx_change_cycles[first+1] != tx_change_cycles[first] + 1) begin
-        fail($sformatf("clock control: capture pulses on clk_tx cycles %0d and %0d, not consecutive",
-                       tx_change_cycles[first], tx_change_cycles[first+1]));
-      end
-      scan_en = 1'b1;
+      check_edges(tx_change_cycles, tx_first, domain ? 0 : 2, "transmit",
+                  $sformatf("in capture %0d in the %s domain", c, domain ? "rx" : "tx"));
+      check_edges(rx_change_cycles, rx_first, domain ? 2 : 0, "receive",
+                  $sformatf("in capture %0d in the %s domain", c, domain ? "rx" : "tx"));
     end
-    first = tx_change_cycles.size();
+    tx_first = tx_change_cycles.size();
+    rx_first = rx_change_cycles.size();
     repeat (12) test_point();
-    if (tx_change_cycles.size() != first) fail($sformatf("clock control: %0d transmit edges in shift", tx_change_cycles.size() - first));
+    check_edges(tx_change_cycles, tx_first, 0, "transmit", "after the last capture");
+    check_edges(rx_change_cycles, rx_first, 0, "receive", "after the last capture");
     clock_watch = 0;
-    test_point();
-    test_mode = 1'b0;
+    leave_test_mode();
     repeat (3) test_point();
-    scan_en = 1'b0;
     note($sformatf("clock control: left test mode after %0d captures in the %s domain", captures, domain ? "rx" : "tx"));
+    reset_after_test();
   endtask
 
   // Shift with scan_clk running, as the last step of the run. The RTL's transmit domain then runs on scan_clk and a
-  // netlist's chains move, so phy_tx moves at scan_clk edges either way, and neither state can be checked after it.
-  // Every domain is therefore reset before the run ends, and only the register port is read after it.
+  // netlist's chains move, so phy_tx moves at scan_clk edges either way.
   task automatic shift_pulses(int pulses);
+    stream_both_ways();
     test_point();
-    scan_en = 1'b1;
-    repeat (4) test_point();
     test_occ_sel = 1'b0;
-    test_mode = 1'b1;
     rx_monitor_off = 1;
-    host_mode = 3;
+    test_mode = 1'b1;
+    repeat (4) test_point();
+    scan_en = 1'b1;
     repeat (3) test_point();
     shift_tx_changes = 0;
     shift_watch = 1;
@@ -1416,45 +1462,14 @@
       fail($sformatf("clock control: phy_tx never moved in %0d shift pulses", pulses));
     end
     note($sformatf("clock control: phy_tx moved %0d times in %0d shift pulses", shift_tx_changes, pulses));
-
-    // function again, every domain reset from its first cycle
-    host_mode = 0;
     scan_en = 1'b0;
     repeat (3) test_point();
-    test_mode = 1'b0;
-    rst_tx_n = 1'b0;
-    rst_rx_n = 1'b0;
-    rst_cfg_n = 1'b0;
-    tx_reset_assert_cycle = tx_cycle;
-    rx_reset_assert_cycle = rx_cycle;
-    cfg_reset_assert_cycle = cfg_cycle;
-    tx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
-    rx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
-    tx_cycles(12);
-    rst_cfg_n = 1'b1;
-    rst_tx_n = 1'b1;
-    rst_rx_n = 1'b1;
-    tx_reset_release_cycle = tx_cycle;
-    rx_reset_release_cycle = rx_cycle;
-    cfg_reset_release_cycle = cfg_cycle;
-    tx_cycles(12);
-    ctrl_value = 32'h3;
-    pace_flits = 8'd8;
-    pace_cycles = 8'd36;
-    replay_timeout = 16'h400;
-    log_mask = 6'h3F;
-    check_id_and_defaults();
+    leave_test_mode();
+    repeat (3) test_point();
+    reset_after_test();
   endtask
 
   task automatic run_clock_control();
-    localparam int MARKERS = 5;
-    longint capture_edge [MARKERS];
-    longint edges_in_test [MARKERS];
-    int capture_pulses [MARKERS];
-    logic [31:0] record_time [MARKERS];
-    logic [31:0] count;
-    logic [31:0] word;
-    longint expected;
     note("clock control: capture pulses of both controllers at the ports");
 
     // scan_clk running outside test mode changes nothing
@@ -1464,57 +1479,11 @@
     expect_register(ADDRESS_PACE, 32'h1405, "PACE written with scan_clk running in function");
     scan_clock_run = 0;
     wait (!scan_clk);
-    write_pace(8'd1, 8'd4);
-    write_replay_timeout(16'd0);
-    write_log_mask(6'h02);
-    partner_nop_counting_ack = 1;
-    partner_nop_fill = 1;
-    wait_rx_synced("clock control");
-    clock_marker(capture_edge[0], edges_in_test[0]);
 
-    // transmit captures, with a flit leaving every four cycles
-    tx_monitors_off = 1;
-    host_mode = 3;
-    tx_cycles(80);
+    // captures in each domain
     clock_excursion(0, 4);
-    capture_pulses[1] = 0;
-    clock_marker(capture_edge[1], edges_in_test[1]);
-    host_mode = 0;
-
-    // receive captures
+    clock_excursion(1, 4);
     clock_excursion(1, 1);
-    capture_pulses[2] = 2;
-    clock_marker(capture_edge[2], edges_in_test[2]);
-    clock_excursion(1, 2);
-    capture_pulses[3] = 4;
-    clock_marker(capture_edge[3], edges_in_test[3]);
-    clock_excursion(1, 1);
-    capture_pulses[4] = 2;
-    clock_marker(capture_edge[4], edges_in_test[4]);
-
-    // receive edges between markers from the record times
-    axi_read(ADDRESS_LOG_COUNT, count);
-    if (count != MARKERS) fail($sformatf("clock control: LOG_COUNT reads %0d, expected %0d markers", count, MARKERS));
-    for (int m = 0; m < MARKERS && m < int'(count); m++) begin
-      axi_read(ADDRESS_LOG_DATA, word);
-      record_time[m] = word;
-      axi_read(ADDRESS_LOG_DATA + 16'd4, word);
-      if (word[3:0] != EVENT_CRC_ERROR) fail($sformatf("clock control: record %0d has code %0d", m, word[3:0]));
-      axi_write(ADDRESS_LOG_POP, 32'h1);
-    end
-    for (int m = 1; m < MARKERS && m < int'(count); m++) begin
-      if (capture_edge[m] == 0 || capture_edge[m-1] == 0) begin
-        fail($sformatf("clock control: marker %0d or %0d never sent", m - 1, m));
-        continue;
-      end
-      expected = capture_edge[m] - capture_edge[m-1] - (edges_in_test[m] - edges_in_test[m-1]) + capture_pulses[m];
-      if (longint'(record_time[m] - record_time[m-1]) != expected) begin
-        fail($sformatf("clock control: the rx domain took %0d edges between markers %0d and %0d, expected %0d with %0d capture pulses",
-                       record_time[m] - record_time[m-1], m - 1, m, expected, capture_pulses[m]));
-      end
-    end
-    events_expected.delete();
-    log_occupancy = 0;
 
     // shift pulses
     shift_pulses(10);

@@ -1051,7 +1051,6 @@ module mousehole_fec_tb;
   int partner_corrupt_plan [int];  // partner flit number -> corruption
   int partner_degree_plan [int];  // partner flit number -> degree, for CORRUPT_AT_DEGREE
   int corrupt_degree = 0;
-  longint corrupt_capture_edge [int];  // partner flit number -> rx edge capturing its fourth beat
   int partner_flit_number = 0;
   int partner_skip_beats = 0;  // beats of the next flit left out, for a start at a beat phase
   logic [9:0] partner_nop_ack_counter = 0;
@@ -1742,7 +1741,6 @@ module mousehole_fec_tb;
     dlp_t dlp;
     if (trace) note($sformatf("phy_rx: partner flit %0d, verdict %0d, %s", record.number, record.verdict,
                               dlp_text(get_dlp(record.data))));
-    if (partner_corrupt_plan.exists(record.number)) corrupt_capture_edge[record.number] = record.capture_edge;
     partner_sent.push_back(record);
     if (partner_sent.size() > 400) void'(partner_sent.pop_front());
     if (good(record.verdict)) begin
@@ -1760,17 +1758,16 @@ module mousehole_fec_tb;
   endfunction
 
   // CLOCK CONTROL WATCH
-  // With a fresh host beat every cycle, each edge that reaches the transmit domain moves phy_tx_data.
+  // With a fresh beat at every edge both ways, each edge that reaches the transmit domain moves phy_tx_data, and each
+  // edge that reaches the receive domain moves host_rx_data.
   bit clock_watch = 0;
   realtime tx_rise_time = 0;
+  realtime rx_rise_time = 0;
   longint tx_change_cycles [$];
-  longint rx_edges_in_test = 0;  // clk_rx edges that test mode holds back
+  longint rx_change_cycles [$];
 
   always @(posedge clk_tx) tx_rise_time = $realtime;
-
-  always @(posedge clk_rx) begin
-    if (test_mode) rx_edges_in_test++;
-  end
+  always @(posedge clk_rx) rx_rise_time = $realtime;
 
   always @(phy_tx_data) begin
     if (clock_watch) begin
@@ -1778,6 +1775,15 @@ module mousehole_fec_tb;
         fail($sformatf("phy_tx_data moved at %0.3f ns, which is no clk_tx rising edge", $realtime));
       end
       tx_change_cycles.push_back(tx_cycle);
+    end
+  end
+
+  always @(host_rx_data) begin
+    if (clock_watch) begin
+      if ($realtime != rx_rise_time) begin
+        fail($sformatf("host_rx_data moved at %0.3f ns, which is no clk_rx rising edge", $realtime));
+      end
+      rx_change_cycles.push_back(rx_cycle);
     end
   end
 
@@ -1800,10 +1806,9 @@ module mousehole_fec_tb;
 
   // OUTPUT EDGES
   // Outside test mode every registered output moves only at a rising edge of its own clock.
-  realtime rx_rise_time = 0;
   realtime cfg_rise_time = 0;
+  realtime cfg_mux_edge_time = -1.0;  // test_mode fell while clk_cfg was high
 
-  always @(posedge clk_rx) rx_rise_time = $realtime;
   always @(posedge clk_cfg) cfg_rise_time = $realtime;
 
   always @(phy_tx_data or phy_tx_valid) begin
@@ -1820,7 +1825,7 @@ module mousehole_fec_tb;
 
   always @(s_axi_rdata or s_axi_rresp or s_axi_rvalid or s_axi_bresp or s_axi_bvalid or s_axi_awready or s_axi_wready or
            s_axi_arready) begin
-    if (!test_mode && $realtime > 0 && $realtime != cfg_rise_time) begin
+    if (!test_mode && $realtime > 0 && $realtime != cfg_rise_time && $realtime != cfg_mux_edge_time) begin
       fail($sformatf("AXI outputs moved at %0.3f ns, away from a rising edge of clk_cfg", $realtime));
     end
   end
