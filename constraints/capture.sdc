@@ -35,3 +35,7 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks scan_clk_cfg] -to [g
 set_false_path -hold -from [get_clocks scan_clk_cfg] -to [get_clocks {clk_tx_occ clk_rx_occ}]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {clk_tx_occ clk_rx_occ}] -to [get_clocks scan_clk_cfg]
 set_false_path -hold -from [get_clocks {clk_tx_occ clk_rx_occ}] -to [get_clocks scan_clk_cfg]
+
+# SCAN INPUTS
+# scan_en is held low, so the scan inputs are static here.
+set static_scan_inputs 1

@@ -12,6 +12,11 @@ set tx_clock clk_tx
 set rx_clock clk_rx
 set cfg_clock clk_cfg
 array set budget {phy 355 host 445 axi 890}
+
+# The flow counts the chain inputs from scan_clk's mean arrival over every domain. Shift counts each chain from
+# its own domain, and the cfg domain's scan clock arrives about 100 ps before the others at the slow corner, so
+# the chain inputs get 120 ps of extra hold margin here.
+set chain_input_hold_margin 120
 source $constraints/ports.sdc
 
 # TEST CONTROLS

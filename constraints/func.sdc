@@ -21,3 +21,7 @@ set tx_clock clk_tx_occ
 set rx_clock clk_rx_occ
 set cfg_clock clk_cfg
 array set budget {phy 355 host 445 axi 890}
+
+# SCAN INPUTS
+# scan_en is held low, so the scan inputs are static here.
+set static_scan_inputs 1

@@ -39,9 +39,15 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # SCAN CHAINS
 # The tester drives each chain's input and samples its output a quarter of the shift period from the chain's
 # clock. In shift the mode file lists each chain clock with its first and last chain (chain_clocks). In the other
-# modes scan_en holds every scan flop on its functional input, and the ports are timed against scan_clk alone.
+# modes scan_en holds every scan flop on its functional input, and the outputs are timed against scan_clk alone.
 if { ![info exists chain_clocks] } {
   set chain_clocks {scan_clk 0 15}
+}
+if { ![info exists static_scan_inputs] } {
+  set static_scan_inputs 0
+}
+if { ![info exists chain_input_hold_margin] } {
+  set chain_input_hold_margin 0
 }
 foreach {clock first last} $chain_clocks {
   set chain_inputs {}
@@ -51,10 +57,19 @@ foreach {clock first last} $chain_clocks {
     lappend chain_outputs [get_ports "scan_out\[$index\]"]
   }
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 2500 $chain_inputs
-  set_input_delay {*}$outside -min 0 $chain_inputs
+  if { !$static_scan_inputs } {
+    set_input_delay {*}$outside -max 2500 $chain_inputs
+    set_input_delay {*}$outside -min [expr {-$chain_input_hold_margin}] $chain_inputs
+  }
   set_output_delay {*}$outside -max 2500 $chain_outputs
   set_output_delay {*}$outside -min 0 $chain_outputs
+}
+
+# Outside shift the scan inputs reach only scan flop inputs that scan_en leaves unselected, and the tester holds
+# them still. They are bounded to one fast period like the other static test inputs, with no hold check.
+if { $static_scan_inputs } {
+  set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
 # RESET PINS

@@ -92,7 +92,7 @@ Test
 port                use
 ==================  ======================================================================================
 ``test_mode``       1 in shift and capture, 0 in function, static during a pattern
-``scan_en``         1 in shift, and its fall starts a capture
+``scan_en``         1 in shift, and its fall starts a capture; low whenever ``test_mode`` is low
 ``test_occ_sel``    the domain that takes the capture pulses, 0 ``clk_tx`` and 1 ``clk_rx``, set before
                     ``scan_en`` falls and held through the pattern
 ``scan_in[15:0]``   chain inputs, 0 to 7 ``clk_tx``, 8 to 13 ``clk_rx``, 14 and 15 ``clk_cfg``
@@ -107,7 +107,7 @@ port                use
   flop's output. It is the chain description for the test program.
 * The constraints give the tester 2.5 ns after a ``scan_clk`` rising edge to change ``scan_in``, and require
   ``scan_out`` 2.5 ns before the next one. In shift every port has that budget against its domain's clock, and in
-  capture the AXI4-Lite and scan ports have it.
+  capture the AXI4-Lite ports and ``scan_out`` have it. Outside shift ``scan_in`` must be held still.
 * In capture, the on-chip clock controller of the selected fast domain gives exactly two pulses of its PLL clock, on
   the seventh and eighth PLL edges after the fall of ``scan_en`` has passed a two-flop synchronizer. Both PLL clocks
   must therefore run during capture. The ``clk_cfg`` domain captures on ``scan_clk``.

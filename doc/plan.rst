@@ -963,16 +963,22 @@ ports                   clock       outside (ps)   inside (ps)   path inside
 ======================  ==========  =============  ============  ========================================================
 
 In the test modes the tester drives and samples every port that runs on ``scan_clk`` with 2.5 ns outside the block,
-a quarter of the shift period, against the clock of the port's domain. The scan ports are timed against their chain's
-clock in shift and against ``scan_clk`` in the other modes.
+a quarter of the shift period, against the clock of the port's domain. The scan outputs are timed against their
+chain's clock in shift and against ``scan_clk`` in the other modes. Outside shift, ``scan_en`` is low and every scan
+flop takes its functional input, so the scan inputs reach only unselected inputs and the tester holds them still.
+There they carry a bound of one fast period with no hold check, like ``test_occ_sel``.
 
 ==========  ==========================================  ==========================================================
 mode        2.5 ns (tester)                             functional budget
 ==========  ==========================================  ==========================================================
-func        ``scan_in``, ``scan_out``                   PHY, host and AXI ports
+func        ``scan_out``                                PHY, host and AXI ports
 shift       every port                                  none
-capture     ``s_axi_*``, ``scan_in``, ``scan_out``      PHY and host ports, against the pulsed clocks
+capture     ``s_axi_*``, ``scan_out``                   PHY and host ports, against the pulsed clocks
 ==========  ==========================================  ==========================================================
+
+The flow times ``scan_clk`` over every domain at once, so it counts the chain inputs from the mean arrival over all
+registers. In shift each chain counts from its own domain, and the cfg domain's scan clock arrives about 100 ps before
+the others at the slow corner. The flow therefore repairs the chain inputs' hold with 120 ps to spare.
 
 No functional port has a path from an input to an output. ``host_tx_valid`` is the only input with a large fan-out,
 since it enables all 512 data flops. Their clock gate sees its clock one or two tree levels before the flops, about

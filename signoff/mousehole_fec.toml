@@ -60,7 +60,8 @@ sdc = ["constraints/clocks.sdc", "constraints/capture.sdc", "constraints/ports.s
 
 # PORTS
 # The drivers and loads that the specification derives for the neighbouring
-# blocks, and the tester's budget wherever a port runs on scan_clk.
+# blocks, and the tester's budget wherever a port runs on scan_clk. Outside
+# shift the scan inputs are static and carry a bound instead of a budget.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -73,13 +74,13 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
-name = ["s_axi_*", "scan_in*", "scan_out*"]
+name = ["s_axi_*", "scan_out*"]
 modes = ["capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
