@@ -202,9 +202,12 @@ Weaknesses found since
   fetch by one more cycle.
 * The testbench does not compile in Icarus, so the four-state check is a testbench of its own (``make power-on``) that
   covers power-on in function mode only.
-* The scan shift step of the bench's ``clock_control`` run fails on both netlists in the sign-off's gate-level
-  simulation (``LOG_COUNT`` 13 against 5 markers on the synthesized one, ``scan_out`` high outside shift on the final
-  one), where it passes on the RTL. It stays in as a listed miss until the cause is known.
+* The bench's ``clock_control`` run failed on both netlists in the sign-off's gate-level simulation, where it passed
+  on the RTL. The run raised ``scan_en`` before ``test_mode``, so the netlists' chains shifted on the functional
+  clocks, and it counted receive capture edges by event log records, whose write pointer moves at every capture
+  pulse in a netlist because the leaf clock gates are open in test mode. The interface note now states the order of
+  the test controls and what test mode does to register contents, and the run follows it. It counts receive edges by
+  ``host_rx_data`` moves, so an extra receive edge that leaves ``host_rx_data`` unchanged is not seen.
 * How long a root gate stays open while its domain drains is not specified, so mutants that change only that length
   cannot be caught (second mutant draw, ``rx_path.sv`` line 176).
 * After a receive reset the re-sent configuration bundle lands 14 to 16 cycles after the release, and the earliest
