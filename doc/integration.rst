@@ -30,7 +30,7 @@ west   test ports, ``clk_rx`` and ``rst_rx_n``, ``clk_cfg``, ``scan_clk``   M4 a
 The transmit and receive pins lie over the part of the block that serves them, so the PHY's transmit and receive
 lanes must meet the south edge in the same west-to-east split, and the host streams the north edge likewise. The east
 edge has no pins. Pin ranges and pitches are in the plan (*Pins*). Macros block M1 to M4 and the block routes signals
-up to M7, so chip wires may cross the block only on M8 and M9, between its power straps.
+up to M7, and its M8 and M9 are covered by power straps with gaps of 1.2 to 1.7 um, so no chip wire may cross it.
 
 Clocks
 ======
@@ -139,14 +139,17 @@ Power
 =====
 
 The block has one supply, ``VDD``, and its ground ``VSS``. Both reach the outside only as the M9 straps of the block's
-grid, 1.6 um wide with a VDD and a VSS strap every 21.6 um, which are the block's supply pins. The macros take the same
-supply through the grid. There are no other supply pins and no level shifters.
+grid, 2.0 um wide with three straps of each net every 21.6 um, which are the block's supply pins. The macros take the
+same supply through the grid. There are no other supply pins and no level shifters.
 
 Bump sites
 ----------
 
 The static IR drop is at most 3% of the supply on each rail, counted from bump sites over M9. The sites lie on every
-second M9 strap of their net, 43.2 um apart in x and y on each rail, with the VSS sites 18.4 um east of the VDD ones.
+second M9 strap of the grid as it is drawn before the ECO, 43.2 um apart in x and y on each rail, with the VSS sites
+18.4 um east of the VDD ones. Each site is a bump pad 9.2 um square, half the distance between a VDD and a VSS site,
+centred on its strap and joined to that strap alone, so the chip's pads must be at least that large. The sign-off
+configuration feeds each pad at five points along its strap, 1.8 um apart.
 At three strap pitches the mesh alone would drop about 20 mV over the history row (estimate), nearly the whole 21 mV
 limit, which is why the sites are not spread further (plan, *Power grid*).
 
@@ -160,7 +163,8 @@ VDD    6.28, 49.48, 92.68, 135.88, 179.08, 222.28, 265.48, 308.68               
 VSS    24.68, 67.88, 111.08, 154.28, 197.48, 240.68, 283.88, 327.08                       18.63, 61.83, 105.03, 148.23
 =====  =================================================================================  ==========================
 
-That is 32 sites on each rail. The sign-off configuration lists them as the sources of its IR drop check. They move
+That is 32 sites on each rail. The sign-off configuration lists the five points of each as the sources of its IR
+drop check. They move
 with the outline, so a new floorplan needs a new list.
 
 The 3% holds for the block alone. The chip's drop up to these sites adds to it, so the chip level must keep its own

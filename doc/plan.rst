@@ -761,7 +761,22 @@ total                                                                     12.0 (
 
 Under standard cells the M5 drop is lower and the rails and via stacks to M5 add less than 0.5 mV at twice the average
 cell density. At three strap pitches (64.8 um) the mesh alone would drop about 20 mV over the history row, nearly the
-whole limit, so the sites cannot be spread further. No IR drop analysis has been run yet.
+whole limit, so the sites cannot be spread further.
+
+The sign-off's analysis of the routed fifth placement found this estimate far too low: 48.1 mV on VDD at the east
+event log macro, with 36 mV of it in the M8 and M9 mesh. Its M8 and M9 are the kit's 0.40 ohm a square, and the macros
+draw 72 mW, because the sign-off adds the specification's figures to the models' own power. Two scripts of the ECO
+stage therefore change the grid of the routed database without routing any signal again:
+
+* ``flow/eco_grid.tcl`` widens every M8 and M9 strap to 2.0 um, the widest the kit allows, and fills each gap with
+  two more straps, so each net has three straps every 21.6 um, joined by the grid's own M8 to M9 via arrays.
+* ``flow/supply_stacks.tcl`` rebuilds every via stack from M5 to M8 as three M6 landings 0.444 um tall, each with six
+  V5 and six V6 cuts, under one M7 bar of 20 V7 cuts with 39 nm of M7 beyond its end cuts. pdngen's stack has an M6
+  landing as tall as the M8 strap (1.536 um), where the deck allows at most 0.64 um across the direction of M6, and V7
+  end cuts flush with their M7.
+
+The drop below M8 (about 13 mV at the east event log macro after the ECO) can only fall with more stacks from M8 to
+M5, which cross the signal wiring on M6 and M7, so that needs a new placement and routing.
 
 Routing layers
 --------------

@@ -17,29 +17,78 @@ odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
 # POWER
-# Static drop is counted from the bump sites that the integration notes give
-# for this outline: every second M9 strap of each net, 43.2 um apart in x and
-# y, the rows centred on the core.
+# Static drop is counted from the bump pads that the integration notes give
+# for this outline: a 9.2 um pad over every second M9 strap of each net, 43.2 um
+# apart in x and y, the rows centred on the core. Each pad feeds the strap under
+# it along its length, at five points 1.8 um apart.
 [power]
 sources.VDD = [
-  ["M9", 6.28, 18.63], ["M9", 6.28, 61.83], ["M9", 6.28, 105.03], ["M9", 6.28, 148.23],
-  ["M9", 49.48, 18.63], ["M9", 49.48, 61.83], ["M9", 49.48, 105.03], ["M9", 49.48, 148.23],
-  ["M9", 92.68, 18.63], ["M9", 92.68, 61.83], ["M9", 92.68, 105.03], ["M9", 92.68, 148.23],
-  ["M9", 135.88, 18.63], ["M9", 135.88, 61.83], ["M9", 135.88, 105.03], ["M9", 135.88, 148.23],
-  ["M9", 179.08, 18.63], ["M9", 179.08, 61.83], ["M9", 179.08, 105.03], ["M9", 179.08, 148.23],
-  ["M9", 222.28, 18.63], ["M9", 222.28, 61.83], ["M9", 222.28, 105.03], ["M9", 222.28, 148.23],
-  ["M9", 265.48, 18.63], ["M9", 265.48, 61.83], ["M9", 265.48, 105.03], ["M9", 265.48, 148.23],
-  ["M9", 308.68, 18.63], ["M9", 308.68, 61.83], ["M9", 308.68, 105.03], ["M9", 308.68, 148.23],
+  ["M9", 6.28, 15.03], ["M9", 6.28, 16.83], ["M9", 6.28, 18.63], ["M9", 6.28, 20.43], ["M9", 6.28, 22.23],
+  ["M9", 6.28, 58.23], ["M9", 6.28, 60.03], ["M9", 6.28, 61.83], ["M9", 6.28, 63.63], ["M9", 6.28, 65.43],
+  ["M9", 6.28, 101.43], ["M9", 6.28, 103.23], ["M9", 6.28, 105.03], ["M9", 6.28, 106.83], ["M9", 6.28, 108.63],
+  ["M9", 6.28, 144.63], ["M9", 6.28, 146.43], ["M9", 6.28, 148.23], ["M9", 6.28, 150.03], ["M9", 6.28, 151.83],
+  ["M9", 49.48, 15.03], ["M9", 49.48, 16.83], ["M9", 49.48, 18.63], ["M9", 49.48, 20.43], ["M9", 49.48, 22.23],
+  ["M9", 49.48, 58.23], ["M9", 49.48, 60.03], ["M9", 49.48, 61.83], ["M9", 49.48, 63.63], ["M9", 49.48, 65.43],
+  ["M9", 49.48, 101.43], ["M9", 49.48, 103.23], ["M9", 49.48, 105.03], ["M9", 49.48, 106.83], ["M9", 49.48, 108.63],
+  ["M9", 49.48, 144.63], ["M9", 49.48, 146.43], ["M9", 49.48, 148.23], ["M9", 49.48, 150.03], ["M9", 49.48, 151.83],
+  ["M9", 92.68, 15.03], ["M9", 92.68, 16.83], ["M9", 92.68, 18.63], ["M9", 92.68, 20.43], ["M9", 92.68, 22.23],
+  ["M9", 92.68, 58.23], ["M9", 92.68, 60.03], ["M9", 92.68, 61.83], ["M9", 92.68, 63.63], ["M9", 92.68, 65.43],
+  ["M9", 92.68, 101.43], ["M9", 92.68, 103.23], ["M9", 92.68, 105.03], ["M9", 92.68, 106.83], ["M9", 92.68, 108.63],
+  ["M9", 92.68, 144.63], ["M9", 92.68, 146.43], ["M9", 92.68, 148.23], ["M9", 92.68, 150.03], ["M9", 92.68, 151.83],
+  ["M9", 135.88, 15.03], ["M9", 135.88, 16.83], ["M9", 135.88, 18.63], ["M9", 135.88, 20.43], ["M9", 135.88, 22.23],
+  ["M9", 135.88, 58.23], ["M9", 135.88, 60.03], ["M9", 135.88, 61.83], ["M9", 135.88, 63.63], ["M9", 135.88, 65.43],
+  ["M9", 135.88, 101.43], ["M9", 135.88, 103.23], ["M9", 135.88, 105.03], ["M9", 135.88, 106.83], ["M9", 135.88, 108.63],
+  ["M9", 135.88, 144.63], ["M9", 135.88, 146.43], ["M9", 135.88, 148.23], ["M9", 135.88, 150.03], ["M9", 135.88, 151.83],
+  ["M9", 179.08, 15.03], ["M9", 179.08, 16.83], ["M9", 179.08, 18.63], ["M9", 179.08, 20.43], ["M9", 179.08, 22.23],
+  ["M9", 179.08, 58.23], ["M9", 179.08, 60.03], ["M9", 179.08, 61.83], ["M9", 179.08, 63.63], ["M9", 179.08, 65.43],
+  ["M9", 179.08, 101.43], ["M9", 179.08, 103.23], ["M9", 179.08, 105.03], ["M9", 179.08, 106.83], ["M9", 179.08, 108.63],
+  ["M9", 179.08, 144.63], ["M9", 179.08, 146.43], ["M9", 179.08, 148.23], ["M9", 179.08, 150.03], ["M9", 179.08, 151.83],
+  ["M9", 222.28, 15.03], ["M9", 222.28, 16.83], ["M9", 222.28, 18.63], ["M9", 222.28, 20.43], ["M9", 222.28, 22.23],
+  ["M9", 222.28, 58.23], ["M9", 222.28, 60.03], ["M9", 222.28, 61.83], ["M9", 222.28, 63.63], ["M9", 222.28, 65.43],
+  ["M9", 222.28, 101.43], ["M9", 222.28, 103.23], ["M9", 222.28, 105.03], ["M9", 222.28, 106.83], ["M9", 222.28, 108.63],
+  ["M9", 222.28, 144.63], ["M9", 222.28, 146.43], ["M9", 222.28, 148.23], ["M9", 222.28, 150.03], ["M9", 222.28, 151.83],
+  ["M9", 265.48, 15.03], ["M9", 265.48, 16.83], ["M9", 265.48, 18.63], ["M9", 265.48, 20.43], ["M9", 265.48, 22.23],
+  ["M9", 265.48, 58.23], ["M9", 265.48, 60.03], ["M9", 265.48, 61.83], ["M9", 265.48, 63.63], ["M9", 265.48, 65.43],
+  ["M9", 265.48, 101.43], ["M9", 265.48, 103.23], ["M9", 265.48, 105.03], ["M9", 265.48, 106.83], ["M9", 265.48, 108.63],
+  ["M9", 265.48, 144.63], ["M9", 265.48, 146.43], ["M9", 265.48, 148.23], ["M9", 265.48, 150.03], ["M9", 265.48, 151.83],
+  ["M9", 308.68, 15.03], ["M9", 308.68, 16.83], ["M9", 308.68, 18.63], ["M9", 308.68, 20.43], ["M9", 308.68, 22.23],
+  ["M9", 308.68, 58.23], ["M9", 308.68, 60.03], ["M9", 308.68, 61.83], ["M9", 308.68, 63.63], ["M9", 308.68, 65.43],
+  ["M9", 308.68, 101.43], ["M9", 308.68, 103.23], ["M9", 308.68, 105.03], ["M9", 308.68, 106.83], ["M9", 308.68, 108.63],
+  ["M9", 308.68, 144.63], ["M9", 308.68, 146.43], ["M9", 308.68, 148.23], ["M9", 308.68, 150.03], ["M9", 308.68, 151.83],
 ]
 sources.VSS = [
-  ["M9", 24.68, 18.63], ["M9", 24.68, 61.83], ["M9", 24.68, 105.03], ["M9", 24.68, 148.23],
-  ["M9", 67.88, 18.63], ["M9", 67.88, 61.83], ["M9", 67.88, 105.03], ["M9", 67.88, 148.23],
-  ["M9", 111.08, 18.63], ["M9", 111.08, 61.83], ["M9", 111.08, 105.03], ["M9", 111.08, 148.23],
-  ["M9", 154.28, 18.63], ["M9", 154.28, 61.83], ["M9", 154.28, 105.03], ["M9", 154.28, 148.23],
-  ["M9", 197.48, 18.63], ["M9", 197.48, 61.83], ["M9", 197.48, 105.03], ["M9", 197.48, 148.23],
-  ["M9", 240.68, 18.63], ["M9", 240.68, 61.83], ["M9", 240.68, 105.03], ["M9", 240.68, 148.23],
-  ["M9", 283.88, 18.63], ["M9", 283.88, 61.83], ["M9", 283.88, 105.03], ["M9", 283.88, 148.23],
-  ["M9", 327.08, 18.63], ["M9", 327.08, 61.83], ["M9", 327.08, 105.03], ["M9", 327.08, 148.23],
+  ["M9", 24.68, 15.03], ["M9", 24.68, 16.83], ["M9", 24.68, 18.63], ["M9", 24.68, 20.43], ["M9", 24.68, 22.23],
+  ["M9", 24.68, 58.23], ["M9", 24.68, 60.03], ["M9", 24.68, 61.83], ["M9", 24.68, 63.63], ["M9", 24.68, 65.43],
+  ["M9", 24.68, 101.43], ["M9", 24.68, 103.23], ["M9", 24.68, 105.03], ["M9", 24.68, 106.83], ["M9", 24.68, 108.63],
+  ["M9", 24.68, 144.63], ["M9", 24.68, 146.43], ["M9", 24.68, 148.23], ["M9", 24.68, 150.03], ["M9", 24.68, 151.83],
+  ["M9", 67.88, 15.03], ["M9", 67.88, 16.83], ["M9", 67.88, 18.63], ["M9", 67.88, 20.43], ["M9", 67.88, 22.23],
+  ["M9", 67.88, 58.23], ["M9", 67.88, 60.03], ["M9", 67.88, 61.83], ["M9", 67.88, 63.63], ["M9", 67.88, 65.43],
+  ["M9", 67.88, 101.43], ["M9", 67.88, 103.23], ["M9", 67.88, 105.03], ["M9", 67.88, 106.83], ["M9", 67.88, 108.63],
+  ["M9", 67.88, 144.63], ["M9", 67.88, 146.43], ["M9", 67.88, 148.23], ["M9", 67.88, 150.03], ["M9", 67.88, 151.83],
+  ["M9", 111.08, 15.03], ["M9", 111.08, 16.83], ["M9", 111.08, 18.63], ["M9", 111.08, 20.43], ["M9", 111.08, 22.23],
+  ["M9", 111.08, 58.23], ["M9", 111.08, 60.03], ["M9", 111.08, 61.83], ["M9", 111.08, 63.63], ["M9", 111.08, 65.43],
+  ["M9", 111.08, 101.43], ["M9", 111.08, 103.23], ["M9", 111.08, 105.03], ["M9", 111.08, 106.83], ["M9", 111.08, 108.63],
+  ["M9", 111.08, 144.63], ["M9", 111.08, 146.43], ["M9", 111.08, 148.23], ["M9", 111.08, 150.03], ["M9", 111.08, 151.83],
+  ["M9", 154.28, 15.03], ["M9", 154.28, 16.83], ["M9", 154.28, 18.63], ["M9", 154.28, 20.43], ["M9", 154.28, 22.23],
+  ["M9", 154.28, 58.23], ["M9", 154.28, 60.03], ["M9", 154.28, 61.83], ["M9", 154.28, 63.63], ["M9", 154.28, 65.43],
+  ["M9", 154.28, 101.43], ["M9", 154.28, 103.23], ["M9", 154.28, 105.03], ["M9", 154.28, 106.83], ["M9", 154.28, 108.63],
+  ["M9", 154.28, 144.63], ["M9", 154.28, 146.43], ["M9", 154.28, 148.23], ["M9", 154.28, 150.03], ["M9", 154.28, 151.83],
+  ["M9", 197.48, 15.03], ["M9", 197.48, 16.83], ["M9", 197.48, 18.63], ["M9", 197.48, 20.43], ["M9", 197.48, 22.23],
+  ["M9", 197.48, 58.23], ["M9", 197.48, 60.03], ["M9", 197.48, 61.83], ["M9", 197.48, 63.63], ["M9", 197.48, 65.43],
+  ["M9", 197.48, 101.43], ["M9", 197.48, 103.23], ["M9", 197.48, 105.03], ["M9", 197.48, 106.83], ["M9", 197.48, 108.63],
+  ["M9", 197.48, 144.63], ["M9", 197.48, 146.43], ["M9", 197.48, 148.23], ["M9", 197.48, 150.03], ["M9", 197.48, 151.83],
+  ["M9", 240.68, 15.03], ["M9", 240.68, 16.83], ["M9", 240.68, 18.63], ["M9", 240.68, 20.43], ["M9", 240.68, 22.23],
+  ["M9", 240.68, 58.23], ["M9", 240.68, 60.03], ["M9", 240.68, 61.83], ["M9", 240.68, 63.63], ["M9", 240.68, 65.43],
+  ["M9", 240.68, 101.43], ["M9", 240.68, 103.23], ["M9", 240.68, 105.03], ["M9", 240.68, 106.83], ["M9", 240.68, 108.63],
+  ["M9", 240.68, 144.63], ["M9", 240.68, 146.43], ["M9", 240.68, 148.23], ["M9", 240.68, 150.03], ["M9", 240.68, 151.83],
+  ["M9", 283.88, 15.03], ["M9", 283.88, 16.83], ["M9", 283.88, 18.63], ["M9", 283.88, 20.43], ["M9", 283.88, 22.23],
+  ["M9", 283.88, 58.23], ["M9", 283.88, 60.03], ["M9", 283.88, 61.83], ["M9", 283.88, 63.63], ["M9", 283.88, 65.43],
+  ["M9", 283.88, 101.43], ["M9", 283.88, 103.23], ["M9", 283.88, 105.03], ["M9", 283.88, 106.83], ["M9", 283.88, 108.63],
+  ["M9", 283.88, 144.63], ["M9", 283.88, 146.43], ["M9", 283.88, 148.23], ["M9", 283.88, 150.03], ["M9", 283.88, 151.83],
+  ["M9", 327.08, 15.03], ["M9", 327.08, 16.83], ["M9", 327.08, 18.63], ["M9", 327.08, 20.43], ["M9", 327.08, 22.23],
+  ["M9", 327.08, 58.23], ["M9", 327.08, 60.03], ["M9", 327.08, 61.83], ["M9", 327.08, 63.63], ["M9", 327.08, 65.43],
+  ["M9", 327.08, 101.43], ["M9", 327.08, 103.23], ["M9", 327.08, 105.03], ["M9", 327.08, 106.83], ["M9", 327.08, 108.63],
+  ["M9", 327.08, 144.63], ["M9", 327.08, 146.43], ["M9", 327.08, 148.23], ["M9", 327.08, 150.03], ["M9", 327.08, 151.83],
 ]
 
 # MODES
