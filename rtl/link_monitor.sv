@@ -576,7 +576,7 @@ module link_monitor
   logic [31:0] time_now;
   logic lock_pending;
   logic lock_waits;
-  logic [3:0] lock_code;
+  logic lock_was_lost;
   logic missed_write;
   logic job_write;
   logic lock_write;
@@ -597,7 +597,7 @@ module link_monitor
     end else if (job_valid[job_head]) begin
       write_fields = job_fields[job_head];
     end else begin
-      write_fields = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_code};
+      write_fields = {3'd0, 3'd0, SEQ_BITS'(0), 2'd0, lock_was_lost ? EVENT_LOCK_LOST : EVENT_LOCK_ACQUIRED};
     end
   end
 
@@ -623,9 +623,9 @@ module link_monitor
 
   always_ff @(posedge clk) begin
     if (lock_lost) begin
-      lock_code <= EVENT_LOCK_LOST;
+      lock_was_lost <= 1'b1;
     end else if (lock_acquired) begin
-      lock_code <= EVENT_LOCK_ACQUIRED;
+      lock_was_lost <= 1'b0;
     end
   end
 
