@@ -677,6 +677,8 @@ Macros
   face east, and level with the history row.
 * Event log. The two macros are stacked flush with the east core edge, upright (``R0``) so that their pins face west,
   and centred on the core height.
+* Stacked macros stand two rows (0.54 um) apart. In the routed fifth placement the abutted schedule macros left an M4
+  spacing fault between their pin shapes that the router could not clear.
 
 The floorplan script gave these sites for the c0b2552 netlist, whose database is that of *Second placement: timing by
 unit*. The history channels are 18.79 um wide (21.06 um at 7c74190).
@@ -783,8 +785,10 @@ Routing layers
 
 Signals route on M2 to M7, and M1 carries only cell pins and rails. M8 and M9 carry power only. South and north pins
 use M5 and M7, west pins M4 and M6, and over the macros signals run on M5 to M7. The clock tree is estimated on M5
-(19 ohm/um) rather than the platform's default clock wire (51 ohm/um). The clock trunks are meant for double-width M7,
-which the trial tree did not yet use. No run has routed the block.
+(19 ohm/um) rather than the platform's default clock wire (51 ohm/um). The clock trunks and the top levels of the
+trees route on M7 three tracks wide (0.096 um) with double spacing. The routed fifth placement used twice the minimum
+width, and the deck rejects a piece of M7 shorter than 0.64 um at an even multiple of the minimum width (M7.W.3), which
+a short jog of one trunk net broke.
 
 Stage timing
 ------------
@@ -903,7 +907,7 @@ With propagated clocks and no timing repair after the tree, setup WNS is -449.7 
 The flow's tree stage is now built by script (*Scripted clock trunks and trees*). The controller, root gate and the
 controller's flops of each fast clock stand as one cluster, the transmit root in the north band and the receive root
 where its largest distance to a receive register is least. A trunk of ``BUFx16f`` SLVT buffers, one every 60 um, runs
-from the pin on double-width M7. Every leaf gate is split into local ``ICGx4`` copies of at most 24 registers, a tree
+from the pin on M7 three tracks wide. Every leaf gate is split into local ``ICGx4`` copies of at most 24 registers, a tree
 below each root gate halves its sinks into four groups a level, early registers get delay chains, and each macro gets
 a leaf buffer of its own. The stock tree builder is no longer called.
 

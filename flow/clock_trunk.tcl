@@ -217,8 +217,10 @@ global_connect
 
 # TRUNKS
 # A line of large SLVT buffers from each fast clock pin to its controller,
-# along x first and then y, one every trunk_step um, on double-width M7.
-create_ndr -name clock_trunk -width {M7 0.064} -spacing {M7 0.064}
+# along x first and then y, one every trunk_step um, on wide M7. The wire is
+# three tracks wide, since the deck forbids a short M7 piece at twice the
+# minimum width (M7.W.3).
+create_ndr -name clock_trunk -width {M7 0.096} -spacing {M7 0.064}
 set trunk_step 60.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
 foreach port {clk_tx clk_rx} {

@@ -22,6 +22,11 @@ CFG_CHANNEL = 8.28
 HISTORY_EDGE = 1.5
 HISTORY_CHANNEL_MIN = 4.0
 
+# MACRO STACKS
+# Stacked macros keep two rows apart, since abutted ones left an M4 spacing
+# fault between their pin shapes after routing.
+STACK_GAP = 2 * ROW_HEIGHT
+
 # PINS
 PIN_EDGE_MARGIN = 2.0
 
@@ -137,15 +142,17 @@ def main():
 
     # SCHEDULE STACK AND EVENT LOG
     schedule_count = counts["fakeram_256x64"]
-    schedule_y0 = snap(core_y0 + (core_h - schedule_count * schedule_h) / 2, 2 * ROW_HEIGHT)
+    schedule_pitch = schedule_h + STACK_GAP
+    schedule_y0 = snap(core_y0 + (core_h - schedule_count * schedule_pitch + STACK_GAP) / 2, 2 * ROW_HEIGHT)
     schedule_sites = [
-        [round(core_x0 + CFG_STRIP, 4), round(schedule_y0 + index * schedule_h, 4), "MY"]
+        [round(core_x0 + CFG_STRIP, 4), round(schedule_y0 + index * schedule_pitch, 4), "MY"]
         for index in range(schedule_count)
     ]
     log_count = counts["fakeregfile_128x64"]
-    log_y0 = snap(core_y0 + (core_h - log_count * log_h) / 2, 2 * ROW_HEIGHT)
+    log_pitch = log_h + STACK_GAP
+    log_y0 = snap(core_y0 + (core_h - log_count * log_pitch + STACK_GAP) / 2, 2 * ROW_HEIGHT)
     log_sites = [
-        [round(core_x1 - log_w, 4), round(log_y0 + index * log_h, 4), "R0"] for index in range(log_count)
+        [round(core_x1 - log_w, 4), round(log_y0 + index * log_pitch, 4), "R0"] for index in range(log_count)
     ]
 
     # PIN RANGES
