@@ -1,18 +1,19 @@
 # ECO ON THE ROUTED DATABASE
-# Repairs the setup and hold misses left after routing, with parasitics
-# extracted from the routed wires. New and moved cells are legalised, the
-# wires of every net whose pins changed or moved are removed, and only those
-# nets are routed again.
+# Repairs what routing left: port buffers, clock pin slew, signal slew,
+# setup and hold, with the parasitics of the routed wires. Only new
+# and changed cells are legalised, the wires of every net whose pins changed
+# or moved are removed, and only those nets are routed again, globally here
+# and in detail by flow/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(MOUSEHOLE_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-proc extract_routed { } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
 
 proc report_stage { label } {
   foreach corner {slow fast} {
@@ -20,10 +21,11 @@ proc report_stage { label } {
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
+  puts "ECO $label slew violations [sta::max_slew_violation_count] capacitance violations\
+    [sta::max_capacitance_violation_count]"
 }
 
-# PIN SIGNATURE OF EACH NET
-# The instance, pin and location of every pin on the net.
+# Instance, pin and location of every pin on each signal and clock net.
 proc net_signatures { block } {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -43,25 +45,136 @@ proc net_signatures { block } {
   return $signatures
 }
 
-extract_routed
-report_stage "routed"
+proc cell_signatures { block } {
+  set signatures [dict create]
+  foreach inst [$block getInsts] {
+    dict set signatures [$inst getName] "[[$inst getMaster] getName]@[join [$inst getLocation] ,]"
+  }
+  return $signatures
+}
 
-# REPAIR
-set before [net_signatures $block]
+# Parasitics of the routed wires, from flow/eco_extract.tcl
+read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+report_stage "routed"
+set nets_before [net_signatures $block]
+set cells_before [cell_signatures $block]
 remove_fillers
-global_route -start_incremental
+
+# PORT BUFFERS
+# Scan stitching joins the scan and tester clock ports straight to their
+# flops, gates and multiplexer, so each such port gets a buffer of its own
+# beside its pin.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set outer [odb::dbNet_create $block port_net_$name]
+  $bterm connect $outer
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+utl::info FLW 982 "$added port buffers"
+
+# CLOCK PIN SLEW
+# A few registers hang on a tree net far from its driver: the transmit reset
+# synchronizer and the root gate's request synchronizer share one balance net
+# across 170 um. Sinks over 70 ps at the slow corner, about 55 ps at the
+# typical one, get a buffer at the centre of their group on that net.
+set clock_buffer BUFx4_ASAP7_75t_L
+set groups [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if { [get_property $pin slew_max] <= 70.0 } {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set location [[sta::sta_to_db_pin $pin] getAvgXY]
+  set x [lindex $location 1]
+  set y [lindex $location 2]
+  set key "$net [expr {int($x / 40000)}]"
+  dict lappend groups $key [list $pin $x $y]
+}
+set index 0
+dict for {key sinks} $groups {
+  set net [lindex $key 0]
+  set pins {}
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lappend pins [lindex $sink 0]
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  set count [llength $sinks]
+  set location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+  insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $pins -location $location \
+    -buffer_name clock_slew_buffer_$index -net_name clock_slew_net_$index
+  utl::info FLW 983 "clock_slew_buffer_$index drives $count sinks on $net"
+  incr index
+}
+report_stage "buffers"
+
+# SLEW, CAPACITANCE, SETUP, HOLD
+# New nets are estimated without wires until they are routed, so the repair
+# keeps a fifth of the slew limit in hand.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 10
+repair_design_helper
+report_stage "design"
 repair_timing_helper -setup
+report_stage "setup"
 repair_timing_helper -hold
+report_stage "hold"
+
+# LEGALISATION
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set cells_after [cell_signatures $block]
+set locked {}
+dict for {name signature} $cells_after {
+  if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq $signature } {
+    set inst [$block findInst $name]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # WIRES TO ROUTE AGAIN
-set after [net_signatures $block]
+set nets_after [net_signatures $block]
 set changed 0
-dict for {name pins} $after {
-  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+dict for {name pins} $nets_after {
+  if { [dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins } {
     continue
   }
   set net [$block findNet $name]
@@ -71,22 +184,15 @@ dict for {name pins} $after {
   incr changed
 }
 utl::info FLW 981 "$changed nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty OR_SEED] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if { ![design_is_routed] } {
-  error "The ECO left unrouted nets."
-}
+# GLOBAL ROUTE
+# In a new session the router routes the nets without wires around the
+# routed ones. An incremental route started in this session ran for over
+# half an hour in maze routing without finishing.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract_routed
-report_stage "eco"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_repaired.sdc

@@ -1,0 +1,23 @@
+# DETAILED ROUTE OF THE ECO
+# Routes the nets that flow/eco_repair.tcl left without wires, on its
+# global route, then fills and rebuilds the supply stacks.
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty OR_SEED] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if { ![design_is_routed] } {
+  error "The ECO left unrouted nets."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# SUPPLY STACKS
+source $::env(MOUSEHOLE_ROOT)/flow/supply_stacks.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
