@@ -2,15 +2,18 @@
 # `make signoff` builds the block from its sources to GDS in $(BUILD)/flow,
 # runs the sign-off command with every group on it, then the project's own
 # checks of what the command does not measure. It takes hours and runs
-# outside CI. Every part runs even when an earlier one misses, and the
-# target fails when any of them fails, with the list at the end.
+# outside CI. The command and the own checks each run when the other
+# misses, and the target fails when any of them fails.
 SIGNOFF_OUT := $(BUILD)/signoff/mousehole_fec
 OWN_CHECKS := power-on scan-shift clock-targets check-cells idle-power
 
 .PHONY: signoff signoff-build signoff-run signoff-own clock-targets
 
 signoff: signoff-build
-	$(MAKE) --no-print-directory signoff-run signoff-own
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
 # BUILD TO GDS
 signoff-build:
