@@ -203,7 +203,9 @@ module rx_corrector
       assign reversed[j] = value[7-j];
     end
 
-    assign error_poly[c] = CRC_FIELD[128*c+int'(degree)] ? value : reversed;
+    // A mask in place of a bit select, since synthesis turned the select into a table whose read port took over
+    // the degree register
+    assign error_poly[c] = |(CRC_FIELD[128*c +: 128] & (128'd1 << degree)) ? value : reversed;
   end
 
   always_ff @(posedge clk) begin
