@@ -154,15 +154,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the scan output gates are added by the flow after synthesis; the leaf clock gates' test enables take test_mode in synthesis"
 
-# MOVED REGISTERS
-# Codeword 0 of the corrector indexes the CRC field table by degree4 alone, so synthesis folds that register into the
-# table's read port and registers the looked-up bit instead (_103611_), one stage ahead of error5.
-[[retimed]]
-registers = ["u_rx.u_corrector.degree4[0]", "u_rx.u_corrector.degree4[1]", "u_rx.u_corrector.degree4[2]",
-             "u_rx.u_corrector.degree4[3]", "u_rx.u_corrector.degree4[4]", "u_rx.u_corrector.degree4[5]",
-             "u_rx.u_corrector.degree4[6]"]
-reason = "synthesis merges codeword 0's degree register into the read port of the CRC field table and registers the field bit in its place"
-
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
