@@ -199,11 +199,13 @@ equivalent procedure.
 What is not signed off
 ======================
 
-Nothing is signed off. No level has given a sign-off pass. The routed database of the fifth placement misses setup
-at the slow corner on about 275 endpoints and at four ``host_rx_data`` outputs, has 3,339 pins over the slew limit
-at the slow corner and one spacing marker at the schedule macros, and the clock tree misses its insertion limit and,
-with extracted wires, the skew limit of clk_tx and of the cfg/tx pair (*First routed block*). The ``scan_in`` ports
-are timed against the fast clocks in function and capture, where they have no use, until the mode files constrain
-them. The clock controller testbench passes on the RTL (30 patterns), not yet on the netlist. The idle power ratio
-is 1.4% after global routing with placement parasitics. Figures that involve the SRAM and register file macros rest
-on their typical-only models, so they are estimates. Open items stand in ``signoff/pending`` with their figures.
+Nothing is signed off. No level has given a sign-off pass. A clean rebuild of the fifth placement (*Second routed
+block*) misses setup at the slow corner by up to 77.5 ps on 398 endpoints and at four ``host_rx_data`` outputs, hold
+at the fast corner by up to 12.2 ps, has 3,568 pins over the slew limit at the slow corner, 16 scan ports without a
+port buffer and one spacing marker at the schedule macros, drops 5.97% on VDD at the east event log macro, and has
+DRC markers of two classes at pdngen's supply stacks. The clock tree misses its insertion limit and, with extracted
+wires, the skew limit of clk_tx and of the cfg/tx pair (*First routed block*). The ECO stage that addresses the
+timing, slew, port buffer, supply stack and mesh misses has not yet run to the end on a routed database. The idle
+power ratio is 1.4% after global routing with placement parasitics. Figures that involve the SRAM and register file
+macros rest on their typical-only models, so they are estimates. Open items stand in ``signoff/pending`` with their
+figures.

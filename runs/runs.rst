@@ -24,20 +24,35 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``global_route_first``         global route   --        --          --        31,887    --     --
 ``global_route_first`` (fifth) global route   -23.1     -209.1      +10.0     0         --     --
 ``route_first``                GDS            -2,430.6  --          -353.2    0         1      16,193 + 13,202
+``route_second``               GDS            -77.5     -10,650     -12.2     0         1      16,194 + 13,202
+``eco_first``                  ECO repair     -14.3     -89.6       +10.0     0         --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
-Area is standard cells plus macros. The trial trees and the second scripted tree had no timing repair after them.
-``placement.png`` shows the fourth placement and ``layout.png`` the routed fifth, with flops and clock gates coloured
-by unit (transmit in the west, receive in the east, the history row across the middle and the schedule and event
-log macros at the west and east edges). ``make flow-picture`` draws the latter from ``6_final.odb``.
+Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
+timing on the routed parasitics after its repair, before its detailed route. The trial trees and the second scripted
+tree had no timing repair after them. ``placement.png`` shows the fourth placement and ``layout.png`` the routed fifth
+of the clean rebuild, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
+history row across the middle and the schedule and event log macros at the west and east edges). ``make
+flow-picture`` draws the latter from ``6_final.odb``.
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8e3d9b3. ``rtl/`` has not changed since that commit, and the fourth and fifth placements
-and everything after them were built from it. The runs after the freeze called for no RTL change: the worst path left
-after global routing of the fifth placement (``host_tx_valid`` into the window count, -23.1 ps) is left to repair and
-ECO. From here an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL is frozen at commit 8e3d9b3, and the fourth and fifth placements were built from it. The runs after the
+freeze called for no change to function or timing: the worst path left after global routing of the fifth placement
+(``host_tx_valid`` into the window count, -23.1 ps) is left to repair and ECO. An RTL change needs a reason from a
+report, a review or a failing test, written in its commit message.
+
+=======  ==========================================================================================================
+commit   RTL change after the freeze, and its reason
+=======  ==========================================================================================================
+02c417d  The link monitor keeps one bit, whether lock was last lost, in place of the unreset ``lock_code``. The rtl
+         check found ``event_record[34]`` different from the RTL, since synthesis tied ``lock_code[2]``, which both
+         lock events set to 1, to a constant (*Misses of the first routed block*).
+a8e8823  The corrector picks the CRC field bit with a mask in place of a bit select. The rtl check of the clean
+         rebuild still found ``error5`` different, through a table flop that synthesis made from codeword 0's
+         ``degree4``, although ``degree4`` is listed as moved (*Second routed block*).
+=======  ==========================================================================================================
 
 Sign-off record
 ===============

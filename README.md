@@ -14,60 +14,56 @@ integration are in doc/integration.rst.
 
 ## Status
 
-The RTL is frozen at commit 8e3d9b3: `rtl/` has not changed since, and a later RTL change needs a reason from a
-report, a review or a failing test, written in its commit message (runs/, *RTL freeze*). The fifth placement of that
-RTL is routed, with a final database and a GDS (runs/, *First routed block*). The block is **not signed off**. A whole
-`signoff run` on the routed database (77 minutes at ten jobs) gave SIGNOFF FAIL. Lock, design, bench, coverage,
-mutants, size, equiv, placement, grid, macros, antenna, LVS, parasitics, corners, power, constrained, exceptions and
-goals pass; structure and crossings pass with the entries added to the configuration since (run again on their own);
-electrical and sdc fail, rtl did not run to a result, and slack, clocks, gate-level simulation, routing, IR drop and
-DRC are open, with their figures in `signoff/pending`. The figures below come from the runs named beside them, on the fifth placement (records in
-runs/). Figures that involve the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from
-a clean clone with an empty HOME at commit 3d68ba6, passed in 45 minutes on a shared machine.
+The block is **not signed off**. The RTL is frozen at commit 8e3d9b3, and a later RTL change needs a reason from a
+report, a review or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made
+since, each for a finding of the rtl check).
+
+The figures below come from `make signoff` run from a clean clone at commit 16c1805 (runs/, *Second routed block*),
+unless the table names another run. It built the block to GDS and the hand-off views in 4 hours at 14 threads, and
+`signoff run` with every group gave SIGNOFF FAIL: record fails because the constraint change for the scan inputs moved
+the recorded slack figures, and rtl, routing, IR drop, DRC, slack, clocks and electrical are open with their figures in
+`signoff/pending`. Design, bench, coverage, mutants, gate-level simulation, size, equiv, structure, crossings,
+placement, grid, macros, LVS, parasitics, corners, power, sdc, constrained, exceptions and goals pass, and lock had
+nothing to compare in that clone. At that commit
+`make signoff` stopped when the command missed, so its own checks ran afterwards with `make signoff-own`. The ECO stage
+(`make flow-eco`) was then tried on a copy of that routed database (runs/, *First ECO stage on a routed block*).
+Since that commit the RTL (two changes for the rtl check), the gap between stacked macros, the clock trunk's wire
+width and the ECO stage inside `make signoff` have changed, and no whole build has run them yet. Figures that involve
+the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from a clean
+clone with an empty HOME at commit af28dc8, passed in about 41 minutes.
 
 Closed:
-- Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs. Coverage:
-  lines 99.87%, branches 99.48%. The default mutant draw catches 29 of 30 and 19 of 20 in control logic, the second
-  draw (`--seed 2`) 28 of 30 and 18 of 20, both at commit ab4911a. The Murphi models pass, and each fault variant
-  fails with its own error (`make model`).
+- Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
+  the synthesized and final netlists from four starts each. Coverage: lines 99.87%, branches 99.48%. The default mutant
+  draw catches all but a listed survivor. The Murphi models pass, and each fault variant fails with its own error
+  (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Global routing has no overflow, since the placement density went from 0.58 to 0.45 and the vertical layers keep
-  more of their tracks (runs/, *First global route: receive band overflow*). Hold is met at both corners after the
-  repair that follows the tree, and again at global routing.
-- Clock-domain crossings: every crossing of the routed netlist has a listed scheme with its reason, and the sign-off
-  check passes.
+- Global routing has no overflow. Detailed routing leaves one marker.
+- Clock-domain crossings, constraints (sdc, constrained, exceptions), equivalence with the synthesized netlist, LVS and
+  the power check pass on the routed block.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
-- The project's own checks: the scan shift simulation passes on the routed netlist (16 chains, 16,402 flops), the
-  four-state power-on run, the SLVT share, the starting utilization and the idle power ratio pass.
 
 Open:
-- Sign-off timing of the routed database (slow, typical and fast corners, all three modes): 275 endpoints besides the
-  scan inputs miss setup at the slow corner by 4.7 ns in all, and four `host_rx_data` outputs by up to 71.3 ps; shift
-  meets setup. The `scan_in` ports are timed into their first scan flop against the fast clocks in function and
-  capture, where `scan_en` holds the scan inputs unused (-2.48 ns worst), and the sdc check finds their budgets off:
-  the mode files must time them otherwise. In shift the `scan_in` paths miss hold by up to 24.7 ps. Slew: 3,339 pins
-  over 0.32 ns at the slow corner, and 9 clock pins over 60 ps at the typical corner. The 18 scan ports have no port
-  buffer. Standard-cell and macro power on the workload is 136.4 mW (72.1 mW of it the macros' Liberty figures).
-- Gate-level simulation: every bench run passes on both netlists but `clock_control`, whose shift step, added this
-  session and never run on a netlist before, fails from every start.
-- The rtl check did not finish: read_slang ran past its 15-minute time-out. The configuration's patience must rise.
-- IR drop: VDD 6.87% and VSS 3.99% against 3%, worst at the event log macro on the east edge, 18 um east of the last
-  VDD bump column. DRC: 216 markers of M6.W.2 along the south edge and 24 of V7.M7.EN.1, which stock blocks do not
-  have; their cause has not been traced yet.
-- Routing: one metal spacing marker on M4 where the two schedule macros meet. The ECO stage on the routed database
-  (`flow/eco_repair.tcl`) is written but has not run.
-- Clock insertion at the slow corner: 430.5 and 463.7 ps against 350 ps with extracted wires. From clock pins on the
-  west edge of a 332 um die it cannot be met; the plan gives the pin positions that would meet it, which the
-  requirements' west-edge rule does not allow. With extracted wires clk_tx skew is 82.1 ps at the slow corner, and
-  the cfg/tx pair spreads 98.6 ps (slow) and 106.8 ps (fast).
-- The block has about 92,000 synthesized cells against the 48,000 of the first estimate; the plan records why. The
-  repair after the tree added 12,186 hold buffers.
-- Four mutant survivors of the second draw and one of the default draw cannot be seen at the ports; the review
-  table's weaknesses give the reasons. The default draw's survivor at `flit_builder.sv` line 175 is equivalent.
-- `make signoff` has not run whole from a clean checkout; its parts have run one at a time as the table says. The
-  hand-off views (`make handoff`) have been written from the routed database, in 8 minutes at two threads.
+- Setup at the slow corner misses by 77.5 ps on 398 endpoints (10.65 ns in all), and four `host_rx_data` outputs by
+  74.7 ps. Hold misses by 9.5 ps at the fast corner in function (118 endpoints) and by 12.2 ps in shift. Slew: 3,568
+  pins over 0.32 ns at the slow corner and 9 clock pins over 60 ps at the typical corner. 16 scan ports have no port
+  buffer. The ECO stage's repair brings setup to -14.3 ps, meets hold and leaves 172 slew misses in the flow's own
+  timing; its detailed route has not yet finished on a routed database, so no sign-off figure exists after it.
+- The rtl check finds 9 registers different from the RTL, from two synthesis artefacts; both RTL causes are rewritten
+  for the next build.
+- IR drop: VDD 5.97% and VSS 3.09% against 3%, at the event log macro on the east edge. DRC: 220 markers of M6.W.2
+  and 24 of V7.M7.EN.1 from the supply stacks that pdngen builds. The ECO stage's grid and stack scripts address both
+  and have not yet been judged by the command on an ECO database.
+- Routing: one M4 spacing marker where the two schedule macros abut. The floorplan keeps them apart from the next
+  placement.
+- Clock insertion at the slow corner: 415.1 and 443.2 ps against 350 ps with the flow's extraction. From clock pins on
+  the west edge of a 332 um die it cannot be met; the plan gives the pin positions that would meet it, which the
+  requirements' west-edge rule does not allow. The skew of clk_tx and clk_rx is met at both corners, and the cfg/tx
+  pair spreads 96.1 ps (slow) and 103.4 ps (fast) against 80 ps.
+- The block has about 92,800 synthesized cells against the 48,000 of the first estimate; the plan records why.
+- Mutant survivors that cannot be seen at the ports, and one equivalent, are listed in the review table's weaknesses.
 - The top-level testbench does not compile in Icarus, so the four-state check is a power-on testbench of its own.
 
 | target (specification) | limit | measured | run |
@@ -76,14 +72,14 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | routed: 275 endpoints besides the scan inputs miss, 4.7 ns in all; -71.3 ps at the host receive outputs; -2.43 ns on scan inputs timed in function (constraint to change) | `signoff run`, slack |
-| hold at SS and FF | slack at least 0 | routed: the scan inputs timed in function miss by up to 353 ps; in shift the scan inputs miss by up to 24.7 ps (one endpoint at SS, 15 at FF) | `signoff run`, slack |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 430.5 and 463.7 ps (SS), 300.1 and 316.9 ps (FF), routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 82.1 and 79.3 ps (SS), 66.4 and 61.1 ps (FF); cfg/tx pair 98.6 ps (SS), 106.8 ps (FF); routed, the flow's extraction | `make clock-targets`, runs: *First routed block* |
+| setup at SS with OCV | slack at least 0 | -77.5 ps, 398 endpoints (10.65 ns in all); -74.7 ps at the host receive outputs | `signoff run`, slack (rebuild at 16c1805) |
+| hold at SS and FF | slack at least 0 | met at SS; -9.5 ps at FF in function (118 endpoints), -12.2 ps in shift (150 endpoints) | `signoff run`, slack (rebuild at 16c1805) |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 415.1 and 443.2 ps (SS), 293.8 and 313.8 ps (FF), the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 67.1 and 61.6 ps (SS), 75.8 and 54.9 ps (FF); cfg/tx pair 96.1 ps (SS), 103.4 ps (FF); the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
 | idle standard-cell power | at most 15% of full load | 1.4% (1.051 of 73.876 mW, typical corner) after global routing, placement parasitics | `make idle-power` on `5_1_grt.odb` |
-| SLVT share | at most 32% of cells | 1.39% (1,608 of 115,579 cells, routed) | `make check-cells` |
-| starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` |
-| static IR drop | at most 3% per rail | VDD 6.87%, VSS 3.99%, worst at the east event log macro, fed at the bump sites | `signoff run`, ir |
+| SLVT share | at most 32% of cells | 1.39% (1,609 of 115,660 cells) | `make check-cells` (rebuild at 16c1805) |
+| starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` (rebuild at 16c1805) |
+| static IR drop | at most 3% per rail | VDD 5.97%, VSS 3.09%, at the east event log macro, fed at the bump pads | `signoff run`, ir (rebuild at 16c1805) |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required | bench `clock_control`, `make occ` |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
 
@@ -110,7 +106,9 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make power-on` | the four-state power-on run in Icarus: no control output unknown after reset (`make power-on-bad` shows it failing) |
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-cts` | the scripted clock tree, the repair step after it, and the insertion and skew report |
-| `make flow-route`, `make flow-final` | global and detailed routing with fill cells, then the final database, its extraction and the GDS |
+| `make flow-route`, `make flow-final` | global and detailed routing with fill cells and the ECO stage, then the final database, its extraction and the GDS |
+| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, the changed nets routed again, the supply stacks rebuilt and the M8 and M9 mesh widened |
+| `make signoff-own` | the project's own checks below on the final database, as `make signoff` ends with them |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
 | `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
 | `make clock-targets` | insertion and skew of the fast clocks and the cfg/tx pair on the final database, at both corners |
