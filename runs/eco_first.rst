@@ -60,3 +60,9 @@ when the kernel stopped it for lack of memory at 24.5 GB, with the rebuild's sig
 The stage is now split so that a failed detailed route does not repeat the repair: ``flow/eco_repair.tcl`` ends
 with the global route and writes ``5_4_eco_repaired.odb``, and ``flow/eco_route.tcl`` routes from it in detail,
 fills and rebuilds the supply stacks.
+
+The third trial routed in detail from ``5_4_eco_repaired.odb`` at six threads, beside the rebuild's own checks and a
+CI run. After 18 minutes of pin access its first iteration reached 20% in 7 minutes with no violation and 15.7 GB, and
+we stopped it there, since at that rate the first iteration alone would have taken about 35 minutes. So no run has
+yet routed the ECO in detail, and the supply stack and mesh scripts have not run on an ECO database. The repair
+figures above are the flow's own timing before the detailed route, and sign-off has not judged an ECO database.
