@@ -91,3 +91,7 @@ Own checks
   Each clock cell gives the insertion delay and the skew. Insertion misses at the slow corner and the pair's skew at
   both; the skew of each fast clock is met.
 * ``make check-cells``: SLVT 1.39% (1,609 of 115,660 cells, fill and taps left out), starting utilization 47.48%.
+* ``make idle-power`` on the final database with the flow's extraction: 1.048 mW idle against 77.432 mW in the
+  workload at the typical corner, a ratio of 1.35%.
+
+The own checks fail on clock-targets alone.

@@ -39,7 +39,7 @@ Closed:
   (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Global routing has no overflow. Detailed routing leaves one marker.
+- Global routing has no overflow, and hold is met after the repair that follows the tree and again at global routing.
 - Clock-domain crossings, constraints (sdc, constrained, exceptions), equivalence with the synthesized netlist, LVS and
   the power check pass on the routed block.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
@@ -76,7 +76,7 @@ Open:
 | hold at SS and FF | slack at least 0 | met at SS; -9.5 ps at FF in function (118 endpoints), -12.2 ps in shift (150 endpoints) | `signoff run`, slack (rebuild at 16c1805) |
 | clock insertion, clk_tx and clk_rx | at most 350 ps | 415.1 and 443.2 ps (SS), 293.8 and 313.8 ps (FF), the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
 | clock skew, clk_tx and clk_rx | at most 80 ps | 67.1 and 61.6 ps (SS), 75.8 and 54.9 ps (FF); cfg/tx pair 96.1 ps (SS), 103.4 ps (FF); the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
-| idle standard-cell power | at most 15% of full load | 1.4% (1.051 of 73.876 mW, typical corner) after global routing, placement parasitics | `make idle-power` on `5_1_grt.odb` |
+| idle standard-cell power | at most 15% of full load | 1.35% (1.048 of 77.432 mW, typical corner), final database with its extraction | `make idle-power` (rebuild at 16c1805) |
 | SLVT share | at most 32% of cells | 1.39% (1,609 of 115,660 cells) | `make check-cells` (rebuild at 16c1805) |
 | starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` (rebuild at 16c1805) |
 | static IR drop | at most 3% per rail | VDD 5.97%, VSS 3.09%, at the east event log macro, fed at the bump pads | `signoff run`, ir (rebuild at 16c1805) |
