@@ -30,7 +30,7 @@ nothing to compare in that clone. At that commit
 Since that commit the RTL (two changes for the rtl check), the gap between stacked macros, the clock trunk's wire
 width and the ECO stage inside `make signoff` have changed, and no whole build has run them yet. Figures that involve
 the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from a clean
-clone with an empty HOME at commit af28dc8, passed in about 41 minutes.
+clone with an empty HOME at commit a8e8823, passed in 50 minutes on a machine shared with other runs.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
