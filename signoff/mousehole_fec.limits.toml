@@ -78,3 +78,8 @@ max = 9
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: the frozen netlist's cells and the twelve macros at 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 55700
