@@ -82,6 +82,75 @@ handoff-liberty: handoff-spef
 	  grep "^HANDOFF LIBERTY $$corner" $$log || { tail -20 $$log; exit 1; }; \
 	done
 
+# CHECKS OF THE VIEWS
+# The abstract's pins against the netlist's ports and the plan's pin table, each timing view's ports and arcs against
+# the netlist, and each mode's SDC read by OpenSTA on the netlist view with no name that matches nothing.
+HANDOFF_PLAN ?= $(FLOW_PLAN)/floorplan.json
+HANDOFF_CHECK_WORK := $(HANDOFF_WORK)/check
+
+# $(1) abstract
+handoff_check_lef = python3 scripts/handoff_check_lef.py --lef $(1) --netlist $(HANDOFF_VIEWS)/mousehole_fec.v \
+  --plan doc/plan.rst --pins flow/pins.tcl --floorplan $(HANDOFF_PLAN)
+# $(1) timing view
+handoff_check_liberty = python3 scripts/handoff_check_liberty.py --liberty $(1) --netlist $(HANDOFF_VIEWS)/mousehole_fec.v
+# $(1) SDC, $(2) log
+handoff_check_sdc = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_NETLIST=$(HANDOFF_VIEWS)/mousehole_fec.v \
+  HANDOFF_SDC=$(1) HANDOFF_LOG=$(2).sta sta -no_splash -exit scripts/handoff_check_sdc.tcl > $(2) 2>&1
+
+.PHONY: handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-bad
+handoff-check: handoff-check-lef handoff-check-liberty handoff-check-sdc
+
+handoff-check-lef:
+	$(call handoff_need,$(HANDOFF_VIEWS)/mousehole_fec.lef $(HANDOFF_VIEWS)/mousehole_fec.v $(HANDOFF_PLAN))
+	$(call handoff_check_lef,$(HANDOFF_VIEWS)/mousehole_fec.lef)
+
+handoff-check-liberty:
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_need,$(HANDOFF_VIEWS)/mousehole_fec_$$corner.lib $(HANDOFF_VIEWS)/mousehole_fec.v); \
+	  $(call handoff_check_liberty,$(HANDOFF_VIEWS)/mousehole_fec_$$corner.lib) || exit 1; \
+	done
+
+handoff-check-sdc:
+	test -n "$(HANDOFF_MODES)" || { echo "No modes in $(SIGNOFF_CONFIG)"; exit 1; }
+	mkdir -p $(HANDOFF_CHECK_WORK)
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_need,$(HANDOFF_VIEWS)/mousehole_fec_$$mode.sdc $(HANDOFF_VIEWS)/mousehole_fec.v); \
+	  log=$(HANDOFF_CHECK_WORK)/sdc_$$mode.log; \
+	  $(call handoff_check_sdc,$(HANDOFF_VIEWS)/mousehole_fec_$$mode.sdc,$$log); \
+	  grep "^Warning\|^Error\|^SDC CHECK" $$log; \
+	  grep -q "^SDC CHECK PASSED" $$log || exit 1; \
+	done
+
+# Each check on copies of the views with the faults in tests/cases. Every check must fail, and report each fault.
+handoff-check-bad:
+	mkdir -p $(HANDOFF_CHECK_WORK)
+	sed -f tests/cases/handoff_lef_bad.sed $(HANDOFF_VIEWS)/mousehole_fec.lef > $(HANDOFF_CHECK_WORK)/bad.lef
+	if $(call handoff_check_lef,$(HANDOFF_CHECK_WORK)/bad.lef) > $(HANDOFF_CHECK_WORK)/lef_bad.log; then \
+	  echo "The LEF check passed a bad abstract"; exit 1; fi
+	cat $(HANDOFF_CHECK_WORK)/lef_bad.log
+	for fault in "missing: port phy_rx_valid" "layer: host_rx_data[100] on M2" "edge: scan_en touches ['north']" \
+	  "direction: s_axi_rdata[0] is INPUT" "order: phy_tx_data[8]" "range: clk_tx at"; do \
+	  grep -qF "FAIL $$fault" $(HANDOFF_CHECK_WORK)/lef_bad.log || { echo "The LEF check missed: $$fault"; exit 1; }; \
+	done
+	sed -f tests/cases/handoff_liberty_bad.sed $(HANDOFF_VIEWS)/mousehole_fec_slow.lib > $(HANDOFF_CHECK_WORK)/bad.lib
+	if $(call handoff_check_liberty,$(HANDOFF_CHECK_WORK)/bad.lib) > $(HANDOFF_CHECK_WORK)/liberty_bad.log; then \
+	  echo "The Liberty check passed a bad view"; exit 1; fi
+	cat $(HANDOFF_CHECK_WORK)/liberty_bad.log
+	for fault in "clocks: the pins marked as clocks are ['clk_cfg', 'clk_tx', 'scan_clk']" "width: bus s_axi_rdata is 31" \
+	  "direction: phy_tx_valid is input" "arcs: host_tx_data[5] has no hold_rising arc on clk_tx" \
+	  "arcs: host_rx_last has no rising_edge arc on clk_rx" "missing: scan_out[3] has no pin"; do \
+	  grep -qF "FAIL $$fault" $(HANDOFF_CHECK_WORK)/liberty_bad.log || { echo "The Liberty check missed: $$fault"; exit 1; }; \
+	done
+	grep -v '^#' tests/cases/handoff_sdc_bad.sed | while read -r expression; do \
+	  sed -e "$$expression" $(HANDOFF_VIEWS)/mousehole_fec_func.sdc > $(HANDOFF_CHECK_WORK)/bad.sdc; \
+	  log=$(HANDOFF_CHECK_WORK)/sdc_bad.log; \
+	  if $(call handoff_check_sdc,$(HANDOFF_CHECK_WORK)/bad.sdc,$$log); then \
+	    echo "The SDC check passed: $$expression"; exit 1; fi; \
+	  grep "not found\|^SDC CHECK" $$log; \
+	  grep -q "not found" $$log || { echo "The SDC check failed for another reason: $$expression"; exit 1; }; \
+	done
+	echo "Every hand-off check failed on its bad input"
+
 # CELL CHECKS
 # The specification's SLVT share on the final database, and its starting utilization: the synthesized cells and the
 # macros over the floorplan's core, as the floorplan sizes the die.
@@ -109,3 +178,48 @@ check-cells-bad:
 	    echo "The $$check check passed a bad input"; exit 1; fi; \
 	  grep -F "$$reason" $$log || { echo "The $$check check failed for another reason"; cat $$log; exit 1; }; \
 	done
+
+# CLOCK CONTROLLERS ON THE FINAL NETLIST
+# One openroad session a corner reads the final database with its SPEF and writes the netlist, that corner's SDF and
+# the probes of tb/clock_controller_netlist_tb.sv: each controller's output, found as the first pin that both its PLL
+# clock and scan_clk reach, and the output of every cell it drives. Icarus runs the bench on the netlist with the
+# corner's delays. It does no timing checks, so a setup or hold miss in a controller shows only through a wrong pulse
+# count or a short phase.
+OCC_NETLIST_WORK := $(HANDOFF_WORK)/occ_netlist
+OCC_NETLIST_ENV = $(FLOW_ENV) OCC_ODB=$(HANDOFF_ODB) OCC_SPEF=$(HANDOFF_SPEF)
+OCC_NETLIST_MODELS := $(OCC_NETLIST_WORK)/models
+OCC_NETLIST_SOURCES = tb/clock_controller_netlist_tb.sv $(OCC_NETLIST_MODELS)/*.v tb/models/fakeram_256x128.v \
+  tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+
+# Netlist, delays, bench and result of one corner: $(1) corner, $(2) folder, $(3) extra environment
+occ_netlist_run = rm -f $(2)/run.log && mkdir -p $(2) && \
+  $(OCC_NETLIST_ENV) $(3) CORNER=$(1) OCC_SDF=$(2)/all.sdf OCC_PROBES=$(2)/probes.svh OCC_NETLIST=$(2)/netlist.v \
+    $(OPENROAD) -exit scripts/handoff_sdf.tcl > $(2)/sdf.log 2>&1 && grep "^OCC SDF" $(2)/sdf.log \
+  && python3 scripts/handoff_occ.py pick --sdf $(2)/all.sdf --out $(2)/delays.sdf --corner $(1) \
+  && iverilog -g2012 -gspecify -ginterconnect -I $(2) -s clock_controller_netlist_tb -o $(2)/bench.vvp \
+    $(OCC_NETLIST_SOURCES) $(2)/netlist.v > $(2)/compile.log 2>&1 \
+  && (cd $(2) && vvp -n bench.vvp +sdf=delays.sdf +corner=$(1) > run.log 2>&1); \
+  python3 scripts/handoff_occ.py result --log $(2)/run.log --corner $(1)
+
+.PHONY: occ-netlist occ-netlist-models occ-netlist-bad
+occ-netlist-models:
+	$(call handoff_need,$(HANDOFF_ODB) $(HANDOFF_SPEF))
+	python3 scripts/handoff_occ.py models --platform $(FLOW_HOME)/platforms/asap7 --out $(OCC_NETLIST_MODELS)
+
+occ-netlist: occ-netlist-models
+	failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  start=$$(date +%s); \
+	  $(call occ_netlist_run,$$corner,$(OCC_NETLIST_WORK)/$$corner) || failed="$$failed $$corner"; \
+	  echo "$$corner: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Clock controllers failed at:$$failed"; exit 1; fi
+
+# The same run at the slow corner on a netlist in which the transmit controller's functional clock bypasses its gate
+# (tests/cases/occ_ungated.tcl). It passes only when the bench fails on fast pulses in shift and capture.
+occ-netlist-bad: occ-netlist-models
+	if $(call occ_netlist_run,slow,$(OCC_NETLIST_WORK)/bad,OCC_EDIT=$(CURDIR)/tests/cases/occ_ungated.tcl); then \
+	  echo "The clock controller bench passed a bad netlist"; exit 1; fi
+	grep "^OCC EDIT" $(OCC_NETLIST_WORK)/bad/sdf.log
+	grep -q "^CHECK FAILED: shift 0: [0-9]* fast pulses at .*, expected 0" $(OCC_NETLIST_WORK)/bad/run.log \
+	  || { echo "The clock controller bench failed for another reason"; exit 1; }

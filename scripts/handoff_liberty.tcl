@@ -37,6 +37,38 @@ set_propagated_clock [all_clocks]
 
 # The view counts from the clock ports, so the source latency stays out of it.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mousehole_fec_$corner -cell_name mousehole_fec \
-  $::env(HANDOFF_VIEWS)/mousehole_fec_$corner.lib
+set view $::env(HANDOFF_VIEWS)/mousehole_fec_$corner.lib
+write_timing_model -library_name mousehole_fec_$corner -cell_name mousehole_fec $view
+
+# SUPPLY PINS
+# The model writes the supply ports as signal inputs. They become supply pins at the corner's voltage, as in the
+# abstract, so that no chip netlist has to tie them.
+set stream [open $view]
+set text [read $stream]
+close $stream
+if { ![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage] } {
+  utl::error FLW 982 "No nominal voltage in $view"
+}
+set maps {}
+foreach net [[ord::get_db_block] getNets] {
+  set type [$net getSigType]
+  if { $type ni {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  set level [expr { $type eq "POWER" ? $voltage : 0 }]
+  set pg_type [expr { $type eq "POWER" ? "primary_power" : "primary_ground" }]
+  set pattern "pin\\(\"$name\"\\) \\{\[^\}\]*\\}"
+  set supply "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $pg_type;\n    }"
+  if { [regsub $pattern $text $supply text] != 1 } {
+    utl::error FLW 983 "The model of $corner has no single pin $name"
+  }
+  append maps "  voltage_map ($name, $level);\n"
+}
+if { $maps eq "" || [regsub {(  voltage_unit[^\n]*\n)} $text "\\1$maps" text] != 1 } {
+  utl::error FLW 984 "No supply net, or no voltage unit in $view"
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
 puts "HANDOFF LIBERTY $corner"
