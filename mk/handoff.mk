@@ -82,6 +82,17 @@ handoff-liberty: handoff-spef
 	  grep "^HANDOFF LIBERTY $$corner" $$log || { tail -20 $$log; exit 1; }; \
 	done
 
+# PIN TABLE OF THE INTEGRATION NOTES
+# Generated from the final database into doc/integration_pins.rst, which is committed. HANDOFF_RUN names the build in
+# the table's first line.
+HANDOFF_RUN ?= the build at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: handoff-pin-table
+handoff-pin-table:
+	$(call handoff_need,$(HANDOFF_ODB))
+	$(OPENROAD) -python -exit scripts/handoff_pin_table.py --odb $(HANDOFF_ODB) --run "$(HANDOFF_RUN)" \
+	  --out doc/integration_pins.rst
+
 # CHECKS OF THE VIEWS
 # The abstract's pins against the netlist's ports and the plan's pin table, each timing view's ports and arcs against
 # the netlist, and each mode's SDC read by OpenSTA on the netlist view with no name that matches nothing.
