@@ -48,16 +48,21 @@ handoff-spef:
 	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF) $(HANDOFF_VIEWS)/mousehole_fec_$$corner.spef || exit 1; done
 
 # CONSTRAINTS
-# One SDC a mode, the constraint files joined in the order that the sign-off configuration reads them.
+# One SDC a mode: the mode's constraint files, in the order that the sign-off configuration reads them, read on the
+# final database with the SPEF at the slow corner and written back by OpenSTA, one session a mode.
 handoff-sdc:
 	test -n "$(HANDOFF_MODES)" || { echo "No modes in $(SIGNOFF_CONFIG)"; exit 1; }
+	$(call handoff_need,$(HANDOFF_ODB) $(HANDOFF_SPEF))
 	mkdir -p $(HANDOFF_VIEWS)
 	for mode in $(HANDOFF_MODES); do \
 	  files=$$($(HANDOFF_MODE_FILES) $$mode); \
 	  test -n "$$files" || exit 1; \
 	  $(call handoff_need,$$files); \
-	  for file in $$files; do echo "# $$file"; cat $$file; echo; done > $(HANDOFF_VIEWS)/mousehole_fec_$$mode.sdc; \
-	  echo "$$mode: $$files"; \
+	  log=$(HANDOFF_WORK)/sdc_$$mode.log; \
+	  $(HANDOFF_ENV) HANDOFF_SPEF=$(HANDOFF_SPEF) MODE=$$mode HANDOFF_MODE_FILES="$$files" \
+	    HANDOFF_SDC=$(HANDOFF_VIEWS)/mousehole_fec_$$mode.sdc $(OPENROAD) -exit scripts/handoff_sdc.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep "^HANDOFF SDC $$mode" $$log || { tail -20 $$log; exit 1; }; \
 	done
 
 # TIMING VIEWS
@@ -206,7 +211,7 @@ OCC_NETLIST_SOURCES = tb/clock_controller_netlist_tb.sv $(OCC_NETLIST_MODELS)/*.
 occ_netlist_run = rm -f $(2)/run.log && mkdir -p $(2) && \
   $(OCC_NETLIST_ENV) $(3) CORNER=$(1) OCC_SDF=$(2)/all.sdf OCC_PROBES=$(2)/probes.svh OCC_NETLIST=$(2)/netlist.v \
     $(OPENROAD) -exit scripts/handoff_sdf.tcl > $(2)/sdf.log 2>&1 && grep "^OCC SDF" $(2)/sdf.log \
-  && python3 scripts/handoff_occ.py pick --sdf $(2)/all.sdf --out $(2)/delays.sdf --corner $(1) \
+  && python3 scripts/handoff_occ.py pick --sdf $(2)/all.sdf --cells $(2)/all.sdf.cells --out $(2)/delays.sdf --corner $(1) \
   && iverilog -g2012 -gspecify -ginterconnect -I $(2) -s clock_controller_netlist_tb -o $(2)/bench.vvp \
     $(OCC_NETLIST_SOURCES) $(2)/netlist.v > $(2)/compile.log 2>&1 \
   && (cd $(2) && vvp -n bench.vvp +sdf=delays.sdf +corner=$(1) > run.log 2>&1); \
