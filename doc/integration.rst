@@ -2,121 +2,158 @@
 Mousehole-FEC: integration notes
 =====================================
 
-``mousehole_fec`` is one flat hardened block in ASAP7, the flit-mode FEC, CRC and error-injection checker of one x8 port.
-An x16 card uses two. These notes give what chip integration needs to place, clock, power and test the block. The
-behaviour at the ports is specified in *Mousehole-FEC: ports and registers*, and the derivation of every size and margin
-below in *Mousehole-FEC: the plan* (*Sizes and margins*).
+``mousehole_fec`` is one flat hardened block in ASAP7, the flit-mode FEC, CRC and error-injection checker of one x8
+port. An x16 card uses two. These notes give what chip integration needs to place, clock, power and test the block.
+The behaviour at the ports is specified in *Mousehole-FEC: ports and registers*, and the derivation of every size and
+margin in *Mousehole-FEC: the plan*.
 
-The floorplan script computes the outline, the pin ranges and the macro sites from the synthesized netlist. The sizes
-and coordinates in these notes are read from the databases of the fifth placement, on the RTL frozen at commit
-8e3d9b3 (*Runs*). Nothing is signed off.
+Nothing is signed off. Every figure below names the run that made it. Most come from the final database of the clean
+rebuild at commit 16c1805 (*Second routed block* in the run records), which has not been through the ECO stage. The
+RTL, the gap between stacked macros and the clock trunk have changed since that build, so its outline and pins can
+move in the next one. The pin table below is generated from the final database and must be generated again after
+each build (``make handoff-pin-table``).
 
-Outline and pin sides
-=====================
+Outline and pins
+================
 
-The block is a rectangle of about 2:1, 332.21 by 166.86 um, with the core 1.08 um inside the die on every side. Its
-long south edge abuts the PHY. The centres of the transmit pins lie between x = 44.27 and 252.83 um and those of the
-receive pins between x = 257.10 and 329.05 um, on both the south and the north edge.
+The block is a rectangle of about 2:1, with the core 1.08 um inside the die on every side. Its long south edge abuts
+the PHY. Pins lie on the west, south and north edges, on tracks of their layers, and the east edge has none. Within a
+bus, bit 0 lies west on the south and north edges and south on the west edge, and pins alternate between the two
+layers of their group. The rules for each group are in the plan (*Pins*). The PHY's transmit and receive lanes must
+meet the south edge in the same west-to-east split as the block, and the host streams the north edge likewise.
 
-=====  ==================================================================  ================  ==========
-edge   ports                                                               layers            order
-=====  ==================================================================  ================  ==========
-south  ``phy_tx_*`` in the west part, ``phy_rx_*`` in the east part         M5 and M7         bit 0 west
-north  ``host_tx_*`` in the west part, ``host_rx_*`` in the east part       M5 and M7         bit 0 west
-west   test ports, ``clk_rx`` and ``rst_rx_n``, ``clk_cfg``, ``scan_clk``   M4 and M6,        south to
-       and ``rst_cfg_n``, the AXI4-Lite port, ``clk_tx`` and ``rst_tx_n``   clocks on M6      north
-=====  ==================================================================  ================  ==========
+.. include:: integration_pins.rst
 
-The transmit and receive pins lie over the part of the block that serves them, so the PHY's transmit and receive
-lanes must meet the south edge in the same west-to-east split, and the host streams the north edge likewise. The east
-edge has no pins. Pin ranges and pitches are in the plan (*Pins*). Macros block M1 to M4 and the block routes signals
-up to M7, and its M8 and M9 are covered by power straps with gaps of 1.2 to 1.7 um, so no chip wire may cross it.
+Macros block M1 to M4. The block routes signals on M1 to M7, and its M8 and M9 are covered by the supply mesh, so no
+chip wire may cross the block. The abstract blocks every layer over the whole outline.
 
 Clocks
 ======
 
-=============  ==========  ====================================================================================
+=============  ==========  ===============================================================================
 clock          period      source and relation
-=============  ==========  ====================================================================================
+=============  ==========  ===============================================================================
 ``clk_tx``     888.9 ps    PHY PLL, 1.125 GHz
 ``clk_rx``     888.9 ps    PHY recovered clock, asynchronous to every other clock
 ``clk_cfg``    1777.8 ps   the ``clk_tx`` PLL at half rate, rising edges aligned with those of ``clk_tx``
 ``scan_clk``   10 ns       tester, used only while ``test_mode`` is 1
-=============  ==========  ====================================================================================
+=============  ==========  ===============================================================================
 
 The block times ``clk_cfg`` against ``clk_tx`` as one synchronous pair, with both clocks defined at their pins and
-their rising edges coincident. Any skew between the two pins that the chip's clock network leaves must fit within the
-chip's own clock budget. Inside the block the ``clk_cfg`` tree is balanced to the mean arrival of ``clk_tx``.
+their rising edges coincident there. Any skew between the two pins that the chip's clock network leaves comes out of
+the pair's setup and hold margins, so the chip must deliver them balanced and count that skew in its own budget.
 
-Inside the block each fast clock passes its on-chip clock controller and a root clock gate. The constraints define a
-generated clock at each controller's output and at the cfg clock multiplexer: ``clk_tx_occ`` and ``clk_rx_occ`` in
-function and capture, ``scan_clk_tx``, ``scan_clk_rx`` and ``scan_clk_cfg`` in shift, and ``scan_clk_cfg`` also in
-capture. ``scan_clk`` is defined in every mode.
+Each fast clock passes a trunk from its pin, its on-chip clock controller, a root clock gate and the tree. The
+specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and root gate included,
+over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
+the pin is not part of them. Figures of ``make clock-targets`` on the final database with the flow's extraction:
 
-The specification allows each fast clock at most 350 ps from its pin to the registers, with at most 80 ps of skew.
-The scripted tree meets the skew of each clock but misses the insertion at the slow corner, because the clock pins
-are on the west edge (plan, *Clock insertion and skew*). Its figures at the slow and fast corners after the repair
-step, with placement parasitics (*First global route: receive band overflow*, section *Fifth placement*):
+=========  ======  =========  ===============  ===========  ===========
+clock      corner  registers  insertion (ps)   mean (ps)    skew (ps)
+=========  ======  =========  ===============  ===========  ===========
+clk_tx     slow    7,507      415.1            377.1        67.1
+clk_rx     slow    8,177      443.2            411.6        61.6
+clk_cfg    slow    724        380.4            340.0        61.4
+clk_tx     fast    7,507      293.8            254.6        75.8
+clk_rx     fast    8,177      313.8            285.1        54.9
+clk_cfg    fast    724        241.4            199.8        51.0
+limit      both               350                           80
+=========  ======  =========  ===============  ===========  ===========
 
-=========  =================  ================  ================
-clock      insertion (ps)     mean (ps)         skew (ps)
-=========  =================  ================  ================
-clk_tx     405.1 and 294.2    366.4 and 245.5   55.0 and 66.9
-clk_rx     439.0 and 304.2    409.0 and 283.5   54.6 and 48.8
-clk_cfg    388.5 and 247.7    348.2 and 204.7   53.6 and 53.3
-=========  =================  ================  ================
-
-The cfg and tx registers together spread 70.2 ps at the slow corner and 99.8 ps at the fast one, where the cfg
-chain, sized at the slow corner, leaves the cfg mean 40.8 ps ahead of the tx mean.
-
-Port budgets are counted from the mean clock arrival at the port registers, so the insertion delay drops out of the
-chip's timing at the boundary. The sign-off reports give that mean arrival for each clock and corner. A reset of one
-domain flushes its crossings at both ends, which needs the clocks of both, so a flush waits while a clock is stopped.
+The cfg and tx registers together spread 96.1 ps at the slow corner and 103.4 ps at the fast one. Port budgets count
+from the mean clock arrival at the port registers, so the insertion delay drops out of the chip's timing at the
+boundary. The hand-off SDC names, for each interface, the register whose arrival is nearest that mean.
 
 Resets
 ======
 
 ``rst_tx_n``, ``rst_rx_n`` and ``rst_cfg_n`` reset one domain each, are active low, and may be asserted at any time,
 alone or together, in any order. Each is asserted asynchronously and released through a synchronizer on its domain's
-clock, so that domain's clock must run for the reset to take effect and to end. The internal reset rises two edges
-after the pin falls and ends four or five edges after it rises. At power-on all three pins are held low until each
-clock has given at least five edges. What a reset of one domain does is specified in the plan (*Resets*), and what the
-ports do meanwhile in the interface note (*Resets at the ports*).
-
-In test mode the synchronizers are bypassed, and the tester drives the reset pins directly.
+clock, so that domain's clock must run for the reset to take effect and to end. At power-on all three pins are held
+low until each clock has given at least five edges, and ``test_mode`` and ``scan_en`` are held low. What each port
+does during a reset is in the interface note (*Resets at the ports*). The pins have no budget. Each is bounded to one
+fast period into its synchronizer, with no hold check. In test mode the synchronizers are bypassed, and the tester
+drives the reset pins directly.
 
 Test
 ====
+
+Scan is full scan with 16 chains on ``scan_clk``. The controllers' own flops, the first two stages of each reset
+synchronizer and the macro contents are not scanned, and the block has no memory self-test.
 
 ==================  ======================================================================================
 port                use
 ==================  ======================================================================================
 ``test_mode``       1 in shift and capture, 0 in function, static during a pattern
 ``scan_en``         1 in shift, and its fall starts a capture; low whenever ``test_mode`` is low
-``test_occ_sel``    the domain that takes the capture pulses, 0 ``clk_tx`` and 1 ``clk_rx``, set before
+``test_occ_sel``    the fast domain that takes the capture pulses, 0 ``clk_tx`` and 1 ``clk_rx``, set before
                     ``scan_en`` falls and held through the pattern
-``scan_in[15:0]``   chain inputs, 0 to 7 ``clk_tx``, 8 to 13 ``clk_rx``, 14 and 15 ``clk_cfg``
+``scan_in[15:0]``   chain inputs, held still outside shift
 ``scan_out[15:0]``  chain outputs, low outside shift
 ==================  ======================================================================================
 
-* Shift runs every chain on ``scan_clk`` at up to 100 MHz. On the fifth placement the chains hold 938 or 939 flops
-  in ``clk_tx``, 1,362 or 1,363 in ``clk_rx`` and 361 in ``clk_cfg``, 16,402 scan flops in all, so the longest load
-  takes 13.6 us. The kit's scan flop has only an inverted output, so the scan data are inverted at every stage, and
-  the pattern generator must count the inversions along each chain. The stitching writes ``scan_chains.json`` beside
-  the database, with each chain's ports and its flops in shift order and the inversions from ``scan_in`` to each
-  flop's output. It is the chain description for the test program.
-* The constraints give the tester 2.5 ns after a ``scan_clk`` rising edge to change ``scan_in``, and require
-  ``scan_out`` 2.5 ns before the next one. In shift every port has that budget against its domain's clock, and in
-  capture the AXI4-Lite ports and ``scan_out`` have it. Outside shift ``scan_in`` must be held still.
-* In capture, the on-chip clock controller of the selected fast domain gives exactly two pulses of its PLL clock, on
-  the seventh and eighth PLL edges after the fall of ``scan_en`` has passed a two-flop synchronizer. Both PLL clocks
-  must therefore run during capture. The ``clk_cfg`` domain captures on ``scan_clk``.
-* The controllers' own flops, the first two stages of each reset synchronizer and the macro contents are not scanned,
-  and the block has no memory self-test.
+A test session runs as follows. Both PLL clocks run throughout.
 
-Constraints for the three modes are ``constraints/clocks.sdc`` and ``constraints/ports.sdc`` with
-``constraints/crossings.sdc``, and ``constraints/func.sdc``, ``constraints/shift.sdc`` or ``constraints/capture.sdc``
-for the mode.
+#. With ``scan_en`` low, raise ``test_mode``.
+#. Shift: raise ``scan_en`` and give ``scan_clk`` pulses at up to 100 MHz. Every domain shifts on ``scan_clk``.
+#. Capture: set ``test_occ_sel``, then lower ``scan_en``. The controller of the selected domain gives exactly two
+   pulses of its PLL clock, on the seventh and eighth PLL edges after the fall of ``scan_en`` has passed its two-flop
+   synchronizer, and the other controller none. The ``clk_cfg`` domain captures on the next ``scan_clk`` pulse.
+#. Raise ``scan_en`` for the next shift, which also unloads the captured state.
+#. After the last pattern, lower ``scan_en``, then ``test_mode``, and reset every domain before function.
+
+The constraints give the tester 2.5 ns after a ``scan_clk`` rising edge to change ``scan_in`` and ``scan_en``, and
+require ``scan_out`` 2.5 ns before the next rising edge. In capture the AXI4-Lite ports and ``scan_out`` keep that
+budget against ``scan_clk``, and the PHY and host ports their functional budgets.
+
+The kit's scan flop has only an inverted output, so data are inverted at every stage. The stitching writes
+``scan_chains.json`` beside the final database, with each chain's ports, its flops in shift order, and the inversion
+from ``scan_in`` to each flop's output and to ``scan_out``. It is the chain description for the test program. Chains
+of the clean rebuild at 16c1805 (``make scan-shift`` passes on its final netlist):
+
+==========  =======  ==========================  =========================  ========================
+chains      domain   flops a chain               ``scan_out`` inverted      longest load at 100 MHz
+==========  =======  ==========================  =========================  ========================
+0 to 7      clk_tx   938, and 939 in chain 7     chain 7                    9.4 us
+8 to 13     clk_rx   1,362 and 1,363 in turn     chains 9, 11 and 13        13.6 us
+14 and 15   clk_cfg  361                         both                       3.6 us
+==========  =======  ==========================  =========================  ========================
+
+That is 16,402 scan flops. The inversions follow the stitching and change with each build, so the test program must
+take them from the description of the delivered database.
+
+Power
+=====
+
+The block has one supply, ``VDD``, at 0.70 V typical, and its ground ``VSS``. Both reach the outside only as the M9
+straps of the block's grid, which are its supply pins. The macros take the same supply through the grid. There are no
+other supply pins and no level shifters.
+
+The static IR drop limit is 3% of the supply on each rail, 21 mV, for the block alone. The chip's own drop up to the
+block's supply pins adds to it, so the chip must keep its share within what its budget leaves after the block's 3%.
+The drop is counted from bump sites over M9, which the chip must provide:
+
+* Sites lie on every second M9 strap of each net, 43.2 um apart in x and y, with the VSS sites 18.4 um east of the
+  VDD ones and the rows centred on the core height.
+* Each site is a pad 9.2 um square, centred on its strap and joined to that strap alone. The sign-off feeds each pad
+  at five points along its strap, 1.8 um apart, so the chip's pads must be at least that large.
+* For the outline of the clean rebuild (332.21 by 166.86 um) the M9 straps stand at x = 6.28 + 21.6 k um for VDD and
+  3.08 + 21.6 k um for VSS, and the sites are:
+
+=====  =================================================================================  ==========================
+net    x of the site columns (um)                                                         y of the site rows (um)
+=====  =================================================================================  ==========================
+VDD    6.28, 49.48, 92.68, 135.88, 179.08, 222.28, 265.48, 308.68                         18.63, 61.83, 105.03, 148.23
+VSS    24.68, 67.88, 111.08, 154.28, 197.48, 240.68, 283.88, 327.08                       18.63, 61.83, 105.03, 148.23
+=====  =================================================================================  ==========================
+
+That is 32 sites on each rail, listed point by point as the sources of the sign-off's IR drop check. They move with
+the outline.
+
+The drop analysis counts the specification's macro power (3.0 mW for each of the eight 256x128 macros, 2.0 mW for
+each 256x64 and 1.5 mW for each 128x64) on top of the cells' power in the bench's sustained workload. The sign-off's
+power check of the clean rebuild gives 136.4 mW in all at the typical corner, of which 11.5 mW is clock power and
+1.8 mW leakage. Figures that involve the macros rest on their typical-only models and are estimates.
 
 Port budgets, drivers and loads
 ===============================
@@ -130,82 +167,121 @@ and the PHY and host budgets also in capture. The plan's *Port timing* gives the
 * Every functional port is registered inside the block, apart from ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready``, which come from registers through one gate. No functional path runs from an input to an output.
   Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``.
-* The block is timed with every input driven as by a ``BUFx4_ASAP7_75t_L`` and every output driving 10 fF, a
-  ``BUFx2`` input and about 55 um of M5 or M7 wire. The neighbouring blocks must drive at least that strongly and load
-  no more, or the budgets must be timed again.
-* The reset pins have no budget. Each is bounded to one fast period into its synchronizer, with no hold check.
-
-Power
-=====
-
-The block has one supply, ``VDD``, and its ground ``VSS``. Both reach the outside only as the M9 straps of the block's
-grid, 2.0 um wide with three straps of each net every 21.6 um, which are the block's supply pins. The macros take the
-same supply through the grid. There are no other supply pins and no level shifters.
-
-Bump sites
-----------
-
-The static IR drop is at most 3% of the supply on each rail, counted from bump sites over M9. The sites lie on every
-second M9 strap of the grid as it is drawn before the ECO, 43.2 um apart in x and y on each rail, with the VSS sites
-18.4 um east of the VDD ones. Each site is a bump pad 9.2 um square, half the distance between a VDD and a VSS site,
-centred on its strap and joined to that strap alone, so the chip's pads must be at least that large. The sign-off
-configuration feeds each pad at five points along its strap, 1.8 um apart.
-At three strap pitches the mesh alone would drop about 20 mV over the history row (estimate), nearly the whole 21 mV
-limit, which is why the sites are not spread further (plan, *Power grid*).
-
-The M9 straps of the current outline (332.21 by 166.86 um) stand at x = 6.28 + 21.6 k um for VDD and 3.08 + 21.6 k
-um for VSS. With the rows centred on the core height, the sites are:
-
-=====  =================================================================================  ==========================
-net    x of the site columns (um)                                                         y of the site rows (um)
-=====  =================================================================================  ==========================
-VDD    6.28, 49.48, 92.68, 135.88, 179.08, 222.28, 265.48, 308.68                         18.63, 61.83, 105.03, 148.23
-VSS    24.68, 67.88, 111.08, 154.28, 197.48, 240.68, 283.88, 327.08                       18.63, 61.83, 105.03, 148.23
-=====  =================================================================================  ==========================
-
-That is 32 sites on each rail. The sign-off configuration lists the five points of each as the sources of its IR
-drop check. They move
-with the outline, so a new floorplan needs a new list.
-
-The 3% holds for the block alone. The chip's drop up to these sites adds to it, so the chip level must keep its own
-share of the drop within what the chip's budget leaves after the block's 3%.
+* The block is timed with every input driven as by a ``BUFx4_ASAP7_75t_L`` and every output driving 10 fF. The
+  neighbouring blocks must drive at least that strongly and load no more, or the budgets must be timed again.
+* ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and ``s_axi_wstrb`` are read by no cell (registers are whole 32-bit
+  words), so the timing views give them no arc.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the final database into ``build/handoff/views``. They are not committed.
+``make handoff`` writes the views from the final database into ``build/handoff/views``, and ``make handoff-check``
+checks them. Both default to the flow's own results. ``make signoff`` writes the views after the build and runs the
+checks and ``make occ-netlist`` among its own checks. The views are not committed. Times and capacitances in the SDC
+and Liberty views are in ps and fF, the kit's units.
 
-=======================  ===================================================================================
-view                     content
-=======================  ===================================================================================
-GDS                      the routed layout, ``6_final.gds``
-LEF                      abstract of the outline, pins and obstructions, from ``write_abstract_lef``
-netlist                  the final netlist without fill, tap and decap cells, and a copy with supply pins and
-                         every cell
-SPEF                     the flow's extraction of the routed layout, with the platform's rules, which hold one
-                         process corner, so both corners take the same file
-SDC                      one file for each mode, the constraint files joined in the order that the sign-off
-                         configuration reads them
-Liberty                  a timing model for each corner, each written in an openroad session of its own
-=======================  ===================================================================================
+=============================  ==========================================================================================
+view                           how it is made
+=============================  ==========================================================================================
+``mousehole_fec.gds``          the flow's merged GDS of the final database
+``mousehole_fec.lef``          ``write_abstract_lef -bloat_occupied_layers`` on the final database
+``mousehole_fec.v``            ``write_verilog`` without fill, tap, decap and other cells without logic
+``mousehole_fec_supply.v``     ``write_verilog -include_pwr_gnd``, every cell, for layout against schematic
+``mousehole_fec_slow.spef``,   the flow's extraction of the routed layout. The platform's rules hold one process
+``mousehole_fec_fast.spef``    corner, so both corners take the same file
+``mousehole_fec_MODE.sdc``     for ``func``, ``shift`` and ``capture``, the mode's constraint files read in the sign-off
+                               configuration's order on the final database with its SPEF at the slow corner, and
+                               written back by OpenSTA's ``write_sdc``
+``mousehole_fec_slow.lib``,    ``write_timing_model``, one openroad session a corner with that corner's libraries
+``mousehole_fec_fast.lib``     and SPEF, from the flow's constraints without their drivers; ``VDD`` and ``VSS``
+                               made supply pins at the corner's voltage
+=============================  ==========================================================================================
 
-The timing models come from ``constraints/flow.sdc`` without its drivers, not from the mode files. Under the mode
-files' case analysis no clock passes the controllers' gates, and a clock generated at a controller's output gives a
-model no arc. The models therefore carry arcs for ``clk_tx``, ``clk_rx``, ``clk_cfg`` and ``scan_clk`` together,
-which the chip level must separate by mode. ``constraints/ports.sdc`` sources ``/opt/signoff/sdc.tcl``, the sign-off
-command's procedure for the mean clock arrival at the port registers, so the mode files need that file or an
-equivalent procedure.
+Signals are routed on M1 to M7 only, so the platform's missing M8 and M9 resistance does not touch the SPEF or the
+views made from it. Each timing view is written in a session of its own, because with both corners loaded the fast view takes the slow
+clock-to-output delays and hides hold misses at the chip level. The constraints for the views leave out
+``set_driving_cell``, which the model would otherwise count into every arc of the clock ports. Under the mode files'
+case analysis no clock passes the controllers' gates, so the views come from ``constraints/flow.sdc``, in which every
+clock starts at its port and the test controls are free. The views therefore carry arcs for ``clk_tx``, ``clk_rx``,
+``clk_cfg`` and ``scan_clk`` together, which the chip level must separate by mode.
+
+The mode files find the register nearest each clock's mean arrival with a procedure of the sign-off command. The
+written SDCs need no procedure or file. Each port budget in them stands against that register's clock pin
+(``-reference_pin``), chosen at the slow corner, so a chip-level run that reads them times the port from the register's
+own clock arrival at either corner.
+
+``make handoff-check`` runs three checks, and ``make handoff-check-bad`` shows each failing on copies of the views
+with the faults in ``tests/cases``. On the views of the clean rebuild at 16c1805 all three pass.
+
+==============  =====================================================================================================
+check           what it compares
+==============  =====================================================================================================
+abstract        every pin against the netlist's ports and their directions, and against the plan's pin table and
+                the floorplan's ranges: edge, range along it, layer, bus order and the count of each group, and the
+                supply pins on M9
+timing views    every port of the netlist present with its direction and bus width, exactly the four clock pins, a
+                setup and a hold arc on its clock for each input (setup only for the reset pins), and a
+                clock-to-output arc on its clock for each output
+constraints     each mode's SDC read by OpenSTA on the netlist view, failing on any name that matches nothing
+==============  =====================================================================================================
+
+Clock controllers
+=================
+
+``make occ`` runs the controller's testbench on the RTL. ``make occ-netlist`` runs the controllers of the final
+netlist with the delays of each corner. An openroad session a corner reads the final database with its SPEF and
+writes an SDF, and finds each controller's output as the first pin that both its PLL clock and ``scan_clk`` reach.
+Icarus runs the netlist with that SDF, watching the controller's output and the output of each cell it drives (the
+root gate and the ungated branch's first buffer), through function, entry into test mode, 12 patterns of shift and
+capture with ``scan_en`` changing at offsets across the tester's window, and the return to function. Icarus makes no
+setup or hold checks, so a timing miss inside a controller shows only through a wrong pulse count or a short phase.
+``make occ-netlist-bad`` shows the bench failing on a netlist in which the transmit controller's functional clock
+bypasses its gate.
+
+Only the cells that the controllers' pulses depend on carry delays: the clock paths from the pins to the probes, and
+the cones into the gates' enables through the controllers' own flops, 162 cells in all. Every other cell runs with
+zero delay, because Icarus had not started to simulate the whole block's SDF after 20 minutes. The bench holds
+``scan_en`` high through the first part of the power-on reset, against the rule that it is low whenever ``test_mode``
+is low. The controllers' pulse counters have no reset and stay unknown in a four-state simulation until ``scan_en``
+has been high once, where silicon reaches the same count within seven edges of any start.
+
+Result on the final database of the clean rebuild at 16c1805, with its SPEF:
+
+=======================================  ===========================  ===========================
+                                         slow corner                  fast corner
+=======================================  ===========================  ===========================
+fast pulses a capture, tx selected (6)   tx 2, rx 0 in each           tx 2, rx 0 in each
+fast pulses a capture, rx selected (6)   tx 0, rx 2 in each           tx 0, rx 2 in each
+shift, 12 patterns                       no fast pulse, 36 of 36      no fast pulse, 36 of 36
+                                         ``scan_clk`` pulses passed   ``scan_clk`` pulses passed
+function, before and after test mode     every PLL pulse once         every PLL pulse once
+narrowest high and low, tx root gate     0.458 and 0.430 ns           0.451 and 0.437 ns
+narrowest high and low, rx root gate     0.461 and 0.427 ns           0.452 and 0.436 ns
+run time (SDF, compile and simulation)   291 s                        330 s
+=======================================  ===========================  ===========================
+
+The controllers' outputs and the ungated first buffers show the same phases within 1 ps. The bench judges no phase
+of the cfg clock. Its multiplexer output has a high phase of 0.242 ns (slow) and 0.220 ns (fast) where ``test_mode``
+rises while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test mode at the ports*).
 
 What is not signed off
 ======================
 
-Nothing is signed off. No level has given a sign-off pass. A clean rebuild of the fifth placement (*Second routed
-block*) misses setup at the slow corner by up to 77.5 ps on 398 endpoints and at four ``host_rx_data`` outputs, hold
-at the fast corner by up to 12.2 ps, has 3,568 pins over the slew limit at the slow corner, 16 scan ports without a
-port buffer and one spacing marker at the schedule macros, drops 5.97% on VDD at the east event log macro, and has
-DRC markers of two classes at pdngen's supply stacks. The clock tree misses its insertion limit and, with extracted
-wires, the skew limit of clk_tx and of the cfg/tx pair (*First routed block*). The ECO stage that addresses the
-timing, slew, port buffer, supply stack and mesh misses has not yet run to the end on a routed database. The idle
-power ratio is 1.4% after global routing with placement parasitics. Figures that involve the SRAM and register file
-macros rest on their typical-only models, so they are estimates. Open items stand in ``signoff/pending`` with their
-figures.
+No level has given a sign-off pass. The clean rebuild at 16c1805, before the ECO stage, misses as follows
+(``signoff/pending`` and the README keep the current list):
+
+* Setup at the slow corner by up to 77.5 ps on 398 endpoints, and at four ``host_rx_data`` outputs by 74.7 ps. Hold
+  at the fast corner by up to 9.5 ps in function and 12.2 ps in shift.
+* Slew: 3,568 pins over 0.32 ns at the slow corner, and 9 clock pins over 60 ps at the typical corner. 16 scan ports
+  have no port buffer.
+* Static IR drop: VDD 5.97% (41.8 mV) and VSS 3.09% (21.6 mV) at the east event log macro, fed at the bump sites
+  above.
+* DRC: 220 markers of M6.W.2 and 24 of V7.M7.EN.1 at the supply via stacks, and one M4 spacing marker where the two
+  schedule macros abut.
+* Clock insertion at the slow corner (table above), which west-edge clock pins cannot meet, and the cfg/tx pair's
+  spread of 96.1 and 103.4 ps.
+* The rtl check finds 9 registers different from the RTL, from two synthesis artefacts whose RTL causes have since been
+  rewritten.
+
+The ECO stage addresses the timing, slew, port buffer, supply stack and mesh misses. Its repair reached -14.3 ps of
+setup with hold met in the flow's own timing, and its detailed route has not yet finished on a routed database.

@@ -5,7 +5,7 @@
 # outside CI. The command and the own checks each run when the other
 # misses, and the target fails when any of them fails.
 SIGNOFF_OUT := $(BUILD)/signoff/mousehole_fec
-OWN_CHECKS := power-on scan-shift clock-targets check-cells idle-power
+OWN_CHECKS := power-on scan-shift clock-targets check-cells idle-power handoff-check occ-netlist
 
 .PHONY: signoff signoff-build signoff-run signoff-own clock-targets
 

@@ -85,8 +85,9 @@ foreach {domain port} {tx clk_tx rx clk_rx cfg clk_cfg} {
 }
 
 # ANNOTATED CELLS
-# Icarus looks every SDF instance up among all the netlist's cells, which takes hours for the whole block, so the
-# SDF keeps the cells that the controllers' behaviour depends on: the clock paths from the pins to the probes, and
+# Icarus looks every SDF instance up among all the netlist's cells. With the whole block's SDF it had not started to
+# simulate after 20 minutes, so the SDF keeps the cells that the controllers' behaviour depends on: the clock paths
+# from the pins to the probes, and
 # the cones into every other input of those cells, through the controllers' own flops, which run on the PLL clocks
 # ahead of the controllers. A register clocked after a controller ends a cone. Every other cell runs with zero delay.
 proc cone { pin } {
