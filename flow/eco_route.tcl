@@ -1,6 +1,6 @@
 # DETAILED ROUTE OF THE ECO
 # Routes the nets that flow/eco_repair.tcl left without wires, on its
-# global route, then fills and rebuilds the supply stacks.
+# global route, then fills.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
@@ -16,8 +16,5 @@ if { ![design_is_routed] } {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# SUPPLY STACKS
-source $::env(MOUSEHOLE_ROOT)/flow/supply_stacks.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -71,17 +71,14 @@ flow-route:
 # the parasitics that flow/eco_extract.tcl extracts in a session of its own:
 # port buffers, clock pin slew, signal slew, setup and hold, then a global
 # route of the changed nets. flow/eco_route.tcl routes them in detail and
-# rebuilds the supply stacks (flow/supply_stacks.tcl), and flow/eco_grid.tcl
-# widens the M8 and M9 mesh. The result becomes the stage's 5_route.odb, from
-# which the final database and the GDS are made.
+# fills. The result becomes the stage's 5_route.odb, from which the final
+# database and the GDS are made.
 flow-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	ECO_GRID_IN=$(FLOW_RESULTS)/5_4_eco.odb ECO_GRID_OUT=$(FLOW_RESULTS)/5_5_grid.odb \
-	  $(OPENROAD) -exit flow/eco_grid.tcl > $(FLOW_LOGS)/5_5_grid.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_grid.log; exit 1; }
-	grep -E "^ECO|FLW-098" $(FLOW_LOGS)/5_4_eco_repair.log $(FLOW_LOGS)/5_5_grid.log
-	cp $(FLOW_RESULTS)/5_5_grid.odb $(FLOW_RESULTS)/5_route.odb
+	grep -E "^ECO|FLW-098" $(FLOW_LOGS)/5_4_eco_repair.log
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco_repaired.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # FINAL DATABASE AND GDS
