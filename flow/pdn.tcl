@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# Mesh straps of the widest M8 allows, three a net every 21.6 um. On M9 the
+# Mesh straps as wide as M8 allows, three a net every 21.6 um. On M9 the
 # VSS straps stand at 3.08 + 7.2 k um and the VDD straps 3.2 um east of them,
 # so that every bump site column of the integration notes lies on a strap of
 # its own net.
