@@ -60,7 +60,7 @@ with its M7. Six cuts cost some drop against the full array:
 grid on the rebuild's final database (check)                       VDD             VSS
 =================================================================  ==============  ==============
 as built (sign-off ir, clean rebuild)                              5.97%, 41.8 mV  3.09%, 21.6 mV
-new mesh with full stacks, 25 cuts a layer (own estimate)          1.38%, 9.7 mV   1.28%, 9.0 mV
+new mesh with full stacks, 25 or 26 cuts a layer (own estimate)    1.38%, 9.7 mV   1.28%, 9.0 mV
 new mesh with six-cut stacks, ``flow/pdn.tcl`` (own estimate)      1.96%, 13.7 mV  1.47%, 10.3 mV
 ``flow/pdn.tcl`` (``signoff run --only ir``)                       1.92%, 13.5 mV  1.44%, 10.1 mV
 =================================================================  ==============  ==============
