@@ -99,6 +99,13 @@ V7.M7.EN.1, inside the 180 windows          21          0
 The only other markers are of V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2, which stock blocks break and the sign-off
 check does not count. On the whole-die run they fall from 19,840 to 17,112 (V5) and from 20,832 to 17,112 (V7).
 
+The sign-off command's drc check then ran on the grid stage's database, streamed by the flow's ``do-gds``
+(``signoff run --only drc -D results=... -D final=6_final``, 116 of 578 windows, 27 minutes at two jobs). It found
+no marker of any rule on M4 to M9 or V4 to V8 beyond the three stock ones above. It reports OPEN, for reasons outside
+the grid: the 87,595 logic cells of that database are not placed yet (``gds/cells``), and 29 front-end rules (FIN,
+ACTIVE, GCUT, LIG, V0, WELL and the selects, 2,738 markers) fail at the tap cells on the west core edge, around
+x = 1.1 um, of a floorplan with no fill.
+
 Routing resources
 =================
 
@@ -124,5 +131,6 @@ Not checked
 
 * No placement, tree or routing has run with the new grid, so neither the detailed router's time and markers nor
   sign-off figures of a block routed on it exist yet. The drop above uses the rebuild's cell positions.
-* The drc check of the sign-off command has not judged a routed GDS with this grid.
+* The drc check of the sign-off command has judged this grid only on the unplaced database above, not on a routed
+  GDS.
 * The pending rows ``mousehole_fec:ir`` and ``mousehole_fec:drc`` still describe the rebuild's grid.
