@@ -77,6 +77,10 @@ connected``, the same for VSS), and ``tests/cases/supply_unconnected.tcl`` still
 pdngen gives the same 110 PDN-0110 warnings as before, where the M5 strap at x = 33.72 um passes the east edge of
 the schedule macros and meets their M4 bars with too little overlap for a via.
 
+The CI part of the flow then ran on, from that grid stage to global placement (17 minutes at three threads), with
+``make flow-check`` (constraints of every mode read cleanly, FLOORPLAN CHECK PASSED) and ``make flow-early``
+(SIGNOFF PARTIAL, the best verdict of an early run).
+
 Rules
 =====
 
