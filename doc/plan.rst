@@ -635,9 +635,11 @@ runs across the middle of the transmit band, between the host edge and the PHY e
 
 * The configuration band is fixed by its contents: the 16 um AXI strip (R14), the 16.72 um schedule macros and an
   8.28 um channel for their pins.
-* The rest of the width is shared between tx and rx in proportion to their units' synthesized area, macros included,
-  so that both bands start at the same utilization. A crossing counts half to each end, and the schedule macros,
-  which stand in the configuration band, count to neither. At c0b2552 this is 17,419 um2 for tx and 6,218 um2 for rx.
+* The free area that the macros leave in the rest of the width is shared between tx and rx in proportion to their
+  units' synthesized cell area, so that the cells of both bands start at the same density. A crossing counts half to
+  each end, and the schedule macros, which stand in the configuration band, count to neither. Shared by cells and
+  macros together, as in the first floorplans, the history row took most of the transmit band's share, and the
+  receive cells stood at about twice the density of the transmit cells.
 * The transmit band is never narrower than the history row needs, ``8 x 16.72 + 4 x 4.0 + 2 x 1.5 = 152.8`` um.
 * The north and south bands of tx lie above and below the history row, which is centred on the core height.
 
@@ -660,10 +662,15 @@ event log               321.69 to 330.05    49.68 to 116.88        two event log
 The transmit band is 212.2 um wide and the receive band 75.8 um. The receive band is the densest part of the block and
 carries 1,029 PHY and host pins on its two edges.
 
-The bands are not placement fences, which the architecture assumed. They place the macros, the pins and the clock
-roots, and the placer puts every other cell near what it connects to. In the first placement the receive logic reached
-about 28 um into the transmit band. No failing path of the second placement comes from this, since all of them are
-deep logic inside one unit, so no fence has been added.
+The bands are fences for global placement only (``flow/domain_fences.tcl``). Every flop and clock gate belongs to the
+domain of its clock, and every other cell to the domains of the registers and output ports that it reaches without
+passing a register. Cells of the receive domain alone are fenced into the receive band, and cells of the cfg domain
+alone into the 16 um strip. Cells of the transmit domain, and cells shared between domains, take the rest. The clock
+controllers, root cells and the cfg clock multiplexer stay free, since the tree stage places them. The fences are
+removed once global placement ends (``flow/domain_fences_release.tcl``), so that legalisation and the buffers of later
+repairs are free of them. Without fences, timing-driven placement pulled receive registers of the link monitor and of
+the crossings up to 209 um west of the receive clock root, toward the transmit band and the cfg strip, and the receive
+tree had to reach them.
 
 Macros
 ------
@@ -705,10 +712,13 @@ Pins
 Pins are spread evenly over the range of their group and placed on tracks of their layer. Within a group the ports lie
 in the order listed, from west to east on the south and north edges and from south to north on the west edge, with
 buses from bit 0. Pins alternate between the group's layers. The south and north groups keep 2 um from the ends of
-their band. The west groups are stacked from the south edge: the test ports, ``clk_rx`` near the south band, the cfg
-clock group, the AXI pins level with the history row, and ``clk_tx`` just above them, level with the north band where
-its root sits. The ranges and
-pitches are those of the c0b2552 run (*CI flow from an empty build folder*).
+their band. The west groups are stacked from the south edge: the test ports, the cfg clock group, the AXI write
+channels, ``clk_tx`` and ``clk_rx`` at the middle of the edge, and the AXI read channels. Both fast clock roots sit
+near the middle of the core height, at the centres of their registers, so each trunk runs straight east from its pin.
+With ``clk_rx`` beside the south band, as in the first floorplans, the receive trunk ran 48 um north before it
+reached its root. The table below gives the ranges and pitches of the c0b2552 run (*CI flow from an empty build
+folder*), before the bands were shared by free area and the clock pins moved to the middle; ``make flow-plan`` writes
+the current ranges into the build folder's ``floorplan/floorplan.json``.
 
 =========  =====  =================================================  ===================  ======  =====  ===========
 group      edge   ports                                              range (um)           layers  pins   pitch (um)
@@ -736,49 +746,29 @@ layer         shapes                                                            
 ============  =================================================================  ====================================
 M1, M2        rails 0.018 um wide under every row                                each other, and M5 by via stacks
 M4            macro supply bars across each macro, 0.768 um pitch                M5, over every macro
-M5            straps 0.12 um wide, a VDD and VSS pair every 5.4 um               M8 by via arrays (0.078 um cut pitch)
-M6, M7        via stacks only                                                    free for signals
-M8            horizontal straps 1.6 um wide, 1.6 um apart, a pair every 21.6 um  M9 (0.114 um cut pitch)
-M9            vertical straps as M8, the block's supply pins                     bump sites
+M5            straps 0.12 um wide, a VDD and VSS pair every 5.4 um               M8 by stacks of six cuts on V5, V6
+                                                                                 and V7 (0.078 um cut pitch)
+M6, M7        the stacks' landings and bars only                                 free for signals
+M8            horizontal straps 2.0 um wide, 1.6 um apart, a pair every 7.2 um   M9 (0.114 um cut pitch)
+M9            vertical straps 2.0 um wide, a pair every 7.2 um, the block's      bump sites
+              supply pins
 ============  =================================================================  ====================================
 
+The grid is built by ``flow/pdn.tcl`` in the flow's grid stage, so placement and routing see it as it is signed off.
 The M5 straps cross a 16.72 um macro at least three times a net and an 8.36 um one at least once, so every macro is fed
 without a ring. Static IR drop is at most 3% of the 0.70 V typical supply, 21 mV, on each rail, counted from the bump
-sites over M9. The integration notes give the sites, 43.2 um apart on each rail, two M9 strap pitches, so that every
-site lies on a strap of its own net.
+sites over M9. The integration notes give the sites, 43.2 um apart on each rail, so that every site lies on a strap of
+its own net.
 
-The power for the budget is the specification's macro figures, ``8 x 3.0 + 2 x 2.0 + 2 x 1.5 = 31`` mW, and about 30 mW
-of standard cells at full load (estimate), 61 mW or 87 mA on each rail. The worst place is the history row, which
-draws 24 mW over the 212 by 84 um of its band, about 17,800 um2, so a site above it feeds about 3.6 mA. Resistances are
-the flow's layer values (M8 and M9 at about 0.36 ohm a square).
-
-========================================================================  ==========
-part of the path, at a site over the history row (estimate)               drop (mV)
-========================================================================  ==========
-M8 and M9 mesh, 4.8 ohm a square, from the site to the edge of its share  7.9
-vias from M9 down to M5                                                   0.4
-M5 straps over a macro, fed from M8 every 21.6 um                         3.7
-total                                                                     12.0 (1.7%)
-========================================================================  ==========
-
-Under standard cells the M5 drop is lower and the rails and via stacks to M5 add less than 0.5 mV at twice the average
-cell density. At three strap pitches (64.8 um) the mesh alone would drop about 20 mV over the history row, nearly the
-whole limit, so the sites cannot be spread further.
-
-The sign-off's analysis of the routed fifth placement found this estimate far too low: 48.1 mV on VDD at the east
-event log macro, with 36 mV of it in the M8 and M9 mesh. Its M8 and M9 are the kit's 0.40 ohm a square, and the macros
-draw 72 mW, because the sign-off adds the specification's figures to the models' own power. Two scripts of the ECO
-stage therefore change the grid of the routed database without routing any signal again:
-
-* ``flow/eco_grid.tcl`` widens every M8 and M9 strap to 2.0 um, the widest the kit allows, and fills each gap with
-  two more straps, so each net has three straps every 21.6 um, joined by the grid's own M8 to M9 via arrays.
-* ``flow/supply_stacks.tcl`` rebuilds every via stack from M5 to M8 as three M6 landings 0.444 um tall, each with six
-  V5 and six V6 cuts, under one M7 bar of 20 V7 cuts with 39 nm of M7 beyond its end cuts. pdngen's stack has an M6
-  landing as tall as the M8 strap (1.536 um), where the deck allows at most 0.64 um across the direction of M6, and V7
-  end cuts flush with their M7.
-
-The drop below M8 (about 13 mV at the east event log macro after the ECO) can only fall with more stacks from M8 to
-M5, which cross the signal wiring on M6 and M7, so that needs a new placement and routing.
+The first grid, with 1.6 um M8 and M9 straps a pair every 21.6 um and pdngen's own stacks, dropped 5.97% on VDD and
+3.09% on VSS at the east event log macro in the sign-off's analysis of the clean rebuild, and its stacks broke M6.W.2
+and V7.M7.EN.1. The two event log macros draw 6.2 mW each at their east edge, 18 um east of the last VDD site column,
+and that current crossed the gap on the thin mesh (about 30 mV). Each M5 strap met M8 only every 21.6 um, which cost
+most of the rest. The present grid has three times the mesh at the kit's widest strap, and a stack from every M5 strap
+under every M8 strap. A stack has six cuts a level, so that its M6 landing is 0.444 um tall (the deck allows 0.64 um)
+and its V7 end cuts stand 11 nm inside the M7 bar. With the grid replaced in the rebuild's final database, the
+sign-off's ir check gave 1.92% (13.5 mV) on VDD and 1.44% (10.1 mV) on VSS, and the platform's deck found no M6.W.2,
+V7.M7.EN.1 or V6 spacing marker in the grid (*Power grid built in the grid stage*). No block has yet been routed on it.
 
 Routing layers
 --------------

@@ -80,15 +80,17 @@ proc resize { pattern master } {
 resize u_occ_*.u_func_gate.u_cell ICGx4_ASAP7_75t_SL
 resize u_occ_*.u_scan_gate.u_cell ICGx4_ASAP7_75t_SL
 resize u_occ_*.u_combine.u_cell OR2x6_ASAP7_75t_SL
+resize u_occ_*.u_free_gate.u_cell ICGx4_ASAP7_75t_SL
+resize u_occ_*.u_combine_free.u_cell OR2x6_ASAP7_75t_SL
 resize u_root_gate_*.u_cell ICGx8DC_ASAP7_75t_SL
 resize u_cfg_clock_mux.u_cell AO22x2_ASAP7_75t_SL
 
 # CLOCK ROOTS
 # Each fast domain's controller, root gate and the controller's own flops
-# form one cluster. The transmit root sits in the north band above the
-# middle of its registers. The receive registers reach from the west
-# crossings to the east edge, so the receive root sits where the largest
-# Manhattan distance to them is least.
+# form one cluster, where the largest Manhattan distance to the domain's
+# registers is least. Global placement fenced the receive registers into
+# their band, so the receive tree stays in it. The transmit centre falls on
+# the history row, and the cluster moves to the nearest free rows.
 proc place_cluster { patterns x y } {
   lassign [free_point $x $y] x y
   set moved 0
@@ -106,9 +108,7 @@ proc place_cluster { patterns x y } {
   return [list $x $y]
 }
 
-lassign [sink_centre [domain_sinks clk_tx]] x y
-lassign $::floorplan::bands(tx_north) x0 y0 x1 y1
-set ::clock_root(clk_tx) [place_cluster {u_occ_tx.* u_root_gate_tx.*} $x [expr { $y0 + 6.0 }]]
+set ::clock_root(clk_tx) [place_cluster {u_occ_tx.* u_root_gate_tx.*} {*}[sink_centre [domain_sinks clk_tx]]]
 
 set ::clock_root(clk_rx) [place_cluster {u_occ_rx.* u_root_gate_rx.*} {*}[sink_centre [domain_sinks clk_rx]]]
 
@@ -123,22 +123,6 @@ foreach sink $cfg_sinks {
 }
 set count [llength $cfg_sinks]
 set ::clock_root(clk_cfg) [place_cluster {u_cfg_clock_mux.*} [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
-
-# FREE-RUNNING REGISTERS
-# The reset synchronizer and the root gate's enable flop run ahead of the
-# root gate. They get a buffer of their own at the root, and the balancing
-# after the tree sets them at leaf latency.
-foreach {domain free_net} {tx clk_tx_occ rx clk_rx_occ} {
-  set loads {}
-  foreach iterm [[$block findNet $free_net] getITerms] {
-    if { [$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] } {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  lassign $::clock_root(clk_$domain) x y
-  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -location [list $x [expr { $y + 3.24 }]] \
-    -buffer_name clock_free_buffer_$domain -net_name clk_${domain}_free
-}
 
 # LEAF GATE CLONES
 # A leaf gate with many registers spans most of its band, and a tree
@@ -217,11 +201,16 @@ global_connect
 
 # TRUNKS
 # A line of large SLVT buffers from each fast clock pin to its controller,
-# along x first and then y, one every trunk_step um, on wide M7. The wire is
-# three tracks wide, since the deck forbids a short M7 piece at twice the
-# minimum width (M7.W.3).
+# along x first and then y, one every trunk_step um, on wide M7. Widths are
+# odd multiples of the minimum, since the deck forbids a short M7 piece at
+# twice the minimum width (M7.W.3). On the first routed trunks a 60 um
+# stage at three tracks took 19 to 22 ps in the buffer and 7 to 9 ps in the
+# wire, so the buffer set the pace. At five tracks the wire's resistance
+# falls by about 40%, and stages of 90 um are estimated at about 32 ps, or
+# 0.36 ps/um against 0.47.
 create_ndr -name clock_trunk -width {M7 0.096} -spacing {M7 0.064}
-set trunk_step 60.0
+create_ndr -name clock_trunk_wide -width {M7 0.160} -spacing {M7 0.064}
+set trunk_step 90.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
 foreach port {clk_tx clk_rx} {
   lassign [pin_centre $port] pin_x pin_y
@@ -247,7 +236,7 @@ foreach port {clk_tx clk_rx} {
   }
   foreach net [$block getNets] {
     if { [string match ${port}_trunk_net_* [$net getName]] || [$net getName] eq $port } {
-      assign_ndr -ndr clock_trunk -net [$net getName]
+      assign_ndr -ndr clock_trunk_wide -net [$net getName]
     }
   }
   utl::info FLW 965 "$port trunk: [llength $stations] buffers over [format %.1f $length] um"
@@ -256,8 +245,10 @@ foreach port {clk_tx clk_rx} {
 # TREE BELOW THE ROOTS
 # Each root gate drives a tree of buffers built by halving its sinks, leaf
 # gates and registers alike, along the longer side of their extent: four
-# groups a level, each driven by a buffer, until a group holds at most
-# tree_leaf sinks. Every sink then sits behind the same number of buffers.
+# groups at the first level and eight at each level below, each driven by
+# a buffer, until a group holds at most tree_leaf sinks. Every sink then
+# sits behind the same number of buffers. Four groups a level throughout
+# gave one level more on the receive path, about 30 ps at the slow corner.
 # A first-level buffer stands halfway from the root to its group's centre,
 # so that it also repeats the longest wire; deeper ones stand at their
 # group's centre. The tree builder's own tree below the root gates had
@@ -298,49 +289,112 @@ proc repeat_wire { domain driver from_x from_y to_x to_y } {
 proc build_tree { domain driver sinks leaf level from } {
   set block [ord::get_db_block]
   if { [llength $sinks] <= $leaf } {
+    set parent $driver
+    set buffer [[$driver getFirstOutput] getInst]
+    if { $level > 0 && [string match BUF* [[$buffer getMaster] getName]] } {
+      set parent [[$buffer findITerm A] getNet]
+    }
     foreach sink $sinks {
       set iterm [lindex $sink 0]
       $iterm disconnect
-      $iterm connect $driver
+      if { [dict exists $::early_sinks [[$iterm getInst] getName]] } {
+        $iterm connect $parent
+      } else {
+        $iterm connect $driver
+      }
     }
     return
   }
   set master [[ord::get_db] findMaster [expr { $level == 0 ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L" }]]
-  foreach half [split_group $sinks [expr { ([llength $sinks] + 1) / 2 }]] {
-    foreach group [split_group $half [expr { ([llength $half] + 1) / 2 }]] {
-      set index [incr ::clock_tree_buffers]
-      lassign [group_centre $group] x y
-      lassign $from from_x from_y
-      if { $level == 0 } {
-        set x [expr { ($x + $from_x) / 2 }]
-        set y [expr { ($y + $from_y) / 2 }]
-      }
-      set input [repeat_wire $domain $driver $from_x $from_y $x $y]
-      set buffer [odb::dbInst_create $block $master clock_tree_${domain}_$index]
-      set net [odb::dbNet_create $block clock_tree_net_${domain}_$index]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $net
-      if { $level == 0 } {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-      }
-      place_at $buffer {*}[free_point $x $y]
-      build_tree $domain $net $group $leaf [expr { $level + 1 }] [list $x $y]
+  set ways [expr { $level == 0 ? 4 : 8 }]
+  foreach group [split_group $sinks [expr { ([llength $sinks] + $ways - 1) / $ways }]] {
+    set index [incr ::clock_tree_buffers]
+    lassign [group_centre $group] x y
+    lassign $from from_x from_y
+    if { $level == 0 } {
+      set x [expr { ($x + $from_x) / 2 }]
+      set y [expr { ($y + $from_y) / 2 }]
     }
+    set input [repeat_wire $domain $driver $from_x $from_y $x $y]
+    set buffer [odb::dbInst_create $block $master clock_tree_${domain}_$index]
+    set net [odb::dbNet_create $block clock_tree_net_${domain}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    if { $level == 0 } {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    place_at $buffer {*}[free_point $x $y]
+    build_tree $domain $net $group $leaf [expr { $level + 1 }] [list $x $y]
   }
 }
 
+# PORT REGISTERS AHEAD OF THE REST
+# Port budgets count from the mean arrival at the port registers, and the
+# registers of the PHY and host ports hang one tree level higher than the
+# others, about 30 ps ahead. Inputs with a minimum delay of zero then need
+# no hold buffers (4,388 on the fifth placement), and the outputs gain the
+# same time against their budget (host_rx_data missed by 74.7 ps). A leaf
+# gate whose registers are all port registers counts as one.
+proc is_port_register { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI} } {
+      continue
+    }
+    if { [llength [$net getBTerms]] } {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if { [string match port_buffer_* [[$other getInst] getName]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set ::early_sinks [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(SDFH|DFF)} $master] && [clock_port_of_inst $inst CLK] in {clk_tx clk_rx} \
+    && [is_port_register $inst] } {
+    dict set ::early_sinks [$inst getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]] } {
+    continue
+  }
+  set all 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] && ![dict exists $::early_sinks [[$iterm getInst] getName]] } {
+      set all 0
+    }
+  }
+  if { $all } {
+    dict set ::early_sinks [$inst getName] 1
+  }
+}
+utl::info FLW 968 "[dict size $::early_sinks] port registers and leaf gates one level up"
+
+# Each fast controller drives the gated tree and the free branch, whose
+# registers run while the root enable is low: the reset synchronizer, the
+# enable flop and its synchronizers, and the registers that take a port's
+# first beat. The free branch gets a tree of its own from the same point,
+# and the balancing after the tree sets its registers at leaf latency.
 set ::clock_tree_buffers 0
-foreach {domain root_net} {tx clk_tx_gated rx clk_rx_gated cfg clk_cfg_muxed} {
+foreach {domain root_net port} {tx clk_tx_gated clk_tx rx clk_rx_gated clk_rx cfg clk_cfg_muxed clk_cfg
+  tx_free clk_tx_occ clk_tx rx_free clk_rx_occ clk_rx} {
   set net [$block findNet $root_net]
   set sinks {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![string match u_root_gate_* [[$iterm getInst] getName]] } {
       lappend sinks [list $iterm {*}[center_of [$iterm getInst]]]
     }
   }
   assign_ndr -ndr clock_trunk -net $root_net
-  build_tree $domain $net $sinks $tree_leaf 0 $::clock_root(clk_$domain)
+  build_tree $domain $net $sinks $tree_leaf 0 $::clock_root($port)
 }
 utl::info FLW 966 "$::clock_tree_buffers tree buffers"
 global_connect

@@ -52,9 +52,18 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(MOUSEHOLE_ROOT)/flow/scan_stitch.tcl
-export SETUP_SLACK_MARGIN = 0
+export PRE_GLOBAL_PLACE_TCL = $(MOUSEHOLE_ROOT)/flow/domain_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(MOUSEHOLE_ROOT)/flow/global_place_finish.tcl
+export DONT_BUFFER_PORTS = 1
+
+# REPAIR MARGINS
+# On the routed block, setup was 56.6 ps worse than at global routing and
+# 3,568 pins broke the slew limit that repair had met on estimated wires,
+# so repair aims past the limits by these margins.
+export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # TRIAL CLOCK TREE

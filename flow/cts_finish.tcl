@@ -56,8 +56,12 @@ proc nearest_leaf { net inst } {
 }
 
 # A macro clock pin loads a leaf net like a dozen registers and lies
-# further off, so it gets a leaf buffer of its own beside the pin, driven
-# from the net that drives the nearest leaf buffer.
+# further off, so it gets a leaf buffer of its own beside the pin. The
+# macros' inputs need about 50 ps of hold, and hung one level above the
+# leaves, beside the nearest leaf buffer, the history macros arrived 37 to
+# 123 ps after the tx mean and took most of the hold buffers of the write
+# data. The buffer is therefore driven from two levels above the nearest
+# leaf net, so that the macro is clocked ahead of its registers.
 set block [ord::get_db_block]
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $::macro_clock_nets {
@@ -65,6 +69,10 @@ foreach entry $::macro_clock_nets {
   set inst [$block findInst $inst_name]
   set leaf [nearest_leaf [$block findNet $net_name] $inst]
   set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set driver [[$parent getFirstOutput] getInst]
+  if { [string match BUF* [[$driver getMaster] getName]] } {
+    set parent [[$driver findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer clock_macro_[incr ::clock_macro_buffers]]
   set net [odb::dbNet_create $block clock_macro_net_$::clock_macro_buffers]
   $net setSigType CLOCK
@@ -94,7 +102,9 @@ source $::env(MOUSEHOLE_ROOT)/flow/clock_balance.tcl
 # each round adds a third of what the last round's delay per buffer asks
 # for. After the multiplexer, the first buffer of the chain would drive the
 # whole cfg tree: on the fifth placement 21 buffers there took the cfg mean
-# to 783.7 ps against a target of 356.3 ps.
+# to 783.7 ps against a target of 356.3 ps. The chain is SLVT like the tx
+# trunk and root cells: an LVT chain sized at the slow corner left cfg
+# 40.8 ps ahead of tx at the fast one, since LVT cells speed up more.
 proc mean_arrival { port } {
   lassign [domain_registers $port] flops macros
   return [lindex [arrival_figures $flops $port slow] 2]
@@ -110,7 +120,7 @@ proc delay_cfg_tree { count } {
   for { set step 0 } { $step < $count } { incr step } {
     set input [$pin getNet]
     set index [incr ::cfg_balance_buffers]
-    insert_buffer -net [$input getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    insert_buffer -net [$input getName] -buffer_cell BUFx4_ASAP7_75t_SL -location [list $x $y] \
       -buffer_name cfg_balance_$index -net_name cfg_balance_net_$index
   }
   estimate_parasitics -placement
@@ -129,6 +139,15 @@ for { set round 0 } { $round < 6 && $cfg < $target - $per_buffer / 2 } { incr ro
 }
 utl::info FLW 972 "Mean arrival at the slow corner: clk_tx [format %.1f [expr { $target + 10.0 }]] ps, clk_cfg \
   [format %.1f $cfg] ps after $::cfg_balance_buffers buffers"
+foreach corner {slow fast} {
+  set means {}
+  foreach port {clk_tx clk_cfg} {
+    lassign [domain_registers $port] flops macros
+    lappend means [lindex [arrival_figures $flops $port $corner] 2]
+  }
+  utl::info FLW 975 [format "Mean arrival at the %s corner: clk_tx %.1f ps, clk_cfg %.1f ps" $corner {*}$means]
+}
+source $::env(MOUSEHOLE_ROOT)/flow/scan_restitch.tcl
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

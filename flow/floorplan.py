@@ -111,9 +111,11 @@ def main():
     die_h = round(core_y1 + CORE_MARGIN, 4)
 
     # BANDS
-    # cfg is fixed by the schedule stack. The rest is shared between tx and
-    # rx in proportion to their cells and macros, but tx is never narrower
-    # than the history row needs.
+    # cfg is fixed by the schedule stack. The free area that the macros leave
+    # is shared between tx and rx in proportion to their cells, but tx is
+    # never narrower than the history row needs. Shared by cells and macros
+    # together, the dense history row left the tx cells at about half the
+    # density of the rx cells.
     side_area = {"tx": 0.0, "rx": 0.0, "cfg": 0.0}
     for instance, area in unit_areas(args.reports / "synth_units.json", args.top).items():
         if "." in instance:
@@ -122,9 +124,15 @@ def main():
             side_area[side] += share * area
     # The schedule macros belong to the injector but stand in the cfg band.
     side_area["tx"] -= counts["fakeram_256x64"] * schedule_w * schedule_h
+    side_macros = {
+        "tx": counts["fakeram_256x128"] * history_w * history_h,
+        "rx": counts["fakeregfile_128x64"] * log_w * log_h,
+    }
+    side_cells = {side: side_area[side] - side_macros[side] for side in ("tx", "rx")}
     cfg_x1 = snap(core_x0 + CFG_STRIP + schedule_w + CFG_CHANNEL, SITE_WIDTH)
     shared = core_x1 - cfg_x1
-    tx_width = shared * side_area["tx"] / (side_area["tx"] + side_area["rx"])
+    free = shared * core_h - side_macros["tx"] - side_macros["rx"]
+    tx_width = (free * side_cells["tx"] / (side_cells["tx"] + side_cells["rx"]) + side_macros["tx"]) / core_h
     tx_width = max(tx_width, 8 * history_w + 4 * HISTORY_CHANNEL_MIN + 2 * HISTORY_EDGE)
     tx_x1 = snap(cfg_x1 + tx_width, SITE_WIDTH)
 
@@ -157,18 +165,22 @@ def main():
 
     # PIN RANGES
     # South and north pins spread over their band; west pins in groups from
-    # south to north, each group beside the logic that it serves.
+    # south to north, each group beside the logic that it serves. The fast
+    # clocks enter at the middle of the edge, level with the centres of
+    # their registers, so that each trunk runs straight east to its root.
     north_band_y = row_y0 + history_h
+    middle_y = snap(core_y0 + core_h / 2, ROW_HEIGHT)
     pins = {
         "phy_tx": ["south", cfg_x1 + PIN_EDGE_MARGIN, tx_x1 - PIN_EDGE_MARGIN],
         "phy_rx": ["south", tx_x1 + PIN_EDGE_MARGIN, core_x1 - PIN_EDGE_MARGIN],
         "host_tx": ["north", cfg_x1 + PIN_EDGE_MARGIN, tx_x1 - PIN_EDGE_MARGIN],
         "host_rx": ["north", tx_x1 + PIN_EDGE_MARGIN, core_x1 - PIN_EDGE_MARGIN],
-        "test": ["west", core_y0 + PIN_EDGE_MARGIN, row_y0 - 8.0],
-        "clock_rx": ["west", row_y0 - 8.0, row_y0 - 5.0],
+        "test": ["west", core_y0 + PIN_EDGE_MARGIN, row_y0 - 6.0],
         "clock_cfg": ["west", row_y0 - 5.0, row_y0 - 1.0],
-        "axi": ["west", row_y0, north_band_y],
-        "clock_tx": ["west", north_band_y + 2.0, north_band_y + 6.0],
+        "axi_write": ["west", row_y0, middle_y - 5.0],
+        "clock_tx": ["west", middle_y - 4.0, middle_y - 1.0],
+        "clock_rx": ["west", middle_y + 1.0, middle_y + 4.0],
+        "axi_read": ["west", middle_y + 5.0, north_band_y],
     }
 
     plan = {

@@ -96,10 +96,11 @@ place_group host_rx [ports_matching {host_rx_data* host_rx_valid host_rx_last ho
 
 # WEST EDGE
 place_group test [ports_matching {scan_in* scan_out* scan_en test_mode test_occ_sel}] {M4 M6}
-place_group clock_rx [ports_matching {clk_rx rst_rx_n}] {M6}
 place_group clock_cfg [ports_matching {clk_cfg scan_clk rst_cfg_n}] {M6}
-place_group axi [ports_matching {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}] {M4 M6}
-place_group clock_tx [ports_matching {clk_tx rst_tx_n}] {M6}
+place_group axi_write [ports_matching {s_axi_aw* s_axi_w* s_axi_b*}] {M4 M6}
+place_group clock_tx [ports_matching {rst_tx_n clk_tx}] {M6}
+place_group clock_rx [ports_matching {clk_rx rst_rx_n}] {M6}
+place_group axi_read [ports_matching {s_axi_ar* s_axi_r*}] {M4 M6}
 
 # EVERY PORT PLACED
 foreach bterm [[ord::get_db_block] getBTerms] {

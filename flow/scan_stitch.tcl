@@ -40,44 +40,11 @@ proc serpentine { flops band_height } {
   return $ordered
 }
 
-# SYNCHRONIZER STAGES
-# A chain never ends on a synchronizer stage, so that the scan output gate
-# is never the fanout of one.
-proc is_synchronizer_stage { inst } {
-  set name [$inst getName]
-  return [expr { [string match *stage_first* $name] || [string match *stage_last* $name] || [string match *.u_sync* $name] }]
-}
-
-proc fix_chain_end { chain } {
-  set last [expr { [llength $chain] - 1 }]
-  for { set index $last } { $index >= 0 } { incr index -1 } {
-    if { ![is_synchronizer_stage [lindex $chain $index]] } {
-      break
-    }
-  }
-  if { $index < 0 } {
-    utl::error FLW 932 "A chain holds only synchronizer stages"
-  }
-  set plain [lindex $chain $index]
-  set chain [lreplace $chain $index $index]
-  lappend chain $plain
-  return $chain
-}
+source $::env(MOUSEHOLE_ROOT)/flow/scan_common.tcl
 
 # PORT NETS
-# Port buffering has run by now, so a scan input may sit behind a buffer.
 # A scan output gets a net of its own, and whatever drove it before (a tie,
 # or a port buffer on a tie) is removed once it drives nothing.
-proc inner_input_net { port } {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      return [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
 proc remove_unused { net } {
   if { [llength [$net getBTerms]] || [llength [$net getITerms]] > 1 } {
     return
@@ -121,7 +88,11 @@ set chain_records {}
 
 # STITCH
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
-set scan_enable [$block findNet scan_en]
+# Behind the port buffer of the scan enable tree (flow/scan_enable_tree.tcl)
+set scan_enable [$block findNet scan_enable_root]
+if { $scan_enable == "NULL" } {
+  set scan_enable [$block findNet scan_en]
+}
 dict for {port indices} $chain_ports {
   set flops [dict get $domain_flops $port]
   set ordered [serpentine $flops $band_height]

@@ -1,0 +1,44 @@
+# PORT BUFFERS
+# Every signal port gets a buffer of its own beside its pin, so that no
+# port meets logic directly, the scan ports included, which join their
+# flops only when the chains are stitched. The flow's own port buffering,
+# ahead of global placement, is off: its buffers would join no fence and be
+# placed outside the receive band, and with our own buffers held by
+# dont_touch through placement, the repair inside timing-driven placement
+# stalled for over 15 minutes. A port whose loads are all buffers already
+# has one.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$bterm getName] in {clk_tx clk_rx clk_cfg} } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![string match port_buffer_* [[$iterm getInst] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set outer [odb::dbNet_create $block port_net_$name]
+  $bterm connect $outer
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+global_connect
+utl::info FLW 943 "$added port buffers"
