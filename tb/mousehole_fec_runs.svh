@@ -653,6 +653,153 @@
     traffic_off();
     wait_quiet("after the cfg resets in mid-traffic");
     check_all_counters("after the cfg resets in mid-traffic");
+    first_cycle_accesses();
+    rx_reset_inside_cfg_reset();
+  endtask
+
+  // FIRST CYCLE AFTER A RESET
+  // The internal reset ends at the fourth or fifth edge after the pin rises. Each access below is offered from the
+  // first to the sixth edge after the pin, so one of them meets the first cycle after the reset.
+  task automatic first_cycle_accesses();
+    logic [31:0] value;
+    logic [5:0] mask;
+    note("resets: accesses from the first cycle after each reset");
+
+    // cfg reset, then a write of PACE, LOG_MASK or REPLAY_TIMEOUT, read back
+    for (int offset = 1; offset <= 6; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        fork
+          reset_cfg_pulse(5);
+        join_none
+        wait (!rst_cfg_n);
+        wait (rst_cfg_n);
+        repeat (offset - 1) @(posedge clk_cfg);
+        case (kind)
+          0: begin
+            write_pace(8'(offset), 8'd20);
+            expect_register(ADDRESS_PACE, {16'd0, 8'd20, 8'(offset)}, $sformatf("PACE written %0d edges after rst_cfg_n rose", offset));
+          end
+          1: begin
+            mask = 6'h3F ^ 6'(1 << offset % 6);
+            write_log_mask(mask);
+            expect_register(ADDRESS_LOG_MASK, {26'd0, mask}, $sformatf("LOG_MASK written %0d edges after rst_cfg_n rose", offset));
+          end
+          default: begin
+            write_replay_timeout(16'(100 + offset));
+            expect_register(ADDRESS_REPLAY_TIMEOUT, 32'(100 + offset),
+                            $sformatf("REPLAY_TIMEOUT written %0d edges after rst_cfg_n rose", offset));
+          end
+        endcase
+      end
+    end
+
+    // LOG_MASK written from the first cycle after a cfg reset takes effect on the receive side: with uncorrectable
+    // flits masked, the partner's uncorrectable flits leave no record
+    fork
+      reset_cfg_pulse(5);
+    join_none
+    wait (!rst_cfg_n);
+    wait (rst_cfg_n);
+    repeat (2) @(posedge clk_cfg);
+    write_log_mask(6'h3E);
+    write_pace(8'd1, 8'd4);
+    write_replay_timeout(16'd300);
+    traffic_on(1, 1);
+    tx_cycles(100);
+    for (int n = 1; n <= 3; n++) partner_corrupt_plan[partner_flit_number + 4 * n] = CORRUPT_TWO_SYMBOLS;
+    tx_cycles(200);
+    traffic_off();
+    wait_quiet("after LOG_MASK written at the end of a cfg reset");
+    check_all_counters("after LOG_MASK written at the end of a cfg reset");
+    drain_event_log("after LOG_MASK written at the end of a cfg reset");
+    write_log_mask(6'h3F);
+
+    // Registers read from the first cycle after a tx reset and after an rx reset, with no traffic. The tx counters
+    // read 0 from the reset on, and STATUS.tx_in_reset is clear once the reset has ended. rx_clean reads its last
+    // snapshot or 0.
+    for (int offset = 1; offset <= 6; offset++) begin
+      longint handshake;
+      longint old_value;
+      fork
+        reset_tx_pulse(4);
+      join_none
+      wait (!rst_tx_n);
+      wait (rst_tx_n);
+      repeat (offset - 1) @(posedge clk_cfg);
+      axi_read(offset % 2 ? ADDRESS_STATUS : ADDRESS_COUNTER + 16'(4 * TX_PAYLOAD), value);
+      handshake = axi_read_taken_edge;
+      if (offset % 2 == 0 && value != 0) begin
+        fail($sformatf("resets: tx_payload reads %0d %0d cfg edges after rst_tx_n rose", value, offset));
+      end
+      if (offset % 2 == 1 && handshake >= tx_reset_release_cycle + 6 && value[STATUS_TX_IN_RESET]) begin
+        fail($sformatf("resets: STATUS reads %h at tx edge %0d, rst_tx_n rose after edge %0d", value, handshake,
+                       tx_reset_release_cycle));
+      end
+      tx_cycles(12);
+      expect_register(ADDRESS_STATUS, 32'h0, "STATUS.tx_in_reset after the tx reset", 32'h10);
+      old_value = counter_expected[RX_CLEAN];
+      fork
+        reset_rx_pulse(4);
+      join_none
+      wait (!rst_rx_n);
+      wait (rst_rx_n);
+      repeat (offset - 1) @(posedge clk_cfg);
+      axi_read(ADDRESS_COUNTER + 16'(4 * RX_CLEAN), value);
+      if (value != 0 && value != 32'(old_value)) begin
+        fail($sformatf("resets: rx_clean reads %0d %0d cfg edges after rst_rx_n rose, %0d before the reset", value,
+                       offset, old_value));
+      end
+      rx_cycles(20);
+      expect_register(ADDRESS_STATUS, 32'h0, "STATUS.rx_in_reset after the rx reset", 32'h20);
+    end
+    traffic_on(1, 1);
+    wait_rx_synced("after the resets with reads at their end");
+    tx_cycles(300);
+    traffic_off();
+    wait_quiet("after the resets with reads at their end");
+    check_all_counters("after the resets with reads at their end");
+  endtask
+
+  // LOG_MASK is 0 when a cfg reset begins, and an rx reset falls inside it, so the receive side is locked again and
+  // reporting before the register side comes back. From the flush until the re-sent bundle arrives the receive side
+  // uses the reset LOG_MASK, so every event of the bad flits reported around the end of the cfg reset is either
+  // logged or dropped and counted, and the rx counters keep every flit reported since the rx reset.
+  task automatic rx_reset_inside_cfg_reset();
+    logic [31:0] dropped;
+    logic [31:0] count;
+    note("resets: rx reset inside a cfg reset with every event masked before it");
+    write_log_mask(6'h00);
+    partner_nop_fill = 1;
+    rx_cycles(100);
+    fork
+      reset_cfg_pulse(90);
+    join_none
+    cfg_cycles_wait(4);
+    log_closed = 1;
+    reset_rx_pulse(6);
+    wait_rx_synced("rx reset inside a cfg reset");
+    if (rst_cfg_n) fail("resets: the receiver locked only after the cfg reset ended");
+    wait (rst_cfg_n);
+    for (int n = 1; n <= 24; n++) begin
+      if (n % 4 != 0) partner_corrupt_plan[partner_flit_number + n] = CORRUPT_TWO_SYMBOLS;
+    end
+    log_closed = 0;
+    log_uncertain = 1;
+    uncertain_events = 0;
+    rx_cycles(150);
+    log_uncertain = 0;
+    partner_nop_fill = 0;
+    rx_cycles(100);
+    axi_read(ADDRESS_COUNTER + 16'(4 * LOG_DROPPED), dropped);
+    axi_read(ADDRESS_LOG_COUNT, count);
+    if (longint'(dropped) - counter_expected[LOG_DROPPED] + longint'(count) - events_expected.size() != uncertain_events) begin
+      fail($sformatf("resets: %0d events after a cfg reset with an rx reset inside it, but %0d dropped and %0d logged",
+                     uncertain_events, longint'(dropped) - counter_expected[LOG_DROPPED], longint'(count) - events_expected.size()));
+    end
+    counter_expected[LOG_DROPPED] = dropped;
+    wait_quiet("after the rx reset inside a cfg reset");
+    check_all_counters("after the rx reset inside a cfg reset");
+    drain_event_log("after the rx reset inside a cfg reset", 0);
   endtask
 
   task automatic cfg_cycles_wait(int count);
@@ -806,6 +953,110 @@
       end
     end
     check_all_counters("gated resets");
+    resets_while_idle();
+  endtask
+
+  // A counter read back to back across a reset of its domain with no traffic: the value from before the reset until
+  // the reset reaches the register side, then 0 and never the old value again
+  bit counter_poll_busy = 0;
+
+  task automatic poll_counter_across_reset(input int counter, input longint old_value, input string what);
+    logic [31:0] value;
+    int zeros;
+    counter_poll_busy = 1;
+    zeros = 0;
+    for (int polls = 0; polls < 60; polls++) begin
+      axi_read(ADDRESS_COUNTER + 16'(4 * counter), value);
+      if (value == 0) zeros++;
+      else if (zeros > 0) fail($sformatf("%s: COUNTER[%0d] reads %0d after it read 0", what, counter, value));
+      else if (value != 32'(old_value)) fail($sformatf("%s: COUNTER[%0d] reads %0d, %0d before the reset", what, counter, value, old_value));
+    end
+    if (zeros == 0) fail($sformatf("%s: COUNTER[%0d] never read 0", what, counter));
+    counter_poll_busy = 0;
+  endtask
+
+  // RESETS WHILE IDLE
+  // Each fast domain reset while it is enabled with nothing to do, and the cfg domain reset while both fast domains
+  // are disabled, so that each reset meets a closed root gate. Each domain must come back as the plan's reset table
+  // says: sequence numbers from 0, counters at 0, the event log empty, the registers at their reset values.
+  task automatic resets_while_idle();
+    logic [31:0] value;
+    longint old_value;
+    note("gated resets: resets of idle domains");
+    write_pace(8'd1, 8'd4);
+
+    // tx reset with tx enabled and idle, the payload counter read across it
+    traffic_on(1, 1);
+    tx_cycles(200);
+    traffic_off();
+    wait_quiet("before the tx reset with tx idle");
+    tx_cycles(200);
+    old_value = counter_expected[TX_PAYLOAD];
+    if (old_value == 0) fail("gated resets: no payload flit before the reset of the idle tx");
+    fork
+      poll_counter_across_reset(TX_PAYLOAD, old_value, "tx reset with tx idle");
+    join_none
+    cfg_cycles_wait(6);
+    reset_tx_pulse(6);
+    wait (!counter_poll_busy);
+    check_counters(TX_PAYLOAD, TX_INJECT_UNCORRECTABLE, "after the reset of the idle tx");
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after the reset of the idle tx", 32'h58);
+    send_payload_flits(3, "after the reset of the idle tx");
+    if (tx_next_seq != 3) fail($sformatf("gated resets: next sequence number %0d after three flits from the tx reset", tx_next_seq));
+    wait_quiet("after the reset of the idle tx");
+
+    // rx reset with rx enabled and idle, locked and with records in the event log, rx_clean read across it
+    traffic_on(1, 1);
+    partner_corrupt_plan[partner_flit_number + 10] = CORRUPT_TWO_SYMBOLS;
+    tx_cycles(200);
+    traffic_off();
+    wait_quiet("before the rx reset with rx idle");
+    rx_cycles(200);
+    axi_read(ADDRESS_LOG_COUNT, value);
+    if (value == 0) fail("gated resets: no record in the event log before the reset of the idle rx");
+    old_value = counter_expected[RX_CLEAN];
+    fork
+      poll_counter_across_reset(RX_CLEAN, old_value, "rx reset with rx idle");
+    join_none
+    cfg_cycles_wait(6);
+    reset_rx_pulse(6);
+    wait (!counter_poll_busy);
+    rx_cycles(100);
+    check_counters(RX_CLEAN, LOG_DROPPED, "after the reset of the idle rx");
+    expect_register(ADDRESS_LOG_COUNT, 32'h0, "LOG_COUNT after the reset of the idle rx", 32'hFF);
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after the reset of the idle rx", 32'h21);
+    rx_first_number = partner_flit_number;
+    traffic_on(1, 1);
+    wait_rx_synced("after the reset of the idle rx");
+    tx_cycles(300);
+    traffic_off();
+    wait_quiet("after the reset of the idle rx");
+    check_all_counters("after the reset of the idle rx");
+
+    // cfg reset with both fast domains disabled, registers away from their reset values and records in the log.
+    // CTRL comes back enabling both, and the rx counters come back from a fresh snapshot.
+    write_pace(8'd3, 8'd12);
+    write_replay_timeout(16'd500);
+    write_log_mask(6'h1F);
+    axi_read(ADDRESS_LOG_COUNT, value);
+    if (value == 0) fail("gated resets: no record in the event log before the cfg reset");
+    write_ctrl(32'h0);
+    rx_synced = 0;
+    tx_cycles(200);
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS with both fast domains disabled", 32'h6);
+    reset_cfg_pulse(8);
+    cfg_cycles_wait(8);
+    check_id_and_defaults();
+    rx_cycles(200);
+    check_counters(0, COUNTERS - 1, "after the cfg reset with both fast domains disabled");
+    rx_first_number = partner_flit_number;
+    traffic_on(1, 1);
+    wait_rx_synced("after the cfg reset with both fast domains disabled");
+    tx_cycles(300);
+    traffic_off();
+    wait_quiet("after the cfg reset with both fast domains disabled");
+    check_all_counters("after the cfg reset with both fast domains disabled");
+    drain_event_log("after the cfg reset with both fast domains disabled");
   endtask
 
   // REGISTERS
@@ -1050,12 +1301,18 @@
     if (drain_reads == 0) fail("idle: no STATUS read fell while host beats drained");
     send_payload_flits(2, "idle, after disables with beats in the builder");
     wait_quiet("after disables with beats in the builder");
+
+    // Idle in the requirements' sense: both fast domains enabled, every flit acknowledged both ways, no replay or
+    // ACK due, phy_rx and the host quiet, and the registers polled. Neither stream may move.
+    idle_enabled_window();
+
+    // Idle with both fast domains disabled, polled in the same way
     write_ctrl(32'h0);
     rx_synced = 0;
     tx_cycles(200);
     idle_watch = 1;
     idle_start = $realtime;
-    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_disabled_start_ns %0.1f", idle_start);
     repeat (120) begin
       axi_read(ADDRESS_STATUS, value);
       if (value[STATUS_TX_CLOCK_ON] || value[STATUS_RX_CLOCK_ON]) begin
@@ -1064,7 +1321,7 @@
       axi_read(ADDRESS_COUNTER + 16'(4 * RX_CLEAN), value);
       axi_read(ADDRESS_LOG_COUNT, value);
     end
-    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    $display("FIGURE idle_disabled_end_ns %0.1f", $realtime);
     idle_watch = 0;
 
     // traffic again after the idle period
@@ -1075,7 +1332,138 @@
     tx_cycles(300);
     traffic_off();
     wait_quiet("after idle");
+
+    // traffic resuming after idle periods with both domains enabled
+    resume_receive();
+    resume_transmit();
+    wait_quiet("after traffic resumed");
     check_all_counters("idle");
+    drain_event_log("idle");
+  endtask
+
+  task automatic idle_enabled_window();
+    logic [31:0] value;
+    int waited;
+    wait_quiet("before idle with the domains enabled");
+    waited = 0;
+    while ((partner_ack_due || partner_flit_active || partner_nak_queue.size() != 0) && waited < 400) begin
+      @(posedge clk_rx);
+      waited++;
+    end
+    tx_cycles(100);
+    if (!rx_synced) fail("idle: the receiver is not reporting before idle with the domains enabled");
+    idle_enabled_watch = 1;
+    $display("FIGURE idle_enabled_start_ns %0.1f", $realtime);
+    repeat (120) begin
+      axi_read(ADDRESS_STATUS, value);
+      if (!value[STATUS_RX_LOCKED] || value[STATUS_TX_WINDOW_FULL] || value[STATUS_TX_IN_RESET] ||
+          value[STATUS_RX_IN_RESET] || value[STATUS_COMMAND_BUSY]) begin
+        fail($sformatf("idle: STATUS reads %h with both domains enabled and idle", value));
+      end
+      axi_read(ADDRESS_COUNTER + 16'(4 * RX_CLEAN), value);
+      if (value != 32'(counter_expected[RX_CLEAN])) begin
+        fail($sformatf("idle: rx_clean reads %0d with both domains enabled and idle, expected %0d", value,
+                       counter_expected[RX_CLEAN]));
+      end
+      axi_read(ADDRESS_LOG_COUNT, value);
+      if (value != 32'(events_expected.size())) begin
+        fail($sformatf("idle: LOG_COUNT reads %0d with both domains enabled and idle, expected %0d", value,
+                       events_expected.size()));
+      end
+    end
+    $display("FIGURE idle_enabled_end_ns %0.1f", $realtime);
+    idle_enabled_watch = 0;
+  endtask
+
+  // Partner flits resume after phy_rx has been quiet for 1 to 24 cycles, with the pause after each beat of a flit,
+  // and after long pauses. The flit that resumes is clean, corrected, uncorrectable or a CRC error in turn, and must
+  // be reported with that verdict, and every flit before it in order.
+  task automatic resume_receive();
+    int gaps [$];
+    int beat;
+    int number;
+    int first;
+    longint start;
+    note("idle: partner flits resume after pauses");
+    for (int gap = 1; gap <= 24; gap++) gaps.push_back(gap);
+    for (int gap = 200; gap < 208; gap++) gaps.push_back(gap);
+    partner_nop_fill = 1;
+    wait_rx_synced("before partner flits resume");
+    for (int i = 0; i < gaps.size(); i++) begin
+      for (int pause_beat = 0; pause_beat < 4; pause_beat++) begin
+        if (gaps[i] >= 200 && pause_beat != i % 4) continue;
+        number = partner_flit_number + 1;
+        first = number + (pause_beat == 3 ? 1 : 0);
+        case ((4 * i + pause_beat) % 4)
+          0: partner_corrupt_plan[first] = CORRUPT_NONE;
+          1: partner_corrupt_plan[first] = CORRUPT_ONE_SYMBOL;
+          2: partner_corrupt_plan[first] = CORRUPT_TWO_SYMBOLS;
+          default: partner_corrupt_plan[first] = CORRUPT_CRC;
+        endcase
+        partner_pause_beat = pause_beat;
+        partner_pause_cycles = gaps[i];
+        partner_pause_flit = number;
+        start = rx_cycle;
+        while (partner_pause_flit >= 0 && rx_cycle < start + 100) @(posedge clk_rx);
+        if (partner_pause_flit >= 0) begin
+          fail("idle: the partner never reached its pause");
+          partner_pause_flit = -1;
+          break;
+        end
+        rx_cycles(gaps[i] + 24);
+        if (rx_last_number < first) begin
+          fail($sformatf("idle: partner flit %0d, the first after a pause of %0d cycles after beat %0d, not reported by rx cycle %0d",
+                         first, gaps[i], pause_beat, rx_cycle));
+        end
+      end
+    end
+    partner_nop_fill = 0;
+    rx_cycles(60);
+  endtask
+
+  // Host beats resume after the host has been quiet for 1 to 24 cycles and for long gaps, with the builder holding
+  // no beat or one to three beats of an unfinished flit. Every host byte must reach phy_tx in order, and every flit
+  // within the latency limit.
+  task automatic resume_transmit();
+    int gaps [$];
+    int gap;
+    longint limit;
+    longint start;
+    longint flits_before;
+    note("idle: host beats resume after pauses");
+    for (int length = 1; length <= 24; length++) gaps.push_back(length);
+    for (int length = 200; length < 208; length++) gaps.push_back(length);
+    flits_before = tx_new_flits;
+    host_mode = 1;
+    for (int i = 0; i < 4 * gaps.size(); i++) begin
+      gap = gaps[i / 4];
+      if (gap >= 200 && i % 4 != (i / 4) % 4) continue;
+      limit = host_beats + 1 + i % 4;
+      host_beat_limit = limit;
+      start = tx_cycle;
+      do begin
+        @(negedge clk_tx);
+        #(DRIVE_DELAY);
+      end while (host_beats < limit && tx_cycle < start + 200);
+      if (host_beats < limit) begin
+        fail($sformatf("idle: host beat %0d not accepted within 200 cycles", limit));
+        break;
+      end
+      // host_tx_valid falls at the edge that takes the last beat and rises again gap edges later
+      @(posedge clk_tx);
+      #(2 * DRIVE_DELAY);
+      repeat (gap - 1) @(posedge clk_tx);
+      #(2 * DRIVE_DELAY);
+    end
+    host_mode = 0;
+    host_beat_limit = -1;
+    tx_cycles(20);
+    send_payload_flits(1, "idle, last flit after the host pauses");
+    tx_cycles(40);
+    if (64 * host_beats - TLP_BYTES * tx_new_flits < 0 || 64 * host_beats - TLP_BYTES * tx_new_flits >= 64) begin
+      fail($sformatf("idle: %0d host beats accepted but %0d payload flits sent", host_beats, tx_new_flits));
+    end
+    note($sformatf("idle: %0d payload flits across the host pauses", tx_new_flits - flits_before));
   endtask
 
   // LOCK

@@ -1,9 +1,9 @@
 // Self-checking top-level testbench: host on both streams, register master and link partner.
 module mousehole_fec_tb;
-  import flit_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import flit_pkg::*;
 
   localparam int GENERATORS = mousehole_pkg::INJECTORS;
   localparam real DRIVE_DELAY = 0.1;
@@ -963,6 +963,7 @@ module mousehole_fec_tb;
   int pace_credit = 0;
   bit idle_watch = 0;
   bit tx_idle_watch = 0;
+  bit idle_enabled_watch = 0;  // both domains enabled with nothing to do, so neither stream moves
   int first_timer_replay_seq = -1;
   int last_timer_replay_seq = -1;
   int next_number_requests [1024];  // NAKs of flits reserved or not yet sent, which the DUT may replay or ignore
@@ -983,11 +984,17 @@ module mousehole_fec_tb;
   bit check_events_exact = 1;
   int log_occupancy = 0;
   bit log_closed = 0;  // the log flushes, so every enabled event is dropped
+  bit log_uncertain = 0;  // every enabled event is either logged or dropped and counted, which the bench cannot tell
+  int uncertain_events = 0;
 
   function automatic void expect_event(logic [3:0] code, logic [1:0] verdict, logic [9:0] seq, logic [2:0] corrected,
                                        logic [2:0] failed);
     event_t record;
     if (!log_mask[code-1]) return;
+    if (log_uncertain) begin
+      uncertain_events++;
+      return;
+    end
     if (log_closed || log_occupancy >= 128) begin
       counter_expected[LOG_DROPPED]++;
       return;
@@ -1064,6 +1071,9 @@ module mousehole_fec_tb;
   int partner_lose_nak_nops = 0;  // NAK NOP flits lost on the link
   int partner_vectors [$];  // model receive vectors to send, a good NOP flit after each
   bit partner_vector_turn = 1;
+  int partner_pause_flit = -1;  // phy_rx_valid low for partner_pause_cycles after beat partner_pause_beat of this flit
+  int partner_pause_beat = 0;
+  int partner_pause_cycles = 0;
 
   function automatic int partner_outstanding();
     return seq_distance(partner_oldest, partner_next_seq);
@@ -1156,6 +1166,7 @@ module mousehole_fec_tb;
   int rx_latency_max = 0;
   longint rx_report_edges [$];
   longint rx_reported = 0;
+  int rx_last_number = -1;  // partner flit of the last report
 
   // PHY TRANSMIT MONITOR
   flit_t tx_assembly;
@@ -1182,11 +1193,13 @@ module mousehole_fec_tb;
     if ((idle_watch || tx_idle_watch) && (host_tx_ready || phy_tx_valid)) begin
       fail($sformatf("idle: host_tx_ready %b phy_tx_valid %b with tx disabled", host_tx_ready, phy_tx_valid));
     end
+    if (idle_enabled_watch && phy_tx_valid) fail("idle: flit sent with nothing outstanding and no ACK due");
     if (scan_out != 0 && !(test_mode && scan_en)) fail($sformatf("scan_out %h outside shift", scan_out));
   end
 
   always @(negedge clk_rx) begin
     if (idle_watch && host_rx_valid) fail("idle: host_rx_valid high with rx disabled");
+    if (idle_enabled_watch && host_rx_valid) fail("idle: host_rx_valid high with phy_rx quiet");
   end
 
   always @(negedge clk_tx) begin
@@ -1732,6 +1745,11 @@ module mousehole_fec_tb;
           partner_flit_sent(partner_record);
           partner_idle_after = partner_rate_cycles;
         end
+        // a pause inside a flit ends with the next beat in the cycle in which the count reaches zero
+        if (partner_record.number == partner_pause_flit && partner_last_beat == partner_pause_beat) begin
+          partner_idle_after = partner_pause_cycles + (partner_flit_active ? 1 : 0);
+          partner_pause_flit = -1;
+        end
       end
     end
     if (!phy_rx_valid) phy_rx_data = {16{32'hDEAD_BEEF}};
@@ -1930,6 +1948,7 @@ module mousehole_fec_tb;
     end
     rx_report_edges.push_back(launch_edge);
     rx_reported++;
+    rx_last_number = record.number;
     counter_expected[RX_CLEAN + int'(record.verdict)]++;
 
     // Link monitor model
