@@ -1042,3 +1042,30 @@ The ratio is set by the cfg domain and the ungated parts of the fast clocks, whi
 a wide margin. The trial tree puts more cells ahead of the root gates than planned, since the builder adds its own
 levels and copies the root gates, and all of them run in idle. The scripted trunk brings that part back to one trunk
 and one root gate a domain. The figure that counts is the one from the idle bench run.
+
+Idle figure
+-----------
+
+The requirements' idle leaves the link configured: both fast domains stay enabled by ``CTRL``, the PHY is in electrical
+idle and the registers are polled. The testbench's ``idle`` run marks that window (``idle_enabled_start_ns`` to
+``idle_enabled_end_ns``) once every flit is acknowledged both ways and no replay or ACK is due, with ``phy_rx_valid``
+and ``host_tx_valid`` low, and polls ``STATUS``, ``COUNTER[5]`` and ``LOG_COUNT`` throughout. A second window
+(``idle_disabled_start_ns`` to ``idle_disabled_end_ns``) polls in the same way with both fast domains disabled, as in
+*Idle state*. ``make idle-power`` simulates the workload and both windows on one database's netlist, passes or fails on
+the ratio of the enabled window, and prints that of the disabled one beside it.
+
+``make idle-power`` on the final database of the clean rebuild at 16c1805, with its extraction, at the typical
+corner:
+
+=================================  ============  ===============
+window                             cells (mW)    of full load
+=================================  ============  ===============
+workload (full load)               77.432
+idle, both fast domains enabled    8.829         11.40%
+idle, both fast domains disabled   1.048         1.35%
+limit                                            15%
+=================================  ============  ===============
+
+The enabled window costs 7.8 mW more than the disabled one, because the root gates of that build stay open while their
+domain is enabled. It still meets the limit, by 3.6 points. The netlist was simulated with this testbench, whose idle
+run passed on it up to the end of both windows.

@@ -1,7 +1,9 @@
 # IDLE POWER
-# Standard-cell power at the typical corner in two windows of the bench on one database's netlist: the sustained
-# workload, and the idle run once both fast domains are disabled and their root gates closed. Both take their activity
-# from the same zero-delay simulation of the netlist, so the ratio compares like with like. Macros are left out.
+# Standard-cell power at the typical corner in three windows of the bench on one database's netlist: the sustained
+# workload, the idle run with both fast domains enabled and nothing to do, which is the requirements' idle and gives
+# the target's ratio, and the idle run with both fast domains disabled, whose ratio is printed beside it. All take
+# their activity from the same zero-delay simulation of the netlist, so the ratios compare like with like. Macros are
+# left out.
 IDLE_POWER_WORK := $(BUILD)/idle_power
 IDLE_POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
 IDLE_POWER_SPEF ?=
@@ -47,18 +49,21 @@ define idle_power_window
 endef
 
 # RATIO
+# Both idle windows come from the bench's idle run, each in a simulation of its own.
 idle-power: idle-power-netlist
 	$(call idle_power_window,workload,workload)
-	$(call idle_power_window,idle,idle)
+	$(call idle_power_window,idle_enabled,idle)
+	$(call idle_power_window,idle_disabled,idle)
 	$(IDLE_POWER_RATIO) \
-	  --idle-run $(IDLE_POWER_WORK)/idle.run.log --idle-power $(IDLE_POWER_WORK)/idle.power.log
+	  --idle-run $(IDLE_POWER_WORK)/idle_enabled.run.log --idle-power $(IDLE_POWER_WORK)/idle_enabled.power.log
 
 # CHECKS ON BAD INPUTS
-# Both use the logs of idle-power. The workload window given as the idle one gives a ratio of 1.0, which must fail the
-# limit. A VCD that names only the clock ports, as the idle window, must fail for the pins that it leaves without
-# activity.
+# Both use the logs of idle-power. The workload window given as the enabled idle one gives a ratio of 1.0, which must
+# fail the limit. A VCD that names only the clock ports, as the enabled idle window, must fail for the pins that it
+# leaves without activity.
 IDLE_POWER_RATIO = python3 scripts/idle_power.py ratio --period-ns $(BENCH_PERIOD) \
-  --workload-run $(IDLE_POWER_WORK)/workload.run.log --workload-power $(IDLE_POWER_WORK)/workload.power.log
+  --workload-run $(IDLE_POWER_WORK)/workload.run.log --workload-power $(IDLE_POWER_WORK)/workload.power.log \
+  --disabled-run $(IDLE_POWER_WORK)/idle_disabled.run.log --disabled-power $(IDLE_POWER_WORK)/idle_disabled.power.log
 
 idle-power-bad:
 	log=$(IDLE_POWER_WORK)/bad_swapped.log; \
@@ -66,12 +71,12 @@ idle-power-bad:
 	  --idle-power $(IDLE_POWER_WORK)/workload.power.log > $$log 2>&1; then \
 	  echo "The idle power check passed the workload window as the idle one"; exit 1; fi; \
 	grep "ratio 1.0000 above 0.15" $$log || { cat $$log; echo "The idle power check failed for another reason"; exit 1; }
-	$(IDLE_POWER_ENV) IDLE_POWER_VCD=$(CURDIR)/tests/cases/idle_power_clock_only.vcd IDLE_POWER_WINDOW=idle \
+	$(IDLE_POWER_ENV) IDLE_POWER_VCD=$(CURDIR)/tests/cases/idle_power_clock_only.vcd IDLE_POWER_WINDOW=idle_enabled \
 	  $(IDLE_POWER_OPENROAD) -exit scripts/idle_power.tcl > $(IDLE_POWER_WORK)/bad_clock_only.power.log 2>&1 \
 	  || { tail -5 $(IDLE_POWER_WORK)/bad_clock_only.power.log; exit 1; }
 	log=$(IDLE_POWER_WORK)/bad_clock_only.log; \
-	if $(IDLE_POWER_RATIO) --idle-run $(IDLE_POWER_WORK)/idle.run.log \
+	if $(IDLE_POWER_RATIO) --idle-run $(IDLE_POWER_WORK)/idle_enabled.run.log \
 	  --idle-power $(IDLE_POWER_WORK)/bad_clock_only.power.log > $$log 2>&1; then \
 	  echo "The idle power check passed a VCD of the clock ports alone"; exit 1; fi; \
-	grep "of the pins have no activity from the idle window" $$log \
+	grep "of the pins have no activity from the idle_enabled window" $$log \
 	  || { cat $$log; echo "The idle power check failed for another reason"; exit 1; }

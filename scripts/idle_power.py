@@ -10,8 +10,10 @@ THRESHOLDS = ["LVT", "SLVT"]
 
 # Activity window of each bench run. The workload window is the bench's own
 # measured stretch: 2400 clk_tx cycles from 300 cycles after the first accepted
-# host beat. The idle window is the one that the idle run marks with its
-# idle_start_ns and idle_end_ns figures.
+# host beat. The two idle windows are those that the idle run marks: with both
+# fast domains enabled and nothing to do (idle_enabled_start_ns to
+# idle_enabled_end_ns), and with both disabled (idle_disabled_start_ns to
+# idle_disabled_end_ns).
 WINDOW_TOP = """\
 module idle_power_window;
   mousehole_fec_tb bench();
@@ -40,8 +42,17 @@ module idle_power_window;
       #0.1;
     end
 
-    // IDLE
-    else if (window == "idle") begin
+    // IDLE WITH BOTH FAST DOMAINS ENABLED
+    else if (window == "idle_enabled") begin
+      wait (bench.idle_enabled_watch);
+      start = $realtime;
+      $dumpfile(dump);
+      $dumpvars(0, bench.dut);
+      wait (!bench.idle_enabled_watch);
+    end
+
+    // IDLE WITH BOTH FAST DOMAINS DISABLED
+    else if (window == "idle_disabled") begin
       wait (bench.idle_watch);
       start = $realtime;
       $dumpfile(dump);
@@ -137,33 +148,41 @@ def read_window(path):
     return found.group(1), float(found.group(2)), float(found.group(3))
 
 
+def window_power(role, run_log, power_log, arguments):
+    """Standard-cell power of one window, once its run and its activity are found sound."""
+    window, start, end = read_window(run_log)
+    label, cells_mw, annotated, pins, clock_rate = read_power(power_log)
+    if label != window:
+        sys.exit(f"idle power: {power_log} is of the {label} window, {run_log} of the {window} window")
+    unmatched = 1.0 - annotated / pins
+    print(f"{role}: {window} window from {start:.1f} to {end:.1f} ns, {cells_mw:.3f} mW in standard cells, "
+          f"{annotated} of {pins} pins annotated from the VCD")
+    if unmatched > arguments.unmatched_limit:
+        sys.exit(f"idle power: {100 * unmatched:.2f}% of the pins have no activity from the {window} window, "
+                 f"above {100 * arguments.unmatched_limit:.0f}%")
+    clock_transitions = clock_rate * arguments.period_ns * 1e-9
+    if abs(clock_transitions - 2.0) > 0.02:
+        sys.exit(f"idle power: clk_tx makes {clock_transitions:.3f} transitions a period in the {window} window, "
+                 f"so the VCD's time does not match the clock")
+    if cells_mw <= 0.0:
+        sys.exit(f"idle power: no standard-cell power in the {window} window")
+    return cells_mw
+
+
+# The target's idle is the requirements' one, with both fast domains enabled
+# and nothing to do. The window with both disabled is printed beside it.
 def ratio(arguments):
-    powers = {}
-    for role, run_log, power_log in (("workload", arguments.workload_run, arguments.workload_power),
-                                     ("idle", arguments.idle_run, arguments.idle_power)):
-        window, start, end = read_window(run_log)
-        label, cells_mw, annotated, pins, clock_rate = read_power(power_log)
-        if label != window:
-            sys.exit(f"idle power: {power_log} is of the {label} window, {run_log} of the {window} window")
-        unmatched = 1.0 - annotated / pins
-        print(f"{role}: {window} window from {start:.1f} to {end:.1f} ns, {cells_mw:.3f} mW in standard cells, "
-              f"{annotated} of {pins} pins annotated from the VCD")
-        if unmatched > arguments.unmatched_limit:
-            sys.exit(f"idle power: {100 * unmatched:.2f}% of the pins have no activity from the {window} window, "
-                     f"above {100 * arguments.unmatched_limit:.0f}%")
-        clock_transitions = clock_rate * arguments.period_ns * 1e-9
-        if abs(clock_transitions - 2.0) > 0.02:
-            sys.exit(f"idle power: clk_tx makes {clock_transitions:.3f} transitions a period in the {window} window, "
-                     f"so the VCD's time does not match the clock")
-        if cells_mw <= 0.0:
-            sys.exit(f"idle power: no standard-cell power in the {window} window")
-        powers[role] = cells_mw
-    value = powers["idle"] / powers["workload"]
-    print(f"FIGURE workload_power_mw {powers['workload']:.3f}")
-    print(f"FIGURE idle_power_mw {powers['idle']:.3f}")
+    workload = window_power("workload", arguments.workload_run, arguments.workload_power, arguments)
+    idle = window_power("idle", arguments.idle_run, arguments.idle_power, arguments)
+    disabled = window_power("disabled", arguments.disabled_run, arguments.disabled_power, arguments)
+    value = idle / workload
+    print(f"FIGURE workload_power_mw {workload:.3f}")
+    print(f"FIGURE idle_power_mw {idle:.3f}")
     print(f"FIGURE idle_power_ratio {value:.4f}")
+    print(f"FIGURE idle_disabled_power_mw {disabled:.3f}")
+    print(f"FIGURE idle_disabled_power_ratio {disabled / workload:.4f}")
     if value > arguments.limit:
-        sys.exit(f"idle power: ratio {value:.4f} above {arguments.limit}")
+        sys.exit(f"idle power: ratio {value:.4f} above {arguments.limit} with both fast domains enabled")
 
 
 def main():
@@ -186,6 +205,8 @@ def main():
     figure.add_argument("--workload-power", required=True)
     figure.add_argument("--idle-run", required=True)
     figure.add_argument("--idle-power", required=True)
+    figure.add_argument("--disabled-run", required=True)
+    figure.add_argument("--disabled-power", required=True)
     figure.add_argument("--period-ns", type=float, required=True)
     figure.add_argument("--limit", type=float, default=0.15)
     figure.add_argument("--unmatched-limit", type=float, default=0.03)
