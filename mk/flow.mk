@@ -101,18 +101,23 @@ flow-clock-report:
 # CHECKS OF THE PLACED DESIGN
 # The constraints of every mode on the placed design: no unconstrained
 # endpoint and no constraint that matches nothing. Then the floorplan and
-# scan targets.
+# scan targets. Each mode is a target of its own, so that make -j runs them
+# side by side.
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
-flow-check:
-	for mode in flow func shift capture; do \
-	  log=$(FLOW_REPORTS)/check_constraints_$$mode.log; \
-	  $(FLOW_ENV) MODE=$$mode CHECK_ODB=$(FLOW_CHECK_ODB) $(OPENROAD) -exit flow/check_constraints.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; exit 1; }; \
-	  grep -q "^CHECK PASSED $$mode" $$log || { tail -20 $$log; exit 1; }; \
-	  if sed -n "/^CONSTRAINTS BEGIN/,/^CONSTRAINTS END/p" $$log | grep -i "warning\|error"; then \
-	    echo "$$mode: the constraints name objects that the design lacks"; exit 1; fi; \
-	  echo "$$mode: constraints read cleanly"; \
-	done
+FLOW_CHECK_MODES := flow func shift capture
+.PHONY: $(FLOW_CHECK_MODES:%=flow-check-%) flow-check-floorplan
+flow-check: $(FLOW_CHECK_MODES:%=flow-check-%) flow-check-floorplan
+
+$(FLOW_CHECK_MODES:%=flow-check-%): flow-check-%:
+	log=$(FLOW_REPORTS)/check_constraints_$*.log; \
+	$(FLOW_ENV) MODE=$* CHECK_ODB=$(FLOW_CHECK_ODB) $(OPENROAD) -exit flow/check_constraints.tcl > $$log 2>&1 \
+	  || { tail -20 $$log; exit 1; }; \
+	grep -q "^CHECK PASSED $*" $$log || { tail -20 $$log; exit 1; }; \
+	if sed -n "/^CONSTRAINTS BEGIN/,/^CONSTRAINTS END/p" $$log | grep -i "warning\|error"; then \
+	  echo "$*: the constraints name objects that the design lacks"; exit 1; fi; \
+	echo "$*: constraints read cleanly"
+
+flow-check-floorplan:
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FLOW_CHECK_ODB) \
 	  --plan $(FLOW_PLAN)/floorplan.json --config flow/config.mk
 
