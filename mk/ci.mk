@@ -21,7 +21,9 @@ CI_FLOW_CORES ?= $(shell echo $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - $(CI_FUNCTI
 test:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow; \
+	$(MAKE) --no-print-directory ci-function & \
+	$(MAKE) --no-print-directory ci-flow; \
+	wait; \
 	failed=""; \
 	for part in $(CI_PARTS); do \
 	  [ "$$(cat $(CI_LOGS)/$$part.result 2>/dev/null)" = PASS ] || failed="$$failed $$part"; \
@@ -33,10 +35,12 @@ test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# One part: make arguments $(1) at $(2) threads, logged as $(3)
+# One part: make arguments $(1) at $(2) threads, logged as $(3). The flow's
+# own Makefile is not safe for parallel make, so a part runs one job at a
+# time unless $(1) asks for more.
 define ci_part
 	@start=$$(date +%s); result=PASS; \
-	$(MAKE) --no-print-directory $(1) NUM_CORES=$(2) > $(CI_LOGS)/$(3).log 2>&1 || result=FAIL; \
+	$(MAKE) --no-print-directory -j 1 $(1) NUM_CORES=$(2) > $(CI_LOGS)/$(3).log 2>&1 || result=FAIL; \
 	cat $(CI_LOGS)/$(3).log; \
 	echo "CI PART $$result $(3) in $$(( $$(date +%s) - start )) s at NUM_CORES=$(2)"; \
 	echo $$result > $(CI_LOGS)/$(3).result

@@ -143,7 +143,8 @@ flow-check-bad:
 flow-early:
 	signoff run signoff/mousehole_fec.toml -j $(NUM_CORES) --early $(FLOW_CHECK_ODB) --out $(BUILD)/signoff/early
 
-# The CI job: the flow through global placement and the checks above.
+# The flow side of CI in one call: the flow through global placement and the
+# checks above. make test runs the same steps, each as a part with its own log.
 flow-ci: flow-global-place
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory flow-early
