@@ -30,7 +30,11 @@ nothing to compare in that clone. At that commit
 Since that commit the RTL (two changes for the rtl check), the gap between stacked macros, the clock trunk's wire
 width and the ECO stage inside `make signoff` have changed, and no whole build has run them yet. Figures that involve
 the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from a clean
-clone with an empty HOME at commit a8e8823, passed in 50 minutes on a machine shared with other runs.
+clone with an empty HOME at commit 71c9aab, passed in 41 minutes at four threads on a machine shared with other runs.
+The sign-off function checks took 33 minutes on two threads, most of them in the two Yosys runs of the mutants' proofs,
+beside the flow through global placement on the other two (25 minutes, 17 of them in global placement and 7 of those in
+its first timing-driven repair), which was followed by the checks of the placed design (1 minute) and the early
+sign-off run (15 minutes on two threads).
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
