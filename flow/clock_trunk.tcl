@@ -336,18 +336,39 @@ proc build_tree { domain driver sinks leaf level from } {
 # no hold buffers (4,388 on the fifth placement), and the outputs gain the
 # same time against their budget (host_rx_data missed by 74.7 ps). A leaf
 # gate whose registers are all port registers counts as one.
+proc touches_port { net } {
+  if { [llength [$net getBTerms]] } {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if { [string match port_buffer_* [[$other getInst] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A port register meets its port buffer directly or through one inverter or
+# buffer, since the kit's scan flop has only an inverted output.
 proc is_port_register { inst } {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI} } {
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI} } {
       continue
     }
-    if { [llength [$net getBTerms]] } {
+    if { [touches_port $net] } {
       return 1
     }
     foreach other [$net getITerms] {
-      if { [string match port_buffer_* [[$other getInst] getName]] } {
-        return 1
+      set cell [$other getInst]
+      if { $cell eq $inst || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]] } {
+        continue
+      }
+      foreach pin [$cell getITerms] {
+        set far [$pin getNet]
+        if { $far ne "NULL" && $far ne $net && [$far getSigType] eq "SIGNAL" && [touches_port $far] } {
+          return 1
+        }
       }
     }
   }

@@ -139,14 +139,60 @@ for { set round 0 } { $round < 6 && $cfg < $target - $per_buffer / 2 } { incr ro
 }
 utl::info FLW 972 "Mean arrival at the slow corner: clk_tx [format %.1f [expr { $target + 10.0 }]] ps, clk_cfg \
   [format %.1f $cfg] ps after $::cfg_balance_buffers buffers"
-foreach corner {slow fast} {
-  set means {}
-  foreach port {clk_tx clk_cfg} {
-    lassign [domain_registers $port] flops macros
-    lappend means [lindex [arrival_figures $flops $port $corner] 2]
+
+# The chain is sized at the slow corner, where the cfg path's cells slow
+# down more than the tx path's long trunk wire does, so cfg still arrives
+# early at the fast corner. Buffers are added one at a time while that
+# lowers the larger of the two corners' differences from the target.
+proc cfg_offsets { } {
+  set offsets {}
+  foreach corner {slow fast} {
+    set means {}
+    foreach port {clk_tx clk_cfg} {
+      lassign [domain_registers $port] flops macros
+      lappend means [lindex [arrival_figures $flops $port $corner] 2]
+    }
+    lassign $means tx cfg
+    utl::info FLW 975 [format "Mean arrival at the %s corner: clk_tx %.1f ps, clk_cfg %.1f ps" $corner $tx $cfg]
+    lappend offsets [expr { $cfg - ($tx - 10.0) }]
   }
-  utl::info FLW 975 [format "Mean arrival at the %s corner: clk_tx %.1f ps, clk_cfg %.1f ps" $corner {*}$means]
+  return $offsets
 }
+
+set offsets [cfg_offsets]
+set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
+for { set extra 0 } { $extra < 6 && [lindex $offsets 1] < 0 } { incr extra } {
+  delay_cfg_tree 1
+  set trial [cfg_offsets]
+  set trial_worst [tcl::mathfunc::max {*}[lmap offset $trial { expr { abs($offset) } }]]
+  if { $trial_worst >= $worst } {
+    # One buffer too many: take it off again. The newest buffer is the one
+    # that the clk_cfg pin drives.
+    set input [[[ord::get_db_block] findBTerm clk_cfg] getNet]
+    set buffer ""
+    foreach iterm [$input getITerms] {
+      if { [$iterm isInputSignal] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $buffer } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr ::cfg_balance_buffers -1
+    estimate_parasitics -placement
+    break
+  }
+  set offsets $trial
+  set worst $trial_worst
+}
+utl::info FLW 976 [format "cfg against tx less 10 ps after %d buffers: %+.1f ps slow, %+.1f ps fast" \
+  $::cfg_balance_buffers {*}[cfg_offsets]]
 source $::env(MOUSEHOLE_ROOT)/flow/scan_restitch.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -26,16 +26,24 @@ json::write indented 0
 json::write aligned 0
 set chain_records {}
 set cross_links 0
+
+# The description names flops without the escapes of their bus indices.
+set flop_by_name [dict create]
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    dict set flop_by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+}
 foreach chain [dict get $description chains] {
   set index [dict get $chain index]
 
   # Registers by leaf net
   set by_leaf [dict create]
   foreach record [dict get $chain flops] {
-    set inst [$block findInst [dict get $record name]]
-    if { $inst eq "NULL" } {
+    if { ![dict exists $flop_by_name [dict get $record name]] } {
       utl::error FLW 951 "Chain $index names [dict get $record name], which is not in the design"
     }
+    set inst [dict get $flop_by_name [dict get $record name]]
     dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $inst
   }
 
