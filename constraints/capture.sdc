@@ -6,9 +6,9 @@ set_case_analysis 0 [get_ports scan_en]
 # DOMAIN CLOCKS
 # test_occ_sel is left free, so both fast domains are timed with their pulses.
 create_generated_clock -name clk_tx_occ -source [get_ports clk_tx] -master_clock clk_tx -combinational \
-  [get_pins u_occ_tx.u_combine.u_cell/Y]
+  [get_pins {u_occ_tx.u_combine.u_cell/Y u_occ_tx.u_combine_free.u_cell/Y}]
 create_generated_clock -name clk_rx_occ -source [get_ports clk_rx] -master_clock clk_rx -combinational \
-  [get_pins u_occ_rx.u_combine.u_cell/Y]
+  [get_pins {u_occ_rx.u_combine.u_cell/Y u_occ_rx.u_combine_free.u_cell/Y}]
 create_generated_clock -name scan_clk_cfg -source [get_ports scan_clk] -master_clock scan_clk -combinational \
   [get_pins u_cfg_clock_mux.u_cell/Y]
 set_clock_uncertainty -setup 27 [get_clocks {clk_tx_occ clk_rx_occ}]

@@ -7,11 +7,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_occ_sel]
 
 # CONTROLLER OUTPUTS
-# Each fast domain's registers are clocked from its controller's output, where the PLL clock passes unchanged.
+# Each fast domain's registers are clocked from its controller's two outputs, where the PLL clock passes unchanged.
 create_generated_clock -name clk_tx_occ -source [get_ports clk_tx] -master_clock clk_tx -combinational \
-  [get_pins u_occ_tx.u_combine.u_cell/Y]
+  [get_pins {u_occ_tx.u_combine.u_cell/Y u_occ_tx.u_combine_free.u_cell/Y}]
 create_generated_clock -name clk_rx_occ -source [get_ports clk_rx] -master_clock clk_rx -combinational \
-  [get_pins u_occ_rx.u_combine.u_cell/Y]
+  [get_pins {u_occ_rx.u_combine.u_cell/Y u_occ_rx.u_combine_free.u_cell/Y}]
 set_clock_uncertainty -setup 27 [get_clocks {clk_tx_occ clk_rx_occ}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_tx_occ clk_rx_occ}]
 

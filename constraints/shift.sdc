@@ -10,9 +10,9 @@ set_case_analysis 0 [get_ports test_occ_sel]
 # scan_clk reaches each domain under its own name. A clock defined at a controller's output also stops the PLL
 # clock there, whose functional gate the synchronized scan_en keeps closed.
 create_generated_clock -name scan_clk_tx -source [get_ports scan_clk] -master_clock scan_clk -combinational \
-  [get_pins u_occ_tx.u_combine.u_cell/Y]
+  [get_pins {u_occ_tx.u_combine.u_cell/Y u_occ_tx.u_combine_free.u_cell/Y}]
 create_generated_clock -name scan_clk_rx -source [get_ports scan_clk] -master_clock scan_clk -combinational \
-  [get_pins u_occ_rx.u_combine.u_cell/Y]
+  [get_pins {u_occ_rx.u_combine.u_cell/Y u_occ_rx.u_combine_free.u_cell/Y}]
 create_generated_clock -name scan_clk_cfg -source [get_ports scan_clk] -master_clock scan_clk -combinational \
   [get_pins u_cfg_clock_mux.u_cell/Y]
 set_clock_uncertainty -setup 50 [get_clocks {scan_clk_tx scan_clk_rx scan_clk_cfg}]

@@ -63,9 +63,9 @@ module mousehole_fec
   localparam logic [CONFIG_BITS-1:0] CONFIG_RESET = {{RX_COUNTERS{1'b0}}, 6'h3F};
 
   // CLOCKS AND RESETS
-  logic clk_tx_occ;     // ungated
+  logic clk_tx_occ;     // without the root gate
   logic clk_tx_gated;
-  logic clk_rx_occ;     // ungated
+  logic clk_rx_occ;     // without the root gate
   logic clk_rx_gated;
   logic clk_cfg_muxed;
   logic tx_rst;
@@ -164,22 +164,29 @@ module mousehole_fec
   logic log_read_flush_request;
 
   // CLOCK CONTROLLERS
+  // Each controller's functional gate is also its domain's root gate. The reset synchronizer, the root enable flop
+  // and its synchronizers, and the receive enable synchronizer run on the controller's free output, which has no
+  // root gate.
   clock_controller u_occ_tx (
-    .clk_func (clk_tx),
-    .scan_clk (scan_clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .select   (!test_occ_sel),
-    .clk_out  (clk_tx_occ)
+    .clk_func   (clk_tx),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .select     (!test_occ_sel),
+    .root_enable(tx_gate_enable),
+    .clk_out    (clk_tx_gated),
+    .clk_free   (clk_tx_occ)
   );
 
   clock_controller u_occ_rx (
-    .clk_func (clk_rx),
-    .scan_clk (scan_clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .select   (test_occ_sel),
-    .clk_out  (clk_rx_occ)
+    .clk_func   (clk_rx),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .select     (test_occ_sel),
+    .root_enable(rx_gate_enable),
+    .clk_out    (clk_rx_gated),
+    .clk_free   (clk_rx_occ)
   );
 
   clock_mux u_cfg_clock_mux (
@@ -214,7 +221,7 @@ module mousehole_fec
     .rst      (cfg_rst)
   );
 
-  // ROOT GATES
+  // ROOT GATE ENABLES
   root_gate_control #(
     .LOCAL_REQUESTS (4),
     .REMOTE_REQUESTS(2)
@@ -225,13 +232,6 @@ module mousehole_fec
     .local_request ({tx_clock_request, tx_busy, link_read_closed, uncorrectable_write_closed}),
     .remote_request({link_write_flush_request, uncorrectable_read_flush_request}),
     .enable        (tx_gate_enable)
-  );
-
-  clock_gate u_root_gate_tx (
-    .clk        (clk_tx_occ),
-    .enable     (tx_gate_enable),
-    .test_enable(test_mode),
-    .gated_clk  (clk_tx_gated)
   );
 
   root_gate_control #(
@@ -245,13 +245,6 @@ module mousehole_fec
                      config_destination_closed, snapshot_active}),
     .remote_request({rx_clock_request, link_read_flush_request, uncorrectable_write_flush_request}),
     .enable        (rx_gate_enable)
-  );
-
-  clock_gate u_root_gate_rx (
-    .clk        (clk_rx_occ),
-    .enable     (rx_gate_enable),
-    .test_enable(test_mode),
-    .gated_clk  (clk_rx_gated)
   );
 
   // TRANSMIT PATH
@@ -361,8 +354,8 @@ module mousehole_fec
   );
 
   // CROSSINGS WITH THE REGISTER DOMAIN
-  // The receive enable is a level on the ungated clock without reset, so it holds its value through a receive
-  // reset and is valid in the first cycle after it.
+  // The receive enable is a level without reset on the free clock, so it holds its value through a receive reset and
+  // is valid in the first cycle after it.
   synchronizer #(
     .WIDTH(1)
   ) u_rx_enable_sync (

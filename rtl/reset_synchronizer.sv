@@ -1,6 +1,6 @@
 // Reset of one clock domain, asserted asynchronously and released on the domain's clock.
 module reset_synchronizer (
-  input  logic clk,        // ungated domain clock
+  input  logic clk,        // domain clock without the root gate
   input  logic rst_n,      // reset pin
   input  logic test_mode,
   output logic rst_early,  // one cycle ahead of rst, for the root gate

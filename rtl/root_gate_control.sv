@@ -3,7 +3,7 @@ module root_gate_control #(
   parameter int LOCAL_REQUESTS = 1,
   parameter int REMOTE_REQUESTS = 1
 ) (
-  input  logic                       clk,             // ungated domain clock
+  input  logic                       clk,             // domain clock without the root gate
   input  logic                       rst,
   input  logic                       rst_early,
   input  logic [LOCAL_REQUESTS-1:0]  local_request,   // from this domain or a synchronous one

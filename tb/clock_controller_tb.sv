@@ -17,15 +17,19 @@ module clock_controller_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic select = 1'b1;
+  logic root_enable = 1'b1;
   logic clk_out;
+  logic clk_free;
 
   clock_controller dut (
-    .clk_func (clk_func),
-    .scan_clk (scan_clk),
-    .test_mode(test_mode),
-    .scan_en  (scan_en),
-    .select   (select),
-    .clk_out  (clk_out)
+    .clk_func   (clk_func),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .select     (select),
+    .root_enable(root_enable),
+    .clk_out    (clk_out),
+    .clk_free   (clk_free)
   );
 
   int failures = 0;
@@ -89,6 +93,18 @@ module clock_controller_tb;
     out_fall = $realtime;
   end
 
+  // FREE OUTPUT
+  // In function clk_free follows clk_func. In test mode it carries the same clock as clk_out.
+  always @(posedge clk_func) begin
+    #0.001;
+    if (!test_mode && clk_free !== 1'b1) fail("clk_free missed a clk_func rise in function");
+  end
+
+  always @(clk_out or clk_free) begin
+    #0.001;
+    if (test_mode && clk_free !== clk_out) fail("clk_free differs from clk_out in test mode");
+  end
+
   task automatic expect_pulses(input int func_expected, input string what);
     if (func_pulse_time.size() != func_expected) begin
       fail($sformatf("%s: %0d clk_func pulses, expected %0d", what, func_pulse_time.size(), func_expected));
@@ -123,6 +139,27 @@ module clock_controller_tb;
     expect_pulses(func_rises - first, what);
   endtask
 
+  // Root enable: it changes a little after a clk_func rise, as from a flop on clk_free, and clk_out passes exactly
+  // the rises at which it was high.
+  task automatic check_root_enable();
+    int expected;
+    func_pulse_time.delete();
+    scan_pulses = 0;
+    scan_expected = 0;
+    expected = 0;
+    for (int i = 0; i < 80; i++) begin
+      @(posedge clk_func);
+      if (root_enable) expected++;
+      #(0.02 + 0.005 * (i % 60));
+      if (i % 5 == 1 || i % 7 == 2 || i > 70) root_enable = !root_enable;
+    end
+    @(posedge clk_func);
+    if (root_enable) expected++;
+    #0.1;
+    root_enable = 1'b1;
+    expect_pulses(expected, "root enable toggled in function");
+  endtask
+
   initial begin
     realtime fall_offset;
     bit capture_select;
@@ -131,12 +168,14 @@ module clock_controller_tb;
     // FUNCTION
     #3.0;
     check_function("function before test mode");
+    check_root_enable();
 
     // ENTRY INTO TEST MODE
     // scan_en first, then test_mode while scan_clk is low
     scan_en = 1'b1;
     #5.3;
     test_mode = 1'b1;
+    root_enable = 1'b0;
     func_pulse_time.delete();
     #20.0;
     expect_pulses(0, "entry into shift");
@@ -174,6 +213,7 @@ module clock_controller_tb;
     #1.7;
     test_mode = 1'b0;
     scan_en = 1'b0;
+    root_enable = 1'b1;
     #0.01;
     expect_pulses(0, "exit from test mode");
     check_function("function after test mode");
