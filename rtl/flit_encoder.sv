@@ -14,7 +14,7 @@ module flit_encoder
   input  logic [9:0]   tail_seq,
 
   // FLIT BUFFER READ
-  input  logic [1:0]   read_beat,
+  input  logic [SLICES-1:0][1:0] read_beat,  // a copy of the select for each 128-bit slice
   output logic [511:0] read_data,
 
   // ENCODED BEAT 3
@@ -219,11 +219,13 @@ module flit_encoder
   end
 
   always_comb begin
-    case (read_beat)
-      2'd0: read_data = flit_buffer[0];
-      2'd1: read_data = flit_buffer[1];
-      default: read_data = flit_buffer[2];
-    endcase
+    for (int slice = 0; slice < SLICES; slice++) begin
+      case (read_beat[slice])
+        2'd0: read_data[SLICE_BITS*slice +: SLICE_BITS] = flit_buffer[0][SLICE_BITS*slice +: SLICE_BITS];
+        2'd1: read_data[SLICE_BITS*slice +: SLICE_BITS] = flit_buffer[1][SLICE_BITS*slice +: SLICE_BITS];
+        default: read_data[SLICE_BITS*slice +: SLICE_BITS] = flit_buffer[2][SLICE_BITS*slice +: SLICE_BITS];
+      endcase
+    end
   end
 
   // CRC STAGE 2: ACCUMULATION

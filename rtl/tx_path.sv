@@ -102,7 +102,7 @@ module tx_path #(
   );
 
   // ENCODER AND FLIT BUFFER
-  logic [1:0]   buffer_beat;
+  logic [mousehole_pkg::SLICES-1:0][1:0] buffer_beat;
   logic [511:0] buffer_data;
   logic [511:0] tail_beat;
   logic         encoder_busy;

@@ -46,7 +46,7 @@ module tx_slot_control
   input  logic [SEAL_BITS-1:0] refresh,
 
   // FLIT BUFFER AND ENCODED BEAT 3
-  output logic [1:0]           buffer_beat,
+  output logic [SLICES-1:0][1:0] buffer_beat,   // a copy of the beat select for each 128-bit slice
   input  logic [511:0]         buffer_data,
   input  logic [511:0]         tail_beat,
 
@@ -367,7 +367,6 @@ module tx_slot_control
       select_tail <= 1'b0;
       select_bank0 <= 1'b0;
       select_bank1 <= 1'b0;
-      buffer_beat <= 2'd0;
       beat_valid <= 1'b0;
       beat_index <= 2'd0;
       write_valid <= 1'b0;
@@ -381,7 +380,6 @@ module tx_slot_control
       select_tail <= payload_next[3];
       select_bank0 <= (flit_start && (flit_kind == KIND_REPLAY)) || (phase[0] && slot_replay);
       select_bank1 <= (phase[1] || phase[2]) && slot_replay;
-      buffer_beat <= {payload_next[2], payload_next[1]};
       beat_valid <= flit_start || (|phase[2:0]);
       beat_index <= {phase[1] || phase[2], phase[0] || phase[2]};
 
@@ -399,6 +397,20 @@ module tx_slot_control
         read_beat <= read_beat + 2'd1;
       end else begin
         read_valid <= 1'b0;
+      end
+    end
+  end
+
+  // BEAT SELECT COPIES
+  // Each 128-bit slice of the flit buffer read has its own copy, so no register fans out to the whole 512-bit
+  // multiplexer. keep stops synthesis from merging the equal copies.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_buffer_beat
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        buffer_beat[slice] <= 2'd0;
+      end else begin
+        buffer_beat[slice] <= {payload_next[2], payload_next[1]};
       end
     end
   end
