@@ -127,6 +127,11 @@ with the ACK fields clear. At the start of every flit, payload, replay or NOP, t
 columns of DLP, CRC and check bytes that the ACK standing at that cycle adds. Every flit therefore carries the current
 ACK, and any flit start clears a due ACK.
 
+The flit buffer's read, a 512-bit three-to-one multiplexer, feeds the injector and the history's write data across the
+transmit band. Its beat select (``u_tx.u_slots.buffer_beat``) is registered four times, one copy for each 128-bit slice,
+so that no register fans out to the whole multiplexer. The copies carry a keep attribute, since synthesis would
+otherwise merge the equal registers.
+
 Slots, priorities and pacing
 ----------------------------
 
@@ -387,9 +392,10 @@ Clocks, resets and test
 Clocks
 ------
 
-Each fast clock enters on the west edge and passes a trunk, an on-chip clock controller, a root clock gate and the
-tree. The controller's own flops run on the free-running clock ahead of it. ``clk_cfg`` is synchronous to ``clk_tx`` at
-half its rate and is balanced to ``clk_tx``'s insertion delay, so paths between them are timed at 888.9 ps.
+Each fast clock enters on the west edge and passes, in this order, a trunk, the on-chip clock controller's functional
+gate, which is also the domain's root clock gate, the controller's OR, and the tree. The controller's own flops run on
+the free-running clock ahead of it. ``clk_cfg`` is synchronous to ``clk_tx`` at half its rate and is balanced to
+``clk_tx``'s insertion delay, so paths between them are timed at 888.9 ps.
 
 ==========  ========================================================================================================
 mode        clock at each domain
@@ -414,20 +420,41 @@ capture     ``clk_tx_occ``     ``clk_rx_occ``     ``scan_clk_cfg``    ``test_occ
                                                                       domains are timed with their pulses
 ==========  =================  =================  ==================  ==============================================
 
-The controllers' clocks are defined at the output of their OR (``u_occ_tx.u_combine.u_cell/Y`` and the same in
-``u_occ_rx``) and the cfg domain's test clock at ``u_cfg_clock_mux.u_cell/Y``. During placement the flow times the
-functional clocks and ``scan_clk`` in one set, as logically exclusive groups, with ``test_mode`` and ``scan_en`` free,
-so that shift paths get their hold repair beside the functional ones.
+The controllers' clocks are defined at the outputs of both their ORs, under one name a domain
+(``u_occ_tx.u_combine.u_cell/Y`` and ``u_occ_tx.u_combine_free.u_cell/Y``, and the same in ``u_occ_rx``), and the cfg
+domain's test clock at ``u_cfg_clock_mux.u_cell/Y``. During placement the flow times the functional clocks and
+``scan_clk`` in one set, as logically exclusive groups, with ``test_mode`` and ``scan_en`` free, so that shift paths
+get their hold repair beside the functional ones.
 
 The root gate of a fast domain is open while the domain is enabled by ``CTRL``, while it drains, while a register
 access or a crossing flush to it is pending, and while its synchronized reset is asserted, since every flop resets
-synchronously. Its enable flop resets to open. In test mode the gate is held open.
+synchronously. Its enable flop resets to open.
+
+The root gate is the controller's functional gate (``u_func_gate``). Its enable is the root enable in function and the
+capture enable in test mode, so in test mode the root enable is ignored and the gate passes the capture pulses only.
+A second gate (``u_free_gate``, open in function and for the capture pulses) and a second OR (``u_combine_free``), which
+shares the scan gate, give the controller a second output without the root gate. In test mode both outputs carry the
+same clock. The cells in series on each clock path of a fast domain:
+
+==========================  ======================================================================================
+clock path                  cells from the pin
+==========================  ======================================================================================
+domain registers            pin buffer, trunk, ``u_func_gate`` (root enable), ``u_combine``, tree (``clk_tx_gated``,
+                            ``clk_rx_gated``), and a leaf gate where synthesis added one
+free branch                 pin buffer, trunk, ``u_free_gate``, ``u_combine_free``, tree (``clk_tx_occ``,
+                            ``clk_rx_occ``)
+controller's own flops      pin buffer, trunk
+==========================  ======================================================================================
+
+The free branch clocks only the registers that must run while the root gate is closed: the reset synchronizer, the
+root enable flop and its synchronizers of the other domains' requests, and in rx the synchronizer of ``CTRL``'s receive
+enable, which holds its value through a receive reset.
 
 Resets
 ------
 
-Each reset pin is asserted asynchronously into a two-stage synchronizer on the domain's ungated clock, released
-synchronously, and bypassed in test mode. The synchronizer's output passes through two ordinary flops on the same clock,
+Each reset pin is asserted asynchronously into a two-stage synchronizer on the domain's clock without the root gate
+(the controller's free output, and ``clk_cfg`` in cfg), released synchronously, and bypassed in test mode. The synchronizer's output passes through two ordinary flops on the same clock,
 and every synchronous reset of the domain comes from the second. Both edges of the internal reset are therefore
 synchronous and timed, and no flop sees the reset's assertion at an arbitrary time.
 
@@ -508,7 +535,7 @@ clk_cfg    2       14 and 15             722         361
 =========  ======  ====================  ==========  ===============
 
 A flop belongs to the domain whose clock port its clock pin traces back to, through buffers, gates, the controller and
-the cfg clock multiplexer. Registers on the ungated clock ahead of a root gate belong to that domain. The split of 8,
+the cfg clock multiplexer. Registers on the controller's free output belong to that domain. The split of 8,
 6 and 2 chains was set from the planned register counts, in which tx was the larger domain. rx turned out larger, so
 its chains are the longest.
 
@@ -944,11 +971,52 @@ and 12,186 hold buffers then left setup at -48.1 ps and hold met at both corners
 the mean arrival of ``scan_clk`` at the registers, like every other port. Timed from the pin, the scan enable asked
 for about 350 ps of hold delay at each of its 16,000 pins.
 
-* Every register after the controller, gated or not, is balanced within the 80 ps, so the reset synchronizers and the
-  root gate's enable flop sit at leaf latency (R7). The enable therefore launches about 210 ps after the root gate's
-  own clock edge (209 ps of tree on the receive path above) and must reach the gate by the next edge. One flop and no
-  gate lie on that path, which leaves about 500 ps of slack after OCV.
+* Every register after the controller, on either output, is balanced within the 80 ps, so the reset synchronizers and
+  the root gate's enable flop sit at leaf latency (R7). The enable therefore launches about 210 ps after the root
+  gate's own clock edge (209 ps of tree on the receive path above) and must reach the gate by the next edge. One flop
+  and the controller's test mode multiplexer lie on that path, which leaves about 500 ps of slack after OCV
+  (estimate).
 * The controllers' own flops run on the free-running clock ahead of the controller and are left out of the skew figure.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The root gate is now the controller's functional gate, so every register of a fast domain has one clock gate fewer in
+series. The cell that drives the top of the tree is now the OR after the functional gate (``u_occ_tx.u_combine.u_cell``
+and ``u_occ_rx.u_combine.u_cell``), and it must be sized for that load in place of the root gate (``ICGx8DC``). The
+flow's clock script sizes it by name to ``OR2x6``, the kit's largest two-input OR, and keeps the functional gate at
+``ICGx4``, since that gate drives only the OR. If ``OR2x6`` is slow at the tree's top load, the first tree level
+takes that load. The free OR (``u_combine_free``) drives only the small tree of the free branch. The totals before the
+change are those of the fifth placement after the scripted tree and its repair (*First global route: receive band
+overflow*). The split between the parts, and every figure after the change, are our estimates at the slow corner from
+cell delays at their loads, since no run has reported them for the scripted tree.
+
+=======================================================  ===============  ===============================
+part of the path (slow corner)                           before (ps)      after (ps), estimate
+=======================================================  ===============  ===============================
+pin and its input buffer                                 15               15
+trunk, pin to the controller, ``BUFx16f`` every 60 um    105 to 135       105 to 135
+controller: functional gate (``ICGx4``)                  40 to 45         40 to 45
+controller: OR (``u_combine``, ``OR2x6``)                15 to 20         35 or more, at the tree's load
+root gate (``ICGx8DC``)                                  35               none
+tree below the controller, to the leaf nets              150 to 185       150 to 185
+leaf gate (``ICGx4`` copies)                             40               40
+total, tx and rx                                         405.1 and 439.0  about 385 to 390 and 420 to 425
+limit                                                    350              350
+=======================================================  ===============  ===============================
+
+Before the change the OR drove only the root gate's clock pin. At the tree's load it takes at least the root gate's
+35 ps, so the change saves about 15 to 20 ps on every path, far from enough for 350 ps with the clock pins on the west
+edge. Each controller now has five clock cells (functional, free and scan gates and two ORs) where the controller and
+root gate had four. The registers on the free branch sit at the same leaf latency as the rest, through their own small
+tree, so the skew figure still counts them.
+
+``make flow-synth`` at 56fba56, which also has the beat select copies of *Host stream and flit builder*, counts
+92,838 cells and 16,418 flops, every flop named after its register, with the eight select bits
+``u_tx.u_slots.buffer_beat[0]`` to ``[7]`` kept. It finds every controller cell by the names the flow's clock script
+uses (``u_occ_*.u_func_gate``, ``u_scan_gate``, ``u_free_gate``, ``u_combine`` and ``u_combine_free``, each with its
+``u_cell``) and no ``u_root_gate_*`` cell. OpenSTA reads each mode's constraints on that netlist with no unmatched
+object, and each controller's clock stands on both ORs.
 
 Port timing
 -----------
