@@ -62,9 +62,9 @@ proc sink_centre { sinks } {
 }
 
 # ROOT CELLS
-# The kit cells behind the wrappers are the smallest of their kind. The
-# controller and root gate drive the whole tree, so they are the largest,
-# in SLVT.
+# The kit cells behind the wrappers are the smallest of their kind. Each
+# controller's gate carries the root enable, and its OR drives the tree, so
+# they are the largest of their kind, in SLVT.
 proc resize { pattern master } {
   set found [[ord::get_db] findMaster $master]
   set count 0
@@ -82,11 +82,10 @@ resize u_occ_*.u_scan_gate.u_cell ICGx4_ASAP7_75t_SL
 resize u_occ_*.u_combine.u_cell OR2x6_ASAP7_75t_SL
 resize u_occ_*.u_free_gate.u_cell ICGx4_ASAP7_75t_SL
 resize u_occ_*.u_combine_free.u_cell OR2x6_ASAP7_75t_SL
-resize u_root_gate_*.u_cell ICGx8DC_ASAP7_75t_SL
 resize u_cfg_clock_mux.u_cell AO22x2_ASAP7_75t_SL
 
 # CLOCK ROOTS
-# Each fast domain's controller, root gate and the controller's own flops
+# Each fast domain's controller cells and the controller's own flops
 # form one cluster, where the largest Manhattan distance to the domain's
 # registers is least. Global placement fenced the receive registers into
 # their band, so the receive tree stays in it. The transmit centre falls on
@@ -108,9 +107,9 @@ proc place_cluster { patterns x y } {
   return [list $x $y]
 }
 
-set ::clock_root(clk_tx) [place_cluster {u_occ_tx.* u_root_gate_tx.*} {*}[sink_centre [domain_sinks clk_tx]]]
+set ::clock_root(clk_tx) [place_cluster {u_occ_tx.*} {*}[sink_centre [domain_sinks clk_tx]]]
 
-set ::clock_root(clk_rx) [place_cluster {u_occ_rx.* u_root_gate_rx.*} {*}[sink_centre [domain_sinks clk_rx]]]
+set ::clock_root(clk_rx) [place_cluster {u_occ_rx.*} {*}[sink_centre [domain_sinks clk_rx]]]
 
 # The cfg multiplexer sits at the mean of its registers, since a few cfg
 # crossing registers lie far east of the rest.
@@ -163,8 +162,7 @@ set leaf_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set clones 0
 foreach gate [$block getInsts] {
   set name [$gate getName]
-  if { ![string match ICG* [[$gate getMaster] getName]] || [string match u_occ_* $name] \
-    || [string match u_root_gate_* $name] } {
+  if { ![string match ICG* [[$gate getMaster] getName]] || [string match u_occ_* $name] } {
     continue
   }
   set output [[$gate findITerm GCLK] getNet]
@@ -243,7 +241,7 @@ foreach port {clk_tx clk_rx} {
 }
 
 # TREE BELOW THE ROOTS
-# Each root gate drives a tree of buffers built by halving its sinks, leaf
+# Each controller's OR drives a tree of buffers built by halving its sinks, leaf
 # gates and registers alike, along the longer side of their extent: four
 # groups at the first level and eight at each level below, each driven by
 # a buffer, until a group holds at most tree_leaf sinks. Every sink then
@@ -401,16 +399,16 @@ utl::info FLW 968 "[dict size $::early_sinks] port registers and leaf gates one 
 
 # Each fast controller drives the gated tree and the free branch, whose
 # registers run while the root enable is low: the reset synchronizer, the
-# enable flop and its synchronizers, and the registers that take a port's
-# first beat. The free branch gets a tree of its own from the same point,
-# and the balancing after the tree sets its registers at leaf latency.
+# root enable flop and its synchronizers. The free branch gets a tree of
+# its own from the same point, and the balancing after the tree sets its
+# registers at leaf latency.
 set ::clock_tree_buffers 0
 foreach {domain root_net port} {tx clk_tx_gated clk_tx rx clk_rx_gated clk_rx cfg clk_cfg_muxed clk_cfg
   tx_free clk_tx_occ clk_tx rx_free clk_rx_occ clk_rx} {
   set net [$block findNet $root_net]
   set sinks {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![string match u_root_gate_* [[$iterm getInst] getName]] } {
+    if { [$iterm isInputSignal] } {
       lappend sinks [list $iterm {*}[center_of [$iterm getInst]]]
     }
   }

@@ -87,7 +87,7 @@ while { [llength $queue] } {
 
 # FENCES
 # The receive fence is the receive band, the cfg fence the register strip.
-# Clock controllers, root gates and the cfg multiplexer stay free, since the
+# Clock controllers and the cfg multiplexer stay free, since the
 # tree stage places them.
 set dbu [$block getDbUnitsPerMicron]
 foreach {domain bit band} {rx 2 rx cfg 4 cfg_strip} {
@@ -100,8 +100,7 @@ foreach {domain bit band} {rx 2 rx cfg 4 cfg_strip} {
   set members 0
   set area 0.0
   foreach name [array names domain_mask] {
-    if { $domain_mask($name) != $bit || [string match u_occ_* $name] || [string match u_root_gate_* $name] \
-      || [string match u_cfg_clock_mux* $name] } {
+    if { $domain_mask($name) != $bit || [string match u_occ_* $name] || [string match u_cfg_clock_mux* $name] } {
       continue
     }
     set inst [$block findInst $name]

@@ -66,3 +66,28 @@ CI run. After 18 minutes of pin access its first iteration reached 20% in 7 minu
 we stopped it there, since at that rate the first iteration alone would have taken about 35 minutes. So no run has
 yet routed the ECO in detail, and the supply stack and mesh scripts have not run on an ECO database. The repair
 figures above are the flow's own timing before the detailed route, and sign-off has not judged an ECO database.
+
+A fourth trial ran ``flow/eco_route.tcl`` from the same ``5_4_eco_repaired.odb`` at six threads, with more than 20 GB
+free, beside a placement and a clock tree run of eight threads each:
+
+=========================================  ============  ===========
+step                                       elapsed       peak memory
+=========================================  ============  ===========
+pin access                                 18 min 48 s   1.3 GB
+track assignment                           1 min 11 s    3.0 GB
+first iteration (from 0 to 100%)           39 min 19 s   21.3 GB
+=========================================  ============  ===========
+
+.. code-block:: text
+
+   Completing 100% with 49579 violations.
+   elapsed time = 00:39:19, memory = 20617.85 (MB).
+   [INFO DRT-0195] Start 0th optimization iteration.
+
+We stopped it when the first optimization iteration started, for machine time. The first iteration's 49,579
+violations show that the router reroutes far more than the 9,008 changed nets: with the wires of those nets
+destroyed it works on the whole die in its first pass. An ECO of this size costs about as much as the block's own
+detailed route (86 minutes at 14 threads in the rebuild). The stage is meant for the few nets that the closure build
+leaves after repair with a setup margin at global routing, so this trial is not repeated on the old database. The
+supply stack script of this stage is removed, since the grid stage now builds stacks that meet the deck (*Power grid
+built in the grid stage*).
