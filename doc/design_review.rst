@@ -3,8 +3,9 @@ Mousehole-FEC: design review
 =================================
 
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
-Each finding below has a concrete failing case. Findings R1 to R15 come from the first review of the architecture and
-S1 to S6 from a second reading of the plan. The last column names the bench run (``+test=NAME`` of the top-level
+Each finding below has a concrete failing case. Findings R1 to R15 come from the first review of the architecture,
+S1 to S6 from a second reading of the plan, and G1 to G7 from the review of the merged root gate and of the floorplan
+and power grid that came with it. The last column names the bench run (``+test=NAME`` of the top-level
 testbench), model or flow run that covers the finding. Where that run does not pass yet, the README's status table and
 ``signoff/pending`` say so.
 
@@ -168,6 +169,118 @@ Second review
        unreserved cycles.
      - transmit slot model; bench ``alignments`` (NAKs in every cycle of the reservation window)
 
+Merged root gate, floorplan and power grid
+==========================================
+
+The change merges each fast domain's root gate into its clock controller's functional gate, clocks the registers that
+run while that gate is closed from a second, free output of the controller, shares the bands by free area with the
+receive and cfg cells fenced for global placement, moves both fast clock pins to the middle of the west edge and
+replaces the power grid. Delays quoted from the kit are those of its slow-corner tables at 20 ps input slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``clk_tx`` at the middle of the west edge (y about 83 um) feeding a root in the north band, where *Clock
+       insertion and skew* puts it (about y 146 um). The trunk runs about 148 um east and 62 um north, 210 um against
+       166 um from the former pin level with the north band, so it gains about 44 um, some 25 to 30 ps at the budget's
+       trunk rate. The Pins section instead puts both roots at mid-height, which for tx lies inside the history row,
+       the root position of R6. The receive root, now held in the receive band by the fence, sits about 275 to 292 um
+       east of its pin against the 236 um path of the fifth placement. The insertion budget keeps its trunk row of
+       105 to 135 ps for both.
+     - serious
+     - Put ``clk_tx`` level with its north-band root, above the AXI read channels, and keep ``clk_rx`` at mid-height.
+       State one transmit root position. Take the trunk rows of the budget from the root positions that the tree
+       stage reports.
+     - the project's insertion and skew script on the next tree; a report of each trunk's length and delay is to be
+       added
+   * - G2
+     - ``OR2x6`` at the top of the tree. At the load where ``ICGx8DC`` takes the budget's 35 ps (about 28 fF in LVT,
+       39 fF in SLVT), ``OR2x6`` takes about 49 ps and its output transition is about 37% longer (61 against 44 ps in
+       LVT), which costs the first tree level about 2 ps more. The OR it replaces in the path drove only the root
+       gate's clock pin (5.7 to 5.9 fF), where ``OR2x6`` takes 24 to 29 ps, more than the 15 to 20 ps of the before
+       column. The change saves about 6 to 13 ps a path, not 15 to 20, so the after totals are about 392 to 399 ps
+       (tx) and 426 to 433 ps (rx).
+     - minor
+     - Correct the estimate. None to the design, since the kit has no larger two-input OR and a buffer after it adds
+       a stage. The clock script reports the OR's delay and transition at its load.
+     - the project's insertion and skew script on the next tree, with the delay of each cell on one tx and one rx
+       path (to be added)
+   * - G3
+     - Root enable into ``u_func_gate`` at the slow corner. By the after column the path from the gate's clock pin to
+       the leaves is 265 to 320 ps (gate, OR at 35 to 49 ps, tree, leaf gate), and the free branch is balanced to it,
+       so the enable launches that long after the gate's own edge, not about 210 ps. With 70 to 90 ps clock to output,
+       20 to 30 ps for the test mode multiplexer, 45 to 55 ps of enable setup in the kit's ``ICGx4``, 27 ps of
+       uncertainty and about 15 ps of OCV, the slack is about 340 to 440 ps (estimate), not about 500 ps.
+     - minor
+     - None to the design, since the path still closes. The margin in *Clock insertion and skew* is corrected.
+     - sign-off setup in func at the slow corner (enable pin of each ``u_func_gate``)
+   * - G4
+     - The Regions table and text give 212.2 um for tx and 75.8 um for rx, exactly the shares of the former rule
+       (cell and macro area, 17,419 and 6,218 um2 at c0b2552). Sharing the 35,600 um2 of free area by cell area, as
+       the rule now says, gives about 176 to 181 um and 107 to 112 um. At 75.8 um the fenced receive cells fill about
+       0.50 of their band's free area at synthesis and 0.57 after placement (placed cell area is 1.15 times the
+       synthesized), against the placer's 0.45 and the 0.58 at which the receive trees overflowed. The history
+       channels (18.79 um, about 10 to 11 um at the new width) and the abutted stack sites (41.58 and 83.58, 49.68 and
+       83.28) are of the same floorplan and break the two-row rule, and the pin table is marked as the old one, so
+       the plan gives no current position for any west pin.
+     - minor
+     - Regenerate the Regions, Macros and Pins tables from the floorplan run at the frozen RTL and name that run.
+     - the project's floorplan check in CI, with the band widths against the free-area rule (to be added)
+   * - G5
+     - ``test_mode`` high, ``scan_en`` low, between capture pulses. The interface note (*Test mode at the ports*)
+       says every root clock gate is held open in test mode. Under the plan the root gate is the controller's
+       functional gate, closed in shift and open only for the two capture pulses.
+     - minor
+     - The interface note says that in test mode the root enable is ignored and every leaf clock gate is held open.
+     - bench ``clock_control``
+   * - G6
+     - A free gate left open in test mode, as the former root gate was. The free output then carries the PLL clock
+       ORed with ``scan_clk`` in shift and PLL-rate edges through the whole capture window, into the scanned reset
+       flops, root enable flop and request synchronizers, while the domain's output still gives exactly two pulses.
+       The plan asks the two-pulse and glitch check of the requirements only of the domain's clock.
+     - minor
+     - The controller testbench and the bench ``clock_control`` count edges and check pulse widths at both ORs of
+       each controller.
+     - ``make occ`` and bench ``clock_control`` at ``u_combine_free`` (to be added)
+   * - G7
+     - East event log macro in the IR analysis. The Power grid section has each event log macro drawing 6.2 mW, where
+       the requirements count 1.5 mW for a 128x64 macro, and it no longer derives the drop from the specification's
+       macro figures and the cell power. The 1.92% therefore rests on a power that the plan does not state.
+     - minor
+     - State the power that the sign-off's IR check counts for each macro class (the specification's figure and the
+       model's own power that the sign-off adds to it) and for the cells, and derive the worst site's current from
+       it.
+     - sign-off IR check on the first block routed with this grid
+
+We found no fault in these areas.
+
+* The test mode multiplexer selects the root enable only in function, so a scanned root enable flop never gates a
+  capture pulse. ``test_mode`` reaches the gate's latch as it reached the controller gate and the root gate before the
+  change, so the change adds no glitch path at the hand-over.
+* The reset synchronizer, its two flops and the root enable flop run on the free output, so a reset of a disabled
+  domain opens the gate while the internal reset is asserted, and every gated flop samples it.
+* The internal reset into every flop and the synchronizer outputs into gated logic are full-cycle paths between
+  registers balanced within 80 ps at both corners, so setup has most of a cycle, and hold is repaired as on any path
+  within one clock.
+* In shift both outputs take ``scan_clk`` through the shared scan gate, so the two branches differ only by their ORs and
+  trees. Chains through free-branch registers get the same hold repair as any other.
+* The AXI split holds 60 write and 54 read pins, which with the 35 test pins and seven clock and reset pins fit the west
+  edge with room, and the 890 ps budgets are not at risk.
+* The 13.5 mV on VDD meets 3% of both the typical 0.70 V (21 mV) and the slow corner's 0.63 V (18.9 mV). The bump sites
+  land on the block's own M9, the kit's top metal, so no on-die level lies between them and the block, which keeps the
+  whole limit. If chip integration feeds the block through a grid of its own, that grid's share comes out of the 21 mV.
+
+By the plan's own figures the 350 ps insertion limit stays out of reach from the west edge, as R6 records. The cells on
+every path (pin buffer, functional gate, OR and leaf gate) take about 145 to 150 ps and the tree 150 to 185 ps, which
+leaves 15 to 55 ps for a trunk of at least 130 um to the transmit root and 220 um to the receive band.
+
 State of the covering runs
 ==========================
 
@@ -191,6 +304,8 @@ The runs named above were last made at the commits that the run records and the 
   layers removed it.
 * R14: the tap rule passes in ``signoff --early`` and the project's floorplan check.
 * R15: ``make occ`` and the bench ``clock_control`` run pass.
+* G1 to G7: the plan records no tree, placement or sign-off run on the merged root gate or the new floorplan, so the
+  runs named for them are still to be made.
 
 Weaknesses found since
 ======================
