@@ -4,7 +4,7 @@ Mousehole-FEC: design review
 
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
 Each finding below has a concrete failing case. Findings R1 to R15 come from the first review of the architecture,
-S1 to S6 from a second reading of the plan, and G1 to G7 from the review of the merged root gate and of the floorplan
+S1 to S6 from a second reading of the plan, and G1 to G8 from the review of the merged root gate and of the floorplan
 and power grid that came with it. The last column names the bench run (``+test=NAME`` of the top-level
 testbench), model or flow run that covers the finding. Where that run does not pass yet, the README's status table and
 ``signoff/pending`` say so.
@@ -259,6 +259,16 @@ replaces the power grid. Delays quoted from the kit are those of its slow-corner
        it.
      - sign-off IR check on the first block routed with this grid
 
+   * - G8
+     - A trunk that runs straight east from the mid-edge pin, about 275 to 292 um to the receive root, has no segment
+       in the direction of M7, which is vertical in the kit. The rule that trunks and tree tops route on M7 can then
+       hold only by wrong-way routing over the whole trunk.
+     - minor
+     - Trunks route east-west on M6 and north-south on M7 with one width and spacing rule, the M6 part in the 1.6 um
+       gaps between M8 straps, where no stack landing lies. The wire estimate is unchanged, since M6 and M7 have the
+       same width and pitch in the kit.
+     - DRC of the routed block; the project's routing layer check on the trunk nets (to be added)
+
 We found no fault in these areas.
 
 * The test mode multiplexer selects the root enable only in function, so a scanned root enable flop never gates a
@@ -304,7 +314,7 @@ The runs named above were last made at the commits that the run records and the 
   layers removed it.
 * R14: the tap rule passes in ``signoff --early`` and the project's floorplan check.
 * R15: ``make occ`` and the bench ``clock_control`` run pass.
-* G1 to G7: the plan records no tree, placement or sign-off run on the merged root gate or the new floorplan, so the
+* G1 to G8: the plan records no tree, placement or sign-off run on the merged root gate or the new floorplan, so the
   runs named for them are still to be made.
 
 Weaknesses found since
