@@ -248,7 +248,8 @@ replaces the power grid. Delays quoted from the kit are those of its slow-corner
      - minor
      - The controller testbench and the bench ``clock_control`` count edges and check pulse widths at both ORs of
        each controller.
-     - ``make occ`` and bench ``clock_control`` at ``u_combine_free`` (to be added)
+     - ``make occ``, which checks that the free output equals the domain's output in test mode; the same check on
+       the final netlist in ``make occ-netlist``
    * - G7
      - East event log macro in the IR analysis. The Power grid section has each event log macro drawing 6.2 mW, where
        the requirements count 1.5 mW for a 128x64 macro, and it no longer derives the drop from the specification's

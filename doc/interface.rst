@@ -97,11 +97,11 @@ Test mode at the ports
 
 ``scan_en`` must be low whenever ``test_mode`` is low, so ``test_mode`` rises before ``scan_en`` and falls after it.
 While ``scan_en`` is high, every scan flop takes its chain's data at each edge of its clock, whatever the state of
-``test_mode``, and ``scan_out`` shows the chain outputs. In test mode every root and leaf clock gate is held open, so in
-capture a register can take a new value although its enable is low. Register contents after test mode are therefore not
-specified, and each domain must be reset before it is used in function again. The ``clk_cfg`` domain's clock passes a
-static multiplexer, so a change of ``test_mode`` while ``clk_cfg`` or ``scan_clk`` is high can give that domain an
-extra edge.
+``test_mode``, and ``scan_out`` shows the chain outputs. In test mode the root enable is ignored and every leaf clock
+gate is held open, so in capture a register can take a new value although its enable is low. Register contents after
+test mode are therefore not specified, and each domain must be reset before it is used in function again. The
+``clk_cfg`` domain's clock passes a static multiplexer, so a change of ``test_mode`` while ``clk_cfg`` or ``scan_clk``
+is high can give that domain an extra edge.
 
 Register map
 ============

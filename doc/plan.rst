@@ -674,20 +674,22 @@ runs across the middle of the transmit band, between the host edge and the PHY e
 region                  x (um)              y (um)                 contents
 ======================  ==================  =====================  =================================================
 configuration strip     1.08 to 17.08       full height            AXI pins and registers
-schedule stack          17.08 to 33.80      41.58 to 125.58        two schedule macros, pins facing east
+schedule stack          17.08 to 33.80      41.04 to 125.58        two schedule macros, pins facing east
 schedule pin channel    33.80 to 42.07      full height            the schedule's pin logic
-transmit north band     42.07 to 254.29     125.58 to 165.78       host input, builder, encoder, transmit clock root
-history row             42.07 to 254.29     41.58 to 125.58        eight history macros in four pairs
-transmit south band     42.07 to 254.29     1.08 to 41.58          flit buffer, replay multiplexer, injector, PHY
+transmit north band     42.07 to 224.10     125.58 to 165.78       host input, builder, encoder
+history row             42.07 to 224.10     41.58 to 125.58        eight history macros in four pairs
+transmit south band     42.07 to 224.10     1.08 to 41.58          flit buffer, replay multiplexer, injector, PHY
                                                                    output registers
-receive south           254.29 to 330.05    south part             input registers, slice compressors
-receive middle          254.29 to 330.05    middle                 accumulators, corrector, beat buffer
-receive north           254.29 to 330.05    north part             output registers, link monitor
-event log               321.69 to 330.05    49.68 to 116.88        two event log macros, pins facing west
+receive south           224.10 to 331.13    south part             input registers, slice compressors
+receive middle          224.10 to 331.13    middle                 accumulators, corrector, beat buffer
+receive north           224.10 to 331.13    north part             output registers, link monitor
+event log               322.77 to 331.13    49.68 to 117.42        two event log macros, pins facing west
 ======================  ==================  =====================  =================================================
 
-The transmit band is 212.2 um wide and the receive band 75.8 um. The receive band is the densest part of the block and
-carries 1,029 PHY and host pins on its two edges.
+The figures are those that ``make flow-plan`` gives for the netlist of the clean rebuild at 16c1805, with the bands
+shared by free area. The transmit band is 182.0 um wide and the receive band 107.0 um, against 212.2 and 75.8 um when
+cells and macros were shared together, and the history channels are 11.23 um wide. On that netlist the receive fence
+holds 6,085 um2 of cells in 17,628 um2, 35%.
 
 The bands are fences for global placement only (``flow/domain_fences.tcl``). Every flop and clock gate belongs to the
 domain of its clock, and every other cell to the domains of the registers and output ports that it reaches without
@@ -714,19 +716,19 @@ Macros
 * Stacked macros stand two rows (0.54 um) apart. In the routed fifth placement the abutted schedule macros left an M4
   spacing fault between their pin shapes that the router could not clear.
 
-The floorplan script gave these sites for the c0b2552 netlist, whose database is that of *Second placement: timing by
-unit*. The history channels are 18.79 um wide (21.06 um at 7c74190).
+The floorplan script gives these sites for the netlist of the clean rebuild at 16c1805 (``make flow-plan``), with the
+bands shared by free area and stacked macros two rows apart.
 
 ===================  =====================================  ========================  ===========
 macros               x of the lower left corner (um)         y (um)                    orientation
 ===================  =====================================  ========================  ===========
-history, bank 0      43.71, 95.94, 148.18, 200.41 (slices     41.58                     ``MY``
+history, bank 0      43.74, 88.41, 133.08, 177.76 (slices     41.58                     ``MY``
                      0 to 3)
-history, bank 1      79.22, 131.46, 183.69, 235.92            41.58                     ``R0``
-schedule             17.08                                   41.58 (high), 83.58       ``MY``
-                                                             (low)
-event log            321.69                                  49.68 (high), 83.28       ``R0``
-                                                             (low)
+history, bank 1      71.69, 116.36, 161.04, 205.71            41.58                     ``R0``
+schedule             17.08                                   41.04 (low), 83.58        ``MY``
+                                                             (high)
+event log            322.77                                  49.68 (low), 83.82        ``R0``
+                                                             (high)
 ===================  =====================================  ========================  ===========
 
 Rows are cut 1.08 um around every macro, and the power grid keeps a 1.0 um halo. Macros block M1 to M4, so signals
@@ -743,27 +745,27 @@ their band. The west groups are stacked from the south edge: the test ports, the
 channels, ``clk_tx`` and ``clk_rx`` at the middle of the edge, and the AXI read channels. Both fast clock roots sit
 near the middle of the core height, at the centres of their registers, so each trunk runs straight east from its pin.
 With ``clk_rx`` beside the south band, as in the first floorplans, the receive trunk ran 48 um north before it
-reached its root. The table below gives the ranges and pitches of the c0b2552 run (*CI flow from an empty build
-folder*), before the bands were shared by free area and the clock pins moved to the middle; ``make flow-plan`` writes
-the current ranges into the build folder's ``floorplan/floorplan.json``.
+reached its root. The table below gives the ranges and pitches that ``make flow-plan`` writes into the build
+folder's ``floorplan/floorplan.json`` for the netlist of the clean rebuild at 16c1805.
 
 =========  =====  =================================================  ===================  ======  =====  ===========
 group      edge   ports                                              range (um)           layers  pins   pitch (um)
 =========  =====  =================================================  ===================  ======  =====  ===========
-phy_tx     south  ``phy_tx_data``, ``phy_tx_valid``                  x 44.07 to 252.29    M5, M7  513    0.406
-phy_rx     south  ``phy_rx_data``, ``phy_rx_valid``                  x 256.29 to 328.05   M5, M7  513    0.140
-host_tx    north  ``host_tx_data``, ``_valid``, ``_ready``           x 44.07 to 252.29    M5, M7  514    0.405
-host_rx    north  ``host_rx_data``, ``_valid``, ``_last``,           x 256.29 to 328.05   M5, M7  516    0.139
+phy_tx     south  ``phy_tx_data``, ``phy_tx_valid``                  x 44.07 to 222.10    M5, M7  513    0.347
+phy_rx     south  ``phy_rx_data``, ``phy_rx_valid``                  x 226.10 to 329.13   M5, M7  513    0.201
+host_tx    north  ``host_tx_data``, ``_valid``, ``_ready``           x 44.07 to 222.10    M5, M7  514    0.346
+host_rx    north  ``host_rx_data``, ``_valid``, ``_last``,           x 226.10 to 329.13   M5, M7  516    0.200
                   ``_verdict``
-test       west   ``scan_in``, ``scan_out``, ``scan_en``,            y 3.08 to 33.58      M4, M6  35     0.871
+test       west   ``scan_in``, ``scan_out``, ``scan_en``,            y 3.08 to 35.58      M4, M6  35     0.929
                   ``test_mode``, ``test_occ_sel``
-clock_rx   west   ``clk_rx``, ``rst_rx_n``                           y 33.58 to 36.58     M6      2      1.500
 clock_cfg  west   ``clk_cfg``, ``scan_clk``, ``rst_cfg_n``           y 36.58 to 40.58     M6      3      1.333
-axi        west   ``s_axi_*``                                        y 41.58 to 125.58    M4, M6  114    0.737
-clock_tx   west   ``clk_tx``, ``rst_tx_n``                           y 127.58 to 131.58   M6      2      2.000
+axi_write  west   ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``          y 41.58 to 78.43     M4, M6  60     0.614
+clock_tx   west   ``rst_tx_n``, ``clk_tx``                           y 79.43 to 82.43     M6      2      1.500
+clock_rx   west   ``clk_rx``, ``rst_rx_n``                           y 84.43 to 87.43     M6      2      1.500
+axi_read   west   ``s_axi_ar*``, ``s_axi_r*``                        y 88.43 to 125.58    M4, M6  54     0.688
 =========  =====  =================================================  ===================  ======  =====  ===========
 
-At 0.140 um the receive pins leave 0.28 um between pins of one layer, about six M5 or four M7 tracks.
+At 0.201 um the receive pins leave 0.40 um between pins of one layer.
 
 Power grid
 ----------
@@ -789,8 +791,10 @@ its own net.
 
 The first grid, with 1.6 um M8 and M9 straps a pair every 21.6 um and pdngen's own stacks, dropped 5.97% on VDD and
 3.09% on VSS at the east event log macro in the sign-off's analysis of the clean rebuild, and its stacks broke M6.W.2
-and V7.M7.EN.1. The two event log macros draw 6.2 mW each at their east edge, 18 um east of the last VDD site column,
-and that current crossed the gap on the thin mesh (about 30 mV). Each M5 strap met M8 only every 21.6 um, which cost
+and V7.M7.EN.1. The sign-off's analysis counts for each macro its model's own power plus the specification's figure
+(3.0, 2.0 and 1.5 mW for the three sizes), and for the cells the power of its power check, so each event log macro
+draws 6.2 mW there, at its east edge, 18 um east of the last VDD site column. That current crossed the gap on the thin
+mesh (about 30 mV). Each M5 strap met M8 only every 21.6 um, which cost
 most of the rest. The present grid has three times the mesh at the kit's widest strap, and a stack from every M5 strap
 under every M8 strap. A stack has six cuts a level, so that its M6 landing is 0.444 um tall (the deck allows 0.64 um)
 and its V7 end cuts stand 11 nm inside the M7 bar. With the grid replaced in the rebuild's final database, the

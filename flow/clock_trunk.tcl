@@ -199,15 +199,16 @@ global_connect
 
 # TRUNKS
 # A line of large SLVT buffers from each fast clock pin to its controller,
-# along x first and then y, one every trunk_step um, on wide M7. Widths are
-# odd multiples of the minimum, since the deck forbids a short M7 piece at
+# along x first and then y, one every trunk_step um, wide on M6 east-west
+# and on M7 north-south, the two layers' own directions. Widths are odd
+# multiples of the minimum, since the deck forbids a short M7 piece at
 # twice the minimum width (M7.W.3). On the first routed trunks a 60 um
 # stage at three tracks took 19 to 22 ps in the buffer and 7 to 9 ps in the
 # wire, so the buffer set the pace. At five tracks the wire's resistance
 # falls by about 40%, and stages of 90 um are estimated at about 32 ps, or
 # 0.36 ps/um against 0.47.
-create_ndr -name clock_trunk -width {M7 0.096} -spacing {M7 0.064}
-create_ndr -name clock_trunk_wide -width {M7 0.160} -spacing {M7 0.064}
+create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
+create_ndr -name clock_trunk_wide -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
 set trunk_step 90.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
 foreach port {clk_tx clk_rx} {

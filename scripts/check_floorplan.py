@@ -181,6 +181,16 @@ def check_pins(block):
 
 
 # SCAN CHAINS
+# Ports on a net, or behind the port buffer that the net drives.
+def ports_behind(net):
+    ports = list(net.getBTerms())
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getName().startswith("port_buffer_"):
+            ports += list(inst.findITerm("Y").getNet().getBTerms())
+    return ports
+
+
 def clock_port(net, memo, depth=0):
     name = net.getName()
     if name in memo:
@@ -256,7 +266,7 @@ def check_chains(block):
             reaches_port = any(
                 other.getName() == f"scan_out[{index}]"
                 for gate in gates
-                for other in (gate.findITerm("Y").getNet().getBTerms() if gate.findITerm("Y") else [])
+                for other in (ports_behind(gate.findITerm("Y").getNet()) if gate.findITerm("Y") else [])
             )
             if not reaches_port:
                 fail(f"chains: chain {index} does not reach scan_out[{index}] through its gate")
