@@ -231,13 +231,24 @@ Clock controllers
 
 ``make occ`` runs the controller's testbench on the RTL. ``make occ-netlist`` runs the controllers of the final
 netlist with the delays of each corner. An openroad session a corner reads the final database with its SPEF and
-writes an SDF, and finds each controller's output as the first pin that both its PLL clock and ``scan_clk`` reach.
-Icarus runs the netlist with that SDF, watching the controller's output and the output of each cell it drives (the
-root gate and the ungated branch's first buffer), through function, entry into test mode, 12 patterns of shift and
-capture with ``scan_en`` changing at offsets across the tester's window, and the return to function. Icarus makes no
-setup or hold checks, so a timing miss inside a controller shows only through a wrong pulse count or a short phase.
-``make occ-netlist-bad`` shows the bench failing on a netlist in which the transmit controller's functional clock
-bypasses its gate.
+writes an SDF, and finds each controller's outputs as the pins that both its PLL clock and ``scan_clk`` reach and that
+no such pin feeds. Each fast controller has two: the gated output, whose functional gate also carries the root enable
+and which drives the domain's tree, and the free output, which clocks the reset synchronizer, the root enable flop and
+a few synchronizers. An output counts as gated when its functional gate's enable comes from a register clocked after
+a controller, which is the root enable. A controller with one output, as before the root gate moved into the
+controller, passes the same way. Icarus runs the netlist with that SDF, watching each output and the output of each
+cell it drives that passes the clock on, through function, entry into test mode, 12 patterns of shift and capture
+with ``scan_en`` changing at offsets across the tester's window, and the return to function. Both outputs must give
+two fast pulses in each capture of the selected domain and none of the other, none in shift, and no phase under
+0.4 ns. In function the free output passes every PLL pulse once, and the gated output, like any gate that an output
+drives, passes each pulse whose clock rise at the gate finds its enable high and no other. A gate that an output
+drives may go unknown while its own enable is unknown, as the block's registers start unknown; the bench counts these
+apart, and an output that goes unknown fails. Icarus makes no setup or hold checks, so a timing miss inside a
+controller shows only through a wrong pulse count or a short phase. ``make occ-netlist-bad`` shows the bench failing
+on a netlist in which the transmit controller's gated output bypasses its functional gate.
+
+``OCC_NETLIST_VERILOG`` names a netlist to run in place of the final database, once with zero delay and no SDF. It
+checks the controllers' structure and pulse counts before a final database exists, and says nothing of their timing.
 
 Only the cells that the controllers' pulses depend on carry delays: the clock paths from the pins to the probes, and
 the cones into the gates' enables through the controllers' own flops, 162 cells in all. Every other cell runs with
@@ -246,7 +257,8 @@ zero delay, because Icarus had not started to simulate the whole block's SDF aft
 is low. The controllers' pulse counters have no reset and stay unknown in a four-state simulation until ``scan_en``
 has been high once, where silicon reaches the same count within seven edges of any start.
 
-Result on the final database of the clean rebuild at 16c1805, with its SPEF:
+Result on the final database of the clean rebuild at 16c1805, with its SPEF. Its RTL has one output a controller,
+and a separate root gate that the output drives:
 
 =======================================  ===========================  ===========================
                                          slow corner                  fast corner
@@ -263,7 +275,24 @@ run time (SDF, compile and simulation)   291 s                        330 s
 
 The controllers' outputs and the ungated first buffers show the same phases within 1 ps. The bench judges no phase
 of the cfg clock. Its multiplexer output has a high phase of 0.242 ns (slow) and 0.220 ns (fast) where ``test_mode``
-rises while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test mode at the ports*).
+rises while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test mode at the ports*). The bench
+with two outputs a controller gives the same counts and phases on that database.
+
+No database has been placed from the RTL with the gated and free outputs. Its synthesized netlist at 254b052
+(``make flow-synth``, then ``make occ-netlist OCC_NETLIST_VERILOG=`` that netlist) runs with zero delay as follows:
+
+=======================================  =================================================================
+                                         zero delay, synthesized netlist at 254b052
+=======================================  =================================================================
+fast pulses a capture, tx selected (6)   tx gated 2, tx free 2, rx gated 0, rx free 0 in each
+fast pulses a capture, rx selected (6)   tx gated 0, tx free 0, rx gated 2, rx free 2 in each
+shift, 12 patterns                       no fast pulse, 36 of 36 ``scan_clk`` pulses at each output
+function, before and after test mode     every PLL pulse once at each output; the root enables stayed high,
+                                         so the gated outputs held no pulse
+narrowest high and low, each output      0.444 and 0.444 ns, half the PLL period
+gates driven that went unknown           16, 662 times, each while its enable was unknown
+run time (session, compile, simulation)  129 s
+=======================================  =================================================================
 
 What is not signed off
 ======================

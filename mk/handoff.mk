@@ -197,12 +197,18 @@ check-cells-bad:
 
 # CLOCK CONTROLLERS ON THE FINAL NETLIST
 # One openroad session a corner reads the final database with its SPEF and writes the netlist, that corner's SDF and
-# the probes of tb/clock_controller_netlist_tb.sv: each controller's output, found as the first pin that both its PLL
-# clock and scan_clk reach, and the output of every cell it drives. Icarus runs the bench on the netlist with the
-# corner's delays. It does no timing checks, so a setup or hold miss in a controller shows only through a wrong pulse
-# count or a short phase.
+# the probes of tb/clock_controller_netlist_tb.sv: each controller's outputs, found as the pins that both its PLL clock
+# and scan_clk reach and that no such pin feeds (one, or a gated and a free output), and the output of every cell they
+# drive that passes the clock on. Icarus runs the bench on the netlist with the corner's delays. It does no timing
+# checks, so a setup or hold miss in a controller shows only through a wrong pulse count or a short phase.
+# OCC_NETLIST_VERILOG names a netlist to run in place of the final database, once with zero delay and no SDF, for a
+# design that has no final database yet.
 OCC_NETLIST_WORK := $(HANDOFF_WORK)/occ_netlist
-OCC_NETLIST_ENV = $(FLOW_ENV) OCC_ODB=$(HANDOFF_ODB) OCC_SPEF=$(HANDOFF_SPEF)
+OCC_NETLIST_VERILOG ?=
+OCC_NETLIST_CORNERS = $(if $(OCC_NETLIST_VERILOG),zero,$(HANDOFF_CORNERS))
+OCC_NETLIST_INPUTS = $(if $(OCC_NETLIST_VERILOG),$(OCC_NETLIST_VERILOG),$(HANDOFF_ODB) $(HANDOFF_SPEF))
+OCC_NETLIST_ENV = $(FLOW_ENV) \
+  $(if $(OCC_NETLIST_VERILOG),OCC_VERILOG=$(abspath $(OCC_NETLIST_VERILOG)),OCC_ODB=$(HANDOFF_ODB) OCC_SPEF=$(HANDOFF_SPEF))
 OCC_NETLIST_MODELS := $(OCC_NETLIST_WORK)/models
 OCC_NETLIST_SOURCES = tb/clock_controller_netlist_tb.sv $(OCC_NETLIST_MODELS)/*.v tb/models/fakeram_256x128.v \
   tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
@@ -210,8 +216,9 @@ OCC_NETLIST_SOURCES = tb/clock_controller_netlist_tb.sv $(OCC_NETLIST_MODELS)/*.
 # Netlist, delays, bench and result of one corner: $(1) corner, $(2) folder, $(3) extra environment
 occ_netlist_run = rm -f $(2)/run.log && mkdir -p $(2) && \
   $(OCC_NETLIST_ENV) $(3) CORNER=$(1) OCC_SDF=$(2)/all.sdf OCC_PROBES=$(2)/probes.svh OCC_NETLIST=$(2)/netlist.v \
-    $(OPENROAD) -exit scripts/handoff_sdf.tcl > $(2)/sdf.log 2>&1 && grep "^OCC SDF" $(2)/sdf.log \
-  && python3 scripts/handoff_occ.py pick --sdf $(2)/all.sdf --cells $(2)/all.sdf.cells --out $(2)/delays.sdf --corner $(1) \
+    $(OPENROAD) -exit scripts/handoff_sdf.tcl > $(2)/sdf.log 2>&1 && grep "^OCC SDF\|FLW-0987" $(2)/sdf.log \
+  && { [ $(1) = zero ] || python3 scripts/handoff_occ.py pick --sdf $(2)/all.sdf --cells $(2)/all.sdf.cells \
+    --out $(2)/delays.sdf --corner $(1); } \
   && iverilog -g2012 -gspecify -ginterconnect -I $(2) -s clock_controller_netlist_tb -o $(2)/bench.vvp \
     $(OCC_NETLIST_SOURCES) $(2)/netlist.v > $(2)/compile.log 2>&1 \
   && (cd $(2) && vvp -n bench.vvp +sdf=delays.sdf +corner=$(1) > run.log 2>&1); \
@@ -219,23 +226,26 @@ occ_netlist_run = rm -f $(2)/run.log && mkdir -p $(2) && \
 
 .PHONY: occ-netlist occ-netlist-models occ-netlist-bad
 occ-netlist-models:
-	$(call handoff_need,$(HANDOFF_ODB) $(HANDOFF_SPEF))
+	$(call handoff_need,$(OCC_NETLIST_INPUTS))
 	python3 scripts/handoff_occ.py models --platform $(FLOW_HOME)/platforms/asap7 --out $(OCC_NETLIST_MODELS)
 
 occ-netlist: occ-netlist-models
 	failed=""; \
-	for corner in $(HANDOFF_CORNERS); do \
+	for corner in $(OCC_NETLIST_CORNERS); do \
 	  start=$$(date +%s); \
 	  $(call occ_netlist_run,$$corner,$(OCC_NETLIST_WORK)/$$corner) || failed="$$failed $$corner"; \
 	  echo "$$corner: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Clock controllers failed at:$$failed"; exit 1; fi
 
-# The same run at the slow corner on a netlist in which the transmit controller's functional clock bypasses its gate
-# (tests/cases/occ_ungated.tcl). It passes only when the bench fails on fast pulses in shift and capture.
+# The same run at the slow corner, or with zero delay on OCC_NETLIST_VERILOG, on a netlist in which the transmit
+# controller's functional clock bypasses its gate at the gated output, or at the one output of a controller that has
+# one (tests/cases/occ_ungated.tcl). It passes only when the bench fails and counts fast pulses in shift at a transmit
+# output.
+OCC_NETLIST_BAD = $(OCC_NETLIST_WORK)/bad$(if $(OCC_NETLIST_VERILOG),_zero)
 occ-netlist-bad: occ-netlist-models
-	if $(call occ_netlist_run,slow,$(OCC_NETLIST_WORK)/bad,OCC_EDIT=$(CURDIR)/tests/cases/occ_ungated.tcl); then \
+	if $(call occ_netlist_run,$(firstword $(OCC_NETLIST_CORNERS)),$(OCC_NETLIST_BAD),OCC_EDIT=$(CURDIR)/tests/cases/occ_ungated.tcl); then \
 	  echo "The clock controller bench passed a bad netlist"; exit 1; fi
-	grep "^OCC EDIT" $(OCC_NETLIST_WORK)/bad/sdf.log
-	grep -q "^CHECK FAILED: shift 0: [0-9]* fast pulses at .*, expected 0" $(OCC_NETLIST_WORK)/bad/run.log \
+	grep "^OCC EDIT" $(OCC_NETLIST_BAD)/sdf.log
+	grep "^OCC shift, .* tx [a-z]* [1-9][0-9]* fast" $(OCC_NETLIST_BAD)/run.log \
 	  || { echo "The clock controller bench failed for another reason"; exit 1; }

@@ -148,7 +148,7 @@ def main():
     pick.add_argument("--corner", choices=("slow", "fast"), required=True)
     result = commands.add_parser("result")
     result.add_argument("--log", required=True)
-    result.add_argument("--corner", choices=("slow", "fast"), required=True)
+    result.add_argument("--corner", choices=("slow", "fast", "zero"), required=True)
     arguments = parser.parse_args()
     if arguments.command == "models":
         write_models(arguments.platform, arguments.out)

@@ -84,20 +84,30 @@ module clock_controller_netlist_tb;
   );
 
   // PROBES
-  // Written by the SDF script from the netlist: each controller's output and the output of every cell it drives.
+  // Written by the SDF script from the netlist: each controller output, the output of every cell it drives that
+  // passes the clock on, and for a probe behind a gate with an enable, that gate's clock input and enable.
   `include "probes.svh"
 
   // DELAYS
   string sdf_file;
   string corner;
 
+  // The corner "zero" runs without delays.
   initial begin
-    if (!$value$plusargs("sdf=%s", sdf_file) || !$value$plusargs("corner=%s", corner)) begin
-      $display("OCC FAIL: no +sdf= and +corner= given");
+    if (!$value$plusargs("corner=%s", corner)) begin
+      $display("OCC FAIL: no +corner= given");
       $finish;
     end
-    if (corner == "fast") $sdf_annotate(sdf_file, dut, , , "MINIMUM");
-    else $sdf_annotate(sdf_file, dut, , , "MAXIMUM");
+    if (corner == "zero") begin
+      $display("OCC zero delay: no SDF annotated");
+    end else if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("OCC FAIL: no +sdf= given");
+      $finish;
+    end else if (corner == "fast") begin
+      $sdf_annotate(sdf_file, dut, , , "MINIMUM");
+    end else begin
+      $sdf_annotate(sdf_file, dut, , , "MAXIMUM");
+    end
   end
 
   // CLOCKS
@@ -155,14 +165,21 @@ module clock_controller_netlist_tb;
   int fast_count [WINDOWS][PROBE_COUNT];
   int scan_count [WINDOWS][PROBE_COUNT];
   int unknown_count [WINDOWS][PROBE_COUNT];
+  int unknown_enable_count [WINDOWS][PROBE_COUNT];
   int window = -1;
 
-  // In function each PLL rise must reach every probe of its domain once, before the next rise.
+  // In function each PLL rise must reach every probe of its domain once, before the next rise. Behind a gate with an
+  // enable, each rise at the gate's clock input must pass when the enable was high just before it, and must not
+  // pass when it was low. A gate that an output drives may go unknown while its enable is unknown, as the block's own
+  // registers start unknown; that is counted apart, and an output itself must never go unknown.
   bit function_open = 0;
   real function_start;
   bit awaiting [PROBE_COUNT];
   int missed_count [WINDOWS][PROBE_COUNT];
   int extra_count [WINDOWS][PROBE_COUNT];
+  int held_count [WINDOWS][PROBE_COUNT];
+  wire [PROBE_COUNT - 1:0] enable_before;
+  bit enable_unknown [PROBE_COUNT];
 
   task automatic fail(input string message);
     failures++;
@@ -179,6 +196,17 @@ module clock_controller_netlist_tb;
   end
 
   for (genvar index = 0; index < PROBE_COUNT; index++) begin : watch
+    assign #(0.001) enable_before[index] = probe_gate_enable[index];
+
+    always @(posedge probe_gate_clock[index]) begin
+      enable_unknown[index] = probe_gated[index] && enable_before[index] !== 1'b0 && enable_before[index] !== 1'b1;
+      if (function_open && probe_gated[index]) begin
+        if (awaiting[index]) missed_count[window][index]++;
+        awaiting[index] = enable_before[index] === 1'b1;
+        if (enable_before[index] === 1'b0) held_count[window][index]++;
+      end
+    end
+
     always @(probe_signal[index]) begin
       if (probe_signal[index] === 1'b1) begin
         if (fall_time[index] >= 0.0 && $realtime - fall_time[index] < low_least[index]) begin
@@ -200,7 +228,8 @@ module clock_controller_netlist_tb;
         end
         fall_time[index] = $realtime;
       end else begin
-        if (window >= 0) unknown_count[window][index]++;
+        if (window >= 0 && probe_kind[index] != "output" && enable_unknown[index]) unknown_enable_count[window][index]++;
+        else if (window >= 0) unknown_count[window][index]++;
         rise_time[index] = -1.0;
         fall_time[index] = -1.0;
       end
@@ -231,7 +260,7 @@ module clock_controller_netlist_tb;
   task automatic await_pulse(input string domain);
     if (!function_open) return;
     for (int index = 0; index < PROBE_COUNT; index++) begin
-      if (probe_domain[index] != domain) continue;
+      if (probe_domain[index] != domain || probe_gated[index]) continue;
       if (awaiting[index]) missed_count[window][index]++;
       awaiting[index] = 1;
     end
@@ -341,15 +370,26 @@ module clock_controller_netlist_tb;
   end
 
   // JUDGEMENT
+  // Results are printed for each controller output, by domain and label: free, gated or muxed.
+  function automatic string output_label(input int index);
+    return {probe_domain[index], " ", probe_output[index]};
+  endfunction
+
   task automatic judge();
-    int shift_fast [2];  // tx, rx
-    int shift_scan [2];
+    int shift_fast [PROBE_COUNT];
+    int shift_scan [PROBE_COUNT];
     int shift_expected;
-    shift_fast = '{0, 0};
-    shift_scan = '{0, 0};
+    string line;
+    int unknown_gates;
+    int unknown_total;
+    unknown_gates = 0;
+    unknown_total = 0;
     shift_expected = 0;
+    for (int index = 0; index < PROBE_COUNT; index++) begin
+      shift_fast[index] = 0;
+      shift_scan[index] = 0;
+    end
     for (int number = 0; number < window_count; number++) begin
-      string line;
       bit is_shift;
       is_shift = shift_window[number];
       if (is_shift) shift_expected += expect_scan[number];
@@ -372,25 +412,43 @@ module clock_controller_netlist_tb;
                          probe_name[index], expect_scan[number]));
         end
         if (probe_kind[index] == "output") begin
-          line = {line, $sformatf(" %s %0d", probe_domain[index], fast_count[number][index])};
+          line = {line, line == "" ? " " : ", ", $sformatf("%s %0d", output_label(index), fast_count[number][index])};
+          if (probe_gated[index] && function_window[number]) begin
+            line = {line, $sformatf(" (%0d held)", held_count[number][index])};
+          end
           if (is_shift) begin
-            shift_fast[probe_domain[index] == "rx"] += fast_count[number][index];
-            shift_scan[probe_domain[index] == "rx"] += scan_count[number][index];
+            shift_fast[index] += fast_count[number][index];
+            shift_scan[index] += scan_count[number][index];
           end
         end
       end
       if (function_window[number]) begin
-        $display("OCC %s: fast pulses%s, each PLL pulse once", window_name[number], line);
+        $display("OCC %s: fast pulses%s, each PLL pulse once while the gate is open", window_name[number], line);
       end else if (!is_shift) begin
         $display("OCC %s: fast pulses%s", window_name[number], line);
       end
     end
-    $display("OCC shift, %0d patterns: fast pulses tx %0d rx %0d; scan_clk pulses tx %0d rx %0d of %0d", PATTERNS,
-             shift_fast[0], shift_fast[1], shift_scan[0], shift_scan[1], shift_expected);
+    for (int index = 0; index < PROBE_COUNT; index++) begin
+      int count;
+      count = 0;
+      if (probe_domain[index] == "cfg") continue;
+      for (int number = 0; number < window_count; number++) count += unknown_enable_count[number][index];
+      if (count != 0) unknown_gates++;
+      unknown_total += count;
+    end
+    $display("OCC unknown enables: %0d gates driven by the outputs went unknown %0d times, each with its enable unknown",
+             unknown_gates, unknown_total);
+    line = "";
+    for (int index = 0; index < PROBE_COUNT; index++) begin
+      if (probe_kind[index] != "output" || probe_domain[index] == "cfg") continue;
+      line = {line, line == "" ? " " : ", ", $sformatf("%s %0d fast, %0d of %0d scan_clk", output_label(index),
+                                                        shift_fast[index], shift_scan[index], shift_expected)};
+    end
+    $display("OCC shift, %0d patterns:%s", PATTERNS, line);
 
     // PHASES
     for (int index = 0; index < PROBE_COUNT; index++) begin
-      $display("OCC phase %s %s %s (%s): narrowest high %0.3f ns, low %0.3f ns", corner, probe_domain[index],
+      $display("OCC phase %s %s %s (%s): narrowest high %0.3f ns, low %0.3f ns", corner, output_label(index),
                probe_name[index], probe_kind[index], high_least[index], low_least[index]);
       if (probe_domain[index] != "cfg" && (high_least[index] < SHORTEST_PHASE || low_least[index] < SHORTEST_PHASE)) begin
         fail($sformatf("%s has a phase shorter than %0.1f ns", probe_name[index], SHORTEST_PHASE));

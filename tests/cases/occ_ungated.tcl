@@ -1,7 +1,14 @@
 # The transmit controller's output cell takes the PLL clock straight from the pin's trunk in place of its gated copy,
-# so every PLL pulse passes in shift and capture. Sourced by scripts/handoff_sdf.tcl after the probes are found.
+# so every PLL pulse passes in shift and capture. The output is the gated one, or the only one of a controller that
+# has one. Sourced by scripts/handoff_sdf.tcl after the probes are found.
 set own [clock_reach clk_tx]
-set output [lindex [merge_pins clk_tx $scan] 0]
+set output ""
+foreach probe $probes {
+  lassign $probe domain kind pin name label
+  if { $domain eq "tx" && $kind eq "output" && ($output eq "" || $label eq "gated") } {
+    set output $pin
+  }
+}
 set edited 0
 foreach input [get_pins -of_objects [get_cells -of_objects $output] -filter "direction==input"] {
   set name [get_full_name $input]
