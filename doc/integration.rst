@@ -291,7 +291,7 @@ function, before and after test mode     every PLL pulse once at each output; th
                                          so the gated outputs held no pulse
 narrowest high and low, each output      0.444 and 0.444 ns, half the PLL period
 gates driven that went unknown           16, 662 times, each while its enable was unknown
-run time (session, compile, simulation)  129 s
+run time (session, compile, simulation)  79 s and 129 s in two runs
 =======================================  =================================================================
 
 What is not signed off
