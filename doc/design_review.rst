@@ -304,8 +304,9 @@ The runs named above were last made at the commits that the run records and the 
   block is still about twice the first estimate, and the plan now gives the corrected size.
 * R6, R7, R11: on the fifth placement, after the tree and its repair, the scripted tree gives 405.1 and 439.0 ps of
   insertion at the slow corner against 350, and skew of 55.0 and 54.6 ps (slow) and 66.9 and 48.8 ps (fast). The
-  cfg/tx pair spreads 70.2 ps at the slow corner and 99.8 ps at the fast one. Insertion cannot be met from clock pins
-  on the west edge, so R6 stays open, and R11 is open at the fast corner.
+  cfg/tx pair spreads 70.2 ps at the slow corner and 99.8 ps at the fast one. R6 stays open until the attempts
+  recorded in *Fenced placement and the clock tree again* are measured with extraction, and R11 is open at the fast
+  corner.
 * R10: port budgets are constrained and pass ``signoff --early``. The hold buffers at the PHY and host inputs are in
   (12,186 hold buffers after the tree in all). The sign-off timing of the routed design is in the README.
 * R12: the fourth placement met the placement target (-7.1 ps). The fifth, spread for routing, placed at -120.2 ps and

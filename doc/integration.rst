@@ -133,12 +133,12 @@ The static IR drop limit is 3% of the supply on each rail, 21 mV, for the block 
 block's supply pins adds to it, so the chip must keep its share within what its budget leaves after the block's 3%.
 The drop is counted from bump sites over M9, which the chip must provide:
 
-* Sites lie on every second M9 strap of each net, 43.2 um apart in x and y, with the VSS sites 18.4 um east of the
+* Sites lie on every sixth M9 strap of each net, 43.2 um apart in x and y, with the VSS sites 18.4 um east of the
   VDD ones and the rows centred on the core height.
 * Each site is a pad 9.2 um square, centred on its strap and joined to that strap alone. The sign-off feeds each pad
   at five points along its strap, 1.8 um apart, so the chip's pads must be at least that large.
-* For the outline of the clean rebuild (332.21 by 166.86 um) the M9 straps stand at x = 6.28 + 21.6 k um for VDD and
-  3.08 + 21.6 k um for VSS, and the sites are:
+* For the outline of the clean rebuild (332.21 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
+  x = 6.28 + 7.2 k um for VDD and 3.08 + 7.2 k um for VSS, and the sites are:
 
 =====  =================================================================================  ==========================
 net    x of the site columns (um)                                                         y of the site rows (um)
@@ -305,13 +305,15 @@ No level has given a sign-off pass. The clean rebuild at 16c1805, before the ECO
 * Slew: 3,568 pins over 0.32 ns at the slow corner, and 9 clock pins over 60 ps at the typical corner. 16 scan ports
   have no port buffer.
 * Static IR drop: VDD 5.97% (41.8 mV) and VSS 3.09% (21.6 mV) at the east event log macro, fed at the bump sites
-  above.
-* DRC: 220 markers of M6.W.2 and 24 of V7.M7.EN.1 at the supply via stacks, and one M4 spacing marker where the two
-  schedule macros abut.
-* Clock insertion at the slow corner (table above), which west-edge clock pins cannot meet, and the cfg/tx pair's
-  spread of 96.1 and 103.4 ps.
+  above. With the grid stage's present grid in place of the rebuild's, the same check gives VDD 1.92% and VSS 1.44%;
+  no block has been routed on it yet.
+* DRC: 220 markers of M6.W.2 and 24 of V7.M7.EN.1 at the supply via stacks of the rebuild's grid, and one M4 spacing
+  marker where the two schedule macros abut.
+* Clock insertion at the slow corner (table above), and the cfg/tx pair's spread of 96.1 and 103.4 ps. The attempts
+  at the insertion limit and their figures stand in the run records (*Fenced placement and the clock tree again*).
 * The rtl check finds 9 registers different from the RTL, from two synthesis artefacts whose RTL causes have since been
   rewritten.
 
-The ECO stage addresses the timing, slew, port buffer, supply stack and mesh misses. Its repair reached -14.3 ps of
-setup with hold met in the flow's own timing, and its detailed route has not yet finished on a routed database.
+The ECO stage addresses the timing and slew misses that routing leaves. Its repair reached -14.3 ps of setup with hold
+met in the flow's own timing on the rebuild, and its detailed route has not yet finished on a routed database. The
+flow now buffers every port itself.

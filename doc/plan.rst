@@ -946,11 +946,11 @@ Skew now meets its limit at both corners and insertion meets it at the fast corn
 121.8 ps among themselves, so the cfg/tx pair still misses 80 ps. At the slow corner the cells that every path passes
 (input, controller, root gate, leaf buffer and leaf gate) take about 185 ps, which leaves about 165 ps for about 300 um
 of trunk and tree. The receive path runs 236 um from the pin to the root and 209 um back west to the link monitor, and
-the transmit path 150 um to the north band and 170 um down to the injector. With clock pins on the west edge, 350 ps
-cannot be met at the slow corner. It needs each clock pin within about 100 um of its root, for example ``clk_rx`` on
-the south edge at the receive band with the receive crossing registers fenced into it (about 300 ps estimated) and
-``clk_tx`` on the north edge above its root (about 325 ps). That departs from the requirements' west-edge rule for
-clocks, so it stays an open item until the rule or the limit is changed. With propagated clocks and no repair the
+the transmit path 150 um to the north band and 170 um down to the injector. That tree rested on one floorplan, in
+which the bands were not fences. The attempts since (fenced bands with the roots at the centres of their registers, a
+trunk and tree designed stage by stage, and the root enable carried by the controller's gate) and their figures are in
+*Fenced placement and the clock tree again*; until they are measured with extraction, the limit stays an open item.
+With propagated clocks and no repair the
 scripted tree on the second placement gave setup WNS -860.1 ps, in the replay queue logic that 334f4d2 has since
 rebuilt, and hold WNS -343.7 ps, from the test controls timed at the ``scan_clk`` pin.
 

@@ -11,10 +11,6 @@
 set balance_window 55.0
 set balance_cell BUFx4_ASAP7_75t_L
 
-# Port registers, hung a level higher by flow/clock_trunk.tcl, may stand up
-# to port_window ps ahead of the latest register, within the skew limit.
-set ::port_window 75.0
-
 proc balance_leaves { port window cell } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -45,11 +41,7 @@ proc balance_leaves { port window cell } {
       if { ![dict exists $net_latest $name] || $time > [dict get $net_latest $name] } {
         dict set net_latest $name $time
       }
-      set pin_floor $floor
-      if { [info exists ::early_sinks] && [dict exists $::early_sinks $inst_name] } {
-        set pin_floor [expr { $latest - $::port_window }]
-      }
-      if { $time < $pin_floor } {
+      if { $time < $floor } {
         dict lappend early $name $pin
       }
     }

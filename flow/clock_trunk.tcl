@@ -204,12 +204,12 @@ global_connect
 # multiples of the minimum, since the deck forbids a short M7 piece at
 # twice the minimum width (M7.W.3). On the first routed trunks a 60 um
 # stage at three tracks took 19 to 22 ps in the buffer and 7 to 9 ps in the
-# wire, so the buffer set the pace. At five tracks the wire's resistance
-# falls by about 40%, and stages of 90 um are estimated at about 32 ps, or
-# 0.36 ps/um against 0.47.
+# wire, so the buffer set the pace. Five tracks lower the wire's resistance
+# by about 40%. Stages of 90 um took 41 to 47 ps with placement parasitics,
+# 0.5 ps/um, no faster than the routed 60 um stages, so the step stays.
 create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
 create_ndr -name clock_trunk_wide -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
-set trunk_step 90.0
+set trunk_step 60.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
 foreach port {clk_tx clk_rx} {
   lassign [pin_centre $port] pin_x pin_y
@@ -244,15 +244,16 @@ foreach port {clk_tx clk_rx} {
 # TREE BELOW THE ROOTS
 # Each controller's OR drives a tree of buffers built by halving its sinks, leaf
 # gates and registers alike, along the longer side of their extent: four
-# groups at the first level and eight at each level below, each driven by
-# a buffer, until a group holds at most tree_leaf sinks. Every sink then
-# sits behind the same number of buffers. Four groups a level throughout
-# gave one level more on the receive path, about 30 ps at the slow corner.
+# groups a level, each driven by an SLVT buffer, until a group holds at
+# most tree_leaf sinks. Every sink then sits behind the same number of
+# buffers. Eight groups a level below the first, with LVT buffers, left a
+# level's buffer driving up to 22 sinks and 70 fF (72 ps), and the first
+# level 79 fF (69 ps), which cost more than the level it saved.
 # A first-level buffer stands halfway from the root to its group's centre,
 # so that it also repeats the longest wire; deeper ones stand at their
 # group's centre. The tree builder's own tree below the root gates had
 # five levels to the leaf gates and 181 um of mean wire to a sink.
-set tree_leaf 24
+set tree_leaf 16
 
 # A branch longer than repeat_step um gets SLVT repeaters along its path,
 # x first, so that no tree wire is longer. Such branches then have more
@@ -288,25 +289,15 @@ proc repeat_wire { domain driver from_x from_y to_x to_y } {
 proc build_tree { domain driver sinks leaf level from } {
   set block [ord::get_db_block]
   if { [llength $sinks] <= $leaf } {
-    set parent $driver
-    set buffer [[$driver getFirstOutput] getInst]
-    if { $level > 0 && [string match BUF* [[$buffer getMaster] getName]] } {
-      set parent [[$buffer findITerm A] getNet]
-    }
     foreach sink $sinks {
       set iterm [lindex $sink 0]
       $iterm disconnect
-      if { [dict exists $::early_sinks [[$iterm getInst] getName]] } {
-        $iterm connect $parent
-      } else {
-        $iterm connect $driver
-      }
+      $iterm connect $driver
     }
     return
   }
-  set master [[ord::get_db] findMaster [expr { $level == 0 ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L" }]]
-  set ways [expr { $level == 0 ? 4 : 8 }]
-  foreach group [split_group $sinks [expr { ([llength $sinks] + $ways - 1) / $ways }]] {
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  foreach group [split_group $sinks [expr { ([llength $sinks] + 3) / 4 }]] {
     set index [incr ::clock_tree_buffers]
     lassign [group_centre $group] x y
     lassign $from from_x from_y
@@ -327,76 +318,6 @@ proc build_tree { domain driver sinks leaf level from } {
     build_tree $domain $net $group $leaf [expr { $level + 1 }] [list $x $y]
   }
 }
-
-# PORT REGISTERS AHEAD OF THE REST
-# Port budgets count from the mean arrival at the port registers, and the
-# registers of the PHY and host ports hang one tree level higher than the
-# others, about 30 ps ahead. Inputs with a minimum delay of zero then need
-# no hold buffers (4,388 on the fifth placement), and the outputs gain the
-# same time against their budget (host_rx_data missed by 74.7 ps). A leaf
-# gate whose registers are all port registers counts as one.
-proc touches_port { net } {
-  if { [llength [$net getBTerms]] } {
-    return 1
-  }
-  foreach other [$net getITerms] {
-    if { [string match port_buffer_* [[$other getInst] getName]] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-# A port register meets its port buffer directly or through one inverter or
-# buffer, since the kit's scan flop has only an inverted output.
-proc is_port_register { inst } {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI} } {
-      continue
-    }
-    if { [touches_port $net] } {
-      return 1
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if { $cell eq $inst || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]] } {
-        continue
-      }
-      foreach pin [$cell getITerms] {
-        set far [$pin getNet]
-        if { $far ne "NULL" && $far ne $net && [$far getSigType] eq "SIGNAL" && [touches_port $far] } {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set ::early_sinks [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [regexp {^(SDFH|DFF)} $master] && [clock_port_of_inst $inst CLK] in {clk_tx clk_rx} \
-    && [is_port_register $inst] } {
-    dict set ::early_sinks [$inst getName] 1
-  }
-}
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]] } {
-    continue
-  }
-  set all 1
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if { [$iterm isInputSignal] && ![dict exists $::early_sinks [[$iterm getInst] getName]] } {
-      set all 0
-    }
-  }
-  if { $all } {
-    dict set ::early_sinks [$inst getName] 1
-  }
-}
-utl::info FLW 968 "[dict size $::early_sinks] port registers and leaf gates one level up"
 
 # Each fast controller drives the gated tree and the free branch, whose
 # registers run while the root enable is low: the reset synchronizer, the

@@ -73,13 +73,21 @@ foreach entry $::macro_clock_nets {
   if { [string match BUF* [[$driver getMaster] getName]] } {
     set parent [[$driver findITerm A] getNet]
   }
+
+  # A macro far from every register of its clock, such as the event log's
+  # cfg read port at the east edge, gets repeaters on the way, as a long
+  # tree branch does. Without them its buffer hung on the cfg root 313 um
+  # away and the read clock arrived 200 ps after the cfg mean.
+  set box [[$inst findITerm $pin] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [center_of [[$parent getFirstOutput] getInst]] from_x from_y
+  set parent [repeat_wire macro $parent $from_x $from_y [expr { [$box xMin] / double($dbu) }] \
+    [expr { [$box yMin] / double($dbu) }]]
   set buffer [odb::dbInst_create $block $macro_buffer clock_macro_[incr ::clock_macro_buffers]]
   set net [odb::dbNet_create $block clock_macro_net_$::clock_macro_buffers]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  set box [[$inst findITerm $pin] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
   place_at $buffer {*}[free_point [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
   [$inst findITerm $pin] connect $net
   utl::info FLW 971 "$inst_name/$pin beside [$leaf getName], from [$parent getName]"

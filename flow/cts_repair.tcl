@@ -30,9 +30,16 @@ repair_design_helper
 report_stage "design"
 
 # SETUP, THEN HOLD
+# Setup is repaired past the flow's margin. Hold is repaired with no setup
+# margin: with the setup margin of 50 ps, repair_timing inserted 34 hold
+# buffers for 2,139 failing endpoints and stopped (RSZ-0064), since nearly
+# every hold fix would have taken a path below the margin.
 repair_timing_helper -setup
 report_stage "setup"
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 0
 repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 report_stage "hold"
 
 detailed_placement

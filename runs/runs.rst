@@ -26,10 +26,14 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``route_first``                GDS            -2,430.6  --          -353.2    0         1      16,193 + 13,202
 ``route_second``               GDS            -77.5     -10,650     -12.2     0         1      16,194 + 13,202
 ``eco_first``                  ECO repair     -14.3     -89.6       +10.0     0         --     --
+``power_grid_first``           grid, place    --        --          --        0         --     --
+``clock_tree_fourth`` (first)  tree, repair   +50.1     0.0         -49.8     --        --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
-timing on the routed parasitics after its repair, before its detailed route. The trial trees and the second scripted
+timing on the routed parasitics after its repair, before its detailed route. The grid row replaced the rebuild's grid
+in its databases and judged IR drop, DRC and global routing on them. The fourth tree's trials ran on the rebuild's
+netlist; the first repaired setup past the flow's 50 ps margin, and its hold repair stopped on that margin. The trial trees and the second scripted
 tree had no timing repair after them. ``placement.png`` shows the fourth placement and ``layout.png`` the routed fifth
 of the clean rebuild, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make
@@ -52,6 +56,12 @@ commit   RTL change after the freeze, and its reason
 a8e8823  The corrector picks the CRC field bit with a mask in place of a bit select. The rtl check of the clean
          rebuild still found ``error5`` different, through a table flop that synthesis made from codeword 0's
          ``degree4``, although ``degree4`` is listed as moved (*Second routed block*).
+8717cea  Each clock controller's functional gate carries the root enable, so one clock gate replaces two on every
+         fast clock path (about 30 ps of the 415.1 and 443.2 ps insertion of the rebuild, against 350 ps), and a
+         free output clocks the registers that run while the root enable is low (*Fenced placement and the clock
+         tree again*).
+56fba56  The flit buffer's beat select has a copy for each 128-bit slice of its read multiplexer: 334 of the 402
+         failing setup endpoints of the rebuild started at its two bits, up to 68.8 ps short.
 =======  ==========================================================================================================
 
 Sign-off record

@@ -16,59 +16,77 @@ integration are in doc/integration.rst.
 
 The block is **not signed off**. The RTL is frozen at commit 8e3d9b3, and a later RTL change needs a reason from a
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made
-since, each for a finding of the rtl check).
+since).
 
-The figures below come from `make signoff` run from a clean clone at commit 16c1805 (runs/, *Second routed block*),
-unless the table names another run. It built the block to GDS and the hand-off views in 4 hours at 14 threads, and
-`signoff run` with every group gave SIGNOFF FAIL: record fails because the constraint change for the scan inputs moved
-the recorded slack figures, and rtl, routing, IR drop, DRC, slack, clocks and electrical are open with their figures in
-`signoff/pending`. Design, bench, coverage, mutants, gate-level simulation, size, equiv, structure, crossings,
-placement, grid, macros, LVS, parasitics, corners, power, sdc, constrained, exceptions and goals pass, and lock had
-nothing to compare in that clone. At that commit
-`make signoff` stopped when the command missed, so its own checks ran afterwards with `make signoff-own`. The ECO stage
-(`make flow-eco`) was then tried on a copy of that routed database (runs/, *First ECO stage on a routed block*).
-Since that commit the RTL (two changes for the rtl check), the gap between stacked macros, the clock trunk's wire
-width and the ECO stage inside `make signoff` have changed, and no whole build has run them yet. Figures that involve
-the SRAM macros rest on their typical-only models and are estimates. CI, `.ci/run` from a clean
-clone with an empty HOME at commit 71c9aab, passed in 41 minutes at four threads on a machine shared with other runs.
-The sign-off function checks took 33 minutes on two threads, most of them in the two Yosys runs of the mutants' proofs,
-beside the flow through global placement on the other two (25 minutes, 17 of them in global placement and 7 of those in
-its first timing-driven repair), which was followed by the checks of the placed design (1 minute) and the early
-sign-off run (15 minutes on two threads).
+The last whole `make signoff` ran from a clean clone at commit 16c1805 (runs/, *Second routed block*). It built the
+block to GDS and the hand-off views in 4 hours at 14 threads, and `signoff run` with every group gave SIGNOFF FAIL:
+record fails because the constraint change for the scan inputs moved the recorded slack figures, and rtl, routing, IR
+drop, DRC, slack, clocks and electrical are open with their figures in `signoff/pending`. Design, bench, coverage,
+mutants, gate-level simulation, size, equiv, structure, crossings, placement, grid, macros, LVS, parasitics, corners,
+power, sdc, constrained, exceptions and goals passed. The table below gives that run's figures unless it names
+another run. Figures that involve the SRAM macros rest on their typical-only models and are estimates.
+
+Since that commit, and not yet built whole, so that no figure of the table comes from them:
+
+- RTL: each clock controller's functional gate carries the root enable, so one clock gate replaces two on every fast
+  clock path, and a free output clocks the registers that run while the root enable is low. The flit buffer's beat
+  select, whose two bits started 334 of the 402 failing setup paths, has a copy for each 128-bit slice. Lint, the
+  controller bench, power-on, all bench runs, coverage and mutants pass on it. The plan was reviewed again (the design
+  review, *Merged root gate, floorplan and power grid*).
+- Power grid: built in the grid stage with a three times wider M8 and M9 mesh and short stacks. With it in place of
+  the rebuild's grid, `signoff run --only ir` gives VDD 1.92% and VSS 1.44%, and the kit's deck finds no stack marker
+  (runs/, *Power grid built in the grid stage*). The ECO stage no longer touches the grid.
+- Floorplan and placement: bands shared by free area, receive and cfg cells fenced into their bands for global
+  placement, the fast clock pins at the middle of the west edge, every port buffered by the flow, a `scan_en` buffer
+  tree, chains restitched by leaf net after the tree, and repair margins from the measured gap to routed timing.
+- Clock tree: two trials on the rebuild's netlist judged after the tree with placement parasitics (runs/, *Fenced
+  placement and the clock tree again*). The first gave 423.8 and 417.6 ps at the slow corner against 405.1 and
+  439.0 ps for the rebuild at the same stage; setup met the flow's 50 ps margin. The second trial is recorded there.
+- Hand-off: `make handoff` writes every view, `make handoff-check` holds the LEF, Liberty and SDC views to the
+  netlist and the plan (each check seen to fail on its bad input), and `make occ-netlist` runs both controllers on
+  the final netlist with SDF delays at both corners (runs on the rebuild's database; the new RTL only with zero delay
+  on its synthesized netlist).
+- Idle power in the requirements' sense: both fast domains enabled, the PHY idle and the registers polled, 11.40% of
+  full load on the rebuild's final database.
+
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit COMMIT_CI in CI_TIME at eight threads, four for
+the sign-off function checks (most of their time goes to the two single-thread Yosys runs of the mutants' proofs) and
+four for the flow through global placement beside them, then the placed design's checks and the early sign-off run.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
-  the synthesized and final netlists from four starts each. Coverage: lines 99.87%, branches 99.48%. The default mutant
-  draw catches all but a listed survivor. The Murphi models pass, and each fault variant fails with its own error
-  (`make model`).
+  the synthesized and final netlists from four starts each. Coverage: lines 99.87%, branches 99.49%. The mutant draw
+  has no survivor. The Murphi models pass, and each fault variant fails with its own error (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Global routing has no overflow, and hold is met after the repair that follows the tree and again at global routing.
+- Global routing had no overflow on the rebuild, and hold was met after the repair that follows the tree and again at
+  global routing.
 - Clock-domain crossings, constraints (sdc, constrained, exceptions), equivalence with the synthesized netlist, LVS and
-  the power check pass on the routed block.
+  the power check passed on the routed rebuild.
+- Idle power meets 15% with the domains enabled (11.40%) and disabled (1.35%).
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
 
 Open:
-- Setup at the slow corner misses by 77.5 ps on 398 endpoints (10.65 ns in all), and four `host_rx_data` outputs by
-  74.7 ps. Hold misses by 9.5 ps at the fast corner in function (118 endpoints) and by 12.2 ps in shift. Slew: 3,568
-  pins over 0.32 ns at the slow corner and 9 clock pins over 60 ps at the typical corner. 16 scan ports have no port
-  buffer. The ECO stage's repair brings setup to -14.3 ps, meets hold and leaves 172 slew misses in the flow's own
-  timing; its detailed route has not yet finished on a routed database, so no sign-off figure exists after it.
-- The rtl check finds 9 registers different from the RTL, from two synthesis artefacts; both RTL causes are rewritten
-  for the next build.
-- IR drop: VDD 5.97% and VSS 3.09% against 3%, at the event log macro on the east edge. DRC: 220 markers of M6.W.2
-  and 24 of V7.M7.EN.1 from the supply stacks that pdngen builds. The ECO stage's grid and stack scripts address both
-  and have not yet been judged by the command on an ECO database.
-- Routing: one M4 spacing marker where the two schedule macros abut. The floorplan keeps them apart from the next
-  placement.
-- Clock insertion at the slow corner: 415.1 and 443.2 ps against 350 ps with the flow's extraction. From clock pins on
-  the west edge of a 332 um die it cannot be met; the plan gives the pin positions that would meet it, which the
-  requirements' west-edge rule does not allow. The skew of clk_tx and clk_rx is met at both corners, and the cfg/tx
-  pair spreads 96.1 ps (slow) and 103.4 ps (fast) against 80 ps.
+- Setup at the slow corner missed by 77.5 ps on 398 endpoints (10.65 ns in all) on the rebuild, and four
+  `host_rx_data` outputs by 74.7 ps. Hold missed by 9.5 ps at the fast corner in function (118 endpoints) and by
+  12.2 ps in shift. Slew: 3,568 pins over 0.32 ns at the slow corner and 9 clock pins over 60 ps at the typical
+  corner; 16 scan ports had no port buffer. The flow now buffers every port and builds the `scan_en` tree, and repairs
+  with margins; its ECO stage has not routed an ECO in detail (the last trial was stopped after its first iteration,
+  39 minutes at six threads and 21.3 GB).
+- The rtl check found 9 registers different from the RTL on the rebuild; both RTL causes are rewritten.
+- IR drop on the rebuild: VDD 5.97% and VSS 3.09% against 3%; DRC: 220 M6.W.2 and 24 V7.M7.EN.1 markers from the
+  supply stacks. The new grid meets both on the rebuild's database; no block has been routed on it.
+- Routing: one M4 spacing marker where the two schedule macros abutted; the floorplan now keeps them two rows apart.
+- Clock insertion at the slow corner: 415.1 and 443.2 ps against 350 ps on the rebuild. The fenced floorplan, the
+  trunk and tree trials and the merged root gate are three attempts; their figures so far are with placement
+  parasitics (runs/, *Fenced placement and the clock tree again*), and none is yet measured with extraction. The
+  cfg/tx pair spread 96.1 ps (slow) and 103.4 ps (fast) against 80 ps.
 - The block has about 92,800 synthesized cells against the 48,000 of the first estimate; the plan records why.
-- Mutant survivors that cannot be seen at the ports, and one equivalent, are listed in the review table's weaknesses.
-- The top-level testbench does not compile in Icarus, so the four-state check is a power-on testbench of its own.
+- The top-level testbench does not compile in Icarus: unpacked structs (`flit_pkg.sv`, `decode_t`, and three in the
+  testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
+  testbench of its own (`make power-on`).
+- CI takes about CI_MINUTES minutes against the 20-minute aim; the mutants' proofs and global placement set most of it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -80,11 +98,11 @@ Open:
 | hold at SS and FF | slack at least 0 | met at SS; -9.5 ps at FF in function (118 endpoints), -12.2 ps in shift (150 endpoints) | `signoff run`, slack (rebuild at 16c1805) |
 | clock insertion, clk_tx and clk_rx | at most 350 ps | 415.1 and 443.2 ps (SS), 293.8 and 313.8 ps (FF), the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
 | clock skew, clk_tx and clk_rx | at most 80 ps | 67.1 and 61.6 ps (SS), 75.8 and 54.9 ps (FF); cfg/tx pair 96.1 ps (SS), 103.4 ps (FF); the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
-| idle standard-cell power | at most 15% of full load | 1.35% (1.048 of 77.432 mW, typical corner), final database with its extraction | `make idle-power` (rebuild at 16c1805) |
+| idle standard-cell power | at most 15% of full load | 11.40% with both fast domains enabled, the PHY idle and the registers polled (8.829 of 77.432 mW, typical corner); 1.35% with both disabled; final database with its extraction | `make idle-power` (rebuild's database at 16c1805, bench of this commit) |
 | SLVT share | at most 32% of cells | 1.39% (1,609 of 115,660 cells) | `make check-cells` (rebuild at 16c1805) |
 | starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` (rebuild at 16c1805) |
-| static IR drop | at most 3% per rail | VDD 5.97%, VSS 3.09%, at the east event log macro, fed at the bump pads | `signoff run`, ir (rebuild at 16c1805) |
-| clock controllers | two pulses per capture, none in shift, no glitch | as required | bench `clock_control`, `make occ` |
+| static IR drop | at most 3% per rail | VDD 5.97%, VSS 3.09%, at the east event log macro, fed at the bump pads; with the grid stage's new grid in its place, VDD 1.92%, VSS 1.44% | `signoff run`, ir (rebuild at 16c1805); `signoff run --only ir` on that database with the new grid |
+| clock controllers | two pulses per capture, none in shift, no glitch | as required; on the final netlist with SDF, narrowest phase 0.427 ns (slow) and 0.436 ns (fast) at the fast domains' root gates | bench `clock_control`, `make occ`; `make occ-netlist` (rebuild's database at 16c1805) |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
 
 ## Tools
@@ -111,13 +129,15 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-cts` | the scripted clock tree, the repair step after it, and the insertion and skew report |
 | `make flow-route`, `make flow-final` | global and detailed routing with fill cells and the ECO stage, then the final database, its extraction and the GDS |
-| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, the changed nets routed again, the supply stacks rebuilt and the M8 and M9 mesh widened |
+| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, and the changed nets routed again |
 | `make signoff-own` | the project's own checks below on the final database, as `make signoff` ends with them |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
 | `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
 | `make clock-targets` | insertion and skew of the fast clocks and the cfg/tx pair on the final database, at both corners |
 | `make check-cells` | the SLVT share and the starting utilization (`make check-cells-bad` shows both failing) |
-| `make idle-power` | the idle power ratio from the bench's workload and idle windows on a database's netlist (`make idle-power-bad` shows it failing) |
+| `make idle-power` | the idle power ratio from the bench's workload and idle windows on a database's netlist, domains enabled (the target's figure) and disabled (`make idle-power-bad` shows it failing) |
+| `make handoff-check` | the LEF pins against the netlist and the plan, the Liberty ports and arcs against the netlist, and each mode's SDC read on the netlist with no unmatched object (`make handoff-check-bad` shows each failing) |
+| `make occ-netlist` | both clock controllers on the final netlist with SDF delays at each corner (`make occ-netlist-bad` shows it failing) |
 | `make flow-check-bad` | shows the constraint and floorplan checks failing on the bad inputs in tests/cases |
 
 Results go to build/, which may be a link to a folder elsewhere. `NUM_CORES` sets the thread count (default 8).
