@@ -130,34 +130,6 @@ set ::clock_root(clk_cfg) [place_cluster {u_cfg_clock_mux.*} [expr { $sum_x / $c
 # that each clock one local group of at most 24 registers within 16 um.
 # The groups come from halving the registers along the longer side of
 # their extent.
-proc split_group { sinks limit { extent 1e9 } } {
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] <= $limit && max($width, $height) <= $extent || [llength $sinks] < 2 } {
-    return [list $sinks]
-  }
-  set sorted [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_group [lrange $sorted 0 [expr { $half - 1 }]] $limit $extent] \
-    [split_group [lrange $sorted $half end] $limit $extent]]
-}
-
-proc group_centre { group } {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $group {
-    set sum_x [expr { $sum_x + [lindex $sink 1] }]
-    set sum_y [expr { $sum_y + [lindex $sink 2] }]
-  }
-  return [list [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
-}
-
 set leaf_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set clones 0
 foreach gate [$block getInsts] {

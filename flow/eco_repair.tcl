@@ -61,42 +61,9 @@ set cells_before [cell_signatures $block]
 remove_fillers
 
 # PORT BUFFERS
-# Scan stitching joins the scan and tester clock ports straight to their
-# flops, gates and multiplexer, so each such port gets a buffer of its own
-# beside its pin.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set added 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set bare 1
-    }
-  }
-  if { !$bare } {
-    continue
-  }
-  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-  set outer [odb::dbNet_create $block port_net_$name]
-  $bterm connect $outer
-  if { [$bterm getIoType] eq "INPUT" } {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
-  }
-  set box [$bterm getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  incr added
-}
-utl::info FLW 982 "$added port buffers"
+# Placement buffers every port already, so this adds one only where a later
+# step left a port meeting logic directly.
+source $::env(MOUSEHOLE_ROOT)/flow/port_buffers.tcl
 
 # CLOCK PIN SLEW
 # A few registers hang on a tree net far from its driver: the transmit reset

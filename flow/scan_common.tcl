@@ -34,3 +34,18 @@ proc inner_input_net { port } {
   return $net
 }
 
+# CHAIN DESCRIPTION
+# One chain's record: its ports, domain and flops in shift order. A flop's
+# parity counts the inversions from scan_in to its QN, one for every flop.
+proc chain_record { index domain members } {
+  set flop_records {}
+  set parity 0
+  foreach inst $members {
+    set parity [expr { 1 - $parity }]
+    set name [json::write string [string map {\\ {}} [$inst getName]]]
+    lappend flop_records [json::write object name $name parity $parity]
+  }
+  return [json::write object index $index domain [json::write string $domain] \
+    scan_in [json::write string "scan_in\[$index\]"] scan_out [json::write string "scan_out\[$index\]"] \
+    parity $parity flops [json::write array {*}$flop_records]]
+}

@@ -14,19 +14,6 @@ set block [ord::get_db_block]
 set enable_leaf 32
 set enable_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
-proc halve { sinks limit } {
-  if { [llength $sinks] <= $limit } {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set sorted [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [halve [lrange $sorted 0 [expr { $half - 1 }]] $limit] [halve [lrange $sorted $half end] $limit]]
-}
-
 proc enable_tree { driver sinks leaf master } {
   set block [ord::get_db_block]
   if { [llength $sinks] <= $leaf } {
@@ -37,19 +24,13 @@ proc enable_tree { driver sinks leaf master } {
     }
     return
   }
-  foreach group [halve $sinks [expr { ([llength $sinks] + 7) / 8 }]] {
+  foreach group [split_group $sinks [expr { ([llength $sinks] + 7) / 8 }]] {
     set index [incr ::scan_enable_buffers]
     set buffer [odb::dbInst_create $block $master scan_enable_tree_$index]
     set net [odb::dbNet_create $block scan_enable_tree_net_$index]
     [$buffer findITerm A] connect $driver
     [$buffer findITerm Y] connect $net
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $group {
-      set sum_x [expr { $sum_x + [lindex $sink 1] }]
-      set sum_y [expr { $sum_y + [lindex $sink 2] }]
-    }
-    place_at $buffer [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    place_at $buffer {*}[group_centre $group]
     lappend ::scan_enable_cells $buffer
     lappend ::scan_enable_nets $net
     enable_tree $net $group $leaf $master

@@ -87,16 +87,7 @@ foreach chain [dict get $description chains] {
   $gate_input disconnect
   $gate_input connect $previous
 
-  set flop_records {}
-  set parity 0
-  foreach inst $members {
-    set parity [expr { 1 - $parity }]
-    set name [json::write string [string map {\\ {}} [$inst getName]]]
-    lappend flop_records [json::write object name $name parity $parity]
-  }
-  lappend chain_records [json::write object index $index domain [json::write string [dict get $chain domain]] \
-    scan_in [json::write string [dict get $chain scan_in]] scan_out [json::write string [dict get $chain scan_out]] \
-    parity $parity flops [json::write array {*}$flop_records]]
+  lappend chain_records [chain_record $index [dict get $chain domain] $members]
   utl::info FLW 952 "Chain $index: [llength $members] flops over [dict size $by_leaf] leaf nets"
 }
 

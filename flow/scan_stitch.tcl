@@ -128,16 +128,7 @@ dict for {port indices} $chain_ports {
     $gate setPlacementStatus PLACED
     utl::info FLW 934 "Chain $index in $port: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
 
-    set flop_records {}
-    set parity 0
-    foreach inst $members {
-      set parity [expr { 1 - $parity }]
-      set name [json::write string [string map {\\ {}} [$inst getName]]]
-      lappend flop_records [json::write object name $name parity $parity]
-    }
-    lappend chain_records [json::write object index $index domain [json::write string $port] \
-      scan_in [json::write string "scan_in\[$index\]"] scan_out [json::write string "scan_out\[$index\]"] \
-      parity $parity flops [json::write array {*}$flop_records]]
+    lappend chain_records [chain_record $index $port $members]
   }
 }
 
