@@ -29,6 +29,10 @@ What changed
   now join different leaf nets.
 * The cfg delay chain is SLVT and sized at both corners.
 
+``placement.png`` in this folder shows the fenced placement, with flops and clock gates coloured by unit: the receive
+units fill the receive band, and the crossings' registers (blue) stand at the boundary between the transmit and
+receive bands and beside the cfg strip.
+
 First trial
 ===========
 

@@ -34,8 +34,8 @@ Area is standard cells plus macros. The routed blocks' timing is the sign-off's,
 timing on the routed parasitics after its repair, before its detailed route. The grid row replaced the rebuild's grid
 in its databases and judged IR drop, DRC and global routing on them. The fourth tree's trials ran on the rebuild's
 netlist; the first repaired setup past the flow's 50 ps margin, and its hold repair stopped on that margin. The trial trees and the second scripted
-tree had no timing repair after them. ``placement.png`` shows the fourth placement and ``layout.png`` the routed fifth
-of the clean rebuild, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
+tree had no timing repair after them. ``placement.png`` shows the fenced placement of the fourth tree's trials, before the tree, and
+``layout.png`` the routed fifth placement of the clean rebuild, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make
 flow-picture`` draws the latter from ``6_final.odb``.
 

@@ -30,7 +30,7 @@ Since that commit, and not yet built whole, so that no figure of the table comes
 
 - RTL: each clock controller's functional gate carries the root enable, so one clock gate replaces two on every fast
   clock path, and a free output clocks the registers that run while the root enable is low. The flit buffer's beat
-  select, whose two bits started 334 of the 402 failing setup paths, has a copy for each 128-bit slice. Lint, the
+  select, whose two bits started 334 of the 402 failing setup endpoints, has a copy for each 128-bit slice. Lint, the
   controller bench, power-on, all bench runs, coverage and mutants pass on it. The plan was reviewed again (the design
   review, *Merged root gate, floorplan and power grid*).
 - Power grid: built in the grid stage with a three times wider M8 and M9 mesh and short stacks. With it in place of
