@@ -28,12 +28,14 @@ record                         stage reached  WNS (ps)  TNS (ps)    hold      ov
 ``eco_first``                  ECO repair     -14.3     -89.6       +10.0     0         --     --
 ``power_grid_first``           grid, place    --        --          --        0         --     --
 ``clock_tree_fourth`` (first)  tree, repair   +50.1     0.0         -49.8     --        --     --
+``clock_tree_fourth`` (second) tree, repair   +1.0      0.0         -59.0     --        --     --
 =============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
 timing on the routed parasitics after its repair, before its detailed route. The grid row replaced the rebuild's grid
 in its databases and judged IR drop, DRC and global routing on them. The fourth tree's trials ran on the rebuild's
-netlist; the first repaired setup past the flow's 50 ps margin, and its hold repair stopped on that margin. The trial trees and the second scripted
+netlist; the first repaired setup past the flow's 50 ps margin, and its hold repair stopped on that margin; the second
+repaired hold without it and stopped too (its hold column is the slow corner's, as in every row). The trial trees and the second scripted
 tree had no timing repair after them. ``placement.png`` shows the fenced placement of the fourth tree's trials, before the tree, and
 ``layout.png`` the routed fifth placement of the clean rebuild, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make

@@ -39,9 +39,11 @@ Since that commit, and not yet built whole, so that no figure of the table comes
 - Floorplan and placement: bands shared by free area, receive and cfg cells fenced into their bands for global
   placement, the fast clock pins at the middle of the west edge, every port buffered by the flow, a `scan_en` buffer
   tree, chains restitched by leaf net after the tree, and repair margins from the measured gap to routed timing.
-- Clock tree: two trials on the rebuild's netlist judged after the tree with placement parasitics (runs/, *Fenced
-  placement and the clock tree again*). The first gave 423.8 and 417.6 ps at the slow corner against 405.1 and
-  439.0 ps for the rebuild at the same stage; setup met the flow's 50 ps margin. The second trial is recorded there.
+- Clock tree: two trials on the rebuild's netlist, still with its root gate, judged after the tree and its repair
+  with placement parasitics (runs/, *Fenced placement and the clock tree again*). The second gave 407.5 and 402.4 ps
+  of insertion at the slow corner, against 405.1 and 439.0 ps for the rebuild at the same stage, skew within 80 ps at
+  both corners, and the cfg/tx pair at 58.5 ps (slow) and 92.3 ps (fast). Hold repair stops with misses that the
+  two-corner session reports and a one-corner reading mostly does not.
 - Hand-off: `make handoff` writes every view, `make handoff-check` holds the LEF, Liberty and SDC views to the
   netlist and the plan (each check seen to fail on its bad input), and `make occ-netlist` runs both controllers on
   the final netlist with SDF delays at both corners (runs on the rebuild's database; the new RTL only with zero delay
@@ -80,8 +82,9 @@ Open:
 - Routing: one M4 spacing marker where the two schedule macros abutted; the floorplan now keeps them two rows apart.
 - Clock insertion at the slow corner: 415.1 and 443.2 ps against 350 ps on the rebuild. The fenced floorplan, the
   trunk and tree trials and the merged root gate are three attempts; their figures so far are with placement
-  parasitics (runs/, *Fenced placement and the clock tree again*), and none is yet measured with extraction. The
-  cfg/tx pair spread 96.1 ps (slow) and 103.4 ps (fast) against 80 ps.
+  parasitics (407.5 and 402.4 ps with the old root gate, about 380 and 372 ps estimated without it; runs/, *Fenced
+  placement and the clock tree again*), and none is yet measured with extraction. The cfg/tx pair spread 96.1 ps
+  (slow) and 103.4 ps (fast) against 80 ps on the rebuild, and 58.5 and 92.3 ps in the second trial.
 - The block has about 92,800 synthesized cells against the 48,000 of the first estimate; the plan records why.
 - The top-level testbench does not compile in Icarus: unpacked structs (`flit_pkg.sv`, `decode_t`, and three in the
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
