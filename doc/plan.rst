@@ -1009,7 +1009,10 @@ total, tx and rx                                         405.1 and 439.0  about 
 limit                                                    350              350
 =======================================================  ===============  ===============================
 
-Before the change the OR drove only the root gate's clock pin. At the tree's load it takes at least the root gate's
+The fenced floorplan and the second tree trial, on the netlist from before this change, measured each part with
+placement parasitics (*Fenced placement and the clock tree again*): the controller's gate and OR took 59 to 64 ps
+including their wires, the root gate 28 to 30 ps, the trunks about 0.5 ps/um, and the totals 407.5 (tx) and 402.4 ps
+(rx). Before the change the OR drove only the root gate's clock pin. At the tree's load it takes at least the root gate's
 35 ps, so the change saves about 15 to 20 ps on every path, far from enough for 350 ps with the clock pins on the west
 edge. Each controller now has five clock cells (functional, free and scan gates and two ORs) where the controller and
 root gate had four. The registers on the free branch sit at the same leaf latency as the rest, through their own small
