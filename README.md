@@ -51,9 +51,10 @@ Since that commit, and not yet built whole, so that no figure of the table comes
 - Idle power in the requirements' sense: both fast domains enabled, the PHY idle and the registers polled, 11.40% of
   full load on the rebuild's final database.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit COMMIT_CI in CI_TIME at eight threads, four for
-the sign-off function checks (most of their time goes to the two single-thread Yosys runs of the mutants' proofs) and
-four for the flow through global placement beside them, then the placed design's checks and the early sign-off run.
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 262a1f7 in 29 minutes at eight threads, on a
+machine shared with a clock tree run. Four threads run the sign-off function checks (24 minutes, most of them in the
+two single-thread Yosys runs of the mutants' proofs) and four the flow through global placement beside them
+(20 minutes), followed by the placed design's checks (20 seconds) and the early sign-off run (9 minutes).
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
@@ -89,7 +90,7 @@ Open:
 - The top-level testbench does not compile in Icarus: unpacked structs (`flit_pkg.sv`, `decode_t`, and three in the
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
   testbench of its own (`make power-on`).
-- CI takes about CI_MINUTES minutes against the 20-minute aim; the mutants' proofs and global placement set most of it.
+- CI takes about 29 minutes against the 20-minute aim; the mutants' proofs and global placement set most of it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
