@@ -24,9 +24,12 @@ signoff-build:
 	$(MAKE) --no-print-directory handoff
 
 # THE COMMAND
-# OPEN passes here: what fails is on signoff/pending with its figure.
+# OPEN passes here: what fails is on signoff/pending with its figure. A
+# release build passes SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  -D results=$(FLOW_RESULTS) 2>&1 | tee $(BUILD)/signoff_run.log
 	tail -1 $(BUILD)/signoff_run.log | grep -E "^SIGNOFF (PASS|OPEN)"
 
