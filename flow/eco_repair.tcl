@@ -112,7 +112,14 @@ repair_design_helper
 report_stage "design"
 repair_timing_helper -setup
 report_stage "setup"
+
+# Under the flow's setup margin of 50 ps nearly every hold fix is refused
+# (RSZ-0064), as it was after the tree. The routed wires are extracted here,
+# so hold is repaired down to 10 ps of setup slack.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -hold
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 report_stage "hold"
 
 # LEGALISATION
