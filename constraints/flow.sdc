@@ -14,9 +14,9 @@ set cfg_clock clk_cfg
 array set budget {phy 355 host 445 axi 890}
 
 # The flow counts the chain inputs from scan_clk's mean arrival over every domain. Shift counts each chain from
-# its own domain, and the cfg domain's scan clock arrives about 100 ps before the others at the slow corner, so
-# the chain inputs get 120 ps of extra hold margin here.
-set chain_input_hold_margin 120
+# its own domain, and the tree stage balances the cfg domain's scan clock to the tx domain's only within about
+# 30 ps at either corner, so the chain inputs get 40 ps of extra hold margin here.
+set chain_input_hold_margin 40
 source $constraints/ports.sdc
 
 # TEST CONTROLS

@@ -201,6 +201,102 @@ for { set extra 0 } { $extra < 6 && [lindex $offsets 1] < 0 } { incr extra } {
 }
 utl::info FLW 976 [format "cfg against tx less 10 ps after %d buffers: %+.1f ps slow, %+.1f ps fast" \
   $::cfg_balance_buffers {*}[cfg_offsets]]
+
+# SCAN CLOCK LINES
+# The port buffer of scan_clk drove both controllers' scan gates and the cfg
+# multiplexer over one net, 204 um to the tx controller and 322 um to the rx
+# one. On the fourth tree trial that wire took 165 ps at the fast corner to
+# the tx controller, and wire delay scales less between corners than cell
+# delay, so no chain of cells could balance the domains in shift at both
+# corners. Each load now gets its own line of repeaters.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm scan_clk] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set scan_net [[$port_buffer findITerm Y] getNet]
+lassign [center_of $port_buffer] from_x from_y
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend scan_loads $iterm
+  }
+}
+foreach iterm $scan_loads {
+  lassign [center_of [$iterm getInst]] to_x to_y
+  $iterm disconnect
+  $iterm connect [repeat_wire scan $scan_net $from_x $from_y $to_x $to_y]
+}
+estimate_parasitics -placement
+
+# SCAN CLOCK BALANCED AT CFG
+# In shift the cfg registers take scan_clk through the cfg multiplexer alone,
+# while the tx registers take it after the controller's gates and the tx
+# tree. On the fourth tree trial's database, with the lines above, cfg was
+# 118 ps ahead at both corners, and every cfg to tx path of the shift needed
+# that much hold delay (the schedule macros' write data missed by 98 ps). A buffer chain on
+# the multiplexer's scan clock input brings cfg's mean arrival to tx's,
+# one buffer at a time while the larger of the two corners' offsets shrinks.
+# scan_clk runs at 100 MHz, so the chain costs no setup.
+lassign [domain_registers clk_tx] ::scan_tx_flops macros
+lassign [domain_registers clk_cfg] ::scan_cfg_flops macros
+proc scan_offsets { } {
+  global scan_tx_flops scan_cfg_flops
+  set offsets {}
+  foreach corner {slow fast} {
+    set tx [lindex [arrival_figures $scan_tx_flops scan_clk $corner] 2]
+    set cfg [lindex [arrival_figures $scan_cfg_flops scan_clk $corner] 2]
+    lappend offsets [expr { $cfg - $tx }]
+  }
+  return $offsets
+}
+
+proc delay_scan_cfg { count } {
+  set mux [[ord::get_db_block] findInst u_cfg_clock_mux.u_cell]
+  for { set step 0 } { $step < $count } { incr step } {
+    set net [[$mux findITerm B1] getNet]
+    set index [incr ::scan_balance_buffers]
+    insert_buffer -net [$net getName] -load_pins [get_pins u_cfg_clock_mux.u_cell/B1] \
+      -buffer_cell BUFx4_ASAP7_75t_SL -location [center_of $mux] \
+      -buffer_name scan_cfg_balance_$index -net_name scan_cfg_balance_net_$index
+  }
+  estimate_parasitics -placement
+}
+
+# Half of the fast corner's offset goes in at once, at about 15 ps a buffer
+# there, since every trial costs a timing update of the whole block.
+set ::scan_balance_buffers 0
+set offsets [scan_offsets]
+utl::info FLW 977 [format "scan_clk at cfg against tx: %+.1f ps slow, %+.1f ps fast" {*}$offsets]
+set first [expr { int(-[lindex $offsets 1] / 15.0 / 2.0) }]
+if { $first > 0 } {
+  delay_scan_cfg $first
+  set offsets [scan_offsets]
+}
+set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
+while { $::scan_balance_buffers < 24 && [lindex $offsets 1] < 0 } {
+  delay_scan_cfg 1
+  set trial [scan_offsets]
+  set trial_worst [tcl::mathfunc::max {*}[lmap offset $trial { expr { abs($offset) } }]]
+  if { $trial_worst >= $worst } {
+    # The last buffer lengthened the worse offset: take it off again.
+    set load [[[ord::get_db_block] findInst u_cfg_clock_mux.u_cell] findITerm B1]
+    set buffer [[[$load getNet] getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    set output [$load getNet]
+    $load disconnect
+    $load connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr ::scan_balance_buffers -1
+    estimate_parasitics -placement
+    set offsets [scan_offsets]
+    break
+  }
+  set offsets $trial
+  set worst $trial_worst
+}
+utl::info FLW 978 [format "scan_clk at cfg against tx after %d buffers: %+.1f ps slow, %+.1f ps fast" \
+  $::scan_balance_buffers {*}$offsets]
+
 source $::env(MOUSEHOLE_ROOT)/flow/scan_restitch.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -131,13 +131,98 @@ of its target there. The history macros arrive 49 to 85 ps ahead of the transmit
 event log's read clock 209 ps after the cfg mean; the flow now puts repeaters on the way to such a far macro (not yet
 run).
 
-Hold is not closed. Without a setup margin the repair inserted 239 hold buffers for 2,062 failing endpoints and
-stopped (RSZ-0064), and took setup from +50.9 to +1.0 ps. Read at the fast corner alone, in a session of its own, the
-repaired database has 157 failing hold endpoints, not about 2,000: the worst at a chain link in the injector
-(-109.6 ps, a link between leaf nets) and at the schedule macro's write data (-98.1 ps, cfg registers launching early
-at the fast corner into a macro clocked ahead of the tx mean). Most of what the two-corner session reports at the
-fast corner does not appear with one corner loaded, as the sign-off reads it, so the repair chases misses that
-sign-off does not see. Repairing hold one corner at a time is the next step.
+Hold is not closed. Without a setup margin the repair inserted 239 hold buffers, took the fast corner's hold TNS
+from -83,319 to -11,890 ps and stopped (RSZ-0064), and took setup from +50.9 to +1.0 ps. The 2,062 endpoints of its
+first line are those below the 10 ps hold margin before the repair, not after it.
+
+Read again after the repair (``report_checks -corner fast``), the two-corner session has 281 failing hold endpoints
+at the fast corner and one at the slow corner; a session with the fast corner alone has 157. They fall in three
+classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst (ps)
+     - cause
+   * - schedule macros' write data
+     - 127
+     - -98.1
+     - a shift path: scan_clk reaches the cfg registers through the cfg multiplexer alone (186 ps at the fast corner)
+       and the macro after the tx controller, root gate and tree (337 ps)
+   * - host transmit inputs into ``u_tx.u_host.beat_data``
+     - 125
+     - -21.5
+     - zero minimum input delay at port registers 81 ps later than the reference register at the fast corner
+   * - cfg registers into tx registers (``load_address``, ``credit``) and three chain inputs
+     - 29
+     - -123.1
+     - scan_clk early at cfg as above; the chain inputs carry the flow's 120 ps of extra input hold margin
+
+The difference between 281 and 157 is the host transmit inputs, which fail only in the two-corner session. Their
+input delay refers to the register that ``at_mean_arrival`` finds nearest the mean at every loaded corner; with both
+corners that is ``u_tx.u_encoder.flit_buffer[1012]``, 206.4 ps at the fast corner against a fast mean of 257.9 ps.
+The register chosen with the fast corner alone, as the sign-off reads it, was not printed. An earlier reading of this
+record compared the 2,062 endpoints before the repair with the 157 after it, and took the difference for a fault of
+two-corner timing; that was wrong.
+
+Scan clock lines and balance
+----------------------------
+
+The first and third classes are shift paths from cfg into tx, and their cause is the scan clock. The port buffer of
+``scan_clk`` drove the two controllers' scan gates and the cfg multiplexer over one unbuffered net (204 um to the tx
+controller, 322 um to the rx one), and the cfg registers take scan_clk without a controller or a deep tree. The tree
+stage (``flow/cts_finish.tcl``) now gives each of the three loads its own line of SLVT repeaters, one every 60 um, and
+then delays the multiplexer's scan clock input with BUFx4 buffers until the cfg mean meets the tx mean. The trial ran
+these steps on the repaired database of the second trial above, in a session of its own with both corners (the
+balance loop then added buffers one at a time from none; the flow now puts half of the fast offset in at once):
+
+.. code-block:: text
+
+   [INFO FLW-0977] scan_clk at cfg against tx: -124.0 ps slow, -142.3 ps fast    (no lines, first try)
+   [INFO FLW-0978] scan_clk at cfg against tx after 9 buffers: +88.8 ps slow, -4.3 ps fast
+   [INFO FLW-0977] scan_clk at cfg against tx: -117.9 ps slow, -117.6 ps fast    (with the lines)
+   [INFO FLW-0978] scan_clk at cfg against tx after 6 buffers: +22.3 ps slow, -28.7 ps fast
+
+Without the lines a chain that balanced the fast corner left cfg 88.8 ps late at the slow one, because the wire
+that it had to match scales less between corners than the chain's cells, and 119 tx-to-cfg endpoints then failed
+hold at the slow corner. With the lines both offsets stay within 30 ps. Failing hold endpoints after the two steps,
+with no further repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fast, before
+     - fast, after
+     - slow, before
+     - slow, after
+   * - schedule macros' write data
+     - 127
+     - 0
+     - 0
+     - 0
+   * - host transmit inputs
+     - 125
+     - 125
+     - 0
+     - 0
+   * - cfg registers into tx registers
+     - 26
+     - 0
+     - 0
+     - 0
+   * - scan inputs (SI of a chain's first flop)
+     - 3
+     - 5
+     - 1
+     - 3
+
+The remaining scan input misses (-115.1 ps at the fast corner) carry the flow's 120 ps of extra input hold margin,
+which was there for cfg's early scan clock; ``constraints/flow.sdc`` now asks for 40 ps. The host transmit inputs are
+left to the hold repair (three to four buffers each). These steps were tried on a database only; the tree stage has
+not yet run with them, and no build includes them.
 
 The root gate in these paths (27.6 and 30.0 ps) is gone from the RTL since 8717cea, whose controller OR drives the
 tree directly (the plan's *Insertion budget* estimates the OR's own delay at that load). That would leave about 380
