@@ -42,8 +42,10 @@ Since that commit, and not yet built whole, so that no figure of the table comes
 - Clock tree: two trials on the rebuild's netlist, still with its root gate, judged after the tree and its repair
   with placement parasitics (runs/, *Fenced placement and the clock tree again*). The second gave 407.5 and 402.4 ps
   of insertion at the slow corner, against 405.1 and 439.0 ps for the rebuild at the same stage, skew within 80 ps at
-  both corners, and the cfg/tx pair at 58.5 ps (slow) and 92.3 ps (fast). Hold repair stops with misses that the
-  two-corner session reports and a one-corner reading mostly does not.
+  both corners, and the cfg/tx pair at 58.5 ps (slow) and 92.3 ps (fast). Hold repair stopped with 281 endpoints
+  failing at the fast corner, most of them shift paths from cfg into tx where scan_clk reached cfg about 120 ps
+  early. The tree stage now gives scan_clk a repeater line to each load and balances cfg's scan clock to tx's, which
+  removed those misses in a trial on that database (not yet run in a tree stage).
 - Hand-off: `make handoff` writes every view, `make handoff-check` holds the LEF, Liberty and SDC views to the
   netlist and the plan (each check seen to fail on its bad input), and `make occ-netlist` runs both controllers on
   the final netlist with SDF delays at both corners (runs on the rebuild's database; the new RTL only with zero delay
