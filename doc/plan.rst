@@ -986,37 +986,28 @@ Insertion budget
 ~~~~~~~~~~~~~~~~
 
 The root gate is now the controller's functional gate, so every register of a fast domain has one clock gate fewer in
-series. The cell that drives the top of the tree is now the OR after the functional gate (``u_occ_tx.u_combine.u_cell``
-and ``u_occ_rx.u_combine.u_cell``), and it must be sized for that load in place of the root gate (``ICGx8DC``). The
-flow's clock script sizes it by name to ``OR2x6``, the kit's largest two-input OR, and keeps the functional gate at
-``ICGx4``, since that gate drives only the OR. If ``OR2x6`` is slow at the tree's top load, the first tree level
-takes that load. The free OR (``u_combine_free``) drives only the small tree of the free branch. The totals before the
-change are those of the fifth placement after the scripted tree and its repair (*First global route: receive band
-overflow*). The split between the parts, and every figure after the change, are our estimates at the slow corner from
-cell delays at their loads, since no run has reported them for the scripted tree.
+series, and the OR after that gate (``u_occ_tx.u_combine.u_cell`` and ``u_occ_rx.u_combine.u_cell``, sized by the
+flow's clock script to ``OR2x6``) drives the top of the tree. The table splits the latest path of each fast domain at
+the slow corner after the tree stage of the build at 70cb1b5, the first on this RTL, with placement parasitics
+(*Tree stage on the merged root gate*). Each figure is the cell's delay with the wire ahead of it.
 
-=======================================================  ===============  ===============================
-part of the path (slow corner)                           before (ps)      after (ps), estimate
-=======================================================  ===============  ===============================
-pin and its input buffer                                 15               15
-trunk, pin to the controller, ``BUFx16f`` every 60 um    105 to 135       105 to 135
-controller: functional gate (``ICGx4``)                  40 to 45         40 to 45
-controller: OR (``u_combine``, ``OR2x6``)                15 to 20         35 or more, at the tree's load
-root gate (``ICGx8DC``)                                  35               none
-tree below the controller, to the leaf nets              150 to 185       150 to 185
-leaf gate (``ICGx4`` copies)                             40               40
-total, tx and rx                                         405.1 and 439.0  about 385 to 390 and 420 to 425
-limit                                                    350              350
-=======================================================  ===============  ===============================
+==============================================  =================  =================
+part of the latest path (slow corner)            clk_tx (ps)        clk_rx (ps)
+==============================================  =================  =================
+pin                                              4.9                4.9
+trunk, ``BUFx16f`` about every 60 um             51.8 (2 stages)    146.1 (5 stages)
+controller: functional gate (``ICGx4``)          41.2               31.6
+controller: OR (``OR2x6``)                       40.8               36.1
+tree below the controller                        156.6 (4 stages)   114.6 (3 stages)
+leaf gate (``ICGx4`` copies)                     44.9               49.0
+register clock pin                               1.5                1.5
+total                                            341.8              383.8
+limit                                            350                350
+==============================================  =================  =================
 
-The fenced floorplan and the second tree trial, on the netlist from before this change, measured each part with
-placement parasitics (*Fenced placement and the clock tree again*): the controller's gate and OR took 59 to 64 ps
-including their wires, the root gate 28 to 30 ps, the trunks about 0.5 ps/um, and the totals 407.5 (tx) and 402.4 ps
-(rx). Before the change the OR drove only the root gate's clock pin. At the tree's load it takes at least the root gate's
-35 ps, so the change saves about 15 to 20 ps on every path, far from enough for 350 ps with the clock pins on the west
-edge. Each controller now has five clock cells (functional, free and scan gates and two ORs) where the controller and
-root gate had four. The registers on the free branch sit at the same leaf latency as the rest, through their own small
-tree, so the skew figure still counts them.
+The transmit path meets the limit at this stage and the receive path misses it by 34 ps, most of it in the 274 um
+trunk from the west edge to the receive root. The OR drives the tree's first level with a slew of 51 to 70 ps, which
+slows that level too. Extraction after routing added 10 ps (tx) and 4 ps (rx) on the rebuild at 16c1805.
 
 ``make flow-synth`` at 56fba56, which also has the beat select copies of *Host stream and flit builder*, counts
 92,838 cells and 16,418 flops, every flop named after its register, with the eight select bits

@@ -7,35 +7,39 @@ specification's uncertainty, ideal clocks before the tree and propagated clocks 
 up to the tree and global routing parasitics at global routing. Overflow is in routing tracks after the global
 router's extra iterations, and DRC counts the detailed router's markers.
 
-=============================  =============  ========  ==========  ========  ========  =====  ===============
-record                         stage reached  WNS (ps)  TNS (ps)    hold      overflow  DRC    area (um2)
-=============================  =============  ========  ==========  ========  ========  =====  ===============
-``synthesis_first``            synthesis      --        --          --        --        --     13,313 + 13,202
-``placement_first``            placement      -822.6    -66,012     +10.8     --        --     15,507 + 13,202
-``clock_tree_trial``           clock tree     -1002.9   -176,630    -741.6    --        --     --
-``early_signoff_first``        placement      --        --          --        --        --     --
-``ci_first``                   global place   -82.8     -4,872      +11.0     --        --     --
-``placement_second``           placement      -88.1     -4,807      +10.9     --        --     14,112 + 13,202
-``placement_third``            placement      -75.3     -2,211      +10.9     --        --     14,476 + 13,202
-``placement_fourth``           placement      -7.1      -32.7       +10.7     --        --     14,461 + 13,202
-``clock_tree_trial`` (second)  clock tree     -449.7    -50,449     -512.8    --        --     --
-``clock_tree_second``          clock tree     -860.1    -231,896    -343.7    --        --     --
-``clock_tree_third``           tree, repair   -0.8      -0.8        -72.2     --        --     --
-``global_route_first``         global route   --        --          --        31,887    --     --
-``global_route_first`` (fifth) global route   -23.1     -209.1      +10.0     0         --     --
-``route_first``                GDS            -2,430.6  --          -353.2    0         1      16,193 + 13,202
-``route_second``               GDS            -77.5     -10,650     -12.2     0         1      16,194 + 13,202
-``eco_first``                  ECO repair     -14.3     -89.6       +10.0     0         --     --
-``power_grid_first``           grid, place    --        --          --        0         --     --
-``clock_tree_fourth`` (first)  tree, repair   +50.1     0.0         -49.8     --        --     --
-``clock_tree_fourth`` (second) tree, repair   +1.0      0.0         -59.0     --        --     --
-=============================  =============  ========  ==========  ========  ========  =====  ===============
+===============================  =============  ========  ==========  ========  ========  =====  ===============
+record                           stage reached  WNS (ps)  TNS (ps)    hold      overflow  DRC    area (um2)
+===============================  =============  ========  ==========  ========  ========  =====  ===============
+``synthesis_first``              synthesis      --        --          --        --        --     13,313 + 13,202
+``placement_first``              placement      -822.6    -66,012     +10.8     --        --     15,507 + 13,202
+``clock_tree_trial``             clock tree     -1002.9   -176,630    -741.6    --        --     --
+``early_signoff_first``          placement      --        --          --        --        --     --
+``ci_first``                     global place   -82.8     -4,872      +11.0     --        --     --
+``placement_second``             placement      -88.1     -4,807      +10.9     --        --     14,112 + 13,202
+``placement_third``              placement      -75.3     -2,211      +10.9     --        --     14,476 + 13,202
+``placement_fourth``             placement      -7.1      -32.7       +10.7     --        --     14,461 + 13,202
+``clock_tree_trial`` (second)    clock tree     -449.7    -50,449     -512.8    --        --     --
+``clock_tree_second``            clock tree     -860.1    -231,896    -343.7    --        --     --
+``clock_tree_third``             tree, repair   -0.8      -0.8        -72.2     --        --     --
+``global_route_first``           global route   --        --          --        31,887    --     --
+``global_route_first`` (fifth)   global route   -23.1     -209.1      +10.0     0         --     --
+``route_first``                  GDS            -2,430.6  --          -353.2    0         1      16,193 + 13,202
+``route_second``                 GDS            -77.5     -10,650     -12.2     0         1      16,194 + 13,202
+``eco_first``                    ECO repair     -14.3     -89.6       +10.0     0         --     --
+``power_grid_first``             grid, place    --        --          --        0         --     --
+``clock_tree_fourth`` (first)    tree, repair   +50.1     0.0         -49.8     --        --     --
+``clock_tree_fourth`` (second)   tree, repair   +1.0      0.0         -59.0     --        --     --
+``clock_tree_fifth`` (first)     tree, repair   +4.5      0.0         -14.6     --        --     --
+``clock_tree_fifth`` (second)    tree, repair   +33.7     0.0         +18.3     --        --     --
+===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
 timing on the routed parasitics after its repair, before its detailed route. The grid row replaced the rebuild's grid
 in its databases and judged IR drop, DRC and global routing on them. The fourth tree's trials ran on the rebuild's
 netlist; the first repaired setup past the flow's 50 ps margin, and its hold repair stopped on that margin; the second
-repaired hold without it and stopped too (its hold column is the slow corner's, as in every row). The trial trees and the second scripted
+repaired hold without it and stopped too (its hold column is the slow corner's, as in every row). The fifth tree's
+rows are the tree stage of the clean build at 70cb1b5 (first) and that placement's tree stage at 1b254da, with the
+scan clock lines and balance (second). The trial trees and the second scripted
 tree had no timing repair after them. ``placement.png`` shows the fenced placement of the fourth tree's trials, before the tree, and
 ``layout.png`` the routed fifth placement of the clean rebuild, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make
