@@ -67,4 +67,25 @@ since the macros hang higher in the tree. Port inputs are now 81% of the count, 
 1,100 or so inputs with a zero minimum delay. Their registers sit at the band edges, late in the tree against the
 register that the port budget counts from.
 
-Not run: routing of either database, and any extraction.
+Inverter trunk
+--------------
+
+The receive trunk's five BUFx16f stages take 146.1 ps over 274 um, and on the routed trunks the cell took two thirds
+of each stage's delay. A buffer is two inverters, so a trunk of INVx13 stages should take less. Two trials on the
+same placement (4 threads, tree stage only) replaced the trunk by an even number of INVx13 and, in the second, one
+BUFx16f at the controller end:
+
+* First: every stage an inverter. The flow's ``repair_clock_inverters``, which runs after the hook that builds the
+  trunk, copied the last inverter to each of the controller's eight clock loads, so the trunk's second-to-last stage
+  drove eight copies spread over the controller. clk_tx 405.5 ps, clk_rx 434.6 ps.
+* Second: the last stage a BUFx16f, so that no inverter drives a register. clk_tx 356.5 ps and clk_rx 387.3 ps at
+  the slow corner, against 341.8 and 383.8 ps with the buffer trunk.
+
+In the second trial the receive trunk's cells took 108.3 ps (12.0, 25.7, 21.8, 27.4 and 21.4 ps), 37.8 ps less than
+the buffer trunk, but the pin's stage rose from 4.9 to 37.3 ps, since the pin now drives the INVx13's 7.4 fF input
+and its wide wire through the port's driving cell (BUFx4 in the constraints), and the controller's functional gate
+took 40.2 ps in place of 31.6 ps behind the last buffer's longer wire. A BUFx16f at the pin as well would keep the
+pin's stage at about 5 ps, which leaves about 15 ps of gain on the receive path and none on the transmit path. The
+inverter trunk is not adopted.
+
+Not run: routing of these databases, and any extraction.
