@@ -1052,8 +1052,12 @@ capture     ``s_axi_*``, ``scan_out``                   PHY and host ports, agai
 ==========  ==========================================  ==========================================================
 
 The flow times ``scan_clk`` over every domain at once, so it counts the chain inputs from the mean arrival over all
-registers. In shift each chain counts from its own domain, and the cfg domain's scan clock arrives about 100 ps before
-the others at the slow corner. The flow therefore repairs the chain inputs' hold with 120 ps to spare.
+registers. In shift each chain counts from its own domain. The tree stage gives each of the three scan clock loads
+(both controllers' scan gates and the cfg multiplexer) its own line of repeaters, and delays the multiplexer's scan
+input until the cfg registers' mean scan clock arrival meets the tx registers' within about 30 ps at either corner
+(*Tree stage on the merged root gate*). Without that balance the cfg registers took ``scan_clk`` about 120 ps before
+the tx registers, and every cfg-to-tx path of the shift needed that much hold delay. The flow repairs the chain
+inputs' hold with 40 ps to spare.
 
 No functional port has a path from an input to an output. ``host_tx_valid`` is the only input with a large fan-out,
 since it enables all 512 data flops. Their clock gate sees its clock one or two tree levels before the flops, about
