@@ -6,7 +6,8 @@
 # placed outside the receive band, and with our own buffers held by
 # dont_touch through placement, the repair inside timing-driven placement
 # stalled for over 15 minutes. A port whose loads are all buffers already
-# has one.
+# has one: after the repair at global routing, hold buffers stand between an
+# input and its port buffer.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added 0
@@ -17,7 +18,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare 0
   foreach iterm [$net getITerms] {
-    if { ![string match port_buffer_* [[$iterm getInst] getName]] } {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
       set bare 1
     }
   }
@@ -25,6 +26,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  while { [$block findInst port_buffer_$name] ne "NULL" || [$block findNet port_net_$name] ne "NULL" } {
+    append name _
+  }
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
   set outer [odb::dbNet_create $block port_net_$name]
   $bterm connect $outer
