@@ -205,8 +205,11 @@ foreach port {clk_tx clk_rx} {
       -location [free_point {*}$point] -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_net_$index
     incr index -1
   }
+  # The 2 um from the pin to the first buffer keeps the default width: the
+  # wide wire on the pin's M6 shape left three Rect Only markers at each
+  # clock pin in the build at 70cb1b5.
   foreach net [$block getNets] {
-    if { [string match ${port}_trunk_net_* [$net getName]] || [$net getName] eq $port } {
+    if { [string match ${port}_trunk_net_* [$net getName]] } {
       assign_ndr -ndr clock_trunk_wide -net [$net getName]
     }
   }
