@@ -8,7 +8,38 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# The router can stop with DRT-1231, a pin without an access point, on a
+# cell that the ECO did not touch but whose neighbours it changed (the scan
+# enable pin of a link monitor counter in the build at 70cb1b5). The wires
+# of every net on that cell are then removed and the route starts again.
+set block [ord::get_db_block]
+set route_log $::env(REPORTS_DIR)/5_4_eco_route_attempt.log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { tee -file $route_log detailed_route {*}$route_args } message] } {
+    break
+  }
+  set stream [open $route_log]
+  set text [read $stream]
+  close $stream
+  if { $attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name] } {
+    error "ECO detailed route, attempt $attempt: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    error "ECO detailed route: no instance $inst_name for DRT-1231"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 984 "Attempt $attempt: DRT-1231 at $inst_name/$pin_name, wires of its nets removed"
+}
+
 if { ![design_is_routed] } {
   error "The ECO left unrouted nets."
 }
