@@ -15,8 +15,11 @@ if { [env_var_exists_and_non_empty OR_SEED] } {
 set block [ord::get_db_block]
 set route_log $::env(REPORTS_DIR)/5_4_eco_route_attempt.log
 for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { tee -file $route_log detailed_route {*}$route_args } message] } {
+  if { ![catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
     break
+  }
+  if { ![file exists $route_log] } {
+    error "ECO detailed route, attempt $attempt: $message"
   }
   set stream [open $route_log]
   set text [read $stream]
