@@ -29,15 +29,21 @@ foreach bterm [$block getBTerms] {
   while { [$block findInst port_buffer_$name] ne "NULL" || [$block findNet port_net_$name] ne "NULL" } {
     append name _
   }
+  # The port keeps its net, whose name is the port's, and the logic moves to
+  # a new one. The netlist writer takes a net named like a port for the
+  # port itself, so logic left on such a net appears joined to the port.
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-  set outer [odb::dbNet_create $block port_net_$name]
-  $bterm connect $outer
+  set inner [odb::dbNet_create $block port_net_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if { [$bterm getIoType] eq "INPUT" } {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
