@@ -18,40 +18,33 @@ The block is **not signed off**. The RTL is frozen at commit 8e3d9b3, and a late
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made
 since).
 
-The last whole `make signoff` ran from a clean clone at commit 16c1805 (runs/, *Second routed block*). It built the
-block to GDS and the hand-off views in 4 hours at 14 threads, and `signoff run` with every group gave SIGNOFF FAIL:
-record fails because the constraint change for the scan inputs moved the recorded slack figures, and rtl, routing, IR
-drop, DRC, slack, clocks and electrical are open with their figures in `signoff/pending`. Design, bench, coverage,
-mutants, gate-level simulation, size, equiv, structure, crossings, placement, grid, macros, LVS, parasitics, corners,
-power, sdc, constrained, exceptions and goals passed. The table below gives that run's figures unless it names
-another run. Figures that involve the SRAM macros rest on their typical-only models and are estimates.
+The last build, `make signoff` from a clean clone at commit 70cb1b5 (runs/, *Third routed block: merged root gate and
+the new grid*), built the RTL with the merged root gate, the fenced placement, the scan enable tree and the grid of
+the grid stage, and routed it in 3 hours 26 minutes at 12 threads. Its ECO stage stopped on two faults of the ECO
+scripts (fixed at 65430d5, 1b0ae15 and 7e005c4). The routed database without the ECO then went to the final database,
+and `signoff run` with every group ran on it, so that run is not one clean run of one commit. Its figures are in the
+table below where it names 70cb1b5. Every netlist written from that build joins logic to ports by a net naming fault
+of the flow's port buffers (fixed at d982fee), so structure, equiv, gate-level simulation, IR drop (whose activity
+comes from the final netlist), the scan shift simulation and the idle power measurement fail or cannot run on it. With
+the net names exchanged on a copy of the final database, and no connection changed, structure and equiv pass.
+Figures that involve the SRAM macros rest on their typical-only models and are estimates.
 
-Since that commit, and not yet built whole, so that no figure of the table comes from them:
+The last run that reached the sign-off verdict is the clean rebuild at 16c1805 (runs/, *Second routed block*):
+SIGNOFF FAIL, with rtl, routing, IR drop, DRC, slack, clocks and electrical open.
 
-- RTL: each clock controller's functional gate carries the root enable, so one clock gate replaces two on every fast
-  clock path, and a free output clocks the registers that run while the root enable is low. The flit buffer's beat
-  select, whose two bits started 334 of the 402 failing setup endpoints, has a copy for each 128-bit slice. Lint, the
-  controller bench, power-on, all bench runs, coverage and mutants pass on it. The plan was reviewed again (the design
-  review, *Merged root gate, floorplan and power grid*).
-- Power grid: built in the grid stage with a three times wider M8 and M9 mesh and short stacks. With it in place of
-  the rebuild's grid, `signoff run --only ir` gives VDD 1.92% and VSS 1.44%, and the kit's deck finds no stack marker
-  (runs/, *Power grid built in the grid stage*). The ECO stage no longer touches the grid.
-- Floorplan and placement: bands shared by free area, receive and cfg cells fenced into their bands for global
-  placement, the fast clock pins at the middle of the west edge, every port buffered by the flow, a `scan_en` buffer
-  tree, chains restitched by leaf net after the tree, and repair margins from the measured gap to routed timing.
-- Clock tree: two trials on the rebuild's netlist, still with its root gate, judged after the tree and its repair
-  with placement parasitics (runs/, *Fenced placement and the clock tree again*). The second gave 407.5 and 402.4 ps
-  of insertion at the slow corner, against 405.1 and 439.0 ps for the rebuild at the same stage, skew within 80 ps at
-  both corners, and the cfg/tx pair at 58.5 ps (slow) and 92.3 ps (fast). Hold repair stopped with 281 endpoints
-  failing at the fast corner, most of them shift paths from cfg into tx where scan_clk reached cfg about 120 ps
-  early. The tree stage now gives scan_clk a repeater line to each load and balances cfg's scan clock to tx's, which
-  removed those misses in a trial on that database (not yet run in a tree stage).
-- Hand-off: `make handoff` writes every view, `make handoff-check` holds the LEF, Liberty and SDC views to the
-  netlist and the plan (each check seen to fail on its bad input), and `make occ-netlist` runs both controllers on
-  the final netlist with SDF delays at both corners (runs on the rebuild's database; the new RTL only with zero delay
-  on its synthesized netlist).
-- Idle power in the requirements' sense: both fast domains enabled, the PHY idle and the registers polled, 11.40% of
-  full load on the rebuild's final database.
+Since 70cb1b5, and not yet built whole:
+
+- Scan clock: each of its three loads gets its own repeater line, and a buffer chain balances the cfg domain's scan
+  clock to the tx domain's. On the 70cb1b5 placement, the repair after the tree then met hold at both corners
+  (+18.3 and +9.1 ps) where it had stopped at -95.8 ps, with 7,332 hold buffers against 13,907 on the rebuild (runs/,
+  *Tree stage on the merged root gate*). The same lines remove the 0.66 ns clock slew at the controllers' scan gates,
+  which is most of the electrical misses of 70cb1b5.
+- Port buffers keep the port's own net on the port (d982fee), and the clock pins' first 2 um keep the default wire
+  width, since the wide rule left six Rect Only markers at the two clock pins (6f137f1).
+- ECO stage: the port buffer step, and a new session for the detailed route after each DRT-1231 that it mends by
+  removing the wires of the cell's nets. A second route in the same session ended in DRT-0206 (checkConnectivity), and
+  one retry in a new session, started by hand on the 70cb1b5 database, was stopped for time, so the ECO stage has
+  still not finished a detailed route.
 
 CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 262a1f7 in 29 minutes at eight threads, on a
 machine shared with a clock tree run. Four threads run the sign-off function checks (24 minutes, most of them in the
