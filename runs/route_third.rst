@@ -4,9 +4,10 @@ Third routed block: merged root gate and the new grid
 
 ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` ran from a clean clone at 70cb1b5, the first whole build of the RTL
 with the merged root gate, the fenced placement, the scan enable tree and the power grid of the grid stage. It
-reached the ECO stage in 3 hours 26 minutes and stopped there twice, each time on a fault of an ECO script. Both are
-fixed (65430d5, 1b0ae15 and 7e005c4), and the ECO stage and the steps after it then ran on the same routed database
-from the fixed scripts, so the figures below come from a build that is not one clean run of one commit.
+reached the ECO stage in 3 hours 26 minutes and stopped there twice, each time on a fault of an ECO script. The
+routed database without the ECO (``5_3_fillcell.odb`` as ``5_route.odb``) then went through ``make flow-final`` and
+``make signoff-run`` at 7e005c4, whose scripts for those steps are those of 70cb1b5, and the own checks ran on its
+final database. The figures below are therefore those of a routed block without its ECO.
 
 Stages
 ------
@@ -71,3 +72,64 @@ The second stop was in the ECO's detailed route, 2.5 minutes into its first iter
 
 The cell was not touched by the ECO. ``flow/eco_route.tcl`` now removes the wires of every net on such a cell and
 routes again, up to six times.
+
+Sign-off of the routed block without the ECO
+--------------------------------------------
+
+.. code-block:: text
+
+   OPEN  slack        61 of 63 items passed
+         fail setup/func/SS: -0.015536 ns (at least 0), u_tx.u_slots.reserved[2]$_SDFF_PP0_/QN to
+              u_tx.u_injector.load_pending[1]$_SDFFCE_PP0P_/D; 1 of 35520 endpoints miss, by 0.01554 ns in all
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 58 pins over; worst u_occ_rx.u_scan_gate.u_cell/CLK 0.6631 ns (at most 0.32),
+              u_occ_tx.u_scan_gate.u_cell/CLK 0.5501 ns (at most 0.32)
+   FAIL  structure    4 of 7 items passed
+         fail loop: 1062 combinational loops ...
+         fail undriven: 1113 undriven nets and pins ..., hold21177.A, ...
+         fail drivers: 2175 nets with drivers that can fight ..., host_rx_data[0], ...
+   FAIL  equiv        4 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+
+Hold is met in every mode at both corners, and setup misses at one endpoint by 15.5 ps, against -77.5 ps on 398
+endpoints for the rebuild at 16c1805. The slew misses sit behind the scan clock's one unbuffered net, which drove
+both controllers' scan gates from the port buffer at the west edge, and which the tree stage now gives repeater
+lines (1b254da).
+
+Structure and equiv fail on the written netlist, not on the layout. ``flow/port_buffers.tcl`` moved each port onto a
+new net and left the logic on the net that carries the port's name, and the netlist writer takes such a net for the
+port itself: ``6_final.v`` drives ``host_rx_data[0]`` from both the port buffer and the logic, and reads the input
+``host_tx_data[23]`` where the layout has the port buffer's output. On a copy of the final database with the two
+names of each of the 2,175 port nets exchanged, and no connection changed, ``signoff run --only structure,equiv``
+passes (7 of 7 and 6 of 6). The port buffers now keep the port on its own net (d982fee). Every check that simulates
+or reads the final netlist fails on this build for the same reason: gate-level simulation, IR drop (whose activity
+comes from the workload on the final netlist), ``make scan-shift`` and ``make idle-power``.
+
+Own checks on the final database, with the flow's extraction:
+
+.. code-block:: text
+
+   CLOCK clk_tx  slow registers  7513  insertion  322.1 ps  earliest  260.4 ps  mean  294.9 ps  skew  61.8 ps
+   CLOCK clk_rx  slow registers  8175  insertion  373.8 ps  earliest  314.4 ps  mean  349.9 ps  skew  59.4 ps
+   PAIR    cfg/tx  slow registers  8237  skew  61.8 ps
+   CLOCK clk_tx  fast registers  7513  insertion  223.5 ps  earliest  172.1 ps  mean  198.4 ps  skew  51.5 ps
+   CLOCK clk_rx  fast registers  8175  insertion  259.2 ps  earliest  217.8 ps  mean  239.5 ps  skew  41.4 ps
+   PAIR    cfg/tx  fast registers  8237  skew  62.6 ps
+   FIGURE slvt_share_pct 1.65
+   FIGURE starting_utilization_pct 47.51
+   POWER-ON PASS
+
+The transmit clock meets the insertion limit and the receive clock misses it by 23.8 ps; skew and the cfg/tx pair
+meet 80 ps at both corners. The routed insertion is 20 ps (tx) and 10 ps (rx) below the tree stage's figure with
+placement parasitics, which estimate clock wires at M5's resistance.
+
+============================  ======================  =========================
+figure                        rebuild at 16c1805      70cb1b5, no ECO
+============================  ======================  =========================
+setup WNS at SS               -77.5 ps (398)          -15.5 ps (1)
+hold WNS                      -12.2 ps (shift)        met
+slew misses at SS             3,568                   58
+clk_tx / clk_rx insertion SS  415.1 / 443.2 ps        322.1 / 373.8 ps
+cfg/tx pair SS / FF           96.1 / 103.4 ps         61.8 / 62.6 ps
+SLVT share                    1.39%                   1.65%
+============================  ======================  =========================

@@ -53,34 +53,32 @@ two single-thread Yosys runs of the mutants' proofs) and four the flow through g
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
-  the synthesized and final netlists from four starts each. Coverage: lines 99.87%, branches 99.49%. The mutant draw
-  has no survivor. The Murphi models pass, and each fault variant fails with its own error (`make model`).
+  the synthesized and final netlists of the rebuild at 16c1805 from four starts each. Coverage: lines 99.87%, branches
+  99.49%. The mutant draw has no survivor. The Murphi models pass, and each fault variant fails with its own error
+  (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Global routing had no overflow on the rebuild, and hold was met after the repair that follows the tree and again at
-  global routing.
-- Clock-domain crossings, constraints (sdc, constrained, exceptions), equivalence with the synthesized netlist, LVS and
-  the power check passed on the routed rebuild.
-- Idle power meets 15% with the domains enabled (11.40%) and disabled (1.35%).
+- Hold at SS and FF in every mode, on the routed 70cb1b5 block without its ECO.
+- clk_tx insertion (322.1 ps at SS) and the skew of both fast clocks and of the cfg/tx pair at both corners, on the
+  routed 70cb1b5 block with the flow's extraction.
+- Global routing had no overflow on either build. LVS, crossings, placement and grid passed at 70cb1b5.
+- Idle power meets 15% with the domains enabled (11.40%) and disabled (1.35%) on the rebuild's database.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
 
 Open:
-- Setup at the slow corner missed by 77.5 ps on 398 endpoints (10.65 ns in all) on the rebuild, and four
-  `host_rx_data` outputs by 74.7 ps. Hold missed by 9.5 ps at the fast corner in function (118 endpoints) and by
-  12.2 ps in shift. Slew: 3,568 pins over 0.32 ns at the slow corner and 9 clock pins over 60 ps at the typical
-  corner; 16 scan ports had no port buffer. The flow now buffers every port and builds the `scan_en` tree, and repairs
-  with margins; its ECO stage has not routed an ECO in detail (the last trial was stopped after its first iteration,
-  39 minutes at six threads and 21.3 GB).
-- The rtl check found 9 registers different from the RTL on the rebuild; both RTL causes are rewritten.
-- IR drop on the rebuild: VDD 5.97% and VSS 3.09% against 3%; DRC: 220 M6.W.2 and 24 V7.M7.EN.1 markers from the
-  supply stacks. The new grid meets both on the rebuild's database; no block has been routed on it.
-- Routing: one M4 spacing marker where the two schedule macros abutted; the floorplan now keeps them two rows apart.
-- Clock insertion at the slow corner: 415.1 and 443.2 ps against 350 ps on the rebuild. The fenced floorplan, the
-  trunk and tree trials and the merged root gate are three attempts; their figures so far are with placement
-  parasitics (407.5 and 402.4 ps with the old root gate, about 380 and 372 ps estimated without it; runs/, *Fenced
-  placement and the clock tree again*), and none is yet measured with extraction. The cfg/tx pair spread 96.1 ps
-  (slow) and 103.4 ps (fast) against 80 ps on the rebuild, and 58.5 and 92.3 ps in the second trial.
+- Setup at the slow corner: one endpoint misses by 15.5 ps in func and capture at 70cb1b5
+  (`u_tx.u_slots.reserved[2]` into `u_tx.u_injector.load_pending[1]`), which the ECO stage would repair (its repair
+  reached +19.7 ps before its detailed route stopped).
+- Slew at 70cb1b5: 58 pins over 0.32 ns at SS, the worst at the controllers' scan gates (0.66 ns), behind the
+  unbuffered scan clock net that the tree stage now repeats.
+- clk_rx insertion: 373.8 ps at SS against 350 ps at 70cb1b5 with the flow's extraction. The fenced floorplan, the
+  trunk and tree designed stage by stage and the merged root gate are three attempts, now measured together on a
+  routed block; an inverter trunk, tried on the same placement, was slower (runs/, *Tree stage on the merged root
+  gate*). The receive trunk from the west edge takes 146 ps of the path.
+- The netlists of the 70cb1b5 build, and with them structure, equiv, gate-level simulation, IR drop, the scan shift
+  simulation and the idle power measurement on that build, fail by the port net naming fault fixed at d982fee.
+- The ECO stage has not yet finished a detailed route.
 - The block has about 92,800 synthesized cells against the 48,000 of the first estimate; the plan records why.
 - The top-level testbench does not compile in Icarus: unpacked structs (`flit_pkg.sv`, `decode_t`, and three in the
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
@@ -93,13 +91,13 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | -77.5 ps, 398 endpoints (10.65 ns in all); -74.7 ps at the host receive outputs | `signoff run`, slack (rebuild at 16c1805) |
-| hold at SS and FF | slack at least 0 | met at SS; -9.5 ps at FF in function (118 endpoints), -12.2 ps in shift (150 endpoints) | `signoff run`, slack (rebuild at 16c1805) |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 415.1 and 443.2 ps (SS), 293.8 and 313.8 ps (FF), the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 67.1 and 61.6 ps (SS), 75.8 and 54.9 ps (FF); cfg/tx pair 96.1 ps (SS), 103.4 ps (FF); the flow's extraction | `make clock-targets` (rebuild at 16c1805) |
+| setup at SS with OCV | slack at least 0 | -15.5 ps at one endpoint in func and capture, no ECO | `signoff run`, slack (70cb1b5, routed, no ECO) |
+| hold at SS and FF | slack at least 0 | met in every mode at both corners, no ECO | `signoff run`, slack (70cb1b5, routed, no ECO) |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 322.1 and 373.8 ps (SS), 223.5 and 259.2 ps (FF), the flow's extraction | `make clock-targets` (70cb1b5, routed, no ECO) |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 61.8 and 59.4 ps (SS), 51.5 and 41.4 ps (FF); cfg/tx pair 61.8 ps (SS), 62.6 ps (FF); the flow's extraction | `make clock-targets` (70cb1b5, routed, no ECO) |
 | idle standard-cell power | at most 15% of full load | 11.40% with both fast domains enabled, the PHY idle and the registers polled (8.829 of 77.432 mW, typical corner); 1.35% with both disabled; final database with its extraction | `make idle-power` (rebuild's database at 16c1805, bench of this commit) |
-| SLVT share | at most 32% of cells | 1.39% (1,609 of 115,660 cells) | `make check-cells` (rebuild at 16c1805) |
-| starting utilization | 47% | 47.48% (synthesized cells and macros over the core) | `make check-cells` (rebuild at 16c1805) |
+| SLVT share | at most 32% of cells | 1.65% | `make check-cells` (70cb1b5, routed, no ECO) |
+| starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` (70cb1b5) |
 | static IR drop | at most 3% per rail | VDD 5.97%, VSS 3.09%, at the east event log macro, fed at the bump pads; with the grid stage's new grid in its place, VDD 1.92%, VSS 1.44% | `signoff run`, ir (rebuild at 16c1805); `signoff run --only ir` on that database with the new grid |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required; on the final netlist with SDF, narrowest phase 0.427 ns (slow) and 0.436 ns (fast) at the fast domains' root gates | bench `clock_control`, `make occ`; `make occ-netlist` (rebuild's database at 16c1805) |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
