@@ -105,6 +105,22 @@ passes (7 of 7 and 6 of 6). The port buffers now keep the port on its own net (d
 or reads the final netlist fails on this build for the same reason: gate-level simulation, IR drop (whose activity
 comes from the workload on the final netlist), ``make scan-shift`` and ``make idle-power``.
 
+The grid of the grid stage is judged here for the first time on a routed block. The kit's deck leaves no marker of
+a class that a stock block does not break (``drc`` passes but for its pending row; the deck ran on 116 of the die's
+578 windows, as the check draws them), and on the copy with the port
+net names exchanged, ``signoff run --only ir,gatesim`` gives:
+
+.. code-block:: text
+
+   drop/VSS  1.4236 % (at most 3), 9.96 mV at u_event_log.u_regfile_low.u_macro (326.732, 100.416)
+   drop/VDD  2.696 % (at most 3), 18.9 mV at u_event_log.u_regfile_high.u_macro (326.732, 66.624)
+   PASS  gatesim      22 of 22 items passed
+
+On the same copy ``make idle-power`` gives 11.64% of full load with both fast domains enabled (8.344 of 71.678 mW
+at the typical corner) and 1.36% with both disabled (0.976 mW). The rtl check, which also compares the final
+netlist, fails on the build's netlist through the same fault (1,064 outputs, 293 registers and 56 macro inputs
+differ, and 1,062 loops) and was not run on the copy.
+
 Own checks on the final database, with the flow's extraction:
 
 .. code-block:: text
@@ -129,6 +145,8 @@ figure                        rebuild at 16c1805      70cb1b5, no ECO
 setup WNS at SS               -77.5 ps (398)          -15.5 ps (1)
 hold WNS                      -12.2 ps (shift)        met
 slew misses at SS             3,568                   58
+IR drop VDD / VSS             5.97 / 3.09%            2.70 / 1.42%
+DRC markers judged            244                     0
 clk_tx / clk_rx insertion SS  415.1 / 443.2 ps        322.1 / 373.8 ps
 cfg/tx pair SS / FF           96.1 / 103.4 ps         61.8 / 62.6 ps
 SLVT share                    1.39%                   1.65%

@@ -61,8 +61,11 @@ Closed:
 - Hold at SS and FF in every mode, on the routed 70cb1b5 block without its ECO.
 - clk_tx insertion (322.1 ps at SS) and the skew of both fast clocks and of the cfg/tx pair at both corners, on the
   routed 70cb1b5 block with the flow's extraction.
-- Global routing had no overflow on either build. LVS, crossings, placement and grid passed at 70cb1b5.
-- Idle power meets 15% with the domains enabled (11.40%) and disabled (1.35%) on the rebuild's database.
+- Static IR drop within 3% on both rails, and no DRC class beyond a stock block's: the grid stage's grid and supply
+  stacks, judged on the routed 70cb1b5 block.
+- Global routing had no overflow on either build. LVS, crossings, placement, grid and macros passed at 70cb1b5, and
+  gate-level simulation on its netlist with the port net names exchanged.
+- Idle power meets 15% with the domains enabled (11.64%) and disabled (1.36%) on the 70cb1b5 block.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
 
@@ -95,10 +98,10 @@ Open:
 | hold at SS and FF | slack at least 0 | met in every mode at both corners, no ECO | `signoff run`, slack (70cb1b5, routed, no ECO) |
 | clock insertion, clk_tx and clk_rx | at most 350 ps | 322.1 and 373.8 ps (SS), 223.5 and 259.2 ps (FF), the flow's extraction | `make clock-targets` (70cb1b5, routed, no ECO) |
 | clock skew, clk_tx and clk_rx | at most 80 ps | 61.8 and 59.4 ps (SS), 51.5 and 41.4 ps (FF); cfg/tx pair 61.8 ps (SS), 62.6 ps (FF); the flow's extraction | `make clock-targets` (70cb1b5, routed, no ECO) |
-| idle standard-cell power | at most 15% of full load | 11.40% with both fast domains enabled, the PHY idle and the registers polled (8.829 of 77.432 mW, typical corner); 1.35% with both disabled; final database with its extraction | `make idle-power` (rebuild's database at 16c1805, bench of this commit) |
+| idle standard-cell power | at most 15% of full load | 11.64% with both fast domains enabled, the PHY idle and the registers polled (8.344 of 71.678 mW, typical corner); 1.36% with both disabled (0.976 mW); final database with its extraction | `make idle-power` (70cb1b5, routed, no ECO, on the copy with the port net names exchanged) |
 | SLVT share | at most 32% of cells | 1.65% | `make check-cells` (70cb1b5, routed, no ECO) |
 | starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` (70cb1b5) |
-| static IR drop | at most 3% per rail | VDD 5.97%, VSS 3.09%, at the east event log macro, fed at the bump pads; with the grid stage's new grid in its place, VDD 1.92%, VSS 1.44% | `signoff run`, ir (rebuild at 16c1805); `signoff run --only ir` on that database with the new grid |
+| static IR drop | at most 3% per rail | VDD 2.70% (18.9 mV), VSS 1.42%, at the event log macros, fed at the bump pads | `signoff run --only ir,gatesim` (70cb1b5, routed, no ECO, on a copy of the final database with the port net names exchanged) |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required; on the final netlist with SDF, narrowest phase 0.427 ns (slow) and 0.436 ns (fast) at the fast domains' root gates | bench `clock_control`, `make occ`; `make occ-netlist` (rebuild's database at 16c1805) |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
 
