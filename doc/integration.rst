@@ -9,9 +9,10 @@ margin in *Mousehole-FEC: the plan*.
 
 Nothing is signed off. Every figure below names the run that made it. Most come from the final database of the clean
 rebuild at commit 16c1805 (*Second routed block* in the run records), which has not been through the ECO stage. The
-RTL, the gap between stacked macros and the clock trunk have changed since that build, so its outline and pins can
-move in the next one. The pin table below is generated from the final database and must be generated again after
-each build (``make handoff-pin-table``).
+clock, timing and supply figures come from the later build at 70cb1b5 (*Third routed block: merged root gate and the
+new grid*), routed and without its ECO, whose netlists are not usable (see *What is not signed off*), so no view was
+written from it. The outline and pins can move in the next build. The pin table below is generated from the final
+database and must be generated again after each build (``make handoff-pin-table``).
 
 Outline and pins
 ================
@@ -46,17 +47,18 @@ the pair's setup and hold margins, so the chip must deliver them balanced and co
 Each fast clock passes a trunk from its pin, its on-chip clock controller, a root clock gate and the tree. The
 specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and root gate included,
 over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
-the pin is not part of them. Figures of ``make clock-targets`` on the final database with the flow's extraction:
+the pin is not part of them. Figures of ``make clock-targets`` on the final database of the 70cb1b5 build with the
+flow's extraction:
 
 =========  ======  =========  ===============  ===========  ===========
 clock      corner  registers  insertion (ps)   mean (ps)    skew (ps)
 =========  ======  =========  ===============  ===========  ===========
-clk_tx     slow    7,507      415.1            377.1        67.1
-clk_rx     slow    8,177      443.2            411.6        61.6
-clk_cfg    slow    724        380.4            340.0        61.4
-clk_tx     fast    7,507      293.8            254.6        75.8
-clk_rx     fast    8,177      313.8            285.1        54.9
-clk_cfg    fast    724        241.4            199.8        51.0
+clk_tx     slow    7,513      322.1            294.9        61.8
+clk_rx     slow    8,175      373.8            349.9        59.4
+clk_cfg    slow    724        315.1            300.5        52.4
+clk_tx     fast    7,513      223.5            198.4        51.5
+clk_rx     fast    8,175      259.2            239.5        41.4
+clk_cfg    fast    724        194.3            184.5        33.3
 limit      both               350                           80
 =========  ======  =========  ===============  ===========  ===========
 
@@ -297,23 +299,19 @@ run time (session, compile, simulation)  79 s and 129 s in two runs
 What is not signed off
 ======================
 
-No level has given a sign-off pass. The clean rebuild at 16c1805, before the ECO stage, misses as follows
+No level has given a sign-off pass. The routed block of the 70cb1b5 build, without its ECO, misses as follows
 (``signoff/pending`` and the README keep the current list):
 
-* Setup at the slow corner by up to 77.5 ps on 398 endpoints, and at four ``host_rx_data`` outputs by 74.7 ps. Hold
-  at the fast corner by up to 9.5 ps in function and 12.2 ps in shift.
-* Slew: 3,568 pins over 0.32 ns at the slow corner, and 9 clock pins over 60 ps at the typical corner. 16 scan ports
-  have no port buffer.
-* Static IR drop: VDD 5.97% (41.8 mV) and VSS 3.09% (21.6 mV) at the east event log macro, fed at the bump sites
-  above. With the grid stage's present grid in place of the rebuild's, the same check gives VDD 1.92% and VSS 1.44%;
-  no block has been routed on it yet.
-* DRC: 220 markers of M6.W.2 and 24 of V7.M7.EN.1 at the supply via stacks of the rebuild's grid, and one M4 spacing
-  marker where the two schedule macros abut.
-* Clock insertion at the slow corner (table above), and the cfg/tx pair's spread of 96.1 and 103.4 ps. The attempts
-  at the insertion limit and their figures stand in the run records (*Fenced placement and the clock tree again*).
-* The rtl check finds 9 registers different from the RTL, from two synthesis artefacts whose RTL causes have since been
-  rewritten.
+* Setup at the slow corner by 15.5 ps at one endpoint in function and capture. Hold is met in every mode at both
+  corners.
+* Slew: 58 pins over 0.32 ns at the slow corner, behind the scan clock's one unbuffered net to the controllers'
+  scan gates, which the tree stage now repeats.
+* Clock insertion of clk_rx at the slow corner (table above). The attempts at the insertion limit and their figures
+  stand in the run records (*Fenced placement and the clock tree again*, *Tree stage on the merged root gate*).
+* Its written netlists join logic to the ports through a net naming fault of the flow's port buffers, since fixed, so
+  structure, equiv, rtl and every simulation of that netlist fail on it. On a copy with the names exchanged,
+  structure, equiv and gate-level simulation pass, and IR drop is VDD 2.70% (18.9 mV) and VSS 1.42% at the event log
+  macros, fed at the bump sites above. The kit's deck finds no marker of a class beyond a stock block's.
 
-The ECO stage addresses the timing and slew misses that routing leaves. Its repair reached -14.3 ps of setup with hold
-met in the flow's own timing on the rebuild, and its detailed route has not yet finished on a routed database. The
-flow now buffers every port itself.
+The ECO stage addresses the setup and slew misses that routing leaves. Its repair reached +19.7 ps of setup with hold
+met in the flow's own timing on that build, and its detailed route has not yet finished on a routed database.
