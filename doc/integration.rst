@@ -44,7 +44,8 @@ The block times ``clk_cfg`` against ``clk_tx`` as one synchronous pair, with bot
 their rising edges coincident there. Any skew between the two pins that the chip's clock network leaves comes out of
 the pair's setup and hold margins, so the chip must deliver them balanced and count that skew in its own budget.
 
-Each fast clock passes a trunk from its pin, its on-chip clock controller, a root clock gate and the tree. The
+Each fast clock passes a trunk from its pin, its on-chip clock controller, whose functional gate is the root clock
+gate, and the tree. The
 specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and root gate included,
 over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
 the pin is not part of them. Figures of ``make clock-targets`` on the final database of the 70cb1b5 build with the
