@@ -31,6 +31,7 @@ record                           stage reached  WNS (ps)  TNS (ps)    hold      
 ``clock_tree_fourth`` (second)   tree, repair   +1.0      0.0         -59.0     --        --     --
 ``clock_tree_fifth`` (first)     tree, repair   +4.5      0.0         -14.6     --        --     --
 ``clock_tree_fifth`` (second)    tree, repair   +33.7     0.0         +18.3     --        --     --
+``route_third``                  GDS, no ECO    -15.5     -15.5       met       0         0      --
 ===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
@@ -39,9 +40,10 @@ in its databases and judged IR drop, DRC and global routing on them. The fourth 
 netlist; the first repaired setup past the flow's 50 ps margin, and its hold repair stopped on that margin; the second
 repaired hold without it and stopped too (its hold column is the slow corner's, as in every row). The fifth tree's
 rows are the tree stage of the clean build at 70cb1b5 (first) and that placement's tree stage at 1b254da, with the
-scan clock lines and balance (second). The trial trees and the second scripted
+scan clock lines and balance (second). The third routed block's row is that build's routed database without its ECO, whose
+sign-off ran at 7e005c4; its DRC column counts the markers of classes that a stock block does not break. The trial trees and the second scripted
 tree had no timing repair after them. ``placement.png`` shows the fenced placement of the fourth tree's trials, before the tree, and
-``layout.png`` the routed fifth placement of the clean rebuild, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
+``layout.png`` the routed block of the 70cb1b5 build, without its ECO, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make
 flow-picture`` draws the latter from ``6_final.odb``.
 
