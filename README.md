@@ -64,7 +64,8 @@ Closed:
 - Static IR drop within 3% on both rails, and no DRC class beyond a stock block's: the grid stage's grid and supply
   stacks, judged on the routed 70cb1b5 block.
 - Global routing had no overflow on either build. LVS, crossings, placement, grid and macros passed at 70cb1b5, and
-  gate-level simulation on its netlist with the port net names exchanged.
+  gate-level simulation and the scan shift simulation (16 chains, 16,406 flops) on its netlist with the port net
+  names exchanged.
 - Idle power meets 15% with the domains enabled (11.64%) and disabled (1.36%) on the 70cb1b5 block.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
