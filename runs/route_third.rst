@@ -117,8 +117,8 @@ net names exchanged, ``signoff run --only ir,gatesim`` gives:
    PASS  gatesim      22 of 22 items passed
 
 On the same copy ``make scan-shift`` passes (16 chains, 16,406 flops, 294 s), ``make occ-netlist`` gives two
-pulses per capture and none in shift at the slow corner with SDF delays (narrowest phase 0.426 ns at the receive
-controller's output), and ``make idle-power`` gives 11.64% of full load with both fast domains enabled (8.344 of 71.678 mW
+pulses per capture and none in shift with SDF delays at both corners (narrowest phase on the fast domains' clock
+nets 0.421 ns at the slow corner and 0.433 ns at the fast one), and ``make idle-power`` gives 11.64% of full load with both fast domains enabled (8.344 of 71.678 mW
 at the typical corner) and 1.36% with both disabled (0.976 mW). The rtl check, which also compares the final
 netlist, fails on the build's netlist through the same fault (1,064 outputs, 293 registers and 56 macro inputs
 differ, and 1,062 loops) and was not run on the copy.

@@ -103,7 +103,7 @@ Open:
 | SLVT share | at most 32% of cells | 1.65% | `make check-cells` (70cb1b5, routed, no ECO) |
 | starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` (70cb1b5) |
 | static IR drop | at most 3% per rail | VDD 2.70% (18.9 mV), VSS 1.42%, at the event log macros, fed at the bump pads | `signoff run --only ir,gatesim` (70cb1b5, routed, no ECO, on a copy of the final database with the port net names exchanged) |
-| clock controllers | two pulses per capture, none in shift, no glitch | as required; on the final netlist with SDF, narrowest phase 0.427 ns (slow) and 0.436 ns (fast) at the fast domains' root gates | bench `clock_control`, `make occ`; `make occ-netlist` (rebuild's database at 16c1805) |
+| clock controllers | two pulses per capture, none in shift, no glitch | as required; on the final netlist with SDF, narrowest phase at the fast domains' clock nets 0.421 ns (slow) and 0.433 ns (fast) | bench `clock_control`, `make occ`; `make occ-netlist` (70cb1b5, routed, no ECO, on the copy with the port net names exchanged) |
 | logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
 
 ## Tools
