@@ -121,7 +121,7 @@ The project needs the installed EDA tools of this machine and does not build the
 | command | what it does |
 |---|---|
 | `make test` | the CI test: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
-| `make signoff` | outside CI: the flow to GDS, the hand-off views, `signoff run` with every group, and the project's own checks below; fails when any of them fails |
+| `make signoff` | outside CI: the flow to GDS, the hand-off views, `signoff run` with every group, and the project's own checks below; fails when any of them fails (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | the top-level testbench, every run |
 | `make model` | the Murphi models of the replay protocol and the transmit slot pipeline, with their fault variants |
