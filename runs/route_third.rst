@@ -76,6 +76,16 @@ routes again, up to six times.
 Sign-off of the routed block without the ECO
 --------------------------------------------
 
+``signoff run --record`` with every group took 69 minutes at 12 threads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mousehole_fec (not signed off): 16 passed; failed: gatesim, equiv, structure, power, drc, clocks,
+   record; open: rtl, routing, ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+drc, clocks and record fail only on their pending rows, under which nothing failed. The goals pass, the die area at
+55,396 um2 against 55,700. Routing leaves the six Rect Only markers at the clock pins.
+
 .. code-block:: text
 
    OPEN  slack        61 of 63 items passed

@@ -22,8 +22,12 @@ The last build, `make signoff` from a clean clone at commit 70cb1b5 (runs/, *Thi
 the new grid*), built the RTL with the merged root gate, the fenced placement, the scan enable tree and the grid of
 the grid stage, and routed it in 3 hours 26 minutes at 12 threads. Its ECO stage stopped on two faults of the ECO
 scripts (fixed at 65430d5, 1b0ae15 and 7e005c4). The routed database without the ECO then went to the final database,
-and `signoff run` with every group ran on it, so that run is not one clean run of one commit. Its figures are in the
-table below where it names 70cb1b5. Every netlist written from that build joins logic to ports by a net naming fault
+and `signoff run --record` with every group ran on it, so that run is not one clean run of one commit. It gave
+SIGNOFF FAIL: structure, equiv, gatesim and power fail and rtl and IR drop cannot judge, all through the netlist fault
+below; slack, electrical and routing are open with their figures in `signoff/pending`; drc and clocks pass but for
+their old pending rows, now removed. Size, placement, crossings, grid, design, bench, coverage, mutants, LVS,
+parasitics, corners, macros, constrained, exceptions, sdc and goals (die area 55,396 um2 against 55,700) pass. Its
+figures are in the table below where it names 70cb1b5, and in runs/signoff.csv. Every netlist written from that build joins logic to ports by a net naming fault
 of the flow's port buffers (fixed at d982fee), so structure, equiv, gate-level simulation, IR drop (whose activity
 comes from the final netlist), the scan shift simulation and the idle power measurement fail or cannot run on it. With
 the net names exchanged on a copy of the final database, and no connection changed, structure and equiv pass.
@@ -63,6 +67,7 @@ Closed:
   routed 70cb1b5 block with the flow's extraction.
 - Static IR drop within 3% on both rails, and no DRC class beyond a stock block's: the grid stage's grid and supply
   stacks, judged on the routed 70cb1b5 block.
+- Clock slew at the typical corner (the clocks check) and the die area goal pass at 70cb1b5.
 - Global routing had no overflow on either build. LVS, crossings, placement, grid and macros passed at 70cb1b5, and
   gate-level simulation and the scan shift simulation (16 chains, 16,406 flops) on its netlist with the port net
   names exchanged.
