@@ -71,14 +71,19 @@ flow-route:
 # the parasitics that flow/eco_extract.tcl extracts in a session of its own:
 # port buffers, clock pin slew, signal slew, setup and hold, then a global
 # route of the changed nets. flow/eco_route.tcl routes them in detail and
-# fills, in a new session after each DRT-1231 that it mends. The result becomes the stage's 5_route.odb, from which the final
-# database and the GDS are made.
+# fills. After a route that stops on DRT-1231 or DRT-0206,
+# flow/eco_unroute.tcl removes the wires of the nets named and the route
+# runs again in a new session. The result becomes the stage's 5_route.odb,
+# from which the final database and the GDS are made.
 flow-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 	for attempt in 1 2 3 4 5 6; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && break; \
-	  grep -q "FLW-0985" $(FLOW_LOGS)/5_4_eco_route.log && [ $$attempt -lt 6 ] || exit 1; \
+	  [ $$attempt -lt 6 ] || exit 1; \
+	  cp $(FLOW_LOGS)/5_4_eco_route.log $(FLOW_LOGS)/5_4_eco_route_$$attempt.log; \
+	  ECO_ROUTE_LOG=$(FLOW_LOGS)/5_4_eco_route_$$attempt.log \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_4_eco_unroute_$$attempt || exit 1; \
 	done
 	grep -E "^ECO|FLW-098" $(FLOW_LOGS)/5_4_eco_repair.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
