@@ -32,6 +32,7 @@ record                           stage reached  WNS (ps)  TNS (ps)    hold      
 ``clock_tree_fifth`` (first)     tree, repair   +4.5      0.0         -14.6     --        --     --
 ``clock_tree_fifth`` (second)    tree, repair   +33.7     0.0         +18.3     --        --     --
 ``route_third``                  GDS, no ECO    -15.5     -15.5       met       0         0      --
+``route_fourth``                 GDS, no ECO    -22.3     -136.9      met       0         0      --
 ===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
@@ -75,6 +76,6 @@ a8e8823  The corrector picks the CRC field bit with a mask in place of a bit sel
 Sign-off record
 ===============
 
-``runs/signoff.csv`` is written by ``signoff run --record`` on the routed fifth placement, and later runs compare their
-main figures with it. The slack figures in it and in the table above are led by the scan inputs that the mode files
+``runs/signoff.csv`` is written by ``signoff run --record`` on the routed 20d749e block without its ECO (*Fourth routed
+block*), and later runs compare their main figures with it. The slack figures in it and in the table above are led by the scan inputs that the mode files
 time in function (*First routed block*).

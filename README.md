@@ -18,20 +18,17 @@ The block is **not signed off**. The RTL is frozen at commit 8e3d9b3, and a late
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made
 since).
 
-The last build, `make signoff` from a clean clone at commit 70cb1b5 (runs/, *Third routed block: merged root gate and
-the new grid*), built the RTL with the merged root gate, the fenced placement, the scan enable tree and the grid of
-the grid stage, and routed it in 3 hours 26 minutes at 12 threads. Its ECO stage stopped on two faults of the ECO
-scripts (fixed at 65430d5, 1b0ae15 and 7e005c4). The routed database without the ECO then went to the final database,
-and `signoff run --record` with every group ran on it, so that run is not one clean run of one commit. It gave
-SIGNOFF FAIL: structure, equiv, gatesim and power fail and rtl and IR drop cannot judge, all through the netlist fault
-below; slack, electrical and routing are open with their figures in `signoff/pending`; drc and clocks pass but for
-their old pending rows, now removed. Size, placement, crossings, grid, design, bench, coverage, mutants, LVS,
-parasitics, corners, macros, constrained, exceptions, sdc and goals (die area 55,396 um2 against 55,700) pass. Its
-figures are in the table below where it names 70cb1b5, and in runs/signoff.csv. Every netlist written from that build joins logic to ports by a net naming fault
-of the flow's port buffers (fixed at d982fee), so structure, equiv, gate-level simulation, IR drop (whose activity
-comes from the final netlist), the scan shift simulation and the idle power measurement fail or cannot run on it. With
-the net names exchanged on a copy of the final database, and no connection changed, structure and equiv pass.
-Figures that involve the SRAM macros rest on their typical-only models and are estimates.
+The last build, `make signoff` from a clean clone at commit 20d749e (runs/, *Fourth routed block: the ECO route to
+the end*), routed the block in 72 minutes at 14 threads with no violation. Its ECO stage repaired setup and hold in
+the flow's timing, and its fourth detailed route completed with no violation but left two nets without wires, so the
+stage stopped. The routed database without the ECO then went to the final database, the hand-off views and
+`signoff run --record` with every group. It gave SIGNOFF FAIL: slack (setup -22.3 ps at SS on 9 endpoints) and
+electrical (36 pins over the slew limit at SS, at most 0.367 ns) are open, and every other check passes, the
+netlist checks, gate-level simulation, IR drop and power among them, or fails only on a pending row under which
+nothing failed (those rows are removed). The scan shift simulation, the cell checks, the power-on run and the
+hand-off checks pass on it; the clock targets miss by clk_rx insertion, 365.7 ps at SS against 350 ps. The idle
+power and the controllers' netlist simulation were not run on this build. The figures of the table below that name
+70cb1b5 are from the third routed block and are not yet renewed.
 
 The last run that reached the sign-off verdict is the clean rebuild at 16c1805 (runs/, *Second routed block*):
 SIGNOFF FAIL, with rtl, routing, IR drop, DRC, slack, clocks and electrical open.
@@ -50,10 +47,10 @@ Since 70cb1b5, and not yet built whole:
   one retry in a new session, started by hand on the 70cb1b5 database, was stopped for time, so the ECO stage has
   still not finished a detailed route.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 262a1f7 in 29 minutes at eight threads, on a
-machine shared with a clock tree run. Four threads run the sign-off function checks (24 minutes, most of them in the
-two single-thread Yosys runs of the mutants' proofs) and four the flow through global placement beside them
-(20 minutes), followed by the placed design's checks (20 seconds) and the early sign-off run (9 minutes).
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 20d749e in 16 minutes (947 s) at eight
+threads, at the lowest scheduling priority beside a `make signoff` at 14 threads. Four threads run the sign-off
+function checks (575 s, most of it in the mutants' proofs) and four the flow through global placement beside them
+(649 s), followed by the placed design's checks (11 s) and the early sign-off run (287 s).
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
@@ -92,7 +89,6 @@ Open:
 - The top-level testbench does not compile in Icarus: unpacked structs (`flit_pkg.sv`, `decode_t`, and three in the
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
   testbench of its own (`make power-on`).
-- CI takes about 29 minutes against the 20-minute aim; the mutants' proofs and global placement set most of it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
