@@ -112,8 +112,8 @@ check-cells         SLVT 1.62%, starting utilization 47.51%: pass
 scan-shift          16 chains, 16,406 flops, 2,758 shift cycles: pass
 power-on            pass
 handoff-check       pass
-idle-power          not run for time
-occ-netlist         not run for time
+idle-power          11.82% with both fast domains enabled (8.515 mW), 1.36% with both disabled: pass
+occ-netlist         two pulses per capture, none in shift, no glitch, at both corners: pass
 ==================  =======================================================================================
 
 Before and after
