@@ -1,9 +1,8 @@
 # ECO ON THE ROUTED DATABASE
 # Repairs what routing left: port buffers, clock pin slew, signal slew,
 # setup and hold, with the parasitics of the routed wires. Only new
-# and changed cells are legalised, the wires of every net whose pins changed
-# or moved are removed, and only those nets are routed again, globally here
-# and in detail by flow/eco_route.tcl.
+# and changed cells are legalised, and the wires of every net whose pins
+# changed or moved are removed before the global route.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
@@ -121,6 +120,7 @@ set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -hold
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 report_stage "hold"
+report_check_types -max_slew -violators
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so that only new and resized

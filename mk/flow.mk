@@ -70,21 +70,13 @@ flow-route:
 # flow/eco_repair.tcl repairs what routing left on the routed database, with
 # the parasitics that flow/eco_extract.tcl extracts in a session of its own:
 # port buffers, clock pin slew, signal slew, setup and hold, then a global
-# route of the changed nets. flow/eco_route.tcl routes them in detail and
-# fills. After a route that stops on DRT-1231 or DRT-0206,
-# flow/eco_unroute.tcl removes the wires of the nets named and the route
-# runs again in a new session. The result becomes the stage's 5_route.odb,
-# from which the final database and the GDS are made.
+# route. flow/eco_route.tcl routes the whole block again in detail on it and
+# fills. The result becomes the stage's 5_route.odb, from which the final
+# database and the GDS are made.
 flow-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	for attempt in 1 2 3 4 5 6; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && break; \
-	  [ $$attempt -lt 6 ] || exit 1; \
-	  cp $(FLOW_LOGS)/5_4_eco_route.log $(FLOW_LOGS)/5_4_eco_route_$$attempt.log; \
-	  ECO_ROUTE_LOG=$(FLOW_LOGS)/5_4_eco_route_$$attempt.log \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_unroute.tcl RUN_LOG_NAME_STEM=5_4_eco_unroute_$$attempt || exit 1; \
-	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	grep -E "^ECO|FLW-098" $(FLOW_LOGS)/5_4_eco_repair.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco_repaired.sdc $(FLOW_RESULTS)/5_route.sdc
