@@ -52,6 +52,37 @@ proc cell_signatures { block } {
   return $signatures
 }
 
+# A buffer at the centre of each group of sinks, grouped by net and by
+# 40 um columns, takes those sinks off the net.
+proc buffer_sink_groups { pins buffer_cell prefix } {
+  set groups [dict create]
+  foreach pin $pins {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set location [[sta::sta_to_db_pin $pin] getAvgXY]
+    set x [lindex $location 1]
+    set y [lindex $location 2]
+    dict lappend groups "$net [expr {int($x / 40000)}]" [list $pin $x $y]
+  }
+  set index 0
+  dict for {key sinks} $groups {
+    set net [lindex $key 0]
+    set group_pins {}
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lappend group_pins [lindex $sink 0]
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set count [llength $sinks]
+    set location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $group_pins -location $location \
+      -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
+    utl::info FLW 983 "${prefix}_buffer_$index drives $count sinks on $net"
+    incr index
+  }
+}
+
 # Parasitics of the routed wires, from flow/eco_extract.tcl
 read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 report_stage "routed"
@@ -69,37 +100,13 @@ source $::env(MOUSEHOLE_ROOT)/flow/port_buffers.tcl
 # synchronizer and the root gate's request synchronizer share one balance net
 # across 170 um. Sinks over 70 ps at the slow corner, about 55 ps at the
 # typical one, get a buffer at the centre of their group on that net.
-set clock_buffer BUFx4_ASAP7_75t_L
-set groups [dict create]
+set slow_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
-  if { [get_property $pin slew_max] <= 70.0 } {
-    continue
+  if { [get_property $pin slew_max] > 70.0 } {
+    lappend slow_clock_pins $pin
   }
-  set net [get_full_name [get_nets -of_objects $pin]]
-  set location [[sta::sta_to_db_pin $pin] getAvgXY]
-  set x [lindex $location 1]
-  set y [lindex $location 2]
-  set key "$net [expr {int($x / 40000)}]"
-  dict lappend groups $key [list $pin $x $y]
 }
-set index 0
-dict for {key sinks} $groups {
-  set net [lindex $key 0]
-  set pins {}
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lappend pins [lindex $sink 0]
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
-  }
-  set count [llength $sinks]
-  set location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
-  insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $pins -location $location \
-    -buffer_name clock_slew_buffer_$index -net_name clock_slew_net_$index
-  utl::info FLW 983 "clock_slew_buffer_$index drives $count sinks on $net"
-  incr index
-}
+buffer_sink_groups $slow_clock_pins BUFx4_ASAP7_75t_L clock_slew
 report_stage "buffers"
 
 # SLEW, CAPACITANCE, SETUP, HOLD
@@ -120,7 +127,26 @@ set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -hold
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 report_stage "hold"
-report_check_types -max_slew -violators
+
+# FAR SINKS OVER THE SLEW LIMIT
+# The repair estimates the nets that it builds without wires, and the routed
+# test_mode net of the leaf clock gates' test enables, which it had built at
+# placement from the transmit band across to the builder, left 16 of their
+# SE pins at up to 0.36 ns at 20d749e. The pins still over the limit get a
+# buffer at the centre of their group.
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slew_pins {}
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+    lappend slew_pins [get_pins $name]
+  }
+}
+if { [llength $slew_pins] != [sta::max_slew_violation_count] } {
+  utl::error FLW 984 "[llength $slew_pins] slew pins read from the report, [sta::max_slew_violation_count] counted"
+}
+puts $slew_report
+buffer_sink_groups $slew_pins BUFx4_ASAP7_75t_L far_slew
+report_stage "far sinks"
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so that only new and resized
