@@ -116,6 +116,39 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
 repair_design_helper
 report_stage "design"
+
+# FAR SINKS NEAR THE SLEW LIMIT
+# The repair estimates the nets that it builds without wires. The test_mode
+# nets to the leaf clock gates' test enables, which it had built at placement
+# from the transmit band across to the builder, left 16 SE pins at up to
+# 0.36 ns at 20d749e, and after one buffering here 12 more at 0.33 ns at the
+# fast corner in sign-off, where the flow read 0.315 ns. Pins over the limit
+# less the repair's margin get a buffer at the centre of their group, ahead
+# of the setup and hold repair, which then sees the new buffers. The limit is
+# tightened for the report only and then set back to the library's.
+set library_slew_limit 320.0
+set_max_transition [expr {$library_slew_limit * (100 - $::env(SLEW_MARGIN)) / 100.0}] [current_design]
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set report_pins {}
+set slew_pins {}
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+    lappend report_pins [get_pins $name]
+  }
+}
+if { [llength $report_pins] != [sta::max_slew_violation_count] } {
+  utl::error FLW 984 "[llength $report_pins] slew pins read from the report, [sta::max_slew_violation_count] counted"
+}
+foreach pin $report_pins {
+  if { [get_property $pin direction] eq "input" } {
+    lappend slew_pins $pin
+  }
+}
+puts $slew_report
+set_max_transition $library_slew_limit [current_design]
+buffer_sink_groups $slew_pins BUFx4_ASAP7_75t_L far_slew
+report_stage "far sinks"
+
 repair_timing_helper -setup
 report_stage "setup"
 
@@ -127,26 +160,6 @@ set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -hold
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 report_stage "hold"
-
-# FAR SINKS OVER THE SLEW LIMIT
-# The repair estimates the nets that it builds without wires, and the routed
-# test_mode net of the leaf clock gates' test enables, which it had built at
-# placement from the transmit band across to the builder, left 16 of their
-# SE pins at up to 0.36 ns at 20d749e. The pins still over the limit get a
-# buffer at the centre of their group.
-with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set slew_pins {}
-foreach line [split $slew_report "\n"] {
-  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
-    lappend slew_pins [get_pins $name]
-  }
-}
-if { [llength $slew_pins] != [sta::max_slew_violation_count] } {
-  utl::error FLW 984 "[llength $slew_pins] slew pins read from the report, [sta::max_slew_violation_count] counted"
-}
-puts $slew_report
-buffer_sink_groups $slew_pins BUFx4_ASAP7_75t_L far_slew
-report_stage "far sinks"
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so that only new and resized
