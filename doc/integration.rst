@@ -7,11 +7,11 @@ port. An x16 card uses two. These notes give what chip integration needs to plac
 The behaviour at the ports is specified in *Mousehole-FEC: ports and registers*, and the derivation of every size and
 margin in *Mousehole-FEC: the plan*.
 
-Nothing is signed off. Every figure below names the run that made it. Most come from the final database of the clean
-rebuild at commit 16c1805 (*Second routed block* in the run records), which has not been through the ECO stage. The
-clock, timing and supply figures come from the later build at 70cb1b5 (*Third routed block: merged root gate and the
-new grid*), routed and without its ECO, whose netlists are not usable (see *What is not signed off*), so no view was
-written from it. The outline and pins can move in the next build. The pin table below is generated from the final
+The block is not signed off (see *What is not signed off*). Every figure below names the run that made it. Unless a
+figure names another run, it comes from the final database of the fifth routed block (*Fifth routed block: the ECO
+stage through sign-off* in the run records): ``make signoff`` from a clean clone at commit 711722f, with the ECO
+stage and every step after it run again at 44b0ca1, whose only change is the ECO repair script. The views are written
+from that database. The outline and pins can move in a later build. The pin table below is generated from the final
 database and must be generated again after each build (``make handoff-pin-table``).
 
 Outline and pins
@@ -45,25 +45,24 @@ their rising edges coincident there. Any skew between the two pins that the chip
 the pair's setup and hold margins, so the chip must deliver them balanced and count that skew in its own budget.
 
 Each fast clock passes a trunk from its pin, its on-chip clock controller, whose functional gate is the root clock
-gate, and the tree. The
-specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and root gate included,
-over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
-the pin is not part of them. Figures of ``make clock-targets`` on the final database of the 70cb1b5 build with the
-flow's extraction:
+gate, and the tree. The specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and
+root gate included, over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
+the pin is not part of them. Figures of ``make clock-targets`` on the final database of the fifth routed block with
+the flow's extraction:
 
 =========  ======  =========  ===============  ===========  ===========
 clock      corner  registers  insertion (ps)   mean (ps)    skew (ps)
 =========  ======  =========  ===============  ===========  ===========
-clk_tx     slow    7,513      322.1            294.9        61.8
-clk_rx     slow    8,175      373.8            349.9        59.4
-clk_cfg    slow    724        315.1            300.5        52.4
-clk_tx     fast    7,513      223.5            198.4        51.5
-clk_rx     fast    8,175      259.2            239.5        41.4
-clk_cfg    fast    724        194.3            184.5        33.3
+clk_tx     slow    7,513      324.7            292.7        66.7
+clk_rx     slow    8,175      366.6            346.8        53.9
+clk_cfg    slow    724        317.9            303.6        49.9
+clk_tx     fast    7,513      227.4            197.2        58.2
+clk_rx     fast    8,175      254.3            236.7        42.0
+clk_cfg    fast    724        196.3            186.3        32.1
 limit      both               350                           80
 =========  ======  =========  ===============  ===========  ===========
 
-The cfg and tx registers together spread 96.1 ps at the slow corner and 103.4 ps at the fast one. Port budgets count
+The cfg and tx registers together spread 66.7 ps at the slow corner and 63.2 ps at the fast one. Port budgets count
 from the mean clock arrival at the port registers, so the insertion delay drops out of the chip's timing at the
 boundary. The hand-off SDC names, for each interface, the register whose arrival is nearest that mean.
 
@@ -112,17 +111,17 @@ budget against ``scan_clk``, and the PHY and host ports their functional budgets
 The kit's scan flop has only an inverted output, so data are inverted at every stage. The stitching writes
 ``scan_chains.json`` beside the final database, with each chain's ports, its flops in shift order, and the inversion
 from ``scan_in`` to each flop's output and to ``scan_out``. It is the chain description for the test program. Chains
-of the clean rebuild at 16c1805 (``make scan-shift`` passes on its final netlist):
+of the fifth routed block (``make scan-shift`` passes on its final netlist):
 
 ==========  =======  ==========================  =========================  ========================
 chains      domain   flops a chain               ``scan_out`` inverted      longest load at 100 MHz
 ==========  =======  ==========================  =========================  ========================
-0 to 7      clk_tx   938, and 939 in chain 7     chain 7                    9.4 us
-8 to 13     clk_rx   1,362 and 1,363 in turn     chains 9, 11 and 13        13.6 us
+0 to 7      clk_tx   938 in chain 0, 939 in 1-7  chains 1 to 7              9.4 us
+8 to 13     clk_rx   1,362, and 1,363 in 13      chain 13                   13.6 us
 14 and 15   clk_cfg  361                         both                       3.6 us
 ==========  =======  ==========================  =========================  ========================
 
-That is 16,402 scan flops. The inversions follow the stitching and change with each build, so the test program must
+That is 16,406 scan flops. The inversions follow the stitching and change with each build, so the test program must
 take them from the description of the delivered database.
 
 Power
@@ -140,7 +139,7 @@ The drop is counted from bump sites over M9, which the chip must provide:
   VDD ones and the rows centred on the core height.
 * Each site is a pad 9.2 um square, centred on its strap and joined to that strap alone. The sign-off feeds each pad
   at five points along its strap, 1.8 um apart, so the chip's pads must be at least that large.
-* For the outline of the clean rebuild (332.21 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
+* For the outline of the fifth routed block (331.99 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
   x = 6.28 + 7.2 k um for VDD and 3.08 + 7.2 k um for VSS, and the sites are:
 
 =====  =================================================================================  ==========================
@@ -155,8 +154,8 @@ the outline.
 
 The drop analysis counts the specification's macro power (3.0 mW for each of the eight 256x128 macros, 2.0 mW for
 each 256x64 and 1.5 mW for each 128x64) on top of the cells' power in the bench's sustained workload. The sign-off's
-power check of the clean rebuild gives 136.4 mW in all at the typical corner, of which 11.5 mW is clock power and
-1.8 mW leakage. Figures that involve the macros rest on their typical-only models and are estimates.
+power check of the fifth routed block gives 131.9 mW in all at the typical corner, of which 10.4 mW is clock power
+and 1.8 mW leakage. Figures that involve the macros rest on their typical-only models and are estimates.
 
 Port budgets, drivers and loads
 ===============================
@@ -180,8 +179,8 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into ``build/handoff/views``, and ``make handoff-check``
 checks them. Both default to the flow's own results. ``make signoff`` writes the views after the build and runs the
-checks and ``make occ-netlist`` among its own checks. On the final database of the clean rebuild at 16c1805,
-``make handoff`` took 13 minutes at two threads and ``make handoff-check`` 44 seconds. The views are not committed. Times and capacitances in the SDC
+checks and ``make occ-netlist`` among its own checks. On the final database of the fifth routed block,
+``make handoff`` took about 5 minutes at 14 threads. The views are not committed. Times and capacitances in the SDC
 and Liberty views are in ps and fF, the kit's units.
 
 =============================  ==========================================================================================
@@ -215,7 +214,7 @@ written SDCs need no procedure or file. Each port budget in them stands against 
 own clock arrival at either corner.
 
 ``make handoff-check`` runs three checks, and ``make handoff-check-bad`` shows each failing on copies of the views
-with the faults in ``tests/cases``. On the views of the clean rebuild at 16c1805 all three pass.
+with the faults in ``tests/cases``. On the views of the fifth routed block all three pass.
 
 ==============  =====================================================================================================
 check           what it compares
@@ -260,59 +259,44 @@ zero delay, because Icarus had not started to simulate the whole block's SDF aft
 is low. The controllers' pulse counters have no reset and stay unknown in a four-state simulation until ``scan_en``
 has been high once, where silicon reaches the same count within seven edges of any start.
 
-Result on the final database of the clean rebuild at 16c1805, with its SPEF. Its RTL has one output a controller,
-and a separate root gate that the output drives:
+Result on the final database of the fifth routed block, with its SPEF. Each fast controller has a gated and a free
+output:
 
-=======================================  ===========================  ===========================
-                                         slow corner                  fast corner
-=======================================  ===========================  ===========================
-fast pulses a capture, tx selected (6)   tx 2, rx 0 in each           tx 2, rx 0 in each
-fast pulses a capture, rx selected (6)   tx 0, rx 2 in each           tx 0, rx 2 in each
-shift, 12 patterns                       no fast pulse, 36 of 36      no fast pulse, 36 of 36
-                                         ``scan_clk`` pulses passed   ``scan_clk`` pulses passed
-function, before and after test mode     every PLL pulse once         every PLL pulse once
-narrowest high and low, tx root gate     0.458 and 0.430 ns           0.451 and 0.437 ns
-narrowest high and low, rx root gate     0.461 and 0.427 ns           0.452 and 0.436 ns
-run time (SDF, compile and simulation)   291 s                        330 s
-=======================================  ===========================  ===========================
+=======================================  =================================  =================================
+                                         slow corner                        fast corner
+=======================================  =================================  =================================
+fast pulses a capture, tx selected (6)   tx 2, rx 0 at both outputs, each   tx 2, rx 0 at both outputs, each
+fast pulses a capture, rx selected (6)   tx 0, rx 2 at both outputs, each   tx 0, rx 2 at both outputs, each
+shift, 12 patterns                       no fast pulse, 36 of 36            no fast pulse, 36 of 36
+                                         ``scan_clk`` pulses at each        ``scan_clk`` pulses at each
+                                         output                             output
+function, before and after test mode     every PLL pulse once while the     every PLL pulse once while the
+                                         gate is open                       gate is open
+narrowest high and low, tx gated, free   0.453 and 0.435, 0.455 and 0.433   0.448 and 0.440, 0.448 and 0.440
+                                         ns                                 ns
+narrowest high and low, rx gated, free   0.460 and 0.428, 0.462 and 0.426   0.453 and 0.435, 0.453 and 0.435
+                                         ns                                 ns
+gates driven that went unknown           none                               none
+=======================================  =================================  =================================
 
-The controllers' outputs and the ungated first buffers show the same phases within 1 ps. The bench judges no phase
-of the cfg clock. Its multiplexer output has a high phase of 0.242 ns (slow) and 0.220 ns (fast) where ``test_mode``
-rises while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test mode at the ports*). The bench
-with two outputs a controller gives the same counts and phases on that database.
-
-No database has been placed from the RTL with the gated and free outputs. Its synthesized netlist at 254b052
-(``make flow-synth``, then ``make occ-netlist OCC_NETLIST_VERILOG=`` that netlist) runs with zero delay as follows:
-
-=======================================  =================================================================
-                                         zero delay, synthesized netlist at 254b052
-=======================================  =================================================================
-fast pulses a capture, tx selected (6)   tx gated 2, tx free 2, rx gated 0, rx free 0 in each
-fast pulses a capture, rx selected (6)   tx gated 0, tx free 0, rx gated 2, rx free 2 in each
-shift, 12 patterns                       no fast pulse, 36 of 36 ``scan_clk`` pulses at each output
-function, before and after test mode     every PLL pulse once at each output; the root enables stayed high,
-                                         so the gated outputs held no pulse
-narrowest high and low, each output      0.444 and 0.444 ns, half the PLL period
-gates driven that went unknown           16, 662 times, each while its enable was unknown
-run time (session, compile, simulation)  79 s and 129 s in two runs
-=======================================  =================================================================
+The tree and balance buffers behind the outputs show the same phases within 5 ps. The bench judges no phase of the
+cfg clock. Its multiplexer output has a high phase of 0.205 ns (slow) and 0.209 ns (fast) where ``test_mode`` rises
+while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test mode at the ports*).
 
 What is not signed off
 ======================
 
-No level has given a sign-off pass. The routed block of the 70cb1b5 build, without its ECO, misses as follows
-(``signoff/pending`` and the README keep the current list):
+The sign-off command passes every group on the fifth routed block: setup and hold in every mode at SS, TT and FF
+(worst setup +35.9 ps at SS, worst hold +9.2 ps at FF), slew, IR drop (VDD 2.70%, VSS 1.42%, fed at the bump sites
+above), DRC, LVS, routing, equivalence and gate-level simulation. One target of the specification that the project's
+own scripts measure is missed, so the block is not signed off (``signoff/pending`` and the README keep the current
+list):
 
-* Setup at the slow corner by 15.5 ps at one endpoint in function and capture. Hold is met in every mode at both
-  corners.
-* Slew: 58 pins over 0.32 ns at the slow corner, behind the scan clock's one unbuffered net to the controllers'
-  scan gates, which the tree stage now repeats.
-* Clock insertion of clk_rx at the slow corner (table above). The attempts at the insertion limit and their figures
-  stand in the run records (*Fenced placement and the clock tree again*, *Tree stage on the merged root gate*).
-* Its written netlists join logic to the ports through a net naming fault of the flow's port buffers, since fixed, so
-  structure, equiv, rtl and every simulation of that netlist fail on it. On a copy with the names exchanged,
-  structure, equiv and gate-level simulation pass, and IR drop is VDD 2.70% (18.9 mV) and VSS 1.42% at the event log
-  macros, fed at the bump sites above. The kit's deck finds no marker of a class beyond a stock block's.
+* Clock insertion of clk_rx at the slow corner, 366.6 ps against 350 ps (table above). The attempts at the
+  insertion limit and their figures stand in the run records (*Fenced placement and the clock tree again*, *Tree
+  stage on the merged root gate*). The chip sees this only as clock latency, since the port budgets count from the
+  mean arrival at the port registers.
 
-The ECO stage addresses the setup and slew misses that routing leaves. Its repair reached +19.7 ps of setup with hold
-met in the flow's own timing on that build, and its detailed route has not yet finished on a routed database.
+The macros are typical-only models, so every figure that involves them, timing through them, power and IR drop, is
+an estimate. The sign-off's DRC runs the kit's deck on a sample of windows (116 of 578), and takes the macros as their
+LEF pins.

@@ -18,74 +18,54 @@ The block is **not signed off**. The RTL is frozen at commit 8e3d9b3, and a late
 report, a review or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made
 since).
 
-The last build, `make signoff` from a clean clone at commit 20d749e (runs/, *Fourth routed block: the ECO route to
-the end*), routed the block in 72 minutes at 14 threads with no violation. Its ECO stage repaired setup and hold in
-the flow's timing, and its fourth detailed route completed with no violation but left two nets without wires, so the
-stage stopped. The routed database without the ECO then went to the final database, the hand-off views and
-`signoff run --record` with every group. It gave SIGNOFF FAIL: slack (setup -22.3 ps at SS on 9 endpoints) and
-electrical (36 pins over the slew limit at SS, at most 0.367 ns) are open, and every other check passes, the
-netlist checks, gate-level simulation, IR drop and power among them, or fails only on a pending row under which
-nothing failed (those rows are removed). The scan shift simulation, the cell checks, the power-on run and the
-hand-off checks pass on it; the clock targets miss by clk_rx insertion, 365.7 ps at SS against 350 ps. The idle
-ratio is 11.82% with both fast domains enabled and 1.36% with both disabled, and the controllers' netlist
-simulation passes at both corners. The figures of the table below that name
-70cb1b5 are from the third routed block and are not yet renewed.
+The last build is the fifth routed block (runs/, *Fifth routed block: the ECO stage through sign-off*): `make signoff`
+from a clean clone at commit 711722f, with its ECO stage run again at 44b0ca1, whose only change is the ECO repair
+script, and everything after the ECO (final database, GDS, hand-off views, `signoff run --record` with every group and
+the own checks) from that stage. The figures below come from it unless a row names another run.
 
-The last run that reached the sign-off verdict is the clean rebuild at 16c1805 (runs/, *Second routed block*):
-SIGNOFF FAIL, with rtl, routing, IR drop, DRC, slack, clocks and electrical open.
+That run gave every group of `signoff run` a pass: setup and hold in func, shift and capture at SS, TT and FF
+(worst setup +35.9 ps at SS, worst hold +9.2 ps at FF), no pin over the slew limit, IR drop, DRC, LVS, routing,
+equivalence, gate-level simulation, power and the rest. Its verdict was SIGNOFF FAIL only because the pending rows
+of slack and electrical had nothing left under them, and those rows are now removed (8bff719). @@RELEASE@@ Of the
+own checks, the scan shift simulation, the cell checks, the power-on run, idle power, the hand-off checks and the
+controllers' netlist simulation pass, and the clock targets miss by clk_rx insertion, 366.6 ps at SS against 350 ps
+(signoff/pending). The block is therefore not signed off.
 
-Since 70cb1b5, and not yet built whole:
+The ECO stage now routes the whole block again on the ECO's global route, which completed at the first try in about
+25 minutes (22.5 GB at 14 threads); routing only the changed nets around the old wires had never ended cleanly. It
+also buffers the far sinks of nets left near the slew limit, the clock gates' test enables on `test_mode` above all.
 
-- Scan clock: each of its three loads gets its own repeater line, and a buffer chain balances the cfg domain's scan
-  clock to the tx domain's. On the 70cb1b5 placement, the repair after the tree then met hold at both corners
-  (+18.3 and +9.1 ps) where it had stopped at -95.8 ps, with 7,332 hold buffers against 13,907 on the rebuild (runs/,
-  *Tree stage on the merged root gate*). The same lines remove the 0.66 ns clock slew at the controllers' scan gates,
-  which is most of the electrical misses of 70cb1b5.
-- Port buffers keep the port's own net on the port (d982fee), and the clock pins' first 2 um keep the default wire
-  width, since the wide rule left six Rect Only markers at the two clock pins (6f137f1).
-- ECO stage: the port buffer step, and a new session for the detailed route after each DRT-1231 that it mends by
-  removing the wires of the cell's nets. A second route in the same session ended in DRT-0206 (checkConnectivity), and
-  one retry in a new session, started by hand on the 70cb1b5 database, was stopped for time, so the ECO stage has
-  still not finished a detailed route.
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 711722f in 15 minutes (923 s) at eight threads,
+at the lowest scheduling priority beside the routed build at 14 threads. Four threads run the sign-off function
+checks and four the flow through global placement beside them, followed by the placed design's checks and the early
+sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 20d749e in 16 minutes (947 s) at eight
-threads, at the lowest scheduling priority beside a `make signoff` at 14 threads. Four threads run the sign-off
-function checks (575 s, most of it in the mutants' proofs) and four the flow through global placement beside them
-(649 s), followed by the placed design's checks (11 s) and the early sign-off run (287 s).
+No commit is release 1.0 yet: the fifth block's build and its ECO ran at two commits, so one `make signoff` of a
+single commit from a clean checkout, compared line by line with this README, is still to run.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
-  the synthesized and final netlists of the rebuild at 16c1805 from four starts each. Coverage: lines 99.87%, branches
-  99.49%. The mutant draw has no survivor. The Murphi models pass, and each fault variant fails with its own error
-  (`make model`).
+  the synthesized and final netlists in the sign-off's gate-level simulation. The mutant draw has no survivor. The
+  Murphi models pass, and each fault variant fails with its own error (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Hold at SS and FF in every mode, on the routed 70cb1b5 block without its ECO.
-- clk_tx insertion (322.1 ps at SS) and the skew of both fast clocks and of the cfg/tx pair at both corners, on the
-  routed 70cb1b5 block with the flow's extraction.
-- Static IR drop within 3% on both rails, and no DRC class beyond a stock block's: the grid stage's grid and supply
-  stacks, judged on the routed 70cb1b5 block.
-- Clock slew at the typical corner (the clocks check) and the die area goal pass at 70cb1b5.
-- Global routing had no overflow on either build. LVS, crossings, placement, grid and macros passed at 70cb1b5, and
-  gate-level simulation and the scan shift simulation (16 chains, 16,406 flops) on its netlist with the port net
-  names exchanged.
-- Idle power meets 15% with the domains enabled (11.64%) and disabled (1.36%) on the 70cb1b5 block.
+- Setup and hold in func, shift and capture at SS, TT and FF, with the ECO.
+- Static IR drop, DRC, LVS, routing, equivalence, the RTL and structure checks, crossings, clock slew and the die
+  area goal, in the sign-off run of the fifth block.
+- clk_tx insertion, the skew of both fast clocks and the cfg/tx pair at both corners.
+- Idle power with the domains enabled and disabled, the SLVT share, the starting utilization, the scan shift
+  simulation through all 16 chains, the power-on run, the hand-off checks and the controllers' netlist simulation.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing.
 
 Open:
-- Setup at the slow corner: one endpoint misses by 15.5 ps in func and capture at 70cb1b5
-  (`u_tx.u_slots.reserved[2]` into `u_tx.u_injector.load_pending[1]`), which the ECO stage would repair (its repair
-  reached +19.7 ps before its detailed route stopped).
-- Slew at 70cb1b5: 58 pins over 0.32 ns at SS, the worst at the controllers' scan gates (0.66 ns), behind the
-  unbuffered scan clock net that the tree stage now repeats.
-- clk_rx insertion: 373.8 ps at SS against 350 ps at 70cb1b5 with the flow's extraction. The fenced floorplan, the
-  trunk and tree designed stage by stage and the merged root gate are three attempts, now measured together on a
-  routed block; an inverter trunk, tried on the same placement, was slower (runs/, *Tree stage on the merged root
-  gate*). The receive trunk from the west edge takes 146 ps of the path.
-- The netlists of the 70cb1b5 build, and with them structure, equiv, gate-level simulation, IR drop, the scan shift
-  simulation and the idle power measurement on that build, fail by the port net naming fault fixed at d982fee.
-- The ECO stage has not yet finished a detailed route.
+- clk_rx insertion: 366.6 ps at SS against 350 ps with the flow's extraction (254.3 ps at FF meets it). The fenced
+  floorplan, the trunk and tree designed stage by stage and the merged root gate are three attempts, measured
+  together on routed blocks; an inverter trunk, tried on the same placement, was slower (runs/, *Tree stage on the
+  merged root gate*). The receive trunk from the west edge takes about 146 ps of the path.
+- The sign-off's DRC runs the kit's deck on 116 of the die's 578 windows, as it draws them, and the macros are black
+  boxes taken as their LEF pins; power, IR drop and every path through a macro rest on typical-only macro models
+  and are estimates.
 - The block has about 92,800 synthesized cells against the 48,000 of the first estimate; the plan records why.
 - The top-level testbench does not compile in Icarus: unpacked structs (`flit_pkg.sv`, `decode_t`, and three in the
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
@@ -97,16 +77,16 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | -15.5 ps at one endpoint in func and capture, no ECO | `signoff run`, slack (70cb1b5, routed, no ECO) |
-| hold at SS and FF | slack at least 0 | met in every mode at both corners, no ECO | `signoff run`, slack (70cb1b5, routed, no ECO) |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 322.1 and 373.8 ps (SS), 223.5 and 259.2 ps (FF), the flow's extraction | `make clock-targets` (70cb1b5, routed, no ECO) |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 61.8 and 59.4 ps (SS), 51.5 and 41.4 ps (FF); cfg/tx pair 61.8 ps (SS), 62.6 ps (FF); the flow's extraction | `make clock-targets` (70cb1b5, routed, no ECO) |
-| idle standard-cell power | at most 15% of full load | 11.64% with both fast domains enabled, the PHY idle and the registers polled (8.344 of 71.678 mW, typical corner); 1.36% with both disabled (0.976 mW); final database with its extraction | `make idle-power` (70cb1b5, routed, no ECO, on the copy with the port net names exchanged) |
-| SLVT share | at most 32% of cells | 1.65% | `make check-cells` (70cb1b5, routed, no ECO) |
-| starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` (70cb1b5) |
-| static IR drop | at most 3% per rail | VDD 2.70% (18.9 mV), VSS 1.42%, at the event log macros, fed at the bump pads | `signoff run --only ir,gatesim` (70cb1b5, routed, no ECO, on a copy of the final database with the port net names exchanged) |
-| clock controllers | two pulses per capture, none in shift, no glitch | as required; on the final netlist with SDF, narrowest phase at the fast domains' clock nets 0.421 ns (slow) and 0.433 ns (fast) | bench `clock_control`, `make occ`; `make occ-netlist` (70cb1b5, routed, no ECO, on the copy with the port net names exchanged) |
-| logic cells | about 48,000 | 101,247 at `INJECTORS` = 4, 92,075 at 2 (synthesis) | runs: *First synthesis*, *Second placement* |
+| setup at SS with OCV | slack at least 0 | +35.9 ps (func and capture), +466.9 ps (shift); met at TT and FF | `signoff run`, slack |
+| hold at SS and FF | slack at least 0 | +25.8 ps (SS), +18.1 ps (TT), +9.2 ps (FF), in every mode | `signoff run`, slack |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 324.7 and **366.6 ps** (SS), 227.4 and 254.3 ps (FF), the flow's extraction | `make clock-targets` |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 66.7 and 53.9 ps (SS), 58.2 and 42.0 ps (FF); cfg/tx pair 66.7 ps (SS), 63.2 ps (FF); the flow's extraction | `make clock-targets` |
+| idle standard-cell power | at most 15% of full load | 11.83% with both fast domains enabled, the PHY idle and the registers polled (8.524 of 72.081 mW, typical corner); 1.37% with both disabled (0.986 mW); final database with its extraction | `make idle-power` |
+| SLVT share | at most 32% of cells | 1.80% | `make check-cells` |
+| starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` |
+| static IR drop | at most 3% per rail | VDD 2.70% (18.9 mV), VSS 1.42% (10.0 mV), at the event log macros, fed at the bump sites | `signoff run`, ir |
+| clock controllers | two pulses per capture, none in shift, no glitch | as required, on the RTL and on the final netlist with the SDF of each corner; narrowest phase at the fast domains' controller outputs and tree buffers 0.422 ns (slow) and 0.433 ns (fast) | bench `clock_control`, `make occ`; `make occ-netlist` |
+| logic cells | about 48,000 | 92,826 at `INJECTORS` = 2 (101,247 at 4 in the first synthesis) | synthesis of the fifth block; runs: *First synthesis* |
 
 ## Tools
 
@@ -132,7 +112,7 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-cts` | the scripted clock tree, the repair step after it, and the insertion and skew report |
 | `make flow-route`, `make flow-final` | global and detailed routing with fill cells and the ECO stage, then the final database, its extraction and the GDS |
-| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, and the changed nets routed again |
+| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, then the whole block routed again in detail on the ECO's global route |
 | `make signoff-own` | the project's own checks below on the final database, as `make signoff` ends with them |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
 | `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
