@@ -302,13 +302,13 @@ The runs named above were last made at the commits that the run records and the 
 * R2: the transmit slot model passes; the bench ``replay`` run passes.
 * R5: the first synthesis counted 101,247 cells at ``INJECTORS`` = 4, so ``INJECTORS`` is 2 (92,075 cells). The
   block is still about twice the first estimate, and the plan now gives the corrected size.
-* R6, R7, R11: on the fifth placement, after the tree and its repair, the scripted tree gives 405.1 and 439.0 ps of
-  insertion at the slow corner against 350, and skew of 55.0 and 54.6 ps (slow) and 66.9 and 48.8 ps (fast). The
-  cfg/tx pair spreads 70.2 ps at the slow corner and 99.8 ps at the fast one. R6 stays open until the attempts
-  recorded in *Fenced placement and the clock tree again* are measured with extraction, and R11 is open at the fast
-  corner.
-* R10: port budgets are constrained and pass ``signoff --early``. The hold buffers at the PHY and host inputs are in
-  (12,186 hold buffers after the tree in all). The sign-off timing of the routed design is in the README.
+* R6, R7, R11: on the final database of the fifth routed block (*Fifth routed block* in the run records),
+  ``make clock-targets`` gives 324.7 and 366.6 ps of insertion at the slow corner against 350, skew of 66.7 and
+  53.9 ps (slow) and 58.2 and 42.0 ps (fast), and a cfg/tx pair of 66.7 ps (slow) and 63.2 ps (fast). R7 and R11 are
+  met at both corners. R6 is met for clk_tx and missed for clk_rx by 16.6 ps after the three attempts that the run
+  records give, so it stays on the pending list.
+* R10: port budgets and hold in every mode at SS, TT and FF pass in the sign-off run of the fifth routed block (worst
+  hold +9.2 ps at FF, at a host input).
 * R12: the fourth placement met the placement target (-7.1 ps). The fifth, spread for routing, placed at -120.2 ps and
   reached -23.1 ps after repair at global routing. No stage of the receive XOR cone is critical.
 * R13: the congestion map of the first global route showed three quarters of its overflow in the receive middle band
@@ -316,8 +316,9 @@ The runs named above were last made at the commits that the run records and the 
   layers removed it.
 * R14: the tap rule passes in ``signoff --early`` and the project's floorplan check.
 * R15: ``make occ`` and the bench ``clock_control`` run pass.
-* G1 to G8: the plan records no tree, placement or sign-off run on the merged root gate or the new floorplan, so the
-  runs named for them are still to be made.
+* G1 to G8: the fifth routed block is built whole with the merged root gate and the fenced floorplan. Its sign-off
+  run passes every group and its controllers' netlist simulation passes at both corners, but the covering run named
+  for each finding has not been read against that finding one by one.
 
 Weaknesses found since
 ======================
