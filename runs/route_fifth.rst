@@ -94,6 +94,13 @@ which were then removed:
    fail  pending/*: nothing fails under the pending row mousehole_fec:electrical: remove the row
    fail  pending/*: nothing fails under the pending row mousehole_fec:slack: remove the row
 
+``signoff run --release`` on the same database, after the two rows were removed (8bff719), took 38 minutes at 12
+threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS mousehole_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Worst paths by mode and corner after the second ECO (func and capture give the same figures):
 
 =================  ===========  =========================================================================================
@@ -157,7 +164,8 @@ hold WNS at FF                 met                     +8.6 ps                 +
 slew pins over 0.32 ns         36 (SS), 53 (FF)        12 (FF), 0.329 ns       0
 ECO detailed route             never completed clean   first try, 24.3 min     first try, 24.5 min
 clk_rx insertion at SS         365.7 ps                367.0 ps                366.6 ps
-sign-off groups failing        slack, electrical       slack (row), electrical only their pending rows
+sign-off groups failing        slack, electrical       slack (row), electrical only their pending rows;
+                                                                               SIGNOFF PASS with --release
 =============================  ======================  ======================  ======================
 
 The cell area grew by 4 um2 (16,349 to 16,353 um2) with the second ECO's 33 buffers.

@@ -23,13 +23,15 @@ from a clean clone at commit 711722f, with its ECO stage run again at 44b0ca1, w
 script, and everything after the ECO (final database, GDS, hand-off views, `signoff run --record` with every group and
 the own checks) from that stage. The figures below come from it unless a row names another run.
 
-That run gave every group of `signoff run` a pass: setup and hold in func, shift and capture at SS, TT and FF
-(worst setup +35.9 ps at SS, worst hold +9.2 ps at FF), no pin over the slew limit, IR drop, DRC, LVS, routing,
-equivalence, gate-level simulation, power and the rest. Its verdict was SIGNOFF FAIL only because the pending rows
-of slack and electrical had nothing left under them, and those rows are now removed (8bff719). @@RELEASE@@ Of the
-own checks, the scan shift simulation, the cell checks, the power-on run, idle power, the hand-off checks and the
-controllers' netlist simulation pass, and the clock targets miss by clk_rx insertion, 366.6 ps at SS against 350 ps
-(signoff/pending). The block is therefore not signed off.
+That run gave every group of `signoff run` a pass: setup and hold in func, shift and capture at SS, TT and FF (worst
+setup +35.9 ps at SS, worst hold +9.2 ps at FF), no pin over the slew limit, IR drop, DRC, LVS, routing, equivalence,
+gate-level simulation, power and the rest. Its verdict was SIGNOFF FAIL only because the pending rows of slack and
+electrical had nothing left under them, and those rows are now removed (8bff719). `signoff run --release` on the same
+database at 8bff719 then gave **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults), in 38 minutes at 12 threads, and `signoff lock` passes. Of the own checks, the scan shift simulation, the
+cell checks, the power-on run, idle power, the hand-off checks and the controllers' netlist simulation pass, and the
+clock targets miss by clk_rx insertion, 366.6 ps at SS against 350 ps (signoff/pending). The block is therefore not
+signed off.
 
 The ECO stage now routes the whole block again on the ECO's global route, which completed at the first try in about
 25 minutes (22.5 GB at 14 threads); routing only the changed nets around the old wires had never ended cleanly. It
@@ -92,7 +94,8 @@ Open:
 
 The project needs the installed EDA tools of this machine and does not build them:
 
-- `signoff`, the sign-off command. Only its verdict SIGNOFF PASS counts as signed off; the block is not signed off yet.
+- `signoff`, the sign-off command. Only its verdict SIGNOFF PASS, with the own checks of `make signoff` passing, counts as
+  signed off. The command passes the block; the clock targets check does not, so the block is not signed off yet.
 - OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus
   Verilog and KLayout.
 - Python 3 with pytest for the reference model's tests (installed by `.ci/run` when missing).
