@@ -286,11 +286,11 @@ while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test 
 What is not signed off
 ======================
 
-The sign-off command gives SIGNOFF PASS on the fifth routed block (``signoff run --release``), every group passing: setup and hold in every mode at SS, TT and FF
-(worst setup +35.9 ps at SS, worst hold +9.2 ps at FF), slew, IR drop (VDD 2.70%, VSS 1.42%, fed at the bump sites
-above), DRC, LVS, routing, equivalence and gate-level simulation. One target of the specification that the project's
-own scripts measure is missed, so the block is not signed off (``signoff/pending`` and the README keep the current
-list):
+The sign-off command gives SIGNOFF PASS on the fifth routed block (``signoff run --release``), every group passing:
+setup and hold in every mode at SS, TT and FF (worst setup +35.9 ps at SS, worst hold +9.2 ps at FF), slew, IR drop
+(VDD 2.70%, VSS 1.42%, fed at the bump sites above), DRC, LVS, routing, equivalence and gate-level simulation. One
+target of the specification that the project's own scripts measure is missed, so the block is not signed off
+(``signoff/pending`` and the README keep the current list):
 
 * Clock insertion of clk_rx at the slow corner, 366.6 ps against 350 ps (table above). The attempts at the
   insertion limit and their figures stand in the run records (*Fenced placement and the clock tree again*, *Tree
