@@ -40,7 +40,8 @@ also buffers the far sinks of nets left near the slew limit, the clock gates' te
 CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 711722f in 15 minutes (923 s) at eight threads,
 at the lowest scheduling priority beside the routed build at 14 threads. Four threads run the sign-off function
 checks and four the flow through global placement beside them, followed by the placed design's checks and the early
-sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads.
+sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads, and at e7befb1, with the machine
+otherwise idle, in 13 minutes (769 s).
 
 No commit is release 1.0 yet: the fifth block's build and its ECO ran at two commits, so one `make signoff` of a
 single commit from a clean checkout, compared line by line with this README, is still to run.
