@@ -55,3 +55,25 @@ clock-targets:
 	  grep -q "^CLOCK TARGETS MET at $$corner" $$log || missed="$$missed $$corner"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "Clock targets missed at:$$missed"; exit 1; fi
+
+# DIAGNOSIS
+# Not checks, and not part of make signoff. The latest clock path of each
+# fast domain split by stage, and the hold buffers by class at the tree,
+# global route and final stages.
+.PHONY: clock-path hold-buffers
+clock-path:
+	for corner in slow fast; do \
+	  log=$(FLOW_REPORTS)/clock_path_$$corner.log; \
+	  $(FLOW_ENV) CORNER=$$corner CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef $(OPENROAD) -exit flow/clock_path.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -E "^(PATH|STAGE)" $$log; \
+	done
+
+hold-buffers:
+	for stage in 4_cts 5_1_grt 6_final; do \
+	  log=$(FLOW_REPORTS)/hold_buffers_$$stage.log; \
+	  $(FLOW_ENV) HOLD_ODB=$(FLOW_RESULTS)/$$stage.odb $(OPENROAD) -exit flow/hold_buffers.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  echo $$stage; grep "^HOLD" $$log; \
+	done
