@@ -17,12 +17,6 @@ proc is_register { master } {
 # macros and ports, at most depth cells deep. Each end is a kind and, for a
 # register, its clock port.
 proc ends_forward { net depth } {
-  global ends_memo
-  set key "[$net getName] $depth"
-  if { [info exists ends_memo($key)] } {
-    return $ends_memo($key)
-  }
-  set ends_memo($key) {}
   set ends {}
   foreach bterm [$net getBTerms] {
     if { [$bterm getIoType] eq "OUTPUT" } {
@@ -47,25 +41,18 @@ proc ends_forward { net depth } {
     } elseif { $depth > 0 } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-          lappend ends {*}[ends_forward [$output getNet] [expr { $depth - 1 }]]
+          lappend ends {*}[traced ends_forward [$output getNet] [expr { $depth - 1 }]]
         }
       }
     }
   }
-  set ends_memo($key) [lsort -unique $ends]
-  return $ends_memo($key)
+  return $ends
 }
 
 # START OF A NET
 # Traced back through buffers and combinational cells, at most depth cells
 # deep, to ports and registers.
 proc starts_backward { net depth } {
-  global starts_memo
-  set key "[$net getName] $depth"
-  if { [info exists starts_memo($key)] } {
-    return $starts_memo($key)
-  }
-  set starts_memo($key) {}
   set starts {}
   foreach bterm [$net getBTerms] {
     if { [$bterm getIoType] eq "INPUT" } {
@@ -74,7 +61,6 @@ proc starts_backward { net depth } {
   }
   set driver [$net getFirstOutput]
   if { $driver == "NULL" } {
-    set starts_memo($key) $starts
     return $starts
   }
   set inst [$driver getInst]
@@ -90,12 +76,22 @@ proc starts_backward { net depth } {
   } elseif { $depth > 0 } {
     foreach input [$inst getITerms] {
       if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-        lappend starts {*}[starts_backward [$input getNet] [expr { $depth - 1 }]]
+        lappend starts {*}[traced starts_backward [$input getNet] [expr { $depth - 1 }]]
       }
     }
   }
-  set starts_memo($key) [lsort -unique $starts]
-  return $starts_memo($key)
+  return $starts
+}
+
+# Each net is traced once a direction and depth.
+proc traced { direction net depth } {
+  global trace_memo
+  set key "$direction [$net getName] $depth"
+  if { ![info exists trace_memo($key)] } {
+    set trace_memo($key) {}
+    set trace_memo($key) [lsort -unique [$direction $net $depth]]
+  }
+  return $trace_memo($key)
 }
 
 # CLASS OF EACH BUFFER
@@ -123,8 +119,8 @@ foreach inst [$block getInsts] {
   if { $input eq "" || $output eq "" || $input == "NULL" || $output == "NULL" } {
     utl::error FLW 972 "Hold buffer [$inst getName] is not connected"
   }
-  set starts [starts_backward $input 12]
-  set ends [ends_forward $output 12]
+  set starts [traced starts_backward $input 12]
+  set ends [traced ends_forward $output 12]
   set start_kinds [lsort -unique [lmap start $starts { lindex $start 0 }]]
   set end_kinds [lsort -unique [lmap end $ends { lindex $end 0 }]]
   set start_clocks [lsort -unique [lmap start $starts { lindex $start 1 }]]
