@@ -103,20 +103,20 @@ threads:
 
 Worst paths by mode and corner after the second ECO (func and capture give the same figures):
 
-=================  ===========  =========================================================================================
-check              slack (ps)   path
-=================  ===========  =========================================================================================
-setup, func, SS    +35.9        ``u_tx.u_builder.body_data[27]`` to ``u_tx.u_encoder.body_partial[52]``
-setup, func, TT    +156.0       ``host_tx_valid`` to ``u_tx.u_host.clock_gate_0_clone_2/ENA``
-setup, func, FF    +183.8       the same
-setup, shift, SS   +466.9       ``u_occ_tx.capture_enable`` to ``u_occ_tx.u_func_gate.u_cell/ENA``
-hold, func, SS     +25.8        ``host_tx_data[488]`` to ``u_tx.u_host.beat_data[488]``
-hold, func, TT     +18.1        ``u_tx.u_builder.body_data[9]`` to ``u_tx.u_builder.body_data[193]/SI``
-hold, func, FF     +9.2         ``host_tx_data[355]`` to ``u_tx.u_host.beat_data[355]``
-hold, shift, FF    +9.2         the same
-slew, SS / TT / FF 0 pins over  worst 0.296, 0.269 and 0.277 ns against 0.32 ns
-clock slew, TT     0 pins over  worst 47.6 ps against 60 ps
-=================  ===========  =========================================================================================
+==================  ===========  =========================================================================================
+check               slack (ps)   path
+==================  ===========  =========================================================================================
+setup, func, SS     +35.9        ``u_tx.u_builder.body_data[27]`` to ``u_tx.u_encoder.body_partial[52]``
+setup, func, TT     +156.0       ``host_tx_valid`` to ``u_tx.u_host.clock_gate_0_clone_2/ENA``
+setup, func, FF     +183.8       the same
+setup, shift, SS    +466.9       ``u_occ_tx.capture_enable`` to ``u_occ_tx.u_func_gate.u_cell/ENA``
+hold, func, SS      +25.8        ``host_tx_data[488]`` to ``u_tx.u_host.beat_data[488]``
+hold, func, TT      +18.1        ``u_tx.u_builder.body_data[9]`` to ``u_tx.u_builder.body_data[193]/SI``
+hold, func, FF      +9.2         ``host_tx_data[355]`` to ``u_tx.u_host.beat_data[355]``
+hold, shift, FF     +9.2         the same
+slew, SS / TT / FF  0 pins over  worst 0.296, 0.269 and 0.277 ns against 0.32 ns
+clock slew, TT      0 pins over  worst 47.6 ps against 60 ps
+==================  ===========  =========================================================================================
 
 IR drop, DRC and routing:
 
@@ -164,7 +164,7 @@ hold WNS at FF                 met                     +8.6 ps                 +
 slew pins over 0.32 ns         36 (SS), 53 (FF)        12 (FF), 0.329 ns       0
 ECO detailed route             never completed clean   first try, 24.3 min     first try, 24.5 min
 clk_rx insertion at SS         365.7 ps                367.0 ps                366.6 ps
-sign-off groups failing        slack, electrical       slack (row), electrical only their pending rows;
+sign-off groups failing        slack, electrical       slack row, electrical   only their pending rows;
                                                                                SIGNOFF PASS with --release
 =============================  ======================  ======================  ======================
 

@@ -45,14 +45,14 @@ ECO routes
 Each route runs in a session of its own, and after a stop ``flow/eco_unroute.tcl`` removes the wires that the log
 names:
 
-======  ===========================================================================  ==========================
-route   stop                                                                         removed
-======  ===========================================================================  ==========================
-1       DRT-1231 at ``u_tx.u_host.beat_data[201]/SE``, first iteration              wires of 5 nets
-2       DRT-1231 at ``u_tx.u_injector.next_entry[126]/SI``, third iteration          wires of 5 nets
-3       DRT-0206 at ``u_tx.flit_kind[1]`` and ``u_tx.u_builder.tail_next[50]``         wires of 2 nets
-4       complete, no violation, then "The ECO left unrouted nets."                    none (FLW-0995), stop
-======  ===========================================================================  ==========================
+======  ==============================================================================  ==========================
+route   stop                                                                            removed
+======  ==============================================================================  ==========================
+1       DRT-1231 at ``u_tx.u_host.beat_data[201]/SE``, first iteration                  wires of 5 nets
+2       DRT-1231 at ``u_tx.u_injector.next_entry[126]/SI``, third iteration             wires of 5 nets
+3       DRT-0206 at ``u_tx.flit_kind[1]`` and ``u_tx.u_builder.tail_next[50]``          wires of 2 nets
+4       complete, no violation, then "The ECO left unrouted nets."                      none (FLW-0995), stop
+======  ==============================================================================  ==========================
 
 ``u_tx.flit_kind[1]`` also stopped the ECO route of the 70cb1b5 database. The fourth route ended with:
 

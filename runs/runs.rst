@@ -35,6 +35,7 @@ record                           stage reached  WNS (ps)  TNS (ps)    hold      
 ``route_fourth``                 GDS, no ECO    -22.3     -136.9      met       0         0      --
 ``route_fifth`` (first ECO)      GDS, ECO       +36.1     0.0         met       0         0      16,349 + 13,202
 ``route_fifth`` (second ECO)     GDS, ECO       +35.9     0.0         met       0         0      16,353 + 13,202
+``release_build``                GDS, ECO       +35.9     0.0         met       0         0      16,353 + 13,202
 ===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
@@ -46,7 +47,7 @@ rows are the tree stage of the clean build at 70cb1b5 (first) and that placement
 scan clock lines and balance (second). The third routed block's row is that build's routed database without its ECO, whose
 sign-off ran at 7e005c4; its DRC column counts the markers of classes that a stock block does not break. The trial trees and the second scripted
 tree had no timing repair after them. ``placement.png`` shows the fenced placement of the fourth tree's trials, before the tree, and
-``layout.png`` the final database of the fifth routed block, after its second ECO, with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
+``layout.png`` the final database of the release build at d4bcd73 (drawn again from it, the same picture as the fifth routed block's after its second ECO), with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make
 flow-picture`` draws the latter from ``6_final.odb``.
 
