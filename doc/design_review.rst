@@ -198,8 +198,8 @@ replaces the power grid. Delays quoted from the kit are those of its slow-corner
      - Put ``clk_tx`` level with its north-band root, above the AXI read channels, and keep ``clk_rx`` at mid-height.
        State one transmit root position. Take the trunk rows of the budget from the root positions that the tree
        stage reports.
-     - the project's insertion and skew script on the next tree; a report of each trunk's length and delay is to be
-       added
+     - the project's insertion and skew script on the next tree; ``make clock-path``, which gives each trunk
+       stage's length and delay on the final database
    * - G2
      - ``OR2x6`` at the top of the tree. At the load where ``ICGx8DC`` takes the budget's 35 ps (about 28 fF in LVT,
        39 fF in SLVT), ``OR2x6`` takes about 49 ps and its output transition is about 37% longer (61 against 44 ps in
@@ -210,8 +210,8 @@ replaces the power grid. Delays quoted from the kit are those of its slow-corner
      - minor
      - Correct the estimate. None to the design, since the kit has no larger two-input OR and a buffer after it adds
        a stage. The clock script reports the OR's delay and transition at its load.
-     - the project's insertion and skew script on the next tree, with the delay of each cell on one tx and one rx
-       path (to be added)
+     - the project's insertion and skew script on the next tree; ``make clock-path``, which gives the delay and
+       output transition of each cell on the latest tx and rx paths
    * - G3
      - Root enable into ``u_func_gate`` at the slow corner. By the after column the path from the gate's clock pin to
        the leaves is 265 to 320 ps (gate, OR at 35 to 49 ps, tree, leaf gate), and the free branch is balanced to it,
@@ -232,7 +232,7 @@ replaces the power grid. Delays quoted from the kit are those of its slow-corner
        the plan gives no current position for any west pin.
      - minor
      - Regenerate the Regions, Macros and Pins tables from the floorplan run at the frozen RTL and name that run.
-     - the project's floorplan check in CI, with the band widths against the free-area rule (to be added)
+     - the project's floorplan check in CI, with the band widths against the free-area rule (not added)
    * - G5
      - ``test_mode`` high, ``scan_en`` low, between capture pulses. The interface note (*Test mode at the ports*)
        says every root clock gate is held open in test mode. Under the plan the root gate is the controller's
@@ -268,7 +268,8 @@ replaces the power grid. Delays quoted from the kit are those of its slow-corner
      - Trunks route east-west on M6 and north-south on M7 with one width and spacing rule, the M6 part in the 1.6 um
        gaps between M8 straps, where no stack landing lies. The wire estimate is unchanged, since M6 and M7 have the
        same width and pitch in the kit.
-     - DRC of the routed block; the project's routing layer check on the trunk nets (to be added)
+     - DRC of the routed block; ``make clock-path``, which gives the routed length of each trunk net by layer (a
+       report, not a check)
 
 We found no fault in these areas.
 
@@ -302,13 +303,13 @@ The runs named above were last made at the commits that the run records and the 
 * R2: the transmit slot model passes; the bench ``replay`` run passes.
 * R5: the first synthesis counted 101,247 cells at ``INJECTORS`` = 4, so ``INJECTORS`` is 2 (92,075 cells). The
   block is still about twice the first estimate, and the plan now gives the corrected size.
-* R6, R7, R11: on the final database of the fifth routed block (*Fifth routed block* in the run records),
-  ``make clock-targets`` gives 324.7 and 366.6 ps of insertion at the slow corner against 350, skew of 66.7 and
+* R6, R7, R11: on the final database of the release build (*Release build* in the run records), as on the fifth
+  routed block, ``make clock-targets`` gives 324.7 and 366.6 ps of insertion at the slow corner against 350, skew of 66.7 and
   53.9 ps (slow) and 58.2 and 42.0 ps (fast), and a cfg/tx pair of 66.7 ps (slow) and 63.2 ps (fast). R7 and R11 are
   met at both corners. R6 is met for clk_tx and missed for clk_rx by 16.6 ps after the three attempts that the run
   records give, so it stays on the pending list.
-* R10: port budgets and hold in every mode at SS, TT and FF pass in the sign-off run of the fifth routed block (worst
-  hold +9.2 ps at FF, at a host input).
+* R10: port budgets and hold in every mode at SS, TT and FF pass in the sign-off run of the release build (worst hold
+  +9.2 ps at FF, at a host input).
 * R12: the fourth placement met the placement target (-7.1 ps). The fifth, spread for routing, placed at -120.2 ps and
   reached -23.1 ps after repair at global routing. No stage of the receive XOR cone is critical.
 * R13: the congestion map of the first global route showed three quarters of its overflow in the receive middle band
@@ -316,9 +317,26 @@ The runs named above were last made at the commits that the run records and the 
   layers removed it.
 * R14: the tap rule passes in ``signoff --early`` and the project's floorplan check.
 * R15: ``make occ`` and the bench ``clock_control`` run pass.
-* G1 to G8: the fifth routed block is built whole with the merged root gate and the fenced floorplan. Its sign-off
-  run passes every group and its controllers' netlist simulation passes at both corners, but the covering run named
-  for each finding has not been read against that finding one by one.
+* G1: on the release build's final database at the slow corner (``make clock-path``), the transmit trunk has two
+  ``BUFx16f`` stages over 64 um and 57 um more to the controller, and takes 59.2 ps from the pin to the functional
+  gate. The receive trunk has five stages over 243 um and 33 um more to its controller, and takes 145.8 ps. The
+  budget's trunk row of 105 to 135 ps holds for tx and is exceeded by about 11 ps for rx.
+* G2: on the same paths the ``OR2x6`` takes 38.8 ps (tx) and 35.4 ps (rx) from its input, with an output transition of
+  65.8 and 51.4 ps, against the review's estimate of about 49 ps at the root gate's former load.
+* G3: the sign-off's setup at SS in func gives +374.4 ps at ``u_occ_tx.u_func_gate.u_cell/ENA`` and +417.0 ps at
+  ``u_occ_rx.u_func_gate.u_cell/ENA``, inside the corrected 340 to 440 ps.
+* G4: the plan's Regions, Macros and Pins tables come from the floorplan run that they name. The floorplan check in CI
+  does not yet hold the band widths to the free-area rule.
+* G5: the interface note says that in test mode the root enable is ignored and every leaf clock gate is held open, and
+  the bench ``clock_control`` run passes in the release build's sign-off run.
+* G6: ``make occ`` passes, and ``make occ-netlist`` probes both ORs of each controller on the final netlist and passes
+  at both corners.
+* G7: the plan's Power grid section states the power that the ir check counts for each macro (the model's own power
+  and the specification's figure, 6.2 mW for an event log macro) and the cells' power, and the ir check passes on the
+  release build (VDD 2.70%, VSS 1.42%).
+* G8: the routed trunk nets between buffers run on M6 (38 to 82 um each, at most 13 um on any other layer), and the
+  release build's DRC passes. The last receive trunk net, which also feeds the controller's other clock loads, runs
+  33 um on M2. No check holds the trunks to their layers, so this rests on the report.
 
 Weaknesses found since
 ======================

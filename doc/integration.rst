@@ -8,10 +8,9 @@ The behaviour at the ports is specified in *Mousehole-FEC: ports and registers*,
 margin in *Mousehole-FEC: the plan*.
 
 The block is not signed off (see *What is not signed off*). Every figure below names the run that made it. Unless a
-figure names another run, it comes from the final database of the fifth routed block (*Fifth routed block: the ECO
-stage through sign-off* in the run records): ``make signoff`` from a clean clone at commit 711722f, with the ECO
-stage and every step after it run again at 44b0ca1, whose only change is the ECO repair script. The views are written
-from that database. The outline and pins can move in a later build. The pin table below is generated from the final
+figure names another run, it comes from the final database of the release build (*Release build* in the run
+records): ``make signoff`` run once whole from a clean clone at commit d4bcd73, for release 1.0. It repeats the fifth
+routed block figure for figure. The views are written from that database. The outline and pins can move in a later build. The pin table below is generated from the final
 database and must be generated again after each build (``make handoff-pin-table``).
 
 Outline and pins
@@ -47,7 +46,7 @@ the pair's setup and hold margins, so the chip must deliver them balanced and co
 Each fast clock passes a trunk from its pin, its on-chip clock controller, whose functional gate is the root clock
 gate, and the tree. The specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and
 root gate included, over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
-the pin is not part of them. Figures of ``make clock-targets`` on the final database of the fifth routed block with
+the pin is not part of them. Figures of ``make clock-targets`` on the final database of the release build with
 the flow's extraction:
 
 =========  ======  =========  ===============  ===========  ===========
@@ -111,7 +110,7 @@ budget against ``scan_clk``, and the PHY and host ports their functional budgets
 The kit's scan flop has only an inverted output, so data are inverted at every stage. The stitching writes
 ``scan_chains.json`` beside the final database, with each chain's ports, its flops in shift order, and the inversion
 from ``scan_in`` to each flop's output and to ``scan_out``. It is the chain description for the test program. Chains
-of the fifth routed block (``make scan-shift`` passes on its final netlist):
+of the release build (``make scan-shift`` passes on its final netlist):
 
 ==========  =======  ==========================  =========================  ========================
 chains      domain   flops a chain               ``scan_out`` inverted      longest load at 100 MHz
@@ -139,7 +138,7 @@ The drop is counted from bump sites over M9, which the chip must provide:
   VDD ones and the rows centred on the core height.
 * Each site is a pad 9.2 um square, centred on its strap and joined to that strap alone. The sign-off feeds each pad
   at five points along its strap, 1.8 um apart, so the chip's pads must be at least that large.
-* For the outline of the fifth routed block (331.99 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
+* For the outline of the release build (331.99 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
   x = 6.28 + 7.2 k um for VDD and 3.08 + 7.2 k um for VSS, and the sites are:
 
 =====  =================================================================================  ==========================
@@ -154,7 +153,7 @@ the outline.
 
 The drop analysis counts the specification's macro power (3.0 mW for each of the eight 256x128 macros, 2.0 mW for
 each 256x64 and 1.5 mW for each 128x64) on top of the cells' power in the bench's sustained workload. The sign-off's
-power check of the fifth routed block gives 131.9 mW in all at the typical corner, of which 10.4 mW is clock power
+power check of the release build gives 131.9 mW in all at the typical corner, of which 10.4 mW is clock power
 and 1.8 mW leakage. Figures that involve the macros rest on their typical-only models and are estimates.
 
 Port budgets, drivers and loads
@@ -179,8 +178,8 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into ``build/handoff/views``, and ``make handoff-check``
 checks them. Both default to the flow's own results. ``make signoff`` writes the views after the build and runs the
-checks and ``make occ-netlist`` among its own checks. On the final database of the fifth routed block,
-``make handoff`` took about 5 minutes at 14 threads. The views are not committed. Times and capacitances in the SDC
+checks and ``make occ-netlist`` among its own checks. On the final database of the release build,
+``make handoff`` took about 6 minutes at 14 threads. The views are not committed. Times and capacitances in the SDC
 and Liberty views are in ps and fF, the kit's units.
 
 =============================  ==========================================================================================
@@ -214,7 +213,7 @@ written SDCs need no procedure or file. Each port budget in them stands against 
 own clock arrival at either corner.
 
 ``make handoff-check`` runs three checks, and ``make handoff-check-bad`` shows each failing on copies of the views
-with the faults in ``tests/cases``. On the views of the fifth routed block all three pass.
+with the faults in ``tests/cases``. On the views of the release build all three pass.
 
 ==============  =====================================================================================================
 check           what it compares
@@ -259,7 +258,7 @@ zero delay, because Icarus had not started to simulate the whole block's SDF aft
 is low. The controllers' pulse counters have no reset and stay unknown in a four-state simulation until ``scan_en``
 has been high once, where silicon reaches the same count within seven edges of any start.
 
-Result on the final database of the fifth routed block, with its SPEF. Each fast controller has a gated and a free
+Result on the final database of the release build, with its SPEF. Each fast controller has a gated and a free
 output:
 
 =======================================  =================================  =================================
@@ -286,7 +285,8 @@ while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test 
 What is not signed off
 ======================
 
-The sign-off command gives SIGNOFF PASS on the fifth routed block (``signoff run --release``), every group passing:
+The sign-off command gives SIGNOFF PASS on the release build (``signoff run --record``, then
+``signoff run --release``), every group passing:
 setup and hold in every mode at SS, TT and FF (worst setup +35.9 ps at SS, worst hold +9.2 ps at FF), slew, IR drop
 (VDD 2.70%, VSS 1.42%, fed at the bump sites above), DRC, LVS, routing, equivalence and gate-level simulation. One
 target of the specification that the project's own scripts measure is missed, so the block is not signed off

@@ -799,17 +799,22 @@ most of the rest. The present grid has three times the mesh at the kit's widest 
 under every M8 strap. A stack has six cuts a level, so that its M6 landing is 0.444 um tall (the deck allows 0.64 um)
 and its V7 end cuts stand 11 nm inside the M7 bar. With the grid replaced in the rebuild's final database, the
 sign-off's ir check gave 1.92% (13.5 mV) on VDD and 1.44% (10.1 mV) on VSS, and the platform's deck found no M6.W.2,
-V7.M7.EN.1 or V6 spacing marker in the grid (*Power grid built in the grid stage*). No block has yet been routed on it.
+V7.M7.EN.1 or V6 spacing marker in the grid (*Power grid built in the grid stage*). The fourth and fifth routed blocks
+and the release build were routed on it, and on the release build the ir check gives 2.70% (18.9 mV) on VDD and 1.42%
+(10.0 mV) on VSS at the event log macros (*Release build*).
 
 Routing layers
 --------------
 
 Signals route on M2 to M7, and M1 carries only cell pins and rails. M8 and M9 carry power only. South and north pins
 use M5 and M7, west pins M4 and M6, and over the macros signals run on M5 to M7. The clock tree is estimated on M5
-(19 ohm/um) rather than the platform's default clock wire (51 ohm/um). The clock trunks and the top levels of the
-trees route on M7 three tracks wide (0.096 um) with double spacing. The routed fifth placement used twice the minimum
-width, and the deck rejects a piece of M7 shorter than 0.64 um at an even multiple of the minimum width (M7.W.3), which
-a short jog of one trunk net broke.
+(19 ohm/um) rather than the platform's default clock wire (51 ohm/um). The clock trunks route east-west on M6 and
+north-south on M7, the two layers' own directions, five tracks wide (0.160 um) with double spacing. The root nets and
+each tree's first level have a rule of three tracks (0.096 um) on M6 and M7, and route on M4 and M5 as well. Widths are odd multiples of the minimum, because the deck
+rejects a piece of M7 shorter than 0.64 um at an even multiple of the minimum width (M7.W.3), which a short jog of one
+trunk net broke on the routed fifth placement. On the release build the trunk nets between buffers have 38 to 82 um
+of M6 each and at most 13 um on any other layer. The last receive trunk net, which also feeds the controller's other
+clock loads, has 33 um of M2 and costs 12.4 ps of wire at the slow corner (``make clock-path``).
 
 Stage timing
 ------------
@@ -949,7 +954,9 @@ of trunk and tree. The receive path runs 236 um from the pin to the root and 209
 the transmit path 150 um to the north band and 170 um down to the injector. That tree rested on one floorplan, in
 which the bands were not fences. The attempts since (fenced bands with the roots at the centres of their registers, a
 trunk and tree designed stage by stage, and the root enable carried by the controller's gate) and their figures are in
-*Fenced placement and the clock tree again*; until they are measured with extraction, the limit stays an open item.
+*Fenced placement and the clock tree again*. Measured with extraction on the fifth routed block and the release
+build, they bring clk_tx to 324.7 ps and clk_rx to 366.6 ps at the slow corner, so the limit stays an open item for
+clk_rx (*Insertion budget* below).
 With propagated clocks and no repair the
 scripted tree on the second placement gave setup WNS -860.1 ps, in the replay queue logic that 334f4d2 has since
 rebuilt, and hold WNS -343.7 ps, from the test controls timed at the ``scan_clk`` pin.
@@ -988,26 +995,33 @@ Insertion budget
 The root gate is now the controller's functional gate, so every register of a fast domain has one clock gate fewer in
 series, and the OR after that gate (``u_occ_tx.u_combine.u_cell`` and ``u_occ_rx.u_combine.u_cell``, sized by the
 flow's clock script to ``OR2x6``) drives the top of the tree. The table splits the latest path of each fast domain at
-the slow corner after the tree stage of the build at 70cb1b5, the first on this RTL, with placement parasitics
-(*Tree stage on the merged root gate*). Each figure is the cell's delay with the wire ahead of it.
+the slow corner on the final database of the release build, with the flow's extraction (``make clock-path``, *Release
+build*). Each figure is the cell's delay with the wire ahead of it. The tree stage of the build at 70cb1b5 (*Tree
+stage on the merged root gate*), with placement parasitics, stands beside it.
 
-==============================================  =================  =================
-part of the latest path (slow corner)            clk_tx (ps)        clk_rx (ps)
-==============================================  =================  =================
-pin                                              4.9                4.9
-trunk, ``BUFx16f`` about every 60 um             51.8 (2 stages)    146.1 (5 stages)
-controller: functional gate (``ICGx4``)          41.2               31.6
-controller: OR (``OR2x6``)                       40.8               36.1
-tree below the controller                        156.6 (4 stages)   114.6 (3 stages)
-leaf gate (``ICGx4`` copies)                     44.9               49.0
-register clock pin                               1.5                1.5
-total                                            341.8              383.8
-limit                                            350                350
-==============================================  =================  =================
+==============================================  =============  =============  =============  =============
+part of the latest path (slow corner)            clk_tx (ps)    clk_rx (ps)    clk_tx (ps)    clk_rx (ps)
+                                                 release        release        70cb1b5 tree   70cb1b5 tree
+==============================================  =============  =============  =============  =============
+pin, to the first trunk buffer                   4.6            4.6            4.9            4.9
+trunk, ``BUFx16f`` about every 60 um             46.1 (2)       128.8 (5)      51.8 (2)       146.1 (5)
+controller: functional gate (``ICGx4``)          29.4           34.8           41.2           31.6
+controller: OR (``OR2x6``)                       39.1           35.8           40.8           36.1
+tree below the controller                        148.1 (3)      109.0 (3)      156.6 (4)      114.6 (3)
+leaf gate (``ICGx4`` copies)                     54.8           50.9           44.9           49.0
+register clock pin                               2.7            3.0            1.5            1.5
+total                                            324.7          366.6          341.8          383.8
+limit                                            350            350            350            350
+==============================================  =============  =============  =============  =============
 
-The transmit path meets the limit at this stage and the receive path misses it by 34 ps, most of it in the 274 um
-trunk from the west edge to the receive root. The OR drives the tree's first level with a slew of 51 to 70 ps, which
-slows that level too. Extraction after routing added 10 ps (tx) and 4 ps (rx) on the rebuild at 16c1805.
+The figures in parentheses count stages. The parts are rounded to 0.1 ps, so their sums can differ from the total by
+a few tenths. The transmit path meets the limit with 25 ps to spare, and the receive path misses it by 16.6 ps. The
+receive trunk runs 243 um from the pin to its last buffer and 33 um more to the controller, most of it on M6, and
+takes 133 ps with the pin. The functional gate, the OR and the leaf gate, with their wires, take 123.3 ps (tx) and
+121.5 ps (rx). On the receive path the pin, trunk and tree take 242.4 ps, against the 225 ps that the controller, the
+leaf gate and the register pin leave of the limit.
+The OR drives the tree's first level with a transition of 66 ps (tx) and 51 ps (rx). At the fast corner the paths take
+227.4 and 254.3 ps.
 
 ``make flow-synth`` at 56fba56, which also has the beat select copies of *Host stream and flit builder*, counts
 92,838 cells and 16,418 flops, every flop named after its register, with the eight select bits
