@@ -14,37 +14,38 @@ integration are in doc/integration.rst.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 8e3d9b3, and a later RTL change needs a reason from a
-report, a review or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made
-since).
+This commit is **release 1.0**, and the block is **not signed off**: the sign-off command passes it, and the project's
+clock targets check misses by clk_rx insertion, 366.6 ps at SS against 350 ps, after three recorded attempts
+(signoff/pending). The RTL is frozen at commit 8e3d9b3, and a later RTL change needs a reason from a report, a review
+or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made since).
 
-The last build is the fifth routed block (runs/, *Fifth routed block: the ECO stage through sign-off*): `make signoff`
-from a clean clone at commit 711722f, with its ECO stage run again at 44b0ca1, whose only change is the ECO repair
-script, and everything after the ECO (final database, GDS, hand-off views, `signoff run --record` with every group and
-the own checks) from that stage. The figures below come from it unless a row names another run.
+The figures below come from the release build (runs/, *Release build*): `make signoff NUM_CORES=14` run once whole from
+a clean clone at commit d4bcd73, from synthesis through the hand-off views to the own checks, in 2 hours 22 minutes.
+Its own sign-off step was given `--record --release` together, which the command refuses ("write it in a run of your
+own"). On the same build, `make signoff-run SIGNOFF_FLAGS=--record` then gave **SIGNOFF PASS** (27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record) in 35 minutes at 12 threads, and
+`signoff run --release` after it gave **SIGNOFF PASS** (28 passed, the record check 23 of 23 items; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults) in 34 minutes. `signoff lock` passes in the project's working folder,
+and in a clone the lock check is not applicable. The commits after d4bcd73 change only the documents, runs/, the
+reason text of the pending row and two report targets (`make clock-path`, `make hold-buffers`) that `make signoff`
+does not run. The build repeats the fifth routed block (runs/, *Fifth routed block: the ECO stage through sign-off*)
+figure for figure.
 
-That run gave every group of `signoff run` a pass: setup and hold in func, shift and capture at SS, TT and FF (worst
-setup +35.9 ps at SS, worst hold +9.2 ps at FF), no pin over the slew limit, IR drop, DRC, LVS, routing, equivalence,
-gate-level simulation, power and the rest. Its verdict was SIGNOFF FAIL only because the pending rows of slack and
-electrical had nothing left under them, and those rows are now removed (8bff719). `signoff run --release` on the same
-database at 8bff719 then gave **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults), in 38 minutes at 12 threads, and `signoff lock` passes. Of the own checks, the scan shift simulation, the
-cell checks, the power-on run, idle power, the hand-off checks and the controllers' netlist simulation pass, and the
-clock targets miss by clk_rx insertion, 366.6 ps at SS against 350 ps (signoff/pending). The block is therefore not
-signed off.
+Every group of the sign-off command passes: setup and hold in func, shift and capture at SS, TT and FF (worst setup
++35.9 ps at SS, worst hold +9.2 ps at FF), no pin over the slew limit, IR drop, DRC, LVS, routing, equivalence,
+gate-level simulation, power and the rest. Of the own checks, the scan shift simulation, the cell checks, the power-on
+run, idle power, the hand-off checks and the controllers' netlist simulation pass, and the clock targets check misses
+by clk_rx insertion alone.
 
-The ECO stage now routes the whole block again on the ECO's global route, which completed at the first try in about
-25 minutes (22.5 GB at 14 threads); routing only the changed nets around the old wires had never ended cleanly. It
-also buffers the far sinks of nets left near the slew limit, the clock gates' test enables on `test_mode` above all.
+The ECO stage routes the whole block again on the ECO's global route, in about 24 minutes of detailed routing (22.6 GB
+at 14 threads); routing only the changed nets around the old wires had never ended cleanly. It also buffers the far
+sinks of nets left near the slew limit, the clock gates' test enables on `test_mode` above all.
 
 CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 711722f in 15 minutes (923 s) at eight threads,
 at the lowest scheduling priority beside the routed build at 14 threads. Four threads run the sign-off function
 checks and four the flow through global placement beside them, followed by the placed design's checks and the early
-sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads, and at e7befb1, with the machine
-otherwise idle, in 13 minutes (769 s).
-
-No commit is release 1.0 yet: the fifth block's build and its ECO ran at two commits, so one `make signoff` of a
-single commit from a clean checkout, compared line by line with this README, is still to run.
+sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads, and at
+e7befb1, with the machine otherwise idle, in 13 minutes (769 s).
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
@@ -54,7 +55,7 @@ Closed:
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
 - Setup and hold in func, shift and capture at SS, TT and FF, with the ECO.
 - Static IR drop, DRC, LVS, routing, equivalence, the RTL and structure checks, crossings, clock slew and the die
-  area goal, in the sign-off run of the fifth block.
+  area goal, in the sign-off run of the release build.
 - clk_tx insertion, the skew of both fast clocks and the cfg/tx pair at both corners.
 - Idle power with the domains enabled and disabled, the SLVT share, the starting utilization, the scan shift
   simulation through all 16 chains, the power-on run, the hand-off checks and the controllers' netlist simulation.
@@ -65,7 +66,8 @@ Open:
 - clk_rx insertion: 366.6 ps at SS against 350 ps with the flow's extraction (254.3 ps at FF meets it). The fenced
   floorplan, the trunk and tree designed stage by stage and the merged root gate are three attempts, measured
   together on routed blocks; an inverter trunk, tried on the same placement, was slower (runs/, *Tree stage on the
-  merged root gate*). The receive trunk from the west edge takes about 146 ps of the path.
+  merged root gate*). The pin and the five-stage receive trunk over 243 um take 133.4 ps of the path, the
+  controller's gate and OR 70.6 ps, the tree 109.0 ps and the leaf gate 50.9 ps (`make clock-path`).
 - The sign-off's DRC runs the kit's deck on 116 of the die's 578 windows, as it draws them, and the macros are black
   boxes taken as their LEF pins; power, IR drop and every path through a macro rest on typical-only macro models
   and are estimates.
@@ -89,7 +91,7 @@ Open:
 | starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` |
 | static IR drop | at most 3% per rail | VDD 2.70% (18.9 mV), VSS 1.42% (10.0 mV), at the event log macros, fed at the bump sites | `signoff run`, ir |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required, on the RTL and on the final netlist with the SDF of each corner; narrowest phase at the fast domains' controller outputs and tree buffers 0.422 ns (slow) and 0.433 ns (fast) | bench `clock_control`, `make occ`; `make occ-netlist` |
-| logic cells | about 48,000 | 92,826 at `INJECTORS` = 2 (101,247 at 4 in the first synthesis) | synthesis of the fifth block; runs: *First synthesis* |
+| logic cells | about 48,000 | 92,826 at `INJECTORS` = 2 (101,247 at 4 in the first synthesis) | synthesis of the release build; runs: *First synthesis* |
 
 ## Tools
 
@@ -125,6 +127,8 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make idle-power` | the idle power ratio from the bench's workload and idle windows on a database's netlist, domains enabled (the target's figure) and disabled (`make idle-power-bad` shows it failing) |
 | `make handoff-check` | the LEF pins against the netlist and the plan, the Liberty ports and arcs against the netlist, and each mode's SDC read on the netlist with no unmatched object (`make handoff-check-bad` shows each failing) |
 | `make occ-netlist` | both clock controllers on the final netlist with SDF delays at each corner (`make occ-netlist-bad` shows it failing) |
+| `make clock-path` | the latest clock path of each fast domain on the final database, split by stage (wire, cell, transition, distance, routed layers); a report, not a check |
+| `make hold-buffers` | the hold buffers by class and area at the tree, global route and final stages; a report, not a check |
 | `make flow-check-bad` | shows the constraint and floorplan checks failing on the bad inputs in tests/cases |
 
 Results go to build/, which may be a link to a folder elsewhere. `NUM_CORES` sets the thread count (default 8).
