@@ -44,8 +44,8 @@ sinks of nets left near the slew limit, the clock gates' test enables on `test_m
 CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 711722f in 15 minutes (923 s) at eight threads,
 at the lowest scheduling priority beside the routed build at 14 threads. Four threads run the sign-off function
 checks and four the flow through global placement beside them, followed by the placed design's checks and the early
-sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads, and at
-e7befb1, with the machine otherwise idle, in 13 minutes (769 s).
+sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads, at
+e7befb1, with the machine otherwise idle, in 13 minutes (769 s), and at 26a8b3a, idle too, in 12 minutes (691 s).
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
