@@ -232,7 +232,8 @@ replaces the power grid. Delays quoted from the kit are those of its slow-corner
        the plan gives no current position for any west pin.
      - minor
      - Regenerate the Regions, Macros and Pins tables from the floorplan run at the frozen RTL and name that run.
-     - the project's floorplan check in CI, with the band widths against the free-area rule (not added)
+     - the project's floorplan check in CI, which holds the tx and rx bands to the free-area rule;
+       ``make flow-check-bad``, which shows it failing on the bad plan in tests/cases
    * - G5
      - ``test_mode`` high, ``scan_en`` low, between capture pulses. The interface note (*Test mode at the ports*)
        says every root clock gate is held open in test mode. Under the plan the root gate is the controller's
@@ -326,7 +327,12 @@ The runs named above were last made at the commits that the run records and the 
 * G3: the sign-off's setup at SS in func gives +374.4 ps at ``u_occ_tx.u_func_gate.u_cell/ENA`` and +417.0 ps at
   ``u_occ_rx.u_func_gate.u_cell/ENA``, inside the corrected 340 to 440 ps.
 * G4: the plan's Regions, Macros and Pins tables come from the floorplan run that they name. The floorplan check in CI
-  does not yet hold the band widths to the free-area rule.
+  recomputes the tx and rx bands by the free-area rule from the placed core and macros and the plan's side areas, and
+  fails when a band edge of the plan is more than 0.1 um off or the tx band is narrower than the history row's
+  152.8 um. On the release build's placed database and plan it passes, with tx 181.60 um wide against the rule's
+  181.58 and rx 107.24 against 107.25. ``make flow-check-bad`` shows it failing for the band reason on the bad plan in
+  tests/cases, a copy of that plan with the split between tx and rx 20 um further east. The fences are made from the
+  same bands and are removed before the placed database is written, so the check holds the plan's bands only.
 * G5: the interface note says that in test mode the root enable is ignored and every leaf clock gate is held open, and
   the bench ``clock_control`` run passes in the release build's sign-off run.
 * G6: ``make occ`` passes, and ``make occ-netlist`` probes both ORs of each controller on the final netlist and passes

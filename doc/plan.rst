@@ -443,7 +443,8 @@ domain registers            pin buffer, trunk, ``u_func_gate`` (root enable), ``
                             ``clk_rx_gated``), and a leaf gate where synthesis added one
 free branch                 pin buffer, trunk, ``u_free_gate``, ``u_combine_free``, tree (``clk_tx_occ``,
                             ``clk_rx_occ``)
-controller's own flops      pin buffer, trunk
+controller's own flops      pin buffer, trunk, their own buffer (``clk_tx_controller_buffer``,
+                            ``clk_rx_controller_buffer``)
 ==========================  ======================================================================================
 
 The free branch clocks only the registers that must run while the root gate is closed: the reset synchronizer, the
@@ -807,14 +808,28 @@ Routing layers
 --------------
 
 Signals route on M2 to M7, and M1 carries only cell pins and rails. M8 and M9 carry power only. South and north pins
-use M5 and M7, west pins M4 and M6, and over the macros signals run on M5 to M7. The clock tree is estimated on M5
-(19 ohm/um) rather than the platform's default clock wire (51 ohm/um). The clock trunks route east-west on M6 and
-north-south on M7, the two layers' own directions, five tracks wide (0.160 um) with double spacing. The root nets and
-each tree's first level have a rule of three tracks (0.096 um) on M6 and M7, and route on M4 and M5 as well. Widths are odd multiples of the minimum, because the deck
-rejects a piece of M7 shorter than 0.64 um at an even multiple of the minimum width (M7.W.3), which a short jog of one
-trunk net broke on the routed fifth placement. On the release build the trunk nets between buffers have 38 to 82 um
-of M6 each and at most 13 um on any other layer. The last receive trunk net, which also feeds the controller's other
-clock loads, has 33 um of M2 and costs 12.4 ps of wire at the slow corner (``make clock-path``).
+use M5 and M7, west pins M4 and M6, and over the macros signals run on M5 to M7. The clock trunks route east-west on
+M6 and north-south on M7, the two layers' own directions, five tracks wide (0.160 um) with double spacing. The root
+nets and each tree's first level have a rule of three tracks (0.096 um) on M6 and M7. Widths are odd multiples of the
+minimum, because the deck rejects a piece of M7 shorter than 0.64 um at an even multiple of the minimum width
+(M7.W.3), which a short jog of one trunk net broke on the routed fifth placement.
+
+Global routing holds every clock net that drives no register (trunks, tree levels, repeaters and the lines of
+``scan_clk``) to M5 to M7, and routes leaf nets like signals. The platform's clock range starts at M4, and on the
+release build 1.0 the receive tree's top nets ran about half their length on M4. Its last receive trunk net, which
+also clocked the controller's own flops and was therefore a leaf net, ran 33 um on M2 and cost 12.4 ps of wire at the
+slow corner. The controller's flops now have a buffer of their own. ``make clock-layers``, one of the own checks of
+``make signoff``, fails when a trunk or tree net that drives no register has more than 2 um below M5 for each of its
+pins, and it is shown failing on a copy of the final database in which a receive trunk net is moved onto M2
+(tests/cases). On the release build 1.0 it fails on 27 of 44 such nets.
+
+At the tree stage every clock wire is estimated as M5 (19.3 ohm/um, 0.172 fF/um) rather than the platform's default
+clock wire (51 ohm/um), except the nets of the trunk rules. The flow's extraction keeps a layer's resistance per micron
+at any width, so those nets are estimated as M7 wire (12.5 ohm/um), with the 0.125 fF/um that the extraction gave the
+wide trunk wire of the release build 1.0 (10.2 fF over the 82 um receive trunk stage). With the M5 estimate the
+receive trunk took 150.9 ps from the pin to the output of its last buffer at the tree stage, against 133.3 ps routed.
+With the trunk estimate it took 128.9 ps, and no stage, wire and buffer together, differed from its routed figure
+by more than 2.7 ps.
 
 Stage timing
 ------------
@@ -922,7 +937,9 @@ Where the trial tree departs from the architecture:
 
 The ``clk_cfg`` tree is balanced to the mean arrival of ``clk_tx`` (R11). After the build a chain of ``BUFx4``
 buffers is grown beside the ``clk_cfg`` pin, ahead of every copy of the multiplexer, until the mean arrival of the cfg
-registers reaches 10 ps below that of the tx registers at the slow corner. A buffer's delay depends on its load, so
+registers reaches 10 ps below that of the tx registers at the slow corner (since release 1.0, until the centre of the
+cfg registers' arrival window meets that of the tx registers, *Insertion budget*). A buffer's delay depends on its
+load, so
 each of at most six rounds adds a third of the buffers that the remaining difference asks for. On the second tree it
 took 4 buffers, cfg's mean is 579.6 ps against 577.8 ps for tx, and the cfg and tx registers together
 spread over 111.1 ps (slow) and 95.7 ps (fast), which at the slow corner is the tx skew alone. The scripted tree now

@@ -85,7 +85,7 @@ proc balance_leaves { port window cell } {
     if { $inserted == 0 } {
       break
     }
-    estimate_parasitics -placement
+    estimate_clock_parasitics
   }
   return $added
 }
@@ -96,4 +96,4 @@ foreach port {clk_tx clk_rx clk_cfg} {
   utl::info FLW 974 "$port: $count balancing buffers"
 }
 global_connect
-estimate_parasitics -placement
+estimate_clock_parasitics

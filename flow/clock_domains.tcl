@@ -93,3 +93,34 @@ proc group_centre { group } {
   }
   return [list [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
 }
+
+# ROUTED LENGTH BY LAYER
+# In um, over the whole net, every branch included; empty for a net that
+# has no wire.
+proc routed_lengths { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return ""
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set lengths [dict create]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $step] } {
+      set shape [$step cget -shape]
+      if { [$shape isVia] } {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set length [expr { max([$shape getDX], [$shape getDY]) / double($dbu) }]
+      if { [dict exists $lengths $layer] } {
+        set length [expr { $length + [dict get $lengths $layer] }]
+      }
+      dict set lengths $layer $length
+    }
+  }
+  return $lengths
+}

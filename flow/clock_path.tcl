@@ -1,53 +1,9 @@
-set root $::env(MOUSEHOLE_ROOT)
-set platform $::env(PLATFORM_DIR)
-set corner $::env(CORNER)
-set library_corner [dict get {slow SS fast FF} $corner]
+source $::env(MOUSEHOLE_ROOT)/flow/clock_session.tcl
 
-source $root/flow/clock_domains.tcl
-source $root/flow/clock_latency.tcl
-
-define_corners $corner
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${library_corner}_*.lib*]] {
-  if { ![string match *FAKE* $lib] } {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-}
-read_db $::env(CLOCK_ODB)
-set ::clock_tree_built 1
-read_sdc $root/constraints/flow.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(CLOCK_SPEF)
-sta::worst_slack_cmd max
-
-# ROUTED LENGTH BY LAYER
-# The whole net's, every branch included.
 proc layer_lengths { net } {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
+  set lengths [routed_lengths $net]
+  if { $lengths eq "" } {
     return "unrouted"
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set lengths [dict create]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $step] } {
-      set shape [$step cget -shape]
-      if { [$shape isVia] } {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      set length [expr { max([$shape getDX], [$shape getDY]) / double($dbu) }]
-      if { [dict exists $lengths $layer] } {
-        set length [expr { $length + [dict get $lengths $layer] }]
-      }
-      dict set lengths $layer $length
-    }
   }
   set text {}
   foreach layer [lsort [dict keys $lengths]] {

@@ -1,45 +1,10 @@
-# TRIAL CLOCK TREE FIGURES
-# Insertion delay and skew of each functional clock at one corner (CORNER is
-# slow or fast), on the database after the tree, with placement parasitics
-# or, on a routed database, the extracted ones that CLOCK_SPEF names.
-# Insertion delay counts from the clock port to the register's clock pin,
+# CLOCK TREE FIGURES
+# Insertion delay and skew of each functional clock at one corner. Insertion
+# delay counts from the clock port to the register's clock pin,
 # controller and root gate included. Every flop whose clock traces to the
 # port is counted, gated or not, except the controllers' own flops, which
 # run ahead of the controller. Macro clock pins are listed apart.
-set root $::env(MOUSEHOLE_ROOT)
-set platform $::env(PLATFORM_DIR)
-set corner $::env(CORNER)
-set odb $::env(CLOCK_ODB)
-set library_corner [dict get {slow SS fast FF} $corner]
-
-source $root/flow/clock_domains.tcl
-source $root/flow/clock_latency.tcl
-
-define_corners $corner
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${library_corner}_*.lib*]] {
-  if { ![string match *FAKE* $lib] } {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-}
-read_db $odb
-source $platform/setRC.tcl
-# Clock wires are estimated on M5 unless CLOCK_LAYER names another layer.
-set clock_layer M5
-if { [info exists ::env(CLOCK_LAYER)] } {
-  set clock_layer $::env(CLOCK_LAYER)
-}
-set_wire_rc -clock -layer $clock_layer
-set ::clock_tree_built 1
-read_sdc $root/constraints/flow.sdc
-set_propagated_clock [all_clocks]
-if { [info exists ::env(CLOCK_SPEF)] } {
-  read_spef $::env(CLOCK_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+source $::env(MOUSEHOLE_ROOT)/flow/clock_session.tcl
 
 # FIGURES BY CLOCK
 set insertion_limit 350.0

@@ -129,8 +129,11 @@ set ::clock_root(clk_cfg) [place_cluster {u_cfg_clock_mux.*} [expr { $sum_x / $c
 # had already crossed it. Each leaf gate is split instead into SLVT copies
 # that each clock one local group of at most 24 registers within 16 um.
 # The groups come from halving the registers along the longer side of
-# their extent.
-set leaf_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# their extent. ICGx5 has ICGx4's 2.2 fF clock input and a lower delay at
+# the groups' loads. The DC gates drive faster but take 5.9 fF each from
+# the tree's last level, and with ICGx8DC the tree stage's latest receive
+# register came 8.8 ps later than with ICGx5.
+set leaf_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set clones 0
 foreach gate [$block getInsts] {
   set name [$gate getName]
@@ -169,27 +172,53 @@ foreach gate [$block getInsts] {
 utl::info FLW 964 "$clones leaf gate copies"
 global_connect
 
+# CONTROLLER FLOPS
+# The controllers' own flops get a buffer of their own off the pin's net.
+# Global routing keeps only clock nets that drive no register on the clock
+# layers, and with the flops on it the last trunk net ran 32.8 um on M2 in
+# the release build, 12.4 ps of wire ahead of the functional gate.
+foreach port {clk_tx clk_rx} {
+  set net [[$block findBTerm $port] getNet]
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend flops [list $iterm {*}[center_of [$iterm getInst]]]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${port}_controller_buffer]
+  set output [odb::dbNet_create $block ${port}_controller_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach flop $flops {
+    [lindex $flop 0] disconnect
+    [lindex $flop 0] connect $output
+  }
+  place_at $buffer {*}[group_centre $flops]
+  utl::info FLW 968 "$port controller flops: [llength $flops] on ${port}_controller_buffer"
+}
+
 # TRUNKS
 # A line of large SLVT buffers from each fast clock pin to its controller,
-# along x first and then y, one every trunk_step um, wide on M6 east-west
-# and on M7 north-south, the two layers' own directions. Widths are odd
-# multiples of the minimum, since the deck forbids a short M7 piece at
-# twice the minimum width (M7.W.3). On the first routed trunks a 60 um
-# stage at three tracks took 19 to 22 ps in the buffer and 7 to 9 ps in the
-# wire, so the buffer set the pace. Five tracks lower the wire's resistance
-# by about 40%. Stages of 90 um took 41 to 47 ps with placement parasitics,
-# 0.5 ps/um, no faster than the routed 60 um stages, so the step stays.
+# along x first and then y, wide on M6 east-west and on M7 north-south, the
+# two layers' own directions. Widths are odd multiples of the minimum, since
+# the deck forbids a short M7 piece at twice the minimum width (M7.W.3).
+# The first buffer stands 2 um from the pin and the others share the rest
+# evenly. Each stage's buffer costs about 20 ps and its wire much less, so
+# the trunk takes as few stages as keep the transition at the controller's
+# gate within the 60 ps clock pin limit, which stages of up to 110 um do.
 create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
 create_ndr -name clock_trunk_wide -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
-set trunk_step 60.0
+set trunk_step 110.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
 foreach port {clk_tx clk_rx} {
   lassign [pin_centre $port] pin_x pin_y
   lassign $::clock_root($port) root_x root_y
   set length [expr { abs($root_x - $pin_x) + abs($root_y - $pin_y) }]
+  set count [expr { max(1, int(ceil(($length - 2.0) / $trunk_step))) }]
   set stations {}
-  for { set along 2.0 } { $along < $length - 4.0 } { set along [expr { $along + $trunk_step }] } {
-    lappend stations $along
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend stations [expr { 2.0 + $index * ($length - 2.0) / $count }]
   }
   # Buffers go in from the controller end back to the pin, since each one
   # takes over the loads of the net that the pin drives.
@@ -213,7 +242,7 @@ foreach port {clk_tx clk_rx} {
       assign_ndr -ndr clock_trunk_wide -net [$net getName]
     }
   }
-  utl::info FLW 965 "$port trunk: [llength $stations] buffers over [format %.1f $length] um"
+  utl::info FLW 965 "$port trunk: $count buffers over [format %.1f $length] um"
 }
 
 # TREE BELOW THE ROOTS

@@ -1,5 +1,6 @@
 source $::env(MOUSEHOLE_ROOT)/flow/clock_domains.tcl
 source $::env(MOUSEHOLE_ROOT)/flow/clock_latency.tcl
+source $::env(MOUSEHOLE_ROOT)/flow/clock_wires.tcl
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro clock pin is clocked with the leaf net of its former clock
@@ -93,29 +94,35 @@ foreach entry $::macro_clock_nets {
   utl::info FLW 971 "$inst_name/$pin beside [$leaf getName], from [$parent getName]"
 }
 global_connect
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the port registers.
 set ::clock_tree_built 1
 read_sdc $::env(MOUSEHOLE_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 source $::env(MOUSEHOLE_ROOT)/flow/clock_balance.tcl
 
 # CFG BALANCED TO TX
-# clk_cfg and clk_tx are timed together, so a chain of buffers after the
-# clk_cfg pin delays the cfg tree until its registers' mean arrival
-# meets that of the tx registers. A buffer's delay depends on its load, so
-# each round adds a third of what the last round's delay per buffer asks
-# for. After the multiplexer, the first buffer of the chain would drive the
-# whole cfg tree: on the fifth placement 21 buffers there took the cfg mean
-# to 783.7 ps against a target of 356.3 ps. The chain is SLVT like the tx
-# trunk and root cells: an LVT chain sized at the slow corner left cfg
-# 40.8 ps ahead of tx at the fast one, since LVT cells speed up more.
-proc mean_arrival { port } {
+# clk_cfg and clk_tx are timed together, and their registers count as one
+# set in the pair's skew, so a chain of buffers after the clk_cfg pin
+# delays the cfg tree until the centre of its registers' arrival window
+# meets that of the tx registers. With the cfg mean 10 ps below the tx mean,
+# as the flow first set it, the tree with the three-stage receive trunk
+# had its earliest cfg register 16 ps ahead of the earliest tx one, and
+# the pair spread over 71.1 ps against tx's own 54.7 ps at the slow corner.
+# A buffer's delay depends on its load, so each round adds a third of what
+# the last round's delay per buffer asks for. After the multiplexer, the
+# first buffer of the chain would drive the whole cfg tree: on the fifth
+# placement 21 buffers there took the cfg mean to 783.7 ps against a target
+# of 356.3 ps. The chain is SLVT like the tx trunk and root cells: an LVT
+# chain sized at the slow corner left cfg 40.8 ps ahead of tx at the fast
+# one, since LVT cells speed up more.
+proc window_centre { port corner } {
   lassign [domain_registers $port] flops macros
-  return [lindex [arrival_figures $flops $port slow] 2]
+  lassign [arrival_figures $flops $port $corner] latest earliest
+  return [expr { ($latest + $earliest) / 2.0 }]
 }
 
 proc delay_cfg_tree { count } {
@@ -131,22 +138,22 @@ proc delay_cfg_tree { count } {
     insert_buffer -net [$input getName] -buffer_cell BUFx4_ASAP7_75t_SL -location [list $x $y] \
       -buffer_name cfg_balance_$index -net_name cfg_balance_net_$index
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
 }
 
 set ::cfg_balance_buffers 0
-set target [expr { [mean_arrival clk_tx] - 10.0 }]
-set cfg [mean_arrival clk_cfg]
+set target [window_centre clk_tx slow]
+set cfg [window_centre clk_cfg slow]
 set per_buffer 15.0
 for { set round 0 } { $round < 6 && $cfg < $target - $per_buffer / 2 } { incr round } {
   set count [expr { max(1, int(($target - $cfg) / $per_buffer / 3)) }]
   delay_cfg_tree $count
-  set later [mean_arrival clk_cfg]
+  set later [window_centre clk_cfg slow]
   set per_buffer [expr { max(($later - $cfg) / $count, 1.0) }]
   set cfg $later
 }
-utl::info FLW 972 "Mean arrival at the slow corner: clk_tx [format %.1f [expr { $target + 10.0 }]] ps, clk_cfg \
-  [format %.1f $cfg] ps after $::cfg_balance_buffers buffers"
+utl::info FLW 972 [format "Arrival window centre at the slow corner: clk_tx %.1f ps, clk_cfg %.1f ps after %d buffers" \
+  $target $cfg $::cfg_balance_buffers]
 
 # The chain is sized at the slow corner, where the cfg path's cells slow
 # down more than the tx path's long trunk wire does, so cfg still arrives
@@ -155,14 +162,10 @@ utl::info FLW 972 "Mean arrival at the slow corner: clk_tx [format %.1f [expr { 
 proc cfg_offsets { } {
   set offsets {}
   foreach corner {slow fast} {
-    set means {}
-    foreach port {clk_tx clk_cfg} {
-      lassign [domain_registers $port] flops macros
-      lappend means [lindex [arrival_figures $flops $port $corner] 2]
-    }
-    lassign $means tx cfg
-    utl::info FLW 975 [format "Mean arrival at the %s corner: clk_tx %.1f ps, clk_cfg %.1f ps" $corner $tx $cfg]
-    lappend offsets [expr { $cfg - ($tx - 10.0) }]
+    set tx [window_centre clk_tx $corner]
+    set cfg [window_centre clk_cfg $corner]
+    utl::info FLW 975 [format "Arrival window centre at the %s corner: clk_tx %.1f ps, clk_cfg %.1f ps" $corner $tx $cfg]
+    lappend offsets [expr { $cfg - $tx }]
   }
   return $offsets
 }
@@ -193,13 +196,13 @@ for { set extra 0 } { $extra < 6 && [lindex $offsets 1] < 0 } { incr extra } {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     incr ::cfg_balance_buffers -1
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     break
   }
   set offsets $trial
   set worst $trial_worst
 }
-utl::info FLW 976 [format "cfg against tx less 10 ps after %d buffers: %+.1f ps slow, %+.1f ps fast" \
+utl::info FLW 976 [format "cfg window centre against tx after %d buffers: %+.1f ps slow, %+.1f ps fast" \
   $::cfg_balance_buffers {*}[cfg_offsets]]
 
 # SCAN CLOCK LINES
@@ -225,7 +228,7 @@ foreach iterm $scan_loads {
   $iterm disconnect
   $iterm connect [repeat_wire scan $scan_net $from_x $from_y $to_x $to_y]
 }
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # SCAN CLOCK BALANCED AT CFG
 # In shift the cfg registers take scan_clk through the cfg multiplexer alone,
@@ -258,7 +261,7 @@ proc delay_scan_cfg { count } {
       -buffer_cell BUFx4_ASAP7_75t_SL -location [center_of $mux] \
       -buffer_name scan_cfg_balance_$index -net_name scan_cfg_balance_net_$index
   }
-  estimate_parasitics -placement
+  estimate_clock_parasitics
 }
 
 # Half of the fast corner's offset goes in at once, at about 15 ps a buffer
@@ -287,7 +290,7 @@ while { $::scan_balance_buffers < 24 && [lindex $offsets 1] < 0 } {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     incr ::scan_balance_buffers -1
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     set offsets [scan_offsets]
     break
   }
@@ -299,7 +302,7 @@ utl::info FLW 978 [format "scan_clk at cfg against tx after %d buffers: %+.1f ps
 
 source $::env(MOUSEHOLE_ROOT)/flow/scan_restitch.tcl
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -7,11 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(MOUSEHOLE_ROOT)/flow/clock_wires.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MOUSEHOLE_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_stage { label } {
@@ -44,7 +44,7 @@ report_stage "hold"
 
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_clock_parasitics
 report_stage "legal"
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_cts_repair.odb

@@ -121,8 +121,9 @@ flow-check-floorplan:
 # CHECKS ON BAD INPUTS
 # The checks must reject the inputs in tests/cases: constraints that leave
 # clk_rx and clk_cfg undefined and name a cell that the design lacks, a
-# floorplan with a macro off its supply, and a plan and settings that differ
-# from the placed design.
+# floorplan with a macro off its supply, a plan and settings that differ
+# from the placed design, and a plan whose tx and rx bands break the
+# free-area rule.
 flow-check-bad:
 	log=$(FLOW_REPORTS)/check_supply_bad.log; \
 	if $(FLOW_ENV) SUPPLY_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) -exit tests/cases/supply_unconnected.tcl \
@@ -136,6 +137,11 @@ flow-check-bad:
 	if $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FLOW_CHECK_ODB) \
 	  --plan tests/cases/floorplan_bad_plan.json --config tests/cases/floorplan_bad_config.mk; then \
 	  echo "The floorplan check passed a bad input"; exit 1; fi
+	log=$(FLOW_REPORTS)/check_floorplan_bands_bad.log; \
+	if $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(FLOW_CHECK_ODB) \
+	  --plan tests/cases/floorplan_bands_bad_plan.json --config flow/config.mk > $$log 2>&1; then \
+	  echo "The floorplan check passed a bad band split"; exit 1; fi; \
+	grep "^FAIL bands:" $$log || { echo "The floorplan check failed for another reason"; exit 1; }
 
 flow-early:
 	signoff run signoff/mousehole_fec.toml -j $(NUM_CORES) --early $(FLOW_CHECK_ODB) --out $(BUILD)/signoff/early

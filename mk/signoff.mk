@@ -5,9 +5,9 @@
 # outside CI. The command and the own checks each run when the other
 # misses, and the target fails when any of them fails.
 SIGNOFF_OUT := $(BUILD)/signoff/mousehole_fec
-OWN_CHECKS := power-on scan-shift clock-targets check-cells idle-power handoff-check occ-netlist
+OWN_CHECKS := power-on scan-shift clock-targets clock-layers check-cells idle-power handoff-check occ-netlist
 
-.PHONY: signoff signoff-build signoff-run signoff-own clock-targets
+.PHONY: signoff signoff-build signoff-run signoff-own clock-targets clock-layers
 
 signoff: signoff-build
 	status=0; \
@@ -55,6 +55,21 @@ clock-targets:
 	  grep -q "^CLOCK TARGETS MET at $$corner" $$log || missed="$$missed $$corner"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "Clock targets missed at:$$missed"; exit 1; fi
+
+# The trunk and tree nets on the clock layers of the final database, then
+# the same check on a copy with a receive trunk net moved onto M2, which it
+# must reject.
+clock-layers:
+	log=$(FLOW_REPORTS)/clock_layers.log; \
+	$(FLOW_ENV) LAYERS_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) -exit flow/check_clock_layers.tcl > $$log 2>&1 \
+	  || { grep -E "FLW-09|^LAYERS" $$log; exit 1; }; \
+	grep -E "^(LAYERS|CLOCK LAYERS)" $$log
+	log=$(FLOW_REPORTS)/clock_layers_bad.log; \
+	if $(FLOW_ENV) LAYERS_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) -exit tests/cases/clock_layers_m2.tcl \
+	  > $$log 2>&1; then echo "The clock layer check passed a bad input"; exit 1; fi; \
+	net=$$(awk '/^FAULT/ { print $$2 }' $$log); \
+	grep "FLW-0982\] $$net runs" $$log && grep "FLW-0984" $$log \
+	  || { echo "The clock layer check failed for another reason"; exit 1; }
 
 # DIAGNOSIS
 # Not checks, and not part of make signoff. The latest clock path of each

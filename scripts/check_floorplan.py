@@ -20,6 +20,13 @@ PORT_EDGES = [
 ]
 MACRO_BLOCKED_LAYERS = {"M1", "M2", "M3", "M4"}
 ROUTING = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7"}
+BAND_MACROS = {"fakeram_256x128": "tx", "fakeregfile_128x64": "rx"}
+SCHEDULE_CHANNEL = 8.28
+HISTORY_EDGE = 1.5
+HISTORY_CHANNEL_MIN = 4.0
+# The floorplan snaps the cfg edge to the 0.054 um site and then the tx edge
+# from it, so an edge can stand up to one site off the unsnapped rule.
+BAND_TOLERANCE = 0.1
 
 failures = []
 
@@ -121,6 +128,74 @@ def check_macros(block, plan):
                 fail(f"macros: {inst.getName()} is not flush with the east edge, pins west")
     print(f"macros {len(placed)} checked")
     return placed
+
+
+# BANDS
+def plan_figure(plan, key, name, count=1):
+    value = plan[key].get(name) if isinstance(plan.get(key), dict) else None
+    try:
+        figures = [float(item) for item in (value if isinstance(value, list) else [value])]
+    except (TypeError, ValueError):
+        figures = []
+    if len(figures) != count:
+        fail(f"bands: the plan has no readable {key} {name}")
+        return None
+    return figures if count > 1 else figures[0]
+
+
+def check_bands(block, plan):
+    core = box_of(block, block.getCoreArea())
+    height = core[3] - core[1]
+    macro_area = {"tx": 0.0, "rx": 0.0}
+    history_widths = []
+    schedule_east = None
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() in BAND_MACROS:
+            macro_area[BAND_MACROS[master.getName()]] += um(block, master.getWidth()) * um(block, master.getHeight())
+        if master.getName() == "fakeram_256x128":
+            history_widths.append(um(block, master.getWidth()))
+        if master.getName() == "fakeram_256x64":
+            east = box_of(block, inst.getBBox())[2]
+            schedule_east = east if schedule_east is None else max(schedule_east, east)
+    if not history_widths or schedule_east is None:
+        fail("bands: the placed design lacks the history or schedule macros")
+        return
+
+    side_area = {side: plan_figure(plan, "side_area", side) for side in ("tx", "rx")}
+    boxes = {side: plan_figure(plan, "bands", side, 4) for side in ("tx", "rx")}
+    if None in side_area.values() or None in boxes.values():
+        return
+    cells = {side: side_area[side] - macro_area[side] for side in ("tx", "rx")}
+    if min(cells.values()) <= 0:
+        fail(f"bands: the plan's side areas {side_area} leave no cells beside the macros")
+        return
+
+    # The cfg band ends one pin channel east of the schedule stack. The rest of
+    # the width, less the macros, is shared by the cell areas of tx and rx.
+    cfg_east = schedule_east + SCHEDULE_CHANNEL
+    free = (core[2] - cfg_east) * height - macro_area["tx"] - macro_area["rx"]
+    share = free * cells["tx"] / (cells["tx"] + cells["rx"]) + macro_area["tx"]
+    row = sum(history_widths) + len(history_widths) // 2 * HISTORY_CHANNEL_MIN + 2 * HISTORY_EDGE
+    split = cfg_east + max(share / height, row)
+    expected = {"tx": [cfg_east, core[1], split, core[3]], "rx": [split, core[1], core[2], core[3]]}
+
+    for side in ("tx", "rx"):
+        box, rule = boxes[side], expected[side]
+        if abs(box[0] - rule[0]) > BAND_TOLERANCE or abs(box[2] - rule[2]) > BAND_TOLERANCE:
+            fail(
+                f"bands: {side} runs from x {box[0]:.3f} to {box[2]:.3f} um ({box[2] - box[0]:.2f} wide), "
+                f"the free-area rule gives {rule[0]:.3f} to {rule[2]:.3f} ({rule[2] - rule[0]:.2f} wide)"
+            )
+        if abs(box[1] - rule[1]) > BAND_TOLERANCE or abs(box[3] - rule[3]) > BAND_TOLERANCE:
+            fail(f"bands: {side} runs from y {box[1]:.3f} to {box[3]:.3f} um, not over the core height")
+    if boxes["tx"][2] - boxes["tx"][0] < row - 1e-3:
+        fail(f"bands: tx is {boxes['tx'][2] - boxes['tx'][0]:.2f} um wide, narrower than the history row's {row:.1f}")
+    print(
+        f"bands tx {boxes['tx'][2] - boxes['tx'][0]:.2f} and rx {boxes['rx'][2] - boxes['rx'][0]:.2f} um wide, "
+        f"rule {split - cfg_east:.2f} and {core[2] - split:.2f}, history row {row:.1f}, "
+        f"tolerance {BAND_TOLERANCE} um"
+    )
 
 
 # KEEP-OUTS
@@ -292,6 +367,7 @@ def main():
     check_settings(args.config)
     check_utilization(block, plan)
     macros = check_macros(block, plan)
+    check_bands(block, plan)
     check_keepouts(block, macros, args.detailed)
     check_pins(block)
     check_chains(block)
