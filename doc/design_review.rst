@@ -4,8 +4,8 @@ Mousehole-FEC: design review
 
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
 Each finding below has a concrete failing case. Findings R1 to R15 come from the first review of the architecture,
-S1 to S6 from a second reading of the plan, and G1 to G8 from the review of the merged root gate and of the floorplan
-and power grid that came with it. The last column names the bench run (``+test=NAME`` of the top-level
+S1 to S6 from a second reading of the plan, G1 to G8 from the review of the merged root gate and of the floorplan
+and power grid that came with it, and H1 to H4 from the review of the trunk and tree changes after release 1.0. The last column names the bench run (``+test=NAME`` of the top-level
 testbench), model or flow run that covers the finding. Where that run does not pass yet, the README's status table and
 ``signoff/pending`` say so.
 
@@ -293,6 +293,58 @@ We found no fault in these areas.
 By the plan's own figures the 350 ps insertion limit stays out of reach from the west edge, as R6 records. The cells on
 every path (pin buffer, functional gate, OR and leaf gate) take about 145 to 150 ps and the tree 150 to 185 ps, which
 leaves 15 to 55 ps for a trunk of at least 130 um to the transmit root and 220 um to the receive band.
+
+Trunk stages, clock layers and the cfg balance
+==============================================
+
+The change after release 1.0 builds the receive trunk in three stages chosen from the extracted trunk wire, moves the
+controllers' own flops onto a buffer of their own, holds clock nets that drive no register to M5 to M7 in global
+routing with a check on the final database, sizes the leaf gates up to ``ICGx5`` and balances the cfg tree on the
+centre of the tx arrival window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A last-level tree net that drives 16 leaf gates has 17 pins and so 34 um of allowance below M5. The 33 um M2
+       run that cost 12.4 ps on release 1.0's last trunk net would pass on such a net, and a net of that level
+       without a trunk rule was not checked at all.
+     - minor
+     - The check covers every clock net that drives no register and also rejects any single shape below M5 longer
+       than 3 um. Its fault case adds the 17-pin ``clock_tree_net_tx_4`` as one 33 um M2 shape.
+     - ``make clock-layers`` and its fault case
+   * - H2
+     - The clock layer check reads a routed database, which looks like a project's own sign-off checker, and its
+       fault case works on a copy of that database.
+     - minor
+     - None. The sign-off command does not look at the layers of clock nets. The check holds the flow's own
+       routing rule (G8) and repeats no sign-off check. The fault case edits the database in memory, and no
+       database is committed.
+     - ``make clock-layers``
+   * - H3
+     - The chain is sized at the slow corner. Reckoned from the fifth placement's figures (cfg 15.2 ps ahead of tx
+       at SS and 40.8 ps at FF), the later target would leave cfg 25 to 31 ps ahead at the fast corner and the pair
+       at 92 to 98 ps there.
+     - minor
+     - None to the design. The tree stage at bfe26c5 measures the pair at 48.6 ps at the fast corner, with cfg's
+       window centre 11.3 ps ahead of tx's, and the plan now gives that figure.
+     - own clock targets check at both corners on the routed block
+   * - H4
+     - The stage cap rested on a square law that the table does not follow (41 ps at 91 um would give 92.9 ps at
+       137 um against the measured 66.2 ps, and 59.9 ps at 110 um). The table's stage lengths did not add up to the
+       273 um trunk, and the plan gave neither the transmit trunk's length nor whether the cap is on placed or
+       routed length.
+     - minor
+     - The plan derives the cap from the table (0.56 ps/um, 60 ps at about 126 um, about 51 ps at 110 um), gives the
+       stages as 273.6 um divided by their number for the 275.6 um of the trial, and the flow's placed lengths of
+       273.3 um (rx) and 118.7 um (tx).
+     - ``make clock-path`` on the routed block, which gives each stage's transition and routed layers
 
 State of the covering runs
 ==========================

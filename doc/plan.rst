@@ -818,10 +818,12 @@ Global routing holds every clock net that drives no register (trunks, tree level
 ``scan_clk``) to M5 to M7, and routes leaf nets like signals. The platform's clock range starts at M4, and on the
 release build 1.0 the receive tree's top nets ran about half their length on M4. Its last receive trunk net, which
 also clocked the controller's own flops and was therefore a leaf net, ran 33 um on M2 and cost 12.4 ps of wire at the
-slow corner. The controller's flops now have a buffer of their own. ``make clock-layers``, one of the own checks of
-``make signoff``, fails when a trunk or tree net that drives no register has more than 2 um below M5 for each of its
-pins, and it is shown failing on a copy of the final database in which a receive trunk net is moved onto M2
-(tests/cases). On the release build 1.0 it fails on 27 of 44 such nets.
+slow corner. The controller's flops now have a buffer of their own. ``make clock-layers``, one of the own checks of ``make signoff``, fails when a clock net that drives no register has
+more than 2 um below M5 for each of its pins in all, or any single shape there longer than 3 um, since a pin needs
+only its via stack and a short access. Clock gates do not count as registers, as global routing treated them on the
+release build 1.0. It is shown failing on a copy of the final database in which a receive trunk net and the clock net
+with the most pins (17) are moved onto M2, the second as one 33 um shape within its 34 um allowance (tests/cases). On
+the release build 1.0 it fails on 147 of its 318 clock nets that drive no register.
 
 At the tree stage every clock wire is estimated as M5 (19.3 ohm/um, 0.172 fF/um) rather than the platform's default
 clock wire (51 ohm/um), except the nets of the trunk rules. The flow's extraction keeps a layer's resistance per micron
@@ -1009,36 +1011,75 @@ for about 350 ps of hold delay at each of its 16,000 pins.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The root gate is now the controller's functional gate, so every register of a fast domain has one clock gate fewer in
-series, and the OR after that gate (``u_occ_tx.u_combine.u_cell`` and ``u_occ_rx.u_combine.u_cell``, sized by the
-flow's clock script to ``OR2x6``) drives the top of the tree. The table splits the latest path of each fast domain at
-the slow corner on the final database of the release build, with the flow's extraction (``make clock-path``, *Release
-build*). Each figure is the cell's delay with the wire ahead of it. The tree stage of the build at 70cb1b5 (*Tree
-stage on the merged root gate*), with placement parasitics, stands beside it.
+The root gate is the controller's functional gate, and the OR after it (``u_occ_tx.u_combine.u_cell`` and
+``u_occ_rx.u_combine.u_cell``, sized by the flow's clock script to ``OR2x6``, the kit's largest OR) drives the top of the
+tree. The table splits the latest path of each fast domain at the slow corner. Release 1.0 is the final database of
+its release build at d4bcd73, with the flow's extraction (``make clock-path``, *Release build*). The tree stage at
+bfe26c5 has placement parasitics, with the trunk rules' nets estimated as in *Routing layers* (*Trunk stages from
+the extracted wire*). Each figure is the cell's delay with the wire ahead of it, and the figures in
+parentheses count stages.
 
 ==============================================  =============  =============  =============  =============
 part of the latest path (slow corner)            clk_tx (ps)    clk_rx (ps)    clk_tx (ps)    clk_rx (ps)
-                                                 release        release        70cb1b5 tree   70cb1b5 tree
+                                                 release 1.0    release 1.0    bfe26c5 tree   bfe26c5 tree
 ==============================================  =============  =============  =============  =============
 pin, to the first trunk buffer                   4.6            4.6            4.9            4.9
-trunk, ``BUFx16f`` about every 60 um             46.1 (2)       128.8 (5)      51.8 (2)       146.1 (5)
-controller: functional gate (``ICGx4``)          29.4           34.8           41.2           31.6
-controller: OR (``OR2x6``)                       39.1           35.8           40.8           36.1
-tree below the controller                        148.1 (3)      109.0 (3)      156.6 (4)      114.6 (3)
-leaf gate (``ICGx4`` copies)                     54.8           50.9           44.9           49.0
-register clock pin                               2.7            3.0            1.5            1.5
-total                                            324.7          366.6          341.8          383.8
+trunk, ``BUFx16f``                               46.1 (2)       128.8 (5)      46.7 (2)       87.8 (3)
+controller: functional gate (``ICGx4``)          29.4           34.8           25.9           30.9
+controller: OR (``OR2x6``)                       39.1           35.8           37.6           33.9
+tree below the controller                        148.1 (3)      109.0 (3)      134.6 (4)      101.4 (3)
+leaf gate                                        54.8           50.9           46.6           48.9
+register clock pin                               2.7            3.0            1.7            1.7
+total                                            324.7          366.6          297.9          309.5
 limit                                            350            350            350            350
 ==============================================  =============  =============  =============  =============
 
-The figures in parentheses count stages. The parts are rounded to 0.1 ps, so their sums can differ from the total by
-a few tenths. The transmit path meets the limit with 25 ps to spare, and the receive path misses it by 16.6 ps. The
-receive trunk runs 243 um from the pin to its last buffer and 33 um more to the controller, most of it on M6, and
-takes 133 ps with the pin. The functional gate, the OR and the leaf gate, with their wires, take 123.3 ps (tx) and
-121.5 ps (rx). On the receive path the pin, trunk and tree take 242.4 ps, against the 225 ps that the controller, the
-leaf gate and the register pin leave of the limit.
-The OR drives the tree's first level with a transition of 66 ps (tx) and 51 ps (rx). At the fast corner the paths take
-227.4 and 254.3 ps.
+The parts are rounded to 0.1 ps, so their sums can differ from the total by a few tenths. The leaf gates are
+``ICGx4`` in release 1.0 and ``ICGx5`` since. At the fast corner the tree stage at bfe26c5 gives 199.4 ps (tx) and
+210.7 ps (rx).
+
+The receive trunk runs 273.3 um from the pin to the controller's cluster, and the transmit trunk 118.7 um to its root
+in the north band, as the flow's clock script measures them along x and then y at placement. Each ``BUFx16f`` stage
+costs 20 to 24 ps in the cell, and the wire estimated as it is extracted costs much less, so the trunk takes as few
+stages as keep the transition within the clock pin limit of 60 ps. The table gives the stage count tried on release
+1.0's tree-stage database, with its receive trunk rebuilt over the 275.6 um from the pin to the functional gate, the
+controller's flops on their own buffer and the trunk estimate. The first buffer stands 2 um from the pin and the
+others share the rest evenly, so a stage is 273.6 um divided by their number. The arrival and transition are those at
+the functional gate's clock pin.
+
+=======  ===========  ==================  ================  ======================
+stages   stage (um)   at the gate (ps)    transition (ps)   latest register (ps)
+=======  ===========  ==================  ================  ======================
+1        273.6        89.3                183.3             320.4
+2        136.8        89.8                66.2              314.6
+3        91.2         101.2               40.6              323.5
+4        68.4         115.4               30.4              336.3
+5        54.7         131.0               22.1              350.6
+=======  ===========  ==================  ================  ======================
+
+Two stages would be 9 ps faster than three but break the 60 ps limit at the gate. Between 91 and 137 um the
+transition rises by about 0.56 ps/um and reaches 60 ps at about 126 um. The flow's clock script takes as many stages
+of at most 110 um (about 51 ps) as the trunk's placed length needs, which leaves about 9 ps for the routed wire: three
+of 90.4 um for rx and two of 58.4 um for tx. With release 1.0's five stages and the controller's flops on the last
+trunk net, the same database gave 141.7 ps at the gate, a 52.9 ps transition there, and 365.3 ps at the latest
+register, within 1.3 ps of the routed 366.6 ps.
+
+The leaf gates are sized from their load. At the tree stage at bfe26c5 a leaf gate drives 9.4 fF at the median and
+19.5 fF at most, registers and wire together. From the kit's tables at the slow corner and a 36 ps input transition,
+``ICGx5`` has the 2.2 fF clock input of ``ICGx4``, the same delay at 9.4 fF and 1.7 ps less at 19.5 fF, with an output
+transition 3 to 8 ps lower. The kit's ``DC`` gates (``ICGx5p33DC`` to ``ICGx8DC``) are 9 to 16 ps faster there, but
+their 5.9 fF clock input loads the tree's last level, which drives up to 16 such gates. At the tree stage ``ICGx5``
+gave 309.5 ps on the receive path, ``ICGx4`` 310.4 ps and ``ICGx8DC`` 318.3 ps.
+
+The OR drives the four first-level buffers of its tree, each halfway to its group's centre, with 20.4 fF (rx) and
+27.6 fF (tx) at the tree stage, so its output transition is 43 ps (rx) and 57 ps (tx). Nearer buffers would leave
+longer first-level wires, which the tree repeats every 60 um, and a two-way first level would add a level below it for
+the receive tree's about 890 sinks. The OR therefore stays as it is.
+
+The cfg tree is balanced on the centre of the tx registers' arrival window rather than 10 ps below the tx mean. With
+the old target and otherwise the same scripts, the tree stage had cfg's earliest register 16 ps ahead of tx's and a
+cfg/tx pair of 71.1 ps (slow). On the window centres the chain took 4 buffers, and at bfe26c5 the pair is 54.7 ps at the slow
+corner, the tx skew itself, and 48.6 ps at the fast corner, where cfg's window centre is 11.3 ps ahead of tx's.
 
 ``make flow-synth`` at 56fba56, which also has the beat select copies of *Host stream and flit builder*, counts
 92,838 cells and 16,418 flops, every flop named after its register, with the eight select bits

@@ -95,8 +95,8 @@ proc group_centre { group } {
 }
 
 # ROUTED LENGTH BY LAYER
-# In um, over the whole net, every branch included; empty for a net that
-# has no wire.
+# In um, over the whole net, every branch included: for each layer the total
+# and the longest single shape. Empty for a net that has no wire.
 proc routed_lengths { net } {
   set wire [$net getWire]
   if { $wire == "NULL" } {
@@ -116,10 +116,14 @@ proc routed_lengths { net } {
       }
       set layer [[$shape getTechLayer] getName]
       set length [expr { max([$shape getDX], [$shape getDY]) / double($dbu) }]
+      set total $length
+      set longest $length
       if { [dict exists $lengths $layer] } {
-        set length [expr { $length + [dict get $lengths $layer] }]
+        lassign [dict get $lengths $layer] total longest
+        set total [expr { $total + $length }]
+        set longest [expr { max($longest, $length) }]
       }
-      dict set lengths $layer $length
+      dict set lengths $layer [list $total $longest]
     }
   }
   return $lengths

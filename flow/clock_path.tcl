@@ -7,7 +7,7 @@ proc layer_lengths { net } {
   }
   set text {}
   foreach layer [lsort [dict keys $lengths]] {
-    lappend text [format "%s %.1f" $layer [dict get $lengths $layer]]
+    lappend text [format "%s %.1f" $layer [lindex [dict get $lengths $layer] 0]]
   }
   return [join $text ", "]
 }

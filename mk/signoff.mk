@@ -56,9 +56,9 @@ clock-targets:
 	done; \
 	if [ -n "$$missed" ]; then echo "Clock targets missed at:$$missed"; exit 1; fi
 
-# The trunk and tree nets on the clock layers of the final database, then
-# the same check on a copy with a receive trunk net moved onto M2, which it
-# must reject.
+# The clock nets that drive no register on the clock layers of the final
+# database, then the same check on a copy with two of them moved onto M2,
+# which it must reject.
 clock-layers:
 	log=$(FLOW_REPORTS)/clock_layers.log; \
 	$(FLOW_ENV) LAYERS_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) -exit flow/check_clock_layers.tcl > $$log 2>&1 \
@@ -67,9 +67,10 @@ clock-layers:
 	log=$(FLOW_REPORTS)/clock_layers_bad.log; \
 	if $(FLOW_ENV) LAYERS_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) -exit tests/cases/clock_layers_m2.tcl \
 	  > $$log 2>&1; then echo "The clock layer check passed a bad input"; exit 1; fi; \
-	net=$$(awk '/^FAULT/ { print $$2 }' $$log); \
-	grep "FLW-0982\] $$net runs" $$log && grep "FLW-0984" $$log \
-	  || { echo "The clock layer check failed for another reason"; exit 1; }
+	for net in $$(awk '/^FAULT/ { print $$2 }' $$log); do \
+	  grep "FLW-0982\] $$net runs" $$log || { echo "The clock layer check passed $$net"; exit 1; }; \
+	done; \
+	grep "FLW-0984" $$log || { echo "The clock layer check failed for another reason"; exit 1; }
 
 # DIAGNOSIS
 # Not checks, and not part of make signoff. The latest clock path of each
