@@ -123,13 +123,14 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
 | `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
 | `make clock-targets` | insertion and skew of the fast clocks and the cfg/tx pair on the final database, at both corners |
+| `make clock-layers` | the clock nets that drive no register, trunks and tree levels, held to M5 to M7 on the final database; then the check shown failing on a copy with two of them moved onto M2 |
 | `make check-cells` | the SLVT share and the starting utilization (`make check-cells-bad` shows both failing) |
 | `make idle-power` | the idle power ratio from the bench's workload and idle windows on a database's netlist, domains enabled (the target's figure) and disabled (`make idle-power-bad` shows it failing) |
 | `make handoff-check` | the LEF pins against the netlist and the plan, the Liberty ports and arcs against the netlist, and each mode's SDC read on the netlist with no unmatched object (`make handoff-check-bad` shows each failing) |
 | `make occ-netlist` | both clock controllers on the final netlist with SDF delays at each corner (`make occ-netlist-bad` shows it failing) |
 | `make clock-path` | the latest clock path of each fast domain on the final database, split by stage (wire, cell, transition, distance, routed layers); a report, not a check |
 | `make hold-buffers` | the hold buffers by class and area at the tree, global route and final stages; a report, not a check |
-| `make flow-check-bad` | shows the constraint and floorplan checks failing on the bad inputs in tests/cases |
+| `make flow-check-bad` | shows the supply, constraint and floorplan checks failing on the bad inputs in tests/cases, among them a plan whose tx and rx bands break the free-area rule |
 
 Results go to build/, which may be a link to a folder elsewhere. `NUM_CORES` sets the thread count (default 8).
 
