@@ -36,7 +36,7 @@ foreach net [$block getNets] {
   # LENGTH BY LAYER
   set lengths [routed_lengths $net]
   if { $lengths eq "" } {
-    utl::warn FLW 981 "[$net getName] has no routed wire"
+    utl::warn FLW 995 "[$net getName] has no routed wire"
     incr failed
     continue
   }
@@ -63,15 +63,15 @@ foreach net [$block getNets] {
   incr checked
   set limit [expr { $below_per_pin * $pins }]
   if { $below > $limit || $longest > $below_shape } {
-    utl::warn FLW 982 [format "%s runs %.1f of %.1f um below M5, the longest shape %.1f um, over %.1f um for its %d pins or %.1f um" \
+    utl::warn FLW 996 [format "%s runs %.1f of %.1f um below M5, the longest shape %.1f um, over %.1f um for its %d pins or %.1f um" \
       [$net getName] $below $total $longest $limit $pins $below_shape]
     incr failed
   }
 }
 if { $checked == 0 } {
-  utl::error FLW 983 "No clock net to check"
+  utl::error FLW 997 "No clock net to check"
 }
 if { $failed } {
-  utl::error FLW 984 "$failed of $checked clock nets that drive no register leave the clock layers"
+  utl::error FLW 998 "$failed of $checked clock nets that drive no register leave the clock layers"
 }
 puts "CLOCK LAYERS PASSED: $checked clock nets that drive no register on M5 to M7"

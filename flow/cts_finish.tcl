@@ -1,6 +1,7 @@
 source $::env(MOUSEHOLE_ROOT)/flow/clock_domains.tcl
 source $::env(MOUSEHOLE_ROOT)/flow/clock_latency.tcl
 source $::env(MOUSEHOLE_ROOT)/flow/clock_wires.tcl
+source $::env(MOUSEHOLE_ROOT)/flow/cfg_chain.tcl
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro clock pin is clocked with the leaf net of its former clock
@@ -119,41 +120,20 @@ source $::env(MOUSEHOLE_ROOT)/flow/clock_balance.tcl
 # of 356.3 ps. The chain is SLVT like the tx trunk and root cells: an LVT
 # chain sized at the slow corner left cfg 40.8 ps ahead of tx at the fast
 # one, since LVT cells speed up more.
-proc window_centre { port corner } {
-  lassign [domain_registers $port] flops macros
-  lassign [arrival_figures $flops $port $corner] latest earliest
-  return [expr { ($latest + $earliest) / 2.0 }]
-}
-
-proc delay_cfg_tree { count } {
-  set block [ord::get_db_block]
-  set pin [$block findBTerm clk_cfg]
-  set box [[lindex [$pin getBPins] 0] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr { [$box xMax] / double($dbu) + 2.0 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-  for { set step 0 } { $step < $count } { incr step } {
-    set input [$pin getNet]
-    set index [incr ::cfg_balance_buffers]
-    insert_buffer -net [$input getName] -buffer_cell BUFx4_ASAP7_75t_SL -location [list $x $y] \
-      -buffer_name cfg_balance_$index -net_name cfg_balance_net_$index
-  }
-  estimate_clock_parasitics
-}
-
-set ::cfg_balance_buffers 0
+set ::cfg_chain_buffers(cfg_balance) 0
 set target [window_centre clk_tx slow]
 set cfg [window_centre clk_cfg slow]
 set per_buffer 15.0
 for { set round 0 } { $round < 6 && $cfg < $target - $per_buffer / 2 } { incr round } {
   set count [expr { max(1, int(($target - $cfg) / $per_buffer / 3)) }]
-  delay_cfg_tree $count
+  delay_cfg_tree $count cfg_balance
+  estimate_clock_parasitics
   set later [window_centre clk_cfg slow]
   set per_buffer [expr { max(($later - $cfg) / $count, 1.0) }]
   set cfg $later
 }
 utl::info FLW 972 [format "Arrival window centre at the slow corner: clk_tx %.1f ps, clk_cfg %.1f ps after %d buffers" \
-  $target $cfg $::cfg_balance_buffers]
+  $target $cfg $::cfg_chain_buffers(cfg_balance)]
 
 # The chain is sized at the slow corner, where the cfg path's cells slow
 # down more than the tx path's long trunk wire does, so cfg still arrives
@@ -173,29 +153,13 @@ proc cfg_offsets { } {
 set offsets [cfg_offsets]
 set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr { abs($offset) } }]]
 for { set extra 0 } { $extra < 6 && [lindex $offsets 1] < 0 } { incr extra } {
-  delay_cfg_tree 1
+  delay_cfg_tree 1 cfg_balance
+  estimate_clock_parasitics
   set trial [cfg_offsets]
   set trial_worst [tcl::mathfunc::max {*}[lmap offset $trial { expr { abs($offset) } }]]
   if { $trial_worst >= $worst } {
-    # One buffer too many: take it off again. The newest buffer is the one
-    # that the clk_cfg pin drives.
-    set input [[[ord::get_db_block] findBTerm clk_cfg] getNet]
-    set buffer ""
-    foreach iterm [$input getITerms] {
-      if { [$iterm isInputSignal] } {
-        set buffer [$iterm getInst]
-      }
-    }
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if { [$iterm getInst] ne $buffer } {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr ::cfg_balance_buffers -1
+    # One buffer too many: take it off again.
+    remove_cfg_buffer cfg_balance
     estimate_clock_parasitics
     break
   }
@@ -203,7 +167,7 @@ for { set extra 0 } { $extra < 6 && [lindex $offsets 1] < 0 } { incr extra } {
   set worst $trial_worst
 }
 utl::info FLW 976 [format "cfg window centre against tx after %d buffers: %+.1f ps slow, %+.1f ps fast" \
-  $::cfg_balance_buffers {*}[cfg_offsets]]
+  $::cfg_chain_buffers(cfg_balance) {*}[cfg_offsets]]
 
 # SCAN CLOCK LINES
 # The port buffer of scan_clk drove both controllers' scan gates and the cfg

@@ -149,6 +149,34 @@ set_max_transition $library_slew_limit [current_design]
 buffer_sink_groups $slew_pins BUFx4_ASAP7_75t_L far_slew
 report_stage "far sinks"
 
+# CFG AND TX PAIR
+# The tree stage centres the cfg registers' arrival window on the tx one
+# with estimated wires. Routed and extracted at bfe26c5, tx came 15.6 ps
+# later and cfg 7.9 ps earlier, and the two spread over 83.5 ps at the
+# slow corner against the 80 ps limit. Buffers go into the cfg chain at the
+# pin, one at a time, while that lowers the larger of the two corners'
+# spreads. Their short nets stay unextracted until the final extraction.
+source $::env(MOUSEHOLE_ROOT)/flow/clock_domains.tcl
+source $::env(MOUSEHOLE_ROOT)/flow/clock_latency.tcl
+source $::env(MOUSEHOLE_ROOT)/flow/cfg_chain.tcl
+set ::cfg_chain_buffers(cfg_eco) 0
+set pairs [list [cfg_pair slow] [cfg_pair fast]]
+utl::info FLW 979 [format "cfg/tx spread %.1f ps slow, %.1f ps fast" {*}$pairs]
+for { set extra 0 } { $extra < 4 } { incr extra } {
+  delay_cfg_tree 1 cfg_eco
+  set trial [list [cfg_pair slow] [cfg_pair fast]]
+  utl::info FLW 979 [format "cfg/tx spread %.1f ps slow, %.1f ps fast with %d more cfg buffers" {*}$trial \
+    $::cfg_chain_buffers(cfg_eco)]
+  if { [tcl::mathfunc::max {*}$trial] >= [tcl::mathfunc::max {*}$pairs] } {
+    remove_cfg_buffer cfg_eco
+    break
+  }
+  set pairs $trial
+}
+utl::info FLW 980 [format "cfg/tx spread %.1f ps slow, %.1f ps fast after %d more cfg buffers" {*}$pairs \
+  $::cfg_chain_buffers(cfg_eco)]
+report_stage "cfg chain"
+
 repair_timing_helper -setup
 report_stage "setup"
 

@@ -68,9 +68,9 @@ clock-layers:
 	if $(FLOW_ENV) LAYERS_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) -exit tests/cases/clock_layers_m2.tcl \
 	  > $$log 2>&1; then echo "The clock layer check passed a bad input"; exit 1; fi; \
 	for net in $$(awk '/^FAULT/ { print $$2 }' $$log); do \
-	  grep "FLW-0982\] $$net runs" $$log || { echo "The clock layer check passed $$net"; exit 1; }; \
+	  grep "FLW-0996\] $$net runs" $$log || { echo "The clock layer check passed $$net"; exit 1; }; \
 	done; \
-	grep "FLW-0984" $$log || { echo "The clock layer check failed for another reason"; exit 1; }
+	grep "FLW-0998" $$log || { echo "The clock layer check failed for another reason"; exit 1; }
 
 # DIAGNOSIS
 # Not checks, and not part of make signoff. The latest clock path of each

@@ -51,7 +51,7 @@ nets that drive only buffers or clock gates have M4 and M5 guides.
 
 The controller's flops now hang on a buffer of their own, and global routing holds clock nets to M5 to M7
 (``flow/grt_layers.tcl``). ``make clock-layers``, run on release 1.0's final database, fails on 147 of its 318 clock
-nets that drive no register, for example:
+nets that drive no register, for example (the check's message numbers at 2084640, FLW-0996 and FLW-0998 since):
 
 .. code-block:: text
 
