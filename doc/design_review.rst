@@ -392,9 +392,13 @@ The runs named above were last made at the commits that the run records and the 
 * G7: the plan's Power grid section states the power that the ir check counts for each macro (the model's own power
   and the specification's figure, 6.2 mW for an event log macro) and the cells' power, and the ir check passes on the
   release build (VDD 2.70%, VSS 1.42%).
-* G8: the routed trunk nets between buffers run on M6 (38 to 82 um each, at most 13 um on any other layer), and the
-  release build's DRC passes. The last receive trunk net, which also feeds the controller's other clock loads, runs
-  33 um on M2. No check holds the trunks to their layers, so this rests on the report.
+* G8: on the routed block of 0e87b8a every trunk net runs on M6 but for at most 8.6 um of M5 and 1.8 um below M5, and
+  DRC passes. ``make clock-layers`` now holds every clock net that drives no register to M5 to M7 and is shown failing
+  on its fault case. It fails on that block for 7 of 249 nets, none a trunk net (``signoff/pending``).
+* H1 to H4: ``make clock-layers`` and its fault case run on the block of 0e87b8a (H1, H2). The own clock targets check
+  gives the cfg/tx pair at 74.1 ps (slow) and 69.2 ps (fast) there, after the ECO stage's cfg chain step (H3).
+  ``make clock-path`` gives each trunk stage's routed layers and transition, at most 18.9 ps at a trunk buffer's
+  output (H4).
 
 Weaknesses found since
 ======================

@@ -1038,6 +1038,18 @@ The parts are rounded to 0.1 ps, so their sums can differ from the total by a fe
 ``ICGx4`` in release 1.0 and ``ICGx5`` since. At the fast corner the tree stage at bfe26c5 gives 199.4 ps (tx) and
 210.7 ps (rx).
 
+Routed and extracted, with the ECO stage of 0e87b8a (runs/, *Routed block of the fourth insertion attempt*), the
+latest paths at the slow corner take 324.2 ps (tx) and 320.9 ps (rx). On the receive path the pin and the three
+trunk stages take 95.3 ps, the functional gate 34.3 ps, the OR 34.9 ps, the tree 101.9 ps, the leaf gate 47.6 ps and
+the register pin 6.8 ps. At the fast corner the paths take 227.8 and 221.5 ps. The tx skew, 74.1 ps at the slow
+corner, is also the cfg/tx pair's figure and the nearest to its limit: the latest tx path runs through a first-level
+net of 208 um without a trunk rule (35.2 ps of wire), which the tree stage estimates as M5.
+
+The tree stage's window centres did not hold through routing: at bfe26c5 the tx registers came 15 ps later than at the
+tree stage and the cfg registers 8 ps earlier, and the pair spread 83.5 ps at the slow corner. The ECO stage therefore
+adds buffers to the cfg chain at the pin, on the extracted routed block, while the larger of the two corners' spreads
+falls. It took one, and the pair is 74.1 ps (slow) and 69.2 ps (fast).
+
 The receive trunk runs 273.3 um from the pin to the controller's cluster, and the transmit trunk 118.7 um to its root
 in the north band, as the flow's clock script measures them along x and then y at placement. Each ``BUFx16f`` stage
 costs 20 to 24 ps in the cell, and the wire estimated as it is extracted costs much less, so the trunk takes as few

@@ -36,6 +36,9 @@ record                           stage reached  WNS (ps)  TNS (ps)    hold      
 ``route_fifth`` (first ECO)      GDS, ECO       +36.1     0.0         met       0         0      16,349 + 13,202
 ``route_fifth`` (second ECO)     GDS, ECO       +35.9     0.0         met       0         0      16,353 + 13,202
 ``release_build``                GDS, ECO       +35.9     0.0         met       0         0      16,353 + 13,202
+``clock_tree_sixth``             tree, repair   +49.8     0.0         +17.6     --        --     --
+``route_sixth`` (bfe26c5)        GDS, ECO       +32.4     0.0         met       0         0      16,309 + 13,202
+``route_sixth`` (0e87b8a ECO)    GDS, ECO       +25.5     0.0         met       0         0      16,309 + 13,202
 ===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own

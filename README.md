@@ -14,38 +14,32 @@ integration are in doc/integration.rst.
 
 ## Status
 
-This commit is **release 1.0**, and the block is **not signed off**: the sign-off command passes it, and the project's
-clock targets check misses by clk_rx insertion, 366.6 ps at SS against 350 ps, after three recorded attempts
-(signoff/pending). The RTL is frozen at commit 8e3d9b3, and a later RTL change needs a reason from a report, a review
-or a failing test, written in its commit message (runs/, *RTL freeze*, which lists the changes made since).
+The last release is **1.0** (README at 4db9924, figures from its build at d4bcd73), not signed off: it missed clk_rx
+insertion, 366.6 ps at SS against 350 ps. This commit is the state after the fourth attempt at that target, which
+meets it, and it is **not signed off** either. The one open item is the project's own clock layer check, which fails
+on 7 of 249 clock nets (signoff/pending). The RTL is frozen at commit 8e3d9b3, and a later RTL change needs a reason
+from a report, a review or a failing test, written in its commit message (runs/, *RTL freeze*).
 
-The figures below come from the release build (runs/, *Release build*): `make signoff NUM_CORES=14` run once whole from
-a clean clone at commit d4bcd73, from synthesis through the hand-off views to the own checks, in 2 hours 22 minutes.
-Its own sign-off step was given `--record --release` together, which the command refuses ("write it in a run of your
-own"). On the same build, `make signoff-run SIGNOFF_FLAGS=--record` then gave **SIGNOFF PASS** (27 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults, record) in 35 minutes at 12 threads, and
-`signoff run --release` after it gave **SIGNOFF PASS** (28 passed, the record check 23 of 23 items; not applicable:
-lock, frozen, antenna, rebuilt, levels, faults) in 34 minutes. `signoff lock` passes in the project's working folder,
-and in a clone the lock check is not applicable. The commits after d4bcd73 change only the documents, runs/, the
-reason text of the pending row and two report targets (`make clock-path`, `make hold-buffers`) that `make signoff`
-does not run. The build repeats the fifth routed block (runs/, *Fifth routed block: the ECO stage through sign-off*)
-figure for figure.
+The figures below come from one build (runs/, *Routed block of the fourth insertion attempt*): `make signoff
+NUM_CORES=14` from a clean clone at bfe26c5 with its default flags, through synthesis, the tree, routing and sign-off,
+in which the cfg/tx pair missed 80 ps by 3.5 ps. Its ECO stage, final database, views, `make signoff-run` and `make
+signoff-own` were then run again at 0e87b8a, whose ECO stage balances that pair on the extracted routed block. That
+sign-off run gave **SIGNOFF PASS** (28 passed, the record check 23 of 23 against release 1.0's figures; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults) in 29 minutes at 14 threads. Of the own checks every one passes but
+the clock layer check. No `make signoff` has yet run whole at one commit with these scripts, and no `signoff run
+--release` was made on this build; a release 1.1 needs both. The commits after 0e87b8a change documents, runs/ and
+the pending list.
 
 Every group of the sign-off command passes: setup and hold in func, shift and capture at SS, TT and FF (worst setup
-+35.9 ps at SS, worst hold +9.2 ps at FF), no pin over the slew limit, IR drop, DRC, LVS, routing, equivalence,
-gate-level simulation, power and the rest. Of the own checks, the scan shift simulation, the cell checks, the power-on
-run, idle power, the hand-off checks and the controllers' netlist simulation pass, and the clock targets check misses
-by clk_rx insertion alone.
++25.5 ps at SS, worst hold +6.5 ps at FF), IR drop, DRC, LVS, routing, equivalence, gate-level simulation, power and
+the rest. clk_rx insertion is 320.9 ps at SS and clk_tx 324.2 ps, with the receive trunk in three stages chosen from
+the extracted trunk wire, the controllers' flops on their own buffer and clock nets held to M5 to M7 in global routing
+(runs/, *Trunk stages from the extracted wire*).
 
-The ECO stage routes the whole block again on the ECO's global route, in about 24 minutes of detailed routing (22.6 GB
-at 14 threads); routing only the changed nets around the old wires had never ended cleanly. It also buffers the far
-sinks of nets left near the slew limit, the clock gates' test enables on `test_mode` above all.
-
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 711722f in 15 minutes (923 s) at eight threads,
-at the lowest scheduling priority beside the routed build at 14 threads. Four threads run the sign-off function
-checks and four the flow through global placement beside them, followed by the placed design's checks and the early
-sign-off run (304 s). At 44b0ca1 it passed in 22 minutes (1,344 s) beside a sign-off run at 14 threads, at
-e7befb1, with the machine otherwise idle, in 13 minutes (769 s), and at 26a8b3a, idle too, in 12 minutes (691 s).
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 2084640 in 14 minutes (837 s), beside the build
+at 14 threads, at the lowest scheduling priority. Four threads run the sign-off function checks and four the flow
+through global placement beside them, followed by the placed design's checks and the early sign-off run (255 s). The
+release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
@@ -55,19 +49,18 @@ Closed:
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
 - Setup and hold in func, shift and capture at SS, TT and FF, with the ECO.
 - Static IR drop, DRC, LVS, routing, equivalence, the RTL and structure checks, crossings, clock slew and the die
-  area goal, in the sign-off run of the release build.
-- clk_tx insertion, the skew of both fast clocks and the cfg/tx pair at both corners.
+  area goal, in the sign-off run.
+- Insertion of both fast clocks, their skew and the cfg/tx pair at both corners (`make clock-targets`).
 - Idle power with the domains enabled and disabled, the SLVT share, the starting utilization, the scan shift
   simulation through all 16 chains, the power-on run, the hand-off checks and the controllers' netlist simulation.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
-  `signoff run --early`, all passing.
+  `signoff run --early`, all passing. The floorplan check holds the tx and rx bands to the free-area rule.
 
 Open:
-- clk_rx insertion: 366.6 ps at SS against 350 ps with the flow's extraction (254.3 ps at FF meets it). The fenced
-  floorplan, the trunk and tree designed stage by stage and the merged root gate are three attempts, measured
-  together on routed blocks; an inverter trunk, tried on the same placement, was slower (runs/, *Tree stage on the
-  merged root gate*). The pin and the five-stage receive trunk over 243 um take 133.4 ps of the path, the
-  controller's gate and OR 70.6 ps, the tree 109.0 ps and the leaf gate 50.9 ps (`make clock-path`).
+- The clock layer check (`make clock-layers`) fails on 7 of 249 clock nets that drive no register: six tree nets
+  reach close leaf gates by short hops on M4 (longest shapes 3.1 to 7.6 um, 51.3 um in all on one 17-pin net) and one
+  scan clock line has 4.9 um below M5 against 4.0 um. Every trunk net passes.
+- No whole `make signoff` at one commit with these scripts, and no `signoff run --release` on this build.
 - The sign-off's DRC runs the kit's deck on 116 of the die's 578 windows, as it draws them, and the macros are black
   boxes taken as their LEF pins; power, IR drop and every path through a macro rest on typical-only macro models
   and are estimates.
@@ -82,12 +75,12 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | +35.9 ps (func and capture), +466.9 ps (shift); met at TT and FF | `signoff run`, slack |
-| hold at SS and FF | slack at least 0 | +25.8 ps (SS), +18.1 ps (TT), +9.2 ps (FF), in every mode | `signoff run`, slack |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 324.7 and **366.6 ps** (SS), 227.4 and 254.3 ps (FF), the flow's extraction | `make clock-targets` |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 66.7 and 53.9 ps (SS), 58.2 and 42.0 ps (FF); cfg/tx pair 66.7 ps (SS), 63.2 ps (FF); the flow's extraction | `make clock-targets` |
-| idle standard-cell power | at most 15% of full load | 11.83% with both fast domains enabled, the PHY idle and the registers polled (8.524 of 72.081 mW, typical corner); 1.37% with both disabled (0.986 mW); final database with its extraction | `make idle-power` |
-| SLVT share | at most 32% of cells | 1.80% | `make check-cells` |
+| setup at SS with OCV | slack at least 0 | +25.5 ps (func and capture), +412.7 ps (shift); met at TT and FF | `signoff run`, slack |
+| hold at SS and FF | slack at least 0 | +22.3 ps (SS), +15.4 ps (TT), +6.5 ps (FF), in every mode | `signoff run`, slack |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 324.2 and 320.9 ps (SS), 227.8 and 221.5 ps (FF), the flow's extraction | `make clock-targets` |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 74.1 and 54.7 ps (SS), 69.2 and 39.7 ps (FF); cfg/tx pair 74.1 ps (SS), 69.2 ps (FF); the flow's extraction | `make clock-targets` |
+| idle standard-cell power | at most 15% of full load | 11.79% with both fast domains enabled, the PHY idle and the registers polled (8.444 of 71.610 mW, typical corner); 1.35% with both disabled (0.968 mW); final database with its extraction | `make idle-power` |
+| SLVT share | at most 32% of cells | 1.86% | `make check-cells` |
 | starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` |
 | static IR drop | at most 3% per rail | VDD 2.70% (18.9 mV), VSS 1.42% (10.0 mV), at the event log macros, fed at the bump sites | `signoff run`, ir |
 | clock controllers | two pulses per capture, none in shift, no glitch | as required, on the RTL and on the final netlist with the SDF of each corner; narrowest phase at the fast domains' controller outputs and tree buffers 0.422 ns (slow) and 0.433 ns (fast) | bench `clock_control`, `make occ`; `make occ-netlist` |
@@ -98,7 +91,7 @@ Open:
 The project needs the installed EDA tools of this machine and does not build them:
 
 - `signoff`, the sign-off command. Only its verdict SIGNOFF PASS, with the own checks of `make signoff` passing, counts as
-  signed off. The command passes the block; the clock targets check does not, so the block is not signed off yet.
+  signed off. The command passes the block; the clock layer check does not, so the block is not signed off yet.
 - OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus
   Verilog and KLayout.
 - Python 3 with pytest for the reference model's tests (installed by `.ci/run` when missing).
