@@ -39,7 +39,8 @@ the extracted trunk wire, the controllers' flops on their own buffer and clock n
 CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 2084640 in 14 minutes (837 s), beside the build
 at 14 threads, at the lowest scheduling priority. Four threads run the sign-off function checks and four the flow
 through global placement beside them, followed by the placed design's checks and the early sign-off run (255 s). The
-release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
+release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine, and commit 7a6a289, whose
+followers change only this README, in 11 minutes (645 s), also on an idle machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
