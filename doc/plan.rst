@@ -818,12 +818,19 @@ Global routing holds every clock net that drives no register (trunks, tree level
 ``scan_clk``) to M5 to M7, and routes leaf nets like signals. The platform's clock range starts at M4, and on the
 release build 1.0 the receive tree's top nets ran about half their length on M4. Its last receive trunk net, which
 also clocked the controller's own flops and was therefore a leaf net, ran 33 um on M2 and cost 12.4 ps of wire at the
-slow corner. The controller's flops now have a buffer of their own. ``make clock-layers``, one of the own checks of ``make signoff``, fails when a clock net that drives no register has
-more than 2 um below M5 for each of its pins in all, or any single shape there longer than 3 um, since a pin needs
-only its via stack and a short access. Clock gates do not count as registers, as global routing treated them on the
-release build 1.0. It is shown failing on a copy of the final database in which a receive trunk net and the clock net
-with the most pins (17) are moved onto M2, the second as one 33 um shape within its 34 um allowance (tests/cases). On
-the release build 1.0 it fails on 147 of its 318 clock nets that drive no register.
+slow corner. The controller's flops now have a buffer of their own. The repairs that follow the global route end with
+detailed placement and an incremental route of each net whose pins moved, and the incremental router does not apply
+the clock range. On the global route of 0e87b8a three tree nets whose clock gates had moved had 16 to 57 um of guides
+below M5, so the stage holds the cells of the clock nets that drive no register in place until it ends. A last route
+of every net from scratch, tried at 6bb63a6, kept the range, but the routed block then missed setup by 58.6 ps ahead
+of the ECO (4.0 ps at 0e87b8a) and by 14.3 ps after it. M6 keeps all its tracks in global routing, since it is the
+clock range's only east-west layer: at a 20% reduction a transmit tree net in the south band went onto M4 for
+28 um. ``make clock-layers``, one of the own checks of ``make signoff``, fails when a clock net that drives no
+register has more than 2 um below M5 for each of its pins in all, or any single shape there longer than 3 um, since a
+pin needs only its via stack and a short access. Clock gates do not count as registers, as global routing treated them
+on the release build 1.0. It is shown failing on a copy of the final database in which a receive trunk net and the
+clock net with the most pins (17) are moved onto M2, the second as one 33 um shape within its 34 um allowance
+(tests/cases). On the release build 1.0 it fails on 147 of its 318 clock nets that drive no register.
 
 At the tree stage every clock wire is estimated as M5 (19.3 ohm/um, 0.172 fF/um) rather than the platform's default
 clock wire (51 ohm/um), except the nets of the trunk rules. The flow's extraction keeps a layer's resistance per micron

@@ -79,6 +79,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_final.tcl
 export PRE_FINAL_REPORT_TCL = $(MOUSEHOLE_ROOT)/flow/layer_rc.tcl

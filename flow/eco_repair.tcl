@@ -231,7 +231,7 @@ utl::info FLW 981 "$changed nets to route again"
 # routed ones. An incremental route started in this session ran for over
 # half an hour in maze routing without finishing.
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(MOUSEHOLE_ROOT)/flow/grt_layers.tcl
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

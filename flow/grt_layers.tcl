@@ -4,11 +4,17 @@
 # placement overflowed there on the vertical layers. Those layers keep more
 # of their tracks than the platform's flat 25% reduction leaves. The
 # placer read the platform's figures at the floorplan.
+#
+# M6 keeps every track: it is the one layer of the clock range that runs east
+# and west, and the grid leaves it free but for via landings. At 0.20 the
+# router took a transmit tree net in the south band onto M4 to get past the
+# busy M6 there, out of its range; at 0 it stayed on M5 to M7, with no
+# overflow and 2% less wire on the global route of 0e87b8a.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 
 # CLOCK LAYERS
