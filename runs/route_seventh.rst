@@ -1,6 +1,6 @@
-==========================================
-Whole build with a last route of every net
-==========================================
+===========================================================
+Clock nets on their layers through repair: two whole builds
+===========================================================
 
 The clock layer check failed on 7 of 249 clock nets on the block of 0e87b8a (*Routed block of the fourth insertion
 attempt*). We read the guides and wires of the seven nets on that build's databases:
@@ -72,10 +72,48 @@ Second fix (4dd5781)
 The last route from scratch is gone. The global route stage holds the cells of every clock net that drives no
 register in place through its repairs (1,547 cells on the tree database of 6bb63a6), so that no such net is routed
 again incrementally, and releases them at its end. M6 keeps all its tracks in global routing. The ECO sources the
-layer settings alone. A clean build at 4dd5781 started while the sign-off run above was ending.
+layer settings alone.
+
+``make signoff NUM_CORES=14`` ran from a clean clone at 4dd5781 with its default flags. Its first 20 minutes ran beside
+the end of the build above, and its global and detailed routes beside a CI run (``.ci/run`` at eb9367c, 945 s, at the
+lowest priority), so its stage times are longer than a build alone would take.
+
+==================  ============  ==========================================================================
+stage               elapsed       result
+==================  ============  ==========================================================================
+global route        11.2 min      1,547 clock cells held, no overflow; one tree net with 5.1 um of guides below M5
+detailed route      30.1 min      no violation, 23.2 GB peak
+ECO, final          about 37 min  routed block at +14.7 ps setup and +1.6 ps hold (slow) entering the ECO;
+                                  repair to +50.4 ps setup and +23.7 and +10.0 ps hold; route 27.3 min
+==================  ============  ==========================================================================
+
+.. code-block:: text
+
+   5_2_route.odb
+   CLOCK LAYERS PASSED: 248 clock nets that drive no register on M5 to M7
+   6_final.odb
+   [WARNING FLW-0996] clock_tree_net_tx_40 runs 14.5 of 35.0 um below M5, the longest shape 3.2 um, over 34.0 um for its 17 pins or 3.0 um
+   [ERROR FLW-0998] 1 of 249 clock nets that drive no register leave the clock layers
+
+Both causes found above are gone: the routed block passes the clock layer check on every net. The final database
+fails on one tree net, within its total allowance, through one M4 shape of 3.2 um. The ECO removes the wires of every
+net and routes the whole block again, and that route made the detour. The ECO's cfg chain step took one buffer, which
+brought the pair from 76.6 to 63.0 ps at the slow corner on its estimate.
 
 Not run
 -------
 
-No ``signoff run --record`` or ``--release`` was made on this build, since its sign-off run failed. The detailed
-router's short detours have no fix; they were absent from this final database but not from its routed database.
+Its sign-off step gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS mousehole_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup is +32.6 ps at SS (+418.5 ps in shift), hold +29.9 ps (SS), +16.4 ps (TT) and +5.8 ps (FF), IR drop 2.69%.
+
+No ``signoff run --record`` or ``--release`` was made on either build. The own checks of the build at 4dd5781 other
+than the clock layer check, which was run by hand on its final database, were still running when this record was
+written, and its whole time is not given here. The detailed router's short detours have no fix
+yet. The routed database of each build is free of them, and the ECO's route of the whole block makes new ones, so
+keeping the wires of the clock nets that the ECO does not change is the next step to try.

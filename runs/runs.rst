@@ -39,7 +39,8 @@ record                           stage reached  WNS (ps)  TNS (ps)    hold      
 ``clock_tree_sixth``             tree, repair   +49.8     0.0         +17.6     --        --     --
 ``route_sixth`` (bfe26c5)        GDS, ECO       +32.4     0.0         met       0         0      16,309 + 13,202
 ``route_sixth`` (0e87b8a ECO)    GDS, ECO       +25.5     0.0         met       0         0      16,309 + 13,202
-``route_seventh``               GDS, ECO       -14.3     -59.7       met       0         0      16,314 + 13,202
+``route_seventh`` (6bb63a6)     GDS, ECO       -14.3     -59.7       met       0         0      16,314 + 13,202
+``route_seventh`` (4dd5781)     GDS, ECO       +32.6     0.0         met       0         0      16,242 + 13,202
 ===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own

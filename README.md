@@ -15,32 +15,42 @@ integration are in doc/integration.rst.
 ## Status
 
 The last release is **1.0** (README at 4db9924, figures from its build at d4bcd73), not signed off: it missed clk_rx
-insertion, 366.6 ps at SS against 350 ps. This commit is the state after the fourth attempt at that target, which
-meets it, and it is **not signed off** either. The one open item is the project's own clock layer check, which fails
-on 7 of 249 clock nets (signoff/pending). The RTL is frozen at commit 8e3d9b3, and a later RTL change needs a reason
-from a report, a review or a failing test, written in its commit message (runs/, *RTL freeze*).
+insertion, 366.6 ps at SS against 350 ps. The fourth attempt at that target meets it, and this commit is **not signed
+off** either. The one open item is the project's own clock layer check (signoff/pending). The RTL is frozen at commit
+8e3d9b3, and a later RTL change needs a reason from a report, a review or a failing test, written in its commit message
+(runs/, *RTL freeze*).
 
 The figures below come from one build (runs/, *Routed block of the fourth insertion attempt*): `make signoff
-NUM_CORES=14` from a clean clone at bfe26c5 with its default flags, through synthesis, the tree, routing and sign-off,
-in which the cfg/tx pair missed 80 ps by 3.5 ps. Its ECO stage, final database, views, `make signoff-run` and `make
-signoff-own` were then run again at 0e87b8a, whose ECO stage balances that pair on the extracted routed block. That
-sign-off run gave **SIGNOFF PASS** (28 passed, the record check 23 of 23 against release 1.0's figures; not applicable:
-lock, frozen, antenna, rebuilt, levels, faults) in 29 minutes at 14 threads. Of the own checks every one passes but
-the clock layer check. No `make signoff` has yet run whole at one commit with these scripts, and no `signoff run
---release` was made on this build; a release 1.1 needs both. The commits after 0e87b8a change documents, runs/ and
-the pending list.
+NUM_CORES=14` from a clean clone at bfe26c5 with its default flags, whose ECO stage, final database, views, `make
+signoff-run` and `make signoff-own` were then run again at 0e87b8a. That sign-off run gave **SIGNOFF PASS** (28
+passed, the record check 23 of 23 against release 1.0's figures) in 29 minutes at 14 threads, and every own check
+passed but the clock layer check, on 7 of 249 clock nets.
 
-Every group of the sign-off command passes: setup and hold in func, shift and capture at SS, TT and FF (worst setup
-+25.5 ps at SS, worst hold +6.5 ps at FF), IR drop, DRC, LVS, routing, equivalence, gate-level simulation, power and
-the rest. clk_rx insertion is 320.9 ps at SS and clk_tx 324.2 ps, with the receive trunk in three stages chosen from
-the extracted trunk wire, the controllers' flops on their own buffer and clock nets held to M5 to M7 in global routing
-(runs/, *Trunk stages from the extracted wire*).
+On that build every group of the sign-off command passes: setup and hold in func, shift and capture at SS, TT and FF
+(worst setup +25.5 ps at SS, worst hold +6.5 ps at FF), IR drop, DRC, LVS, routing, equivalence, gate-level
+simulation, power and the rest. clk_rx insertion is 320.9 ps at SS and clk_tx 324.2 ps, with the receive trunk in
+three stages chosen from the extracted trunk wire, the controllers' flops on their own buffer and clock nets held to
+M5 to M7 in global routing (runs/, *Trunk stages from the extracted wire*).
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 2084640 in 14 minutes (837 s), beside the build
-at 14 threads, at the lowest scheduling priority. Four threads run the sign-off function checks and four the flow
-through global placement beside them, followed by the placed design's checks and the early sign-off run (255 s). The
-release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine, and commit 7a6a289, whose
-followers change only this README, in 11 minutes (645 s), also on an idle machine.
+Two whole builds followed, each `make signoff NUM_CORES=14` from a clean clone of one commit with its default flags
+(runs/, *Clock nets on their layers through repair: two whole builds*). Global routing had put three of those nets
+below M5 after its repairs, since its incremental route drops the clock range, and one more where M6 was full.
+- At 6bb63a6 the global route stage routed every net again at its end. The build took 165.5 minutes and exited with
+  failure: SIGNOFF FAIL on setup (-14.3 ps at SS on 7 endpoints, after the ECO) and the record check, and the clock
+  layer check failed on one net.
+- At 4dd5781 the stage holds the clock cells in place through its repairs, and M6 keeps all its tracks. The routed
+  database passes the clock layer check on all 248 nets. The final database, after the ECO's route of the whole
+  block, fails it on one tree net with a single 3.2 um shape on M4 against 3 um. Its sign-off step gave **SIGNOFF PASS** (28 passed, the record check 23 of 23), with setup +32.6 ps at SS and hold
+  +5.8 ps at FF. The other own checks were still running when this README was written.
+
+No `signoff run --record` or `--release` has been made on either build, so release 1.1 is not made. The commits after
+4dd5781 change documents, runs/ and the pending list.
+
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit eb9367c in 16 minutes (945 s), beside the build
+at 4dd5781 at 14 threads, at the lowest scheduling priority. Four threads run the sign-off function checks and four the
+flow through global placement beside them, followed by the placed design's checks and the early sign-off run. The
+release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine, and commit 7a6a289 in 11
+minutes (645 s), also on an idle machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
@@ -58,10 +68,10 @@ Closed:
   `signoff run --early`, all passing. The floorplan check holds the tx and rx bands to the free-area rule.
 
 Open:
-- The clock layer check (`make clock-layers`) fails on 7 of 249 clock nets that drive no register: six tree nets
-  reach close leaf gates by short hops on M4 (longest shapes 3.1 to 7.6 um, 51.3 um in all on one 17-pin net) and one
-  scan clock line has 4.9 um below M5 against 4.0 um. Every trunk net passes.
-- No whole `make signoff` at one commit with these scripts, and no `signoff run --release` on this build.
+- The clock layer check (`make clock-layers`) fails on the final database of 4dd5781 on one tree net, a single M4
+  shape of 3.2 um against 3 um made by the ECO's detailed route; the routed database passes on every net.
+- No whole `make signoff` at one commit has yet passed with these scripts, and no `signoff run --record` or
+  `--release` has been made on a build of them.
 - The sign-off's DRC runs the kit's deck on 116 of the die's 578 windows, as it draws them, and the macros are black
   boxes taken as their LEF pins; power, IR drop and every path through a macro rest on typical-only macro models
   and are estimates.
@@ -92,7 +102,7 @@ Open:
 The project needs the installed EDA tools of this machine and does not build them:
 
 - `signoff`, the sign-off command. Only its verdict SIGNOFF PASS, with the own checks of `make signoff` passing, counts as
-  signed off. The command passes the block; the clock layer check does not, so the block is not signed off yet.
+  signed off. The clock layer check does not pass yet, so the block is not signed off.
 - OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus
   Verilog and KLayout.
 - Python 3 with pytest for the reference model's tests (installed by `.ci/run` when missing).
