@@ -40,8 +40,9 @@ below M5 after its repairs, since its incremental route drops the clock range, a
   layer check failed on one net.
 - At 4dd5781 the stage holds the clock cells in place through its repairs, and M6 keeps all its tracks. The routed
   database passes the clock layer check on all 248 nets. The final database, after the ECO's route of the whole
-  block, fails it on one tree net with a single 3.2 um shape on M4 against 3 um. Its sign-off step gave **SIGNOFF PASS** (28 passed, the record check 23 of 23), with setup +32.6 ps at SS and hold
-  +5.8 ps at FF. The other own checks were still running when this README was written.
+  block, fails it on one tree net with a single 3.2 um shape on M4 against 3 um. Its sign-off step gave **SIGNOFF
+  PASS** (28 passed, the record check 23 of 23), with setup +32.6 ps at SS and hold +5.8 ps at FF. The other own
+  checks were still running when this README was written.
 
 No `signoff run --record` or `--release` has been made on either build, so release 1.1 is not made. The commits after
 4dd5781 change documents, runs/ and the pending list.
