@@ -825,7 +825,9 @@ below M5, so the stage holds the cells of the clock nets that drive no register 
 of every net from scratch, tried at 6bb63a6, kept the range, but the routed block then missed setup by 58.6 ps ahead
 of the ECO (4.0 ps at 0e87b8a) and by 14.3 ps after it. M6 keeps all its tracks in global routing, since it is the
 clock range's only east-west layer: at a 20% reduction a transmit tree net in the south band went onto M4 for
-28 um. ``make clock-layers``, one of the own checks of ``make signoff``, fails when a clock net that drives no
+28 um. The ECO routes the block again in detail, and it keeps the wires of the clock nets that drive no register
+and that its repair did not change. At 4dd5781 it routed every net again, and one tree net came back with a 3.2 um
+detour on M4. ``make clock-layers``, one of the own checks of ``make signoff``, fails when a clock net that drives no
 register has more than 2 um below M5 for each of its pins in all, or any single shape there longer than 3 um, since a
 pin needs only its via stack and a short access. Clock gates do not count as registers, as global routing treated them
 on the release build 1.0. It is shown failing on a copy of the final database in which a receive trunk net and the

@@ -100,9 +100,6 @@ fails on one tree net, within its total allowance, through one M4 shape of 3.2 u
 net and routes the whole block again, and that route made the detour. The ECO's cfg chain step took one buffer, which
 brought the pair from 76.6 to 63.0 ps at the slow corner on its estimate.
 
-Not run
--------
-
 Its sign-off step gave SIGNOFF PASS:
 
 .. code-block:: text
@@ -111,9 +108,29 @@ Its sign-off step gave SIGNOFF PASS:
    SIGNOFF PASS mousehole_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Setup is +32.6 ps at SS (+418.5 ps in shift), hold +29.9 ps (SS), +16.4 ps (TT) and +5.8 ps (FF), IR drop 2.69%.
+Of its own checks, the power-on run, the scan shift simulation, the cell checks (SLVT 1.76%, starting utilization
+47.51%) and the clock targets passed, with clk_rx insertion 322.5 ps (SS) and 222.5 ps (FF), clk_tx 317.8 and
+222.1 ps, skew 65.1 and 57.2 ps at SS and the cfg/tx pair 65.1 ps (SS) and 62.4 ps (FF). The clock layer check
+failed as above. The build stopped in the idle power check, and that check, the hand-off checks and the controllers'
+netlist simulation did not run, so the build has no whole time.
 
-No ``signoff run --record`` or ``--release`` was made on either build. The own checks of the build at 4dd5781 other
-than the clock layer check, which was run by hand on its final database, were still running when this record was
-written, and its whole time is not given here. The detailed router's short detours have no fix
-yet. The routed database of each build is free of them, and the ECO's route of the whole block makes new ones, so
-keeping the wires of the clock nets that the ECO does not change is the next step to try.
+Third fix (089d5c2)
+-------------------
+
+The ECO's route now keeps the wires of every clock net that drives no register and still has its wire after the
+repair, and removes the rest. The repair removes the wires of the nets whose pins changed or moved, and the global
+route of the ECO routes those again within the clock range. We ran the new ``flow/eco_route.tcl`` on
+``5_4_eco_repaired.odb`` of 4dd5781 at 12 threads, beside the first stages of the next build, and checked the result
+with ``flow/check_clock_layers.tcl``.
+
+.. code-block:: text
+
+   [INFO FLW-0994] Wires of 108067 nets removed, 247 clock nets kept
+   [INFO DRT-0199]   Number of violations = 0.
+   CLOCK LAYERS PASSED: 249 clock nets that drive no register on M5 to M7
+
+The detailed route took 31.1 minutes with no violation left. The two checked nets that were not kept were routed again
+without a detour. Timing of this trial was not extracted or signed off, since the build at 089d5c2 (*Release build
+1.1*) makes the same step from its own database.
+
+No ``signoff run --record`` or ``--release`` was made on the builds at 6bb63a6 and 4dd5781.

@@ -123,7 +123,7 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-cts` | the scripted clock tree, the repair step after it, and the insertion and skew report |
 | `make flow-route`, `make flow-final` | global and detailed routing with fill cells and the ECO stage, then the final database, its extraction and the GDS |
-| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, then the whole block routed again in detail on the ECO's global route |
+| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, then every wire but those of the unchanged clock nets that drive no register routed again in detail on the ECO's global route |
 | `make signoff-own` | the project's own checks below on the final database, as `make signoff` ends with them |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
 | `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
