@@ -824,15 +824,17 @@ the clock range. On the global route of 0e87b8a three tree nets whose clock gate
 below M5, so the stage holds the cells of the clock nets that drive no register in place until it ends. A last route
 of every net from scratch, tried at 6bb63a6, kept the range, but the routed block then missed setup by 58.6 ps ahead
 of the ECO (4.0 ps at 0e87b8a) and by 14.3 ps after it. M6 keeps all its tracks in global routing, since it is the
-clock range's only east-west layer: at a 20% reduction a transmit tree net in the south band went onto M4 for
-28 um. The ECO routes the block again in detail, and it keeps the wires of the clock nets that drive no register
-and that its repair did not change. At 4dd5781 it routed every net again, and one tree net came back with a 3.2 um
-detour on M4. ``make clock-layers``, one of the own checks of ``make signoff``, fails when a clock net that drives no
-register has more than 2 um below M5 for each of its pins in all, or any single shape there longer than 3 um, since a
-pin needs only its via stack and a short access. Clock gates do not count as registers, as global routing treated them
-on the release build 1.0. It is shown failing on a copy of the final database in which a receive trunk net and the
-clock net with the most pins (17) are moved onto M2, the second as one 33 um shape within its 34 um allowance
-(tests/cases). On the release build 1.0 it fails on 147 of its 318 clock nets that drive no register.
+clock range's only east-west layer: at a 20% reduction a transmit tree net in the south band went onto M4 for 28 um.
+The ECO routes the block again in detail, and it keeps the wires of the clock nets that drive no register, have no
+non-default rule and were not changed by its repair. At 4dd5781 it routed every net again, and one tree net came back
+with a 3.2 um detour on M4. At 089d5c2 it also kept the nets with a rule, and the sign-off found 346 spacing
+violations beside their wide wires that the router had not reported. ``make clock-layers``, one of the own checks of
+``make signoff``, fails when a clock net that drives no register has more than 2 um below M5 for each of its pins in
+all, or any single shape there longer than 3 um, since a pin needs only its via stack and a short access. Clock gates
+do not count as registers, as global routing treated them on the release build 1.0. It is shown failing on a copy of
+the final database in which a receive trunk net and the clock net with the most pins (17) are moved onto M2, the
+second as one 33 um shape within its 34 um allowance (tests/cases). On the release build 1.0 it fails on 147 of its
+318 clock nets that drive no register.
 
 At the tree stage every clock wire is estimated as M5 (19.3 ohm/um, 0.172 fF/um) rather than the platform's default
 clock wire (51 ohm/um), except the nets of the trunk rules. The flow's extraction keeps a layer's resistance per micron
@@ -1021,27 +1023,28 @@ Insertion budget
 ~~~~~~~~~~~~~~~~
 
 The root gate is the controller's functional gate, and the OR after it (``u_occ_tx.u_combine.u_cell`` and
-``u_occ_rx.u_combine.u_cell``, sized by the flow's clock script to ``OR2x6``, the kit's largest OR) drives the top of the
-tree. The table splits the latest path of each fast domain at the slow corner. Release 1.0 is the final database of
-its release build at d4bcd73, with the flow's extraction (``make clock-path``, *Release build*). The tree stage at
-bfe26c5 has placement parasitics, with the trunk rules' nets estimated as in *Routing layers* (*Trunk stages from
-the extracted wire*). Each figure is the cell's delay with the wire ahead of it, and the figures in
-parentheses count stages.
+``u_occ_rx.u_combine.u_cell``, sized by the flow's clock script to ``OR2x6``, the kit's largest OR) drives the top of
+the tree. The table splits the latest path of each fast domain at the slow corner. Release 1.0 is the final database
+of its release build at d4bcd73, and 089d5c2 that of its whole build, both with the flow's extraction (``make
+clock-path``, *Release build*, *Clock wires kept through the ECO*). The tree stage at bfe26c5 has placement
+parasitics, with the trunk rules' nets estimated as in *Routing layers* (*Trunk stages from the extracted wire*). Each
+figure is the cell's delay with the wire ahead of it, and the figures in parentheses count stages.
 
-==============================================  =============  =============  =============  =============
-part of the latest path (slow corner)            clk_tx (ps)    clk_rx (ps)    clk_tx (ps)    clk_rx (ps)
-                                                 release 1.0    release 1.0    bfe26c5 tree   bfe26c5 tree
-==============================================  =============  =============  =============  =============
-pin, to the first trunk buffer                   4.6            4.6            4.9            4.9
-trunk, ``BUFx16f``                               46.1 (2)       128.8 (5)      46.7 (2)       87.8 (3)
-controller: functional gate (``ICGx4``)          29.4           34.8           25.9           30.9
-controller: OR (``OR2x6``)                       39.1           35.8           37.6           33.9
-tree below the controller                        148.1 (3)      109.0 (3)      134.6 (4)      101.4 (3)
-leaf gate                                        54.8           50.9           46.6           48.9
-register clock pin                               2.7            3.0            1.7            1.7
-total                                            324.7          366.6          297.9          309.5
-limit                                            350            350            350            350
-==============================================  =============  =============  =============  =============
+==============================================  ===========  ===========  ===========  ===========  ===========  ===========
+part of the latest path (slow corner)           clk_tx (ps)  clk_rx (ps)  clk_tx (ps)  clk_rx (ps)  clk_tx (ps)  clk_rx (ps)
+                                                release 1.0  release 1.0  bfe26c5      bfe26c5      089d5c2      089d5c2
+                                                                          tree         tree         routed       routed
+==============================================  ===========  ===========  ===========  ===========  ===========  ===========
+pin, to the first trunk buffer                  4.6          4.6          4.9          4.9          4.6          4.6
+trunk, ``BUFx16f``                              46.1 (2)     128.8 (5)    46.7 (2)     87.8 (3)     48.3 (2)     91.2 (3)
+controller: functional gate (``ICGx4``)         29.4         34.8         25.9         30.9         27.9         36.6
+controller: OR (``OR2x6``)                      39.1         35.8         37.6         33.9         38.6         34.8
+tree below the controller                       148.1 (3)    109.0 (3)    134.6 (4)    101.4 (3)    143.3 (3)    102.2 (3)
+leaf gate                                       54.8         50.9         46.6         48.9         53.9         50.1
+register clock pin                              2.7          3.0          1.7          1.7          2.8          7.3
+total                                           324.7        366.6        297.9        309.5        319.5        326.7
+limit                                           350          350          350          350          350          350
+==============================================  ===========  ===========  ===========  ===========  ===========  ===========
 
 The parts are rounded to 0.1 ps, so their sums can differ from the total by a few tenths. The leaf gates are
 ``ICGx4`` in release 1.0 and ``ICGx5`` since. At the fast corner the tree stage at bfe26c5 gives 199.4 ps (tx) and

@@ -130,7 +130,7 @@ with ``flow/check_clock_layers.tcl``.
    CLOCK LAYERS PASSED: 249 clock nets that drive no register on M5 to M7
 
 The detailed route took 31.1 minutes with no violation left. The two checked nets that were not kept were routed again
-without a detour. Timing of this trial was not extracted or signed off, since the build at 089d5c2 (*Release build
-1.1*) makes the same step from its own database.
+without a detour. Timing of this trial was not extracted or signed off, since the build at 089d5c2 (*Clock wires kept
+through the ECO*) makes the same step from its own database.
 
 No ``signoff run --record`` or ``--release`` was made on the builds at 6bb63a6 and 4dd5781.

@@ -16,42 +16,31 @@ integration are in doc/integration.rst.
 
 The last release is **1.0** (README at 4db9924, figures from its build at d4bcd73), not signed off: it missed clk_rx
 insertion, 366.6 ps at SS against 350 ps. The fourth attempt at that target meets it, and this commit is **not signed
-off** either. The one open item is the project's own clock layer check (signoff/pending). The RTL is frozen at commit
-8e3d9b3, and a later RTL change needs a reason from a report, a review or a failing test, written in its commit message
-(runs/, *RTL freeze*).
+off** either: no whole build of it has finished yet. The RTL is frozen at commit 8e3d9b3, and a later RTL change needs
+a reason from a report, a review or a failing test, written in its commit message (runs/, *RTL freeze*).
 
-The figures below come from one build (runs/, *Routed block of the fourth insertion attempt*): `make signoff
-NUM_CORES=14` from a clean clone at bfe26c5 with its default flags, whose ECO stage, final database, views, `make
-signoff-run` and `make signoff-own` were then run again at 0e87b8a. That sign-off run gave **SIGNOFF PASS** (28
-passed, the record check 23 of 23 against release 1.0's figures) in 29 minutes at 14 threads, and every own check
-passed but the clock layer check, on 7 of 249 clock nets.
+The figures below come from one whole build, `make signoff NUM_CORES=14` from a clean clone at 089d5c2 with its
+default flags (runs/, *Clock wires kept through the ECO*). It took 202.3 minutes and exited with failure. Its sign-off
+step gave **SIGNOFF FAIL** on one group, routing: 345 M6 and 1 M7 spacing violations, each between a signal wire and
+a wide clock wire with a non-default rule that the ECO's route had kept. Every other group passed, the record check
+23 of 23 against release 1.0's figures included, and every own check passed, the clock layer check on all 249 nets
+included.
 
-On that build every group of the sign-off command passes: setup and hold in func, shift and capture at SS, TT and FF
-(worst setup +25.5 ps at SS, worst hold +6.5 ps at FF), IR drop, DRC, LVS, routing, equivalence, gate-level
-simulation, power and the rest. clk_rx insertion is 320.9 ps at SS and clk_tx 324.2 ps, with the receive trunk in
-three stages chosen from the extracted trunk wire, the controllers' flops on their own buffer and clock nets held to
-M5 to M7 in global routing (runs/, *Trunk stages from the extracted wire*).
+- Commit 2d03624 keeps only the clock wires without a rule and routes the 44 nets with a rule again, as at 4dd5781,
+  whose routing check passed. Tried on that build's ECO database, it passes the routing check and fails the clock
+  layer check on five nets with a rule. No whole build of it has finished, and the block is open on both checks
+  (signoff/pending). A trial that kept every clock wire and widened the rules' spacing for the ECO's route left 2
+  spacing violations and 3 nets off their layers.
+- The earlier whole builds at 6bb63a6 and 4dd5781 are in runs/, *Clock nets on their layers through repair: two whole
+  builds*.
 
-Two whole builds followed, each `make signoff NUM_CORES=14` from a clean clone of one commit with its default flags
-(runs/, *Clock nets on their layers through repair: two whole builds*). Global routing had put three of those nets
-below M5 after its repairs, since its incremental route drops the clock range, and one more where M6 was full.
-- At 6bb63a6 the global route stage routed every net again at its end. The build took 165.5 minutes and exited with
-  failure: SIGNOFF FAIL on setup (-14.3 ps at SS on 7 endpoints, after the ECO) and the record check, and the clock
-  layer check failed on one net.
-- At 4dd5781 the stage holds the clock cells in place through its repairs, and M6 keeps all its tracks. The routed
-  database passes the clock layer check on all 248 nets. The final database, after the ECO's route of the whole
-  block, fails it on one tree net with a single 3.2 um shape on M4 against 3 um. Its sign-off step gave **SIGNOFF
-  PASS** (28 passed, the record check 23 of 23), with setup +32.6 ps at SS and hold +5.8 ps at FF. The other own
-  checks were still running when this README was written.
+No `signoff run --record` or `--release` has been made on a build after 1.0, so release 1.1 is not made. The commits
+after 2d03624 change documents, runs/ and the pending list.
 
-No `signoff run --record` or `--release` has been made on either build, so release 1.1 is not made. The commits after
-4dd5781 change documents, runs/ and the pending list.
-
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit eb9367c in 16 minutes (945 s), beside the build
-at 4dd5781 at 14 threads, at the lowest scheduling priority. Four threads run the sign-off function checks and four the
-flow through global placement beside them, followed by the placed design's checks and the early sign-off run. The
-release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine, and commit 7a6a289 in 11
-minutes (645 s), also on an idle machine.
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 089d5c2 in 22 minutes (1,333 s), beside the
+build at that commit at 14 threads, at the lowest scheduling priority. Four threads run the sign-off function checks
+and four the flow through global placement beside them, followed by the placed design's checks and the early sign-off
+run. The release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
@@ -60,8 +49,8 @@ Closed:
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
 - Setup and hold in func, shift and capture at SS, TT and FF, with the ECO.
-- Static IR drop, DRC, LVS, routing, equivalence, the RTL and structure checks, crossings, clock slew and the die
-  area goal, in the sign-off run.
+- Static IR drop, DRC, LVS, equivalence, the RTL and structure checks, crossings, clock slew and the die area goal,
+  in the sign-off run.
 - Insertion of both fast clocks, their skew and the cfg/tx pair at both corners (`make clock-targets`).
 - Idle power with the domains enabled and disabled, the SLVT share, the starting utilization, the scan shift
   simulation through all 16 chains, the power-on run, the hand-off checks and the controllers' netlist simulation.
@@ -69,8 +58,10 @@ Closed:
   `signoff run --early`, all passing. The floorplan check holds the tx and rx bands to the free-area rule.
 
 Open:
-- The clock layer check (`make clock-layers`) fails on the final database of 4dd5781 on one tree net, a single M4
-  shape of 3.2 um against 3 um made by the ECO's detailed route; the routed database passes on every net.
+- The sign-off's routing check failed on the build at 089d5c2 with 346 spacing violations beside kept clock wires
+  (signoff/pending). The fix at 2d03624 has no whole build yet.
+- The clock layer check (`make clock-layers`) passed on the build at 089d5c2 and fails on five nets in the trial of
+  2d03624 (runs/, *Clock wires kept through the ECO*).
 - No whole `make signoff` at one commit has yet passed with these scripts, and no `signoff run --record` or
   `--release` has been made on a build of them.
 - The sign-off's DRC runs the kit's deck on 116 of the die's 578 windows, as it draws them, and the macros are black
@@ -87,23 +78,24 @@ Open:
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
 | transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
-| setup at SS with OCV | slack at least 0 | +25.5 ps (func and capture), +412.7 ps (shift); met at TT and FF | `signoff run`, slack |
-| hold at SS and FF | slack at least 0 | +22.3 ps (SS), +15.4 ps (TT), +6.5 ps (FF), in every mode | `signoff run`, slack |
-| clock insertion, clk_tx and clk_rx | at most 350 ps | 324.2 and 320.9 ps (SS), 227.8 and 221.5 ps (FF), the flow's extraction | `make clock-targets` |
-| clock skew, clk_tx and clk_rx | at most 80 ps | 74.1 and 54.7 ps (SS), 69.2 and 39.7 ps (FF); cfg/tx pair 74.1 ps (SS), 69.2 ps (FF); the flow's extraction | `make clock-targets` |
-| idle standard-cell power | at most 15% of full load | 11.79% with both fast domains enabled, the PHY idle and the registers polled (8.444 of 71.610 mW, typical corner); 1.35% with both disabled (0.968 mW); final database with its extraction | `make idle-power` |
-| SLVT share | at most 32% of cells | 1.86% | `make check-cells` |
+| setup at SS with OCV | slack at least 0 | +36.8 ps (func and capture), +415.1 ps (shift); met at TT and FF | `signoff run`, slack |
+| hold at SS and FF | slack at least 0 | +29.6 ps (SS), +14.8 ps (TT), +5.5 ps (FF), in every mode | `signoff run`, slack |
+| clock insertion, clk_tx and clk_rx | at most 350 ps | 319.5 and 326.7 ps (SS), 222.8 and 226.3 ps (FF), the flow's extraction | `make clock-targets` |
+| clock skew, clk_tx and clk_rx | at most 80 ps | 63.5 and 58.2 ps (SS), 60.1 and 41.6 ps (FF); cfg/tx pair 63.5 ps (SS), 63.0 ps (FF); the flow's extraction | `make clock-targets` |
+| idle standard-cell power | at most 15% of full load | 11.87% with both fast domains enabled, the PHY idle and the registers polled (8.438 of 71.082 mW, typical corner); 1.36% with both disabled (0.970 mW); final database with its extraction | `make idle-power` |
+| SLVT share | at most 32% of cells | 1.76% | `make check-cells` |
 | starting utilization | 47% | 47.51% (synthesized cells and macros over the core) | `make check-cells` |
 | static IR drop | at most 3% per rail | VDD 2.70% (18.9 mV), VSS 1.42% (10.0 mV), at the event log macros, fed at the bump sites | `signoff run`, ir |
-| clock controllers | two pulses per capture, none in shift, no glitch | as required, on the RTL and on the final netlist with the SDF of each corner; narrowest phase at the fast domains' controller outputs and tree buffers 0.422 ns (slow) and 0.433 ns (fast) | bench `clock_control`, `make occ`; `make occ-netlist` |
-| logic cells | about 48,000 | 92,826 at `INJECTORS` = 2 (101,247 at 4 in the first synthesis) | synthesis of the release build; runs: *First synthesis* |
+| clock controllers | two pulses per capture, none in shift, no glitch | as required, on the RTL and on the final netlist with the SDF of each corner; narrowest phase at the fast domains' controller outputs and tree buffers 0.423 ns (slow) and 0.434 ns (fast) | bench `clock_control`, `make occ`; `make occ-netlist` |
+| logic cells | about 48,000 | 92,826 at `INJECTORS` = 2 (101,247 at 4 in the first synthesis) | synthesis of the build; runs: *First synthesis* |
 
 ## Tools
 
 The project needs the installed EDA tools of this machine and does not build them:
 
 - `signoff`, the sign-off command. Only its verdict SIGNOFF PASS, with the own checks of `make signoff` passing, counts as
-  signed off. The clock layer check does not pass yet, so the block is not signed off.
+  signed off. The routing check failed on the last whole build and the clock layer check on the trial of the
+  current ECO route, so the block is not signed off.
 - OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus
   Verilog and KLayout.
 - Python 3 with pytest for the reference model's tests (installed by `.ci/run` when missing).
