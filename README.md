@@ -37,8 +37,9 @@ included.
 No `signoff run --record` or `--release` has been made on a build after 1.0, so release 1.1 is not made. The commits
 after 2d03624 change documents, runs/ and the pending list.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 089d5c2 in 22 minutes (1,333 s), beside the
-build at that commit at 14 threads, at the lowest scheduling priority. Four threads run the sign-off function checks
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 8a1bb28 in 13 minutes (805 s) on an otherwise
+idle machine, and at 089d5c2 in 22 minutes (1,333 s) beside the build at that commit at 14 threads, at the lowest
+scheduling priority. Four threads run the sign-off function checks
 and four the flow through global placement beside them, followed by the placed design's checks and the early sign-off
 run. The release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
 
