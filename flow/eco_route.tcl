@@ -13,17 +13,17 @@ set block [ord::get_db_block]
 # A clock net that drives no register and that the ECO left alone keeps the
 # wire of the main route, which passed the clock layer check on all 248 such
 # nets at 4dd5781. Routed again here, clock_tree_net_tx_40 came back with a
-# 3.2 um detour on M4. Nets with a non-default rule are routed again all the
-# same: at 089d5c2 the sign-off found 346 M6 and M7 spacing violations
-# between new signal wires and the kept wide wires of 33 such nets, and the
-# router had reported none.
+# 3.2 um detour on M4, and at 2d03624, which routed the 44 nets with a trunk
+# rule again, five of those left M5 to M7. Nets with a rule are therefore
+# kept too; their rules' spacing (flow/clock_trunk.tcl) is what keeps new
+# signal wires clear of the kept wide wires.
 set removed 0
 set kept 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" } {
+  if { [$net getSigType] eq "CLOCK" } {
     set registers 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]

@@ -71,8 +71,7 @@ flow-route:
 # the parasitics that flow/eco_extract.tcl extracts in a session of its own:
 # port buffers, clock pin slew, signal slew, setup and hold, then a global
 # route. flow/eco_route.tcl routes the block again in detail on it, all but
-# the clock nets that drive no register, have no non-default rule and kept
-# their wires, and fills. The result becomes the stage's 5_route.odb, from
+# the clock nets that drive no register and kept their wires, and fills. The result becomes the stage's 5_route.odb, from
 # which the final database and the GDS are made.
 flow-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
