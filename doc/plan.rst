@@ -809,10 +809,12 @@ Routing layers
 
 Signals route on M2 to M7, and M1 carries only cell pins and rails. M8 and M9 carry power only. South and north pins
 use M5 and M7, west pins M4 and M6, and over the macros signals run on M5 to M7. The clock trunks route east-west on
-M6 and north-south on M7, the two layers' own directions, five tracks wide (0.160 um) with double spacing. The root
-nets and each tree's first level have a rule of three tracks (0.096 um) on M6 and M7. Widths are odd multiples of the
-minimum, because the deck rejects a piece of M7 shorter than 0.64 um at an even multiple of the minimum width
-(M7.W.3), which a short jog of one trunk net broke on the routed fifth placement.
+M6 and north-south on M7, the two layers' own directions, five tracks wide (0.160 um). The root nets and each tree's
+first level have a rule of three tracks (0.096 um) on M6 and M7. Widths are odd multiples of the minimum, because the
+deck rejects a piece of M7 shorter than 0.64 um at an even multiple of the minimum width (M7.W.3), which a short jog of
+one trunk net broke on the routed fifth placement. Both rules ask 0.064 um from other wires, and the router keeps the
+LEF's 0.072 um beside a wire wider than 0.033 um. A rule spacing of 0.104 um, tried at 18e3395, took four clock nets
+partly below M5 in the main route.
 
 Global routing holds every clock net that drives no register (trunks, tree levels, repeaters and the lines of
 ``scan_clk``) to M5 to M7, and routes leaf nets like signals. The platform's clock range starts at M4, and on the
@@ -825,10 +827,12 @@ below M5, so the stage holds the cells of the clock nets that drive no register 
 of every net from scratch, tried at 6bb63a6, kept the range, but the routed block then missed setup by 58.6 ps ahead
 of the ECO (4.0 ps at 0e87b8a) and by 14.3 ps after it. M6 keeps all its tracks in global routing, since it is the
 clock range's only east-west layer: at a 20% reduction a transmit tree net in the south band went onto M4 for 28 um.
-The ECO routes the block again in detail, and it keeps the wires of the clock nets that drive no register, have no
-non-default rule and were not changed by its repair. At 4dd5781 it routed every net again, and one tree net came back
-with a 3.2 um detour on M4. At 089d5c2 it also kept the nets with a rule, and the sign-off found 346 spacing
-violations beside their wide wires that the router had not reported. ``make clock-layers``, one of the own checks of
+The ECO routes the block again in detail, and it keeps the wires of the clock nets that drive no register and were
+not changed by its repair. At 4dd5781 it routed every net again, and one tree net came back with a 3.2 um detour on
+M4. At 089d5c2 the router left 346 spacing violations beside the kept wide wires without reporting them, and routing
+the nets with a rule again (2d03624) left five of them below M5. The router also moves kept wires. While it works, the
+held nets' wires are therefore taken off their nets and their shapes stand in as special wires, which it routes
+around at their real width and does not move. The wires go back to their nets before the database is written. ``make clock-layers``, one of the own checks of
 ``make signoff``, fails when a clock net that drives no register has more than 2 um below M5 for each of its pins in
 all, or any single shape there longer than 3 um, since a pin needs only its via stack and a short access. Clock gates
 do not count as registers, as global routing treated them on the release build 1.0. It is shown failing on a copy of

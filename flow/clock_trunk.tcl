@@ -207,16 +207,11 @@ foreach port {clk_tx clk_rx} {
 # evenly. Each stage's buffer costs about 20 ps and its wire much less, so
 # the trunk takes as few stages as keep the transition at the controller's
 # gate within the 60 ps clock pin limit, which stages of up to 110 um do.
-# The rules' spacing is 0.104 um. The LEF wants 0.072 um beside a wire wider
-# than 0.033 um, and the ECO's detailed route keeps these wires: at 089d5c2
-# the router, holding the kept wires to the rules' former 0.064 um, put 346
-# signal wires 0.064 um from a 0.096 um wire and 0.032 um from a 0.160 um
-# one, without reporting them. At 0.104 um the next free track on either
-# reading is the third, 0.096 um or more from the real edge, and the main
-# route keeps the same figure, so that the ECO finds no kept wire in
-# conflict and has no cause to move one.
-create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.104 M7 0.104}
-create_ndr -name clock_trunk_wide -width {M6 0.160 M7 0.160} -spacing {M6 0.104 M7 0.104}
+# The router keeps the LEF's 0.072 um beside the wide wires of its own accord.
+# A rule spacing of 0.104 um took four clock nets below M5 in the main route
+# of 18e3395.
+create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
+create_ndr -name clock_trunk_wide -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
 set trunk_step 110.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
 foreach port {clk_tx clk_rx} {

@@ -9,16 +9,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 set block [ord::get_db_block]
 
-# CLOCK WIRES KEPT
+# CLOCK WIRES HELD
 # A clock net that drives no register and that the ECO left alone keeps the
 # wire of the main route, which passed the clock layer check on all 248 such
 # nets at 4dd5781. Routed again here, clock_tree_net_tx_40 came back with a
 # 3.2 um detour on M4, and at 2d03624, which routed the 44 nets with a trunk
-# rule again, five of those left M5 to M7. Nets with a rule are therefore
-# kept too; their rules' spacing (flow/clock_trunk.tcl) is what keeps new
-# signal wires clear of the kept wide wires.
+# rule again, five of those left M5 to M7.
 set removed 0
-set kept 0
+set held {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
@@ -32,20 +30,64 @@ foreach net [$block getNets] {
       }
     }
     if { $registers == 0 } {
-      incr kept
+      lappend held $net
       continue
     }
   }
   odb::dbWire_destroy [$net getWire]
   incr removed
 }
-utl::info FLW 994 "Wires of $removed nets removed, $kept clock nets kept"
+utl::info FLW 994 "Wires of $removed nets removed, [llength $held] clock nets held"
+
+# HELD WIRES AS SPECIAL WIRES
+# The router moves kept wires, and around a kept wide wire it worked from
+# the wrong width: at 089d5c2 it left 346 M6 and M7 spacing violations beside
+# trunk rule wires without reporting one. Each held net's wire is therefore
+# taken off its net while the router works, and its shapes stand in as
+# special wires, which the router neither moves nor misreads.
+set shapes 0
+foreach net $held {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $step] } {
+      set shape [$step cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        set outline [$via getBBox]
+        odb::dbSBox_create $swire $via [expr { [$shape xMin] - [$outline xMin] }] \
+          [expr { [$shape yMin] - [$outline yMin] }] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set held_wires [$net getName] $wire
+}
+utl::info FLW 993 "$shapes shapes of [llength $held] held clock nets stand as special wires"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+
+# HELD WIRES BACK
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  [dict get $held_wires [$net getName]] attach $net
+}
 
 # The route can complete with nets still open, so each one is named.
 if { ![design_is_routed -verbose] } {
