@@ -44,7 +44,8 @@ utl::info FLW 994 "Wires of $removed nets removed, [llength $held] clock nets he
 # the wrong width: at 089d5c2 it left 346 M6 and M7 spacing violations beside
 # trunk rule wires without reporting one. Each held net's wire is therefore
 # taken off its net while the router works, and its shapes stand in as
-# special wires, which the router neither moves nor misreads.
+# special wires, which the router neither moves nor misreads. Their guides
+# go, since the router reads guides of special nets too and stops on them.
 set shapes 0
 foreach net $held {
   set wire [$net getWire]
@@ -70,6 +71,7 @@ foreach net $held {
   }
   $wire detach
   $net setSpecial
+  $net clearGuides
   dict set held_wires [$net getName] $wire
 }
 utl::info FLW 993 "$shapes shapes of [llength $held] held clock nets stand as special wires"
