@@ -94,6 +94,31 @@ proc group_centre { group } {
   return [list [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
 }
 
+# WIRE SHAPES
+# Each shape of a wire as {layer xmin ymin xmax ymax} in database units, a via
+# as {via name} with its origin in place of the box.
+proc wire_shapes { wire } {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $step] } {
+      set shape [$step cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        set outline [$via getBBox]
+        lappend shapes [list via [$via getName] [expr { [$shape xMin] - [$outline xMin] }] \
+          [expr { [$shape yMin] - [$outline yMin] }]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
 # ROUTED LENGTH BY LAYER
 # In um, over the whole net, every branch included: for each layer the total
 # and the longest single shape. Empty for a net that has no wire.
@@ -104,27 +129,20 @@ proc routed_lengths { net } {
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set lengths [dict create]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $step] } {
-      set shape [$step cget -shape]
-      if { [$shape isVia] } {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      set length [expr { max([$shape getDX], [$shape getDY]) / double($dbu) }]
-      set total $length
-      set longest $length
-      if { [dict exists $lengths $layer] } {
-        lassign [dict get $lengths $layer] total longest
-        set total [expr { $total + $length }]
-        set longest [expr { max($longest, $length) }]
-      }
-      dict set lengths $layer [list $total $longest]
+  foreach shape [wire_shapes $wire] {
+    lassign $shape layer x1 y1 x2 y2
+    if { $layer eq "via" } {
+      continue
     }
+    set length [expr { max($x2 - $x1, $y2 - $y1) / double($dbu) }]
+    set total $length
+    set longest $length
+    if { [dict exists $lengths $layer] } {
+      lassign [dict get $lengths $layer] total longest
+      set total [expr { $total + $length }]
+      set longest [expr { max($longest, $length) }]
+    }
+    dict set lengths $layer [list $total $longest]
   }
   return $lengths
 }

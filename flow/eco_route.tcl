@@ -6,6 +6,7 @@
 # touched, on DRT-0206 at nets that it had torn up, and once completed with
 # two nets left without wires.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(MOUSEHOLE_ROOT)/flow/clock_domains.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 set block [ord::get_db_block]
 
@@ -46,28 +47,20 @@ utl::info FLW 994 "Wires of $removed nets removed, [llength $held] clock nets he
 # taken off its net while the router works, and its shapes stand in as
 # special wires, which the router neither moves nor misreads. Their guides
 # go, since the router reads guides of special nets too and stops on them.
+set tech [ord::get_db_tech]
 set shapes 0
 foreach net $held {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $step] } {
-      set shape [$step cget -shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        set outline [$via getBBox]
-        odb::dbSBox_create $swire $via [expr { [$shape xMin] - [$outline xMin] }] \
-          [expr { [$shape yMin] - [$outline yMin] }] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-      incr shapes
+  foreach shape [wire_shapes $wire] {
+    set rest [lassign $shape layer]
+    if { $layer eq "via" } {
+      lassign $rest name x y
+      odb::dbSBox_create $swire [$tech findVia $name] $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$tech findLayer $layer] {*}$rest NONE
     }
+    incr shapes
   }
   $wire detach
   $net setSpecial
