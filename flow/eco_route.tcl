@@ -46,7 +46,9 @@ utl::info FLW 994 "Wires of $removed nets removed, [llength $held] clock nets he
 # trunk rule wires without reporting one. Each held net's wire is therefore
 # taken off its net while the router works, and its shapes stand in as
 # special wires, which the router neither moves nor misreads. Their guides
-# go, since the router reads guides of special nets too and stops on them.
+# go, since the router reads guides of special nets too and stops on them,
+# and their pins leave the net, since the router writes an access point for
+# every connected pin and has none for a special net's (DRT-0300).
 set tech [ord::get_db_tech]
 set shapes 0
 foreach net $held {
@@ -62,10 +64,14 @@ foreach net $held {
     }
     incr shapes
   }
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  foreach term $terms {
+    $term disconnectDbNet
+  }
   $wire detach
   $net setSpecial
   $net clearGuides
-  dict set held_wires [$net getName] $wire
+  dict set held_wires [$net getName] [list $wire $terms]
 }
 utl::info FLW 993 "$shapes shapes of [llength $held] held clock nets stand as special wires"
 
@@ -81,7 +87,11 @@ foreach net $held {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
-  [dict get $held_wires [$net getName]] attach $net
+  lassign [dict get $held_wires [$net getName]] wire terms
+  foreach term $terms {
+    $term connect $net
+  }
+  $wire attach $net
 }
 
 # The route can complete with nets still open, so each one is named.
