@@ -47,8 +47,9 @@ utl::info FLW 994 "Wires of $removed nets removed, [llength $held] clock nets he
 # taken off its net while the router works, and its shapes stand in as
 # special wires, which the router neither moves nor misreads. Their guides
 # go, since the router reads guides of special nets too and stops on them,
-# and their pins leave the net, since the router writes an access point for
-# every connected pin and has none for a special net's (DRT-0300).
+# and their cell pins leave the net, since the router writes an access point
+# for every connected cell pin and has none for a special net's (DRT-0300).
+# Ports stay, since the router crashes on a port without a net.
 set tech [ord::get_db_tech]
 set shapes 0
 foreach net $held {
@@ -64,7 +65,7 @@ foreach net $held {
     }
     incr shapes
   }
-  set terms [concat [$net getITerms] [$net getBTerms]]
+  set terms [$net getITerms]
   foreach term $terms {
     $term disconnectDbNet
   }
