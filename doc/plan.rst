@@ -831,8 +831,11 @@ The ECO routes the block again in detail, and it keeps the wires of the clock ne
 not changed by its repair. At 4dd5781 it routed every net again, and one tree net came back with a 3.2 um detour on
 M4. At 089d5c2 the router left 346 spacing violations beside the kept wide wires without reporting them, and routing
 the nets with a rule again (2d03624) left five of them below M5. The router also moves kept wires. While it works, the
-held nets' wires are therefore taken off their nets and their shapes stand in as special wires, which it routes
-around at their real width and does not move. The wires go back to their nets before the database is written. ``make clock-layers``, one of the own checks of
+held nets' wires and pins are therefore taken off their nets and their shapes stand in as special wires, which it
+routes around at their real width and does not move. Wires and pins go back to their nets before the database is
+written. On a trial of this route the routing check found no fault on M6 and M7 and 213 corner, end-of-line and
+spacing violations on M2 to M5 beside the held wires, since the router checks new wires against special wires with
+fewer rules, so the ECO's route is still open (*Clock wires held as special wires*). ``make clock-layers``, one of the own checks of
 ``make signoff``, fails when a clock net that drives no register has more than 2 um below M5 for each of its pins in
 all, or any single shape there longer than 3 um, since a pin needs only its via stack and a short access. Clock gates
 do not count as registers, as global routing treated them on the release build 1.0. It is shown failing on a copy of

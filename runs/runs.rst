@@ -42,6 +42,8 @@ record                           stage reached  WNS (ps)  TNS (ps)    hold      
 ``route_seventh`` (6bb63a6)     GDS, ECO       -14.3     -59.7       met       0         0      16,314 + 13,202
 ``route_seventh`` (4dd5781)     GDS, ECO       +32.6     0.0         met       0         0      16,242 + 13,202
 ``route_eighth`` (089d5c2)      GDS, ECO       +36.8     0.0         met       0         0      16,242 + 13,202
+``route_ninth`` (18e3395)       ECO, stopped   +50.0     0.0         met       0         0      --
+``route_ninth`` (trial)         GDS, ECO       +50.4     0.0         met       0         0      --
 ===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
@@ -53,7 +55,9 @@ rows are the tree stage of the clean build at 70cb1b5 (first) and that placement
 scan clock lines and balance (second). The third routed block's row is that build's routed database without its ECO, whose
 sign-off ran at 7e005c4; its DRC column counts the markers of classes that a stock block does not break. The eighth's
 router ended with no marker, and the sign-off's routing check then found 346 spacing violations beside kept clock
-wires (*Clock wires kept through the ECO*). The trial trees and the second scripted
+wires (*Clock wires kept through the ECO*). The ninth's rows are the ECO's own timing after its repair, since
+neither reached the sign-off step. The trial's routing check alone found 213 violations beside the clock wires that
+the ECO's route held as special wires (*Clock wires held as special wires*). The trial trees and the second scripted
 tree had no timing repair after them. ``placement.png`` shows the fenced placement of the fourth tree's trials, before the tree, and
 ``layout.png`` the final database of the release build at d4bcd73 (drawn again from it, the same picture as the fifth routed block's after its second ECO), with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make

@@ -19,29 +19,34 @@ insertion, 366.6 ps at SS against 350 ps. The fourth attempt at that target meet
 off** either: no whole build of it has finished yet. The RTL is frozen at commit 8e3d9b3, and a later RTL change needs
 a reason from a report, a review or a failing test, written in its commit message (runs/, *RTL freeze*).
 
-The figures below come from one whole build, `make signoff NUM_CORES=14` from a clean clone at 089d5c2 with its
-default flags (runs/, *Clock wires kept through the ECO*). It took 202.3 minutes and exited with failure. Its sign-off
-step gave **SIGNOFF FAIL** on one group, routing: 345 M6 and 1 M7 spacing violations, each between a signal wire and
-a wide clock wire with a non-default rule that the ECO's route had kept. Every other group passed, the record check
-23 of 23 against release 1.0's figures included, and every own check passed, the clock layer check on all 249 nets
-included.
+The figures below come from the last whole build that ran its sign-off step, `make signoff NUM_CORES=14` from a clean
+clone at 089d5c2 with its default flags (runs/, *Clock wires kept through the ECO*). It took 202.3 minutes and exited
+with failure. Its sign-off step gave **SIGNOFF FAIL** on one group, routing: 345 M6 and 1 M7 spacing violations, each
+between a signal wire and a wide clock wire with a non-default rule that the ECO's route had kept. Every other group
+passed, the record check 23 of 23 against release 1.0's figures included, and every own check passed, the clock
+layer check on all 249 nets included.
 
-- Commit 2d03624 keeps only the clock wires without a rule and routes the 44 nets with a rule again, as at 4dd5781,
-  whose routing check passed. Tried on that build's ECO database, it passes the routing check and fails the clock
-  layer check on five nets with a rule. No whole build of it has finished, and the block is open on both checks
-  (signoff/pending). A trial that kept every clock wire and widened the rules' spacing for the ECO's route left 2
-  spacing violations and 3 nets off their layers.
-- The earlier whole builds at 6bb63a6 and 4dd5781 are in runs/, *Clock nets on their layers through repair: two whole
-  builds*.
+Since then (runs/, *Clock wires held as special wires*):
 
-No `signoff run --record` or `--release` has been made on a build after 1.0, so release 1.1 is not made. The commits
-after 2d03624 change documents, runs/ and the pending list.
+- A clean build at 18e3395, with the trunk rules' spacing widened to 0.104 um, was stopped after its ECO without a
+  sign-off step. Its main route left four clock nets below M5, and its ECO's route left two new wires 0.052 and
+  0.061 um from a kept trunk wire. The spacing is back at 0.064 um.
+- The ECO's route now holds the kept clock wires as special wires while it routes the rest (d1fb67e, f7f3c55,
+  1c18205, 16a0615). A trial from the tree stage on the placement of 18e3395 routed with no violation, kept every
+  held wire in place and kept the wide spacing on M6 and M7, but the routing check (`signoff run --only routing`)
+  found 213 corner, end-of-line and spacing violations on M2 to M5 between new wires and the held clock wires, which
+  the router checks against fewer rules as special wires. The ECO's route of every net (4dd5781) is the one way so
+  far that passed the routing check in a whole build.
+- The clock layer check fails on two receive tree nets of the trial's main route, each by one 3.1 um shape against
+  the check's 3.0 um (signoff/pending).
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 8a1bb28 in 13 minutes (805 s) on an otherwise
-idle machine, and at 089d5c2 in 22 minutes (1,333 s) beside the build at that commit at 14 threads, at the lowest
-scheduling priority. Four threads run the sign-off function checks
-and four the flow through global placement beside them, followed by the placed design's checks and the early sign-off
-run. The release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
+No `signoff run --record` or `--release` has been made on a build after 1.0, so release 1.1 is not made.
+
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 18e3395 in 13 minutes (787 s) beside the
+synthesis and placement of a build, and at 1c18205 in 18 minutes (1,094 s) beside a detailed route at 14 threads, at
+the lowest scheduling priority. The commits after 1c18205 change the ECO's route and documents only. Four threads run
+the sign-off function checks and four the flow through global placement beside them, followed by the placed design's
+checks and the early sign-off run. The release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
@@ -60,9 +65,11 @@ Closed:
 
 Open:
 - The sign-off's routing check failed on the build at 089d5c2 with 346 spacing violations beside kept clock wires
-  (signoff/pending). The fix at 2d03624 has no whole build yet.
-- The clock layer check (`make clock-layers`) passed on the build at 089d5c2 and fails on five nets in the trial of
-  2d03624 (runs/, *Clock wires kept through the ECO*).
+  (signoff/pending). The ECO's route with held special wires failed that check on a trial with 213
+  violations on M2 to M5, and has no whole build.
+- The clock layer check (`make clock-layers`) passed on the build at 089d5c2 and fails on two receive tree nets of
+  the trial's main route, each with one 3.1 um shape below M5 against 3.0 um (runs/, *Clock wires held as special
+  wires*).
 - No whole `make signoff` at one commit has yet passed with these scripts, and no `signoff run --record` or
   `--release` has been made on a build of them.
 - The sign-off's DRC runs the kit's deck on 116 of the die's 578 windows, as it draws them, and the macros are black
@@ -95,8 +102,8 @@ Open:
 The project needs the installed EDA tools of this machine and does not build them:
 
 - `signoff`, the sign-off command. Only its verdict SIGNOFF PASS, with the own checks of `make signoff` passing, counts as
-  signed off. The routing check failed on the last whole build and the clock layer check on the trial of the
-  current ECO route, so the block is not signed off.
+  signed off. The routing check failed on the last whole build and the clock layer check on the latest trial, so
+  the block is not signed off.
 - OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus
   Verilog and KLayout.
 - Python 3 with pytest for the reference model's tests (installed by `.ci/run` when missing).
@@ -116,7 +123,7 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-cts` | the scripted clock tree, the repair step after it, and the insertion and skew report |
 | `make flow-route`, `make flow-final` | global and detailed routing with fill cells and the ECO stage, then the final database, its extraction and the GDS |
-| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, then every wire but those of the unchanged clock nets that drive no register routed again in detail on the ECO's global route |
+| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, then every wire but those of the unchanged clock nets that drive no register routed again in detail on the ECO's global route, with those nets held as special wires |
 | `make signoff-own` | the project's own checks below on the final database, as `make signoff` ends with them |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
 | `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
