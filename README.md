@@ -42,9 +42,9 @@ Since then (runs/, *Clock wires held as special wires*):
 
 No `signoff run --record` or `--release` has been made on a build after 1.0, so release 1.1 is not made.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 18e3395 in 13 minutes (787 s) beside the
-synthesis and placement of a build, and at 1c18205 in 18 minutes (1,094 s) beside a detailed route at 14 threads, at
-the lowest scheduling priority. The commits after 1c18205 change the ECO's route and documents only. Four threads run
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 1e88a4d in 13 minutes (797 s) on an otherwise
+idle machine, and at 1c18205 in 18 minutes (1,094 s) beside a detailed route at 14 threads, at the lowest scheduling
+priority. The later commit changes only this README. Four threads run
 the sign-off function checks and four the flow through global placement beside them, followed by the placed design's
 checks and the early sign-off run. The release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
 
