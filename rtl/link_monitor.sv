@@ -95,14 +95,13 @@ module link_monitor
   end
 
   // RECEIVE SEQUENCE
-  // A flit with the expected number sets expected_received, and the expected number then advances one step a cycle
-  // through the numbers already marked, outside flit cycles. Requests wait until the advance has finished, so that
-  // they name the right number, and flits in order that arrive meanwhile share one ACK. The partner sends at most 128
-  // flits past our last ACK, and that ACK is sent only after the advance, so every new flit still lies within the
-  // bitmap of the lagging expected number. A flit more than 128 ahead is taken as a duplicate.
+  // A good flit with the expected number moves the expected number past itself and past the run of numbers already
+  // marked after it, in one step. The length of that run is counted in the cycle of the flit's report, when the
+  // bitmap is already still, since reports are at least four cycles apart. A flit more than 128 ahead is taken as a
+  // duplicate.
   logic [SEQ_BITS-1:0] expected;
-  logic expected_received;
   logic [AHEAD-1:0] ahead;           // bit k: expected + 1 + k received
+  logic [7:0] marked_run;            // numbers received in a row after the expected one
   logic ack_wanted;
   logic nak_gap_wanted;
   logic nak_bad_wanted;
@@ -110,44 +109,55 @@ module link_monitor
   logic [SEQ_BITS-1:0] nak_sent_seq;
   logic in_order_seen;               // a fresh ACK has something to acknowledge
 
-  logic advance;
-  logic settled;
   logic send_ack;
   logic send_nak;
 
-  assign advance = expected_received & ~flit_valid;
-
-  // The distance of the reported flit is taken from the expected number of the next cycle, which is the one that the
-  // flit meets.
   logic [SEQ_BITS-1:0] distance;
   logic [6:0] ahead_index;           // distance - 1
-  logic [SEQ_BITS-1:0] report_distance;
-  logic [SEQ_BITS-1:0] report_distance_less;
-
-  assign report_distance = report_seq - expected;
-  assign report_distance_less = report_seq + ~expected;
 
   always_ff @(posedge clk) begin
     if (report_valid) begin
-      if (advance) begin
-        distance <= report_distance_less;
-        ahead_index <= 7'(report_distance_less - SEQ_BITS'(1));
-      end else begin
-        distance <= report_distance;
-        ahead_index <= 7'(report_distance_less);
-      end
+      distance <= report_seq - expected;
+      ahead_index <= 7'(report_seq + ~expected);
     end
   end
 
-  assign settled = ~expected_received;
-  assign send_ack = settled & ack_wanted;
-  assign send_nak = settled & (nak_bad_wanted | (nak_gap_wanted & (|ahead)))
-                    & ~(nak_sent & (nak_sent_seq == expected));
+  // MARKED RUN
+  // Trailing ones of the bitmap, merged pairwise: a group is whole when both halves are, and its count is the low
+  // half's, or the low half's size plus the high half's count when the low half is whole.
+  logic [AHEAD-1:0] group_whole [8];
+  logic [AHEAD-1:0][6:0] group_count [8];
+  logic [7:0] marked_run_next;
+
+  always_comb begin
+    for (int level = 0; level < 8; level++) begin
+      group_whole[level] = '0;
+      group_count[level] = '0;
+    end
+    group_whole[0] = ahead;
+    for (int level = 0; level < 7; level++) begin
+      for (int group = 0; group < (AHEAD >> (level + 1)); group++) begin
+        group_whole[level + 1][group] = group_whole[level][2 * group] & group_whole[level][2 * group + 1];
+        if (group_whole[level][2 * group]) begin
+          group_count[level + 1][group] = 7'(1 << level) | group_count[level][2 * group + 1];
+        end else begin
+          group_count[level + 1][group] = group_count[level][2 * group];
+        end
+      end
+    end
+    marked_run_next = group_whole[7][0] ? 8'(AHEAD) : {1'b0, group_count[7][0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_valid) marked_run <= marked_run_next;
+  end
+
+  assign send_ack = ack_wanted;
+  assign send_nak = (nak_bad_wanted | (nak_gap_wanted & (|ahead))) & ~(nak_sent & (nak_sent_seq == expected));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       expected <= '0;
-      expected_received <= 1'b0;
       ahead <= '0;
       ack_wanted <= 1'b0;
       nak_gap_wanted <= 1'b0;
@@ -156,11 +166,9 @@ module link_monitor
       nak_sent_seq <= '0;
       in_order_seen <= 1'b0;
     end else begin
-      if (settled) begin
-        ack_wanted <= 1'b0;
-        nak_gap_wanted <= 1'b0;
-        nak_bad_wanted <= 1'b0;
-      end
+      ack_wanted <= 1'b0;
+      nak_gap_wanted <= 1'b0;
+      nak_bad_wanted <= 1'b0;
       if (send_nak) begin
         nak_sent <= 1'b1;
         nak_sent_seq <= expected;
@@ -168,12 +176,10 @@ module link_monitor
 
       if (good_payload) begin
         if (distance == '0) begin
-          if (expected_received) begin
-            ack_wanted <= 1'b1;
-          end else begin
-            expected_received <= 1'b1;
-            in_order_seen <= 1'b1;
-          end
+          expected <= expected + SEQ_BITS'(marked_run) + SEQ_BITS'(1);
+          ahead <= (ahead >> marked_run) >> 1;
+          ack_wanted <= 1'b1;
+          in_order_seen <= 1'b1;
         end else if (distance <= SEQ_BITS'(WINDOW)) begin
           ahead[ahead_index] <= 1'b1;
           nak_gap_wanted <= 1'b1;
@@ -184,15 +190,6 @@ module link_monitor
 
       if (bad_flit) begin
         nak_bad_wanted <= 1'b1;
-      end
-
-      if (advance) begin
-        expected <= expected + SEQ_BITS'(1);
-        expected_received <= ahead[0];
-        ahead <= {1'b0, ahead[AHEAD-1:1]};
-        if (~ahead[0]) begin
-          ack_wanted <= 1'b1;
-        end
       end
     end
   end
@@ -683,6 +680,6 @@ module link_monitor
 
   // STATUS
   assign busy = flit_valid | (|message_pending) | message_push | (|job_valid) | lock_pending | record_push
-                | expected_received | ack_wanted | nak_gap_wanted | nak_bad_wanted | record_valid | uncorrectable_valid;
+                | ack_wanted | nak_gap_wanted | nak_bad_wanted | record_valid | uncorrectable_valid;
 
 endmodule
