@@ -278,11 +278,15 @@ module tx_slot_control
     end
   end
 
-  // NAK requests wait in order, and a request that finds the queue full is dropped. Whether any waits is kept in
-  // a flop, since it decides a NOP's cancel in the cycle of its start.
+  // NAK requests wait in order, and a request that finds the queue full is dropped. An ACK request withdraws every
+  // waiting NAK of a number that it acknowledges. Whether any waits is kept in a flop, since it decides a NOP's
+  // cancel in the cycle of its start.
   logic                               nak_pop;
   logic [NAK_QUEUE-1:0][SEQ_BITS-1:0] nak_queue_next;
   logic [2:0]                         naks_queued_next;
+  logic [NAK_QUEUE-1:0][SEQ_BITS-1:0] nak_kept;
+  logic [2:0]                         naks_kept;
+  logic [SEQ_BITS-1:0]                nak_behind;
 
   assign nak_pop = flit_start && chosen_nak && !reserved[2];
   assign nak_seq = nak_queue[0];
@@ -296,6 +300,19 @@ module tx_slot_control
       end
       naks_queued_next = naks_queued - 3'd1;
     end
+
+    nak_kept = '0;
+    naks_kept = 3'd0;
+    for (int i = 0; i < NAK_QUEUE; i++) begin
+      nak_behind = send_seq - nak_queue_next[i];
+      if ((3'(i) < naks_queued_next) && !(send_ack && (nak_behind < SEQ_BITS'(WINDOW)))) begin
+        nak_kept[naks_kept[1:0]] = nak_queue_next[i];
+        naks_kept = naks_kept + 3'd1;
+      end
+    end
+    nak_queue_next = nak_kept;
+    naks_queued_next = naks_kept;
+
     if (send_nak && (naks_queued_next < 3'(NAK_QUEUE))) begin
       nak_queue_next[naks_queued_next[1:0]] = send_seq;
       naks_queued_next = naks_queued_next + 3'd1;
