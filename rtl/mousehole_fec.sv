@@ -253,6 +253,7 @@ module mousehole_fec
   ) u_tx (
     .clk                (clk_tx_gated),
     .rst                (tx_rst),
+    .rst_early          (tx_rst_early),
     .host_tx_data       (host_tx_data),
     .host_tx_valid      (host_tx_valid),
     .host_tx_ready      (host_tx_ready),

@@ -2,6 +2,7 @@
 module tx_host_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,   // one cycle ahead of rst
 
   // HOST STREAM
   input  logic [511:0] host_tx_data,
@@ -22,12 +23,20 @@ module tx_host_port (
   // in front of the ready register.
   assign accept = host_tx_valid && host_tx_ready;
 
+  // Ready takes its reset from the early stage, so that it is low in the first cycle of the reset and no beat is
+  // taken at the edge that ends it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_early) begin
       host_tx_ready <= 1'b0;
-      beat_valid <= 1'b0;
     end else begin
       host_tx_ready <= accept ? ready_after_accept : ready_after_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
       beat_valid <= accept;
     end
   end

@@ -4,6 +4,7 @@ module tx_path #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_early,
 
   // HOST STREAM
   input  logic [511:0]                host_tx_data,
@@ -61,6 +62,7 @@ module tx_path #(
   tx_host_port u_host (
     .clk               (clk),
     .rst               (rst),
+    .rst_early         (rst_early),
     .host_tx_data      (host_tx_data),
     .host_tx_valid     (host_tx_valid),
     .host_tx_ready     (host_tx_ready),
