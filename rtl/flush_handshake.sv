@@ -38,8 +38,10 @@ module flush_handshake (
   end
 
   // What the other end sees of this end changes only while the other end ignores it. That is while this end holds
-  // for it, or once it has acknowledged this end's request.
-  assign closed = request || holding;
+  // for it, or once it has acknowledged this end's request. The end closes in the cycle in which the other end's
+  // request arrives, since the other end's pointer can pass its synchronizer at the same edge, as when a flush
+  // opens a gated clock.
+  assign closed = request || holding || remote_request_sync;
   assign flush = holding || (request && remote_acknowledge_sync);
 
 endmodule
