@@ -65,6 +65,17 @@ foreach {clock first last} $chain_clocks {
   set_output_delay {*}$outside -min 0 $chain_outputs
 }
 
+# SCAN ENABLE
+# Where the mode leaves scan_en free, the tester changes it within 2.5 ns of a scan_clk edge, counted in each domain
+# that the mode lists (scan_enable_clocks) from the mean arrival.
+if { [info exists scan_enable_clocks] } {
+  foreach clock $scan_enable_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 2500 -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+  }
+}
+
 # Outside shift the scan inputs reach only scan flop inputs that scan_en leaves unselected, and the tester holds
 # them still. They are bounded to one fast period like the other static test inputs, with no hold check.
 if { $static_scan_inputs } {

@@ -1,7 +1,6 @@
 # MODE
 # Shift: every domain runs on scan_clk, through its controller's scan gate or the cfg multiplexer.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The capture domain select acts only in capture mode.
 set_case_analysis 0 [get_ports test_occ_sel]
@@ -27,3 +26,12 @@ array set budget {phy 2500 host 2500 axi 2500}
 
 # Chains 0 to 7 are in tx, 8 to 13 in rx, 14 and 15 in cfg, and each chain's ports are timed against its clock.
 set chain_clocks {scan_clk_tx 0 7 scan_clk_rx 8 13 scan_clk_cfg 14 15}
+
+# SCAN ENABLE
+# scan_en is left free here, so that its paths to the scan enable pins are timed at the hand-over between shift and
+# capture, against each domain's clock.
+set scan_enable_clocks {scan_clk_tx scan_clk_rx scan_clk_cfg}
+
+# The PLL clocks reach only the controllers' own flops here, and scan_en, the one signal from the tester's domain
+# into them, enters each controller through a two-flop synchronizer. The tester's clock is asynchronous to both.
+set_clock_groups -asynchronous -group {clk_tx clk_rx clk_cfg} -group {scan_clk scan_clk_tx scan_clk_rx scan_clk_cfg}

@@ -117,7 +117,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["phy_*", "host_*", "s_axi_*", "scan_in*", "scan_out*"]
+name = ["phy_*", "host_*", "s_axi_*", "scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
@@ -182,6 +182,13 @@ modes = ["capture"]
 from = ["u_*"]
 reason = "one domain takes its two pulses while the others hold still, and cfg captures on a later scan_clk edge"
 
+# Shift: scan_en into each controller's synchronizer on its free-running PLL clock.
+[[crossing]]
+scheme = "synchroniser"
+modes = ["shift"]
+from = ["scan_en"]
+reason = "the tester's scan enable, synchronized into the PLL domain where each controller counts its capture pulses"
+
 # Function: each reset pin into its own synchronizer.
 [[crossing]]
 scheme = "reset"
@@ -210,7 +217,8 @@ from = ["u_reset_rx.rst"]
 reason = "the receive reset seen by the register side as status, through a synchronizer"
 
 # Single bits: flush requests and acknowledgements, enables, clock requests, status. A flush of either end clears
-# the synchronizers of its crossing, so the flush request and its holding flop gate their stages.
+# the synchronizers of its crossing, so the flush request, the synchronized request of the other end and the holding
+# flop gate their stages.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_regs.rx_clock_request", "u_cfg_regs.rx_enable", "u_root_control_rx.enable",
@@ -224,7 +232,7 @@ from = ["u_cfg_regs.rx_clock_request", "u_cfg_regs.rx_enable", "u_root_control_r
         "u_rx_to_tx.write_flush_request", "u_rx_to_tx.u_read_flush.remote_acknowledge",
         "u_tx_to_rx.read_flush_request", "u_tx_to_rx.read_acknowledge",
         "u_tx_to_rx.write_flush_request", "u_tx_to_rx.u_read_flush.remote_acknowledge"]
-gated_by = ["u_*flush_request", "u_*flush.holding"]
+gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.stage_last*"]
 reason = "level signals held until the other side answers: flush handshakes, enables and clock requests"
 
 # Gray pointers of the two FIFOs and the event log. Synthesis merged the top bit of each binary read pointer with the
@@ -235,7 +243,7 @@ from = ["u_rx_to_tx.u_write_pointer_sync.d", "u_tx_to_rx.u_write_pointer_sync.d"
         "u_rx_to_tx.read_pointer_gray", "u_rx_to_tx.read_pointer[4]",
         "u_tx_to_rx.read_pointer_gray", "u_tx_to_rx.read_pointer[3]",
         "u_event_log.read_pointer_gray", "u_event_log.read_pointer[7]"]
-gated_by = ["u_*flush_request", "u_*flush.holding"]
+gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.stage_last*"]
 reason = "Gray-coded pointers, one bit changes at a time"
 
 # Toggles that qualify the held bundles.
@@ -243,7 +251,7 @@ reason = "Gray-coded pointers, one bit changes at a time"
 scheme = "synchroniser"
 from = ["u_cfg_to_rx.request_toggle", "u_cfg_to_rx.destination_toggle",
         "u_rx_to_cfg.request_toggle", "u_rx_to_cfg.destination_toggle"]
-gated_by = ["u_*flush_request", "u_*flush.holding"]
+gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.stage_last*"]
 reason = "toggle of a held bundle and its acknowledgement"
 
 [[crossing]]
