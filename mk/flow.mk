@@ -70,9 +70,11 @@ flow-route:
 # flow/eco_repair.tcl repairs what routing left on the routed database, with
 # the parasitics that flow/eco_extract.tcl extracts in a session of its own:
 # port buffers, clock pin slew, signal slew, setup and hold, then a global
-# route. flow/eco_route.tcl routes the block again in detail on it, all but
-# the clock nets that drive no register and kept their wires, and fills. The result becomes the stage's 5_route.odb, from
-# which the final database and the GDS are made.
+# route. flow/eco_route.tcl routes the whole block again in detail on it and
+# fills. The result becomes the stage's 5_route.odb, from which the final
+# database and the GDS are made. flow/eco_route_held_wires.tcl, which holds the
+# clock wires that drive no register while the rest is routed, is not part of
+# the build.
 flow-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
