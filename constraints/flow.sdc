@@ -1,6 +1,7 @@
 # PLACEMENT AND REPAIR
 # The flow times the functional clocks and scan_clk in one set, with test_mode and scan_en left free, so that shift
-# paths get their hold repair beside the functional ones. The mode files hold both inputs by case analysis.
+# paths get their hold repair beside the functional ones. Func and capture hold both inputs by case analysis, and
+# shift holds test_mode alone.
 set constraints $::env(MOUSEHOLE_ROOT)/constraints
 source $constraints/clocks.sdc
 

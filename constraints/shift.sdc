@@ -33,5 +33,9 @@ set chain_clocks {scan_clk_tx 0 7 scan_clk_rx 8 13 scan_clk_cfg 14 15}
 set scan_enable_clocks {scan_clk_tx scan_clk_rx scan_clk_cfg}
 
 # The PLL clocks reach only the controllers' own flops here, and scan_en, the one signal from the tester's domain
-# into them, enters each controller through a two-flop synchronizer. The tester's clock is asynchronous to both.
-set_clock_groups -asynchronous -group {clk_tx clk_rx clk_cfg} -group {scan_clk scan_clk_tx scan_clk_rx scan_clk_cfg}
+# into them, enters each controller through a two-flop synchronizer. The tester's clock is asynchronous to both, and
+# scan_en is bounded to one fast period after the tester's 2.5 ns, with no hold check.
+set_clock_groups -asynchronous -allow_paths -group {clk_tx clk_rx clk_cfg} -group {scan_clk scan_clk_tx scan_clk_rx scan_clk_cfg}
+set scan_enable_synchronizers [get_cells {u_occ_tx.u_scan_enable_sync.stage_first* u_occ_rx.u_scan_enable_sync.stage_first*}]
+set_max_delay 3388.9 -ignore_clock_latency -from [get_ports scan_en] -to $scan_enable_synchronizers
+set_false_path -hold -from [get_ports scan_en] -to $scan_enable_synchronizers
