@@ -76,6 +76,12 @@ does during a reset is in the interface note (*Resets at the ports*). The pins h
 fast period into its synchronizer, with no hold check. In test mode the synchronizers are bypassed, and the tester
 drives the reset pins directly.
 
+A reset of ``rst_tx_n`` alone restarts our sequence numbers at 0, and one of ``rst_rx_n`` alone restarts our expected
+number at 0. A partner that keeps its own sequence then takes our new flits as duplicates while we take its ACKs as
+old (after a tx reset), or never sends the number that we expect (after an rx reset), and the link makes no progress.
+The link partner must therefore restart its matching sequence, as after a link reset, whenever one of these domains
+is reset alone.
+
 Test
 ====
 
@@ -96,7 +102,9 @@ port                use
 A test session runs as follows. Both PLL clocks run throughout.
 
 #. With ``scan_en`` low, raise ``test_mode``.
-#. Shift: raise ``scan_en`` and give ``scan_clk`` pulses at up to 100 MHz. Every domain shifts on ``scan_clk``.
+#. Shift: raise ``scan_en`` and give ``scan_clk`` pulses at up to 100 MHz, with a high phase of at most 5 ns. Every
+   domain shifts on ``scan_clk``. With a longer high phase, a fall of ``scan_en`` early in it can hold the scan gate
+   open past the controller's fixed wait of seven PLL edges, and the capture pulses then merge with that shift pulse.
 #. Capture: set ``test_occ_sel``, then lower ``scan_en``. The controller of the selected domain gives exactly two
    pulses of its PLL clock, on the seventh and eighth PLL edges after the fall of ``scan_en`` has passed its two-flop
    synchronizer, and the other controller none. The ``clk_cfg`` domain captures on the next ``scan_clk`` pulse.
@@ -104,8 +112,12 @@ A test session runs as follows. Both PLL clocks run throughout.
 #. After the last pattern, lower ``scan_en``, then ``test_mode``, and reset every domain before function.
 
 The constraints give the tester 2.5 ns after a ``scan_clk`` rising edge to change ``scan_in`` and ``scan_en``, and
-require ``scan_out`` 2.5 ns before the next rising edge. In capture the AXI4-Lite ports and ``scan_out`` keep that
-budget against ``scan_clk``, and the PHY and host ports their functional budgets.
+require ``scan_out`` 2.5 ns before the next rising edge. In shift ``scan_en`` is timed as a data input on each
+domain's scan clock (``scan_clk_tx``, ``scan_clk_rx`` and ``scan_clk_cfg``), 2.5 ns from the mean arrival, and the
+shift hand-off SDC carries that budget. The PLL clocks are asynchronous to the tester's clock there, since ``scan_en``
+enters each controller through its synchronizer. The func and capture constraints hold ``scan_en`` at 0. In capture
+the AXI4-Lite ports and ``scan_out`` keep the tester's budget against ``scan_clk``, and the PHY and host ports their
+functional budgets.
 
 The kit's scan flop has only an inverted output, so data are inverted at every stage. The stitching writes
 ``scan_chains.json`` beside the final database, with each chain's ports, its flops in shift order, and the inversion

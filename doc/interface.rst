@@ -15,7 +15,8 @@ port                     dir    bits  clock      meaning
 ``clk_tx``               in     1     --         transmit clock, 888.9 ps, from the PHY PLL
 ``clk_rx``               in     1     --         receive clock, 888.9 ps, recovered, asynchronous to the others
 ``clk_cfg``              in     1     --         register clock, 1777.8 ps, edge-aligned with ``clk_tx``
-``scan_clk``             in     1     --         tester clock, 10 ns, used only in test mode
+``scan_clk``             in     1     --         tester clock, at most 100 MHz with a high phase of at most
+                                                 5 ns, used only in test mode
 ``rst_tx_n``             in     1     async      transmit domain reset, active low
 ``rst_rx_n``             in     1     async      receive domain reset, active low
 ``rst_cfg_n``            in     1     async      register domain reset, active low
@@ -56,7 +57,7 @@ each with the prefix ``s_axi_``. Addresses are byte addresses of 32-bit register
 * ``arready`` is high while no read address is held. The register is read in the cycle after the address handshake,
   once no earlier read response waits, and ``rvalid`` rises one edge later, two cycles after the handshake at the
   earliest. A second address can be taken while ``rvalid`` waits for ``rready``, and is read after that response
-  leaves.
+  leaves. Its ``rvalid`` rises at the second edge after the earlier response's handshake at the earliest.
 * A read returns the state of the register as it stands after the edge that follows its address handshake. It
   therefore sees every write whose later half was accepted at or before the edge that accepted the read address.
 * No output of the port depends combinationally on an input of the port.
@@ -70,18 +71,19 @@ or the fifth where the release meets the synchronizer's metastability window. In
 bypassed and both take two edges. A pulse of any width on the pin resets the domain for at least two cycles. The clock
 of a disabled domain is turned on for the reset, so a reset never depends on ``CTRL``.
 
-No port accepts a transfer while the logic behind it is in reset. A registered output below takes its reset value at
-the first edge at which the internal reset is asserted.
+No port accepts a transfer while the logic behind it is in reset. ``host_tx_ready`` is low from the edge at which the
+internal reset rises. ``phy_tx_valid`` and ``host_rx_valid`` fall at the edge after that one, so a flit in progress
+can give one more beat.
 
 =======================  ==========================================================================================
 port                     while its domain is in reset
 =======================  ==========================================================================================
 ``host_tx_ready``        low in every cycle in which the transmit reset is asserted, and also while tx is
                          disabled
-``phy_tx_valid``         low from that edge. A flit in progress is cut short, so the PHY sees
-                         fewer than four beats of it.
+``phy_tx_valid``         low, and a flit in progress is cut short, so the PHY sees fewer than four
+                         beats of it
 ``phy_rx_*``             beats are dropped, and also while rx is disabled
-``host_rx_valid``        low from that edge, and a flit in progress on the port is cut short
+``host_rx_valid``        low, and a flit in progress on the port is cut short
 ``s_axi_awready``,       low in every cycle in which the register reset is asserted. A held address or data word
 ``s_axi_wready``,        and a waiting response are dropped, so a transfer in flight when ``rst_cfg_n`` falls
 ``s_axi_arready``        gets no response.
@@ -131,42 +133,47 @@ address     name                 type  reset        fields
 0x0100+4k   ``COUNTER[k]``       RO    0            32-bit event counters, wrapping
 ==========  ===================  ====  ===========  ======================================================
 
-A read of an address not in the map returns 0 with ``DECERR``. A write to such an address or to a read-only register
-has no effect and returns ``DECERR``. A read of a write-only register returns 0 with ``OKAY``. Other accesses return
-``OKAY``. ``GEN_ENTRY`` exists for ``g`` from 0 to ``INJECTORS - 1``, and ``COUNTER`` for ``k`` from 0 to 13.
-``PACE`` reads back as written. ``PACE.cycles`` of zero is taken as 4, and ``PACE.flits`` of zero stops every flit,
-replays and NOP flits included.
+Bits outside the listed fields read 0 and are ignored on write. A read of an address not in the map returns 0 with
+``DECERR``. A write to such an address or to a read-only register has no effect and returns ``DECERR``. A read of a
+write-only register returns 0 with ``OKAY``. Other accesses return ``OKAY``. ``GEN_ENTRY`` exists for ``g`` from 0 to
+``INJECTORS - 1``, and ``COUNTER`` for ``k`` from 0 to 13. ``PACE`` reads back as written. ``PACE.cycles`` of zero is
+taken as 4, and ``PACE.flits`` of zero stops every flit, replays and NOP flits included.
 
-``STATUS.tx_clock_on``, ``tx_window_full``, ``tx_in_reset`` and ``command_busy`` are current. ``tx_clock_on`` stays 1
-while accepted host beats are still in the builder, so a read taken within three ``clk_tx`` edges of an accepted beat
-returns 1 even after ``CTRL.tx_enable`` is cleared. ``rx_clock_on`` and
-``rx_in_reset`` pass a two-flop synchronizer and lag by up to three ``clk_cfg`` cycles, and ``rx_locked`` comes with
-the counter snapshot.
+``STATUS.tx_window_full`` is set while 128 payload flits are reserved or unacknowledged. ``tx_clock_on``,
+``tx_window_full``, ``tx_in_reset`` and ``command_busy`` are current. ``tx_clock_on`` stays 1 while accepted host
+beats are still in the builder, so a read taken within three ``clk_tx`` edges of an accepted beat returns 1 even after
+``CTRL.tx_enable`` is cleared. ``rx_clock_on`` and ``rx_in_reset`` pass a two-flop synchronizer and lag by up to three
+``clk_cfg`` cycles, and ``rx_locked`` comes with the counter snapshot.
 
 Commands
 --------
 
 Schedule accesses, generator starts and tx counter clears travel to the transmit domain as commands, one at a time, and
-``STATUS.command_busy`` is set from the write that asks for one until the last has been carried out.
+``STATUS.command_busy`` is set from the write that asks for one until the last has been carried out. While tx is out
+of reset, a command is carried out within three ``clk_cfg`` cycles of its write, which bounds both
+``STATUS.command_busy`` and ``SCHED_CMD.busy``.
 
 * ``SCHED_CMD`` starts a schedule access with the staging entry in ``SCHED_DATA``. ``SCHED_CMD.busy`` is set until it
   is done. A read copies the entry into ``SCHED_DATA``. Writes to ``SCHED_CMD`` and ``SCHED_DATA`` while
   ``SCHED_CMD.busy`` is set are ignored and return ``OKAY``.
 * ``GEN_START`` starts each generator whose bit is 1 at its ``GEN_ENTRY``, which is read when the start reaches the
   transmit domain. Starting a running generator restarts it from ``GEN_ENTRY``, and drops its loaded entry and any
-  entry that it was fetching.
+  entry that it was fetching. A generator reads as running until its chain ends, also while ``CTRL.inject_enable``
+  holds it paused.
 * Starts that arrive while a command travels are merged into one, and so are tx counter clears. A waiting schedule
   access goes first, then the starts, then the clears.
 * ``COUNTER_CLEAR`` bits 0 to 4 clear the tx counters by command. Bits 5 to 13 travel to the receive domain with the
   configuration bundle, which turns the receive clock on if needed. A cleared rx counter reads 0 once the clear has
   crossed and a new snapshot has returned, within 64 ``clk_rx`` cycles, and reads its old value until then.
 * ``CTRL`` and ``PACE`` act in the transmit domain from the cycle after the write. ``LOG_MASK`` reaches the receive
-  domain with the configuration bundle, and ``CTRL.rx_enable`` through a two-flop synchronizer. After a receive reset
-  the receive side uses the reset ``LOG_MASK`` (0x3F) and takes no counter clear until the bundle that is sent again
-  arrives, 14 to 16 ``clk_rx`` cycles after ``rst_rx_n`` rises in the testbench's resets. The earliest event, a lock
-  acquired, comes about 21 cycles after the release by the pipeline's count, so the margin is small. During a cfg
-  reset the receive side uses the reset ``LOG_MASK`` from when the flush reaches it until the re-sent bundle arrives.
-  The event log is flushing then, so every event that this mask enables is dropped and counted in ``log_dropped``.
+  domain with the configuration bundle, and ``CTRL.rx_enable`` through a two-flop synchronizer. A set ``rx_enable``
+  takes effect within 20 ``clk_rx`` cycles of the write, the opening of the root gate included, and a clear within 6.
+  After a receive reset the receive side uses the reset ``LOG_MASK`` (0x3F) and takes no counter clear until the
+  bundle that is sent again arrives, 14 to 16 ``clk_rx`` cycles after ``rst_rx_n`` rises in the testbench's resets.
+  The earliest event, a lock acquired, comes about 21 cycles after the release by the pipeline's count, so the margin
+  is small. During a cfg reset the receive side uses the reset ``LOG_MASK`` from when the flush reaches it until the
+  re-sent bundle arrives. The event log is flushing then, so every event that this mask enables is dropped and
+  counted in ``log_dropped``.
 
 Counters
 --------
@@ -207,11 +214,11 @@ bits       name             meaning
 8          last             stop after this entry
 9          replays          replayed flits are eligible
 10         nops             NOP flits are eligible
-15:11      --               zero
+15:11      --               ignored, read back as written
 31:16      first            eligible flits passed over before the first injection
 47:32      period           eligible flits from one injection to the next; 0 is taken as 1
 55:48      count            injections before the entry ends; 0 is taken as 1
-63:56      --               zero
+63:56      --               ignored, read back as written
 71:64      byte0            flit byte index of symbol 0
 79:72      value0           XOR value of symbol 0; 0 leaves the symbol unused
 87:80      byte1            symbol 1, as symbol 0
@@ -240,6 +247,9 @@ bits       name         meaning
 53:51      failed       codewords uncorrectable, one bit each, for codes 1 and 2
 127:54     --           zero
 =========  ===========  ==============================================================
+
+Fields that do not apply to a record's code are 0. These are ``verdict``, ``corrected`` and ``failed`` for codes 3 to
+6, and ``seq`` for codes 1, 2, 5 and 6.
 
 Requests that meet
 ==================
@@ -302,8 +312,8 @@ First cycle after a reset
 case                                                        outcome
 ==========================================================  ==============================================================
 AXI access in the first cycle after the cfg reset ends      accepted as in any other cycle
-host beat in the first cycle after the tx reset ends        not accepted, ``host_tx_ready`` rises one cycle later at the
-                                                            earliest
+host beat in the first cycle after the tx reset ends        accepted as in any other cycle, since ``host_tx_ready`` can
+                                                            rise at the edge at which the internal reset falls
 PHY beat in the first cycle after the rx reset ends         taken as the first beat of the first flit window, which is not
                                                             reported, since the receiver starts unlocked
 register read in the first cycle after a tx or rx reset     answered, with the values given in *Resets at the ports*

@@ -147,8 +147,9 @@ each free cycle the transmitter may start, in this order of priority:
 A new payload flit reserves its slot in the cycle in which the host beat that completes its 236 TLP bytes is accepted.
 Replayed and NOP flits use only cycles that no reservation holds, so a reserved payload flit always starts on time.
 ``host_tx_ready`` is low while the flit that the next beat would complete could not be given a slot in time: the pacing
-credit would not allow it, the slot overlaps a flit already started or reserved, or the window would hold 128 flits.
-It is also low while tx is disabled or in reset. Every accepted flit therefore meets the latency budget.
+credit would not allow it, the slot overlaps a flit already started or reserved, or 128 flits are already reserved or
+unacknowledged. It is also low while tx is disabled or in reset. Every accepted flit therefore meets the latency
+budget. For a beat that completes no flit, ``host_tx_ready`` is high while tx is enabled and out of reset.
 
 A pacing credit limits the flit rate, counting every flit. The credit starts at ``PACE.cycles`` after reset, grows by
 ``PACE.flits`` each cycle and saturates at ``PACE.cycles + PACE.flits - 1``. A flit may start only when the credit is
@@ -234,6 +235,10 @@ The model checking note (*Mousehole-FEC: model checking*) settled these rules, w
   a one-cycle drop of ``host_tx_ready``, but only when the pacing credit would let the NOP start.
 * Requests for our own selective NAKs wait in order in a queue of four. A request that finds it full is dropped, and each
   NAK NOP takes one.
+* An ACK request withdraws every waiting NAK request of a number that it acknowledges, one with
+  ``(ACK - NAK) mod 1024 < 128``. A NAK NOP already chosen whose NAK was withdrawn is cancelled, as after a flush, and
+  still occupies its start cycle. A NAK NOP that starts in the cycle in which the ACK request arrives, or earlier, is
+  sent.
 * Within one cycle the replay queue first gives up its head to a starting replay. Then either an ACK removes entries,
   or a NAK adds one and then a timer replay adds one. The two never meet, because an ACK that releases flits also clears
   the timer. A timer replay is not added when the same cycle's NAK has just added that number.
@@ -284,8 +289,9 @@ Flit lock
 The PHY gives no flit marker. The receiver counts valid beats, so gaps in ``phy_rx_valid`` may fall anywhere, and keeps
 flit lock by the verdicts.
 
-* After a reset or an enable it starts unlocked. Clearing ``CTRL.rx_enable`` drops the lock without counting a lock
-  loss or logging one.
+* After a reset or an enable it starts unlocked, and after an enable the first valid beat begins a window. Clearing
+  ``CTRL.rx_enable`` drops the lock without counting a lock loss or logging one. A flit whose last beat was taken
+  before the cleared bit passed its synchronizer is still reported.
 * While unlocked it slips its beat count by one beat after every flit that is not good, and locks after two good
   flits in a row.
 * While locked, four flits in a row that are not good drop the lock, and it starts again unlocked.
@@ -296,10 +302,12 @@ flit lock by the verdicts.
 * The flit whose verdict loses the lock is reported, counted and logged ahead of the lock loss, and causes no slip.
   Windows that began before the loss are not reported.
 
-A window's verdict is known a fixed number of cycles after its last beat, 7 cycles after the cycle that accepts that
-beat, and lock decisions are taken then. Windows begin meanwhile, which is why the rules above name the windows framed
-before a decision. With back-to-back beats after a reset and flits numbered from 0, flits 0 and 1 take the lock at the
-verdict of flit 1, flits 2 and 3 have begun by then, and the first reported flit is flit 4.
+A window's verdict is known a fixed number of cycles after its last beat, and lock decisions are taken then. A beat
+taken up to the seventh edge after the one that takes a window's last beat belongs to the framing before the
+decision, and a slip drops the first valid beat taken from the eighth. Windows begin meanwhile, which is why the rules
+above name the windows framed before a decision. With back-to-back beats after a reset and flits numbered from 0,
+flits 0 and 1 take the lock at the verdict of flit 1, flits 2 and 3 have begun by then, and the first reported flit is
+flit 4.
 
 With flits back to back, the lock is taken and reporting starts within 13 flits of the first whole flit, whatever the
 starting phase.
@@ -333,8 +341,9 @@ The link monitor decodes the DLP of each good flit and does three jobs.
 
 * It passes the partner's cumulative ACK and selective NAK to the transmitter.
 * It tracks our own receive sequence. It keeps the next expected sequence number and a bitmap of the 128 numbers after
-  it. A good payload flit with the expected number advances the expected number past every number already received and
-  asks the transmitter to send the new cumulative ACK.
+  it. A good payload flit with the expected number moves the expected number past itself and the whole run of numbers
+  already marked after it in one step, and asks the transmitter at once to send the new cumulative ACK. The length of
+  the run is counted from the bitmap in the cycle of the flit's report.
 * It matches the partner's NAKs against the flits that we made uncorrectable, in a table of the last eight such
   sequence numbers.
 
@@ -365,7 +374,8 @@ The NAK table follows these rules.
 * The injector records a payload flit made uncorrectable only if its number is outstanding when it is injected. A
   replay of a flit already acknowledged is counted as injected but not recorded. A record that reaches the table after
   its covering ACK is retired as missed by the next ACK.
-* A selective NAK that is due but not yet sent is withdrawn when a good payload flit advances the expected number.
+* A selective NAK that is due but not yet sent is withdrawn when a good payload flit advances the expected number,
+  because the ACK request that follows withdraws it at the transmitter (*Slot and window rules from model checking*).
 
 The table is updated in the cycle in which a flit is reported. Every entry that the flit's ACK covers is marked as
 retiring at once, and the flit's NAK is then looked up among the rest, so matched and unmatched count in that cycle. The
@@ -376,7 +386,8 @@ one-entry register and enters the table only in a cycle with no flit lookup and 
 Event records are written in the order in which flits are reported. The records of one flit are its missed NAKs,
 oldest entry first, then its own verdict record or unmatched NAK. A lock acquired event is written once the records
 of earlier flits are done, and a lock lost event after the records of the flit that lost the lock. The time field is
-the cycle in which the record is written, so it can trail the flit's report by about ten cycles.
+the cycle in which the record is written. It lies from 6 ``clk_rx`` cycles before the flit's report to 20 cycles
+after it, plus 4 cycles for each record written in the 30 cycles before the report.
 
 The counts of missed and unmatched NAKs are not counts of partner faults. A partner that keeps every rule skips a NAK
 when the lost flit is a replay that it already holds while its ACK is on the way (its NAK of its next expected number
@@ -455,29 +466,31 @@ Resets
 ------
 
 Each reset pin is asserted asynchronously into a two-stage synchronizer on the domain's clock without the root gate
-(the controller's free output, and ``clk_cfg`` in cfg), released synchronously, and bypassed in test mode. The synchronizer's output passes through two ordinary flops on the same clock,
-and every synchronous reset of the domain comes from the second. Both edges of the internal reset are therefore
-synchronous and timed, and no flop sees the reset's assertion at an arbitrary time.
+(the controller's free output, and ``clk_cfg`` in cfg), released synchronously, and bypassed in test mode. The
+synchronizer's output passes through two ordinary flops on the same clock, and every synchronous reset of the domain
+comes from the second. Both edges of the internal reset are therefore synchronous and timed, and no flop sees the
+reset's assertion at an arbitrary time. The one exception is the ``host_tx_ready`` register, which resets from the
+first of the two flops, one cycle ahead, so that ready is low from the edge at which the internal reset rises.
 
 What a reset of one domain alone does:
 
 =======  =================================================================================
 reset    effect
 =======  =================================================================================
-tx       sequence numbers, window, replay queue, pacing credit, builder buffers, generators and tx
-         counters return to their reset values. ``host_tx_ready`` is low until the reset ends.
-         Both ends of the rx-to-tx and tx-to-rx FIFOs are flushed.
-rx       lock, expected sequence number, NAK table, beat buffer, rx counters and the write side of the
-         event log return to reset. ``host_rx_valid`` is low. Both FIFOs and the event log pointers are
-         flushed at both ends, and the counter snapshot in cfg is cleared.
+tx       our next sequence number returns to 0, and the window, replay queue, pacing credit, builder
+         buffers, generators and tx counters return to their reset values. ``host_tx_ready`` is low until
+         the reset ends. Both ends of the rx-to-tx and tx-to-rx FIFOs are flushed.
+rx       our expected number returns to 0, and the lock, NAK table, beat buffer, rx counters and the
+         write side of the event log return to reset. ``host_rx_valid`` is low. Both FIFOs and the event
+         log pointers are flushed at both ends, and the counter snapshot in cfg is cleared.
 cfg      registers return to reset values, pending commands are dropped, and the configuration
          bundle is sent to rx again. The event log read pointer and the rx counter mirrors are
          reset, and the event log is flushed at both ends.
 =======  =================================================================================
 
-A flush request is synchronized into the other domain, which clears its end of the crossing and acknowledges. The
-crossing stays closed at both ends until the acknowledgement returns, and a pending flush holds the other domain's
-root gate open.
+A flush request is synchronized into the other domain. That end closes in the cycle in which the synchronized request
+arrives, then clears its end of the crossing and acknowledges. The crossing stays closed at both ends until the
+acknowledgement returns, and a pending flush holds the other domain's root gate open.
 
 Clock domain crossings
 ----------------------
@@ -508,7 +521,9 @@ the bits of a Gray pointer within one capture edge of each other. The bounds dif
 mode        crossing bounds
 ==========  ========================================================================================================
 func        rx against tx and against cfg, as above; none between cfg and tx, which are synchronous
-shift       none, because every domain runs on ``scan_clk`` and these paths are ordinary ones
+shift       none between the domains, which all run on ``scan_clk``. The PLL clocks reach only the controllers' own
+            flops and are asynchronous to the tester's clock. ``scan_en`` enters each controller through its two-flop
+            synchronizer, bounded to one fast period after the tester's 2.5 ns, with no hold check
 capture     as in func, on the pulsed clocks and ``scan_clk_cfg``; also every path between ``scan_clk_cfg`` and
             either pulsed domain, tx included, because cfg holds still during the pulses and captures on a later
             ``scan_clk`` edge
@@ -827,15 +842,11 @@ below M5, so the stage holds the cells of the clock nets that drive no register 
 of every net from scratch, tried at 6bb63a6, kept the range, but the routed block then missed setup by 58.6 ps ahead
 of the ECO (4.0 ps at 0e87b8a) and by 14.3 ps after it. M6 keeps all its tracks in global routing, since it is the
 clock range's only east-west layer: at a 20% reduction a transmit tree net in the south band went onto M4 for 28 um.
-The ECO routes the block again in detail, and it keeps the wires of the clock nets that drive no register and were
-not changed by its repair. At 4dd5781 it routed every net again, and one tree net came back with a 3.2 um detour on
-M4. At 089d5c2 the router left 346 spacing violations beside the kept wide wires without reporting them, and routing
-the nets with a rule again (2d03624) left five of them below M5. The router also moves kept wires. While it works, the
-held nets' wires and pins are therefore taken off their nets and their shapes stand in as special wires, which it
-routes around at their real width and does not move. Wires and pins go back to their nets before the database is
-written. On a trial of this route the routing check found no fault on M6 and M7 and 213 corner, end-of-line and
-spacing violations on M2 to M5 beside the held wires, since the router checks new wires against special wires with
-fewer rules, so the ECO's route is still open (*Clock wires held as special wires*). ``make clock-layers``, one of the own checks of
+The ECO routes every signal and clock net again in detail on its own global route. Keeping the main route's wires of
+the clock nets that drive no register did not pass the sign-off's routing check. Kept as ordinary wires, the router
+moved them and left spacing violations beside the wide ones, and held as special wires, it checked new wires against
+them with fewer rules (*Clock wires held as special wires*). Routed again at 4dd5781, one tree net came back with a
+3.2 um detour on M4. ``make clock-layers``, one of the own checks of
 ``make signoff``, fails when a clock net that drives no register has more than 2 um below M5 for each of its pins in
 all, or any single shape there longer than 3 um, since a pin needs only its via stack and a short access. Clock gates
 do not count as registers, as global routing treated them on the release build 1.0. It is shown failing on a copy of
@@ -1142,9 +1153,11 @@ ports                   clock       outside (ps)   inside (ps)   path inside
 
 In the test modes the tester drives and samples every port that runs on ``scan_clk`` with 2.5 ns outside the block,
 a quarter of the shift period, against the clock of the port's domain. The scan outputs are timed against their
-chain's clock in shift and against ``scan_clk`` in the other modes. Outside shift, ``scan_en`` is low and every scan
-flop takes its functional input, so the scan inputs reach only unselected inputs and the tester holds them still.
-There they carry a bound of one fast period with no hold check, like ``test_occ_sel``.
+chain's clock in shift and against ``scan_clk`` in the other modes. In shift ``scan_en`` is timed as a data input on
+each domain's scan clock (``scan_clk_tx``, ``scan_clk_rx`` and ``scan_clk_cfg``), 2.5 ns from the mean arrival, so its
+paths to the scan enable pins are checked at both corners. The func and capture constraints hold ``scan_en`` at 0.
+There every scan flop takes its functional input, so the scan inputs reach only unselected inputs and the tester holds
+them still. They carry a bound of one fast period with no hold check, like ``test_occ_sel``.
 
 ==========  ==========================================  ==========================================================
 mode        2.5 ns (tester)                             functional budget
