@@ -380,6 +380,50 @@
     note($sformatf("replay: %0d new flits, %0d replays by NAK, %0d by the timer", tx_new_flits, nak_replays, timer_replays));
     check_all_counters("replay");
     drain_event_log("replay");
+    withdrawn_naks();
+  endtask
+
+  // WITHDRAWN NAKS
+  // A partner flit E arrives uncorrectable and the partner loses our NAK of it, so its timer sends E again after N
+  // more flits in order. The replay fills the gap, and its ACK must reach our flits as soon as an ordinary ACK does.
+  // A partner NOP flit then arrives uncorrectable 4 to 40 cycles after the replay, and its NAK may only be of the
+  // expected number, withdrawn when that flit arrives good.
+  task automatic withdrawn_naks();
+    int timeouts [6] = '{40, 80, 130, 180, 240, 290};  // partner replay timer, for gaps of about 16 to 80 flits
+    int offsets [6] = '{1, 3, 5, 7, 9, 10};  // flits from the replay to the bad NOP flit
+    note("replay: gap fills and NAKs withdrawn by the flit that follows");
+    write_pace(8'd1, 8'd4);
+    traffic_on(1, 1);
+    tx_cycles(100);
+    for (int trial = 0; trial < 6; trial++) begin
+      partner_replay_timeout = timeouts[trial];
+      partner_drop_naks = 1;
+      partner_nop_after_replay = offsets[trial];
+      partner_corrupt_plan[partner_flit_number + 2] = CORRUPT_TWO_SYMBOLS;
+      tx_cycles(timeouts[trial] + 200);
+      note($sformatf("replay: gap of %0d flits filled, bad NOP flit %0d flits after the replay", link_last_fill,
+                     offsets[trial]));
+      if (link_last_fill < 16) fail($sformatf("replay: the gap filled was only %0d flits long", link_last_fill));
+    end
+    partner_replay_timeout = 400;
+
+    // At one flit in 40 cycles with the host at half rate, a NAK request waits for its slot long enough that the
+    // next partner flit, good and in order, withdraws it at the transmitter.
+    write_pace(8'd1, 8'd40);
+    host_gap_percent = 50;
+    traffic_on(2, 1);
+    tx_cycles(200);
+    for (int trial = 0; trial < 8; trial++) begin
+      partner_nop_plan[partner_flit_number + 2] = 1;
+      partner_corrupt_plan[partner_flit_number + 2] = CORRUPT_TWO_SYMBOLS;
+      tx_cycles(160 + 7 * trial);
+    end
+    traffic_off();
+    host_gap_percent = 0;
+    wait_quiet("replay, NAKs withdrawn");
+    write_pace(8'd1, 8'd4);
+    check_all_counters("replay, NAKs withdrawn");
+    drain_event_log("replay, NAKs withdrawn");
   endtask
 
   // ALIGNMENTS
@@ -539,6 +583,15 @@
     wait (!status_poll_busy);
     tx_cycles(400);
     if (tx_new_flits < 50) fail($sformatf("resets: only %0d flits after the tx reset", tx_new_flits));
+
+    // tx resets from a fraction of a cycle to three cycles long, falling at several points of a cycle, with the host
+    // beat held valid
+    for (int n = 0; n < 6; n++) begin
+      tx_cycles(40 + n);
+      reset_tx_pulse(n / 2, 0, 0.05 + 0.14 * n, 0.3 + 0.09 * n);
+    end
+    tx_cycles(300);
+    if (tx_new_flits < 50) fail($sformatf("resets: only %0d flits after the short tx resets", tx_new_flits));
 
     // rx reset at each beat offset of a partner flit, the last one with STATUS read across it. Lock acquired is
     // masked, and the bundle sent again after each reset must mask it before the lock.
@@ -925,6 +978,7 @@
     wait_quiet("after the tx reset with rx gated");
     check_all_counters("after the tx reset with rx gated");
     drain_event_log("after the tx reset with rx gated", 0);
+    flush_into_closed_rx();
 
     // tx reset while schedule writes are in flight
     for (int e = 0; e < 16; e++) schedule_write(56 + e, {4{32'(32'hA000_0000 + e)}});
@@ -954,6 +1008,58 @@
     end
     check_all_counters("gated resets");
     resets_while_idle();
+  endtask
+
+  // Records of flits 0 to 2, all made uncorrectable, wait in the crossing towards an rx whose root gate has closed, and
+  // a tx reset alone flushes them. The flush opens the rx clock, and no record may reach the NAK table then, so the
+  // partner's NAKs of 0, 1 and 2 count as unmatched and are logged.
+  task automatic flush_into_closed_rx();
+    int entries [GENERATORS];
+    longint matched_before;
+    longint unmatched_before;
+    note("gated resets: tx reset with records waiting towards a closed rx");
+    write_replay_timeout(16'd0);
+    write_pace(8'd1, 8'd4);
+    reset_tx_pulse(6);
+    tx_cycles(20);
+    schedule_write(0, schedule_entry(0, 1, 0, 0, 0, 1, 255, 30, 8'h5A, 33, 8'hA5));
+    entries = '{default: 0};
+    write_ctrl(32'h7);
+    start_generators(1, entries);
+    write_ctrl(32'h5);
+    records_to_rx_paused = 1;
+    partner_respond = 0;
+    rx_synced = 0;
+    tx_cycles(600);
+    send_payload_flits(3, "gated resets, three flits towards a closed rx");
+    tx_cycles(50);
+    if (nak_records_pending.size() != 3) begin
+      fail($sformatf("gated resets: %0d records held towards the closed rx, expected 3", nak_records_pending.size()));
+    end
+    write_ctrl(32'h1);
+    reset_tx_pulse(6);
+    tx_cycles(50);
+    write_ctrl(32'h3);
+    records_to_rx_paused = 0;
+    partner_respond = 1;
+    matched_before = counter_expected[RX_NAK_MATCHED];
+    unmatched_before = counter_expected[RX_NAK_UNMATCHED];
+    rx_first_number = partner_flit_number;
+    partner_nop_fill = 1;
+    wait_rx_synced("rx enabled after a tx reset with records towards it");
+    rx_cycles(40);
+    for (int i = 0; i < 3; i++) partner_extra_naks.push_back(10'(i));
+    rx_cycles(100);
+    partner_nop_fill = 0;
+    wait_quiet("after a tx reset with records towards a closed rx");
+    // the counters and the log below hold the DUT to this
+    if (counter_expected[RX_NAK_MATCHED] != matched_before || counter_expected[RX_NAK_UNMATCHED] - unmatched_before != 3) begin
+      fail($sformatf("gated resets: %0d matched and %0d unmatched NAKs of the flushed records reported, expected 0 and 3",
+                     counter_expected[RX_NAK_MATCHED] - matched_before, counter_expected[RX_NAK_UNMATCHED] - unmatched_before));
+    end
+    check_all_counters("after a tx reset with records towards a closed rx");
+    drain_event_log("after a tx reset with records towards a closed rx");
+    write_replay_timeout(16'h400);
   endtask
 
   // A counter read back to back across a reset of its domain with no traffic: the value from before the reset until

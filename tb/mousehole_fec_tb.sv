@@ -17,6 +17,7 @@ module mousehole_fec_tb;
   localparam int WINDOW = 128;
   localparam int RX_SNAPSHOT_SLACK = 16;  // a reported flit counts in the DUT a few cycles after the bench sees it
   localparam int STALE_ACK_CYCLES = 24;  // rx reset pin to the last flit that may carry the ACK from before it
+  localparam int ACK_LATENCY_LIMIT = 32;  // report of an advance on host_rx to the start of our first flit with its ACK
 
   // REGISTER MAP
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -181,6 +182,10 @@ module mousehole_fec_tb;
   longint cfg_cycle = 0;
 
   function automatic void finish_run();
+    note($sformatf("ACK latency measured after %0d advances in order and %0d gap fills", ack_latency_count[0],
+                   ack_latency_count[1]));
+    $display("FIGURE ack_latency_in_order_cycles %0d", ack_latency_max[0]);
+    $display("FIGURE ack_latency_gap_fill_cycles %0d", ack_latency_max[1]);
     $display("SUMMARY test %s: %0d failed checks, tx cycle %0d, rx cycle %0d", test_name, failures, tx_cycle, rx_cycle);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -294,8 +299,9 @@ module mousehole_fec_tb;
   longint rx_reset_release_cycle = 0;
   longint cfg_reset_release_cycle = 0;
 
+  // A pulse shorter than two cycles still holds the internal reset up to the fourth edge after the pin falls
   function automatic bit tx_in_reset_window();
-    return !rst_tx_n || tx_cycle <= tx_reset_release_cycle;
+    return !rst_tx_n || tx_cycle <= tx_reset_release_cycle || tx_cycle <= tx_reset_assert_cycle + 4;
   endfunction
 
   // MODEL VECTORS
@@ -702,15 +708,20 @@ module mousehole_fec_tb;
     return ctrl_value[2];
   endfunction
 
+  // The ACK latency is not watched while a write that may hold flits back is on its way
   task automatic write_ctrl(input logic [31:0] value);
+    ack_watch_hold++;
     axi_write(ADDRESS_CTRL, value);
     ctrl_value = value;
+    ack_watch_hold--;
   endtask
 
   task automatic write_pace(input logic [7:0] flits, input logic [7:0] cycles);
+    ack_watch_hold++;
     axi_write(ADDRESS_PACE, {16'd0, cycles, flits});
     pace_flits = flits;
     pace_cycles = cycles;
+    ack_watch_hold--;
   endtask
 
   task automatic write_replay_timeout(input logic [15:0] cycles);
@@ -907,12 +918,26 @@ module mousehole_fec_tb;
     host_accepted_last_edge = 0;
   end
 
+  // host_tx_ready is low in every cycle of the internal reset, from the second edge after the pin falls to the fourth
+  // after it rises
+  longint ready_fault_reset = -1;
+
+  always @(negedge clk_tx) begin
+    if (host_tx_ready && !test_mode && tx_cycle >= tx_reset_assert_cycle + RESET_GRACE_CYCLES &&
+        (!rst_tx_n || tx_cycle < tx_reset_release_cycle + 4) && ready_fault_reset != tx_reset_assert_cycle) begin
+      fail($sformatf("host_tx_ready high after tx edge %0d in the tx reset: rst_tx_n fell after edge %0d and %s", tx_cycle,
+                     tx_reset_assert_cycle, rst_tx_n ? $sformatf("rose after edge %0d", tx_reset_release_cycle) : "is low"));
+      ready_fault_reset = tx_reset_assert_cycle;
+    end
+  end
+
   always @(negedge clk_tx) begin
     if (host_tx_valid && host_tx_ready && !tx_monitors_off) begin
       if (!rst_tx_n && tx_cycle > tx_reset_assert_cycle + RESET_GRACE_CYCLES) begin
         fail("host beat accepted while tx is in reset");
       end
-      if (rst_tx_n) begin
+      // a beat taken up to the edge at which the internal reset rises is lost in it
+      if (rst_tx_n && tx_cycle + 1 > tx_reset_assert_cycle + RESET_GRACE_CYCLES) begin
         host_accept_edge.push_back(tx_cycle + 1);
         host_beats++;
       end
@@ -1071,6 +1096,8 @@ module mousehole_fec_tb;
   int partner_lose_nak_nops = 0;  // NAK NOP flits lost on the link
   int partner_vectors [$];  // model receive vectors to send, a good NOP flit after each
   bit partner_vector_turn = 1;
+  bit partner_nop_plan [int];  // partner flit numbers sent as NOP flits
+  int partner_nop_after_replay = 0;  // a bad NOP flit this many flits after the partner's next replay
   int partner_pause_flit = -1;  // phy_rx_valid low for partner_pause_cycles after beat partner_pause_beat of this flit
   int partner_pause_beat = 0;
   int partner_pause_cycles = 0;
@@ -1116,11 +1143,13 @@ module mousehole_fec_tb;
   typedef struct {
     logic [9:0] seq;
     longint cycle;
+    bit withdrawn;  // a later flit in order moved the expected number past it, so it need not be sent
   } request_t;
   request_t nak_requests [$];  // NAKs the DUT must send
   request_t dut_naks_early [$];  // NAKs seen on phy_tx before the bench asked for them
   int fresh_ack_requests = 0;
   longint fresh_ack_request_cycle = 0;
+  int link_last_fill = 0;  // numbers passed after the last flit that filled a gap
 
   function automatic void link_reset();
     link_expected = 0;
@@ -1144,7 +1173,16 @@ module mousehole_fec_tb;
     end
     request.seq = link_expected;
     request.cycle = tx_cycle;
+    request.withdrawn = 0;
     nak_requests.push_back(request);
+  endfunction
+
+  function automatic void link_withdraw_naks();
+    foreach (nak_requests[i]) begin
+      if (seq_distance(nak_requests[i].seq, link_expected) > 0 && seq_distance(nak_requests[i].seq, link_expected) <= WINDOW) begin
+        nak_requests[i].withdrawn = 1;
+      end
+    end
   endfunction
 
   // PARTNER FLITS SENT, AWAITING THEIR REPORT
@@ -1249,31 +1287,33 @@ module mousehole_fec_tb;
     end
     dut_last_ack = dlp.ack;
     dut_last_ack_valid = 1;
+    ack_wait_end(dlp.ack, tx_assembly_start, what);
   endfunction
 
-  function automatic void check_dut_nak(logic [9:0] seq);
+  // Requests are served in order. One that a later flit in order has withdrawn may be passed over.
+  function automatic void check_dut_nak(dlp_t dlp);
     request_t early;
-    if (nak_requests.size() == 0) begin
-      early.seq = seq;
-      early.cycle = tx_cycle;
-      dut_naks_early.push_back(early);
-      return;
+    if (dlp.ack_valid && seq_distance(dlp.nak, dlp.ack) < WINDOW) begin
+      fail($sformatf("NOP flit starting at tx cycle %0d carries a NAK of partner flit %0d, which its own ACK %0d covers",
+                     tx_assembly_start, dlp.nak, dlp.ack));
     end
-    if (nak_requests[0].seq != seq) begin
-      for (int i = 1; i < nak_requests.size(); i++) begin
-        if (nak_requests[i].seq == seq) begin
-          fail($sformatf("NAK of partner flit %0d sent, but the NAK of %0d asked for at tx cycle %0d was skipped", seq,
-                         nak_requests[0].seq, nak_requests[0].cycle));
-          nak_requests = nak_requests[i+1:$];
-          return;
+    for (int i = 0; i < nak_requests.size(); i++) begin
+      if (nak_requests[i].seq == dlp.nak) begin
+        for (int k = 0; k < i; k++) begin
+          if (!nak_requests[k].withdrawn) begin
+            fail($sformatf("NAK of partner flit %0d sent, but the NAK of %0d asked for at tx cycle %0d was skipped",
+                           dlp.nak, nak_requests[k].seq, nak_requests[k].cycle));
+            break;
+          end
         end
+        repeat (i + 1) void'(nak_requests.pop_front());
+        return;
       end
-      early.seq = seq;
-      early.cycle = tx_cycle;
-      dut_naks_early.push_back(early);
-      return;
     end
-    void'(nak_requests.pop_front());
+    early.seq = dlp.nak;
+    early.cycle = tx_cycle;
+    early.withdrawn = 0;
+    dut_naks_early.push_back(early);
   endfunction
 
   function automatic void process_dut_flit(flit_t observed, longint launch_edge);
@@ -1429,7 +1469,7 @@ module mousehole_fec_tb;
         if (dlp.seq != 0) fail($sformatf("NOP flit with a sequence number: %s", dlp_text(dlp)));
         if (!dlp.ack_valid && !dlp.nak_valid) fail($sformatf("NOP flit with neither ACK nor NAK: %s", dlp_text(dlp)));
         check_dut_ack(dlp, what);
-        if (dlp.nak_valid) check_dut_nak(dlp.nak);
+        if (dlp.nak_valid) check_dut_nak(dlp);
       end
     endcase
     if (dlp.ack_valid && fresh_ack_requests > 0) fresh_ack_requests = 0;
@@ -1635,7 +1675,16 @@ module mousehole_fec_tb;
       return 1;
     end
     partner_vector_turn = 1;
-    if (partner_replay_queue.size() > 0) begin
+    if (partner_nop_plan.exists(partner_flit_number)) begin
+      partner_nop_plan.delete(partner_flit_number);
+      dlp = partner_dlp(TYPE_NOP, 0);
+    end
+    else if (partner_replay_queue.size() > 0) begin
+      if (partner_nop_after_replay > 0) begin
+        partner_nop_plan[partner_flit_number + partner_nop_after_replay] = 1;
+        partner_corrupt_plan[partner_flit_number + partner_nop_after_replay] = CORRUPT_TWO_SYMBOLS;
+        partner_nop_after_replay = 0;
+      end
       dlp = partner_dlp(TYPE_PAYLOAD, partner_replay_queue[0]);
       tlp = partner_history[partner_replay_queue[0]];
       void'(partner_replay_queue.pop_front());
@@ -1848,6 +1897,62 @@ module mousehole_fec_tb;
     end
   end
 
+  // ACK LATENCY
+  // Each advance of the expected number waits for our first flit that starts with its ACK or a later one, counted in
+  // clk_tx edges from the report on host_rx to that flit's beat 0 on phy_tx. Waits are kept only while tx is enabled,
+  // out of reset and paced at the default rate or faster, since a disabled tx or a slow PACE holds every flit back.
+  typedef struct {
+    logic [9:0] seq;  // the reported flit
+    logic [9:0] ack;
+    longint report_edge;  // last clk_tx edge at or before the report
+    bit fill;  // the flit filled a gap, so the ACK moved past numbers received before it
+  } ack_wait_t;
+
+  ack_wait_t ack_waits [$];
+  int ack_watch_hold = 0;  // a CTRL or PACE write under way
+  int ack_latency_max [2];  // in order, gap fill
+  longint ack_latency_count [2];
+
+  function automatic bit ack_latency_watched();
+    return ack_watch_hold == 0 && ctrl_value[0] && pace_flits != 0 && 36 * int'(pace_flits) >= 8 * int'(pace_cycles) &&
+           !tx_monitors_off && !test_mode && !tx_in_reset_window() && rst_rx_n;
+  endfunction
+
+  function automatic void ack_wait_start(logic [9:0] seq, bit fill);
+    ack_wait_t wait_entry;
+    if (!ack_latency_watched()) return;
+    wait_entry.seq = seq;
+    wait_entry.ack = 10'(link_expected - 1);
+    wait_entry.report_edge = tx_rise_time > rx_rise_time ? tx_cycle - 1 : tx_cycle;
+    wait_entry.fill = fill;
+    ack_waits.push_back(wait_entry);
+  endfunction
+
+  // Every wait that the ACK of a flit starting at start_edge covers ends
+  function automatic void ack_wait_end(logic [9:0] ack, longint start_edge, string what);
+    int latency;
+    while (ack_waits.size() > 0 && seq_distance(ack_waits[0].ack, ack) < WINDOW) begin
+      latency = int'(start_edge - ack_waits[0].report_edge);
+      if (latency > ack_latency_max[ack_waits[0].fill]) ack_latency_max[ack_waits[0].fill] = latency;
+      ack_latency_count[ack_waits[0].fill]++;
+      if (latency > ACK_LATENCY_LIMIT) begin
+        fail($sformatf("%s starts with ACK %0d, %0d cycles after partner flit %0d%s was reported (limit %0d)", what, ack,
+                       latency, ack_waits[0].seq, ack_waits[0].fill ? ", which filled a gap," : "", ACK_LATENCY_LIMIT));
+      end
+      void'(ack_waits.pop_front());
+    end
+  endfunction
+
+  always @(negedge clk_tx) begin
+    if (!ack_latency_watched()) ack_waits.delete();
+    else if (ack_waits.size() > 0 && tx_cycle > ack_waits[0].report_edge + ACK_LATENCY_LIMIT + 3) begin
+      // a flit that starts by the limit has shown all four beats by now
+      fail($sformatf("no flit started with ACK %0d or later within %0d cycles of the report of partner flit %0d%s",
+                     ack_waits[0].ack, ACK_LATENCY_LIMIT, ack_waits[0].seq, ack_waits[0].fill ? ", which filled a gap" : ""));
+      ack_waits.delete();
+    end
+  end
+
   // HOST RECEIVE MONITOR
   flit_t rx_assembly;
   int rx_assembly_beats = 0;
@@ -2000,12 +2105,17 @@ module mousehole_fec_tb;
     if (dlp.kind == TYPE_PAYLOAD) begin
       ahead = seq_distance(link_expected, dlp.seq);
       if (ahead == 0) begin
+        bit fill;
+        fill = link_received[10'(link_expected + 1)];
         link_expected++;
         while (link_received[link_expected]) begin
           link_received[link_expected] = 0;
           link_expected++;
         end
+        if (fill) link_last_fill = seq_distance(dlp.seq, link_expected) - 1;
         link_ack_valid = 1;
+        link_withdraw_naks();
+        ack_wait_start(dlp.seq, fill);
       end
       else if (ahead <= WINDOW) begin
         link_received[dlp.seq] = 1;
@@ -2020,15 +2130,15 @@ module mousehole_fec_tb;
 
   // RESET PULSES
   // Pins fall at an arbitrary point of a cycle and rise through the synchronizers.
-  task automatic reset_tx_pulse(int cycles, bit keep_generators = 0);
-    #(0.31);
+  task automatic reset_tx_pulse(int cycles, bit keep_generators = 0, real fall_delay = 0.31, real rise_delay = 0.27);
+    #(fall_delay);
     rst_tx_n = 1'b0;
     tx_reset_assert_cycle = tx_cycle;
     tx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     note("rst_tx_n asserted");
     tx_model_reset();
     repeat (cycles) @(posedge clk_tx);
-    #(0.27);
+    #(rise_delay);
     rst_tx_n = 1'b1;
     tx_reset_release_cycle = tx_cycle;
     note("rst_tx_n released");
@@ -2052,6 +2162,7 @@ module mousehole_fec_tb;
     dut_last_ack_valid = 0;
     dut_sent_ack_valid = 0;
     dut_stale_ack_allowed = 0;
+    ack_waits.delete();
     nak_requests.delete();
     dut_naks_early.delete();
     fresh_ack_requests = 0;
@@ -2092,6 +2203,7 @@ module mousehole_fec_tb;
     events_expected.delete();
     log_occupancy = 0;
     link_reset();
+    ack_waits.delete();
     nak_requests.delete();
     dut_naks_early.delete();
     fresh_ack_requests = 0;
@@ -2243,6 +2355,7 @@ module mousehole_fec_tb;
                      10'(tx_next_seq - 1)));
     end
     tx_cycles(60);
+    while (nak_requests.size() != 0 && nak_requests[0].withdrawn) void'(nak_requests.pop_front());
     if (nak_requests.size() != 0) begin
       fail($sformatf("%s: NAK of partner flit %0d asked for at tx cycle %0d never sent", what, nak_requests[0].seq,
                      nak_requests[0].cycle));
@@ -2334,6 +2447,8 @@ module mousehole_fec_tb;
       partner_accept_generator[g] = 0;
     end
     for (int i = 0; i < 16; i++) tx_latency_by_alignment[i] = 0;
+    ack_latency_max = '{0, 0};
+    ack_latency_count = '{0, 0};
     for (int i = 0; i < 1024; i++) begin
       tx_history_valid[i] = 0;
       replay_requests[i] = 0;
