@@ -343,7 +343,10 @@ The link monitor decodes the DLP of each good flit and does three jobs.
 * It tracks our own receive sequence. It keeps the next expected sequence number and a bitmap of the 128 numbers after
   it. A good payload flit with the expected number moves the expected number past itself and the whole run of numbers
   already marked after it in one step, and asks the transmitter at once to send the new cumulative ACK. The length of
-  the run is counted from the bitmap in the cycle of the flit's report.
+  the run is counted from the bitmap in the cycle of the flit's report. Every flit of ours that starts 32 ``clk_tx``
+  cycles or more after the flit's report at ``host_rx`` carries that ACK or a later one, for an advance past marked
+  numbers as for any other, while tx is enabled at the default pacing or faster. Without a payload flit to carry it,
+  the ACK leaves in a NOP flit once it has waited 16 cycles.
 * It matches the partner's NAKs against the flits that we made uncorrectable, in a table of the last eight such
   sequence numbers.
 
