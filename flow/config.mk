@@ -83,10 +83,12 @@ export MAX_ROUTING_LAYER = M7
 # read data and the tx encoder's nets cross them there. The global route of
 # b1235cf ended with 2 overflow on M6 after 30 iterations, in the channel
 # between bank0_slice1 and bank1_slice1 at y 85.5 um, where the receive
-# trunk and the transmit root net cross it with their wide rules. The route
-# takes up to 100 iterations and then passes what is left to the detailed
-# router, which resolves it or reports it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
+# trunk and the transmit root net cross it with their wide rules. The
+# overflow stood at 2 from the 15th iteration on, and at the 10th of a second
+# route it stood where the first's had, so more iterations do not clear it.
+# The route passes what is left to the detailed router, which resolves it or
+# reports it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_final.tcl
 export PRE_FINAL_REPORT_TCL = $(MOUSEHOLE_ROOT)/flow/layer_rc.tcl
