@@ -89,6 +89,12 @@ export MAX_ROUTING_LAYER = M7
 # The route passes what is left to the detailed router, which resolves it or
 # reports it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# The repairs after the global route end in incremental routes, which try
+# again to clear what overflow is left, on one thread. With the 2 overflow
+# above the first of them ran over 20 minutes without ending. The ECO stage
+# repairs slew, setup and hold on the routed parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_final.tcl
 export PRE_FINAL_REPORT_TCL = $(MOUSEHOLE_ROOT)/flow/layer_rc.tcl
