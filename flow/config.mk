@@ -78,23 +78,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# GLOBAL ROUTING
-# M6 is the only east-west layer over the history macros, and the event log's
-# read data and the tx encoder's nets cross them there. The global route of
-# b1235cf ended with 2 overflow on M6 after 30 iterations, in the channel
-# between bank0_slice1 and bank1_slice1 at y 85.5 um, where the receive
-# trunk and the transmit root net cross it with their wide rules. The
-# overflow stood at 2 from the 15th iteration on, and at the 10th of a second
-# route it stood where the first's had, so more iterations do not clear it.
-# The route passes what is left to the detailed router, which resolves it or
-# reports it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-
-# The repairs after the global route end in incremental routes, which try
-# again to clear what overflow is left, on one thread. With the 2 overflow
-# above the first of them ran over 20 minutes without ending. The ECO stage
-# repairs slew, setup and hold on the routed parasitics instead.
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(MOUSEHOLE_ROOT)/flow/grt_final.tcl
+# GLOBAL ROUTING (flow/global_route.tcl) AND FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(MOUSEHOLE_ROOT)/flow/layer_rc.tcl

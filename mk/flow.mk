@@ -62,7 +62,7 @@ flow-cts-repair:
 # Each step starts from the database that the step before it saved, so a
 # changed step is run again with its followers only.
 flow-route:
-	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	$(MAKE) --no-print-directory flow-eco
 
