@@ -78,5 +78,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# GLOBAL ROUTING (flow/global_route.tcl) AND FINAL REPORT
+# FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(MOUSEHOLE_ROOT)/flow/layer_rc.tcl
