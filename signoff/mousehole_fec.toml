@@ -163,7 +163,7 @@ reason = "the registers are 32-bit words at byte addresses: address bits 1:0 and
 # CROSSINGS
 # In capture only the domain that test_occ_sel names takes clock pulses, two of them, and the cfg domain captures on
 # a later scan_clk edge, so no register samples a signal that changes in the same capture. These entries come first
-# in capture.
+# in capture. The reset pins' entry also serves shift, where test mode bypasses the synchronizers as well.
 [[crossing]]
 scheme = "static"
 modes = ["capture"]
@@ -172,7 +172,7 @@ reason = "set before scan_en falls and held through the pattern"
 
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["capture", "shift"]
 from = ["rst_tx_n", "rst_rx_n", "rst_cfg_n"]
 reason = "in test mode each reset pin bypasses its synchronizer into the first ordinary stage, and the tester holds it long before the pulses"
 
@@ -181,13 +181,6 @@ scheme = "other"
 modes = ["capture"]
 from = ["u_*"]
 reason = "one domain takes its two pulses while the others hold still, and cfg captures on a later scan_clk edge"
-
-# Shift: scan_en into each controller's synchronizer on its free-running PLL clock.
-[[crossing]]
-scheme = "synchroniser"
-modes = ["shift"]
-from = ["scan_en"]
-reason = "the tester's scan enable, synchronized into the PLL domain where each controller counts its capture pulses"
 
 # Function: each reset pin into its own synchronizer.
 [[crossing]]
@@ -232,7 +225,7 @@ from = ["u_cfg_regs.rx_clock_request", "u_cfg_regs.rx_enable", "u_root_control_r
         "u_rx_to_tx.write_flush_request", "u_rx_to_tx.u_read_flush.remote_acknowledge",
         "u_tx_to_rx.read_flush_request", "u_tx_to_rx.read_acknowledge",
         "u_tx_to_rx.write_flush_request", "u_tx_to_rx.u_read_flush.remote_acknowledge"]
-gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.stage_last*"]
+gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.q*"]
 reason = "level signals held until the other side answers: flush handshakes, enables and clock requests"
 
 # Gray pointers of the two FIFOs and the event log. Synthesis merged the top bit of each binary read pointer with the
@@ -243,7 +236,7 @@ from = ["u_rx_to_tx.u_write_pointer_sync.d", "u_tx_to_rx.u_write_pointer_sync.d"
         "u_rx_to_tx.read_pointer_gray", "u_rx_to_tx.read_pointer[4]",
         "u_tx_to_rx.read_pointer_gray", "u_tx_to_rx.read_pointer[3]",
         "u_event_log.read_pointer_gray", "u_event_log.read_pointer[7]"]
-gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.stage_last*"]
+gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.q*"]
 reason = "Gray-coded pointers, one bit changes at a time"
 
 # Toggles that qualify the held bundles.
@@ -251,7 +244,7 @@ reason = "Gray-coded pointers, one bit changes at a time"
 scheme = "synchroniser"
 from = ["u_cfg_to_rx.request_toggle", "u_cfg_to_rx.destination_toggle",
         "u_rx_to_cfg.request_toggle", "u_rx_to_cfg.destination_toggle"]
-gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.stage_last*"]
+gated_by = ["u_*flush_request", "u_*flush.holding", "u_*flush.u_remote_sync.q*"]
 reason = "toggle of a held bundle and its acknowledgement"
 
 [[crossing]]
