@@ -15,67 +15,78 @@ integration are in doc/integration.rst.
 ## Status
 
 The last release is **1.0** (README at 4db9924, figures from its build at d4bcd73), not signed off: it missed clk_rx
-insertion, 366.6 ps at SS against 350 ps. The fourth attempt at that target meets it, and this commit is **not signed
-off** either: no whole build of it has finished yet. The RTL is frozen at commit 8e3d9b3, and a later RTL change needs
-a reason from a report, a review or a failing test, written in its commit message (runs/, *RTL freeze*).
+insertion, 366.6 ps at SS against 350 ps. This commit is **not signed off** either. The RTL was frozen at commit
+8e3d9b3, and a later RTL change needs a reason from a report, a review or a failing test, written in its commit
+message (runs/, *RTL freeze*).
 
-The figures below come from the last whole build that ran its sign-off step, `make signoff NUM_CORES=14` from a clean
-clone at 089d5c2 with its default flags (runs/, *Clock wires kept through the ECO*). It took 202.3 minutes and exited
-with failure. Its sign-off step gave **SIGNOFF FAIL** on one group, routing: 345 M6 and 1 M7 spacing violations, each
-between a signal wire and a wide clock wire with a non-default rule that the ECO's route had kept. Every other group
-passed, the record check 23 of 23 against release 1.0's figures included, and every own check passed, the clock
-layer check on all 249 nets included.
+Four RTL faults found by directed simulation are repaired, each with a bench check that fails before its repair
+(runs/, *RTL repairs laid out*). The expected number moves past the whole run of received numbers in one step, so our
+ACK follows a filled gap within 32 `clk_tx` cycles (d34b6ba). An ACK request withdraws the NAK requests that it
+covers (ddc4cab). `host_tx_ready` is low from the edge at which the tx reset rises (013d4d0). A flushed end closes as
+soon as the other end's request arrives (92fe93d). Shift now times `scan_en` as a data input on each domain's scan
+clock (2bb35c5, 63cf51d).
 
-Since then (runs/, *Clock wires held as special wires*):
+The repaired design was laid out by `make signoff NUM_CORES=14` from a clean clone of b1235cf. Its global route
+stopped with 2 overflow on M6 over the history row, and the build went on from its tree stage at ff29a9c, whose inputs
+to the earlier stages are the same but for a comment. The global route is now a project script that passes what it
+cannot clear to the detailed router, with no repair after it. Both detailed routes then ended with no violation. The
+sign-off step of that build (SIGNOFF_FLAGS=--record) gave **SIGNOFF FAIL**: 23 groups passed, routing, DRC, LVS and IR drop among them, and slack, electrical, goals and crossings failed.
 
-- A clean build at 18e3395, with the trunk rules' spacing widened to 0.104 um, was stopped after its ECO without a
-  sign-off step. Its main route left four clock nets below M5, and its ECO's route left two new wires 0.052 and
-  0.061 um from a kept trunk wire. The spacing is back at 0.064 um.
-- The ECO's route now holds the kept clock wires as special wires while it routes the rest (d1fb67e, f7f3c55,
-  1c18205, 16a0615). A trial from the tree stage on the placement of 18e3395 routed with no violation, kept every
-  held wire in place and kept the wide spacing on M6 and M7, but the routing check (`signoff run --only routing`)
-  found 213 corner, end-of-line and spacing violations on M2 to M5 between new wires and the held clock wires, which
-  the router checks against fewer rules as special wires. The ECO's route of every net (4dd5781) is the one way so
-  far that passed the routing check in a whole build.
-- The clock layer check fails on two receive tree nets of the trial's main route, each by one 3.1 um shape against
-  the check's 3.0 um (signoff/pending).
+Open on that build, with figures in signoff/pending:
 
-No `signoff run --record` or `--release` has been made on a build after 1.0, so release 1.1 is not made.
+- Setup in shift: `scan_en` into the transmit controller's synchronizer misses its bound of one fast period after
+  the tester's 2.5 ns by 85 ps at SS (2 endpoints). Func and capture meet setup, and every mode meets hold.
+- Slew: 12 pins over the 320 ps limit at SS and TT and 17 at FF, the worst 342 ps at SS, at a slew buffer that the
+  ECO added and at the scan enable pin of a receive corrector clock gate.
+- Clock insertion at SS: clk_tx 357.8 ps and clk_rx 361.6 ps against 350 ps (skew 77.9 and 55.6 ps, the cfg/tx pair
+  77.9 ps); at FF every clock target is met. At the tree stage they were 320.0 and 307.4 ps. The final path report
+  shows the receive trunk's second stage with 98.3 um of its 206 um on M5 and 44.7 ps of wire, and a transmit
+  repeater net with 160.4 um on M5, where the routes of the trunks cross the history row, whose only east-west layer
+  is M6.
+- The clock layer check fails on 2 of 504 nets, each by its total below M5 (4.1 and 8.4 um) rather than by a long
+  shape.
+- Without the repair after the global route, the ECO found the routed block at -504.0 ps setup (SS) and repaired it
+  to -26.4 ps on its own timing; the sign-off's extraction then met setup in func and capture.
+- Die area goal: 55,829 um2 against 55,700, since the floorplan follows the larger synthesized area.
+- Own checks on that build, each run on its own: the scan shift, hand-off and power-on checks passed. The
+  controllers' netlist simulation failed at both corners: after test mode both gated tree outputs went unknown and
+  missed 39 of 42 PLL pulses. The idle power check failed, since its workload run on the netlist failed one check.
+  Neither was diagnosed.
+- The crossings check of the build failed on 4 items of its configuration (a gated_by name and the reset pins in
+  shift), which a later commit mends; `signoff run --only crossings` on the same database then passed, 18 of 18.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 1e88a4d in 13 minutes (797 s) on an otherwise
-idle machine, and at 1c18205 in 18 minutes (1,094 s) beside a detailed route at 14 threads, at the lowest scheduling
-priority. The later commit changes only this README. Four threads run
-the sign-off function checks and four the flow through global placement beside them, followed by the placed design's
-checks and the early sign-off run. The release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
+The ECO's detailed route routes every net again, as at 4dd5781. `flow/eco_route_held_wires.tcl`, which holds the
+clock wires that drive no register as special wires, is not part of the build and runs at 16a0615 (runs/, *Clock
+wires held as special wires*).
+
+The targets table below still gives the figures of the last build before the repairs, `make signoff NUM_CORES=14`
+from a clean clone at 089d5c2 (runs/, *Clock wires kept through the ECO*). That build gave **SIGNOFF FAIL** on the
+routing check alone (346 spacing violations beside kept clock wires), and every own check passed.
+
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit cfacf39 in 21 minutes (1,263 s) beside a
+detailed route at 14 threads, at the lowest scheduling priority; the later commits change the sign-off
+configuration's crossing entries, the pending list, runs/ and this README. Four threads run the sign-off function
+checks and four the flow through global placement beside them, followed by the placed design's checks and the early
+sign-off run. The release 1.0 commit 26a8b3a passed in 12 minutes (691 s) on an otherwise idle machine.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
   the synthesized and final netlists in the sign-off's gate-level simulation. The mutant draw has no survivor. The
-  Murphi models pass, and each fault variant fails with its own error (`make model`).
+  Murphi models pass, and each fault variant fails with its own error (`make model`). The Murphi models were not
+  changed for the NAK withdrawal.
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Setup and hold in func, shift and capture at SS, TT and FF, with the ECO.
-- Static IR drop, DRC, LVS, equivalence, the RTL and structure checks, crossings, clock slew and the die area goal,
-  in the sign-off run.
-- Insertion of both fast clocks, their skew and the cfg/tx pair at both corners (`make clock-targets`).
-- Idle power with the domains enabled and disabled, the SLVT share, the starting utilization, the scan shift
-  simulation through all 16 chains, the power-on run, the hand-off checks and the controllers' netlist simulation.
+- On the repaired build: hold in every mode at SS, TT and FF, setup in func and capture, static IR drop, DRC, LVS,
+  equivalence, the RTL and structure checks, power and the die area goal, in its sign-off step; the SLVT share
+  (2,148 of 112,504 cells, 1.91%) and the starting utilization (47.48%).
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing. The floorplan check holds the tx and rx bands to the free-area rule.
 
-Open:
-- The sign-off's routing check failed on the build at 089d5c2 with 346 spacing violations beside kept clock wires
-  (signoff/pending). The ECO's route with held special wires failed that check on a trial with 213
-  violations on M2 to M5, and has no whole build.
-- The clock layer check (`make clock-layers`) passed on the build at 089d5c2 and fails on two receive tree nets of
-  the trial's main route, each with one 3.1 um shape below M5 against 3.0 um (runs/, *Clock wires held as special
-  wires*).
-- No whole `make signoff` at one commit has yet passed with these scripts, and no `signoff run --record` or
-  `--release` has been made on a build of them.
+Also open:
 - The sign-off's DRC runs the kit's deck on 116 of the die's 578 windows, as it draws them, and the macros are black
   boxes taken as their LEF pins; power, IR drop and every path through a macro rest on typical-only macro models
   and are estimates.
-- The block has about 92,800 synthesized cells against the 48,000 of the first estimate; the plan records why.
+- The block has about 94,900 synthesized cells against the 48,000 of the first estimate; the plan records why.
 - The top-level testbench does not compile in Icarus: unpacked structs (`flit_pkg.sv`, `decode_t`, and three in the
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
   testbench of its own (`make power-on`).
@@ -102,8 +113,7 @@ Open:
 The project needs the installed EDA tools of this machine and does not build them:
 
 - `signoff`, the sign-off command. Only its verdict SIGNOFF PASS, with the own checks of `make signoff` passing, counts as
-  signed off. The routing check failed on the last whole build and the clock layer check on the latest trial, so
-  the block is not signed off.
+  signed off. The last build gave SIGNOFF FAIL and failed four own checks, so the block is not signed off.
 - OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus
   Verilog and KLayout.
 - Python 3 with pytest for the reference model's tests (installed by `.ci/run` when missing).
@@ -123,7 +133,7 @@ The project needs the installed EDA tools of this machine and does not build the
 | `make flow-place` | synthesis, floorplan and placement |
 | `make flow-cts` | the scripted clock tree, the repair step after it, and the insertion and skew report |
 | `make flow-route`, `make flow-final` | global and detailed routing with fill cells and the ECO stage, then the final database, its extraction and the GDS |
-| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, then every wire but those of the unchanged clock nets that drive no register routed again in detail on the ECO's global route, with those nets held as special wires |
+| `make flow-eco` | the ECO stage on the routed database: port and clock pin buffers, slew, setup and hold repair, then every signal and clock net routed again in detail on the ECO's global route |
 | `make signoff-own` | the project's own checks below on the final database, as `make signoff` ends with them |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF, one SDC a mode and a Liberty view a corner, in build/handoff/views |
 | `make scan-shift` | a random stream through every scan chain of the final netlist, checked against the chain description (`make scan-shift-bad` shows it failing) |
