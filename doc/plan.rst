@@ -636,9 +636,12 @@ computed by the floorplan generator from the synthesized area.
 Outline
 -------
 
-The core holds the synthesized cells and the macros at 47% starting utilization, so its area is (cells + macros) / 0.47,
-with a 2:1 aspect ratio. Its height is rounded to two rows (0.54 um) and its width to four sites (0.216 um). The die
-adds 1.08 um on every side.
+The core held the synthesized cells and the macros at 47% starting utilization, so its area was (cells + macros) /
+0.47, with a 2:1 aspect ratio. Its height is rounded to two rows (0.54 um) and its width to four sites (0.216 um). The
+die adds 1.08 um on every side. The outline was fixed at RTL freeze, where the netlist of 8e3d9b3 gave a core of
+330.048 by 164.70 um and a die of 332.21 by 166.86 um (55,432 um2). Chip integration plans with that outline, so the
+RTL repairs after the freeze keep it, and the starting utilization follows from the synthesized area. The repaired RTL
+of b1235cf synthesizes to 12,524 um2 of cells, which gives 47.3%.
 
 ==========================  =====  ================  ==========
 macro                       count  size (um)         area (um2)
@@ -761,8 +764,10 @@ Pins are spread evenly over the range of their group and placed on tracks of the
 in the order listed, from west to east on the south and north edges and from south to north on the west edge, with
 buses from bit 0. Pins alternate between the group's layers. The south and north groups keep 2 um from the ends of
 their band. The west groups are stacked from the south edge: the test ports, the cfg clock group, the AXI write
-channels, ``clk_tx`` and ``clk_rx`` at the middle of the edge, and the AXI read channels. Both fast clock roots sit
-near the middle of the core height, at the centres of their registers, so each trunk runs straight east from its pin.
+channels, ``clk_tx`` and ``clk_rx`` at the middle of the edge, and the AXI read channels. The receive clock root sits
+near the middle of the core height, at the centre of its registers, so its trunk runs straight east from its pin. The
+transmit root stands in the north band just above the history row, and its trunk runs north beside the west edge and
+then east along the band.
 With ``clk_rx`` beside the south band, as in the first floorplans, the receive trunk ran 48 um north before it
 reached its root. The table below gives the ranges and pitches that ``make flow-plan`` writes into the build
 folder's ``floorplan/floorplan.json`` for the netlist of the clean rebuild at 16c1805.
@@ -835,7 +840,10 @@ LEF's 0.072 um beside a wire wider than 0.033 um. A rule spacing of 0.104 um, tr
 partly below M5 in the main route.
 
 Global routing holds every clock net that drives no register (trunks, tree levels, repeaters and the lines of
-``scan_clk``) to M5 to M7, and routes leaf nets like signals. The platform's clock range starts at M4, and on the
+``scan_clk``) to M6 and M7, and routes leaf nets like signals. With M5 in that range the router ran the north-south
+runs on M5 at its minimum width and left M7 at 8% of its tracks: on the final database of the build resumed at
+ff29a9c a transmit repeater net had 160 um on M5, with 36 ps of wire, and the second receive trunk stage 98 um, with
+45 ps. The platform's clock range starts at M4, and on the
 release build 1.0 the receive tree's top nets ran about half their length on M4. Its last receive trunk net, which
 also clocked the controller's own flops and was therefore a leaf net, ran 33 um on M2 and cost 12.4 ps of wire at the
 slow corner. The controller's flops now have a buffer of their own. The repairs that follow the global route end with

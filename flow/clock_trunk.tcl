@@ -89,7 +89,11 @@ resize u_cfg_clock_mux.u_cell AO22x2_ASAP7_75t_SL
 # form one cluster, where the largest Manhattan distance to the domain's
 # registers is least. Global placement fenced the receive registers into
 # their band, so the receive tree stays in it. The transmit centre falls on
-# the history row, and the cluster moves to the nearest free rows.
+# the history row, and the cluster moves north to the rows just above it.
+# The nearest free point was the channel between two macro pairs, where
+# the macros' pins are reached and the receive trunk crosses the row: on
+# the tree stage of b1235cf the cluster, its root net and both trunks met
+# there, and the global route kept 2 overflow on M6 in that channel.
 proc place_cluster { patterns x y } {
   lassign [free_point $x $y] x y
   set moved 0
@@ -107,7 +111,18 @@ proc place_cluster { patterns x y } {
   return [list $x $y]
 }
 
-set ::clock_root(clk_tx) [place_cluster {u_occ_tx.*} {*}[sink_centre [domain_sinks clk_tx]]]
+proc above_history { x y } {
+  set block [ord::get_db_block]
+  set top 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match u_tx.u_history.* [$inst getName]] } {
+      set top [expr { max($top, [[$inst getBBox] yMax]) }]
+    }
+  }
+  return [list $x [expr { $top / double([$block getDbUnitsPerMicron]) + 3.0 }]]
+}
+
+set ::clock_root(clk_tx) [place_cluster {u_occ_tx.*} {*}[above_history {*}[sink_centre [domain_sinks clk_tx]]]]
 
 set ::clock_root(clk_rx) [place_cluster {u_occ_rx.*} {*}[sink_centre [domain_sinks clk_rx]]]
 
@@ -200,9 +215,12 @@ foreach port {clk_tx clk_rx} {
 
 # TRUNKS
 # A line of large SLVT buffers from each fast clock pin to its controller,
-# along x first and then y, wide on M6 east-west and on M7 north-south, the
-# two layers' own directions. Widths are odd multiples of the minimum, since
-# the deck forbids a short M7 piece at twice the minimum width (M7.W.3).
+# wide on M6 east-west and on M7 north-south, the two layers' own
+# directions. The receive trunk runs along x first and crosses the history
+# row on M6. The transmit trunk runs north first, beside the west edge, and
+# then east along the north band to its root, so that it stays off the row.
+# Widths are odd multiples of the minimum, since the deck forbids a short M7
+# piece at twice the minimum width (M7.W.3).
 # The first buffer stands 2 um from the pin and the others share the rest
 # evenly. Each stage's buffer costs about 20 ps and its wire much less, so
 # the trunk takes as few stages as keep the transition at the controller's
@@ -214,7 +232,7 @@ create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.
 create_ndr -name clock_trunk_wide -width {M6 0.160 M7 0.160} -spacing {M6 0.064 M7 0.064}
 set trunk_step 110.0
 set trunk_cell BUFx16f_ASAP7_75t_SL
-foreach port {clk_tx clk_rx} {
+foreach {port first} {clk_tx y clk_rx x} {
   lassign [pin_centre $port] pin_x pin_y
   lassign $::clock_root($port) root_x root_y
   set length [expr { abs($root_x - $pin_x) + abs($root_y - $pin_y) }]
@@ -227,11 +245,22 @@ foreach port {clk_tx clk_rx} {
   # takes over the loads of the net that the pin drives.
   set index [llength $stations]
   foreach along [lreverse $stations] {
-    set run [expr { abs($root_x - $pin_x) }]
-    if { $along <= $run } {
-      set point [list [expr { $pin_x + ($root_x > $pin_x ? $along : -$along) }] $pin_y]
+    set step_x [expr { $root_x > $pin_x ? 1 : -1 }]
+    set step_y [expr { $root_y > $pin_y ? 1 : -1 }]
+    if { $first eq "x" } {
+      set run [expr { abs($root_x - $pin_x) }]
+      if { $along <= $run } {
+        set point [list [expr { $pin_x + $step_x * $along }] $pin_y]
+      } else {
+        set point [list $root_x [expr { $pin_y + $step_y * ($along - $run) }]]
+      }
     } else {
-      set point [list $root_x [expr { $pin_y + ($root_y > $pin_y ? 1 : -1) * ($along - $run) }]]
+      set run [expr { abs($root_y - $pin_y) }]
+      if { $along <= $run } {
+        set point [list [expr { $pin_x + $step_x * 2.0 }] [expr { $pin_y + $step_y * $along }]]
+      } else {
+        set point [list [expr { $pin_x + $step_x * ($along - $run) }] $root_y]
+      }
     }
     insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $trunk_cell \
       -location [free_point {*}$point] -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_net_$index

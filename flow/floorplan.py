@@ -7,8 +7,13 @@ import re
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 CORE_MARGIN = 1.08
-UTILIZATION = 0.47
-ASPECT = 2.0
+
+# OUTLINE
+# Fixed at RTL freeze, where the frozen netlist of 8e3d9b3 and the macros
+# at 47% starting utilization and a 2:1 aspect gave this core. Later RTL
+# changes keep the outline that chip integration has, and the starting
+# utilization follows from the synthesized area.
+FROZEN_CORE = (330.048, 164.70)
 
 # CONFIGURATION BAND
 # A 16 um strip for the AXI registers, the schedule macros beside it with
@@ -98,11 +103,10 @@ def main():
         + counts["fakeregfile_128x64"] * log_w * log_h
     )
     cell_area = chip_area(args.reports / "synth_stat.txt") - macro_area
-    core_area = (cell_area + macro_area) / UTILIZATION
 
     # OUTLINE
-    core_h = snap(math.sqrt(core_area / ASPECT), 2 * ROW_HEIGHT)
-    core_w = snap(core_area / core_h, 4 * SITE_WIDTH)
+    core_w, core_h = FROZEN_CORE
+    utilization = (cell_area + macro_area) / (core_w * core_h)
     core_x0 = CORE_MARGIN
     core_y0 = CORE_MARGIN
     core_x1 = round(core_x0 + core_w, 4)
@@ -188,7 +192,7 @@ def main():
         "core": [core_x0, core_y0, core_x1, core_y1],
         "cell_area": cell_area,
         "macro_area": round(macro_area, 3),
-        "utilization": UTILIZATION,
+        "utilization": round(utilization, 4),
         "bands": {
             "cfg": [core_x0, core_y0, cfg_x1, core_y1],
             "tx": [cfg_x1, core_y0, tx_x1, core_y1],
@@ -234,6 +238,7 @@ def main():
     (args.out / "floorplan.tcl").write_text("\n".join(tcl) + "\n")
 
     print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_w} x {core_h} um, "
+          f"utilization {utilization:.4f}, "
           f"bands cfg to {cfg_x1}, tx to {tx_x1}, history channel {channel} um")
 
 

@@ -21,6 +21,9 @@ set_global_routing_layer_adjustment M7 0.10
 # Global routing holds a clock net that drives no register, such as a trunk
 # or tree level, to the clock range, and routes the rest like signals. The
 # platform's range starts at M4, and the receive tree's top nets ran about
-# half their length there. From M5 up, the trunk rules' M6 and M7 widths
-# carry the long runs.
-set_routing_layers -clock M5-M7
+# half their length there. The range is M6 and M7, whose widths the trunk
+# rules set. With M5 in it, the router ran the north-south runs on M5 at its
+# minimum width and left M7 at 8% use: on the final database of the build
+# resumed at ff29a9c a transmit repeater net had 160 um on M5 (36 ps of
+# wire) and the second receive trunk stage 98 um (45 ps).
+set_routing_layers -clock M6-M7

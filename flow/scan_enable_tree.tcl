@@ -39,8 +39,14 @@ proc enable_tree { driver sinks leaf master } {
 
 set port_net [[$block findBTerm scan_en] getNet]
 set sinks {}
+set synchronizers {}
 foreach iterm [$port_net getITerms] {
-  if { [$iterm isInputSignal] } {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  if { [string match u_occ_*.u_scan_enable_sync.* [[$iterm getInst] getName]] } {
+    lappend synchronizers $iterm
+  } else {
     lappend sinks [list $iterm {*}[center_of [$iterm getInst]]]
   }
 }
@@ -60,6 +66,21 @@ set ::scan_enable_cells [list $port_buffer]
 set ::scan_enable_nets [list $inner]
 enable_tree $inner $sinks $enable_leaf $enable_master
 
+# Controller synchronizers
+# Each controller's synchronizer takes scan_en straight from the port buffer,
+# ahead of the tree. The tree's leaf groups follow the flops' places at
+# global placement, and the controllers move to their clock roots after it:
+# on the build resumed at ff29a9c the transmit synchronizer sat behind three
+# tree levels and a slew buffer and missed its bound in shift by 85 ps. The
+# branch is repaired like any other net.
+if { [llength $synchronizers] != 2 } {
+  utl::error FLW 945 "scan_en reaches [llength $synchronizers] controller synchronizers, not 2"
+}
+foreach iterm $synchronizers {
+  $iterm disconnect
+  $iterm connect $inner
+}
+
 # Supplies first, since global_connect passes over dont_touch cells.
 global_connect
 foreach buffer $::scan_enable_cells {
@@ -68,4 +89,5 @@ foreach buffer $::scan_enable_cells {
 foreach net $::scan_enable_nets {
   $net setDoNotTouch 1
 }
-utl::info FLW 944 "scan_en: [llength $sinks] pins behind $::scan_enable_buffers tree buffers"
+utl::info FLW 944 "scan_en: [llength $sinks] pins behind $::scan_enable_buffers tree buffers,\
+  [llength $synchronizers] synchronizers on the port buffer"
