@@ -9,10 +9,10 @@ cumulative ACKs, selective NAKs in NOP flits, replay, the window and NAK matchin
 builder, the encoder stages, the flit buffer, the slot reservations, the replay queue and the history banks.
 
 ``make model`` runs both models and their fault variants with Rumur, outside CI. Each run generates C, compiles it
-with ``-O2 -mcx16``, and explores the state space breadth first with two threads and a limit of 300 s. A run that
-passes must report no error. A fault variant sets constants of the model so as to undo one rule, and it passes only
-when the verifier stops with that variant's own error. A time-out fails in both cases.
-Fields that carry no meaning in a state (an empty queue entry, a flit not in the channel, an idle pipeline stage) are
+with ``-O2 -mcx16``, and explores the state space breadth first with two threads (four for the full slot model) and a
+limit of 300 s. A run that passes must report no error. A fault variant sets constants of the model so as to undo one
+rule, and it passes only when the verifier stops with that variant's own error. A time-out fails in both cases. Fields
+that carry no meaning in a state (an empty queue entry, a flit not in the channel, an idle pipeline stage) are
 undefined, so that states that differ only there are stored once.
 
 Message model
@@ -115,6 +115,11 @@ reservation and launch, an ACK to send, or a NAK to send.
 * History accesses: a payload beat writes its bank in the edge that moves it from the flit buffer or the parity 2
   register into the injector. A replay reads beat ``k`` in the edge before it injects beat ``k``. The bank is
   ``beat[1]``.
+* Our NAK requests wait in a queue of two entries, with their numbers taken relative to the last NAK requested,
+  modulo 4 with a window of 2 (1024 and 128 in the design). An ACK request from the link monitor either covers every
+  waiting NAK or stops one short of the last one, as a fresh ACK after a duplicate does, and it withdraws every entry
+  ``s`` with ``(ACK - s) mod 4 < 2``. A NAK NOP is chosen in one edge and takes the head of the queue in the next. If
+  an ACK request has emptied the queue by then, the NOP is cancelled: it keeps its start edge and injects nothing.
 
 The pipeline is at full size: the word counts, every stage, the four queue entries, the three records and the budget
 of 9 cycles. Sequence numbers shrink to their low bit, which only the bank variant reads. The window is a free input.
@@ -124,7 +129,10 @@ The model leaves out:
 * the pacing credit, so it runs at full rate, where slots are tightest,
 * partner ACKs that remove queue entries,
 * NAKs of a reserved flit other than the newest,
-* tx disable and reset,
+* tx disable and reset, and so the flush that clears the NAK queue,
+* a NAK that falls 128 or more numbers behind a later ACK, which needs a dropped ACK request,
+* the third and fourth NAK queue entries, and the cancel of an ACK NOP,
+* the link monitor's limit of one request of each kind in four cycles, since any request may come in any edge,
 * flit contents, the ACK refresh and the injection patterns.
 
 Checks
@@ -138,6 +146,9 @@ Checks
   builder's word count (at most 63) catches an overrun.
 * Order and latency: ``beat 3 launched after the latency budget`` (9 cycles from the capture of the completing host
   beat).
+* Withdrawal: ``a NAK NOP starts with a NAK that an earlier ACK request covered``, ``a NAK NOP starts with no NAK to
+  send`` and ``a NAK request that no ACK request covers is withdrawn``. Whether an ACK covers a NAK is kept in a flag
+  set from what the request means, not from the modular sum that the withdrawal reads.
 * Deadlock: ``a replay or NAK NOP waits too long`` after 12 edges in a row in which one may start and does not, and
   ``a payload or ACK NOP waits too long`` after 12 edges in a row in which a completing host beat or a due ACK waits,
   nothing of higher priority waits, and nothing starts.
@@ -145,28 +156,32 @@ Checks
 Results
 =======
 
-The last run of ``make model`` took 6 min 9 s in all, on two threads (one for ``protocol_short_numbers``). A variant
-stops at its first error, so its state count depends on the search order and varies from run to run. The lenient
-variant at 8 sequence numbers took between 7 s (1.4 million states) and 211 s (26 million states) in three runs, too
-close to the limit, so it runs with 4.
+The last run of ``make model`` searched for 261 s in all, beside a layout run on the same machine, on two threads
+(one for ``protocol_short_numbers`` and four for ``slots``). A variant stops at its first error, so its state count
+depends on the search order and varies from run to run. The lenient variant at 8 sequence numbers took between 7 s
+(1.4 million states) and 211 s (26 million states) in three runs, too close to the limit, so it runs with 4. The NAK
+queue took the full slot model from 2,353,217 to 3,779,308 states.
 
 ================================  ==============  =========  ===========  ========
 run                               result          states     rules fired  time (s)
 ================================  ==============  =========  ===========  ========
-``protocol``                      no error        2,893,316  14,863,604   70
-``protocol_no_refresh``           expected error  133,096    381,377      1
-``protocol_no_refresh_lenient``   expected error  1,329,798  4,952,257    9
-``protocol_nak_in_payload``       expected error  147,526    420,065      1
+``protocol``                      no error        2,893,316  14,863,604   51
+``protocol_no_refresh``           expected error  26,590     65,953       0
+``protocol_no_refresh_lenient``   expected error  2,480,599  8,841,971    11
+``protocol_nak_in_payload``       expected error  226,030    692,972      0
 ``protocol_short_numbers``        expected error  407        754          0
-``protocol_no_timer``             expected error  326        554          0
-``protocol_no_timer_nop_loss``    expected error  209        343          0
-``protocol_no_retire``            expected error  2,299      4,781        0
-``protocol_missed``               expected error  1,710      3,688        0
-``slots``                         no error        2,353,217  47,064,340   171
-``slots_bank_by_seq``             expected error  183,578    3,427,128    12
-``slots_no_priority_hold``        expected error  260,327    3,714,460    14
-``slots_no_reservation``          expected error  30,526     301,160      1
-``slots_no_reservation_no_hold``  expected error  2,931      11,680       0
+``protocol_no_timer``             expected error  224        371          0
+``protocol_no_timer_nop_loss``    expected error  156        265          0
+``protocol_no_retire``            expected error  1,421      2,952        0
+``protocol_missed``               expected error  5,001      11,899       0
+``slots``                         no error        3,779,308  83,272,028   134
+``slots_bank_by_seq``             expected error  316,350    6,962,640    20
+``slots_no_priority_hold``        expected error  755,498    13,306,316   44
+``slots_no_reservation``          expected error  41,047     426,384      1
+``slots_no_reservation_no_hold``  expected error  3,874      16,108       0
+``slots_no_withdrawal``           expected error  378        992          0
+``slots_no_cancel``               expected error  386        1,012        0
+``slots_withdraw_all``            expected error  28         70           0
 ================================  ==============  =========  ===========  ========
 
 Both full models finish well inside five minutes, so neither is cut down beyond what the sections above leave out.
@@ -240,7 +255,8 @@ examples seen in our runs.
        slot before the replay finds four free edges.
    * - ``slots_no_reservation``
      - replays and NOP flits ignore reservations
-     - ``a reserved slot overlaps another slot``
+     - ``a reserved slot overlaps another slot`` or ``a replay or NOP slot overlaps another slot``, whichever the
+       search meets first
      - A NAK arrives while the host beat that completes flit 0 is on its way. The replay starts in the first free
        edge, and flit 0's reserved slot comes while the replay is still being sent.
    * - ``slots_no_reservation_no_hold``
@@ -248,13 +264,26 @@ examples seen in our runs.
      - ``replay reads a beat before it is written``
      - The partner NAKs the newest flit in the edge after its reservation. The replay starts at once and reads beat 0
        from the history before the flit has been sent.
+   * - ``slots_no_withdrawal``
+     - an ACK request withdraws no NAK request
+     - ``a NAK NOP starts with a NAK that an earlier ACK request covered``
+     - A NAK is requested, and the NAK NOP is chosen in the same edge as an ACK request that covers it. The NOP
+       starts with that NAK in the next edge.
+   * - ``slots_no_cancel``
+     - a chosen NAK NOP starts although its NAK was withdrawn
+     - ``a NAK NOP starts with no NAK to send``
+     - The same trace, with the queue empty when the NOP starts.
+   * - ``slots_withdraw_all``
+     - a window as large as the number range
+     - ``a NAK request that no ACK request covers is withdrawn``
+     - A NAK is requested, and a fresh ACK one behind it removes it.
 
 The following checks have not been seen to fail, because no variant of a stated rule reaches them. They stay in as
 guards of the model itself.
 
 * Message model: ``payload delivered out of order``, ``payload taken as a duplicate is not an old flit``, and the
   liveness property, since a variant that stops the link trips the deadlock check first.
-* Slot model: ``a replay or NOP slot overlaps another slot``, the flit buffer and parity 2 register checks, ``beat 3
+* Slot model: the flit buffer and parity 2 register checks, ``beat 3
   launched after the latency budget``, ``a payload or ACK NOP waits too long`` and the range of the word count.
 
 Findings and decisions
@@ -288,7 +317,8 @@ and the selective NAK in payload flits. The models add the following, each state
   above). Any other ACK or NAK comes only from a fault or a reset and is ignored.
 * **Withdrawn NAK.** A selective NAK that is due but not yet sent is withdrawn when a good payload flit advances the
   expected number. Otherwise the partner receives a NAK of a flit that it may already have released, which it
-  ignores, or replays a flit that we already hold.
+  ignores, or replays a flit that we already hold. At the transmitter the ACK request that follows the advance
+  withdraws every waiting NAK request that it covers, and a NAK NOP already chosen for a withdrawn NAK is cancelled.
 * **NAK table order.** Within one partner flit the ACK retires covered entries before its NAK is looked up, and a
   partner ACK retires covered entries whether or not it is inside the outstanding range.
 * **NAK table records.** The injector records a payload flit made uncorrectable only if its number is outstanding in

@@ -28,8 +28,14 @@ model-protocol: $(PROTOCOL_MODEL) $(MODEL_CHECK)
 	$(MODEL_CHECK) protocol_missed $(PROTOCOL_MODEL) 'acknowledged without a NAK' $(MODEL_BUILD) MISSED_IS_ERROR=true
 
 model-slots: $(SLOTS_MODEL) $(MODEL_CHECK)
-	$(MODEL_CHECK) slots $(SLOTS_MODEL) pass $(MODEL_BUILD)
+	# on four threads, since the full run with the NAK queue took 256 s on two of a busy machine
+	MODEL_THREADS=4 $(MODEL_CHECK) slots $(SLOTS_MODEL) pass $(MODEL_BUILD)
 	$(MODEL_CHECK) slots_bank_by_seq $(SLOTS_MODEL) 'two accesses to one history bank in one cycle' $(MODEL_BUILD) BANK_BY_BEAT=false
 	$(MODEL_CHECK) slots_no_priority_hold $(SLOTS_MODEL) 'waits too long' $(MODEL_BUILD) PRIORITY_HOLD=false
-	$(MODEL_CHECK) slots_no_reservation $(SLOTS_MODEL) 'a reserved slot overlaps another slot' $(MODEL_BUILD) RESERVE_SLOTS=false
+	# the reserved slot and the replay or NOP slot may each be the one found to overlap first
+	$(MODEL_CHECK) slots_no_reservation $(SLOTS_MODEL) 'slot overlaps another slot' $(MODEL_BUILD) RESERVE_SLOTS=false
 	$(MODEL_CHECK) slots_no_reservation_no_hold $(SLOTS_MODEL) 'replay reads a beat before it is written' $(MODEL_BUILD) RESERVE_SLOTS=false HOLD_RESERVED=false
+	$(MODEL_CHECK) slots_no_withdrawal $(SLOTS_MODEL) 'a NAK NOP starts with a NAK that an earlier ACK request covered' $(MODEL_BUILD) NAK_WITHDRAW=false
+	$(MODEL_CHECK) slots_no_cancel $(SLOTS_MODEL) 'a NAK NOP starts with no NAK to send' $(MODEL_BUILD) NAK_CANCEL=false
+	# a window as large as the number range, so that every ACK request withdraws every waiting NAK
+	$(MODEL_CHECK) slots_withdraw_all $(SLOTS_MODEL) 'a NAK request that no ACK request covers is withdrawn' $(MODEL_BUILD) WINDOW=4

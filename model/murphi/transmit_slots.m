@@ -9,12 +9,17 @@ const
   FLIGHTS: 3;                           -- payload flits between reservation and launch
   BUDGET: 9;                            -- capture of the completing host beat to launch of beat 3
   WAIT_LIMIT: 12;                       -- edges a ready request may wait
+  NAK_QUEUE: 2;                         -- our NAK requests waiting, as 4
+  SEQ_MOD: 4;                           -- NAK and ACK request numbers, as 1024
+  WINDOW: 2;                            -- numbers behind an ACK that it covers, as 128
 
 -- DECISIONS UNDER TEST
   BANK_BY_BEAT: true;                   -- bank = beat[1], else bank = seq[0]
   RESERVE_SLOTS: true;                  -- replays and NOP flits keep off reserved slots
   HOLD_RESERVED: true;                  -- a NAKed flit that is reserved holds the replay queue like a started one
   PRIORITY_HOLD: true;                  -- host_tx_ready is low while a replay or a NAK NOP waits
+  NAK_WITHDRAW: true;                   -- an ACK request withdraws the waiting NAK requests that it covers
+  NAK_CANCEL: true;                     -- a chosen NAK NOP whose NAK was withdrawn does not start
 
 type
   beat_t: 0..3;
@@ -43,6 +48,13 @@ type
     seq_odd: boolean;
   end;
 
+  seq_t: 0..SEQ_MOD-1;
+
+  nak_entry_t: record
+    seq: seq_t;                         -- relative to the last NAK requested
+    covered: boolean;                   -- an ACK request has covered it, read only by the checks
+  end;
+
 var
   -- builder
   stock: 0..STOCK_MAX;                  -- words captured and not yet built, input register included
@@ -61,7 +73,8 @@ var
   slot_seq_odd: boolean;
   queue: array [1..QUEUE] of entry_t;
   queued: 0..QUEUE;
-  nak_due: boolean;
+  naks: array [1..NAK_QUEUE] of nak_entry_t;
+  naks_queued: 0..NAK_QUEUE;
   ack_due: boolean;
   payload_seq_odd: boolean;             -- seq[0] of the next payload flit
 
@@ -184,6 +197,91 @@ begin
   queued := queued - 1;
 end;
 
+-- NAK REQUESTS
+-- Numbers are kept relative to the last NAK requested, which is 0. The link monitor asks for at most one NAK for each
+-- expected number, so every older request lies behind it, and inside the window of any later ACK. They all stand at
+-- -1, since the withdrawal reads nothing else of them.
+procedure request_nak();
+begin
+  for i: 1..NAK_QUEUE do
+    if i <= naks_queued then
+      naks[i].seq := SEQ_MOD - 1;
+    end;
+  end;
+  if naks_queued < NAK_QUEUE then
+    naks_queued := naks_queued + 1;
+    naks[naks_queued].seq := 0;
+    naks[naks_queued].covered := false;
+  end;
+end;
+
+-- An ACK request names the number before the link monitor's expected one. It covers the last NAK requested only when
+-- the expected number had moved past that NAK before the ACK was made (passed).
+procedure request_ack(passed: boolean);
+var ack: seq_t;
+    kept: 0..NAK_QUEUE;
+begin
+  if passed then
+    ack := 0;
+  else
+    ack := SEQ_MOD - 1;
+  end;
+  for i: 1..NAK_QUEUE do
+    if i <= naks_queued then
+      if passed | naks[i].seq != 0 then
+        naks[i].covered := true;
+      end;
+    end;
+  end;
+
+  if NAK_WITHDRAW then
+    kept := 0;
+    for i: 1..NAK_QUEUE do
+      if i <= naks_queued then
+        if (ack + SEQ_MOD - naks[i].seq) % SEQ_MOD >= WINDOW then
+          kept := kept + 1;
+          naks[kept] := naks[i];
+        elsif !naks[i].covered then
+          error "a NAK request that no ACK request covers is withdrawn";
+        end;
+      end;
+    end;
+    for i: 1..NAK_QUEUE do
+      if i > kept then
+        undefine naks[i];
+      end;
+    end;
+    naks_queued := kept;
+  end;
+end;
+
+-- An ACK behind the last NAK requested differs from one that covers every NAK only while that NAK waits
+function last_nak_waits(): boolean;
+begin
+  if naks_queued = 0 then
+    return false;
+  end;
+  return naks[naks_queued].seq = 0;
+end;
+
+-- A NAK NOP takes the head as it starts
+procedure pop_nak();
+begin
+  if naks_queued = 0 then
+    error "a NAK NOP starts with no NAK to send";
+  end;
+  if naks[1].covered then
+    error "a NAK NOP starts with a NAK that an earlier ACK request covered";
+  end;
+  for i: 1..NAK_QUEUE do
+    if i < naks_queued then
+      naks[i] := naks[i + 1];
+    end;
+  end;
+  undefine naks[naks_queued];
+  naks_queued := naks_queued - 1;
+end;
+
 procedure access(var used: banks_t; bank: 0..1);
 begin
   if used[bank] then
@@ -227,7 +325,8 @@ begin
   undefine slot_seq_odd;
   undefine queue;
   queued := 0;
-  nak_due := false;
+  undefine naks;
+  naks_queued := 0;
   ack_due := false;
   payload_seq_odd := false;
   priority_wait := 0;
@@ -236,14 +335,17 @@ end;
 
 -- ONE CLOCK EDGE
 -- host: host_tx_valid. message: 0 none, 1 partner NAK of an old flit, 2 of an odd old flit,
--- 3 partner NAK of the newest flit in flight, 4 ACK to send, 5 NAK to send. window: the window is full.
-ruleset host: boolean; message: 0..5; window: boolean do
+-- 3 partner NAK of the newest flit in flight, 4 ACK to send that covers every NAK requested, 5 NAK to send,
+-- 6 ACK to send one behind the last NAK requested (a fresh ACK after a duplicate, or an ACK that this NAK overtook).
+-- window: the window is full.
+ruleset host: boolean; message: 0..6; window: boolean do
   rule "clk_tx edge"
-    (BANK_BY_BEAT -> message != 2)
+    (BANK_BY_BEAT -> message != 2) & (message = 6 -> last_nak_waits())
   ==>
   var
     bank_used: banks_t;
     replay_waiting: boolean;
+    nak_starting: boolean;
     nak_waiting: boolean;
     start_kind: slot_kind_t;
     replay_now: boolean;
@@ -264,7 +366,10 @@ ruleset host: boolean; message: 0..5; window: boolean do
     bank_used[0] := false;
     bank_used[1] := false;
     replay_waiting := replay_ready();
-    nak_waiting := nak_due & !replay_waiting;
+
+    -- A NAK NOP chosen in the last edge starts in this one with the head of the queue, so it waits no longer
+    nak_starting := slot_kind = NOP_NAK & slot_injected = 0;
+    nak_waiting := !replay_waiting & (naks_queued > 1 | naks_queued = 1 & !nak_starting);
 
     -- REPLAY AND NAK NOP START, one edge ahead of the injector
     start_kind := IDLE;
@@ -375,6 +480,16 @@ ruleset host: boolean; message: 0..5; window: boolean do
       end;
     end;
 
+    -- A NAK NOP whose NAK an ACK request withdrew in the edge of its choice is cancelled. It has taken its start
+    -- cycle and injects nothing.
+    if nak_starting then
+      if NAK_CANCEL & naks_queued = 0 then
+        slot_kind := IDLE;
+      else
+        pop_nak();
+      end;
+    end;
+
     -- replay and NOP slots, a replay reads each beat one edge ahead
     if slot_kind = REPLAY | slot_kind = NOP_NAK | slot_kind = NOP_ACK then
       if slot_kind = REPLAY & slot_injected < 3 then
@@ -398,9 +513,6 @@ ruleset host: boolean; message: 0..5; window: boolean do
         access(bank_used, bank_of(0, slot_seq_odd));
       end;
       ack_due := false;
-      if start_kind = NOP_NAK then
-        nak_due := false;
-      end;
     end;
 
     -- ENCODER PIPELINE
@@ -455,10 +567,11 @@ ruleset host: boolean; message: 0..5; window: boolean do
       if flights > 0 then
         push_replay(flights, flight[flights].seq_odd);
       end;
-    elsif message = 4 then
+    elsif message = 4 | message = 6 then
+      request_ack(message = 4);
       ack_due := true;
     elsif message = 5 then
-      nak_due := true;
+      request_nak();
     end;
   end;
 end;
