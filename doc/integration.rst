@@ -251,7 +251,9 @@ a few synchronizers. An output counts as gated when its functional gate's enable
 a controller, which is the root enable. A controller with one output, as before the root gate moved into the
 controller, passes the same way. Icarus runs the netlist with that SDF, watching each output and the output of each
 cell it drives that passes the clock on, through function, entry into test mode, 12 patterns of shift and capture
-with ``scan_en`` changing at offsets across the tester's window, and the return to function. Both outputs must give
+with ``scan_en`` changing at offsets across the tester's window, and the return to function, in which every domain
+is reset after ``test_mode`` falls, as the test session above requires. Shift leaves the root enable flops holding the
+data of other flops, which are unknown in a four-state simulation. Both outputs must give
 two fast pulses in each capture of the selected domain and none of the other, none in shift, and no phase under
 0.4 ns. In function the free output passes every PLL pulse once, and the gated output, like any gate that an output
 drives, passes each pulse whose clock rise at the gate finds its enable high and no other. A gate that an output

@@ -355,11 +355,20 @@ module clock_controller_netlist_tb;
     end
 
     // RETURN TO FUNCTION
-    // test_mode falls with scan_en low, after the last capture.
+    // test_mode falls with scan_en low, after the last capture. Shift leaves the root enable flops and their cones
+    // holding data of other flops, unknown in a four-state simulation, so every domain is reset before it runs in
+    // function again.
     after_scan_rise(1.0);
     scan_run = 0;
     #(SCAN_PERIOD);
     test_mode = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #(20 * FAST_PERIOD);
+    rst_tx_n = 1'b1;
+    rst_rx_n = 1'b1;
+    rst_cfg_n = 1'b1;
     #(20 * FAST_PERIOD);
     open_window("function after test mode", 0, 1);
     #(40 * FAST_PERIOD);

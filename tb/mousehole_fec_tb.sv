@@ -2420,9 +2420,9 @@ module mousehole_fec_tb;
     set_periods(period_ns);
     rx_phase = 0.37;
 
-    rst_tx_n = 1'b0;
-    rst_rx_n = 1'b0;
-    rst_cfg_n = 1'b0;
+    rst_tx_n = 1'b1;
+    rst_rx_n = 1'b1;
+    rst_cfg_n = 1'b1;
     scan_clk = 1'b0;
     test_mode = 1'b0;
     test_occ_sel = 1'b0;
@@ -2472,9 +2472,15 @@ module mousehole_fec_tb;
     check_model_vectors();
 
     // Power-on reset, each domain released at its own time
+    // The pins fall before the first clock edge instead of starting low. A two-state simulation starts the
+    // synchronizers at random values and clears them only on an edge of the pin, where silicon clears them on the level.
     tx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
     rx_reset_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
-    #20.13;
+    #0.5;
+    rst_tx_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #19.63;
     rst_cfg_n = 1'b1;
     cfg_reset_release_cycle = cfg_cycle;
     #3.71;
