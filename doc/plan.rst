@@ -639,9 +639,11 @@ Outline
 The core held the synthesized cells and the macros at 47% starting utilization, so its area was (cells + macros) /
 0.47, with a 2:1 aspect ratio. Its height is rounded to two rows (0.54 um) and its width to four sites (0.216 um). The
 die adds 1.08 um on every side. The outline was fixed at RTL freeze, where the netlist of 8e3d9b3 gave a core of
-330.048 by 164.70 um and a die of 332.21 by 166.86 um (55,432 um2). Chip integration plans with that outline, so the
-RTL repairs after the freeze keep it, and the starting utilization follows from the synthesized area. The repaired RTL
-of b1235cf synthesizes to 12,524 um2 of cells, which gives 47.3%.
+330.048 by 164.70 um and a die of 332.21 by 166.86 um (55,432 um2, *Fourth placement: timing by unit*). The RTL
+repairs after the freeze keep it, and the starting utilization follows from the synthesized area. The repaired RTL
+of b1235cf synthesizes to 12,524 um2 of cells, which gives 47.3%. Release 1.0 was 0.216 um narrower (55,396 um2),
+because its synthesis of the frozen RTL came out slightly smaller, so chip integration must take the new outline's
+width.
 
 ==========================  =====  ================  ==========
 macro                       count  size (um)         area (um2)

@@ -11,8 +11,8 @@ CORE_MARGIN = 1.08
 # OUTLINE
 # Fixed at RTL freeze, where the frozen netlist of 8e3d9b3 and the macros
 # at 47% starting utilization and a 2:1 aspect gave this core. Later RTL
-# changes keep the outline that chip integration has, and the starting
-# utilization follows from the synthesized area.
+# changes keep it, and the starting utilization follows from the
+# synthesized area.
 FROZEN_CORE = (330.048, 164.70)
 
 # CONFIGURATION BAND

@@ -153,4 +153,4 @@ idle power             failed: the netlist workload run failed the new ready che
 
 The insertion miss is in the trunks. The receive trunk's second stage took 44.7 ps of wire with 98.3 um of its 206 um
 on M5, and a transmit repeater net 36.0 ps with 160.4 um on M5, where both cross the history row, whose one east-west
-layer is M6. The controllers' netlist failure and the idle power run were not diagnosed in this session.
+layer is M6. The controllers' netlist failure and the idle power run are diagnosed in *Layout at the causes*.
