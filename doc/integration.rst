@@ -7,11 +7,14 @@ port. An x16 card uses two. These notes give what chip integration needs to plac
 The behaviour at the ports is specified in *Mousehole-FEC: ports and registers*, and the derivation of every size and
 margin in *Mousehole-FEC: the plan*.
 
-The block is not signed off (see *What is not signed off*). Every figure below names the run that made it. Unless a
-figure names another run, it comes from the final database of the release build (*Release build* in the run
-records): ``make signoff`` run once whole from a clean clone at commit d4bcd73, for release 1.0. It repeats the fifth
-routed block figure for figure. The views are written from that database. The outline and pins can move in a later build. The pin table below is generated from the final
-database and must be generated again after each build (``make handoff-pin-table``).
+Every target of the specification is met on the build of c9927ae (see *Sign-off status*). Every figure below names
+the run that made it. Unless a figure names another run, it comes from the final database of that build (*Layout at
+the causes* in the run records): ``make signoff`` run once whole from a clean clone at commit c9927ae, whose checkout
+was advanced to 5f98dfc (testbench stimulus, model and documents only) before its sign-off step. The views are
+written from that database. Its die is 332.21 by 166.86 um, 0.216 um wider than that of release 1.0 (d4bcd73),
+so the pins of the south and north edges have moved since that release. The outline and pins can move in a later
+build. The pin table below is generated from the final database and must be generated again after each build
+(``make handoff-pin-table``).
 
 Outline and pins
 ================
@@ -46,22 +49,22 @@ the pair's setup and hold margins, so the chip must deliver them balanced and co
 Each fast clock passes a trunk from its pin, its on-chip clock controller, whose functional gate is the root clock
 gate, and the tree. The specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and
 root gate included, over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
-the pin is not part of them. Figures of ``make clock-targets`` on the final database of the release build with
+the pin is not part of them. Figures of ``make clock-targets`` on the final database of the build of c9927ae with
 the flow's extraction:
 
 =========  ======  =========  ===============  ===========  ===========
 clock      corner  registers  insertion (ps)   mean (ps)    skew (ps)
 =========  ======  =========  ===============  ===========  ===========
-clk_tx     slow    7,513      324.7            292.7        66.7
-clk_rx     slow    8,175      366.6            346.8        53.9
-clk_cfg    slow    724        317.9            303.6        49.9
-clk_tx     fast    7,513      227.4            197.2        58.2
-clk_rx     fast    8,175      254.3            236.7        42.0
-clk_cfg    fast    724        196.3            186.3        32.1
+clk_tx     slow    7,513      333.8            302.0        56.0
+clk_rx     slow    8,182      317.2            298.6        56.7
+clk_cfg    slow    724        330.8            319.3        47.0
+clk_tx     fast    7,513      228.6            204.1        42.8
+clk_rx     fast    8,182      217.3            203.1        37.6
+clk_cfg    fast    724        204.4            196.4        30.5
 limit      both               350                           80
 =========  ======  =========  ===============  ===========  ===========
 
-The cfg and tx registers together spread 66.7 ps at the slow corner and 63.2 ps at the fast one. Port budgets count
+The cfg and tx registers together spread 56.0 ps at the slow corner and 54.6 ps at the fast one. Port budgets count
 from the mean clock arrival at the port registers, so the insertion delay drops out of the chip's timing at the
 boundary. The hand-off SDC names, for each interface, the register whose arrival is nearest that mean.
 
@@ -122,17 +125,17 @@ functional budgets.
 The kit's scan flop has only an inverted output, so data are inverted at every stage. The stitching writes
 ``scan_chains.json`` beside the final database, with each chain's ports, its flops in shift order, and the inversion
 from ``scan_in`` to each flop's output and to ``scan_out``. It is the chain description for the test program. Chains
-of the release build (``make scan-shift`` passes on its final netlist):
+of the build of c9927ae (``make scan-shift`` passes on its final netlist):
 
-==========  =======  ==========================  =========================  ========================
-chains      domain   flops a chain               ``scan_out`` inverted      longest load at 100 MHz
-==========  =======  ==========================  =========================  ========================
-0 to 7      clk_tx   938 in chain 0, 939 in 1-7  chains 1 to 7              9.4 us
-8 to 13     clk_rx   1,362, and 1,363 in 13      chain 13                   13.6 us
-14 and 15   clk_cfg  361                         both                       3.6 us
-==========  =======  ==========================  =========================  ========================
+==========  =======  ===============================  =========================  ========================
+chains      domain   flops a chain                    ``scan_out`` inverted      longest load at 100 MHz
+==========  =======  ===============================  =========================  ========================
+0 to 7      clk_tx   938 in chain 0, 939 in 1-7       chains 1 to 7              9.4 us
+8 to 13     clk_rx   1,363, and 1,364 in 10 and 13    chains 8, 9, 11 and 12     13.6 us
+14 and 15   clk_cfg  361                              both                       3.6 us
+==========  =======  ===============================  =========================  ========================
 
-That is 16,406 scan flops. The inversions follow the stitching and change with each build, so the test program must
+That is 16,413 scan flops. The inversions follow the stitching and change with each build, so the test program must
 take them from the description of the delivered database.
 
 Power
@@ -150,7 +153,7 @@ The drop is counted from bump sites over M9, which the chip must provide:
   VDD ones and the rows centred on the core height.
 * Each site is a pad 9.2 um square, centred on its strap and joined to that strap alone. The sign-off feeds each pad
   at five points along its strap, 1.8 um apart, so the chip's pads must be at least that large.
-* For the outline of the release build (331.99 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
+* For the outline of the build of c9927ae (332.21 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
   x = 6.28 + 7.2 k um for VDD and 3.08 + 7.2 k um for VSS, and the sites are:
 
 =====  =================================================================================  ==========================
@@ -160,12 +163,14 @@ VDD    6.28, 49.48, 92.68, 135.88, 179.08, 222.28, 265.48, 308.68               
 VSS    24.68, 67.88, 111.08, 154.28, 197.48, 240.68, 283.88, 327.08                       18.63, 61.83, 105.03, 148.23
 =====  =================================================================================  ==========================
 
-That is 32 sites on each rail, listed point by point as the sources of the sign-off's IR drop check. They move with
-the outline.
+That is 32 sites on each rail, listed point by point as the sources of the sign-off's IR drop check
+(``power.sources`` in ``signoff/mousehole_fec.toml``), which passes on that build. The sites are the same as for
+release 1.0's outline, because the straps keep their offsets from the core's west edge and the core height did not
+change. They move with the outline.
 
 The drop analysis counts the specification's macro power (3.0 mW for each of the eight 256x128 macros, 2.0 mW for
 each 256x64 and 1.5 mW for each 128x64) on top of the cells' power in the bench's sustained workload. The sign-off's
-power check of the release build gives 131.9 mW in all at the typical corner, of which 10.4 mW is clock power
+power check of the build of c9927ae gives 132.8 mW in all at the typical corner, of which 12.2 mW is clock power
 and 1.8 mW leakage. Figures that involve the macros rest on their typical-only models and are estimates.
 
 Port budgets, drivers and loads
@@ -190,8 +195,8 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into ``build/handoff/views``, and ``make handoff-check``
 checks them. Both default to the flow's own results. ``make signoff`` writes the views after the build and runs the
-checks and ``make occ-netlist`` among its own checks. On the final database of the release build,
-``make handoff`` took about 6 minutes at 14 threads. The views are not committed. Times and capacitances in the SDC
+checks and ``make occ-netlist`` among its own checks. On the final database of the build of c9927ae,
+``make handoff`` took about 6.5 minutes at 12 threads. The views are not committed. Times and capacitances in the SDC
 and Liberty views are in ps and fF, the kit's units.
 
 =============================  ==========================================================================================
@@ -225,7 +230,7 @@ written SDCs need no procedure or file. Each port budget in them stands against 
 own clock arrival at either corner.
 
 ``make handoff-check`` runs three checks, and ``make handoff-check-bad`` shows each failing on copies of the views
-with the faults in ``tests/cases``. On the views of the release build all three pass.
+with the faults in ``tests/cases``. On the views of the build of c9927ae all three pass.
 
 ==============  =====================================================================================================
 check           what it compares
@@ -266,13 +271,14 @@ on a netlist in which the transmit controller's gated output bypasses its functi
 checks the controllers' structure and pulse counts before a final database exists, and says nothing of their timing.
 
 Only the cells that the controllers' pulses depend on carry delays: the clock paths from the pins to the probes, and
-the cones into the gates' enables through the controllers' own flops, 162 cells in all. Every other cell runs with
-zero delay, because Icarus had not started to simulate the whole block's SDF after 20 minutes. The bench holds
-``scan_en`` high through the first part of the power-on reset, against the rule that it is low whenever ``test_mode``
-is low. The controllers' pulse counters have no reset and stay unknown in a four-state simulation until ``scan_en``
-has been high once, where silicon reaches the same count within seven edges of any start.
+the cones into the gates' enables through the controllers' own flops, 144 cells at each corner on the build of
+c9927ae. Every other cell runs with zero delay, because Icarus had not started to simulate the whole block's SDF
+after 20 minutes. The bench holds ``scan_en`` high through the first part of the power-on reset, against the rule
+that it is low whenever ``test_mode`` is low. The controllers' pulse counters have no reset and stay unknown in a
+four-state simulation until ``scan_en`` has been high once, where silicon reaches the same count within seven edges
+of any start.
 
-Result on the final database of the release build, with its SPEF. Each fast controller has a gated and a free
+Result on the final database of the build of c9927ae, with its SPEF. Each fast controller has a gated and a free
 output:
 
 =======================================  =================================  =================================
@@ -285,31 +291,36 @@ shift, 12 patterns                       no fast pulse, 36 of 36            no f
                                          output                             output
 function, before and after test mode     every PLL pulse once while the     every PLL pulse once while the
                                          gate is open                       gate is open
-narrowest high and low, tx gated, free   0.453 and 0.435, 0.455 and 0.433   0.448 and 0.440, 0.448 and 0.440
+narrowest high and low, tx gated, free   0.454 and 0.434, 0.456 and 0.432   0.449 and 0.439, 0.449 and 0.439
                                          ns                                 ns
-narrowest high and low, rx gated, free   0.460 and 0.428, 0.462 and 0.426   0.453 and 0.435, 0.453 and 0.435
+narrowest high and low, rx gated, free   0.459 and 0.429, 0.458 and 0.430   0.453 and 0.435, 0.452 and 0.436
                                          ns                                 ns
 gates driven that went unknown           none                               none
 =======================================  =================================  =================================
 
 The tree and balance buffers behind the outputs show the same phases within 5 ps. The bench judges no phase of the
-cfg clock. Its multiplexer output has a high phase of 0.205 ns (slow) and 0.209 ns (fast) where ``test_mode`` rises
-while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test mode at the ports*).
+cfg clock. Its multiplexer output has a narrowest high phase of 0.124 ns (slow) and 0.158 ns (fast). The bench does
+not log where that phase falls. On release 1.0 the narrowest, 0.205 ns (slow) and 0.209 ns (fast), came where
+``test_mode`` rises while ``clk_cfg`` is high, the extra edge that the interface note allows (*Test mode at the
+ports*).
 
-What is not signed off
-======================
+Sign-off status
+===============
 
-The sign-off command gives SIGNOFF PASS on the release build (``signoff run --record``, then
-``signoff run --release``), every group passing:
-setup and hold in every mode at SS, TT and FF (worst setup +35.9 ps at SS, worst hold +9.2 ps at FF), slew, IR drop
-(VDD 2.70%, VSS 1.42%, fed at the bump sites above), DRC, LVS, routing, equivalence and gate-level simulation. One
-target of the specification that the project's own scripts measure is missed, so the block is not signed off
-(``signoff/pending`` and the README keep the current list):
+On the final database of the build of c9927ae, ``signoff run --record`` gives SIGNOFF PASS with 27 groups passing
+and none failing. The lock comparison does not apply in that clone, which has no lock folder, and CI makes it. Setup
+and hold pass in every mode at SS, TT and FF. The worst setup is +4.0 ps (func and capture at SS) and the worst shift
+setup +38.8 ps at SS. The worst hold is +30.3 ps at SS, +18.5 ps at TT and +8.0 ps at FF. Slew, IR drop (VDD 1.87%
+or 13.1 mV, VSS 1.42% or 9.95 mV, fed at the bump sites above), DRC, LVS, routing, equivalence and gate-level
+simulation pass. Every own check of ``make signoff`` passes on that build: power-on, scan shift, clock targets, clock
+layers, cell checks, idle power, the hand-off checks and the controllers' netlist simulation. With both fast domains
+enabled and nothing to do, the standard cells take 10.175 mW, 13.99% of the 72.709 mW of the workload, and 0.991 mW
+(1.36%) with both disabled. Every target of the specification is therefore met on that database.
 
-* Clock insertion of clk_rx at the slow corner, 366.6 ps against 350 ps (table above). The attempts at the
-  insertion limit and their figures stand in the run records (*Fenced placement and the clock tree again*, *Tree
-  stage on the merged root gate*). The chip sees this only as clock latency, since the port budgets count from the
-  mean arrival at the port registers.
+That SIGNOFF PASS comes from a second run of the command on the same database. The build's own ``make signoff``
+exited with failure, because ``signoff/pending`` still held rows for misses of the build before it (shift setup,
+slew and the die area) under which nothing failed any more, and the command fails such a row. With those rows
+removed, the second run passed. ``signoff run --release`` has not been run on this database.
 
 The macros are typical-only models, so every figure that involves them, timing through them, power and IR drop, is
 an estimate. The sign-off's DRC runs the kit's deck on a sample of windows (116 of 578), and takes the macros as their

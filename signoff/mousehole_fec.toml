@@ -18,7 +18,7 @@ gds = "$results/$final.gds"
 
 # POWER
 # Static drop is counted from the bump pads that the integration notes give
-# for this outline: a 9.2 um pad over every second M9 strap of each net, 43.2 um
+# for this outline: a 9.2 um pad over every sixth M9 strap of each net, 43.2 um
 # apart in x and y, the rows centred on the core. Each pad feeds the strap under
 # it along its length, at five points 1.8 um apart.
 [power]
