@@ -47,8 +47,8 @@ documents, runs/ and signoff/.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
-  the synthesized and final netlists in the sign-off's gate-level simulation. The mutant draw has no survivor. The
-  Murphi models pass, and each fault variant fails with its own error (`make model`).
+  the synthesized and final netlists in the sign-off's gate-level simulation. The Murphi models pass, and each fault
+  variant fails with its own error (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
 - Every target in the table below, on the build of c9927ae.
@@ -64,6 +64,12 @@ Also open:
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
   testbench of its own (`make power-on`).
 - The idle ratio rose from 11.87% on the build at 089d5c2 to 13.99% against 15%. This was not analysed.
+- The mutant check passes with two survivors, seen on the build of b1235cf too and not yet given a better test:
+  number 18, `beat_valid <= 1'b1` in the tx host port's reset branch (`rtl/tx_host_port.sv` line 38), and number 20,
+  `closed` without its own request and hold at the receive end of the rx-to-cfg crossing (`rtl/flush_handshake.sv`
+  line 44, `u_rx_to_cfg.u_source_flush`).
+- The cfg multiplexer's narrowest high phase in the controllers' netlist run is 0.124 ns (slow), against 0.205 ns on
+  release 1.0. The bench judges no phase of the cfg clock and does not log where it falls.
 - The ECO's detailed route routes every net again, as at 4dd5781. `flow/eco_route_held_wires.tcl`, which holds the
   clock wires that drive no register as special wires, is not part of the build and runs at 16a0615 (runs/, *Clock
   wires held as special wires*).
