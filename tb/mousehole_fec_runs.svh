@@ -675,6 +675,26 @@
       check_counters(RX_CLEAN, LOG_DROPPED, $sformatf("after cfg reset %0d with rx idle", n));
     end
 
+    // STATUS read from the first cycle after a cfg reset with the receive side idle and locked. The receive end sends
+    // a snapshot as soon as the flush has left it, without waiting for the bundle that is sent again, so a read offered
+    // from the eighth cfg edge after the pin rises finds rx_locked set.
+    for (int offset = 1; offset <= 12; offset++) begin
+      longint issued;
+      fork
+        reset_cfg_pulse(4 + offset % 3);
+      join_none
+      wait (!rst_cfg_n);
+      wait (rst_cfg_n);
+      repeat (offset - 1) @(posedge clk_cfg);
+      issued = cfg_cycle - cfg_reset_release_cycle;
+      axi_read(ADDRESS_STATUS, value);
+      if (issued >= 8 && !value[STATUS_RX_LOCKED]) begin
+        fail($sformatf("resets: STATUS reads %h from a read offered %0d cfg edges after rst_cfg_n rose, rx idle and locked",
+                       value, issued));
+      end
+      rx_cycles(100);
+    end
+
     // cfg resets in mid-traffic with rx_clean read from four to eight cycles after each, where the register domain's
     // end of the snapshot crossing reopens. The mirror reads 0 until the first snapshot after the flush, and from then
     // on a value at most 64 clk_rx cycles old, never the one held from before the reset.
@@ -874,6 +894,7 @@
     traffic_on(1, 1);
     tx_cycles(200);
     traffic_off();
+    send_payload_flits(1, "before the tx disable");
     wait_quiet("before the tx disable");
     write_ctrl(32'h2);
     tx_cycles(100);
@@ -881,6 +902,26 @@
     reset_tx_pulse(6);
     tx_cycles(20);
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS.tx_in_reset after the reset", 32'h10);
+
+    // STATUS read from the first cycle after a tx reset of the disabled tx. The last beat before the disable completed
+    // a flit and nothing is accepted since, so the root gate is held only by the reset's flush, which ends about three
+    // cycles after the internal reset. From the ninth edge after the pin, tx_clock_on must read 0.
+    for (int offset = 1; offset <= 6; offset++) begin
+      longint sampled;
+      fork
+        reset_tx_pulse(20 + offset % 2);
+      join_none
+      wait (!rst_tx_n);
+      wait (rst_tx_n);
+      repeat (offset - 1) @(posedge clk_cfg);
+      axi_read(ADDRESS_STATUS, value);
+      sampled = axi_read_taken_edge + 2;
+      if (sampled >= tx_reset_release_cycle + 9 && (value[STATUS_TX_CLOCK_ON] || value[STATUS_TX_IN_RESET])) begin
+        fail($sformatf("gated resets: STATUS reads %h at edge %0d with tx disabled, rst_tx_n rose after edge %0d", value,
+                       sampled, tx_reset_release_cycle));
+      end
+      tx_cycles(20);
+    end
     write_ctrl(32'h3);
     traffic_on(1, 1);
     tx_cycles(300);

@@ -64,10 +64,13 @@ Also open:
   testbench), queue slices with `$` and `'{default: 0}` patterns stop Icarus 13.0. The four-state check is a power-on
   testbench of its own (`make power-on`).
 - The idle ratio rose from 11.87% on the build at 089d5c2 to 13.99% against 15%. This was not analysed.
-- The mutant check passes with two survivors, seen on the build of b1235cf too and not yet given a better test:
-  number 18, `beat_valid <= 1'b1` in the tx host port's reset branch (`rtl/tx_host_port.sv` line 38), and number 20,
-  `closed` without its own request and hold at the receive end of the rx-to-cfg crossing (`rtl/flush_handshake.sv`
-  line 44, `u_rx_to_cfg.u_source_flush`).
+- The mutant draw of the builds of b1235cf and c9927ae left two survivors: number 18, `beat_valid <= 1'b1` in the tx
+  host port's reset branch, and number 20, `closed` without its own request and hold at the receive end of the
+  rx-to-cfg crossing. Neither changes data at the ports, only when the tx root gate closes after a tx reset and when
+  the first snapshot follows a cfg reset. The interface note now bounds both (``STATUS`` after a reset), and the
+  bench runs `gated_resets` and `resets` check the bounds, which catch both mutants (`signoff run --only mutants`:
+  no survivor). The bounds were taken from the RTL's behaviour in simulation and leave one cycle of margin at the
+  bench's fixed clock phases, so a change of phase could make the checks miss or fail.
 - The cfg multiplexer's narrowest high phase in the controllers' netlist run is 0.124 ns (slow), against 0.205 ns on
   release 1.0. The bench judges no phase of the cfg clock and does not log where it falls.
 - The ECO's detailed route routes every net again, as at 4dd5781. `flow/eco_route_held_wires.tcl`, which holds the
