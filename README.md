@@ -67,7 +67,7 @@ Also open:
 - The mutant draw of the builds of b1235cf and c9927ae left two survivors: number 18, `beat_valid <= 1'b1` in the tx
   host port's reset branch, and number 20, `closed` without its own request and hold at the receive end of the
   rx-to-cfg crossing. Neither changes data at the ports, only when the tx root gate closes after a tx reset and when
-  the first snapshot follows a cfg reset. The interface note now bounds both (``STATUS`` after a reset), and the
+  the first snapshot follows a cfg reset. The interface note now bounds both (`STATUS` after a reset), and the
   bench runs `gated_resets` and `resets` check the bounds, which catch both mutants (`signoff run --only mutants`:
   no survivor). The bounds were taken from the RTL's behaviour in simulation and leave one cycle of margin at the
   bench's fixed clock phases, so a change of phase could make the checks miss or fail.
