@@ -128,6 +128,20 @@ controllers' netlist   both corners passed, 42 of 42 pulses after test mode; nar
 
 The idle ratio was 11.87% on the build at 089d5c2. Its rise to 13.99% was not analysed.
 
+The mutant check passed in both sign-off runs with two survivors, which the build of b1235cf had reported too:
+
+.. code-block:: text
+
+   note: survivor 18 (all): rtl/tx_host_port.sv:38: bit 0 of a constant inverted in 'beat_valid <= 1'b0;'
+   note: survivor 20 (all): rtl/flush_handshake.sv:44: 'request || holding' stuck at 0 in
+         'request || holding || remote_request_sync', in the logic of u_rx_to_cfg.u_source_flush.closed
+
+Neither changes data at the ports. Number 18 keeps the tx root gate open until the eleventh ``clk_tx`` edge after a tx
+reset of the disabled transmitter, against the eighth, and number 20 loses the receive end's first snapshot after a
+cfg reset, so ``rx_locked`` returns two cfg cycles later. The interface note now bounds both, and the bench checks the
+bounds in ``gated_resets`` and ``resets`` (0703827). On the RTL, ``signoff run --only mutants`` then found no survivor,
+and every bench run passed. The bounds leave one cycle of margin at the bench's fixed clock phases.
+
 Clock paths
 ===========
 
