@@ -41,9 +41,8 @@ that database. `signoff run --release` has not been run on it, and no `make sign
 passed whole, so release 1.1 is not made.
 
 CI, `.ci/run` from a clean clone with an empty HOME, passed at commit c9927ae in 16 minutes (983 s) beside the
-placement and tree stages of that build, at the lowest scheduling priority. The later commits change the testbench
-stimulus (5f98dfc, which the sign-off's bench, coverage, mutant and gate-level runs above used), the Murphi model, comments,
-documents, runs/ and signoff/.
+placement and tree stages of that build, at the lowest scheduling priority, and at 0703827, with the testbench of the
+mutant checks, in 13 minutes (785 s) on an otherwise idle machine. The later commits change the README and runs/.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
