@@ -559,6 +559,7 @@
   task automatic run_resets();
     longint release_cycle;
     bit found;
+    bit bound_read;
     logic [31:0] value;
     note("resets: tx, rx and cfg reset alone in mid-traffic");
     write_pace(8'd1, 8'd4);
@@ -675,25 +676,30 @@
       check_counters(RX_CLEAN, LOG_DROPPED, $sformatf("after cfg reset %0d with rx idle", n));
     end
 
-    // STATUS read from the first cycle after a cfg reset with the receive side idle and locked. The receive end sends
-    // a snapshot as soon as the flush has left it, without waiting for the bundle that is sent again, so a read offered
-    // from the eighth cfg edge after the pin rises finds rx_locked set.
+    // STATUS read from the first cycle after a cfg reset with the receive side idle and locked. Edges are counted from
+    // the pin's rise, which the bench places clear of the synchronizer's window, so rx_locked must read set once the
+    // address is taken at the eleventh cfg edge or later.
+    bound_read = 0;
     for (int offset = 1; offset <= 12; offset++) begin
-      longint issued;
+      longint released;
+      longint taken;
       fork
         reset_cfg_pulse(4 + offset % 3);
       join_none
       wait (!rst_cfg_n);
       wait (rst_cfg_n);
+      released = tx_cycle;
       repeat (offset - 1) @(posedge clk_cfg);
-      issued = cfg_cycle - cfg_reset_release_cycle;
       axi_read(ADDRESS_STATUS, value);
-      if (issued >= 8 && !value[STATUS_RX_LOCKED]) begin
-        fail($sformatf("resets: STATUS reads %h from a read offered %0d cfg edges after rst_cfg_n rose, rx idle and locked",
-                       value, issued));
+      taken = (axi_read_taken_edge - released) / 2;
+      if (taken == 11) bound_read = 1;
+      if (taken >= 11 && !value[STATUS_RX_LOCKED]) begin
+        fail($sformatf("resets: STATUS reads %h with its address taken at cfg edge %0d after rst_cfg_n rose, rx idle and locked",
+                       value, taken));
       end
       rx_cycles(100);
     end
+    if (!bound_read) fail("resets: no STATUS read had its address taken at the eleventh cfg edge after a cfg reset");
 
     // cfg resets in mid-traffic with rx_clean read from four to eight cycles after each, where the register domain's
     // end of the snapshot crossing reopens. The mirror reads 0 until the first snapshot after the flush, and from then
