@@ -66,10 +66,18 @@ Also open:
 - The mutant draw of the builds of b1235cf and c9927ae left two survivors: number 18, `beat_valid <= 1'b1` in the tx
   host port's reset branch, and number 20, `closed` without its own request and hold at the receive end of the
   rx-to-cfg crossing. Neither changes data at the ports, only when the tx root gate closes after a tx reset and when
-  the first snapshot follows a cfg reset. The interface note now bounds both (`STATUS` after a reset), and the
-  bench runs `gated_resets` and `resets` check the bounds, which catch both mutants (`signoff run --only mutants`:
-  no survivor). The bounds were taken from the RTL's behaviour in simulation and leave one cycle of margin at the
-  bench's fixed clock phases, so a change of phase could make the checks miss or fail.
+  the first snapshot follows a cfg reset. The interface note bounds both (`STATUS` after a reset), and the bench runs
+  `gated_resets` and `resets` check the bounds, which catch both mutants (`signoff run --only bench,mutants` at
+  05f3259: no survivor). Mutant 20 reads `rx_locked` set from the twelfth `clk_cfg` edge and is caught at the
+  eleventh, so that check has one edge of margin.
+- The `rx_locked` bound after a cfg reset was read in a probe copy of the bench at 16 `clk_rx` phases and periods of
+  870, 888.9 and 910 ps. The `tx_clock_on` bound after a tx reset (the ninth `clk_tx` edge) was taken from simulation
+  with the release at the fourth edge. It does not count a release at the fifth edge, which the reset paragraph of the
+  interface note allows and which would move it one edge later. That case was not simulated.
+- The top-level bench starts `clk_rx` edge-aligned with `clk_tx`: its `rx_phase` of 0.37 ns is set after the clock
+  process has read it, so the phase moves only with the drift of 1 ps every 32 cycles. With `clk_rx` at 910 ps, 2.4%
+  slower than the specification's clock, the probe copy's `resets` failed one check ('NAK of partner flit 8 sent
+  without cause') at 7 of the 16 phases. Neither was analysed.
 - The cfg multiplexer's narrowest high phase in the controllers' netlist run is 0.124 ns (slow), against 0.205 ns on
   release 1.0. The bench judges no phase of the cfg clock and does not log where it falls.
 - The ECO's detailed route routes every net again, as at 4dd5781. `flow/eco_route_held_wires.tcl`, which holds the
