@@ -7,14 +7,13 @@ port. An x16 card uses two. These notes give what chip integration needs to plac
 The behaviour at the ports is specified in *Mousehole-FEC: ports and registers*, and the derivation of every size and
 margin in *Mousehole-FEC: the plan*.
 
-Every target of the specification is met on the build of c9927ae (see *Sign-off status*). Every figure below names
-the run that made it. Unless a figure names another run, it comes from the final database of that build (*Layout at
-the causes* in the run records): ``make signoff`` run once whole from a clean clone at commit c9927ae, whose checkout
-was advanced to 5f98dfc (testbench stimulus, model and documents only) before its sign-off step. The views are
-written from that database. Its die is 332.21 by 166.86 um, 0.216 um wider than that of release 1.0 (d4bcd73),
-so the pins of the south and north edges have moved since that release. The outline and pins can move in a later
-build. The pin table below is generated from the final database and must be generated again after each build
-(``make handoff-pin-table``).
+Release 1.1 is signed off: every target of the specification is met on the build of 05f3259, and the sign-off
+command passes on it (see *Sign-off status*). Every figure below names the run that made it. Unless a figure names
+another run, it comes from the final database of that build (*Release 1.1 build* in the run records): ``make
+signoff`` run once whole from a clean clone at commit 05f3259. The views are written from that database. Its die is
+332.21 by 166.86 um, 0.216 um wider than that of release 1.0 (d4bcd73), so the pins of the south and north edges
+have moved since that release. The outline and pins can move in a later build. The pin table below is generated
+from the final database and must be generated again after each build (``make handoff-pin-table``).
 
 Outline and pins
 ================
@@ -49,7 +48,7 @@ the pair's setup and hold margins, so the chip must deliver them balanced and co
 Each fast clock passes a trunk from its pin, its on-chip clock controller, whose functional gate is the root clock
 gate, and the tree. The specification's limits of 350 ps insertion and 80 ps skew count from the pin, controller and
 root gate included, over every register that the clock reaches, gated or not, except the controllers' own flops. The chip's delay up to
-the pin is not part of them. Figures of ``make clock-targets`` on the final database of the build of c9927ae with
+the pin is not part of them. Figures of ``make clock-targets`` on the final database of the build of 05f3259 with
 the flow's extraction:
 
 =========  ======  =========  ===============  ===========  ===========
@@ -125,7 +124,7 @@ functional budgets.
 The kit's scan flop has only an inverted output, so data are inverted at every stage. The stitching writes
 ``scan_chains.json`` beside the final database, with each chain's ports, its flops in shift order, and the inversion
 from ``scan_in`` to each flop's output and to ``scan_out``. It is the chain description for the test program. Chains
-of the build of c9927ae (``make scan-shift`` passes on its final netlist):
+of the build of 05f3259 (``make scan-shift`` passes on its final netlist):
 
 ==========  =======  ===============================  =========================  ========================
 chains      domain   flops a chain                    ``scan_out`` inverted      longest load at 100 MHz
@@ -153,7 +152,7 @@ The drop is counted from bump sites over M9, which the chip must provide:
   VDD ones and the rows centred on the core height.
 * Each site is a pad 9.2 um square, centred on its strap and joined to that strap alone. The sign-off feeds each pad
   at five points along its strap, 1.8 um apart, so the chip's pads must be at least that large.
-* For the outline of the build of c9927ae (332.21 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
+* For the outline of the build of 05f3259 (332.21 by 166.86 um) the grid stage's M9 straps, 2.0 um wide, stand at
   x = 6.28 + 7.2 k um for VDD and 3.08 + 7.2 k um for VSS, and the sites are:
 
 =====  =================================================================================  ==========================
@@ -170,7 +169,7 @@ change. They move with the outline.
 
 The drop analysis counts the specification's macro power (3.0 mW for each of the eight 256x128 macros, 2.0 mW for
 each 256x64 and 1.5 mW for each 128x64) on top of the cells' power in the bench's sustained workload. The sign-off's
-power check of the build of c9927ae gives 132.8 mW in all at the typical corner, of which 12.2 mW is clock power
+power check of the build of 05f3259 gives 132.8 mW in all at the typical corner, of which 12.2 mW is clock power
 and 1.8 mW leakage. Figures that involve the macros rest on their typical-only models and are estimates.
 
 Port budgets, drivers and loads
@@ -195,8 +194,8 @@ Hand-off views
 
 ``make handoff`` writes the views from the final database into ``build/handoff/views``, and ``make handoff-check``
 checks them. Both default to the flow's own results. ``make signoff`` writes the views after the build and runs the
-checks and ``make occ-netlist`` among its own checks. On the final database of the build of c9927ae,
-``make handoff`` took about 6.5 minutes at 12 threads. The views are not committed. Times and capacitances in the SDC
+checks and ``make occ-netlist`` among its own checks. On the final database of the build of 05f3259,
+``make handoff`` took about 7 minutes at 12 threads. The views are not committed. Times and capacitances in the SDC
 and Liberty views are in ps and fF, the kit's units.
 
 =============================  ==========================================================================================
@@ -230,7 +229,7 @@ written SDCs need no procedure or file. Each port budget in them stands against 
 own clock arrival at either corner.
 
 ``make handoff-check`` runs three checks, and ``make handoff-check-bad`` shows each failing on copies of the views
-with the faults in ``tests/cases``. On the views of the build of c9927ae all three pass.
+with the faults in ``tests/cases``. On the views of the build of 05f3259 all three pass.
 
 ==============  =====================================================================================================
 check           what it compares
@@ -272,13 +271,13 @@ checks the controllers' structure and pulse counts before a final database exist
 
 Only the cells that the controllers' pulses depend on carry delays: the clock paths from the pins to the probes, and
 the cones into the gates' enables through the controllers' own flops, 144 cells at each corner on the build of
-c9927ae. Every other cell runs with zero delay, because Icarus had not started to simulate the whole block's SDF
+05f3259. Every other cell runs with zero delay, because Icarus had not started to simulate the whole block's SDF
 after 20 minutes. The bench holds ``scan_en`` high through the first part of the power-on reset, against the rule
 that it is low whenever ``test_mode`` is low. The controllers' pulse counters have no reset and stay unknown in a
 four-state simulation until ``scan_en`` has been high once, where silicon reaches the same count within seven edges
 of any start.
 
-Result on the final database of the build of c9927ae, with its SPEF. Each fast controller has a gated and a free
+Result on the final database of the build of 05f3259, with its SPEF. Each fast controller has a gated and a free
 output:
 
 =======================================  =================================  =================================
@@ -307,20 +306,17 @@ ports*).
 Sign-off status
 ===============
 
-On the final database of the build of c9927ae, ``signoff run --record`` gives SIGNOFF PASS with 27 groups passing
-and none failing. The lock comparison does not apply in that clone, which has no lock folder, and CI makes it. Setup
-and hold pass in every mode at SS, TT and FF. The worst setup is +4.0 ps (func and capture at SS) and the worst shift
-setup +38.8 ps at SS. The worst hold is +30.3 ps at SS, +18.5 ps at TT and +8.0 ps at FF. Slew, IR drop (VDD 1.87%
-or 13.1 mV, VSS 1.42% or 9.95 mV, fed at the bump sites above), DRC, LVS, routing, equivalence and gate-level
-simulation pass. Every own check of ``make signoff`` passes on that build: power-on, scan shift, clock targets, clock
-layers, cell checks, idle power, the hand-off checks and the controllers' netlist simulation. With both fast domains
-enabled and nothing to do, the standard cells take 10.175 mW, 13.99% of the 72.709 mW of the workload, and 0.991 mW
-(1.36%) with both disabled. Every target of the specification is therefore met on that database.
-
-That SIGNOFF PASS comes from a second run of the command on the same database. The build's own ``make signoff``
-exited with failure, because ``signoff/pending`` still held rows for misses of the build before it (shift setup,
-slew and the die area) under which nothing failed any more, and the command fails such a row. With those rows
-removed, the second run passed. ``signoff run --release`` has not been run on this database.
+On the final database of the build of 05f3259, the sign-off step of ``make signoff`` gives SIGNOFF PASS with 28
+groups passing and none failing, and ``signoff run --record`` and ``signoff run --release``, each run on its own on
+the same database, give SIGNOFF PASS too. The lock comparison does not apply in that clone, which has no lock folder,
+and CI makes it. Setup and hold pass in every mode at SS, TT and FF. The worst setup is +4.0 ps (func and capture at
+SS) and the worst shift setup +38.8 ps at SS. The worst hold is +30.3 ps at SS, +18.5 ps at TT and +8.0 ps at FF.
+Slew, IR drop (VDD 1.87% or 13.1 mV, VSS 1.42% or 9.95 mV, fed at the bump sites above), DRC, LVS, routing,
+equivalence and gate-level simulation pass. Every own check of ``make signoff`` passes on that build: power-on, scan
+shift, clock targets, clock layers, cell checks, idle power, the hand-off checks and the controllers' netlist
+simulation. With both fast domains enabled and nothing to do, the standard cells take 10.175 mW, 13.99% of the 72.709
+mW of the workload, and 0.991 mW (1.36%) with both disabled. Every target of the specification is therefore met on
+that database, and ``signoff/pending`` is empty.
 
 The macros are typical-only models, so every figure that involves them, timing through them, power and IR drop, is
 an estimate. The sign-off's DRC runs the kit's deck on a sample of windows (116 of 578), and takes the macros as their

@@ -5,8 +5,8 @@ Trunk stages from the extracted wire
 The release 1.0 block missed clk_rx insertion by 16.6 ps (366.6 ps at SS against 350 ps), and its path split
 (*Release build*, *Latest clock paths*) put most of the receive path in the pin and five trunk stages (133.4 ps) and
 in a last trunk net on M2 (12.4 ps of wire). This record covers the tree stage of the fourth attempt, on the release
-build's own placement (``3_place.odb`` of d4bcd73 copied), at 4 threads. The routed block is the release build at
-bfe26c5 (*Release 1.1 build*).
+build's own placement (``3_place.odb`` of d4bcd73 copied), at 4 threads. The routed block is the build at bfe26c5
+(*Routed block of the fourth insertion attempt*).
 
 Trunk wire at the tree stage
 ----------------------------

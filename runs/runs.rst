@@ -46,6 +46,7 @@ record                           stage reached  WNS (ps)  TNS (ps)    hold      
 ``route_ninth`` (trial)         GDS, ECO       +50.4     0.0         met       0         0      --
 ``route_tenth`` (ff29a9c)       GDS, ECO       -85.1     -106.7      +3.1      2         0      16,526 + 13,202
 ``route_eleventh`` (c9927ae)    GDS, ECO       +4.0      0.0         +8.0      0         0      16,517 + 13,202
+``release_second`` (05f3259)    GDS, ECO       +4.0      0.0         +8.0      0         0      16,517 + 13,202
 ===============================  =============  ========  ==========  ========  ========  =====  ===============
 
 Area is standard cells plus macros. The routed blocks' timing is the sign-off's, and the ECO row is the flow's own
@@ -63,7 +64,8 @@ the ECO's route held as special wires (*Clock wires held as special wires*). The
 ``scan_en`` into a controller's synchronizer, whose bound is new; func and capture met setup there, and its overflow
 is the global route's, which the detailed route cleared (*RTL repairs laid out*). The trial trees and the second scripted
 tree had no timing repair after them. ``placement.png`` shows the fenced placement of the fourth tree's trials, before the tree, and
-``layout.png`` the final database of the build of c9927ae (*Layout at the causes*), with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
+``layout.png`` the final database of the build of c9927ae (*Layout at the causes*), which the release 1.1 build
+of 05f3259 repeats byte for byte (*Release 1.1 build*), with flops and clock gates coloured by unit (transmit in the west, receive in the east, the
 history row across the middle and the schedule and event log macros at the west and east edges). ``make
 flow-picture`` draws the latter from ``6_final.odb``.
 

@@ -14,9 +14,16 @@ integration are in doc/integration.rst.
 
 ## Status
 
-The last release is **1.0** (README at 4db9924, figures from its build at d4bcd73), not signed off: it missed clk_rx
-insertion, 366.6 ps at SS against 350 ps. The RTL was frozen at commit 8e3d9b3, and a later RTL change needs a reason
-from a report, a review or a failing test, written in its commit message (runs/, *RTL freeze*).
+The last release is **1.1**, signed off, made from commit 05f3259 (runs/, *Release 1.1 build*). `make signoff
+NUM_CORES=12`, with its default flags, ran once from a clean clone of that commit and ended without error in 3 hours
+26 minutes. Its sign-off step gave **SIGNOFF PASS** (28 groups passed) and every own check passed. `signoff run
+--record` and `signoff run --release`, each run on its own on the same build, gave SIGNOFF PASS too, and
+signoff/pending is empty. So every mode signs off at both corners and every target below is met. The commits after
+05f3259 change the README, doc/ and runs/ only. Release 1.0 (README at 4db9924, figures from its build at d4bcd73)
+was not signed off: it missed clk_rx insertion, 366.6 ps at SS against 350 ps.
+
+The RTL was frozen at commit 8e3d9b3, and a later RTL change needs a reason from a report, a review or a failing test,
+written in its commit message (runs/, *RTL freeze*).
 
 Four RTL faults found by directed simulation are repaired, each with a bench check that fails before its repair
 (runs/, *RTL repairs laid out*). The expected number moves past the whole run of received numbers in one step, so our
@@ -25,20 +32,12 @@ covers (ddc4cab). `host_tx_ready` is low from the edge at which the tx reset ris
 soon as the other end's request arrives (92fe93d). Shift times `scan_en` as a data input on each domain's scan clock
 (2bb35c5, 63cf51d). The Murphi slot model checks the NAK withdrawal (630b087).
 
-The figures below come from `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` run from a clean clone of c9927ae,
-whose checkout was advanced to 5f98dfc (testbench stimulus, model and documents only) before its sign-off step
-(runs/, *Layout at the causes*). The layout follows the causes of the misses of the build before it: the outline
-stays at the frozen 332.21 by 166.86 um, the transmit clock root stands in the north band, clock nets that drive no
-register route on M6 and M7, the global route again ends in the repairs on its parasitics and allows no overflow, and
-the controllers' `scan_en` synchronizers hang on the port buffer. The global route and both detailed routes ended
-with no overflow and no violation. Every own check of `make signoff` passed.
-
-The build's own sign-off step gave SIGNOFF FAIL only because signoff/pending still listed the misses of the build
-before it (shift setup, slew and the die area), and the command fails a pending row under which nothing fails. Every
-check passed. With those rows removed, `signoff run --record` on the same database gave **SIGNOFF PASS** (27
-groups passed; the lock is compared in CI). So every mode signs off at both corners and every target below is met on
-that database. `signoff run --release` has not been run on it, and no `make signoff` from one clean checkout has yet
-passed whole, so release 1.1 is not made.
+The figures below come from the release 1.1 build. Its flow scripts are those of c9927ae, and it repeats the build
+of that commit (runs/, *Layout at the causes*) exactly, down to the layout picture. The layout follows the causes of
+the misses of the build before that one: the outline stays at the frozen 332.21 by 166.86 um, the transmit clock root stands in the
+north band, clock nets that drive no register route on M6 and M7, the global route ends in the repairs on its
+parasitics and allows no overflow, and the controllers' `scan_en` synchronizers hang on the port buffer. The global
+route and both detailed routes ended with no overflow and no violation.
 
 CI, `.ci/run` from a clean clone with an empty HOME, passed at commit c9927ae in 16 minutes (983 s) beside the
 placement and tree stages of that build, at the lowest scheduling priority, and at 0703827, with the testbench of the
@@ -50,7 +49,7 @@ Closed:
   variant fails with its own error (`make model`).
 - Throughput and both latencies meet their targets in the sustained workload.
 - `INJECTORS` is 2, set from the first synthesis (see the plan, *Cell count and INJECTORS*).
-- Every target in the table below, on the build of c9927ae.
+- Every target in the table below, on the release 1.1 build of 05f3259.
 - CI runs the flow through global placement with its constraint, floorplan, scan and supply checks and
   `signoff run --early`, all passing. The floorplan check holds the tx and rx bands to the free-area rule.
 
