@@ -39,9 +39,8 @@ north band, clock nets that drive no register route on M6 and M7, the global rou
 parasitics and allows no overflow, and the controllers' `scan_en` synchronizers hang on the port buffer. The global
 route and both detailed routes ended with no overflow and no violation.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit c9927ae in 16 minutes (983 s) beside the
-placement and tree stages of that build, at the lowest scheduling priority, and at 0703827, with the testbench of the
-mutant checks, in 13 minutes (785 s) on an otherwise idle machine. The later commits change the README and runs/.
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 555b15f, with the release's documents and the
+bench of 05f3259, in 13 minutes (790 s) on an otherwise idle machine. The later commits change the README only.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
