@@ -142,12 +142,15 @@ taken as 4, and ``PACE.flits`` of zero stops every flit, replays and NOP flits i
 ``STATUS.tx_window_full`` is set while 128 payload flits are reserved or unacknowledged. ``tx_clock_on``,
 ``tx_window_full``, ``tx_in_reset`` and ``command_busy`` are current. ``tx_clock_on`` stays 1 while accepted host
 beats are still in the builder, so a read taken within three ``clk_tx`` edges of an accepted beat returns 1 even after
-``CTRL.tx_enable`` is cleared. ``rx_clock_on`` and ``rx_in_reset`` pass a two-flop synchronizer and lag by up to three
-``clk_cfg`` cycles, and ``rx_locked`` comes with the counter snapshot. After a cfg reset, with the receive side
-locked, a read whose address is taken from the eleventh ``clk_cfg`` edge after ``rst_cfg_n`` rises, or the twelfth
-where the release meets the synchronizer's metastability window, returns ``rx_locked`` set. After a tx reset while
-tx is disabled and holds no partial flit, the root gate is held only by the reset and its flush, so ``tx_clock_on``
-and ``tx_in_reset`` read 0 from the ninth ``clk_tx`` edge after ``rst_tx_n`` rises.
+``CTRL.tx_enable`` is cleared. The exception is a beat accepted at the first ``clk_tx`` edge after the clearing write
+takes effect. The root gate can then close for one cycle, and a read that returns the state after the edge at which
+the write takes effect, as one does whose address is taken together with the write's later half, can return 0.
+``rx_clock_on`` and ``rx_in_reset`` pass a two-flop synchronizer and lag by up to three ``clk_cfg`` cycles, and
+``rx_locked`` comes with the counter snapshot. After a cfg reset, with the receive side locked, a read whose address
+is taken from the eleventh ``clk_cfg`` edge after ``rst_cfg_n`` rises, or the twelfth where the release meets the
+synchronizer's metastability window, returns ``rx_locked`` set. After a tx reset while tx is disabled and holds no
+partial flit, the root gate is held only by the reset and its flush, so ``tx_clock_on`` and ``tx_in_reset`` read 0
+from the ninth ``clk_tx`` edge after ``rst_tx_n`` rises.
 
 Commands
 --------

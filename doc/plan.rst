@@ -164,10 +164,15 @@ Latency
 
 The transmit latency runs from the edge that captures the host beat holding a flit's last TLP byte to the edge that
 launches that flit's beat 3 at ``phy_tx``. Its budget is 9 cycles: builder 2, CRC 2, parity 2, injector 1 and output 1,
-after the input register. The builder hands over beats 2 and 3 of a flit together, and a payload flit starts exactly
-three cycles after its completing host beat is accepted, so the latency is 8 at every alignment. A completing beat whose
+after the input register. The builder hands over beats 2 and 3 of a flit together, and a payload flit starts three
+cycles after its completing host beat is accepted, so the latency is 8 at every alignment. A completing beat whose
 slot would not be free then is refused by ``host_tx_ready`` rather than delayed, because the flit buffer cannot hold
 beat 0 a cycle longer at full host rate. No stage can be added.
+
+A completing beat accepted at the first ``clk_tx`` edge after a write that clears ``CTRL.tx_enable`` takes effect is
+the exception. Its flit starts three or four cycles after it, so its latency is 8 or 9. The root gate's enable is a
+register, and none of its inputs counts a beat that is being accepted. Where nothing else in the transmit path holds
+the gate open, it closes for one cycle, and the path from the host register on runs one cycle late.
 
 Encoder
 -------

@@ -76,6 +76,11 @@ Also open:
   process has read it, so the phase moves only with the drift of 1 ps every 32 cycles. With `clk_rx` at 910 ps, 2.4%
   slower than the specification's clock, the probe copy's `resets` failed one check ('NAK of partner flit 8 sent
   without cause') at 7 of the 16 phases. Neither was analysed.
+- The bench's `idle` run requires `STATUS.tx_clock_on` set in every read within three `clk_tx` edges of an accepted
+  host beat, and its comment says the root gate's enable is set up to the third edge after the beat. The interface
+  note allows 0 where the beat is taken at the first `clk_tx` edge after a write that clears `CTRL.tx_enable` and the
+  read returns the state after that write, so the check would fail on that reading. It has passed in every run so
+  far, so its stimulus has not produced that reading.
 - The cfg multiplexer's narrowest high phase in the controllers' netlist run is 0.124 ns (slow), against 0.205 ns on
   release 1.0. The bench judges no phase of the cfg clock and does not log where it falls.
 - The ECO's detailed route routes every net again, as at 4dd5781. `flow/eco_route_held_wires.tcl`, which holds the
@@ -86,7 +91,7 @@ Also open:
 |---|---|---|---|
 | throughput, transmit | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_tx_flit_interval_cycles`) |
 | throughput, receive | one flit in 4 cycles | 4.000 cycles a flit | bench `workload` (`bench_rx_flit_interval_cycles`) |
-| transmit latency | at most 9 cycles | 8 at every alignment | bench `workload`, `alignments` |
+| transmit latency | at most 9 cycles | 8 at every alignment; the plan allows 9 for a completing beat taken at the first `clk_tx` edge after a write that clears `CTRL.tx_enable` | bench `workload`, `alignments` |
 | receive latency | at most 10 cycles | 9 | bench `workload` |
 | setup at SS with OCV | slack at least 0 | +4.0 ps (func and capture), +38.8 ps (shift, `scan_en` into the transmit controller's synchronizer); met at TT and FF | `signoff run`, slack |
 | hold at SS and FF | slack at least 0 | +30.3 ps (SS), +18.5 ps (TT), +8.0 ps (FF), in every mode | `signoff run`, slack |
