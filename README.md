@@ -39,8 +39,8 @@ north band, clock nets that drive no register route on M6 and M7, the global rou
 parasitics and allows no overflow, and the controllers' `scan_en` synchronizers hang on the port buffer. The global
 route and both detailed routes ended with no overflow and no violation.
 
-CI, `.ci/run` from a clean clone with an empty HOME, passed at commit 555b15f, with the release's documents and the
-bench of 05f3259, in 13 minutes (790 s) on an otherwise idle machine. The later commits change the README only.
+CI, `.ci/run` from a clean clone with an empty HOME, passed at commit b0fa4a2, with the bench of 05f3259, in 13
+minutes (771 s) on an otherwise idle machine. The later commits change the README only.
 
 Closed:
 - Function: every bench run passes in `signoff run --only lock,design,bench,coverage,mutants`, which CI runs, and on
